@@ -1,0 +1,461 @@
+Purslane-SNR interface specification
+====================================
+
+Purslane-SNR measures, per tone group, the mean error power, the mean quiet-line noise
+and the mean channel estimate of up to four G.fast lines, and reports them as SNR, QLN
+and Hlog in the formats of the G.fast test parameters (ITU-T G.9701, the clause on test
+parameters). This document fixes what is seen at the ports and in the registers. The
+plan (``plan.rst``) describes how the block is built.
+
+The block is parameterized by ``LINES`` (2 to 4). The hardened block uses ``LINES`` = 4.
+
+Ports
+-----
+
+All ports are synchronous to ``clk`` unless stated. ``axil_clk`` is ``clk`` divided by
+two with rising edges aligned, so the two clocks form one timing domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Compute clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - Compute-domain reset, active low
+   * - ``tone_valid``
+     - in
+     - 1
+     - A tone is on the bus this cycle
+   * - ``tone_line``
+     - in
+     - 2
+     - Line number (0 to 3)
+   * - ``tone_index``
+     - in
+     - 12
+     - Tone index within the symbol (0 to 4095)
+   * - ``tone_type``
+     - in
+     - 2
+     - Symbol type: 0 data, 1 sync, 2 quiet, 3 reserved
+   * - ``tone_rx_i``, ``tone_rx_q``
+     - in
+     - 16 each
+     - Received point, two's complement
+   * - ``tone_dec_i``, ``tone_dec_q``
+     - in
+     - 16 each
+     - Slicer decision, two's complement (zero in quiet symbols)
+   * - ``rpt_tdata``
+     - out
+     - 32
+     - Report stream data (AXI4-Stream master)
+   * - ``rpt_tvalid``
+     - out
+     - 1
+     - Report stream valid
+   * - ``rpt_tready``
+     - in
+     - 1
+     - Report stream ready
+   * - ``rpt_tlast``
+     - out
+     - 1
+     - Last beat of a packet
+   * - ``axil_clk``
+     - in
+     - 1
+     - AXI4-Lite clock, ``clk`` / 2
+   * - ``axil_rst_n``
+     - in
+     - 1
+     - AXI4-Lite-domain reset, active low
+   * - ``axil_aw*``, ``axil_w*``, ``axil_b*``, ``axil_ar*``, ``axil_r*``
+     - 
+     - 
+     - AXI4-Lite slave: 12-bit addresses, 32-bit data, ``wstrb`` honoured per byte
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - Scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - Scan chains (seven on ``clk``, chain 7 on ``axil_clk``)
+
+Tone bus
+--------
+
+A tone is taken on every rising edge of ``clk`` with ``tone_valid`` high. There is no
+back-pressure. The block follows one current symbol at a time (line ``L``, next tone
+index ``k``) and treats each tone as follows.
+
+* A tone with index 0 starts a new symbol on its line if the line is *active*: its line
+  number is below ``LINES``, the bank initialisation has finished, the line's enable bit
+  is set and the tone's type is not 3. The symbol's type is the type of tone 0; the type
+  on later tones is ignored.
+* A tone that continues the current symbol (same line, index ``k``) is accepted.
+* Every other tone is dropped and counted in ``DROPPED``. A dropped tone does not
+  disturb the current symbol, so a line whose symbol has started keeps it up to tone
+  4,095 even if its enable bit is cleared or another line's tone arrives in between.
+* A tone 0 that starts a new symbol while the current symbol has not reached tone 4,095
+  cuts that symbol short. The cut symbol is not counted, its tones stay in the sums, its
+  line's open window is marked *damaged* and ``CUT`` rises by one.
+
+A symbol is counted when its tone 4,095 is accepted: data symbols count as data-and-sync
+and sync symbols both as data-and-sync and as sync, quiet symbols as quiet. A window
+(1 to 1,023 symbols) opens with a line's first counted-symbol start after reset or after
+its previous window closed, and takes its length from ``WINDOW`` at that moment. It
+closes when its last symbol is counted, and a report is requested at once.
+
+Gaps (``tone_valid`` low) may fall anywhere, also inside a symbol and inside a group.
+Four lines at 70% of cycles is the sustained load; one line may stream every cycle.
+
+Measurements
+------------
+
+For an accepted tone, with signed 16-bit inputs,
+
+* ``eI = rx_i - dec_i`` and ``eQ = rx_q - dec_q`` (17 bits),
+* ``p = eI*eI + eQ*eQ`` (unsigned, below 2^33).
+
+A group is the eight tones ``8g`` to ``8g+7`` of a symbol (``g`` = index bits [11:3]).
+Per window, per line and per group, the block keeps
+
+* the noise sum: ``p`` summed over data and sync symbols, saturating at 2^36 - 1,
+* the quiet sum: ``p`` summed over quiet symbols, saturating at 2^36 - 1,
+* the channel sums ``cI`` and ``cQ``: over sync symbols, tone ``8g`` only, ``s*rx_i`` and
+  ``s*rx_q``, where ``s`` is +1 or -1 from the line's sync pattern (below), each
+  saturating to the signed 24-bit range [-2^23, 2^23 - 1].
+
+Sums are saturated once per group, after adding the group's tones, which equals
+saturating after every tone because every ``p`` is non-negative. The channel term of one
+group is a single tone, so saturating after it is exact too.
+
+Sync pattern
+~~~~~~~~~~~~
+
+Each line has a pattern of ``n`` elements (``SYNC_PATTERN``: bit ``j`` is element ``j``,
+1 meaning ``s`` = -1; ``n`` = length field + 1) and a sync index ``j`` (0 to ``n`` - 1).
+At tone 0 of every sync symbol the line takes element ``j``, and when that symbol is
+counted ``j`` advances by one modulo ``n``. The index runs on across windows. A write to
+``SYNC_INDEX`` is held as a pending load and takes effect at the next sync symbol's tone
+0, which then uses the loaded index. After ``rst_n`` the index is 0 and the line is not
+*aligned*; a load makes it aligned. A window's Hlog is valid only if every sync symbol of
+the window was taken while the line was aligned (``sync_ok``).
+
+Report formats
+~~~~~~~~~~~~~~
+
+When a window closes the block reads the window's 512 group words and computes, for each
+group, with ``n_ds``, ``n_q`` and ``n_s`` the window's counts of data-and-sync, quiet and
+sync symbols:
+
+#. the means, rounded half up, with 8 fraction bits:
+
+   * ``mN = floor(noise * 2^8 / (8*n_ds) + 1/2)``
+   * ``mQ = floor(quiet * 2^8 / (8*n_q) + 1/2)``
+   * ``aI = floor(|cI| * 2^8 / n_s + 1/2)`` and ``aQ`` likewise;
+     channel power ``mH = aI*aI + aQ*aQ`` (16 fraction bits, below 2^63)
+
+#. the base-2 logarithm of each of ``mN``, ``mQ`` and ``mH`` by the log2 unit (below);
+#. the codes, for a log value ``L`` of a mean with ``F`` fraction bits (8 for ``mN`` and
+   ``mQ``, 16 for ``mH``):
+
+   ``X = OFFSET * 2^24 - K*L + K*F*2^16`` and ``code = floor((X + 2^27) / 2^28)``
+
+   with ``K`` = 24,660 for SNR and QLN (2 x 10 log10 2 in units of 2^-12) and 123,302 for
+   Hlog (10 x 10 log10 2 in units of 2^-12). ``OFFSET`` is the line's signed 16-bit
+   offset register in units of 1/16 code step, copied when the report starts.
+   The code is clamped to 0 .. 254 (SNR, QLN) or 0 .. 1,022 (Hlog). A mean of zero gives
+   the top code (254 or 1,022).
+
+The codes follow G.9701: SNR = -32 + code/2 dB, QLN = -23 - code/2 dBm/Hz,
+Hlog = 6 - code/10 dB. The offsets carry the line's reference levels:
+``SNR_OFFSET = 32 x (ref + 32)`` where ``ref`` is the signal reference power in dB per
+LSB squared, ``QLN_OFFSET = 32 x (-23 - ref)`` where ``ref`` is the dBm/Hz of one LSB
+squared, and ``HLOG_OFFSET = 160 x (6 - ref)`` where ``ref`` is the dB of one LSB squared
+of channel power.
+
+"No measurement" is code 255 for SNR and QLN and 1,023 for Hlog. It is given
+
+* for SNR when ``n_ds`` is 0, for QLN when ``n_q`` is 0, and for Hlog when ``n_s`` is 0
+  or the window's ``sync_ok`` is clear,
+* for all three when the window is damaged, and
+* for all three, with the group's overrun flag, when the word read no longer belongs to
+  the window (its epoch bit differs) or the group was read after a later close of the
+  same line (below).
+
+Log2 unit
+~~~~~~~~~
+
+For a 64-bit unsigned ``x`` above zero, let ``e`` be the position of its leading one
+(0 to 63) and ``m = x << (63 - e)`` (64 bits). With ``i = m[62:57]`` and
+``f = m[56:47]``,
+
+``L = e * 2^16 + T[i] + floor(((T[i+1] - T[i]) * f + 512) / 1024)``
+
+where ``T[i] = floor(log2(1 + i/64) * 2^16 + 1/2)`` for ``i`` = 0 to 64:
+
+.. code-block:: text
+
+   T[ 0.. 7] =     0  1466  2909  4331  5732  7112  8473  9814
+   T[ 8..15] = 11136 12440 13727 14996 16248 17484 18704 19909
+   T[16..23] = 21098 22272 23433 24579 25711 26830 27936 29029
+   T[24..31] = 30109 31178 32234 33279 34312 35334 36346 37346
+   T[32..39] = 38336 39316 40286 41246 42196 43137 44068 44990
+   T[40..47] = 45904 46809 47705 48593 49472 50344 51207 52063
+   T[48..55] = 52911 53751 54584 55410 56229 57040 57845 58643
+   T[56..63] = 59434 60219 60997 61769 62534 63294 64047 64794
+   T[64]     = 65536
+
+Report stream
+-------------
+
+Each closed window gives one packet of 514 beats, unless the window was replaced while
+waiting (below). ``rpt_tlast`` marks the last group beat. ``rpt_tdata``, ``rpt_tvalid``
+and ``rpt_tlast`` follow AXI4-Stream: once ``rpt_tvalid`` is high, it and the data stay
+until a cycle with ``rpt_tready`` high. Only ``rst_n`` can drop a beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0 (header)
+     - [1:0]
+     - Line
+   * -
+     - [2]
+     - ``sync_ok`` of the window
+   * -
+     - [3]
+     - Damaged window
+   * -
+     - [15:4]
+     - Zero
+   * -
+     - [31:16]
+     - Window number (the line's closed windows since ``rst_n``, from 0, modulo 2^16)
+   * - 1 (header)
+     - [9:0]
+     - ``n_ds``, data-and-sync symbols
+   * -
+     - [19:10]
+     - ``n_q``, quiet symbols
+   * -
+     - [29:20]
+     - ``n_s``, sync symbols
+   * -
+     - [31:30]
+     - Zero
+   * - 2 + g (group g, 0 to 511)
+     - [7:0]
+     - SNR code
+   * -
+     - [15:8]
+     - QLN code
+   * -
+     - [25:16]
+     - Hlog code
+   * -
+     - [26]
+     - Overrun: the group's word was lost
+   * -
+     - [31:27]
+     - Zero
+
+Reports are sent one at a time. Each line holds at most one waiting report. When several
+lines wait, the engine starts the next line after the last one started, in round-robin
+order. Counts, window number, flags and the three offsets are copied when a report
+starts.
+
+* A close while the same line's previous report is waiting replaces it: the waiting
+  window sends no packet and ``OVERRUN`` of the line rises by one.
+* A close while the same line's report is being read marks every group of that report
+  not yet read as no measurement with the overrun flag, since one epoch bit cannot tell
+  window w from window w + 2. The new window's report waits.
+* Every group beat with the overrun flag raises ``OVERRUN`` of its line by one.
+
+With ``rpt_tready`` high the last beat of every report is sent within 8,192 cycles of
+its window's close.
+
+Registers
+---------
+
+AXI4-Lite on ``axil_clk``. Addresses are byte addresses of 32-bit words. Every access
+gets an OKAY response. Reads of unmapped addresses and of lines at or above ``LINES``
+return 0, and writes to them are ignored. Write strobes select bytes. A write and a read
+of the same register accepted in the same cycle: the read returns the value from before
+the write.
+
+Global registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x50534E52
+     - Block identifier
+   * - 0x004
+     - ``PARAMS``
+     - RO
+     - ``LINES``
+     - [2:0] ``LINES``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] initialisation done, [1] compute domain in reset
+   * - 0x00C
+     - ``DROPPED``
+     - RO
+     - 0
+     - [15:0] dropped tones, saturating
+   * - 0x010
+     - ``CUT``
+     - RO
+     - 0
+     - [15:0] symbols cut short, saturating
+
+Line registers at 0x100 + 0x20 x line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``LINE_CTRL``
+     - RW
+     - 0
+     - [0] enable
+   * - 0x04
+     - ``WINDOW``
+     - RW
+     - 1
+     - [9:0] window length in symbols (0 acts as 1)
+   * - 0x08
+     - ``SYNC_PATTERN``
+     - RW
+     - 0
+     - [15:0] elements, [19:16] length - 1
+   * - 0x0C
+     - ``SYNC_INDEX``
+     - RW
+     - 0
+     - Write [3:0]: index to load at the next sync symbol (a write with ``wstrb[0]``
+       set makes the load). Read: [3:0] current index, [8] aligned, [9] load pending
+   * - 0x10
+     - ``SNR_OFFSET``
+     - RW
+     - 0
+     - [15:0] signed, 1/16 code step
+   * - 0x14
+     - ``QLN_OFFSET``
+     - RW
+     - 0
+     - [15:0] signed, 1/16 code step
+   * - 0x18
+     - ``HLOG_OFFSET``
+     - RW
+     - 0
+     - [15:0] signed, 1/16 code step
+   * - 0x1C
+     - ``LINE_STATUS``
+     - RO
+     - 0
+     - [15:0] ``OVERRUN`` count, saturating; [31:16] closed windows since ``rst_n``
+
+Configuration lives in the AXI4-Lite domain. ``DROPPED``, ``CUT``, ``STATUS``, the
+current sync index, aligned and pending bits and ``LINE_STATUS`` are compute-domain
+state read over synchronous paths.
+
+When a configuration write takes effect:
+
+* ``LINE_CTRL`` at the line's next tone 0; a symbol already started completes. A line
+  disabled in mid-window keeps its window open and resumes it when enabled again.
+* ``WINDOW`` at the line's next window start.
+* ``SYNC_PATTERN`` at the line's next sync symbol.
+* ``SYNC_INDEX`` at the line's next sync symbol (a second write before then replaces
+  the pending value).
+* Offsets at the next report start.
+
+Resets
+------
+
+Both resets are active low. Each is sampled by a two-stage synchronizer of plain
+flip-flops in its own domain, so the internal reset both asserts and releases on a clock
+edge, two edges after the port changes. Every flip-flop has a synchronous reset, and
+every clock gate is open while its domain is in reset. With ``scan_mode`` high the
+synchronizers are bypassed. Both clocks must run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Own domain
+     - Other domain
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Lines, windows, epochs, sync indices and counters cleared; any report dropped at
+       once (``rpt_tvalid`` low); after release every bank word is written to zero
+       (256 cycles) before tone 0 is accepted
+     - Configuration kept; compute-domain status reads as its reset value and
+       ``STATUS`` [1] reads 1 during the reset
+   * - ``axil_rst_n``
+     - 4 ``axil_clk`` cycles
+     - Registers to reset values, AXI4-Lite handshakes dropped
+     - Lines become disabled at their next tone 0; an open window stays open; a report
+       in progress keeps its copied offsets
+
+During ``rst_n`` and the initialisation after it, tones are dropped; tones that arrive
+after the internal reset releases are counted in ``DROPPED``. During ``axil_rst_n`` the
+slave asserts no ``ready`` and no ``valid``; a request that the master holds across the
+release is accepted once the internal reset has released. A pending ``SYNC_INDEX`` load
+is lost with ``rst_n``.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Initialisation, accumulator and report read on one bank in one cycle
+     - Initialisation first, then the accumulator, then the report read, which waits for
+       a free slot
+   * - Accumulator read and write-back on one bank in one cycle
+     - Only possible after a cut symbol: the write wins, and the window is already damaged
+   * - AXI4-Lite write and read of one register in one cycle
+     - The read returns the old value
+   * - Configuration write in mid-window or mid-report
+     - As listed under registers
+   * - A close while the line's report waits or runs
+     - As listed under report stream
+   * - Tones for a line at or above ``LINES``, tones during initialisation, tones out of
+       order
+     - Dropped and counted
+   * - Tone 0 while the current symbol is unfinished
+     - The current symbol is cut short and its window damaged
