@@ -1,0 +1,185 @@
+// Window, epoch and sync-index state of one line.
+module line_control (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start_event,
+  input  logic        count_event,
+  input  logic        cut_event,
+  input  logic [1:0]  event_type,
+  input  logic [9:0]  cfg_window_len,
+  input  logic [15:0] cfg_sync_pattern,
+  input  logic [3:0]  cfg_sync_length,
+  input  logic        cfg_sync_load,
+  input  logic [3:0]  cfg_sync_load_index,
+  output logic        epoch,
+  output logic        symbol_element,
+  output logic        close_valid,
+  output logic [15:0] close_window,
+  output logic [9:0]  close_n_ds,
+  output logic [9:0]  close_n_q,
+  output logic [9:0]  close_n_s,
+  output logic        close_epoch,
+  output logic        close_sync_ok,
+  output logic        close_damaged,
+  output logic [3:0]  sync_index,
+  output logic        sync_aligned,
+  output logic        sync_pending,
+  output logic [15:0] window_count
+);
+
+  localparam logic [1:0] TYPE_SYNC = 2'd1;
+  localparam logic [1:0] TYPE_QUIET = 2'd2;
+
+  logic       load_previous;
+  logic       load_event;
+  logic       window_open;
+  logic [9:0] window_length;
+  logic [9:0] symbol_count;
+  logic [9:0] n_ds;
+  logic [9:0] n_q;
+  logic [9:0] n_s;
+  logic       sync_ok;
+  logic       damaged;
+  logic [3:0] pending_index;
+  logic [3:0] index_after;
+  logic       is_sync;
+  logic       is_quiet;
+  logic       opening;
+  logic       sync_start;
+  logic [3:0] index_taken;
+  logic       aligned_taken;
+  logic [9:0] symbol_count_next;
+  logic [9:0] n_ds_next;
+  logic [9:0] n_q_next;
+  logic [9:0] n_s_next;
+  logic       closing;
+
+  // SYNC INDEX LOAD EVENT
+  // The previous level is kept through reset: a strobe that began during reset makes no event after it,
+  // and one that begins in the first cycle after release makes exactly one.
+  always_ff @(posedge clk) begin
+    load_previous <= cfg_sync_load;
+  end
+
+  assign load_event = cfg_sync_load && !load_previous;
+
+  // EVENT DECODE
+  assign is_sync = event_type == TYPE_SYNC;
+  assign is_quiet = event_type == TYPE_QUIET;
+  assign opening = start_event && !window_open;
+  assign sync_start = start_event && is_sync;
+  assign index_taken = sync_pending ? pending_index : sync_index;
+  assign aligned_taken = sync_aligned || sync_pending;
+
+  // COUNTS WITH THE SYMBOL JUST COUNTED
+  assign symbol_count_next = symbol_count + 10'd1;
+  assign n_ds_next = n_ds + 10'(!is_quiet);
+  assign n_q_next = n_q + 10'(is_quiet);
+  assign n_s_next = n_s + 10'(is_sync);
+  assign closing = count_event && symbol_count_next >= window_length;
+
+  // WINDOW
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_open <= 1'b0;
+      window_length <= 10'd1;
+      symbol_count <= '0;
+      n_ds <= '0;
+      n_q <= '0;
+      n_s <= '0;
+      sync_ok <= 1'b1;
+      damaged <= 1'b0;
+      epoch <= 1'b0;
+      window_count <= '0;
+    end else begin
+      if (opening) begin
+        window_open <= 1'b1;
+        window_length <= cfg_window_len == 10'd0 ? 10'd1 : cfg_window_len;
+      end
+      if (sync_start && !aligned_taken) begin
+        sync_ok <= 1'b0;
+      end
+      if (cut_event) begin
+        damaged <= 1'b1;
+      end
+      if (closing) begin
+        window_open <= 1'b0;
+        symbol_count <= '0;
+        n_ds <= '0;
+        n_q <= '0;
+        n_s <= '0;
+        sync_ok <= 1'b1;
+        damaged <= 1'b0;
+        epoch <= !epoch;
+        window_count <= window_count + 16'd1;
+      end else if (count_event) begin
+        symbol_count <= symbol_count_next;
+        n_ds <= n_ds_next;
+        n_q <= n_q_next;
+        n_s <= n_s_next;
+      end
+    end
+  end
+
+  // CLOSE RECORD
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_valid <= 1'b0;
+      close_window <= '0;
+      close_n_ds <= '0;
+      close_n_q <= '0;
+      close_n_s <= '0;
+      close_epoch <= 1'b0;
+      close_sync_ok <= 1'b0;
+      close_damaged <= 1'b0;
+    end else begin
+      close_valid <= closing;
+      if (closing) begin
+        close_window <= window_count;
+        close_n_ds <= n_ds_next;
+        close_n_q <= n_q_next;
+        close_n_s <= n_s_next;
+        close_epoch <= epoch;
+        close_sync_ok <= sync_ok;
+        close_damaged <= damaged;
+      end
+    end
+  end
+
+  // SYNC INDEX
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sync_index <= '0;
+      sync_aligned <= 1'b0;
+      sync_pending <= 1'b0;
+      pending_index <= '0;
+      index_after <= '0;
+      symbol_element <= 1'b0;
+    end else begin
+      if (load_event) begin
+        sync_pending <= 1'b1;
+        pending_index <= cfg_sync_load_index;
+      end else if (sync_start) begin
+        sync_pending <= 1'b0;
+      end
+      if (sync_start) begin
+        sync_index <= index_taken;
+        sync_aligned <= aligned_taken;
+        index_after <= index_taken >= cfg_sync_length ? 4'd0 : index_taken + 4'd1;
+        symbol_element <= cfg_sync_pattern[index_taken];
+      end else if (count_event && is_sync) begin
+        sync_index <= index_after;
+      end
+    end
+  end
+
+  // ASSERTIONS
+  // Each configuration-domain strobe (two clk edges long) makes exactly one load event.
+  assert property (@(posedge clk) disable iff (rst) $rose(cfg_sync_load) |-> load_event)
+    else $error("sync index strobe made no load event");
+  assert property (@(posedge clk) disable iff (rst) $rose(cfg_sync_load) |=> load_event == 1'b0)
+    else $error("sync index strobe made a second load event");
+  assert property (@(posedge clk) disable iff (rst) load_event |-> $rose(cfg_sync_load))
+    else $error("sync index load event without a new strobe");
+
+endmodule
