@@ -163,13 +163,23 @@ module bank_pair (
   end
 
   // ASSERTIONS
+  // The checks start with the first reset. Only the assertions read this register, so synthesis drops it,
+  // and its start value holds also in simulations that start every other register at random.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_check
     assert property (@(posedge clk) disable iff (rst)
-                     write_here[bank] |-> $past(read_here[bank], WRITE_DISTANCE)
-                                          && $past(group_read_address, WRITE_DISTANCE) == group_write_address)
+                     checks_armed && write_here[bank] |-> $past(read_here[bank], WRITE_DISTANCE)
+                                                          && $past(group_read_address, WRITE_DISTANCE) == group_write_address)
       else $error("write-back to bank %0d not %0d cycles after its read", bank, WRITE_DISTANCE);
     assert property (@(posedge clk) disable iff (rst)
-                     read_here[bank] && write_here[bank] |-> group_read_flush)
+                     checks_armed && read_here[bank] && write_here[bank] |-> group_read_flush)
       else $error("group read and write on bank %0d in one cycle without a cut", bank);
   end
 

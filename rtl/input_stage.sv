@@ -9,38 +9,39 @@ module input_stage (
   output logic [33:0] power
 );
 
-  logic signed [16:0] error_i;
-  logic signed [16:0] error_q;
-  logic signed [8:0]  high_i;
-  logic signed [8:0]  high_q;
-  logic signed [8:0]  low_i;
-  logic signed [8:0]  low_q;
-  logic [16:0]        high_square_i;
-  logic [16:0]        high_square_q;
-  logic signed [17:0] cross_i;
-  logic signed [17:0] cross_q;
-  logic [15:0]        low_square_i;
-  logic [15:0]        low_square_q;
-  logic [33:0]        power_sum;
+  logic [16:0] forward_i;
+  logic [16:0] forward_q;
+  logic [15:0] backward_i;
+  logic [15:0] backward_q;
+  logic [15:0] magnitude_i;
+  logic [15:0] magnitude_q;
+  logic [15:0] high_square_i;
+  logic [15:0] high_square_q;
+  logic [15:0] cross_i;
+  logic [15:0] cross_q;
+  logic [15:0] low_square_i;
+  logic [15:0] low_square_q;
+  logic [33:0] power_sum;
 
-  // STAGE 1: ERROR VECTOR
+  // STAGE 1: ERROR MAGNITUDE
+  // Both differences are formed at once and the non-negative one is kept, so |e| fits 16 bits.
+  assign forward_i = {rx_i[15], rx_i} - {dec_i[15], dec_i};
+  assign forward_q = {rx_q[15], rx_q} - {dec_q[15], dec_q};
+  assign backward_i = dec_i - rx_i;
+  assign backward_q = dec_q - rx_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      error_i <= '0;
-      error_q <= '0;
+      magnitude_i <= '0;
+      magnitude_q <= '0;
     end else begin
-      error_i <= $signed({rx_i[15], rx_i}) - $signed({dec_i[15], dec_i});
-      error_q <= $signed({rx_q[15], rx_q}) - $signed({dec_q[15], dec_q});
+      magnitude_i <= forward_i[16] ? backward_i : forward_i[15:0];
+      magnitude_q <= forward_q[16] ? backward_q : forward_q[15:0];
     end
   end
 
   // STAGE 2: PARTIAL SQUARES
-  // With e = h * 2^8 + l (h signed, l unsigned), e^2 = h^2 * 2^16 + h * l * 2^9 + l^2.
-  assign high_i = error_i[16:8];
-  assign high_q = error_q[16:8];
-  assign low_i = $signed({1'b0, error_i[7:0]});
-  assign low_q = $signed({1'b0, error_q[7:0]});
-
+  // With |e| = h * 2^8 + l, e^2 = h^2 * 2^16 + h * l * 2^9 + l^2.
   always_ff @(posedge clk) begin
     if (rst) begin
       high_square_i <= '0;
@@ -50,20 +51,20 @@ module input_stage (
       low_square_i <= '0;
       low_square_q <= '0;
     end else begin
-      high_square_i <= 17'(high_i * high_i);
-      high_square_q <= 17'(high_q * high_q);
-      cross_i <= high_i * low_i;
-      cross_q <= high_q * low_q;
-      low_square_i <= 16'(low_i * low_i);
-      low_square_q <= 16'(low_q * low_q);
+      high_square_i <= magnitude_i[15:8] * magnitude_i[15:8];
+      high_square_q <= magnitude_q[15:8] * magnitude_q[15:8];
+      cross_i <= magnitude_i[15:8] * magnitude_i[7:0];
+      cross_q <= magnitude_q[15:8] * magnitude_q[7:0];
+      low_square_i <= magnitude_i[7:0] * magnitude_i[7:0];
+      low_square_q <= magnitude_q[7:0] * magnitude_q[7:0];
     end
   end
 
   // STAGE 3: POWER
-  assign power_sum = {1'b0, high_square_i, 16'b0}
-                   + {1'b0, high_square_q, 16'b0}
-                   + 34'(cross_i <<< 9)
-                   + 34'(cross_q <<< 9)
+  assign power_sum = {2'b0, high_square_i, 16'b0}
+                   + {2'b0, high_square_q, 16'b0}
+                   + {9'b0, cross_i, 9'b0}
+                   + {9'b0, cross_q, 9'b0}
                    + {18'b0, low_square_i}
                    + {18'b0, low_square_q};
 

@@ -33,8 +33,8 @@ module line_control (
   logic       load_previous;
   logic       load_event;
   logic       window_open;
-  logic [9:0] window_length;
-  logic [9:0] symbol_count;
+  logic [9:0] symbols_left;
+  logic       final_symbol;
   logic [9:0] n_ds;
   logic [9:0] n_q;
   logic [9:0] n_s;
@@ -48,7 +48,6 @@ module line_control (
   logic       sync_start;
   logic [3:0] index_taken;
   logic       aligned_taken;
-  logic [9:0] symbol_count_next;
   logic [9:0] n_ds_next;
   logic [9:0] n_q_next;
   logic [9:0] n_s_next;
@@ -72,18 +71,17 @@ module line_control (
   assign aligned_taken = sync_aligned || sync_pending;
 
   // COUNTS WITH THE SYMBOL JUST COUNTED
-  assign symbol_count_next = symbol_count + 10'd1;
   assign n_ds_next = n_ds + 10'(!is_quiet);
   assign n_q_next = n_q + 10'(is_quiet);
   assign n_s_next = n_s + 10'(is_sync);
-  assign closing = count_event && symbol_count_next >= window_length;
+  assign closing = count_event && final_symbol;
 
   // WINDOW
   always_ff @(posedge clk) begin
     if (rst) begin
       window_open <= 1'b0;
-      window_length <= 10'd1;
-      symbol_count <= '0;
+      symbols_left <= '0;
+      final_symbol <= 1'b1;
       n_ds <= '0;
       n_q <= '0;
       n_s <= '0;
@@ -92,9 +90,11 @@ module line_control (
       epoch <= 1'b0;
       window_count <= '0;
     end else begin
+      // A length of 0 acts as 1.
       if (opening) begin
         window_open <= 1'b1;
-        window_length <= cfg_window_len == 10'd0 ? 10'd1 : cfg_window_len;
+        symbols_left <= cfg_window_len == 10'd0 ? 10'd0 : cfg_window_len - 10'd1;
+        final_symbol <= cfg_window_len <= 10'd1;
       end
       if (sync_start && !aligned_taken) begin
         sync_ok <= 1'b0;
@@ -104,7 +104,6 @@ module line_control (
       end
       if (closing) begin
         window_open <= 1'b0;
-        symbol_count <= '0;
         n_ds <= '0;
         n_q <= '0;
         n_s <= '0;
@@ -113,7 +112,8 @@ module line_control (
         epoch <= !epoch;
         window_count <= window_count + 16'd1;
       end else if (count_event) begin
-        symbol_count <= symbol_count_next;
+        symbols_left <= symbols_left - 10'd1;
+        final_symbol <= symbols_left == 10'd1;
         n_ds <= n_ds_next;
         n_q <= n_q_next;
         n_s <= n_s_next;
@@ -174,12 +174,22 @@ module line_control (
   end
 
   // ASSERTIONS
+  // The checks start with the first reset. Only the assertions read this register, so synthesis drops it,
+  // and its start value holds also in simulations that start every other register at random.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Each configuration-domain strobe (two clk edges long) makes exactly one load event.
-  assert property (@(posedge clk) disable iff (rst) $rose(cfg_sync_load) |-> load_event)
+  assert property (@(posedge clk) disable iff (rst) checks_armed && $rose(cfg_sync_load) |-> load_event)
     else $error("sync index strobe made no load event");
-  assert property (@(posedge clk) disable iff (rst) $rose(cfg_sync_load) |=> load_event == 1'b0)
+  assert property (@(posedge clk) disable iff (rst) checks_armed && $rose(cfg_sync_load) |=> load_event == 1'b0)
     else $error("sync index strobe made a second load event");
-  assert property (@(posedge clk) disable iff (rst) load_event |-> $rose(cfg_sync_load))
+  assert property (@(posedge clk) disable iff (rst) checks_armed && load_event |-> $rose(cfg_sync_load))
     else $error("sync index load event without a new strobe");
 
 endmodule

@@ -51,6 +51,8 @@ module symbol_tracker #(
   logic        group_complete;
   logic        symbol_complete;
   logic [2:0]  drain_count;
+  logic        drop_to_count;
+  logic        cut_to_count;
 
   // ACTIVE LINES
   for (genvar line = 0; line < 4; line++) begin : g_line_enabled
@@ -90,15 +92,20 @@ module symbol_tracker #(
   end
 
   // DROPPED AND CUT COUNTERS
+  // The counters take the events one stage late, off the accept path.
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
+      drop_to_count <= 1'b0;
+      cut_to_count <= 1'b0;
       st_dropped <= '0;
       st_cut <= '0;
     end else begin
-      if (dropped && st_dropped != 16'hFFFF) begin
+      drop_to_count <= dropped;
+      cut_to_count <= cuts;
+      if (drop_to_count && st_dropped != 16'hFFFF) begin
         st_dropped <= st_dropped + 16'd1;
       end
-      if (cuts && st_cut != 16'hFFFF) begin
+      if (cut_to_count && st_cut != 16'hFFFF) begin
         st_cut <= st_cut + 16'd1;
       end
     end
