@@ -43,12 +43,19 @@ module bank_pair (
   logic [1:0][127:0]           macro_data;
 
   // INITIALISATION
+  // The active flag opens the bank clock, so it runs on the free clock; the address counts behind the gate.
   always_ff @(posedge clk) begin
     if (rst) begin
       init_active <= 1'b1;
-      init_address <= '0;
     end else if (init_active) begin
       init_active <= init_address != 8'hFF;
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    if (rst) begin
+      init_address <= '0;
+    end else if (init_active) begin
       init_address <= init_address + 8'd1;
     end
   end

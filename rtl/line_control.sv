@@ -1,6 +1,7 @@
 // Window, epoch and sync-index state of one line.
 module line_control (
   input  logic        clk,
+  input  logic        pipe_clk,
   input  logic        rst,
   input  logic        start_event,
   input  logic        count_event,
@@ -11,6 +12,7 @@ module line_control (
   input  logic [3:0]  cfg_sync_length,
   input  logic        cfg_sync_load,
   input  logic [3:0]  cfg_sync_load_index,
+  output logic        load_event,
   output logic        epoch,
   output logic        symbol_element,
   output logic        close_valid,
@@ -31,7 +33,6 @@ module line_control (
   localparam logic [1:0] TYPE_QUIET = 2'd2;
 
   logic       load_previous;
-  logic       load_event;
   logic       window_open;
   logic [9:0] symbols_left;
   logic       final_symbol;
@@ -54,6 +55,7 @@ module line_control (
   logic       closing;
 
   // SYNC INDEX LOAD EVENT
+  // The edge detection runs on the free clock, and the event opens the pipeline clock of the state below.
   // The previous level is kept through reset: a strobe that began during reset makes no event after it,
   // and one that begins in the first cycle after release makes exactly one.
   always_ff @(posedge clk) begin
@@ -77,7 +79,7 @@ module line_control (
   assign closing = count_event && final_symbol;
 
   // WINDOW
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       window_open <= 1'b0;
       symbols_left <= '0;
@@ -122,7 +124,7 @@ module line_control (
   end
 
   // CLOSE RECORD
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       close_valid <= 1'b0;
       close_window <= '0;
@@ -147,7 +149,7 @@ module line_control (
   end
 
   // SYNC INDEX
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       sync_index <= '0;
       sync_aligned <= 1'b0;

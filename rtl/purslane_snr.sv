@@ -94,6 +94,7 @@ module purslane_snr #(
   logic [LINES-1:0] start_event;
   logic [LINES-1:0] count_event;
   logic [LINES-1:0] cut_event;
+  logic [LINES-1:0] load_event;
   logic [LINES-1:0] line_epoch;
   logic [LINES-1:0] line_element;
 
@@ -194,6 +195,7 @@ module purslane_snr #(
     .pipe_clk           (pipe_clk),
     .rst                (rst),
     .init_done          (st_init_done),
+    .load_event         (load_event),
     .cfg_enable         (cfg_enable),
     .tone_valid_q       (tone_valid_q),
     .tone_line_q        (tone_line_q),
@@ -297,6 +299,7 @@ module purslane_snr #(
 
     line_control u_line_control (
       .clk                 (clk),
+      .pipe_clk            (pipe_clk),
       .rst                 (rst),
       .start_event         (start_event[line]),
       .count_event         (count_event[line]),
@@ -307,6 +310,7 @@ module purslane_snr #(
       .cfg_sync_length     (cfg_sync_length[line]),
       .cfg_sync_load       (cfg_sync_load[line]),
       .cfg_sync_load_index (cfg_sync_load_index[line]),
+      .load_event          (load_event[line]),
       .epoch               (line_epoch[line]),
       .symbol_element      (line_element[line]),
       .close_valid         (close_valid[line]),
@@ -355,6 +359,7 @@ module purslane_snr #(
   ) u_report_read_port (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .rpt_rd_valid      (rpt_rd_valid),
     .rpt_rd_line       (rpt_rd_line),
     .rpt_rd_group      (rpt_rd_group),

@@ -5,6 +5,7 @@ module report_read_port #(
 ) (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         scan_en,
   input  logic                         rpt_rd_valid,
   input  logic [1:0]                   rpt_rd_line,
   input  logic [8:0]                   rpt_rd_group,
@@ -21,6 +22,7 @@ module report_read_port #(
   // The banks return read data in the capture registers one cycle before the port does.
   localparam int CAPTURE_DELAY = LATENCY - 1;
 
+  logic                         read_clk;
   logic [3:0]                   ready_of_line;
   logic                         taken;
   logic [CAPTURE_DELAY-1:0]     flight_valid;
@@ -47,10 +49,25 @@ module report_read_port #(
   always_ff @(posedge clk) begin
     if (rst) begin
       flight_valid <= '0;
+      rpt_rd_data_valid <= 1'b0;
+    end else begin
+      flight_valid <= {flight_valid[CAPTURE_DELAY-2:0], taken};
+      rpt_rd_data_valid <= flight_valid[CAPTURE_DELAY-1];
+    end
+  end
+
+  clock_gate u_cg_report_read (
+    .clk         (clk),
+    .enable      (rst || taken || |flight_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
       flight_line <= '0;
       flight_bank <= '0;
     end else begin
-      flight_valid <= {flight_valid[CAPTURE_DELAY-2:0], taken};
       flight_line <= {flight_line[CAPTURE_DELAY-2:0], rpt_rd_line};
       flight_bank <= {flight_bank[CAPTURE_DELAY-2:0], rpt_rd_group[0]};
     end
@@ -66,12 +83,10 @@ module report_read_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (rst) begin
-      rpt_rd_data_valid <= 1'b0;
       rpt_rd_data <= '0;
     end else begin
-      rpt_rd_data_valid <= flight_valid[CAPTURE_DELAY-1];
       if (flight_valid[CAPTURE_DELAY-1]) begin
         rpt_rd_data <= selected;
       end

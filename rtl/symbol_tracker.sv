@@ -6,6 +6,7 @@ module symbol_tracker #(
   input  logic             pipe_clk,
   input  logic             rst,
   input  logic             init_done,
+  input  logic [LINES-1:0] load_event,
   input  logic [LINES-1:0] cfg_enable,
   input  logic             tone_valid_q,
   input  logic [1:0]       tone_line_q,
@@ -170,6 +171,7 @@ module symbol_tracker #(
     end
   end
 
-  assign pipe_enable = rst || tone_valid_q || drain_count != 3'd0;
+  // Line control shares this clock, so a sync index load opens it too.
+  assign pipe_enable = rst || tone_valid_q || drain_count != 3'd0 || |load_event;
 
 endmodule
