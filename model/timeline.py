@@ -35,17 +35,19 @@ class Timing:
     axil_release: int
 
 
-# The report reads early and the block takes resets and writes early.
+# The report reads early, writes act early, and resets act late, so a write crossing a
+# reset lands before it.
 EARLY = Timing("early", report_start=1, read_period=4, latency=4, capacity=64,
                start_after_output=False, random_ready_period=1, writeback_delay=24,
-               axi_latency=4, poll=4, reset_assert=-4, reset_release=-1, init_cycles=256,
-               axil_assert=-3, axil_release=-2)
+               axi_latency=4, poll=4, reset_assert=3, reset_release=4, init_cycles=300,
+               axil_assert=6, axil_release=6)
 
-# The report reads late and its words are overwritten early; resets and writes act late.
+# The report reads late and its words are overwritten early; writes act late and
+# resets early.
 LATE = Timing("late", report_start=8, read_period=6, latency=48, capacity=16,
               start_after_output=True, random_ready_period=3, writeback_delay=2,
-              axi_latency=40, poll=64, reset_assert=3, reset_release=4, init_cycles=300,
-              axil_assert=4, axil_release=4)
+              axi_latency=40, poll=64, reset_assert=-4, reset_release=-1, init_cycles=256,
+              axil_assert=-3, axil_release=-2)
 
 COUNT_FIELDS = {REG_DROPPED: ((0, 16),), REG_CUT: ((0, 16),)}
 LINE_COUNT_FIELDS = {SYNC_INDEX: ((0, 4),), LINE_STATUS: ((0, 16), (16, 16))}
