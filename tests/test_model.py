@@ -1,0 +1,359 @@
+import filecmp
+import math
+import os
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import cases  # noqa: E402
+import purslane_model as model  # noqa: E402
+import stimulus  # noqa: E402
+from purslane_model import (DATA, HLOG_NONE, HLOG_TOP, K_HLOG, K_SNR, LINE_CTRL,  # noqa: E402
+                            LINE_STATUS, OVERRUN_BEAT, QUIET, SNR_NONE, SNR_TOP, SUM_MAX,
+                            SYNC, SYNC_INDEX, SYNC_PATTERN, WINDOW, Purslane, line_register)
+
+
+# HELPERS
+
+class Report:
+    def __init__(self, n_ds=1, n_q=1, n_s=1, sync_ok=1, damaged=0):
+        self.line = 0
+        self.number = 0
+        self.n_ds = n_ds
+        self.n_q = n_q
+        self.n_s = n_s
+        self.sync_ok = sync_ok
+        self.damaged = damaged
+
+
+def ready_model(lines=4):
+    block = Purslane(lines)
+    block.compute_release(0)
+    block.init_complete(0)
+    return block
+
+
+def send_symbol(block, line, kind, tones, sequence=0, time=0, count=4096):
+    closed = None
+    for index, (rx_i, rx_q, dec_i, dec_q) in enumerate(tones):
+        if index == count:
+            break
+        result = block.tone(time + index, sequence + index, line, index, kind,
+                            rx_i, rx_q, dec_i, dec_q)
+        closed = result or closed
+    return closed
+
+
+def mode_tones(kind, mode, seed=7, elem=0):
+    return stimulus.symbol_tones(kind, elem, mode, 4, 8192, seed, 4096)
+
+
+# LOG2 UNIT
+
+def check_log2():
+    assert model.log2_unit(1) == 0
+    assert model.log2_unit(2) == 1 << 16
+    for power in range(64):
+        assert model.log2_unit(1 << power) == power << 16
+    for index in range(64):
+        start = (64 + index) << 57
+        assert model.log2_unit(start) == (63 << 16) + model.LOG2_TABLE[index]
+        middle = start | 1 << 56
+        low = model.LOG2_TABLE[index]
+        high = model.LOG2_TABLE[index + 1]
+        assert model.log2_unit(middle) == (63 << 16) + low + ((high - low) * 512 + 512) // 1024
+        for value in (start, middle, start + (1 << 57) - 1):
+            assert abs(model.log2_unit(value) - math.log2(value) * 65536) <= 4
+    assert model.log2_unit((1 << 64) - 1) == (64 << 16) - 1
+
+
+def check_log2_table():
+    model.check_log2_table()
+
+
+def test_log2():
+    check_log2()
+
+
+def test_log2_table_matches_specification():
+    check_log2_table()
+
+
+def test_log2_catches_truncated_interpolation(monkeypatch):
+    def truncating(value, table=model.LOG2_TABLE):
+        leading = value.bit_length() - 1
+        mantissa = value << (63 - leading)
+        index = (mantissa >> 57) & 0x3F
+        fraction = (mantissa >> 47) & 0x3FF
+        return (leading << 16) + table[index] + (((table[index + 1] - table[index]) * fraction) >> 10)
+
+    monkeypatch.setattr(model, "log2_unit", truncating)
+    with pytest.raises(AssertionError):
+        check_log2()
+
+
+def test_log2_table_check_catches_a_wrong_entry(monkeypatch):
+    wrong = list(model.LOG2_TABLE)
+    wrong[17] += 1
+    monkeypatch.setattr(model, "LOG2_TABLE", tuple(wrong))
+    with pytest.raises(AssertionError):
+        check_log2_table()
+
+
+# DIVIDER
+
+def check_rounding():
+    assert model.divide_half_up(3, 2) == 2
+    assert model.divide_half_up(5, 2) == 3
+    assert model.divide_half_up(1, 4) == 0
+    assert model.divide_half_up(3, 4) == 1
+    assert model.divide_half_up(0, 7) == 0
+    assert model.mean_power(1, 64) == 1
+    assert model.mean_power(3, 64) == 2
+    assert model.mean_power(SUM_MAX, 1) == (SUM_MAX << 5)
+    assert model.mean_channel(1, 512) == 1
+    assert model.mean_channel(-1, 512) == 1
+    assert model.mean_channel(-3, 512) == 2
+    assert model.mean_channel(-(1 << 23), 1) == 1 << 31
+
+
+def test_rounding_half_up():
+    check_rounding()
+
+
+def test_rounding_catches_truncation(monkeypatch):
+    monkeypatch.setattr(model, "divide_half_up", lambda numerator, divisor: numerator // divisor)
+    with pytest.raises(AssertionError):
+        check_rounding()
+
+
+# FORMATTERS
+
+def check_formats():
+    assert model.format_code(0, 8, 0, K_SNR, SNR_TOP) == SNR_TOP
+    assert model.format_code(0, 16, -32768, K_HLOG, HLOG_TOP) == HLOG_TOP
+    assert model.format_code(1 << 40, 8, 0, K_SNR, SNR_TOP) == 0
+    assert model.format_code(1, 8, 32767, K_SNR, SNR_TOP) == SNR_TOP
+    assert model.format_code(1, 16, 32767, K_HLOG, HLOG_TOP) == HLOG_TOP
+    # a mean of exactly 1 (256 with 8 fraction bits) gives OFFSET / 16
+    assert model.format_code(256, 8, 100 * 16, K_SNR, SNR_TOP) == 100
+    assert model.format_code(1 << 16, 16, 500 * 16, K_HLOG, HLOG_TOP) == 500
+    # doubling the mean costs 3.01 dB: 6 SNR steps and 30 Hlog steps
+    assert model.format_code(512, 8, 100 * 16, K_SNR, SNR_TOP) == 94
+    assert model.format_code(1 << 17, 16, 500 * 16, K_HLOG, HLOG_TOP) == 470
+
+    word = (1000, 1000, 100, 100)
+    assert model.group_codes(word, Report(n_ds=0), (0, 0, 0))[0] == SNR_NONE
+    assert model.group_codes(word, Report(n_q=0), (0, 0, 0))[1] == SNR_NONE
+    assert model.group_codes(word, Report(n_s=0), (0, 0, 0))[2] == HLOG_NONE
+    assert model.group_codes(word, Report(sync_ok=0), (0, 0, 0))[2] == HLOG_NONE
+    assert model.group_codes(word, Report(damaged=1), (0, 0, 0)) == (SNR_NONE, SNR_NONE, HLOG_NONE)
+    assert model.group_beat(word, Report(damaged=1), (0, 0, 0)) == model.NO_MEASUREMENT
+    assert OVERRUN_BEAT == 0x07FFFFFF
+
+
+def test_formats():
+    check_formats()
+
+
+def test_formats_catch_a_missing_clamp(monkeypatch):
+    unclamped = lambda mean, bits, offset, scale, top: (
+        (top, "zero mean") if mean == 0 else (model.raw_code(mean, bits, offset, scale), "raw"))
+    monkeypatch.setattr(model, "format_outcome", unclamped)
+    with pytest.raises(AssertionError):
+        check_formats()
+
+
+def test_formats_catch_a_wrong_zero_mean(monkeypatch):
+    original = model.format_outcome
+    monkeypatch.setattr(model, "format_outcome",
+                        lambda mean, *rest: original(max(mean, 1), *rest))
+    with pytest.raises(AssertionError):
+        check_formats()
+
+
+# SATURATION
+
+def check_saturation():
+    block = ready_model()
+    block.config.enable[0] = 1
+    block.config.window[0] = 3
+    send_symbol(block, 0, DATA, mode_tones(DATA, 1))
+    assert block.lines[0].bank[5][1] == 8 * 2 * 65535 * 65535
+    send_symbol(block, 0, QUIET, mode_tones(QUIET, 1))
+    send_symbol(block, 0, DATA, mode_tones(DATA, 1))
+    assert all(word[1] == SUM_MAX for word in block.lines[0].bank)
+    assert all(word[2] == 8 * 2 * 65535 * 65535 for word in block.lines[0].bank)
+
+    assert model.sat24(model.CHANNEL_MAX + 1) == model.CHANNEL_MAX
+    assert model.sat24(model.CHANNEL_MIN - 32768) == model.CHANNEL_MIN
+    block = ready_model()
+    for line in (0, 1):
+        block.config.enable[line] = 1
+        block.config.window[line] = 300
+    for _ in range(257):
+        send_symbol(block, 0, SYNC, mode_tones(SYNC, 3, elem=0))
+        send_symbol(block, 1, SYNC, mode_tones(SYNC, 3, elem=1))
+    assert all(word[3] == model.CHANNEL_MAX and word[4] == model.CHANNEL_MAX
+               for word in block.lines[0].bank)
+    assert all(word[3] == model.CHANNEL_MIN and word[4] == model.CHANNEL_MIN
+               for word in block.lines[1].bank)
+
+
+def test_saturation():
+    check_saturation()
+
+
+def test_saturation_catches_a_missing_sat36(monkeypatch):
+    monkeypatch.setattr(model, "sat36", lambda value: value)
+    with pytest.raises(AssertionError):
+        check_saturation()
+
+
+def test_saturation_catches_a_missing_sat24(monkeypatch):
+    monkeypatch.setattr(model, "sat24", lambda value: value)
+    with pytest.raises(AssertionError):
+        check_saturation()
+
+
+# TONE DATA GENERATOR
+
+def check_generator():
+    state = 1
+    values = []
+    for _ in range(5):
+        state = stimulus.xorshift(state)
+        values.append(state)
+    assert values == [270369, 67634689, 2647435461, 307599695, 2398689233]
+    tones = list(stimulus.symbol_tones(DATA, 0, 0, 4, 8192, 0x12345678, 3))
+    assert tones == [(-7606, 8533, -8192, 8192), (6857, 6171, 8192, 8192),
+                     (7716, 8858, 8192, 8192)]
+    tones = list(stimulus.symbol_tones(SYNC, 1, 0, 4, 8192, 0x12345678, 2))
+    assert tones == [(-7606, -7851, -8192, -8192), (-9527, -10213, -8192, -8192)]
+    assert next(stimulus.symbol_tones(QUIET, 0, 1, 4, 8192, 5, 1)) == (32767, 32767, -32768, -32768)
+    assert next(stimulus.symbol_tones(SYNC, 1, 3, 4, 8192, 5, 1)) == (-32768, -32768, 0, 0)
+
+
+def test_generator():
+    check_generator()
+
+
+def test_generator_catches_a_wrong_shift(monkeypatch):
+    def wrong(state):
+        state ^= (state << 15) & 0xFFFFFFFF
+        state ^= state >> 17
+        state ^= (state << 5) & 0xFFFFFFFF
+        return state
+
+    monkeypatch.setattr(stimulus, "xorshift", wrong)
+    with pytest.raises(AssertionError):
+        check_generator()
+
+
+# SYMBOLS, WINDOWS AND REPORTS
+
+def test_symbol_rules():
+    block = ready_model()
+    block.config.enable[0] = 1
+    block.config.enable[1] = 1
+    block.config.window[0] = 2
+    tones = list(mode_tones(DATA, 0))
+    send_symbol(block, 0, DATA, tones, count=100)
+    assert block.tone(0, 0, 1, 5, DATA, 0, 0, 0, 0) is None
+    assert block.tone(0, 0, 0, 101, DATA, 0, 0, 0, 0) is None
+    assert block.tone(0, 0, 2, 0, DATA, 0, 0, 0, 0) is None
+    assert block.tone(0, 0, 1, 0, 3, 0, 0, 0, 0) is None
+    assert (block.dropped, block.cut) == (4, 0)
+    block.config.enable[0] = 0
+    for index in range(100, 4096):
+        block.tone(0, 0, 0, index, 3 if index == 200 else DATA, *tones[index])
+    assert block.lines[0].window.count == 1
+    send_symbol(block, 0, DATA, tones, count=10)
+    assert block.dropped == 14
+    block.config.enable[0] = 1
+    send_symbol(block, 0, DATA, tones, count=10)
+    send_symbol(block, 1, DATA, tones)
+    assert block.cut == 1 and block.lines[0].window.damaged == 1
+
+
+def test_window_and_sync_index():
+    block = ready_model()
+    block.write(line_register(0, LINE_CTRL), 1, 0xF)
+    block.write(line_register(0, WINDOW), 0, 0xF)
+    block.write(line_register(0, SYNC_PATTERN), 0x3_000C, 0xF)
+    assert block.read(line_register(0, SYNC_INDEX)) == 0
+    closed = send_symbol(block, 0, SYNC, mode_tones(SYNC, 2))
+    assert closed is not None and closed.sync_ok == 0 and closed.n_s == 1
+    assert block.read(line_register(0, SYNC_INDEX)) == 1
+    block.write(line_register(0, SYNC_INDEX), 2, 0xE)
+    assert block.read(line_register(0, SYNC_INDEX)) == 1
+    block.write(line_register(0, SYNC_INDEX), 3, 0x1)
+    assert block.read(line_register(0, SYNC_INDEX)) == 1 | 1 << 9
+    closed = send_symbol(block, 0, SYNC, mode_tones(SYNC, 2, elem=1))
+    assert closed.sync_ok == 1 and closed.words[0][2] == 8192
+    assert block.read(line_register(0, SYNC_INDEX)) == 0 | 1 << 8
+    # the first report still waits, so the second close replaces it
+    assert block.read(line_register(0, LINE_STATUS)) == 2 << 16 | 1
+
+
+def test_report_queue():
+    block = ready_model()
+    for line in range(4):
+        block.config.enable[line] = 1
+    tones = list(mode_tones(DATA, 0))
+    send_symbol(block, 2, DATA, tones)
+    packet = block.start_report(0)
+    assert packet.line == 2
+    for group in range(10):
+        block.read_group(1)
+    send_symbol(block, 0, DATA, tones)
+    send_symbol(block, 3, DATA, tones)
+    send_symbol(block, 2, DATA, tones)
+    send_symbol(block, 0, DATA, tones)
+    assert len(block.replaced) == 1 and block.lines[0].overrun == 1
+    while block.running is not None:
+        block.read_group(2)
+    assert packet.beats[9] != OVERRUN_BEAT and packet.beats[10] == OVERRUN_BEAT
+    assert block.lines[2].overrun == 502
+    assert [block.start_report(3).line for _ in range(3) if block.has_waiting()] == [3, 0, 2]
+
+
+def test_registers():
+    block = ready_model(lines=2)
+    assert block.read(0x000) == model.ID_VALUE
+    assert block.read(0x004) == 2
+    assert block.read(line_register(1, WINDOW)) == 1
+    block.write(line_register(1, WINDOW), 0x3FF, 0x2)
+    assert block.read(line_register(1, WINDOW)) == 0x301
+    block.write(line_register(2, WINDOW), 5, 0xF)
+    assert block.read(line_register(2, WINDOW)) == 0
+    block.write(0x00C, 5, 0xF)
+    assert block.read(0x00C) == 0
+    block.write(line_register(0, model.SNR_OFFSET), 0xFFFF8000, 0xF)
+    assert block.config.offsets(0)[0] == -32768
+
+
+def test_case_encoding():
+    command = stimulus.Sym(3, SYNC, elem=1, mode=2, nshift=9, amp=1234, seed=0xDEADBEEF,
+                           gap_before=77, ntones=4096, gap_every=5)
+    word = command.encode()
+    fields = [(word >> 120) & 0xFF, (word >> 118) & 3, (word >> 116) & 3, (word >> 115) & 1,
+              (word >> 112) & 7, (word >> 108) & 15, (word >> 92) & 0xFFFF,
+              (word >> 60) & 0xFFFFFFFF, (word >> 44) & 0xFFFF, (word >> 31) & 0x1FFF,
+              (word >> 23) & 0xFF, word & ((1 << 23) - 1)]
+    assert fields == [1, 3, SYNC, 1, 2, 9, 1234, 0xDEADBEEF, 77, 4096, 5, 0]
+    word = stimulus.Reset(True, False, 4, True, 200).encode()
+    assert (word >> 119 & 1, word >> 118 & 1, word >> 102 & 0xFFFF, word >> 101 & 1,
+            word >> 93 & 0xFF) == (1, 0, 4, 1, 200)
+
+
+@pytest.mark.parametrize("name", cases.ALL_RUNS)
+def test_committed_cases_are_current(name, tmp_path, monkeypatch):
+    monkeypatch.setattr(cases, "CASES", str(tmp_path))
+    cases.generate(name)
+    for suffix in (".stim", ".exp"):
+        committed = os.path.join(ROOT, "tests", "cases", name + suffix)
+        assert filecmp.cmp(committed, str(tmp_path / (name + suffix)), shallow=False)
