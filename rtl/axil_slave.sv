@@ -28,7 +28,7 @@ module axil_slave (
 );
 
   // WRITE CHANNELS
-  // Address and data are taken together: ready rises for one cycle after both valids are
+  // Address and data are taken together. Ready rises for one cycle after both valids are
   // seen with no response pending.
   logic write_ready;
 

@@ -193,7 +193,8 @@ module config_regs #(
   end
 
   // SYNC INDEX LOAD STROBES
-  // One axil_clk cycle long, so these run on the free clock: the gate closes after the write.
+  // These run on the free clock, since the gate closes after the write and the strobe
+  // must fall one axil_clk cycle later.
   always_ff @(posedge axil_clk) begin
     for (int line = 0; line < LINES; line++) begin
       if (axil_rst) begin

@@ -60,33 +60,28 @@ module report_divider #(
     end
   end
 
-  // Input stage
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid[0] <= 1'b0;
-      stage_work[0] <= '0;
-      stage_divisor[0] <= '0;
-      stage_tag[0] <= '0;
+      for (int stage = 0; stage <= STAGES; stage++) begin
+        stage_valid[stage] <= 1'b0;
+        stage_work[stage] <= '0;
+        stage_divisor[stage] <= '0;
+        stage_tag[stage] <= '0;
+      end
+      for (int stage = 1; stage <= STAGES; stage++) begin
+        stage_remainder[stage] <= '0;
+      end
     end else begin
+      // Input stage
       stage_valid[0] <= in_valid;
       if (in_valid) begin
         stage_work[0] <= in_dividend;
         stage_divisor[0] <= in_divisor;
         stage_tag[0] <= in_tag;
       end
-    end
-  end
 
-  // Division stages
-  always_ff @(posedge clk) begin
-    for (int stage = 1; stage <= STAGES; stage++) begin
-      if (rst) begin
-        stage_valid[stage] <= 1'b0;
-        stage_remainder[stage] <= '0;
-        stage_work[stage] <= '0;
-        stage_divisor[stage] <= '0;
-        stage_tag[stage] <= '0;
-      end else begin
+      // Division stages
+      for (int stage = 1; stage <= STAGES; stage++) begin
         stage_valid[stage] <= stage_valid[stage-1];
         if (stage_valid[stage-1]) begin
           stage_remainder[stage] <= stage_next[stage][51:42];

@@ -1,4 +1,4 @@
-// Report engine: waiting reports, round robin, bank reads and the report datapath.
+// Report engine with the waiting reports, round robin, bank reads and report datapath.
 module report_engine #(
   parameter int LINES = 4
 ) (
@@ -48,8 +48,8 @@ module report_engine #(
   report_state_t state;
 
   // CLOCK GATE
-  // Open while a window closes, a report waits or runs, or beats remain anywhere up to the
-  // output register: every beat in the pipeline or the FIFO holds a credit.
+  // Open while a window closes, a report waits or runs, or a beat remains anywhere up to
+  // the output register. Every beat in the pipeline or the FIFO holds a credit.
   logic [LINES-1:0]       waiting;
   logic [CREDIT_BITS-1:0] credit;
   logic                   report_clk;
@@ -397,10 +397,8 @@ module report_engine #(
   );
 
   // LOGARITHM
-  // The divider gives channel I, channel Q, noise and quiet on consecutive cycles, and
-  // the channel power follows the quiet mean by one cycle, so the log unit takes the
-  // noise mean, the quiet mean and the channel power of a group on three cycles in a row
-  // and never two values at once.
+  // The channel power follows the quiet mean by one cycle and the next group's noise mean
+  // comes three cycles later at the earliest, so the two inputs never meet.
   logic        mean_to_log;
   logic        log_in_valid;
   logic [63:0] log_in_value;
