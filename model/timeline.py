@@ -388,12 +388,14 @@ def merge_packets(first, second):
 
 
 def check_skips(packets):
-    """An optional packet must not share its header with a packet that the bench may meet
-    while skipping it."""
+    """An optional packet must not share its header with a packet of its line that the
+    bench may meet while skipping it."""
     for index, packet in enumerate(packets):
         if not packet.optional:
             continue
         for later in packets[index + 1:]:
+            if later.line != packet.line:
+                continue
             if packet_key(later) == packet_key(packet):
                 raise AssertionError(f"optional packet of line {packet.line} window "
                                      f"{packet.header[0] >> 16} repeats its header")
