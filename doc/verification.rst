@@ -1,0 +1,473 @@
+Purslane-SNR verification
+=========================
+
+We verify Purslane-SNR at its ports. A Python reference model of the interface
+specification generates, for every testbench run, a stimulus file and a file of expected
+report beats. The SystemVerilog testbench replays the stimulus cycle by cycle, compares
+every report beat and every register read with the files, checks the AXI4-Stream and
+AXI4-Lite protocols, and prints ``BENCH PASS`` only when all of it matched. The nine
+sign-off runs and the long run are listed below with what each covers.
+
+Reference model
+---------------
+
+``model/purslane_model.py`` is a transaction-level model in pure Python integers. It
+follows the interface specification section by section:
+
+* the symbol tracker with one current symbol, the accept, drop and cut rules, active
+  lines and the initialisation after ``rst_n``,
+* per line the open window (length taken at its first symbol start), the counts, the
+  epoch bit, the closed-window number, the sync index with its aligned and pending bits,
+  and ``sync_ok`` and damaged flags,
+* the bank words of each line with the epoch compare, ``sat36`` power sums and ``sat24``
+  channel sums,
+* the report queue with one waiting report per line, replacement, the overrun mark of
+  the running report on a close of its line, and round robin,
+* the divider with rounding half up, channel power, the log2 unit with the table typed in
+  from the specification (the model also recomputes the table exactly and stops if the
+  two differ), and the formatters with offsets, clamps and no-measurement codes,
+* header and group beats, the overrun word ``0x07FFFFFF``, and the registers with reset
+  values, write strobes, unmapped addresses and absent lines,
+* ``DROPPED``, ``CUT``, ``OVERRUN`` and the window counters.
+
+The model knows no clock. The caller gives every tone, register access and reset a time,
+and it calls the report engine's start and group reads at the times it chooses. A report
+read of a group whose word was already written by a later window, or that comes after a
+later close of the same line, gives the overrun word.
+
+Testbench
+---------
+
+The testbench (``purslane_snr_tb``) has one driver that executes the stimulus commands in
+order, an AXI4-Lite master, a reset process, and a monitor on the report stream. The
+monitor matches each received packet by its two header beats against the next expected
+packets of its line, skipping optional ones, and compares the 512 group beats. A packet
+that matches no expected packet fails the run. A packet cut by ``rst_n`` is discarded
+when the stimulus pulsed ``rst_n`` at that time. ``END`` waits until every packet that is
+not optional has arrived, runs the final checks and prints ``FIGURE drain_cycles`` and
+``BENCH PASS``. A watchdog ends a run that makes no progress.
+
+Case files
+----------
+
+Each run ``NAME`` (plusarg ``+test=NAME``) reads ``tests/cases/NAME.stim`` and
+``tests/cases/NAME.exp`` with ``$readmemh``. The first line of each file is a comment
+saying that ``model/cases.py`` generated it. Unused bits are 0, and both files end with
+an ``END`` word. A stimulus file holds at most 65,536 words and an expectation file at
+most 262,144.
+
+Stimulus words are 128 bits (32 hex digits), with the opcode in bits [127:120].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Opcode
+     - Command
+     - Fields
+   * - 0x01
+     - ``SYM``
+     - Send tones 0 to ntones - 1 of one symbol on consecutive cycles, apart from the
+       gaps. [119:118] line, [117:116] type, [115] elem (true sync sign, 1 = negative),
+       [114:112] mode, [111:108] nshift, [107:92] amp (at most 32,767), [91:60] seed
+       (not zero), [59:44] gap_before (idle cycles before tone 0), [43:31] ntones (1 to
+       4,096), [30:23] gap_every (0 for none, else one idle cycle after every gap_every
+       tones)
+   * - 0x02
+     - ``TONE``
+     - One raw tone. [119:118] line, [117:116] type, [115:104] index, [103:88] rx_i,
+       [87:72] rx_q, [71:56] dec_i, [55:40] dec_q, [39:24] gap_before
+   * - 0x03
+     - ``IDLE``
+     - [119:88] idle cycles with ``tone_valid`` low
+   * - 0x04
+     - ``AXI_WRITE``
+     - [119:108] address, [107:76] data, [75:72] strobes, [71] nonblocking (1 issues the
+       write and goes on with the next command at once, 0 waits for the B response)
+   * - 0x05
+     - ``AXI_READ``
+     - [119:108] address, [107:76] expected, [75:44] mask. Blocking. The read passes when
+       (rdata & mask) equals (expected & mask).
+   * - 0x06
+     - ``RESET``
+     - [119] pulse ``rst_n``, [118] pulse ``axil_rst_n``, [117:102] low time in ``clk``
+       cycles, [101] nonblocking (1 lets a parallel process apply the pulse while the
+       driver goes on), [100:93] extra ``clk`` cycles before the pulse starts
+   * - 0x07
+     - ``TREADY``
+     - [119:118] mode (0 high, 1 random with P(high) = [117:110] / 256, 2 low),
+       [109:78] seed
+   * - 0x08
+     - ``WAIT_INIT``
+     - Poll ``STATUS`` over AXI4-Lite until bit 0 is 1
+   * - 0x09
+     - ``MARK``
+     - Print ``FIGURE <name> <time in ns>`` with the name chosen by [87:80]: 0
+       ``idle_start_ns``, 1 ``idle_end_ns``, 2 ``load_start_ns``, 3 ``load_end_ns``
+   * - 0xFF
+     - ``END``
+     - Wait for every expected packet, run the final checks, print ``FIGURE
+       drain_cycles N`` and ``BENCH PASS``
+
+Expectation words are 40 bits (10 hex digits): kind in [39:36], flags in [35:32] and a
+value in [31:0].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Kind
+     - Record
+     - Meaning
+   * - 0x1
+     - ``PACKET``
+     - A packet starts. The value is the sequence number, counted from 0 over every tone
+       that ``SYM`` and ``TONE`` drove in the run, of the tone whose acceptance closed the
+       window. Drain is measured from the cycle that tone was driven to the cycle the
+       packet's last beat is taken. Flag 0 marks the packet optional: it may be missing
+       (replaced, or lost to a reset).
+   * - 0x2
+     - ``BEAT``
+     - One beat, header or group, with its ``rpt_tdata`` as value. Flag 0 allows the
+       overrun word ``0x07FFFFFF`` instead. ``rpt_tlast`` is expected on the 514th beat.
+   * - 0xF
+     - ``END``
+     - End of the expectations
+
+Tone data generator
+-------------------
+
+``SYM`` tones are made by a 32-bit xorshift that the model (``model/stimulus.py``) and
+the testbench implement alike. With ``xs(x)`` the three steps ``x ^= (x << 13) &
+0xFFFFFFFF``, ``x ^= x >> 17`` and ``x ^= (x << 5) & 0xFFFFFFFF``, the state starts at the
+seed, and for each tone ``t`` from 0 to ntones - 1 (its index):
+
+#. ``state = xs(state)``, ``a = state``, ``state = xs(state)``, ``b = state``,
+#. ``sh = (nshift + (t >> 9)) & 15``, ``ni = sext16(b[15:0]) >>> sh`` and
+   ``nq = sext16(b[31:16]) >>> sh`` (arithmetic shifts),
+#. the tone by mode:
+
+   * mode 0 (random): ``si = a[0] ? -amp : amp`` and ``sq = a[1] ? -amp : amp``, except
+     that sync symbols (type 1) take ``si = sq = elem ? -amp : amp`` and quiet symbols
+     (type 2) take ``si = sq = 0``. Then ``dec = (si, sq)`` and
+     ``rx = (sat16(si + ni), sat16(sq + nq))``.
+   * mode 1 (largest error): ``rx_i = rx_q = 32767`` and ``dec_i = dec_q = -32768``.
+   * mode 2 (no error): ``rx = dec = (si, sq)`` as in mode 0, without noise.
+   * mode 3 (largest channel): ``rx_i = rx_q = elem ? -32768 : 32767`` and ``dec = 0``.
+
+``sat16`` clamps to [-32768, 32767], and every tone carries the command's type. Because
+the noise shift grows by one every 512 tones and wraps at 16, one symbol spans noise
+levels 40 dB to 90 dB apart, which the clamp cases use. From state 1 the first five
+xorshift values are 270369, 67634689, 2647435461, 307599695 and 2398689233.
+
+Generator
+---------
+
+``model/cases.py`` builds each run as a list of commands, drives the model with them and
+writes both files. Some outcomes depend on timing that the specification leaves to the
+design: when a report starts and how fast it reads, how far a group's write-back trails
+its last tone, how long an AXI4-Lite access takes, and where an internal reset lands
+against the tones. The generator therefore runs every case twice, under an early and a
+late bound, and merges the results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Early bound
+     - Late bound
+   * - Report start after the close or the previous report
+     - 1 cycle after the close
+     - 8 cycles after the previous report's last beat
+   * - Cycles between group reads
+     - 4
+     - 6
+   * - Group read to beat at the output register
+     - 4
+     - 48
+   * - Beats read but not yet taken
+     - 64
+     - 16
+   * - Random ``rpt_tready`` taken as high
+     - every cycle
+     - one cycle in three
+   * - Group write-back after its last tone
+     - 24
+     - 2
+   * - AXI4-Lite access to effect or sample
+     - 4
+     - 40
+   * - ``rst_n`` as seen by the tones, from the port edges
+     - asserts 3 after the fall, releases 4 after the rise
+     - asserts 4 before the fall, releases 1 before the rise
+   * - Initialisation done after the ``rst_n`` rise
+     - 300
+     - 256
+   * - ``axil_rst_n`` as seen by the registers
+     - 6 after the fall to 6 after the rise
+     - 3 before the fall to 2 before the rise
+
+The early bound lets reports win every race with the next window and lets writes land
+before a reset that meets them. The late bound does the reverse. A result that
+depends on timing moves one way between these extremes, so the two runs bracket the
+design. We merge them as follows:
+
+* a register read keeps the bits on which both bounds agree, and a counter field
+  (``DROPPED``, ``CUT``, ``OVERRUN``, the closed-window count, the sync index) is masked
+  whole when the bounds differ,
+* packets are aligned by line and header, and a packet seen under one bound only is
+  optional,
+* a group beat that is correct under one bound and overrun under the other may be the
+  overrun word,
+* a packet cut by ``rst_n`` is optional, and its groups not yet read may be overrun.
+
+The generator stops if two bounds give different values for a beat that neither marks
+as overrun, or if an optional packet shares its header with a later packet of its line
+before the next packet that must arrive. It also checks the intent of each case with
+probes on the model (for example that two reports were replaced while waiting), and
+stops if some sign-off run does not reach every code outcome listed under coverage.
+
+A read issued in the same cycle as a nonblocking write to the same register returns the
+old value. The testbench must present a nonblocking write and the read that follows it
+in one cycle for that case (``config``) to test the specification's rule.
+
+Runs
+----
+
+Cycle counts are the generator's estimates under the early and late bounds, printed by
+``python3 model/cases.py``. They add up to 342,469 and 364,670 cycles for the nine
+sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Run
+     - Cycles
+     - Content
+   * - ``workload``
+     - 85,159 to 86,755
+     - Four lines at 69.9% of the cycles between ``load_start_ns`` and ``load_end_ns``,
+       with gaps before and inside symbols, data, sync and quiet symbols, windows of 1
+       to 3 symbols, ten reports sent while tones keep arriving and ``rpt_tready`` high.
+       It gives the throughput figure and the activity for power.
+   * - ``idle``
+     - 18,600 to 20,632
+     - Initialisation and configuration, then 18,000 cycles without tones and reports
+       between ``idle_start_ns`` and ``idle_end_ns``, with a register read every 1,000
+       cycles.
+   * - ``reset_compute``
+     - 32,372 to 34,933
+     - ``rst_n`` alone: ``STATUS`` and status reads during a 300-cycle reset, ten resets
+       at the minimum length starting in successive cycles of a ``SYNC_INDEX`` load with
+       reads in the first cycle after release, then a reset in traffic that cuts a
+       running report and an open window of length 2 and ends inside a symbol. The rest
+       of that symbol is dropped and the next two symbols form window 0. A line with sync
+       pattern + + - - loses its index with the reset, sends one report with Hlog not
+       aligned, is loaded and then sends a correct one.
+   * - ``reset_axil``
+     - 28,335 to 30,900
+     - ``axil_rst_n`` alone in mid-report and mid-symbol: the report keeps its offsets,
+       the started symbol finishes, the open window keeps its length 2, and the next
+       tone 0 of every line is dropped until the line is enabled again. A reset that
+       meets a window start gives either window length, 2 or the reset value 1, never
+       another. Sixteen resets at the minimum length start in successive cycles of a
+       register write, each followed by a read in the first cycle after release, and a
+       read and a write are held across a reset.
+   * - ``reset_both``
+     - 27,518 to 30,551
+     - Both resets together in mid-report and mid-symbol, twelve more at the minimum
+       length from successive and random start offsets across a ``SYNC_INDEX`` load,
+       then configuration from reset values and windows that clamp SNR low and QLN and
+       Hlog high.
+   * - ``backpressure``
+     - 44,978 to 47,625
+     - Random ``rpt_tready`` throughout. A report stalled and then overwritten by a
+       window that does not close, so its late groups are overrun by the epoch compare.
+       A stall of about 20,000 cycles in which the running report's line closes twice
+       (its unread groups are marked, and window w + 2 writes with w's epoch), two
+       waiting reports are replaced, and three lines wait for round robin.
+   * - ``backtoback``
+     - 28,749 to 30,846
+     - Back-to-back symbols of one line across a close, symbols after gaps of 1, 2 and
+       1,000 cycles, a symbol whose last group arrives as isolated tones with gaps of up
+       to 100 cycles, an isolated tone 0 cut by the next symbol of its line (a damaged
+       window), an isolated dropped tone, and a symbol with a gap after every tone.
+   * - ``saturation``
+     - 39,367 to 41,212
+     - Noise and quiet sums saturated at 2^36 - 1 and reported in range, wide noise that
+       clamps SNR high and QLN and Hlog low, channel sums of zero, and zero means in
+       every format.
+   * - ``config``
+     - 37,391 to 41,216
+     - The register map with unmapped addresses, lines 4 to 7 and writes to read-only
+       registers, write strobes, a write and a read of one register in one cycle, a
+       symbol whose line is disabled by a write in its middle and which carries
+       out-of-order, repeated and foreign tones and a reserved type, window length and
+       offsets changed in mid-window and offsets in mid-report, a replaced sync index
+       load and a pattern change in mid-window, a symbol cut by another line's tone 0,
+       and a window length of 0.
+   * - ``long``
+     - 4,192,612 to 4,193,953
+     - One window of 1,023 symbols on one line: 260 sync symbols in mode 3 saturate the
+       channel sums high, 600 with the opposite sign saturate them low, 100 more raise
+       them again, and 63 data and quiet symbols fill the window. It runs outside the
+       sign-off bench (``make test``).
+
+Loose checks
+------------
+
+These checks accept more than one outcome, because the outcome rests on timing that the
+specification does not fix.
+
+* ``reset_compute``: the report cut by ``rst_n`` is optional. ``DROPPED`` after the reset
+  in traffic is not compared, and in the ten resets across a sync index load the pending
+  bit may be either value.
+* ``reset_axil``: the two packets of the window that meets the reset are optional, one of
+  them must arrive (the closed-window count after it is compared exactly). In the
+  sixteen resets across a write, ``WINDOW`` may read 1 or 5. ``DROPPED`` is not compared.
+* ``reset_both``: the report cut by the resets is optional, and the pending bit in nine
+  of the twelve resets may be either value.
+* ``backpressure``: in the two reports that stall, 240 group beats between the groups
+  certainly read and the groups certainly overwritten may be the overrun word. The
+  ``OVERRUN`` count of line 0 is not compared. The count of line 3 (one replaced report)
+  and of lines 1 and 2 are compared exactly.
+
+``workload``, ``idle``, ``backtoback``, ``saturation``, ``config`` and ``long`` have no
+loose check.
+
+Design review cases
+-------------------
+
+The design review's findings are covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Id
+     - Run
+     - How
+   * - DR-1
+     - ``backtoback``, ``workload``
+     - Back-to-back symbols of line 0 across a close with no gap, every group compared,
+       groups 510, 511 and 0 exactly
+   * - DR-2
+     - ``backtoback``
+     - Symbols after gaps of 1, 2 and 1,000 cycles, a gap after every tone, isolated
+       tones in the last group and an isolated tone 0 whose capture shows as a cut
+   * - DR-3
+     - every run
+     - The testbench uses the project's model of the macro
+   * - DR-4
+     - ``backpressure``
+     - Random ``rpt_tready`` from the first report on, every beat compared
+   * - DR-5
+     - ``backpressure``
+     - Stalls of about 4,000 and 20,000 cycles inside reports, no beat lost or repeated
+   * - DR-6
+     - ``workload``, every run
+     - The write-back distance assertion of the RTL
+   * - DR-7
+     - ``reset_compute``, ``reset_axil``, ``reset_both``
+     - Resets at the minimum lengths, alone and together
+   * - DR-8
+     - ``backpressure``
+     - One-symbol windows, a long stall and a later window written with the stalled
+       report's epoch, with each group correct or overrun and never wrong
+   * - DR-9
+     - ``workload``, ``idle``
+     - The marks for the two power runs
+   * - DR-10
+     - ``long``
+     - Channel sums saturated both ways in a 1,023-symbol window
+   * - R2-1
+     - ``reset_compute``, ``reset_axil``, ``config``
+     - ``rst_n`` in traffic with window length 2 ending inside a symbol, whose rest is
+       dropped, and the enable cleared in mid-symbol by ``axil_rst_n`` and by a write
+       while the started symbol finishes
+   * - R2-2
+     - ``reset_compute``
+     - Pattern + + - -, ``rst_n`` after the first sync symbol, Hlog not aligned until the
+       index is loaded, then correct
+   * - R2-3
+     - ``backpressure``
+     - Two closes while a report waits: no packet for the first, ``OVERRUN`` + 1
+   * - R2-4
+     - none
+     - Timing only, nothing to simulate
+   * - R2-5
+     - ``reset_axil``
+     - ``axil_rst_n`` near a window start gives length 2 or 1, and nothing else
+
+Coverage of the formats
+-----------------------
+
+The generator counts, for every group of every report, the reason behind each code. The
+sign-off runs reach every reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - SNR
+     - QLN
+     - Hlog
+   * - In range
+     - every run with reports
+     - most runs
+     - ``workload``, ``backpressure``, ``config`` and others
+   * - Clamped to 0
+     - ``reset_axil``, ``reset_both``
+     - ``saturation``, ``reset_axil``
+     - ``saturation``
+   * - Clamped to the top code
+     - ``saturation``
+     - ``workload``, ``reset_both``
+     - ``reset_both``
+   * - Zero mean
+     - ``saturation``
+     - ``saturation``
+     - ``saturation``
+   * - No symbols of the kind
+     - ``workload`` and others
+     - ``workload`` and others
+     - ``workload`` and others
+   * - Window not aligned
+     -
+     -
+     - ``reset_compute``
+   * - Damaged window
+     - ``backtoback``, ``config``
+     - ``backtoback``, ``config``
+     - ``backtoback``, ``config``
+   * - Overrun
+     - ``backpressure``
+     - ``backpressure``
+     - ``backpressure``
+
+The specification fixes ``tone_line`` at two bits for every ``LINES``, so with the
+hardened ``LINES`` = 4 no tone can name an absent line. Absent lines are covered in the
+register map only (``config``).
+
+Unit tests
+----------
+
+``tests/test_model.py`` (pytest) checks the model's arithmetic and rules: the log2 unit
+at 1, 2, every power of two, the start and middle of each table segment and the largest
+input, the table against the specification, rounding half up at exact halves, the
+clamps, zero means and no-measurement codes, ``sat36`` and ``sat24``, the generator's
+first values, the symbol rules, the report queue, the registers and the stimulus
+encoding. Each arithmetic test also runs against a deliberately wrong model (truncating
+interpolation, a wrong table entry, truncating division, a missing clamp, a wrong zero
+mean, missing saturation, a wrong xorshift shift) and must fail there. The last test
+regenerates every case into a scratch folder and compares it with the committed files.
+
+Regenerating the cases
+----------------------
+
+``python3 model/cases.py`` rewrites every file in ``tests/cases`` and prints each run's
+cycle estimates, packets, optional packets and loose beats and reads. Names of runs
+limit it to those, and ``--verbose`` lists the packets and the code outcomes of each.
+The long run takes about half a minute. ``python3 -m pytest tests/test_model.py`` runs
+the unit tests (``requirements-dev.txt`` names pytest).
