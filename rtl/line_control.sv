@@ -32,6 +32,18 @@ module line_control (
   localparam logic [1:0] TYPE_SYNC = 2'd1;
   localparam logic [1:0] TYPE_QUIET = 2'd2;
 
+  // Sync index after a counted sync symbol, (index + 1) mod (length + 1), for every index and length
+  // field, since a loaded index may lie beyond the pattern.
+  function automatic logic [255:0][3:0] index_after_table();
+    for (int index = 0; index < 16; index++) begin
+      for (int length = 0; length < 16; length++) begin
+        index_after_table[index * 16 + length] = 4'((index + 1) % (length + 1));
+      end
+    end
+  endfunction
+
+  localparam logic [255:0][3:0] INDEX_AFTER = index_after_table();
+
   logic       load_previous;
   logic       window_open;
   logic [9:0] symbols_left;
@@ -167,7 +179,7 @@ module line_control (
       if (sync_start) begin
         sync_index <= index_taken;
         sync_aligned <= aligned_taken;
-        index_after <= index_taken >= cfg_sync_length ? 4'd0 : index_taken + 4'd1;
+        index_after <= INDEX_AFTER[{index_taken, cfg_sync_length}];
         symbol_element <= cfg_sync_pattern[index_taken];
       end else if (count_event && is_sync) begin
         sync_index <= index_after;
