@@ -61,4 +61,9 @@ module report_fifo #(
     read_pointer <= consumer_ready ? pointer_if_ready : pointer_if_stalled;
   end
 
+  // ASSERTIONS
+  // The engine's credits keep every write within the free entries.
+  assert property (@(posedge clk) disable iff (rst) write_valid |-> (write_pointer - read_pointer) < (ADDRESS_WIDTH + 1)'(DEPTH))
+    else $error("report FIFO written while full");
+
 endmodule

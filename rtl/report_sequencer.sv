@@ -76,4 +76,8 @@ module report_sequencer (
     end
   end
 
+  // ASSERTIONS
+  assert property (@(posedge clk) disable iff (rst) in_valid |-> ~|phase[2:0])
+    else $error("group word within four cycles of the previous one");
+
 endmodule
