@@ -23,10 +23,15 @@ module code_formatter #(
   localparam logic [41:0] BIAS_HLOG = 42'(longint'(SCALE_HLOG) * 16 * 65536 + 134217728);
 
   // SCALE
-  // K * L is taken in two parts, K = 512 Kh + Kl, to keep each stage short.
+  // K * L is taken in two parts, K = 8192 Kh + 2 Kl, to keep each stage short.
+  localparam int HIGH_POWER = SCALE_POWER / 8192;
+  localparam int LOW_POWER = (SCALE_POWER % 8192) / 2;
+  localparam int HIGH_HLOG = SCALE_HLOG / 8192;
+  localparam int LOW_HLOG = (SCALE_HLOG % 8192) / 2;
+
   logic                 scale_valid;
-  logic [29:0]          scale_high;
-  logic [30:0]          scale_low;
+  logic [25:0]          scale_high;
+  logic [29:0]          scale_low;
   logic [15:0]          scale_offset;
   logic                 scale_zero;
   logic                 scale_none;
@@ -47,11 +52,11 @@ module code_formatter #(
       scale_valid <= in_valid;
       if (in_valid) begin
         if (in_hlog) begin
-          scale_high <= 30'(in_log) * 30'(SCALE_HLOG / 512);
-          scale_low <= 31'(in_log) * 31'(SCALE_HLOG % 512);
+          scale_high <= 26'(in_log) * 26'(HIGH_HLOG);
+          scale_low <= 30'(in_log) * 30'(LOW_HLOG);
         end else begin
-          scale_high <= 30'(in_log) * 30'(SCALE_POWER / 512);
-          scale_low <= 31'(in_log) * 31'(SCALE_POWER % 512);
+          scale_high <= 26'(in_log) * 26'(HIGH_POWER);
+          scale_low <= 30'(in_log) * 30'(LOW_POWER);
         end
         scale_offset <= in_offset;
         scale_zero <= in_zero;
@@ -88,7 +93,7 @@ module code_formatter #(
     end else begin
       sum_valid <= scale_valid;
       if (scale_valid) begin
-        rounded <= 14'((offset_term + bias - {3'd0, scale_high, 9'd0} - {11'd0, scale_low}) >> 28);
+        rounded <= 14'((offset_term + bias - {3'd0, scale_high, 13'd0} - {11'd0, scale_low, 1'b0}) >> 28);
         sum_zero <= scale_zero;
         sum_none <= scale_none;
         sum_hlog <= scale_hlog;

@@ -5,7 +5,7 @@ module report_divider #(
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 in_valid,
-  input  logic [41:0]          in_dividend,
+  input  logic [35:0]          in_dividend,    // taken times 64
   input  logic [9:0]           in_divisor,
   input  logic [TAG_WIDTH-1:0] in_tag,
   output logic                 out_valid,
@@ -13,97 +13,149 @@ module report_divider #(
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
-  // The quotient is floor(dividend / divisor), two bits per stage. The caller scales the
+  // The quotient is floor(dividend * 64 / divisor), two bits per stage. The caller scales the
   // dividend by one bit more than the mean needs, so the last stage rounds with (q + 1) / 2.
+  // The 64 adds six zero dividend bits that the last three stages take without storing them.
   localparam int STAGES = 21;
+  localparam int HELD = 36;
 
-  // Two restoring steps; returns the new remainder above the shifted dividend and quotient bits.
+  // Two restoring steps; returns the new remainder above the two quotient bits.
   // The remainder stays below the divisor, so the difference fits 11 bits with its sign.
-  function automatic logic [51:0] divide_pair(
-    input logic [9:0]  partial,
-    input logic [41:0] work,
-    input logic [9:0]  divisor
+  function automatic logic [11:0] divide_pair(
+    input logic [9:0] partial,
+    input logic [1:0] dividend_bits,
+    input logic [9:0] divisor
   );
     logic [9:0]  remainder;
-    logic [41:0] shifted;
+    logic [1:0]  quotient;
     logic [10:0] trial;
     logic [10:0] difference;
     remainder = partial;
-    shifted = work;
-    for (int step = 0; step < 2; step++) begin
-      trial = {remainder, shifted[41]};
+    for (int step = 1; step >= 0; step--) begin
+      trial = {remainder, dividend_bits[step]};
       difference = trial - {1'b0, divisor};
+      quotient[step] = ~difference[10];
       if (difference[10]) begin
         remainder = trial[9:0];
-        shifted = {shifted[40:0], 1'b0};
       end else begin
         remainder = difference[9:0];
-        shifted = {shifted[40:0], 1'b1};
       end
     end
-    return {remainder, shifted};
+    return {remainder, quotient};
   endfunction
 
-  // PIPELINE REGISTERS
-  logic                 stage_valid     [0:STAGES];
-  logic [41:0]          stage_work      [0:STAGES];
-  logic [9:0]           stage_divisor   [0:STAGES];
-  logic [TAG_WIDTH-1:0] stage_tag       [0:STAGES];
-  logic [9:0]           stage_remainder [1:STAGES];
-
-  logic [51:0] stage_next [1:STAGES];
-
-  always_comb begin
-    stage_next[1] = divide_pair(10'd0, stage_work[0], stage_divisor[0]);
-    for (int stage = 2; stage <= STAGES; stage++) begin
-      stage_next[stage] = divide_pair(stage_remainder[stage-1], stage_work[stage-1], stage_divisor[stage-1]);
-    end
-  end
+  // INPUT STAGE
+  logic                 input_valid;
+  logic [HELD-1:0]      input_work;
+  logic [9:0]           input_divisor;
+  logic [TAG_WIDTH-1:0] input_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int stage = 0; stage <= STAGES; stage++) begin
-        stage_valid[stage] <= 1'b0;
-        stage_work[stage] <= '0;
-        stage_divisor[stage] <= '0;
-        stage_tag[stage] <= '0;
-      end
-      for (int stage = 1; stage <= STAGES; stage++) begin
-        stage_remainder[stage] <= '0;
-      end
+      input_valid <= 1'b0;
+      input_work <= '0;
+      input_divisor <= '0;
+      input_tag <= '0;
     end else begin
-      // Input stage
-      stage_valid[0] <= in_valid;
+      input_valid <= in_valid;
       if (in_valid) begin
-        stage_work[0] <= in_dividend;
-        stage_divisor[0] <= in_divisor;
-        stage_tag[0] <= in_tag;
+        input_work <= in_dividend;
+        input_divisor <= in_divisor;
+        input_tag <= in_tag;
       end
+    end
+  end
 
-      // Division stages
-      for (int stage = 1; stage <= STAGES; stage++) begin
-        stage_valid[stage] <= stage_valid[stage-1];
-        if (stage_valid[stage-1]) begin
-          stage_remainder[stage] <= stage_next[stage][51:42];
-          stage_work[stage] <= stage_next[stage][41:0];
-          stage_divisor[stage] <= stage_divisor[stage-1];
-          stage_tag[stage] <= stage_tag[stage-1];
+  // DIVISION STAGES
+  // A stage holds the dividend bits still to come above the quotient bits found so far.
+  for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
+    localparam int WIDTH = (2 * stage > HELD) ? 2 * stage : HELD;
+    localparam int PREVIOUS_WIDTH = (2 * stage - 2 > HELD) ? 2 * stage - 2 : HELD;
+    localparam int REMAINDER_WIDTH = (2 * stage < 10) ? 2 * stage : 10;
+
+    logic                      valid;
+    logic [WIDTH-1:0]          work;
+    logic [TAG_WIDTH-1:0]      tag;
+    logic                      previous_valid;
+    logic [9:0]                previous_remainder;
+    logic [PREVIOUS_WIDTH-1:0] previous_work;
+    logic [9:0]                previous_divisor;
+    logic [TAG_WIDTH-1:0]      previous_tag;
+    logic [1:0]                dividend_bits;
+    logic [11:0]               step;
+    logic [WIDTH-1:0]          next_work;
+
+    if (stage == 1) begin : g_first
+      assign previous_valid = input_valid;
+      assign previous_remainder = '0;
+      assign previous_work = input_work;
+      assign previous_divisor = input_divisor;
+      assign previous_tag = input_tag;
+    end else begin : g_later
+      assign previous_valid = g_stage[stage-1].valid;
+      assign previous_remainder = 10'(g_stage[stage-1].g_carry.remainder);
+      assign previous_work = g_stage[stage-1].work;
+      assign previous_divisor = g_stage[stage-1].g_carry.divisor;
+      assign previous_tag = g_stage[stage-1].tag;
+    end
+
+    if (2 * stage > HELD) begin : g_tail
+      assign dividend_bits = 2'b00;
+      assign next_work = {previous_work, step[1:0]};
+    end else begin : g_held
+      assign dividend_bits = previous_work[HELD-1:HELD-2];
+      assign next_work = {previous_work[HELD-3:0], step[1:0]};
+    end
+
+    assign step = divide_pair(previous_remainder, dividend_bits, previous_divisor);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid <= 1'b0;
+        work <= '0;
+        tag <= '0;
+      end else begin
+        valid <= previous_valid;
+        if (previous_valid) begin
+          work <= next_work;
+          tag <= previous_tag;
+        end
+      end
+    end
+
+    // The last stage passes on no remainder and no divisor. After k dividend bits the
+    // remainder is below 2^k, so the first stages keep fewer bits.
+    if (stage < STAGES) begin : g_carry
+      logic [REMAINDER_WIDTH-1:0] remainder;
+      logic [9:0]                 divisor;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          remainder <= '0;
+          divisor <= '0;
+        end else if (previous_valid) begin
+          remainder <= step[REMAINDER_WIDTH+1:2];
+          divisor <= previous_divisor;
         end
       end
     end
   end
 
-  // Rounding stage
+  // ROUNDING STAGE
+  logic [41:0] quotient;
+
+  assign quotient = g_stage[STAGES].work;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
       out_mean <= '0;
       out_tag <= '0;
     end else begin
-      out_valid <= stage_valid[STAGES];
-      if (stage_valid[STAGES]) begin
-        out_mean <= {1'b0, stage_work[STAGES][41:1]} + {41'd0, stage_work[STAGES][0]};
-        out_tag <= stage_tag[STAGES];
+      out_valid <= g_stage[STAGES].valid;
+      if (g_stage[STAGES].valid) begin
+        out_mean <= {1'b0, quotient[41:1]} + {41'd0, quotient[0]};
+        out_tag <= g_stage[STAGES].tag;
       end
     end
   end

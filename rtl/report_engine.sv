@@ -330,7 +330,7 @@ module report_engine #(
 
   // DIVISIONS
   logic        division_valid;
-  logic [41:0] division_dividend;
+  logic [35:0] division_dividend;
   logic [9:0]  division_divisor;
   logic [1:0]  division_kind;
   logic        division_overrun;

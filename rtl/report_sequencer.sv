@@ -12,7 +12,7 @@ module report_sequencer (
   input  logic [9:0]  count_quiet,
   input  logic [9:0]  count_sync,
   output logic        out_valid,
-  output logic [41:0] out_dividend,
+  output logic [35:0] out_dividend,
   output logic [9:0]  out_divisor,
   output logic [1:0]  out_kind,         // 0: channel I, 1: channel Q, 2: noise, 3: quiet
   output logic        out_overrun
@@ -52,8 +52,8 @@ module report_sequencer (
   end
 
   // DIVISION SELECT
-  // Channel sums are scaled by 2^9 and powers by 2^6, one bit more than the means keep,
-  // for the divider's rounding step.
+  // The divider scales every dividend by 2^6, one bit more than the power means keep, for
+  // its rounding step. Channel sums need 2^9, so they come shifted by three.
   logic [23:0] channel;
   logic [23:0] magnitude;
 
@@ -65,13 +65,13 @@ module report_sequencer (
 
   always_comb begin
     if (phase[2]) begin
-      out_dividend = {held_noise, 6'd0};
+      out_dividend = held_noise;
       out_divisor = count_data_sync;
     end else if (phase[3]) begin
-      out_dividend = {held_quiet, 6'd0};
+      out_dividend = held_quiet;
       out_divisor = count_quiet;
     end else begin
-      out_dividend = {9'd0, magnitude, 9'd0};
+      out_dividend = {9'd0, magnitude, 3'd0};
       out_divisor = count_sync;
     end
   end
