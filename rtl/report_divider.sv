@@ -13,9 +13,9 @@ module report_divider #(
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
-  // The quotient is floor(dividend * 64 / divisor), two bits per stage. The caller scales the
-  // dividend by one bit more than the mean needs, so the last stage rounds with (q + 1) / 2.
-  // The 64 adds six zero dividend bits that the last three stages take without storing them.
+  // The quotient q = floor(dividend * 64 / divisor) takes two bits per stage, and the mean
+  // floor((q + 1) / 2) is dividend * 32 / divisor rounded half up. The six zero bits of the
+  // factor 64 enter the last three stages without being stored.
   localparam int STAGES = 21;
   localparam int HELD = 36;
 
