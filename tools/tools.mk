@@ -1,0 +1,65 @@
+# TOOLS
+GATESYN := gatesyn
+LAYPNR := laypnr
+POPPY := poppy
+EQCHECK := eqcheck
+OPENROAD := openroad
+
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+export PLATFORM_DIR
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# SYNTHESIS
+# gatesyn runs tools/synth.tcl with the words: output folder, SDC, top module, RTL files.
+SYNTH_RUN = $(GATESYN) tools/synth.tcl
+
+# LAYOUT
+# laypnr runs one stage of flow/ and exits. These messages mean that an SDC name matched nothing.
+LAYOUT_RUN = $(LAYPNR) -exit
+LAYOUT_UNMATCHED := STA-0366|STA-0471
+
+# PICTURE
+# openroad draws the DEF without a display.
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
+
+# EQUIVALENCE
+# The reference is the RTL as word-level cells, with the kit's clock gate and the SRAM as cells and
+# the scan outputs taken off: they are tied low in the RTL and end the chains in the layout.
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT,\
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+    $(LIB_DIR)/fakeram_256x128.lib
+REFERENCE_RUN = $(GATESYN) ref --top purslane_snr --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    --lib $(LIB_DIR)/fakeram_256x128.lib --remove-port scan_out
+EQCHECK_RUN = $(EQCHECK) --config
+
+# eqcheck reads its inputs from in/ below its working folder. Both clocks count, so pulses on
+# clocks and crossings are left to the timing and crossing checks (control_rule off). Scan
+# shift is held off, as in functional mode, inferred clock gates compare as enables, and both
+# designs start from both resets, held for the synchronisers and the first pipeline stages.
+comma := ,
+define EQCHECK_JOB
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
+verilog_design1_top: purslane_snr
+verilog_design2_top: purslane_snr
+liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(patsubst %,'%',$(SLOW_LIBS))))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [clk, axil_clk]
+control_rule: off
+clock_gates: as_enables
+constants: {scan_en: 0}
+reset: {rst_n: 0, axil_rst_n: 0}
+reset_cycles: 6
+hints: ['in/hints']
+threads: 8
+budget_wall_s: 1800
+report_json: report.json
+log_file: eqcheck.log
+endef
