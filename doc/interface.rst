@@ -164,7 +164,7 @@ sync symbols:
    * ``mN = floor(noise * 2^8 / (8*n_ds) + 1/2)``
    * ``mQ = floor(quiet * 2^8 / (8*n_q) + 1/2)``
    * ``aI = floor(|cI| * 2^8 / n_s + 1/2)`` and ``aQ`` likewise;
-     channel power ``mH = aI*aI + aQ*aQ`` (16 fraction bits, below 2^63)
+     channel power ``mH = aI*aI + aQ*aQ`` (16 fraction bits, at most 2^63)
 
 #. the base-2 logarithm of each of ``mN``, ``mQ`` and ``mH`` by the log2 unit (below);
 #. the codes, for a log value ``L`` of a mean with ``F`` fraction bits (8 for ``mN`` and
@@ -433,7 +433,8 @@ During ``rst_n`` and the initialisation after it, tones are dropped; tones that 
 after the internal reset releases are counted in ``DROPPED``. During ``axil_rst_n`` the
 slave asserts no ``ready`` and no ``valid``; a request that the master holds across the
 release is accepted once the internal reset has released. A pending ``SYNC_INDEX`` load
-is lost with ``rst_n``.
+is lost with ``rst_n``, and so is a ``SYNC_INDEX`` write whose load reaches the compute
+domain while it is in reset.
 
 Requests that meet
 ------------------
@@ -459,3 +460,19 @@ Requests that meet
      - Dropped and counted
    * - Tone 0 while the current symbol is unfinished
      - The current symbol is cut short and its window damaged
+
+Fine points
+-----------
+
+These follow from the rules above and are listed because a test can see them.
+
+* A window opens at any symbol start, also of a symbol that is later cut short.
+* A ``SYNC_INDEX`` load that reaches the compute domain in the same cycle as a sync
+  symbol's tone 0 stays pending for the next sync symbol.
+* A sync symbol that is cut short uses up a pending load but does not advance the index.
+* A report group counts as read when its bank read is accepted. A close of the same line
+  in that cycle leaves the group unmarked.
+* A close in the cycle in which the line's waiting report would start replaces it.
+* Address bits [1:0] are ignored, so an unaligned address reaches its word.
+* ``DROPPED`` and ``CUT`` change one cycle after the tone that moves them. ``OVERRUN``
+  rises when an overrun group's word returns from its bank, before its beat is sent.
