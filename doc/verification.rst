@@ -295,15 +295,18 @@ sign-off runs.
        window), an isolated dropped tone, and a symbol with a gap after every tone.
    * - ``saturation``
      - 39,367 to 41,212
-     - Noise and quiet sums saturated at 2^36 - 1 and reported in range, wide noise that
-       clamps SNR high and QLN and Hlog low, channel sums of zero, and zero means in
-       every format.
+     - Noise and quiet sums saturated at 2^36 - 1 and reported in range. A window of
+       three sync symbols with noise of one LSB, where the divider's rounding moves codes
+       by a step, and wrapped noise shifts that clamp SNR high and Hlog low. Zero means
+       in every format.
    * - ``config``
      - 37,391 to 41,216
      - The register map with unmapped addresses, lines 4 to 7 and writes to read-only
        registers, write strobes, a write and a read of one register in one cycle, a
        symbol whose line is disabled by a write in its middle and which carries
-       out-of-order, repeated and foreign tones and a reserved type, window length and
+       out-of-order, repeated and foreign tones and a reserved type (32 of its groups are
+       placed where the rounding of the log2 interpolation decides the SNR code), window
+       length and
        offsets changed in mid-window and offsets in mid-report, a replaced sync index
        load and a pattern change in mid-window, a symbol cut by another line's tone 0,
        and a window length of 0.
@@ -419,7 +422,7 @@ sign-off runs reach every reason.
      - ``workload``, ``backpressure``, ``config`` and others
    * - Clamped to 0
      - ``reset_axil``, ``reset_both``
-     - ``saturation``, ``reset_axil``
+     - ``reset_axil``
      - ``saturation``
    * - Clamped to the top code
      - ``saturation``
@@ -446,6 +449,12 @@ sign-off runs reach every reason.
      - ``backpressure``
      - ``backpressure``
 
+Rounding is seldom visible in a code, because half an LSB of a mean with 8 or 16
+fraction bits moves its log by far less than a code step. We therefore place cases where
+it is visible. In ``saturation`` the divider's rounding half up decides 25 codes, and in
+``config`` the log2 interpolation's rounding decides 32 codes, chosen by setting one
+tone of each of those groups so that the mean falls on such a step.
+
 The specification fixes ``tone_line`` at two bits for every ``LINES``, so with the
 hardened ``LINES`` = 4 no tone can name an absent line. Absent lines are covered in the
 register map only (``config``).
@@ -460,8 +469,10 @@ clamps, zero means and no-measurement codes, ``sat36`` and ``sat24``, the genera
 first values, the symbol rules, the report queue, the registers and the stimulus
 encoding. Each arithmetic test also runs against a deliberately wrong model (truncating
 interpolation, a wrong table entry, truncating division, a missing clamp, a wrong zero
-mean, missing saturation, a wrong xorshift shift) and must fail there. The last test
-regenerates every case into a scratch folder and compares it with the committed files.
+mean, missing saturation, a wrong xorshift shift) and must fail there. Two tests check
+that the cases themselves change under a truncating divider (``saturation``) and a
+truncating log2 interpolation (``config``). The last test regenerates every case into a
+scratch folder and compares it with the committed files.
 
 Regenerating the cases
 ----------------------

@@ -9,8 +9,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from purslane_model import (CHANNEL_MAX, CHANNEL_MIN, DATA, HLOG_OFFSET, LINE_CTRL,
                             LINE_STATUS, OVERRUN_BEAT, QLN_OFFSET, QUIET, REG_CUT, REG_DROPPED,
                             REG_ID, REG_PARAMS, REG_STATUS, RESERVED, SNR_OFFSET, SYNC,
-                            SYNC_INDEX, SYNC_PATTERN, WINDOW, check_log2_table, group_outcomes,
-                            line_register)
+                            SYNC_INDEX, SYNC_PATTERN, WINDOW, K_SNR, LOG2_TABLE,
+                            check_log2_table, format_code, group_outcomes, line_register,
+                            mean_power)
 from stimulus import (MAX_EXPECT_WORDS, MAX_STIM_WORDS, READY_LOW, READY_RANDOM,
                       AxiRead, AxiWrite, End, Idle, Mark, Probe, Ready, Reset, Sym, Tone,
                       WaitInit, expect_words, symbol_tones)
@@ -124,6 +125,66 @@ def load_symbol(run, line, kind, gap_every, window=5851):
 def sym_tones(line, kind, index_range, seed, nshift=4, amp=8192, elem=0):
     values = list(symbol_tones(kind, elem, 0, nshift, amp, seed, 4096))
     return [Tone(line, kind, index, *values[index]) for index in index_range]
+
+
+def tone_power(tone):
+    return (tone.rx_i - tone.dec_i) ** 2 + (tone.rx_q - tone.dec_q) ** 2
+
+
+def rounding_interval(fraction_bits, offset, code):
+    """Means whose SNR code is `code` with the log2 interpolation rounded half up but
+    one higher if it were truncated, or None."""
+    constant = offset * (1 << 24) + K_SNR * fraction_bits * (1 << 16) + (1 << 27)
+    target = (constant - code * (1 << 28)) // K_SNR + 1
+    leading = target >> 16
+    remainder = target - (leading << 16)
+    index = max(i for i in range(64) if LOG2_TABLE[i] <= remainder)
+    step = LOG2_TABLE[index + 1] - LOG2_TABLE[index]
+    for fraction in range(1024):
+        if (step * fraction + 512) >> 10 == remainder - LOG2_TABLE[index] \
+                and (step * fraction) >> 10 != remainder - LOG2_TABLE[index] and leading >= 16:
+            low = ((64 + index) << 10 | fraction) << (leading - 16)
+            return low, low + (1 << (leading - 16))
+    return None
+
+
+def square_pair(power, limit):
+    for second in range(0, min(limit, int(power ** 0.5)) + 1):
+        rest = power - second * second
+        first = int(rest ** 0.5)
+        while first * first > rest:
+            first -= 1
+        if first * first == rest and first <= limit:
+            return first, second
+    return None
+
+
+def place_on_log2_rounding(tones, other, groups, offset):
+    """Changes one tone of each group so that the group's SNR code over a window of
+    these two symbols depends on the rounding of the log2 interpolation."""
+    for group in groups:
+        tone = tones[8 * group + 2]
+        members = tones[8 * group:8 * group + 8] + other[8 * group:8 * group + 8]
+        rest = sum(tone_power(member) for member in members) - tone_power(tone)
+        code = format_code(mean_power(rest + tone_power(tone), 2), 8, offset, K_SNR, 254)
+        for target in (code, code + 1, code - 1, code + 2, code - 2):
+            interval = rounding_interval(8, offset, target)
+            if interval is None:
+                continue
+            found = None
+            for total in range(-(-interval[0] // 16), (interval[1] - 1) // 16 + 1):
+                if total <= rest:
+                    continue
+                pair = square_pair(total - rest, 20000)
+                if pair is not None:
+                    found = pair
+                    break
+            if found is not None:
+                tone.rx_i = tone.dec_i + (found[0] if tone.dec_i < 0 else -found[0])
+                tone.rx_q = tone.dec_q + (found[1] if tone.dec_q < 0 else -found[1])
+                break
+        else:
+            raise AssertionError(f"no tone value puts group {group} on a log2 rounding step")
 
 
 # RUNS
@@ -363,8 +424,8 @@ def run_saturation():
     run = Run("saturation", 8)
     run.start()
     run.configure(0, window=4, offsets=(4800, 4800, 0))
-    run.configure(1, window=3, pattern=0x0_0001, offsets=(4640, -800, -12000))
-    run.configure(2, window=2, offsets=(-2000, -2000, 0))
+    run.configure(1, window=3, pattern=0x0_0001, offsets=(4032, 0, 12800))
+    run.configure(2, window=2, offsets=(-2000, -2000, -2000))
 
     # power sums saturate
     run.sym(0, DATA, mode=1, gap_before=10)
@@ -372,13 +433,13 @@ def run_saturation():
     run.sym(0, QUIET, mode=1, gap_before=0)
     run.sym(0, QUIET, mode=1, gap_before=0)
 
-    # wide noise: SNR clamps high, QLN and Hlog clamp low, zero channel
-    run.sym(1, DATA, nshift=15, amp=32767, gap_before=3)
-    run.sym(1, QUIET, nshift=15, gap_before=3)
-    run.sym(1, SYNC, amp=0, nshift=12, gap_before=3)
+    # Three symbols of one-LSB noise make means that the divider's rounding moves by a
+    # code step, and wrapped noise shifts clamp SNR high and Hlog low in the same window.
+    for _ in range(3):
+        run.sym(1, SYNC, amp=0, nshift=15, gap_before=3)
 
     # zero means
-    run.sym(2, DATA, mode=2, gap_before=5)
+    run.sym(2, SYNC, mode=2, amp=0, gap_before=5)
     run.sym(2, QUIET, mode=2, gap_before=5)
     run.status()
     return run
@@ -422,7 +483,10 @@ def run_config():
 
     # enable cleared by a write in mid-symbol, tones out of order inside the symbol
     seed = run.seed()
+    closing_seed = run.seed()
     tones = sym_tones(0, DATA, range(4096), seed)
+    closing = sym_tones(0, DATA, range(4096), closing_seed, nshift=8)
+    place_on_log2_rounding(tones, closing, range(16, 48), SNR_REFERENCE)
     inserted = {
         100: Tone(0, DATA, 102, 10, 10, 0, 0),
         300: Tone(0, DATA, 299, 20, 20, 0, 0),
@@ -471,7 +535,7 @@ def run_config():
     # a symbol cut by another line's tone 0 damages its window; window length 0 acts as 1
     run.write_line(0, LINE_CTRL, 1)
     run.sym(3, DATA, ntones=1000, gap_before=11)
-    run.sym(0, DATA, gap_before=12, nshift=8)
+    run.sym(0, DATA, seed=closing_seed, gap_before=12, nshift=8)
     run.sym(3, QUIET, gap_before=13)
     run.probe(lambda m: m.cut == 1, "one symbol cut")
     run.status()

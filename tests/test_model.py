@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import cases  # noqa: E402
 import purslane_model as model  # noqa: E402
 import stimulus  # noqa: E402
+import timeline  # noqa: E402
 from purslane_model import (DATA, HLOG_NONE, HLOG_TOP, K_HLOG, K_SNR, LINE_CTRL,  # noqa: E402
                             LINE_STATUS, OVERRUN_BEAT, QUIET, SNR_NONE, SNR_TOP, SUM_MAX,
                             SYNC, SYNC_INDEX, SYNC_PATTERN, WINDOW, Purslane, line_register)
@@ -53,6 +54,14 @@ def mode_tones(kind, mode, seed=7, elem=0):
 
 # LOG2 UNIT
 
+def truncating_log2(value, table=model.LOG2_TABLE):
+    leading = value.bit_length() - 1
+    mantissa = value << (63 - leading)
+    index = (mantissa >> 57) & 0x3F
+    fraction = (mantissa >> 47) & 0x3FF
+    return (leading << 16) + table[index] + (((table[index + 1] - table[index]) * fraction) >> 10)
+
+
 def check_log2():
     assert model.log2_unit(1) == 0
     assert model.log2_unit(2) == 1 << 16
@@ -83,14 +92,7 @@ def test_log2_table_matches_specification():
 
 
 def test_log2_catches_truncated_interpolation(monkeypatch):
-    def truncating(value, table=model.LOG2_TABLE):
-        leading = value.bit_length() - 1
-        mantissa = value << (63 - leading)
-        index = (mantissa >> 57) & 0x3F
-        fraction = (mantissa >> 47) & 0x3FF
-        return (leading << 16) + table[index] + (((table[index + 1] - table[index]) * fraction) >> 10)
-
-    monkeypatch.setattr(model, "log2_unit", truncating)
+    monkeypatch.setattr(model, "log2_unit", truncating_log2)
     with pytest.raises(AssertionError):
         check_log2()
 
@@ -348,6 +350,24 @@ def test_case_encoding():
     word = stimulus.Reset(True, False, 4, True, 200).encode()
     assert (word >> 119 & 1, word >> 118 & 1, word >> 102 & 0xFFFF, word >> 101 & 1,
             word >> 93 & 0xFF) == (1, 0, 4, 1, 200)
+
+
+def expected_beats(name):
+    run = cases.RUN_BUILDERS[name]()
+    run.add(stimulus.End())
+    packets, _ = timeline.resolve(run.commands)
+    return [beat for packet in packets for beat in packet.beats]
+
+
+@pytest.mark.parametrize("name, attribute, fault", [
+    ("saturation", "divide_half_up", lambda numerator, divisor: numerator // divisor),
+    ("config", "log2_unit", truncating_log2),
+])
+def test_cases_see_the_rounding(name, attribute, fault, monkeypatch):
+    reference = expected_beats(name)
+    monkeypatch.setattr(model, attribute, fault)
+    changed = sum(a != b for a, b in zip(reference, expected_beats(name)))
+    assert changed >= 20
 
 
 @pytest.mark.parametrize("name", cases.ALL_RUNS)
