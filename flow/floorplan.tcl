@@ -1,0 +1,236 @@
+source [file dirname [info script]]/read.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} { expr {$value / double($::dbu)} }
+proc snap {value grid} { expr {round(floor($value / $grid + 1e-9) * $grid * 1000) / 1000.0} }
+proc snap_up {value grid} { expr {round(ceil($value / $grid - 1e-9) * $grid * 1000) / 1000.0} }
+
+# OUTLINE
+# The core holds the synthesised cells and the macros at 53%, 1.3 times as wide as tall.
+set utilisation 0.53
+set aspect 1.3
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilisation}]
+
+# The macro band sets the least width: eight macros, four channels for the bank controllers,
+# a gap of twice the row keep-out between neighbouring pairs, where no row survives, and one
+# keep-out at each end.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set name [$inst getName]
+    if {![regexp {^(.*)u_bank_([ab])[./]} $name -> prefix bank]} {
+        error "macro $name is in no bank A or B"
+    }
+    set line [lindex [regexp -all -inline {\d+} $prefix] end]
+    lappend macros [list $line $bank $inst]
+}
+set macros [lsort -index 1 [lsort -integer -index 0 $macros]]
+if {[llength $macros] != 8} { error "found [llength $macros] fakeram_256x128 macros, not 8" }
+set macro_master [[lindex $macros 0 2] getMaster]
+set macro_width [microns [$macro_master getWidth]]
+set macro_height [microns [$macro_master getHeight]]
+
+set halo_x 1.08
+set halo_y 2.16
+set channel 14.04
+set pair_gap [expr {2 * $halo_x}]
+set a_to_b [snap_up [expr {$macro_width + $channel}] 0.432]
+set b_to_a [snap_up [expr {$macro_width + $pair_gap}] 0.432]
+set band_width [expr {4 * $a_to_b + 3 * $b_to_a + $macro_width}]
+
+set core_width [expr {sqrt($core_area * $aspect)}]
+set core_width [expr {max($core_width, $band_width + 2 * $halo_x)}]
+set core_width [snap [expr {$core_width + 0.431}] 0.432]
+# A small netlist leaves the band wider than 1.4 times the height: the core then grows in height.
+set core_height [expr {max($core_area / $core_width, $core_width / 1.4)}]
+set core_height [snap [expr {$core_height + 2.159}] 2.16]
+
+# The die leaves 2.16 um for the pins around the core.
+set margin 2.16
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+puts "core [format %.2f $core_width] x [format %.2f $core_height] um for [format %.0f $cell_area] um2 of cells and [format %.0f $macro_area] um2 of macros"
+
+# MACROS
+# A band along the north edge, lines 0 to 3 from west to east. Bank A is mirrored so that its
+# pins face east, bank B stands as drawn with its pins facing west, and the two face each other
+# across the channel that holds the line's bank controller. Pairs stand back to back.
+# Macro corners sit on 2.16 um in y (rows and M4 tracks) and 0.432 um in x (sites and M5 tracks).
+set core_top [expr {$margin + $core_height}]
+set macro_y [snap [expr {$core_top - $macro_height}] 2.16]
+set band_left [snap [expr {$margin + ($core_width - $band_width) / 2}] 0.432]
+set x $band_left
+foreach line {0 1 2 3} {
+    set bank_x(a,$line) $x
+    set bank_x(b,$line) [expr {$x + $a_to_b}]
+    set x [expr {$x + $a_to_b + $b_to_a}]
+}
+foreach entry $macros {
+    lassign $entry line bank inst
+    set orientation [expr {$bank eq "a" ? "MY" : "R0"}]
+    place_macro -macro_name [$inst getName] -location [list $bank_x($bank,$line) $macro_y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+set band_bottom $macro_y
+
+# ROWS, TAPS AND KEEP-OUTS
+# Rows stop a halo short of each macro, which keeps cells off the macros' pin edges.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Row pieces in the channels are short, so each gets a tap of its own where tapcell left none.
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tapped {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tap_master} continue
+    lassign [$inst getLocation] x y
+    dict lappend tapped $y $x
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set has_tap 0
+    if {[dict exists $tapped $y]} {
+        foreach x [dict get $tapped $y] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} { set has_tap 1; break }
+        }
+    }
+    if {$has_tap} continue
+    set tap [odb::dbInst_create $block $tap_master "TAP_CHANNEL_[$row getName]"]
+    $tap setOrient [$row getOrient]
+    $tap setLocation [$box xMin] $y
+    $tap setPlacementStatus LOCKED
+}
+
+# PINS
+# Tone bus at mid-height of the west edge, report stream and AXI4-Lite on the east edge below
+# the macro band, clock, reset and scan on the south edge around the middle.
+proc place_pin_column {ports layer x y_centre pitch} {
+    set y [expr {$y_centre - ([llength $ports] - 1) * $pitch / 2}]
+    foreach port $ports {
+        place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+        set y [expr {$y + $pitch}]
+    }
+}
+proc place_pin_row {ports layer x_start y pitch} {
+    set x $x_start
+    foreach port $ports {
+        place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+        set x [expr {$x + $pitch}]
+    }
+}
+proc bus {name width} {
+    set bits {}
+    for {set i [expr {$width - 1}]} {$i >= 0} {incr i -1} { lappend bits "$name\[$i\]" }
+    return $bits
+}
+
+set tone_ports [concat tone_valid [bus tone_line 2] [bus tone_index 12] [bus tone_type 2] \
+    [bus tone_rx_i 16] [bus tone_rx_q 16] [bus tone_dec_i 16] [bus tone_dec_q 16]]
+place_pin_column $tone_ports M4 0 [expr {$die_height / 2}] 0.384
+
+set east_ports [concat rpt_tvalid rpt_tready rpt_tlast [bus rpt_tdata 32] \
+    axil_clk axil_rst_n axil_awvalid axil_awready [bus axil_awaddr 12] \
+    axil_wvalid axil_wready [bus axil_wdata 32] [bus axil_wstrb 4] \
+    axil_bvalid axil_bready [bus axil_bresp 2] \
+    axil_arvalid axil_arready [bus axil_araddr 12] \
+    axil_rvalid axil_rready [bus axil_rdata 32] [bus axil_rresp 2]]
+place_pin_column $east_ports M4 $die_width [expr {($margin + $band_bottom) / 2}] 0.288
+
+set clock_x [snap [expr {$die_width / 2}] 0.432]
+place_pin_row {rst_n clk scan_en scan_mode} M5 [expr {$clock_x - 0.96}] 0 0.96
+place_pin_row [bus scan_in 8] M5 [expr {$clock_x - 2.88 - 8 * 0.96}] 0 0.96
+place_pin_row [lreverse [bus scan_out 8]] M5 [expr {$clock_x + 3.84}] 0 0.96
+
+# CLOCK GATES
+# The coarse gates of the RTL stand together next to their clock's pin, so that the ungated
+# tree is only a few buffers; each gated branch grows from there.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    return ""
+}
+proc free_spot {inst x y} {
+    set block [$inst getBlock]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set site [expr {round(0.054 * $::dbu)}]
+    while 1 {
+        set clash 0
+        foreach other [$block getInsts] {
+            if {$other eq $inst || ![$other isPlaced]} continue
+            set box [$other getBBox]
+            if {[$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] < $y + $height && [$box yMax] > $y} {
+                set clash 1
+                break
+            }
+        }
+        if {!$clash} { return [list $x $y] }
+        set x [expr {$x + $site}]
+    }
+}
+proc row_at {block y} {
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $y} { return $row }
+    }
+    error "no row at $y"
+}
+set site [expr {round(0.054 * $dbu)}]
+set row_height [expr {round(0.27 * $dbu)}]
+set core_bottom [expr {round($margin * $dbu)}]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [regexp {(^|[./])u_cg_} [$inst getName]]} {
+        lappend gates $inst
+    }
+}
+set count {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+    set port [clock_port [$inst findITerm CLK]]
+    if {$port ni {clk axil_clk}} { error "clock gate [$inst getName] is not fed by a clock port" }
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    dict incr count $port
+    set k [expr {[dict get $count $port] - 1}]
+    if {$port eq "clk"} {
+        set x [expr {[$pin_box xMin] + (($k % 2) ? 1 : -1) * (($k + 1) / 2) * 4 * $site}]
+        set y [expr {$core_bottom + (2 + 2 * ($k / 8)) * $row_height}]
+    } else {
+        set x [expr {[$pin_box xMin] - round(6.48 * $dbu) - ($k / 4) * 8 * $site}]
+        set y [expr {$core_bottom + (([$pin_box yMin] - $core_bottom) / $row_height + 2 * ($k % 4)) * $row_height}]
+    }
+    set x [expr {($x / $site) * $site}]
+    lassign [free_spot $inst $x $y] x y
+    $inst setOrient [[row_at $block $y] getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    puts "clock gate [$inst getName] on $port at [microns $x] [microns $y]"
+}
+
+# ROUTING LAYERS
+# Signals stay on M2 to M7; M1 holds the cells' pins and rails, M8 and M9 carry only power.
+set_routing_layers -signal M2-M7
+
+source [file dirname [info script]]/pdn.tcl
+source [file dirname [info script]]/scan_swap.tcl
+
+# RESULTS
+set out $::env(FLOW_OUT)
+write_db $out/floorplan.odb
+write_def $out/floorplan.def
+write_verilog $out/floorplan.v
