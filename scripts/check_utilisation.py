@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+"""Hold the core utilisation to its targets: the start from the synthesised netlist, and the placed layout."""
+import argparse
+import sys
+
+import layout
+
+
+def utilisation(design, masters, cells=None):
+    """Cells and macros over the core, in percent; the cells are the layout's or those of a netlist."""
+    x0, y0, x1, y1 = layout.core_box(design, masters)
+    core = (x1 - x0) * (y1 - y0)
+    macro_area = sum(masters[c.master].area for c in design.components.values() if masters[c.master].block)
+    if cells is None:
+        cell_area = sum(masters[c.master].area for c in design.components.values() if not masters[c.master].block)
+    else:
+        cell_area = sum(masters[cell].area for cell in cells.values() if not masters[cell].block)
+    return 100.0 * (cell_area + macro_area) / core, core
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="the placed layout")
+    parser.add_argument("--synth", help="the synthesised netlist, for the starting utilisation")
+    parser.add_argument("--start", type=float, default=53.0, help="starting utilisation in percent")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the start")
+    parser.add_argument("--max", type=float, default=65.0, help="highest placed utilisation in percent")
+    args = parser.parse_args()
+    try:
+        masters = layout.read_masters()
+        design = layout.read_def(args.def_file)
+        placed, core = utilisation(design, masters)
+        start = None
+        if args.synth:
+            start, _ = utilisation(design, masters, layout.read_netlist_cells(args.synth))
+    except (layout.CheckError, KeyError) as error:
+        sys.exit(f"check_utilisation: FAIL: {error}")
+
+    failures = []
+    if start is not None:
+        print(f"starting utilisation {start:.1f}% of a {core:.0f} um2 core (target {args.start:.0f}%)")
+        if abs(start - args.start) > args.tolerance:
+            failures.append(f"the start is {start:.1f}%, not {args.start:.0f} +- {args.tolerance:.1f}%")
+    print(f"placed utilisation {placed:.1f}% (limit {args.max:.0f}%)")
+    if placed > args.max:
+        failures.append(f"the placed layout fills {placed:.1f}% of the core")
+    for failure in failures:
+        print(f"check_utilisation: FAIL: {failure}")
+    if failures:
+        sys.exit(1)
+    print("check_utilisation: PASS")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+"""Write a copy of a DEF with one planted fault, to see that a check fails on it."""
+import argparse
+import re
+import sys
+
+
+def crowd(text):
+    """Drop the southern half of the rows, so that the core shrinks under the cells."""
+    rows = re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M)
+    middle = sorted(int(y) for y in rows)[len(rows) // 2]
+    return re.sub(r"^ROW \S+ \S+ -?\d+ (-?\d+) .*\n",
+                  lambda match: "" if int(match.group(1)) < middle else match.group(0), text, flags=re.M)
+
+
+def slvt(text):
+    """Give two in five logic cells their SLVT twin."""
+    count = 0
+
+    def swap(match):
+        nonlocal count
+        count += 1
+        return match.group(1) + "_ASAP7_75t_SL " if count % 5 < 2 else match.group(0)
+    return re.sub(r"(\s(?!TAPCELL)[A-Za-z0-9]+)_ASAP7_75t_R ", swap, text)
+
+
+def orientation(text):
+    """Stand the first bank A macro as drawn, with its pins away from its channel."""
+    return re.sub(r"(u_bank_a\.u_macro fakeram_256x128 \+ FIXED \( -?\d+ -?\d+ \)) FN", r"\1 N", text, count=1)
+
+
+def pin(text):
+    """Move tone_valid from the west edge to the east edge."""
+    width = re.search(r"^DIEAREA \( -?\d+ -?\d+ \) \( (-?\d+) ", text, re.M).group(1)
+    return re.sub(r"(- tone_valid .*?\+ (?:FIXED|PLACED) \( )-?\d+", rf"\g<1>{width}", text, count=1, flags=re.S)
+
+
+def keep_out(text):
+    """Put one flip-flop right under a macro's edge."""
+    macro = re.search(r"u_bank_b\.u_macro fakeram_256x128 \+ FIXED \( (-?\d+) (-?\d+) \)", text)
+    x, y = int(macro.group(1)) - 500, int(macro.group(2)) + 2700
+    return re.sub(r"(SDFHx1_ASAP7_75t_R \+ PLACED \( )-?\d+ -?\d+", rf"\g<1>{x} {y}", text, count=1)
+
+
+def chain(text):
+    """Cut one scan input pin off its net."""
+    return re.sub(r" \( (\S+) SI \)", "", text, count=1)
+
+
+FAULTS = {"crowd": crowd, "slvt": slvt, "orientation": orientation, "pin": pin, "keep-out": keep_out,
+          "chain": chain}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("fault", choices=sorted(FAULTS))
+    parser.add_argument("def_file")
+    parser.add_argument("output")
+    args = parser.parse_args()
+    with open(args.def_file) as source:
+        text = source.read()
+    doctored = FAULTS[args.fault](text)
+    if doctored == text:
+        sys.exit(f"doctor: the fault {args.fault} found nothing to change")
+    with open(args.output, "w") as target:
+        target.write(doctored)
+
+
+if __name__ == "__main__":
+    main()
