@@ -1,0 +1,122 @@
+include tools/tools.mk
+
+TOP := purslane_snr
+CONFIG := signoff/purslane_snr.toml
+PYTHON := python3
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SYNTH := build/synth/$(TOP).v
+FLOORPLAN := build/floorplan/floorplan.odb
+PLACED := build/place/place.def
+PLACED_NETLIST := build/place/$(TOP).v
+PICTURE := build/place/$(TOP).png
+
+.PHONY: all synth floorplan place picture checks eqcheck early signoff-bench test ci check-faults clean
+.DELETE_ON_ERROR:
+
+all: synth floorplan place
+
+# SYNTHESIS
+synth: $(SYNTH) build/synth/cells_by_unit.txt
+
+$(SYNTH): tools/synth.tcl tools/tools.mk constraints/func.sdc design.json $(RTL)
+	rm -rf build/synth
+	mkdir -p build/synth
+	$(SYNTH_RUN) build/synth constraints/func.sdc $(TOP) $(RTL) > build/synth/log.txt 2>&1 \
+	    || { tail -20 build/synth/log.txt; exit 1; }
+	tail -n 8 build/synth/results.txt
+
+build/synth/cells_by_unit.txt: $(SYNTH) scripts/cell_count.py scripts/layout.py
+	$(PYTHON) scripts/cell_count.py --depth 2 $(SYNTH) > $@
+	cat $@
+
+# FLOORPLAN, POWER GRID AND SCAN FLOPS
+floorplan: $(FLOORPLAN)
+
+$(FLOORPLAN): $(SYNTH) constraints/func.sdc flow/read.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+	mkdir -p build/floorplan
+	FLOW_NETLIST=$(SYNTH) FLOW_SDC=constraints/func.sdc FLOW_OUT=build/floorplan \
+	    $(LAYOUT_RUN) flow/floorplan.tcl > build/floorplan/log.txt 2>&1 \
+	    || { tail -20 build/floorplan/log.txt; rm -f $@; exit 1; }
+	! grep -E '$(LAYOUT_UNMATCHED)' build/floorplan/log.txt || { rm -f $@; exit 1; }
+	grep -E '^(core|scan)' build/floorplan/log.txt
+
+# PLACEMENT AND SCAN CHAINS
+place: $(PLACED) $(PICTURE)
+
+$(PLACED): $(FLOORPLAN) constraints/func.sdc flow/read.tcl flow/place.tcl flow/scan_stitch.tcl
+	mkdir -p build/place
+	FLOW_DB=$(FLOORPLAN) FLOW_SDC=constraints/func.sdc FLOW_OUT=build/place \
+	    $(LAYOUT_RUN) flow/place.tcl > build/place/log.txt 2>&1 \
+	    || { tail -20 build/place/log.txt; rm -f $@; exit 1; }
+	! grep -E '$(LAYOUT_UNMATCHED)' build/place/log.txt || { rm -f $@; exit 1; }
+	grep -E '^scan' build/place/log.txt
+	cat build/place/reports/slack.txt
+
+picture: $(PICTURE)
+
+$(PICTURE): $(PLACED) flow/picture.tcl
+	PICTURE_DEF=$(PLACED) PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > build/place/picture.log 2>&1 \
+	    || { tail -20 build/place/picture.log; exit 1; }
+	test -s $@
+
+# OWN CHECKS
+checks: $(PLACED)
+	$(PYTHON) scripts/check_utilisation.py $(PLACED) --synth $(SYNTH)
+	$(PYTHON) scripts/check_slvt.py $(PLACED)
+	$(PYTHON) scripts/check_floorplan.py $(PLACED) --synth $(SYNTH) --flow flow
+
+# Each check is run once on a doctored copy of the layout or the flow, and must fail there.
+FAULTS := build/flow/faults
+check-faults: $(PLACED)
+	rm -rf $(FAULTS)
+	mkdir -p $(FAULTS)
+	$(PYTHON) scripts/doctor.py crowd $(PLACED) $(FAULTS)/crowded.def
+	! $(PYTHON) scripts/check_utilisation.py $(FAULTS)/crowded.def --synth $(SYNTH)
+	$(PYTHON) scripts/doctor.py slvt $(PLACED) $(FAULTS)/slvt.def
+	! $(PYTHON) scripts/check_slvt.py $(FAULTS)/slvt.def
+	for fault in orientation pin keep-out chain; do \
+	    $(PYTHON) scripts/doctor.py $$fault $(PLACED) $(FAULTS)/$$fault.def || exit 1; \
+	    ! $(PYTHON) scripts/check_floorplan.py $(FAULTS)/$$fault.def --synth $(SYNTH) --flow flow || exit 1; \
+	done
+	mkdir -p $(FAULTS)/flow
+	sed 's/-signal M2-M7/-signal M2-M9/' flow/floorplan.tcl > $(FAULTS)/flow/floorplan.tcl
+	! $(PYTHON) scripts/check_floorplan.py $(PLACED) --synth $(SYNTH) --flow $(FAULTS)/flow
+	@echo "check-faults: every check failed on its doctored input"
+
+# EQUIVALENCE
+# The placed, scan-stitched netlist against the RTL; eqcheck refuses paths through links.
+EQ := build/eqcheck
+eqcheck: $(EQ)/report.json
+
+$(EQ)/report.json: $(PLACED) $(SYNTH) scripts/drop_ports.py tools/tools.mk $(RTL)
+	rm -rf $(EQ)
+	mkdir -p $(EQ)/in
+	$(REFERENCE_RUN) -o $(EQ)/in/reference.v $(RTL) > $(EQ)/reference.log 2>&1 \
+	    || { tail -20 $(EQ)/reference.log; exit 1; }
+	cp -r build/synth/hints $(EQ)/in/hints
+	$(PYTHON) scripts/drop_ports.py $(PLACED_NETLIST) $(EQ)/in/netlist.v scan_out
+	printf '%s\n' "$$EQCHECK_JOB" > $(EQ)/job.yaml
+	cd $$(realpath $(EQ)) && $(EQCHECK_RUN) job.yaml > run.log 2>&1 \
+	    || { tail -5 run.log; rm -f report.json; exit 1; }
+	tail -n 1 $(EQ)/run.log
+
+export EQCHECK_JOB
+
+# SIGN-OFF
+early: $(PLACED)
+	signoff run $(CONFIG) --early $(PLACED)
+
+signoff-bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+# TESTS
+test:
+	scripts/run_bench.sh
+	scripts/run_bench.sh long
+	$(PYTHON) -m pytest -q tests
+
+ci: signoff-bench all checks check-faults eqcheck early
+
+clean:
+	rm -rf build/synth build/floorplan build/place build/eqcheck build/flow
