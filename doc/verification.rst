@@ -235,7 +235,7 @@ Runs
 ----
 
 Cycle counts are the generator's estimates under the early and late bounds, printed by
-``python3 model/cases.py``. They add up to 342,469 and 364,670 cycles for the nine
+``python3 model/cases.py``. They add up to 342,489 and 364,834 cycles for the nine
 sign-off runs.
 
 .. list-table::
@@ -300,16 +300,15 @@ sign-off runs.
        by a step, and wrapped noise shifts that clamp SNR high and Hlog low. Zero means
        in every format.
    * - ``config``
-     - 37,391 to 41,216
+     - 37,411 to 41,380
      - The register map with unmapped addresses, lines 4 to 7 and writes to read-only
-       registers, write strobes, a write and a read of one register in one cycle, a
-       symbol whose line is disabled by a write in its middle and which carries
-       out-of-order, repeated and foreign tones and a reserved type (32 of its groups are
-       placed where the rounding of the log2 interpolation decides the SNR code), window
-       length and
-       offsets changed in mid-window and offsets in mid-report, a replaced sync index
-       load and a pattern change in mid-window, a symbol cut by another line's tone 0,
-       and a window length of 0.
+       registers, write strobes, unaligned addresses, a write and a read of one register
+       in one cycle, a symbol whose line is disabled by a write in its middle and which
+       carries out-of-order, repeated and foreign tones and a reserved type (32 of its
+       groups are placed where the rounding of the log2 interpolation decides the SNR
+       code), window length and offsets changed in mid-window and offsets in mid-report,
+       a replaced sync index load and a pattern change in mid-window, a symbol cut by
+       another line's tone 0, and a window length of 0.
    * - ``long``
      - 4,192,612 to 4,193,953
      - One window of 1,023 symbols on one line: 260 sync symbols in mode 3 saturate the

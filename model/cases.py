@@ -462,9 +462,13 @@ def run_config():
     for address in (REG_ID, REG_DROPPED, 0x014, 0x184, line_register(0, LINE_STATUS)):
         run.read(address)
 
-    # write strobes
+    # write strobes and unaligned addresses
     run.write_line(3, WINDOW, 0x2FF, strobe=0b0010)
     run.read_line(3, WINDOW)
+    run.read(line_register(3, WINDOW) + 1)
+    run.write(line_register(1, QLN_OFFSET) + 2, QLN_REFERENCE + 1)
+    run.read(line_register(1, QLN_OFFSET) + 3)
+    run.write(line_register(1, QLN_OFFSET) + 1, QLN_REFERENCE)
     run.write_line(3, WINDOW, 0x0, strobe=0b0011)
     run.write_line(1, SNR_OFFSET, 0x1234, strobe=0b0010)
     run.read_line(1, SNR_OFFSET)

@@ -503,8 +503,7 @@ class Purslane:
     # REGISTERS
 
     def write(self, address, data, strobe):
-        if address & 3:
-            raise ValueError(f"unaligned address {address:#x}")
+        address &= ~3
         if address < LINE_BASE:
             return
         line, offset = divmod(address - LINE_BASE, LINE_STRIDE)
@@ -527,8 +526,7 @@ class Purslane:
         values[line] = ((values[line] & ~byte_mask) | (data & byte_mask)) & field_mask
 
     def read(self, address):
-        if address & 3:
-            raise ValueError(f"unaligned address {address:#x}")
+        address &= ~3
         if address == REG_ID:
             return ID_VALUE
         if address == REG_PARAMS:

@@ -336,6 +336,8 @@ def test_registers():
     assert block.read(0x00C) == 0
     block.write(line_register(0, model.SNR_OFFSET), 0xFFFF8000, 0xF)
     assert block.config.offsets(0)[0] == -32768
+    block.write(line_register(0, WINDOW) + 3, 7, 0x1)
+    assert block.read(line_register(0, WINDOW) + 2) == 7
 
 
 def test_case_encoding():
