@@ -287,7 +287,9 @@ starts.
 * Every group beat with the overrun flag raises ``OVERRUN`` of its line by one.
 
 With ``rpt_tready`` high the last beat of every report is sent within 8,192 cycles of
-its window's close.
+its window's close. The engine then reads group 0 within a few cycles of the close and
+reads twice as fast as the line's next window can write, so back-to-back windows of one
+line lose no group.
 
 Registers
 ---------
@@ -467,6 +469,8 @@ Fine points
 These follow from the rules above and are listed because a test can see them.
 
 * A window opens at any symbol start, also of a symbol that is later cut short.
+* A window with no sync symbols has ``sync_ok`` set (its Hlog is "no measurement" through
+  ``n_s`` = 0).
 * A ``SYNC_INDEX`` load that reaches the compute domain in the same cycle as a sync
   symbol's tone 0 stays pending for the next sync symbol.
 * A sync symbol that is cut short uses up a pending load but does not advance the index.
