@@ -101,6 +101,7 @@ proc keep_synchronisers {order second_stage} {
 }
 
 set chains {}
+set chain_clocks {}
 set clk_flops [lsort -integer -index 1 [lmap inst [dict get $domains clk] { list $inst {*}[centre $inst] }]]
 set clk_flops [lmap entry $clk_flops { lindex $entry 0 }]
 set seconds [dict values $second_stage]
@@ -110,9 +111,11 @@ for {set chain 0} {$chain < $clock_chains} {incr chain} {
     set from [expr {$chain * $count / $clock_chains}]
     set to [expr {($chain + 1) * $count / $clock_chains - 1}]
     lappend chains [keep_synchronisers [u_order [lrange $clk_flops $from $to]] $second_stage]
+    lappend chain_clocks clk
 }
 set axil_flops [lmap inst [dict get $domains axil_clk] { expr {$inst in $seconds ? [continue] : $inst} }]
 lappend chains [keep_synchronisers [u_order $axil_flops] $second_stage]
+lappend chain_clocks axil_clk
 
 # STITCH
 proc port_net {block name} {
@@ -137,7 +140,7 @@ proc output_net {inst} {
 
 set chain_file [open $::env(FLOW_OUT)/scan_chains.txt w]
 set chain 0
-foreach flops $chains {
+foreach flops $chains clock $chain_clocks {
     set net [port_net $block "scan_in\[$chain\]"]
     foreach inst $flops {
         [$inst findITerm SI] connect $net
@@ -157,9 +160,9 @@ foreach flops $chains {
     }
     $bterm connect $net
 
-    puts $chain_file "chain $chain [lindex [dict keys [dict filter $domains script {domain insts} { expr {[lindex $flops 0] in $insts} }]] 0] [llength $flops]"
+    puts $chain_file "chain $chain $clock [llength $flops]"
     foreach inst $flops { puts $chain_file "  [$inst getName]" }
-    puts "scan: chain $chain has [llength $flops] flops"
+    puts "scan: chain $chain on $clock has [llength $flops] flops"
     incr chain
 }
 close $chain_file
