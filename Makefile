@@ -1,4 +1,5 @@
 include tools/tools.mk
+include mk/bench.mk
 
 TOP := purslane_snr
 CONFIG := signoff/purslane_snr.toml
@@ -111,9 +112,8 @@ signoff-bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
 # TESTS
+# The bench runs and the long run come from mk/bench.mk; the model's unit tests follow them.
 test:
-	scripts/run_bench.sh
-	scripts/run_bench.sh long
 	$(PYTHON) -m pytest -q tests
 
 ci: signoff-bench all checks check-faults eqcheck early
