@@ -94,30 +94,6 @@ set band_bottom $macro_y
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Row pieces in the channels are short, so each gets a tap of its own where tapcell left none.
-set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
-set tapped {}
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $tap_master} continue
-    lassign [$inst getLocation] x y
-    dict lappend tapped $y $x
-}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set y [$box yMin]
-    set has_tap 0
-    if {[dict exists $tapped $y]} {
-        foreach x [dict get $tapped $y] {
-            if {$x >= [$box xMin] && $x < [$box xMax]} { set has_tap 1; break }
-        }
-    }
-    if {$has_tap} continue
-    set tap [odb::dbInst_create $block $tap_master "TAP_CHANNEL_[$row getName]"]
-    $tap setOrient [$row getOrient]
-    $tap setLocation [$box xMin] $y
-    $tap setPlacementStatus LOCKED
-}
-
 # PINS
 # Tone bus at mid-height of the west edge, report stream and AXI4-Lite on the east edge below
 # the macro band, clock, reset and scan on the south edge around the middle.
