@@ -83,11 +83,12 @@ run_one() {
   local start end status last
   start=$(date +%s.%N)
   status=0
+  # a run is stopped at 1 GB of log or after an hour
   if [ "$simulator" = verilator ]; then
-    "$binary" "+test=$name" "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
+    ( ulimit -f 1000000; timeout 3600 "$binary" "+test=$name" "+period_ns=$period_ns" ) > "$log" 2>&1 || status=$?
   else
-    poppy sim -f "$work/files.f" --top purslane_snr_tb --timescale 1ns/1ps --threads 1 \
-      "+test=$name" "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
+    ( ulimit -f 1000000; timeout 3600 poppy sim -f "$work/files.f" --top purslane_snr_tb --timescale 1ns/1ps \
+      --threads 1 "+test=$name" "+period_ns=$period_ns" ) > "$log" 2>&1 || status=$?
   fi
   end=$(date +%s.%N)
   # Verilator closes every run with its own lines starting "- "

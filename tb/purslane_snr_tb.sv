@@ -181,7 +181,7 @@ module purslane_snr_tb;
     low_ns = period_ns - high_ns;
     load_test();
     loaded = 1'b1;
-    forever begin
+    while (!finished) begin
       #(low_ns);
       cycle = cycle + 1;
       axil_edge = !axil_clk;
@@ -193,7 +193,12 @@ module purslane_snr_tb;
   end
 
   // REPORTING
+  // The verdict is printed once; later calls only stop the run again.
   task automatic finish_run();
+    if (finished) begin
+      $finish;
+      return;
+    end
     finished = 1'b1;
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -204,6 +209,9 @@ module purslane_snr_tb;
   endtask
 
   task automatic fail(input string message);
+    if (finished) begin
+      return;
+    end
     error_count++;
     $display("BENCH FAIL: %s (cycle %0d, %0d ns)", message, cycle, $time);
     if (error_count >= MAX_ERRORS) begin
@@ -250,6 +258,7 @@ module purslane_snr_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
       fail_fatal("no +test=NAME given");
+      return;
     end
     for (int i = 0; i < STIM_WORDS; i++) begin
       stim[i] = 'x;
@@ -268,8 +277,10 @@ module purslane_snr_tb;
     stim_ended = 1'b0;
     for (index = 0; index < STIM_WORDS && !stim_ended; index++) begin
       word = stim[index];
-      if ($isunknown(word)) begin
-        fail_fatal($sformatf("stimulus word %0d is missing or unknown before END", index));
+      if ($isunknown(word) || word == '0) begin
+        fail_fatal($sformatf("stimulus word %0d of %s/%s.stim is missing or unknown before END", index,
+                             case_folder, test_name));
+        return;
       end
       case (word[127:120])
         OP_SYM: begin
@@ -287,11 +298,15 @@ module purslane_snr_tb;
         OP_WAIT_INIT: estimate += 4000;
         OP_MARK: estimate += 0;
         OP_END: stim_ended = 1'b1;
-        default: fail_fatal($sformatf("stimulus word %0d has unknown opcode %02h", index, word[127:120]));
+        default: begin
+          fail_fatal($sformatf("stimulus word %0d has unknown opcode %02h", index, word[127:120]));
+          return;
+        end
       endcase
     end
     if (!stim_ended) begin
       fail_fatal("stimulus has no END command");
+      return;
     end
 
     // expected reports: PACKET records each followed by exactly 514 BEAT records, then END
@@ -300,16 +315,20 @@ module purslane_snr_tb;
     while (!expect_ended) begin
       if (index >= EXPECT_WORDS) begin
         fail_fatal("expected reports have no END record");
+        return;
       end
       record = expected[index];
-      if ($isunknown(record)) begin
-        fail_fatal($sformatf("expected record %0d is missing or unknown before END", index));
+      if ($isunknown(record) || record == '0) begin
+        fail_fatal($sformatf("expected record %0d of %s/%s.exp is missing or unknown before END", index,
+                             case_folder, test_name));
+        return;
       end
       if (record[39:36] == KIND_END) begin
         expect_ended = 1'b1;
       end else if (record[39:36] == KIND_PACKET) begin
         if (packet_count >= MAX_PACKETS) begin
           fail_fatal("too many expected packets");
+          return;
         end
         beats = 0;
         while (index + 1 + beats < EXPECT_WORDS && !$isunknown(expected[index + 1 + beats])
@@ -318,6 +337,7 @@ module purslane_snr_tb;
         end
         if (beats != PACKET_BEATS) begin
           fail_fatal($sformatf("expected packet at record %0d has %0d beats", index, beats));
+          return;
         end
         packet_record[packet_count] = index;
         packet_line[packet_count] = int'(expected[index + 1][1:0]);
@@ -329,6 +349,7 @@ module purslane_snr_tb;
         index += 1 + PACKET_BEATS;
       end else begin
         fail_fatal($sformatf("expected record %0d has unknown kind %0h", index, record[39:36]));
+        return;
       end
     end
     for (int line = 0; line < 4; line++) begin
