@@ -32,7 +32,9 @@ set left [lmap inst [$block getInsts] {
 if {[llength $left]} { error "flip-flops without a scan twin: [lrange $left 0 9]" }
 
 # Inferred clock gates have their test pin tied low; in shift every register must see the clock.
+# A tie cell left with no load goes too.
 set gates 0
+set tie_nets {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set test_pin [$inst findITerm SE]
@@ -40,9 +42,19 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && $net eq $scan_enable} continue
     $test_pin disconnect
     $test_pin connect $scan_enable
+    if {$net ne "NULL"} { dict set tie_nets $net 1 }
     incr gates
 }
-puts "scan: $gates clock gates given scan_en"
+set ties 0
+foreach net [dict keys $tie_nets] {
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} continue
+    set tie [[lindex [$net getITerms] 0] getInst]
+    if {![string match TIE* [[$tie getMaster] getName]]} continue
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr ties
+}
+puts "scan: $gates clock gates given scan_en, $ties tie cells left without load removed"
 
 # The new flops join the supply nets by the rules of the power grid.
 global_connect
