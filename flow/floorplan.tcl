@@ -94,6 +94,29 @@ set band_bottom $macro_y
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
+# BANK CONTROLLERS
+# Each line's bank controller stands in the channel between its two macros, next to their pins,
+# so that its address, data and read-capture flops reach the SRAM pins over a few microns.
+set band_top [expr {$macro_y + $macro_height}]
+foreach line {0 1 2 3} {
+    set region [odb::dbRegion_create $block "channel_$line"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region \
+        [expr {round(($bank_x(a,$line) + $macro_width + $halo_x) * $dbu)}] [expr {round($macro_y * $dbu)}] \
+        [expr {round(($bank_x(b,$line) - $halo_x) * $dbu)}] [expr {round($band_top * $dbu)}]
+    set group [odb::dbGroup_create $region "bank_controller_$line"]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+        if {[regexp {^(.*)u_bank_pair[./]} [$inst getName] -> prefix]
+                && [lindex [regexp -all -inline {\d+} $prefix] end] == $line} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "bank controller $line: $count cells in the channel"
+}
+
 # PINS
 # Tone bus at mid-height of the west edge, report stream and AXI4-Lite on the east edge below
 # the macro band, clock, reset and scan on the south edge around the middle.
