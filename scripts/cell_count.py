@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Count the cells of a flat netlist by unit of the RTL, with their flip-flops and area."""
 import argparse
 import re
 import sys
@@ -35,7 +34,8 @@ def count(cells, masters, depth):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Count the cells of a flat netlist by unit of the RTL, with their flip-flops and area.")
     parser.add_argument("netlist")
     parser.add_argument("--depth", type=int, default=1, help="levels of u_ instances that name a unit")
     args = parser.parse_args()

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed layout and the flow's settings to the floorplan and scan targets of the plan."""
 import argparse
 import glob
 import os
@@ -292,7 +291,8 @@ def check_layers(design, flow_dir, failures):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Hold a placed layout and the flow's settings to the floorplan and scan targets of the plan.")
     parser.add_argument("def_file", help="the placed layout")
     parser.add_argument("--synth", required=True, help="the synthesised netlist, for the starting utilisation")
     parser.add_argument("--flow", default="flow", help="the folder of the flow's Tcl stages")

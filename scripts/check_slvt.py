@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hold the share of SLVT cells to the specification's ceiling, in a layout or a netlist."""
 import argparse
 import sys
 
@@ -19,7 +18,8 @@ def shares(masters_used):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Hold the share of SLVT cells to the specification's ceiling, in a layout or a netlist.")
     parser.add_argument("design", help="a DEF or a flat Verilog netlist")
     parser.add_argument("--max", type=float, default=32.0, help="highest SLVT share in percent")
     args = parser.parse_args()

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hold the core utilisation to its targets: the start from the synthesised netlist, and the placed layout."""
 import argparse
 import sys
 
@@ -19,7 +18,8 @@ def utilisation(design, masters, cells=None):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Hold the core utilisation to its targets: the start from the synthesised netlist, and the placed layout.")
     parser.add_argument("def_file", help="the placed layout")
     parser.add_argument("--synth", help="the synthesised netlist, for the starting utilisation")
     parser.add_argument("--start", type=float, default=53.0, help="starting utilisation in percent")

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write a copy of a DEF with one planted fault, to see that a check fails on it."""
 import argparse
 import re
 import sys
@@ -52,7 +51,8 @@ FAULTS = {"crowd": crowd, "slvt": slvt, "orientation": orientation, "pin": pin, 
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Write a copy of a DEF with one planted fault, to see that a check fails on it.")
     parser.add_argument("fault", choices=sorted(FAULTS))
     parser.add_argument("def_file")
     parser.add_argument("output")

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a flat Verilog netlist without some of its output ports."""
 import argparse
 import re
 import sys
@@ -24,7 +23,8 @@ def drop_ports(text, ports):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Copy a flat Verilog netlist without some of its output ports.")
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("ports", nargs="+")

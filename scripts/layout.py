@@ -1,4 +1,3 @@
-"""Readers for the LEF, DEF and Verilog files that the flow writes, for the project's own checks."""
 import gzip
 import os
 import re
