@@ -1,0 +1,160 @@
+Purslane-SNR design plan
+========================
+
+Purslane-SNR is the per-tone measurement block of a G.fast distribution-point chip. It
+takes the equalizer's tone stream, one tone a cycle, and accumulates per line and per
+group of eight tones the error power of data and sync symbols, the received power of
+quiet symbols and the channel estimate of sync symbols. When a line's measurement window
+closes, it turns the sums into SNR, QLN and Hlog in the G.fast test-parameter formats and
+sends them on an AXI4-Stream port. It is hardened as one flat block, ``purslane_snr``, on
+ASAP7 at 1.125 GHz. A chip carries four instances of four lines each.
+
+The ports, registers, formats and reset behaviour are in ``interface.rst``. This plan
+covers how the block is built, and derives the sizes and margins. It follows the
+statement of work (sections Function, Targets and Known risks).
+
+Block diagram
+-------------
+
+.. code-block:: text
+
+            west                                                        east
+   tone_* -->[tone input]-->[input stage]-->[group acc]-->[merge]--+
+                  |              e, e^2, p     sum, tag      sat    |
+           [symbol tracker]                                  write  |
+           [line control x4]--close-------------------------+       |
+                                                            v       v
+                                  [bank pair 0..3: 2 x fakeram_256x128 each]
+                                                            |  report reads
+                                                            v
+                      [report engine: reader -> divider -> channel power
+                                -> log2 -> formatter -> FIFO -> stream] --> rpt_*
+                      [AXI4-Lite slave + registers] <---------------------> axil_*
+
+Data flow
+---------
+
+We follow one symbol at a time. The symbol tracker decides per tone whether it is
+accepted, and the line control of the tone's line keeps the window, the counts, the
+epoch bit and the sync index. The input stage forms the error vector and its power in
+four pipeline stages. The group accumulator adds the eight powers of a group in a loop
+that holds one 37-bit adder and nothing else. At the group's first tone it tags the group
+with line, bank, address, symbol type and the window's epoch, and at the first tone of a
+sync symbol's group it takes the channel term.
+
+The bank word of a group is read once per group, at the group's last tone (or when a
+tone 0 cuts the group short), so the group sum is complete when the word arrives and no
+holding register is needed. The merge stage adds the group sum to the noise or quiet
+field with 36-bit saturation and the channel term to the channel fields with 24-bit
+saturation. A word whose epoch bit differs from the group's tag belongs to an earlier
+window and is taken as zero. The merged word is written back with the tag's epoch.
+
+Pipeline
+~~~~~~~~
+
+With a tone on the port in cycle 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - Tone fields captured behind the tone gate, enabled by the ``tone_valid`` port
+   * - 1
+     - Accept, drop or cut decision; error vector magnitudes
+   * - 2
+     - Bank read request into the SRAM pin registers; line events to line control;
+       partial squares
+   * - 3
+     - SRAM read; epoch and sync element looked up, channel term formed;
+       ``p = eI^2 + eQ^2``; a window's close pulse
+   * - 4
+     - Read data captured; the group sum adds ``p`` (the one-adder loop)
+   * - 5
+     - Captured word selected, a word of the other epoch taken as zero
+   * - 6
+     - 38-bit and 25-bit merge adds
+   * - 7
+     - Saturation and word assembly into the SRAM pin registers
+   * - 8
+     - SRAM write
+
+Bank schedule
+~~~~~~~~~~~~~
+
+Groups alternate between a line's two banks by index bit 3, and the bank address is
+index bits [11:4]. The next group in the same bank ends 16 tones after this one, so
+its read comes at least 16 cycles after this group's read. The write-back lands exactly
+5 cycles after the read, with or without gaps, well inside the 15 cycles that the next
+read allows; an assertion checks the distance on every access. A streaming line keeps each of
+its banks busy 2 cycles in 16, and report reads take the free slots.
+
+Report engine
+~~~~~~~~~~~~~
+
+A window close sets the line's waiting report (counts, window number, epoch, flags). The
+engine takes waiting lines in round-robin order, copies the report's data and offsets,
+sends two header beats and reads the 512 group words in order, one group every four
+cycles, only while the output FIFO's free entries exceed the beats in flight. Per group
+one pipelined divider forms four means (noise, quiet, channel I and Q), a squarer forms
+the channel power, one log2 unit takes three logarithms and the formatter gives the three
+codes. A report takes 2,048 cycles plus the pipeline latency, while a line can close a
+window at most every 4,096 cycles.
+
+Clocks and resets
+-----------------
+
+``clk`` is the compute clock (889 ps). ``axil_clk`` is ``clk`` divided by two in the
+chip's clock controller, with rising edges aligned; the SDC declares it as a generated
+clock on its own port, so every path between the two is a single-cycle synchronous path.
+The two ports come from separate branches of the chip's tree, so we set an integration
+limit of 20 ps on the skew between them and add it to the setup and hold uncertainty
+between the two clocks in both directions.
+
+Each reset passes through two plain flip-flops in its own domain, so the internal reset
+asserts and releases on a clock edge. All other flip-flops have a synchronous reset. Every
+clock gate's enable includes its domain's reset.
+
+Power intent
+------------
+
+The sustained load moves one bank word per eight tones and runs the report engine about
+an eighth of the time, so full-load power is small and the idle share is decided by the
+ungated clock tree, leakage and flip-flops that toggle in idle. Clock gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enabled by
+   * - Tone input registers
+     - The ``tone_valid`` port
+   * - Input stage, accumulator and merge
+     - Tones in flight
+   * - Each line's bank pair and its SRAM clocks
+     - An access or the initialisation
+   * - Report engine
+     - A waiting or running report, or beats in its pipeline or FIFO
+   * - Configuration registers
+     - A write
+
+Every enable also includes the domain's reset. The coarse gates stand together near the
+``clk`` entry. Flip-flops and clock buffers are RVT; LVT and SLVT cells are used only
+where slack needs them.
+
+Floorplan
+---------
+
+The eight macros stand in a band along the north edge, unrotated, with their pins on M4
+along one 84 um side. Each line's two banks face each other across a channel that holds
+that line's bank controller: bank A mirrored so its pins face east, bank B as drawn with
+pins facing west. Neighbouring pairs stand back to back, lines 0 to 3 from west to east.
+Below the band the logic follows the data from west to east: tone input and input stage
+near the west pins, accumulator, merge and line control in the middle, report engine,
+FIFO and AXI4-Lite slave toward the east pins. Clock, reset and scan pins are on the south
+edge.
+
+The power grid has M1 and M2 rails, M5 straps over logic and macros (reaching the macros'
+M4 rails), M6 and M7, and M8 and M9 for power only; the block's supply pins are its M9
+straps. Signals stay on M1 to M7.
