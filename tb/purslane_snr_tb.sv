@@ -407,10 +407,15 @@ module purslane_snr_tb;
   function automatic string describe(input int packet);
     logic [31:0] header;
     logic [31:0] closing_tone;
+    string note;
     header = expected[packet_record[packet] + 1][31:0];
     closing_tone = expected[packet_record[packet]][31:0];
+    note = "";
+    if (packet_optional[packet]) begin
+      note = ", optional";
+    end
     return $sformatf("expected packet %0d (line %0d window %0d, closing tone %0d%s)", packet,
-                     header[1:0], header[31:16], closing_tone, packet_optional[packet] ? ", optional" : "");
+                     header[1:0], header[31:16], closing_tone, note);
   endfunction
 
   task automatic match_packet(input logic [31:0] header0, input logic [31:0] header1);
@@ -480,6 +485,7 @@ module purslane_snr_tb;
 
   task automatic receive_beat(input logic [31:0] data, input logic last);
     logic [39:0] record;
+    string note;
     beats_received++;
     if (receive_count == 0) begin
       receive_header = data;
@@ -489,10 +495,13 @@ module purslane_snr_tb;
       record = expected[packet_record[current_packet] + 1 + receive_count];
       if (data != record[31:0] && !(record[32] && data == OVERRUN_WORD)) begin
         packet_errors++;
+        note = "";
+        if (record[32]) begin
+          note = " or the overrun word";
+        end
         if (packet_errors <= 4) begin
           fail($sformatf("%s beat %0d (group %0d): got %08h, expected %08h%s", describe(current_packet),
-                         receive_count, receive_count - 2, data, record[31:0],
-                         record[32] ? " or the overrun word" : ""));
+                         receive_count, receive_count - 2, data, record[31:0], note));
         end
       end
     end
@@ -516,7 +525,7 @@ module purslane_snr_tb;
     bit reset_recent;
     bit in_reset;
     reset_recent = rst_history[4:2] != 3'b111;
-    in_reset = rst_history[4:3] == 2'b00;
+    in_reset = !rst_history[3];
 
     if (stream_known) begin
       if ($isunknown(rpt_tvalid) || $isunknown(rpt_tlast)) begin
@@ -609,7 +618,7 @@ module purslane_snr_tb;
     bit reset_recent;
     bit in_reset;
     reset_recent = axil_history[4:2] != 3'b111;
-    in_reset = axil_history[4:3] == 2'b00;
+    in_reset = !axil_history[3];
 
     if (axil_known) begin
       if ($isunknown({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid})) begin
@@ -626,6 +635,16 @@ module purslane_snr_tb;
     if (in_reset && (axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1
                      || axil_bvalid === 1'b1 || axil_rvalid === 1'b1)) begin
       fail("AXI4-Lite ready or valid high while the AXI4-Lite domain is in reset");
+    end
+
+    // the slave's flops are cleared at this edge, so no request may be taken at it
+    if (!axil_history[2] && ((axil_awvalid && axil_awready === 1'b1) || (axil_wvalid && axil_wready === 1'b1))) begin
+      fail($sformatf("write to %03h taken at an edge at which the AXI4-Lite domain is in reset (axil_rst_n low %0d edges)",
+                     axil_awaddr, 8 - $countones(axil_history)));
+    end
+    if (!axil_history[2] && axil_arvalid && axil_arready === 1'b1) begin
+      fail($sformatf("read of %03h taken at an edge at which the AXI4-Lite domain is in reset (axil_rst_n low %0d edges)",
+                     axil_araddr, 8 - $countones(axil_history)));
     end
     if (last_bvalid && !last_bready && !reset_recent) begin
       if (axil_bvalid !== 1'b1) begin
