@@ -5,6 +5,9 @@ POPPY := poppy
 EQCHECK := eqcheck
 OPENROAD := openroad
 
+# Every tool that the flow calls, for the check that they are installed.
+FLOW_TOOLS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD)
+
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 export PLATFORM_DIR
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -36,7 +39,7 @@ REFERENCE_RUN = $(GATESYN) ref --top purslane_snr --lib $(LIB_DIR)/asap7sc7p5t_S
     --lib $(LIB_DIR)/fakeram_256x128.lib --remove-port scan_out
 EQCHECK_RUN = $(EQCHECK) --config
 
-# eqcheck reads its inputs from in/ below its working folder. Both clocks count, so pulses on
+# eqcheck reads its inputs from in/ below its working folder and refuses paths through links. Both clocks count, so pulses on
 # clocks and crossings are left to the timing and crossing checks (control_rule off). Scan
 # shift is held off, as in functional mode, inferred clock gates compare as enables, and both
 # designs start from both resets, held for the synchronisers and the first pipeline stages.
