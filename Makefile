@@ -12,7 +12,7 @@ PLACED := build/place/place.def
 PLACED_NETLIST := build/place/$(TOP).v
 PICTURE := build/place/$(TOP).png
 
-.PHONY: all synth floorplan place picture checks eqcheck early signoff-bench test ci check-faults clean
+.PHONY: all synth floorplan place picture checks equivalence early signoff-bench test ci check-faults tools clean
 .DELETE_ON_ERROR:
 
 all: synth floorplan place
@@ -86,9 +86,9 @@ check-faults: $(PLACED)
 	@echo "check-faults: every check failed on its doctored input"
 
 # EQUIVALENCE
-# The placed, scan-stitched netlist against the RTL; eqcheck refuses paths through links.
-EQ := build/eqcheck
-eqcheck: $(EQ)/report.json
+# The placed, scan-stitched netlist against the RTL, run in the folder's real path.
+EQ := build/equivalence
+equivalence: $(EQ)/report.json
 
 $(EQ)/report.json: $(PLACED) $(SYNTH) scripts/drop_ports.py tools/tools.mk $(RTL)
 	rm -rf $(EQ)
@@ -116,7 +116,12 @@ signoff-bench:
 test:
 	$(PYTHON) -m pytest -q tests
 
-ci: signoff-bench all checks check-faults eqcheck early
+tools:
+	for tool in $(FLOW_TOOLS) signoff verilator; do \
+	    command -v $$tool > /dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
+	done
+
+ci: tools signoff-bench all checks check-faults equivalence early
 
 clean:
-	rm -rf build/synth build/floorplan build/place build/eqcheck build/flow
+	rm -rf build/synth build/floorplan build/place build/equivalence build/flow
