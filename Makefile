@@ -116,6 +116,7 @@ signoff-bench:
 test:
 	$(PYTHON) -m pytest -q tests
 
+# CONTINUOUS INTEGRATION
 tools:
 	for tool in $(FLOW_TOOLS) signoff verilator; do \
 	    command -v $$tool > /dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
