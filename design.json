@@ -80,7 +80,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "Makefile",
     "sdc": [
       "constraints/func.sdc"
     ]
