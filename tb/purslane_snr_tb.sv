@@ -133,7 +133,6 @@ module purslane_snr_tb;
   int packet_line [MAX_PACKETS];
   bit packet_optional [MAX_PACKETS];
   int packet_state [MAX_PACKETS];
-  longint packet_cut_cycle [MAX_PACKETS];
   int next_packet [4];
   longint close_cycle [int unsigned];
 
@@ -343,7 +342,6 @@ module purslane_snr_tb;
         packet_line[packet_count] = int'(expected[index + 1][1:0]);
         packet_optional[packet_count] = record[32];
         packet_state[packet_count] = PACKET_PENDING;
-        packet_cut_cycle[packet_count] = -1;
         close_cycle[record[31:0]] = -1;
         packet_count++;
         index += 1 + PACKET_BEATS;
@@ -555,7 +553,6 @@ module purslane_snr_tb;
     if (!rst_history[2] && receive_count != 0) begin
       if (current_packet >= 0) begin
         packet_state[current_packet] = PACKET_CUT;
-        packet_cut_cycle[current_packet] = cycle;
         if (packet_optional[current_packet]) begin
           $display("NOTE %s cut by rst_n after %0d beats (cycle %0d)", describe(current_packet),
                    receive_count, cycle);
