@@ -29,29 +29,33 @@ module axil_slave (
 
   // WRITE CHANNELS
   // Address and data are taken together. Ready rises for one cycle after both valids are
-  // seen with no response pending.
+  // seen with no response pending. Ready and valid are masked by the reset, because the
+  // registers that hold them clear only at the edge after the reset asserts, and no
+  // transfer may complete at that edge.
   logic write_ready;
+  logic response_valid;
 
   always_ff @(posedge axil_clk) begin
     if (axil_rst) begin
       write_ready <= 1'b0;
-      axil_bvalid <= 1'b0;
+      response_valid <= 1'b0;
     end else begin
-      write_ready <= axil_awvalid & axil_wvalid & ~write_ready & (~axil_bvalid | axil_bready);
+      write_ready <= axil_awvalid & axil_wvalid & ~write_ready & (~response_valid | axil_bready);
       if (write_enable) begin
-        axil_bvalid <= 1'b1;
+        response_valid <= 1'b1;
       end else if (axil_bready) begin
-        axil_bvalid <= 1'b0;
+        response_valid <= 1'b0;
       end
     end
   end
 
-  assign write_enable = write_ready & axil_awvalid & axil_wvalid;
+  assign write_enable = write_ready & ~axil_rst & axil_awvalid & axil_wvalid;
   assign write_address = axil_awaddr;
   assign write_data = axil_wdata;
   assign write_strobe = axil_wstrb;
-  assign axil_awready = write_ready;
-  assign axil_wready = write_ready;
+  assign axil_awready = write_ready & ~axil_rst;
+  assign axil_wready = write_ready & ~axil_rst;
+  assign axil_bvalid = response_valid & ~axil_rst;
   assign axil_bresp = 2'b00;
 
   // READ CHANNELS
@@ -59,26 +63,28 @@ module axil_slave (
   // edge changes the register.
   logic read_ready;
   logic read_enable;
+  logic read_valid;
 
   always_ff @(posedge axil_clk) begin
     if (axil_rst) begin
       read_ready <= 1'b0;
-      axil_rvalid <= 1'b0;
+      read_valid <= 1'b0;
       axil_rdata <= '0;
     end else begin
-      read_ready <= axil_arvalid & ~read_ready & (~axil_rvalid | axil_rready);
+      read_ready <= axil_arvalid & ~read_ready & (~read_valid | axil_rready);
       if (read_enable) begin
-        axil_rvalid <= 1'b1;
+        read_valid <= 1'b1;
         axil_rdata <= read_data;
       end else if (axil_rready) begin
-        axil_rvalid <= 1'b0;
+        read_valid <= 1'b0;
       end
     end
   end
 
-  assign read_enable = read_ready & axil_arvalid;
+  assign read_enable = read_ready & ~axil_rst & axil_arvalid;
   assign read_address = axil_araddr;
-  assign axil_arready = read_ready;
+  assign axil_arready = read_ready & ~axil_rst;
+  assign axil_rvalid = read_valid & ~axil_rst;
   assign axil_rresp = 2'b00;
 
 endmodule
