@@ -66,3 +66,7 @@ budget_wall_s: 1800
 report_json: report.json
 log_file: eqcheck.log
 endef
+
+# GDS
+# laypnr streams the final database with the platform's layer map, the cells as instances.
+GDS_RUN = $(LAYPNR) -exit tools/stream_gds.tcl
