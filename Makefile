@@ -11,8 +11,16 @@ FLOORPLAN := build/floorplan/floorplan.odb
 PLACED := build/place/place.def
 PLACED_NETLIST := build/place/$(TOP).v
 PICTURE := build/place/$(TOP).png
+CTS := build/cts/cts.odb
+ROUTED := build/route/route.odb
+ECO := build/eco/eco.odb
+FINAL := build/final/$(TOP).def
+FINAL_DB := build/final/$(TOP).odb
+GDS := build/final/$(TOP).gds
+LAYOUT_PICTURE := doc/layout.png
 
-.PHONY: all synth floorplan place picture checks equivalence early signoff-bench test ci check-faults tools clean
+.PHONY: all synth floorplan place picture cts route eco final gds layout-picture checks equivalence early signoff-bench \
+    signoff signoff-timing clock-report test ci check-faults tools clean
 .DELETE_ON_ERROR:
 
 all: synth floorplan place
@@ -60,6 +68,68 @@ $(PICTURE): $(PLACED) flow/picture.tcl
 	PICTURE_DEF=$(PLACED) PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > build/place/picture.log 2>&1 \
 	    || { tail -20 build/place/picture.log; exit 1; }
 	test -s $@
+
+# CLOCK TREES AND REPAIR AT BOTH CORNERS
+# Every stage from here reads the slow and the fast corner, and its reports go to its reports/.
+LAYOUT_COMMON := constraints/func.sdc flow/read_corners.tcl flow/clock_arrival.tcl flow/reports.tcl
+
+define layout_stage
+	mkdir -p build/$(1)
+	FLOW_DB=$(2) FLOW_SDC=constraints/func.sdc FLOW_OUT=build/$(1) \
+	    $(LAYOUT_RUN) flow/$(3).tcl > build/$(1)/log.txt 2>&1 \
+	    || { tail -20 build/$(1)/log.txt; rm -f $@; exit 1; }
+	! grep -E '$(LAYOUT_UNMATCHED)' build/$(1)/log.txt || { rm -f $@; exit 1; }
+endef
+
+cts: $(CTS)
+
+# The tree and the functional repair come first, then hold in scan shift under its own constraints.
+$(CTS): $(PLACED) $(LAYOUT_COMMON) constraints/shift.sdc flow/cts.tcl flow/shift_hold.tcl
+	$(call layout_stage,cts,build/place/place.odb,cts)
+	grep -E '^(clock balance|sram clock: .* ahead)' build/cts/log.txt
+	cat build/cts/reports/slack.txt
+	FLOW_DB=build/cts/tree.odb FLOW_SDC=constraints/shift.sdc FLOW_OUT=build/cts \
+	    $(LAYOUT_RUN) flow/shift_hold.tcl > build/cts/shift_log.txt 2>&1 \
+	    || { tail -20 build/cts/shift_log.txt; rm -f $@; exit 1; }
+	! grep -E '$(LAYOUT_UNMATCHED)' build/cts/shift_log.txt || { rm -f $@; exit 1; }
+	cat build/cts/reports/shift/slack.txt
+
+# GLOBAL AND DETAILED ROUTE
+route: $(ROUTED)
+
+$(ROUTED): $(CTS) $(LAYOUT_COMMON) flow/route.tcl
+	$(call layout_stage,route,$(CTS),route)
+	grep -E '^Total wire length =|GRT-9010' build/route/log.txt
+	cat build/route/reports/slack.txt
+
+# ECO ROUND ON THE ROUTED DATABASE
+eco: $(ECO)
+
+$(ECO): $(ROUTED) $(LAYOUT_COMMON) flow/eco.tcl
+	$(call layout_stage,eco,$(ROUTED),eco)
+	cat build/eco/reports/slack.txt
+
+# FILLERS, FINAL DEF AND GDS
+final: $(FINAL)
+
+$(FINAL): $(ECO) $(LAYOUT_COMMON) flow/finish.tcl
+	$(call layout_stage,final,$(ECO),finish)
+	cat build/final/reports/slack.txt
+
+gds: $(GDS)
+
+$(GDS): $(FINAL) tools/stream_gds.tcl tools/tools.mk
+	GDS_DB=$(FINAL_DB) GDS_OUT=$@ $(GDS_RUN) > build/final/gds.log 2>&1 \
+	    || { tail -20 build/final/gds.log; rm -f $@; exit 1; }
+	test -s $@
+
+# The committed picture of the final layout, drawn without a display and made small.
+layout-picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(FINAL) flow/picture.tcl
+	PICTURE_DEF=$(FINAL) PICTURE_PNG=build/final/$(TOP).png $(PICTURE_RUN) flow/picture.tcl > build/final/picture.log 2>&1 \
+	    || { tail -20 build/final/picture.log; exit 1; }
+	convert build/final/$(TOP).png -resize 640x -colors 64 $@
 
 # OWN CHECKS
 checks: $(PLACED)
@@ -111,6 +181,28 @@ early: $(PLACED)
 signoff-bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
+# Timing and limits alone, between layouts.
+signoff-timing: $(GDS)
+	signoff run $(CONFIG) --only slack,electrical --out build/signoff_timing
+
+clock-report: build/final/clock_report.txt
+
+build/final/clock_report.txt: $(FINAL) $(LAYOUT_COMMON) scripts/clock_report.tcl
+	FLOW_DB=$(FINAL_DB) FLOW_SDC=constraints/func.sdc CLOCK_REPORT=$@ \
+	    $(LAYOUT_RUN) scripts/clock_report.tcl > build/final/clock_report.log 2>&1 \
+	    || { tail -20 build/final/clock_report.log; rm -f $@; exit 1; }
+	cat $@
+
+# The whole sign-off of the final layout, its figures added to runs/signoff.csv, then the
+# project's own checks. Every check runs, and the target fails if any of them failed.
+signoff: $(GDS) $(LAYOUT_PICTURE)
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff_full --record || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(PYTHON) scripts/check_utilisation.py $(FINAL) --synth $(SYNTH) || status=1; \
+	$(PYTHON) scripts/check_slvt.py $(FINAL) || status=1; \
+	exit $$status
+
 # TESTS
 # The bench runs and the long run come from mk/bench.mk; the model's unit tests follow them.
 test:
@@ -125,4 +217,5 @@ tools:
 ci: tools signoff-bench all checks check-faults equivalence early
 
 clean:
-	rm -rf build/synth build/floorplan build/place build/equivalence build/flow
+	rm -rf build/synth build/floorplan build/place build/equivalence build/flow \
+	    build/cts build/route build/eco build/final build/signoff_full build/signoff_timing

@@ -1,0 +1,171 @@
+source [file dirname [info script]]/read_corners.tcl
+source [file dirname [info script]]/clock_arrival.tcl
+set out $::env(FLOW_OUT)
+file mkdir $out/reports
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# Trees are routed on the upper layers, so their estimates take M5 in place of the platform's
+# average clock wire.
+set_wire_rc -clock -layer M5
+set_routing_layers -clock M4-M7
+estimate_parasitics -placement
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that its pin sees one known load and the
+# logic behind it one known driver. Clock ports and the ports held by case analysis get none.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS OFF THE TREE
+# The tree builder would give the macros a tree of their own. Their clock pins come off here and
+# go back on their bank's gated branch once the register tree stands.
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set gate [[driver_of [$pin getNet]] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName] is clocked by [$gate getName], not by its bank's clock gate"
+    }
+    lappend srams [list $inst $gate]
+    $pin disconnect
+}
+
+# TREES
+# Both clocks get RVT buffers. The skew limit keeps port registers near the mean arrival, and
+# the slew aim leaves room under the clock-pin limit at the typical corner.
+clock_tree_synthesis -max_skew 30 -max_slew 60 \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
+    -root_buf BUFx16f_ASAP7_75t_R
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# AXI4-LITE TREE BALANCED TO THE COMPUTE TREE
+# Every path between the two clocks is a single-cycle path, so axil_clk gets buffers at its port
+# until its registers' mean arrival is within half a buffer of clk's at the slow corner.
+set axil_port [$block findBTerm axil_clk]
+set port_box [[lindex [$axil_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] - 3.0 * [$block getDbUnitsPerMicron]) / double([$block getDbUnitsPerMicron])}]
+set port_y [expr {[$port_box yMin] / double([$block getDbUnitsPerMicron])}]
+# The mean arrivals are those that the port budgets count once the tree stands.
+set ::clock_tree_built 1
+for {set count 0} {$count < 12} {incr count} {
+    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]
+    puts "clock balance: axil_clk arrives [format %.1f $gap] ps before clk"
+    if {$gap < 9.0} break
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$axil_port getNet] getName] \
+        -buffer_name axil_clk_delay -net_name axil_clk_delay -location [list [expr {$port_x - 1.0 * $count}] $port_y]
+    estimate_parasitics -placement
+}
+
+# SRAM CLOCK PINS ON THE BANK'S BRANCH
+# The bank's gate stands at the south edge and its macros' clock pins at the top of the channel,
+# 150 um away, while the bank controller's flip-flops get the gated clock over several levels of
+# the tree. Each pair of macros gets a copy of its bank's gate, with the same enable, beside the
+# original, and a string of buffers about 110 um apart up the channel's centre line. The copy
+# takes its clock from the level of the free tree at which the pins arrive 50 to 100 ps ahead
+# of the bank controller's flip-flops, so that the macros' input hold needs no long buffer chains
+# on the pin registers' paths.
+set dbu [$block getDbUnitsPerMicron]
+set spacing 110.0
+set pairs {}
+foreach entry $srams {
+    lassign $entry inst gate
+    dict lappend pairs $gate $inst
+}
+set sram_gates {}
+dict for {gate macros} $pairs {
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_sram"]
+    foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+    set gate_box [$gate getBBox]
+    $copy setLocation [expr {[$gate_box xMax] + round(0.432 * $dbu)}] [$gate_box yMin]
+    $copy setPlacementStatus PLACED
+    set name [string map {. _ \\ {} [ _ ] _} [$gate getName]]
+    set sram_net [odb::dbNet_create $block ${name}_sram]
+    [$copy findITerm GCLK] connect $sram_net
+    dict set sram_gates $gate $copy
+
+    set pins {}
+    set pin_x 0.0
+    set pin_y 0.0
+    foreach inst $macros {
+        [$inst findITerm clk] connect $sram_net
+        lappend pins [sta_pin [$inst findITerm clk]]
+        set box [[$inst findITerm clk] getBBox]
+        set pin_x [expr {$pin_x + [$box xMin] / double($dbu) / [llength $macros]}]
+        set pin_y [expr {max($pin_y, [$box yMin] / double($dbu))}]
+    }
+    set gate_x [expr {[$gate_box xMax] / double($dbu) + 2.0}]
+    set gate_y [expr {[$gate_box yMin] / double($dbu)}]
+
+    # Buffers from the pins back to the gate, down the channel's centre line and along the south edge
+    set length [expr {abs($pin_x - $gate_x) + abs($pin_y - $gate_y)}]
+    set stages [expr {max(1, int(ceil($length / $spacing)))}]
+    set loads $pins
+    for {set stage 0} {$stage <= $stages} {incr stage} {
+        set way [expr {$stage * $length / $stages}]
+        if {$way <= $pin_y - $gate_y} {
+            set location [list $pin_x [expr {$pin_y - 2.0 - $way}]]
+        } else {
+            set location [list [expr {$pin_x + ($pin_x < $gate_x ? 1 : -1) * ($way - ($pin_y - $gate_y))}] $gate_y]
+        }
+        # The macros' clock pins are heavy, so each gets a buffer of its own.
+        set buffers {}
+        foreach load [expr {$stage == 0 ? $loads : [list $loads]}] {
+            lappend buffers [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins $load -location $location \
+                -buffer_name ${name}_sram_clock -net_name ${name}_sram_clock]
+        }
+        set loads [lmap buffer $buffers { sta_pin [[$block findInst [get_full_name $buffer]] findITerm A] }]
+    }
+}
+estimate_parasitics -placement
+
+# The copy's clock moves up the free tree, one level at a time, until the pins lead by 50 ps.
+dict for {gate copy} $sram_gates {
+    set flops [dict get [clock_branch [[$gate findITerm GCLK] getNet]] sinks]
+    set macro [lindex [dict get $pairs $gate] 0]
+    for {set level 0} {$level < 8} {incr level} {
+        set lead [expr {[mean_pin_arrival $flops slow] - [pin_arrival [$macro findITerm clk] slow]}]
+        puts "sram clock: [$copy getName] on [[[$copy findITerm CLK] getNet] getName], lead [format %.1f $lead] ps"
+        if {$lead >= 50.0 || [llength [[[$copy findITerm CLK] getNet] getBTerms]]} break
+        set upper [[[driver_of [[$copy findITerm CLK] getNet]] getInst] getFirstInput]
+        [$copy findITerm CLK] disconnect
+        [$copy findITerm CLK] connect [$upper getNet]
+        estimate_parasitics -placement
+    }
+}
+dict for {gate macros} $pairs {
+    set flops [dict get [clock_branch [[$gate findITerm GCLK] getNet]] sinks]
+    set mean [mean_pin_arrival $flops slow]
+    foreach inst $macros {
+        set lead [expr {$mean - [pin_arrival [$inst findITerm clk] slow]}]
+        puts "sram clock: [$inst getName] arrives [format %.1f $lead] ps ahead of its bank controller"
+    }
+}
+
+# PORT BUDGETS FOLLOW THE TREE
+# With the tree built, the constraints put each port's delay against the registers' mean
+# arrival, so they are read again.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -scenes slow > $out/reports/latency_before_repair.txt
+
+# REPAIR
+# Setup at the slow corner and hold at the fast one, with margins for the routes to come.
+# scan_en is held by case analysis in func, so its port keeps all loads unless named here.
+repair_design -case_ports
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+source [file dirname [info script]]/reports.tcl
+write_reports $out/reports
+
+# RESULTS
+write_db $out/tree.odb

@@ -1,0 +1,30 @@
+# The tree stands, so the constraints count port budgets from the registers' mean arrival.
+set ::clock_tree_built 1
+source [file dirname [info script]]/read_corners.tcl
+source [file dirname [info script]]/reports.tcl
+set out $::env(FLOW_OUT)
+file mkdir $out/reports
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# TIMING ON THE ROUTED WIRES
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+write_reports $out/reports/before
+
+# REPAIR ROUND
+# Setup and hold that the extracted wires still miss are repaired on the routed database. Only
+# the nets whose pins changed are routed again; with nothing to repair the layout stays as it is.
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin 4
+repair_timing -hold -hold_margin 4
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+
+# RESULTS
+write_db $out/eco.odb
+write_def $out/eco.def
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+write_reports $out/reports

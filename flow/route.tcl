@@ -1,0 +1,43 @@
+# The tree stands, so the constraints count port budgets from the registers' mean arrival.
+set ::clock_tree_built 1
+source [file dirname [info script]]/read_corners.tcl
+set out $::env(FLOW_OUT)
+file mkdir $out/reports
+set_propagated_clock [all_clocks]
+
+# LAYERS
+# Signals on M2 to M7, clock trunks on M4 and up; M8 and M9 carry only power.
+set_routing_layers -signal M2-M7 -clock M4-M7
+# The lower layers hold the cells' pins and the rails' vias, so they keep more room in hand.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# GLOBAL ROUTE
+# The route must end without overflow: global_route stops the stage otherwise.
+global_route -guide_file $out/route.guide -congestion_report_file $out/reports/congestion.rpt
+estimate_parasitics -global_routing
+
+# REPAIR ON GLOBAL ROUTES
+# Setup at the slow corner and hold at the fast one, on the wires as routed; the changed nets are
+# routed again before the detailed route.
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin 8
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+source [file dirname [info script]]/reports.tcl
+write_reports $out/reports/global
+
+# DETAILED ROUTE
+detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+write_db $out/route.odb
+write_def $out/route.def
+
+# REPORTS
+# The routed wires, extracted with the platform's rules.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+write_reports $out/reports
