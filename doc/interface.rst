@@ -432,9 +432,11 @@ synchronizers are bypassed. Both clocks must run during reset.
        in progress keeps its copied offsets
 
 During ``rst_n`` and the initialisation after it, tones are dropped; tones that arrive
-after the internal reset releases are counted in ``DROPPED``. During ``axil_rst_n`` the
-slave asserts no ``ready`` and no ``valid``; a request that the master holds across the
-release is accepted once the internal reset has released. A pending ``SYNC_INDEX`` load
+after the internal reset releases are counted in ``DROPPED``. From the second
+``axil_clk`` edge after ``axil_rst_n`` falls until the internal reset releases, the slave
+asserts no ``ready`` and no ``valid``, so no transfer completes at an edge at which the
+domain is in reset. A request that the master holds across the release is accepted once
+the internal reset has released. A pending ``SYNC_INDEX`` load
 is lost with ``rst_n``, and so is a ``SYNC_INDEX`` write whose load reaches the compute
 domain while it is in reset.
 
