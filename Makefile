@@ -194,13 +194,20 @@ build/final/clock_report.txt: $(FINAL) $(LAYOUT_COMMON) scripts/clock_report.tcl
 	cat $@
 
 # The whole sign-off of the final layout, its figures added to runs/signoff.csv, then the
-# project's own checks. Every check runs, and the target fails if any of them failed.
+# project's own checks. Every check runs, and the target fails if any of them failed. The
+# utilisation is read before the fillers, which it would count as cells. The idle power comparison
+# takes the typical corner's parasitics that sign-off extracted, and the scan flush shifts
+# through every chain of the routed netlist.
 signoff: $(GDS) $(LAYOUT_PICTURE)
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff_full --record || status=1; \
 	$(MAKE) clock-report || status=1; \
-	$(PYTHON) scripts/check_utilisation.py $(FINAL) --synth $(SYNTH) || status=1; \
+	$(PYTHON) scripts/check_utilisation.py build/eco/eco.def --synth $(SYNTH) || status=1; \
 	$(PYTHON) scripts/check_slvt.py $(FINAL) || status=1; \
+	$(PYTHON) scripts/power_compare.py --netlist build/final/$(TOP).v --def $(FINAL) \
+	    --spef build/signoff_full/parasitics/TT.spef --work build/power/final || status=1; \
+	$(PYTHON) scripts/scan_flush.py run build/final/$(TOP).v --chains build/place/scan_chains.txt \
+	    --work build/scan/final || status=1; \
 	exit $$status
 
 # TESTS
