@@ -57,3 +57,23 @@ caught enough of them.
 
 The DRC deck ran on 63 of the die's 315 windows, as signoff samples a die of this size. The
 rtl check rests on random cycles for 104 of 21,170 points in the input stage's products.
+
+The project's own checks on the same layout (signoff-2) all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Clock report, slow corner
+     - clk 311 to 338 ps (mean 324, skew 26), axil_clk 319 to 322 ps (mean 320)
+   * - Clock report, fast corner
+     - clk 164 to 188 ps (mean 174, skew 24), axil_clk 167 to 171 ps (mean 169)
+   * - Utilisation before fillers
+     - 57.2% (limit 65%)
+   * - SLVT share
+     - 3.6% of cells (limit 32%)
+   * - Idle power against load
+     - 0.339 mW against 5.783 mW, 5.9% (limit 15%)
+   * - Scan flush of the routed netlist
+     - all eight chains pass
