@@ -235,7 +235,7 @@ Runs
 ----
 
 Cycle counts are the generator's estimates under the early and late bounds, printed by
-``python3 model/cases.py``. They add up to 342,489 and 364,834 cycles for the nine
+``python3 model/cases.py``. They add up to 342,837 and 365,254 cycles for the nine
 sign-off runs.
 
 .. list-table::
@@ -266,14 +266,16 @@ sign-off runs.
        pattern + + - - loses its index with the reset, sends one report with Hlog not
        aligned, is loaded and then sends a correct one.
    * - ``reset_axil``
-     - 28,335 to 30,900
+     - 28,345 to 30,982
      - ``axil_rst_n`` alone in mid-report and mid-symbol: the report keeps its offsets,
        the started symbol finishes, the open window keeps its length 2, and the next
-       tone 0 of every line is dropped until the line is enabled again. A reset that
-       meets a window start gives either window length, 2 or the reset value 1, never
-       another. Sixteen resets at the minimum length start in successive cycles of a
-       register write, each followed by a read in the first cycle after release, and a
-       read and a write are held across a reset.
+       tone 0 of every line is dropped until the line is enabled again. Line 3's QLN
+       offset is then written a byte at a time, the low byte first and with bit 6 clear,
+       and a quiet symbol closes the open window, so its QLN codes show the offset. A
+       reset that meets a window start gives either window length, 2 or the reset value
+       1, never another. Sixteen resets at the minimum length start in successive cycles
+       of a register write, each followed by a read in the first cycle after release, and
+       a read and a write are held across a reset.
    * - ``reset_both``
      - 27,518 to 30,551
      - Both resets together in mid-report and mid-symbol, twelve more at the minimum
@@ -281,18 +283,22 @@ sign-off runs.
        then configuration from reset values and windows that clamp SNR low and QLN and
        Hlog high.
    * - ``backpressure``
-     - 44,978 to 47,625
+     - 45,311 to 47,958
      - Random ``rpt_tready`` throughout. A report stalled and then overwritten by a
        window that does not close, so its late groups are overrun by the epoch compare.
        A stall of about 20,000 cycles in which the running report's line closes twice
        (its unread groups are marked, and window w + 2 writes with w's epoch), two
-       waiting reports are replaced, and three lines wait for round robin.
+       waiting reports are replaced, and three lines wait for round robin. In that stall
+       line 0's next symbol is cut inside group 40 by line 3's tone 0, and the waiting
+       report of line 0 must show the partial group as overrun, like groups 0 to 39.
    * - ``backtoback``
-     - 28,749 to 30,846
-     - Back-to-back symbols of one line across a close, symbols after gaps of 1, 2 and
-       1,000 cycles, a symbol whose last group arrives as isolated tones with gaps of up
-       to 100 cycles, an isolated tone 0 cut by the next symbol of its line (a damaged
-       window), an isolated dropped tone, and a symbol with a gap after every tone.
+     - 28,754 to 30,851
+     - Back-to-back symbols of one line across a close, a symbol of that line six
+       cycles after its next close, whose first group reads make the report wait for
+       bank A, symbols after gaps of 1, 2 and 1,000 cycles, a symbol whose last group
+       arrives as isolated tones with gaps of up to 100 cycles, an isolated tone 0 cut
+       by the next symbol of its line (a damaged window), an isolated dropped tone, and
+       a symbol with a gap after every tone.
    * - ``saturation``
      - 39,367 to 41,212
      - Noise and quiet sums saturated at 2^36 - 1 and reported in range. A window of
@@ -307,14 +313,17 @@ sign-off runs.
        carries out-of-order, repeated and foreign tones and a reserved type (32 of its
        groups are placed where the rounding of the log2 interpolation decides the SNR
        code), window length and offsets changed in mid-window and offsets in mid-report,
-       a replaced sync index load and a pattern change in mid-window, a symbol cut by
-       another line's tone 0, and a window length of 0.
+       a replaced sync index load and a pattern change in mid-window that makes line 3's
+       second sync symbol negative, a symbol cut by another line's tone 0, and a window
+       length of 0.
    * - ``long``
      - 4,192,612 to 4,193,953
-     - One window of 1,023 symbols on one line: 260 sync symbols in mode 3 saturate the
-       channel sums high, 600 with the opposite sign saturate them low, 100 more raise
-       them again, and 63 data and quiet symbols fill the window. It runs outside the
-       sign-off bench (``make test``).
+     - One window of 1,023 symbols on one line: 260 sync symbols at full amplitude
+       saturate the channel sums high, 600 with the opposite sign saturate them low, 100
+       more at a lower amplitude raise them again, and 63 data and quiet symbols fill the
+       window. The noise sums stay below saturation and differ between groups, so the
+       divider meets many remainders of divisors above 512 (``n_ds`` = 1,000). It runs
+       outside the sign-off bench (``make test``).
 
 Loose checks
 ------------
@@ -458,6 +467,98 @@ The specification fixes ``tone_line`` at two bits for every ``LINES``, so with t
 hardened ``LINES`` = 4 no tone can name an absent line. Absent lines are covered in the
 register map only (``config``).
 
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control
+logic, and the testbench must fail on 26 and 14 of them. We answer every survivor with a
+test, or show why no input can reach it. The figures come from ``signoff run
+signoff/purslane_snr.toml --only design,bench,coverage,mutants`` with the default draw,
+before and after the tests below were added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Needed
+     - Before
+     - After
+   * - Mutants caught, all modules
+     - 26 of 30
+     - 24 of 30
+     - 27 of 30
+   * - Mutants caught, control logic
+     - 14 of 20
+     - 16 of 20
+     - 18 of 20
+   * - Lines covered
+     - 90%
+     - 1,032 of 1,040
+     - 1,032 of 1,040
+   * - Branches covered
+     - 90%
+     - 386 of 403
+     - 388 of 403
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 0
+     - Bit 6 of line 3's ``QLN_OFFSET`` set by a write to it that leaves the low byte
+       alone
+     - ``reset_axil`` writes the offset a byte at a time, the low byte first with bit 6
+       clear, reads it back and reports a quiet symbol with it.
+   * - 1
+     - The flush of a cut symbol's partial group taken at a cut on a group boundary
+       instead of a cut inside a group
+     - ``backpressure`` cuts a symbol inside group 40 while its line's report waits,
+       and the partial group must show as overrun. A flush at a group boundary only
+       writes the group just finished once more, into the cut line's damaged window, so
+       no beat can show that half of the change.
+   * - 9
+     - Bit 16 of the held channel Q sum inverted at the register's output
+     - No input shows it. The hold path reads the same output, so the stored bit flips
+       at every clock edge without a new word, and the channel Q division, one edge after
+       the load, sees it flipped twice. Words come at least four cycles apart (an
+       assertion checks it), and the report clock runs while a group is in flight.
+   * - 18
+     - Bit 6 of the held SNR code inverted after the hold multiplexer
+     - No input shows it. The bit flips at every clock edge, and the three codes of a
+       group come on consecutive cycles, so the beat formed with the Hlog code sees it
+       flipped twice.
+   * - 23
+     - Line 3's sync pattern element always negative
+     - ``config`` closes a window of line 3 with a positive and a negative sync symbol.
+   * - 24
+     - Bit 9 of a difference in stage 8 of the divider stuck at 0
+     - Only a divisor above 512 gives a difference of 512 or more there, and only for
+       a power sum, since a channel dividend is below 2^27. Such a window has more than
+       512 symbols of one kind (2.1 million cycles), which no sign-off run can hold. The
+       ``long`` run fails with this mutant.
+   * - 92
+     - Line 0's report reads of bank A not held off by a group read of bank A
+     - ``backtoback`` starts line 0's next symbol six cycles after its close, so a group
+       read meets the report's read of group 2.
+   * - 101
+     - Every line's bank pair takes the report's read requests
+     - No input shows it. An extra read replaces only the read word of another line's
+       bank. It comes one cycle after that line's group read at the earliest, and its
+       word lands in the cycle after the merge has taken the group's word. The report
+       takes its data from its own line.
+   * - 103
+     - A flushed partial group lost in the accumulator
+     - The ``backpressure`` case of mutant 1.
+   * - 109
+     - Bit 8 of line 3's window counter stuck at 0
+     - It needs a window of more than 256 symbols on line 3, about a million cycles.
+       The ``long`` run uses line 0.
+
+Mutants 9, 18 and 24 of the first draw and 101 and 109 of the second survive.
+
 Unit tests
 ----------
 
@@ -465,10 +566,11 @@ Unit tests
 at 1, 2, every power of two, the start and middle of each table segment and the largest
 input, the table against the specification, rounding half up at exact halves, the
 clamps, zero means and no-measurement codes, ``sat36`` and ``sat24``, the generator's
-first values, the symbol rules, the report queue, the registers and the stimulus
-encoding. Each arithmetic test also runs against a deliberately wrong model (truncating
-interpolation, a wrong table entry, truncating division, a missing clamp, a wrong zero
-mean, missing saturation, a wrong xorshift shift) and must fail there. Two tests check
+first values, the symbol rules, a symbol cut inside a group, the report queue, the
+registers and the stimulus encoding. Each arithmetic test also runs against a
+deliberately wrong model (truncating interpolation, a wrong table entry, truncating
+division, a missing clamp, a wrong zero mean, missing saturation, a wrong xorshift shift)
+and must fail there. Two tests check
 that the cases themselves change under a truncating divider (``saturation``) and a
 truncating log2 interpolation (``config``). The last test regenerates every case into a
 scratch folder and compares it with the committed files.

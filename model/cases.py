@@ -292,10 +292,14 @@ def run_reset_axil():
     for offset in (LINE_CTRL, WINDOW, SYNC_PATTERN, SNR_OFFSET, HLOG_OFFSET):
         run.read_line(1, offset)
     run.read(REG_DROPPED)
-    run.write_line(3, QLN_OFFSET, 4200)
+
+    # a QLN offset written a byte at a time, the low byte with bit 6 clear
+    run.write_line(3, QLN_OFFSET, 0xA0, strobe=0b0001)
+    run.write_line(3, QLN_OFFSET, 0x0F00, strobe=0b0010)
+    run.read_line(3, QLN_OFFSET)
     run.write_line(3, LINE_CTRL, 1)
     run.write_line(0, LINE_CTRL, 1)
-    run.sym(3, DATA, gap_before=3, gap_every=4)
+    run.sym(3, QUIET, gap_before=3, gap_every=4)
     run.sym(0, QUIET, gap_before=25, nshift=9)
 
     # axil_rst_n close to a window start: the length is the old or the reset value
@@ -381,7 +385,14 @@ def run_backpressure():
     run.sym(1, QUIET, gap_before=10, nshift=3)
     run.sym(0, DATA, gap_before=10, nshift=8)
     run.sym(0, DATA, gap_before=10, nshift=2)
+
+    # Line 0's next symbol is cut inside group 40 by line 3's tone 0. The partial group is
+    # still written back, so the waiting report sees it overwritten like groups 0 to 39.
+    run.sym(0, DATA, ntones=8 * 40 + 3, gap_before=10, nshift=5)
     run.sym(3, DATA, gap_before=10, nshift=7)
+    run.probe(lambda m: m.cut == 1 and m.lines[0].bank[40][0] != m.waiting[0].epoch
+              and m.lines[0].bank[41][0] == m.waiting[0].epoch,
+              "the waiting report's group 40 overwritten by a partial group")
     run.sym(3, SYNC, gap_before=10, nshift=9)
     run.probe(lambda m: len(m.replaced) == 2, "two reports replaced while waiting")
     run.ready(READY_RANDOM, 160)
@@ -402,14 +413,18 @@ def run_backtoback():
     run.sym(0, DATA, gap_before=1000, nshift=5)
     run.sym(0, SYNC, gap_before=0, nshift=6)
 
-    # gaps of one and two cycles, isolated tones at the end of a symbol
-    run.sym(1, QUIET, gap_before=1, nshift=4)
+    # Line 0's next symbol comes while its report is read. After a gap of six cycles its
+    # first group reads on bank A fall in the cycles in which the report would read that
+    # bank, so the report must wait for them. The symbol ends in isolated tones.
     seed = run.seed()
-    run.sym(0, DATA, seed=seed, ntones=4088, gap_before=2, nshift=9)
+    run.sym(0, DATA, seed=seed, ntones=4088, gap_before=6, nshift=9)
     for tone, gap in zip(sym_tones(0, DATA, range(4088, 4096), seed, nshift=9),
                          (1, 2, 3, 50, 1, 2, 100, 0)):
         tone.gap_before = gap
         run.add(tone)
+
+    # a gap of two cycles
+    run.sym(1, QUIET, gap_before=2, nshift=4)
 
     # an isolated tone 0, cut by the next symbol of its line
     run.tone(3, 0, gap_before=300)
@@ -450,8 +465,8 @@ def run_config():
     run.start()
     run.configure(0, window=2)
     run.configure(1, window=2)
-    run.configure(2, window=2, pattern=0x1_0002, load=None, enable=0)
-    run.configure(3, window=0)
+    run.configure(2, window=0)
+    run.configure(3, window=2, pattern=0x1_0000, load=None, enable=0)
 
     # register map, unmapped addresses and absent lines
     for address in (REG_ID, REG_PARAMS, REG_STATUS, 0x014, 0x0FC, 0x180, 0x184, 0x1E4, 0x200,
@@ -463,13 +478,13 @@ def run_config():
         run.read(address)
 
     # write strobes and unaligned addresses
-    run.write_line(3, WINDOW, 0x2FF, strobe=0b0010)
-    run.read_line(3, WINDOW)
-    run.read(line_register(3, WINDOW) + 1)
+    run.write_line(2, WINDOW, 0x2FF, strobe=0b0010)
+    run.read_line(2, WINDOW)
+    run.read(line_register(2, WINDOW) + 1)
     run.write(line_register(1, QLN_OFFSET) + 2, QLN_REFERENCE + 1)
     run.read(line_register(1, QLN_OFFSET) + 3)
     run.write(line_register(1, QLN_OFFSET) + 1, QLN_REFERENCE)
-    run.write_line(3, WINDOW, 0x0, strobe=0b0011)
+    run.write_line(2, WINDOW, 0x0, strobe=0b0011)
     run.write_line(1, SNR_OFFSET, 0x1234, strobe=0b0010)
     run.read_line(1, SNR_OFFSET)
     run.write_line(1, SNR_OFFSET, SNR_REFERENCE, strobe=0b0011)
@@ -495,8 +510,8 @@ def run_config():
         100: Tone(0, DATA, 102, 10, 10, 0, 0),
         300: Tone(0, DATA, 299, 20, 20, 0, 0),
         500: Tone(1, DATA, 500, 30, 30, 0, 0),
-        700: Tone(2, DATA, 0, 40, 40, 0, 0),
-        900: Tone(3, RESERVED, 0, 50, 50, 0, 0),
+        700: Tone(3, DATA, 0, 40, 40, 0, 0),
+        900: Tone(2, RESERVED, 0, 50, 50, 0, 0),
         1100: Tone(0, DATA, 4095, 60, 60, 0, 0),
     }
     for tone in tones[:2048]:
@@ -523,24 +538,27 @@ def run_config():
     run.write_line(1, QLN_OFFSET, 4300)
     run.sym(1, DATA, gap_before=8, nshift=7)
 
-    # sync index load replaced before the sync symbol, pattern changed in mid-window
-    run.write_line(2, LINE_CTRL, 1)
-    run.write_line(2, SYNC_INDEX, 1)
-    run.write_line(2, SYNC_INDEX, 0)
-    run.read_line(2, SYNC_INDEX)
-    run.sync_position[2] = 0
-    run.sym(2, SYNC, gap_before=9, nshift=6)
-    run.read_line(2, SYNC_INDEX)
-    run.write_line(2, SYNC_PATTERN, 0x1_0001)
-    run.patterns[2] = 0x1_0001
-    run.sym(2, SYNC, gap_before=10, nshift=6)
-    run.read_line(2, SYNC_INDEX)
+    # A sync index load replaced before the sync symbol, and a pattern change in
+    # mid-window that turns the second symbol's element negative.
+    run.write_line(3, LINE_CTRL, 1)
+    run.write_line(3, SYNC_INDEX, 1)
+    run.write_line(3, SYNC_INDEX, 0)
+    run.read_line(3, SYNC_INDEX)
+    run.sync_position[3] = 0
+    run.sym(3, SYNC, gap_before=9, nshift=6)
+    run.read_line(3, SYNC_INDEX)
+    run.write_line(3, SYNC_PATTERN, 0x1_0002)
+    run.patterns[3] = 0x1_0002
+    run.sym(3, SYNC, gap_before=10, nshift=6)
+    run.probe(lambda m: m.current.sign == -1 and m.lines[3].closed == 1,
+              "line 3's window of a positive and a negative sync symbol closed")
+    run.read_line(3, SYNC_INDEX)
 
     # a symbol cut by another line's tone 0 damages its window; window length 0 acts as 1
     run.write_line(0, LINE_CTRL, 1)
-    run.sym(3, DATA, ntones=1000, gap_before=11)
+    run.sym(2, DATA, ntones=1000, gap_before=11)
     run.sym(0, DATA, seed=closing_seed, gap_before=12, nshift=8)
-    run.sym(3, QUIET, gap_before=13)
+    run.sym(2, QUIET, gap_before=13)
     run.probe(lambda m: m.cut == 1, "one symbol cut")
     run.status()
     return run
@@ -549,19 +567,21 @@ def run_config():
 def run_long():
     run = Run("long", 10)
     run.start()
-    run.configure(0, window=1023, offsets=(2000, 4064, 16000))
+    run.configure(0, window=1023, offsets=(SNR_REFERENCE, QLN_REFERENCE, 16000))
 
-    # channel sums saturate high, then low, then rise again
+    # Channel sums saturate high, then low, then rise again. Sync symbols at full
+    # amplitude with the noise shift at 5 to 12 leave the noise sums below saturation,
+    # so the divisions by n_ds = 1000 meet many remainders.
     for _ in range(260):
-        run.sym(0, SYNC, mode=3, elem=0)
+        run.sym(0, SYNC, amp=32767, nshift=5, elem=0)
     run.probe(lambda m: all(word[3] == CHANNEL_MAX for word in m.lines[0].bank),
               "channel sums saturated high")
     for _ in range(600):
-        run.sym(0, SYNC, mode=3, elem=1)
+        run.sym(0, SYNC, amp=32767, nshift=5, elem=1)
     run.probe(lambda m: all(word[3] == CHANNEL_MIN for word in m.lines[0].bank),
               "channel sums saturated low")
     for _ in range(100):
-        run.sym(0, SYNC, mode=3, elem=0)
+        run.sym(0, SYNC, amp=20000, nshift=6, elem=0)
 
     # the rest of a 1,023-symbol window
     for kind in [DATA] * 40 + [QUIET] * 23:

@@ -281,6 +281,23 @@ def test_symbol_rules():
     assert block.cut == 1 and block.lines[0].window.damaged == 1
 
 
+def test_cut_inside_a_group_overwrites_the_waiting_report():
+    block = ready_model()
+    block.config.enable[0] = 1
+    block.config.enable[1] = 1
+    tones = list(mode_tones(DATA, 0))
+    send_symbol(block, 0, DATA, tones)
+    send_symbol(block, 0, DATA, tones, time=5000, count=8 * 3 + 2)
+    send_symbol(block, 1, DATA, tones, time=6000)
+    assert block.cut == 1 and block.lines[0].window.damaged == 1
+    partial = sum((rx_i - dec_i) ** 2 + (rx_q - dec_q) ** 2
+                  for rx_i, rx_q, dec_i, dec_q in tones[24:26])
+    assert block.lines[0].bank[3][1] == partial
+    assert block.start_report(7000).line == 0
+    beats = [block.read_group(7000) for _ in range(5)]
+    assert beats[:4] == [OVERRUN_BEAT] * 4 and beats[4] != OVERRUN_BEAT
+
+
 def test_window_and_sync_index():
     block = ready_model()
     block.write(line_register(0, LINE_CTRL), 1, 0xF)
