@@ -70,3 +70,8 @@ endef
 # GDS
 # laypnr streams the final database with the platform's layer map, the cells as instances.
 GDS_RUN = $(LAYPNR) -exit tools/stream_gds.tcl
+
+# HOLD REPAIR
+# laypnr pads ends that already meet the hold margin unless told not to; sign-off read the same
+# hold slack as laypnr's extraction on the routed block, so the margin alone is kept in hand.
+export FLOW_HOLD_OPTIONS := -hold_missed_only
