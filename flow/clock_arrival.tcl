@@ -26,10 +26,11 @@ proc mean_pin_arrival {iterms corner} {
 }
 
 # The nets of a clock branch through buffers, inverters and clock gates, and the clock pins of
-# its registers.
+# its registers and macros.
 proc clock_branch {net} {
     set nets {}
     set sinks {}
+    set macros {}
     set todo [list $net]
     while {[llength $todo]} {
         set todo [lassign $todo net]
@@ -43,10 +44,12 @@ proc clock_branch {net} {
                 }
             } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
                 lappend sinks $iterm
+            } elseif {[$master isBlock]} {
+                lappend macros $iterm
             }
         }
     }
-    dict create nets $nets sinks $sinks
+    dict create nets $nets sinks $sinks macros $macros
 }
 
 # The clock port at the root of a clock pin, through buffers, inverters and clock gates.
@@ -58,4 +61,47 @@ proc clock_root {iterm} {
         set iterm [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst getFirstInput]}]
     }
     error "no clock port within 64 levels of [[$iterm getInst] getName]"
+}
+
+# SRAM CLOCK LEAD
+# How far a bank's macro clock pins arrive ahead of the flip-flops behind the bank's own gate.
+proc sram_lead {gate copy corner} {
+    set flops [dict get [clock_branch [[$gate findITerm GCLK] getNet]] sinks]
+    set pins [dict get [clock_branch [[$copy findITerm GCLK] getNet]] macros]
+    expr {[mean_pin_arrival $flops $corner] - [mean_pin_arrival $pins $corner]}
+}
+
+# Moves the copy of a bank's gate up or down the free tree, a level at a time, until its macros
+# lead by low to high ps; estimate is the command that brings the parasitics up to date.
+proc tune_sram_lead {gate copy corner low high estimate} {
+    set block [$gate getBlock]
+    for {set step 0} {$step < 6} {incr step} {
+        set lead [sram_lead $gate $copy $corner]
+        set net [[$copy findITerm CLK] getNet]
+        puts "sram clock: [$copy getName] on [$net getName], lead [format %.1f $lead] ps"
+        if {$lead >= $low && $lead <= $high} return
+        if {$lead < $low} {
+            if {[llength [$net getBTerms]]} return
+            set next [[[[driver_of $net] getInst] getFirstInput] getNet]
+        } else {
+            # Down the tree: the output of the tree buffer on this net nearest to the copy
+            set next ""
+            set best 1e18
+            set origin [$copy getBBox]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+                set box [$inst getBBox]
+                set distance [expr {abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin])}]
+                if {$distance < $best} {
+                    set best $distance
+                    set next [[$inst getFirstOutput] getNet]
+                }
+            }
+            if {$next eq ""} return
+        }
+        [$copy findITerm CLK] disconnect
+        [$copy findITerm CLK] connect $next
+        eval $estimate
+    }
 }

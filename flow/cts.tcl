@@ -122,27 +122,12 @@ dict for {gate macros} $pairs {
 }
 estimate_parasitics -placement
 
-# The copy's clock moves up the free tree, one level at a time, until the pins lead by 50 ps.
+# The copy's clock moves along the free tree until the pins lead by 50 to 100 ps.
 dict for {gate copy} $sram_gates {
-    set flops [dict get [clock_branch [[$gate findITerm GCLK] getNet]] sinks]
-    set macro [lindex [dict get $pairs $gate] 0]
-    for {set level 0} {$level < 8} {incr level} {
-        set lead [expr {[mean_pin_arrival $flops slow] - [pin_arrival [$macro findITerm clk] slow]}]
-        puts "sram clock: [$copy getName] on [[[$copy findITerm CLK] getNet] getName], lead [format %.1f $lead] ps"
-        if {$lead >= 50.0 || [llength [[[$copy findITerm CLK] getNet] getBTerms]]} break
-        set upper [[[driver_of [[$copy findITerm CLK] getNet]] getInst] getFirstInput]
-        [$copy findITerm CLK] disconnect
-        [$copy findITerm CLK] connect [$upper getNet]
-        estimate_parasitics -placement
-    }
+    tune_sram_lead $gate $copy slow 50.0 100.0 {estimate_parasitics -placement}
 }
-dict for {gate macros} $pairs {
-    set flops [dict get [clock_branch [[$gate findITerm GCLK] getNet]] sinks]
-    set mean [mean_pin_arrival $flops slow]
-    foreach inst $macros {
-        set lead [expr {$mean - [pin_arrival [$inst findITerm clk] slow]}]
-        puts "sram clock: [$inst getName] arrives [format %.1f $lead] ps ahead of its bank controller"
-    }
+dict for {gate copy} $sram_gates {
+    puts "sram clock: [$copy getName] arrives [format %.1f [sram_lead $gate $copy slow]] ps ahead of its bank controller"
 }
 
 # PORT BUDGETS FOLLOW THE TREE
@@ -158,7 +143,7 @@ report_clock_latency -scenes slow > $out/reports/latency_before_repair.txt
 # scan_en is held by case analysis in func, so its port keeps all loads unless named here.
 repair_design -case_ports
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 5 {*}$hold_options
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -22,6 +22,10 @@ foreach {corner process} {slow SS fast FF} {
     read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
 }
 
+# REPAIR OPTIONS
+# Options of the router's own for hold repair, given by the tool settings.
+set hold_options [expr {[info exists ::env(FLOW_HOLD_OPTIONS)] ? $::env(FLOW_HOLD_OPTIONS) : ""}]
+
 # DESIGN
 read_db $::env(FLOW_DB)
 read_sdc $::env(FLOW_SDC)

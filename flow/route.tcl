@@ -1,6 +1,7 @@
 # The tree stands, so the constraints count port budgets from the registers' mean arrival.
 set ::clock_tree_built 1
 source [file dirname [info script]]/read_corners.tcl
+source [file dirname [info script]]/clock_arrival.tcl
 set out $::env(FLOW_OUT)
 file mkdir $out/reports
 set_propagated_clock [all_clocks]
@@ -18,13 +19,31 @@ set_global_routing_layer_adjustment M4-M7 0.20
 global_route -guide_file $out/route.guide -congestion_report_file $out/reports/congestion.rpt
 estimate_parasitics -global_routing
 
+# SRAM CLOCK LEAD ON GLOBAL ROUTES
+# Routed clock wires add tens of ps to the macros' lead over its placement estimate, so each copy
+# of a bank's gate moves again along the free tree. A level moves the lead by about 30 ps, and
+# the window of 55 to 90 ps keeps the routed lead inside the plan's 50 to 100 ps.
+set block [ord::get_db_block]
+global_route -start_incremental
+foreach copy [$block getInsts] {
+    if {![string match ICG* [[$copy getMaster] getName]] || ![string match *_sram [$copy getName]]} continue
+    set gate [$block findInst [string range [$copy getName] 0 end-5]]
+    tune_sram_lead $gate $copy slow 55.0 90.0 {
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # REPAIR ON GLOBAL ROUTES
 # Setup at the slow corner and hold at the fast one, on the wires as routed; the changed nets are
 # routed again before the detailed route.
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin 8
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 5 {*}$hold_options
 detailed_placement
 check_placement
 global_route -end_incremental
