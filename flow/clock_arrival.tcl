@@ -72,14 +72,16 @@ proc sram_lead {gate copy corner} {
 }
 
 # Moves the copy of a bank's gate up or down the free tree, a level at a time, until its macros
-# lead by low to high ps; estimate is the command that brings the parasitics up to date.
+# lead by low to high ps; estimate is the command that brings the parasitics up to date. Where
+# the window falls between two levels, the copy stays on the one nearer its middle.
 proc tune_sram_lead {gate copy corner low high estimate} {
-    set block [$gate getBlock]
+    set tried {}
     for {set step 0} {$step < 6} {incr step} {
         set lead [sram_lead $gate $copy $corner]
         set net [[$copy findITerm CLK] getNet]
         puts "sram clock: [$copy getName] on [$net getName], lead [format %.1f $lead] ps"
         if {$lead >= $low && $lead <= $high} return
+        dict set tried $net [expr {abs($lead - ($low + $high) / 2.0)}]
         if {$lead < $low} {
             if {[llength [$net getBTerms]]} return
             set next [[[[driver_of $net] getInst] getFirstInput] getNet]
@@ -99,6 +101,14 @@ proc tune_sram_lead {gate copy corner low high estimate} {
                 }
             }
             if {$next eq ""} return
+        }
+        if {[dict exists $tried $next]} {
+            set next [lindex [lsort -real -stride 2 -index 1 $tried] 0]
+            if {$next eq $net} return
+            [$copy findITerm CLK] disconnect
+            [$copy findITerm CLK] connect $next
+            eval $estimate
+            return
         }
         [$copy findITerm CLK] disconnect
         [$copy findITerm CLK] connect $next
