@@ -12,6 +12,7 @@ PLATFORM_DIR = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 CELL_LIBRARIES = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 FLAVOURS = ("R", "L", "SL")
 MACRO_MODEL = "tb/macro/fakeram_256x128.sv"
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 CHAINS = 8
 THREADS = 4
 
@@ -216,9 +217,20 @@ class Netlist:
         self.statements[instance.statement] = replaced
         instance.pins[pin] = net
 
-    def write(self, path):
-        with open(path, "w") as handle:
-            handle.write(";".join(self.statements))
+    def write(self, path, physical=True):
+        """Write the netlist, without the physical-only cells (fill, decap, taps) unless asked."""
+        statements = self.statements
+        if not physical:
+            dropped = {instance.statement for instance in self.instances.values() if is_physical(instance.cell)}
+            statements = [text for index, text in enumerate(statements) if index not in dropped]
+        write_if_changed(path, ";".join(statements))
+
+    def logic_instances(self):
+        return {name for name, instance in self.instances.items() if not is_physical(instance.cell)}
+
+
+def is_physical(cell):
+    return cell.startswith(PHYSICAL_ONLY)
 
 
 def cell_kind(cell):
@@ -333,6 +345,8 @@ def flush(args):
     models = cell_models(os.path.join(work, "cells"))
     netlist = Netlist(netlist_copy, model_outputs(models))
     chains = read_chains(chains_copy)
+    simulated = os.path.join(inputs, "netlist.logic.v")
+    netlist.write(simulated, physical=False)
     failures = 0
 
     # STRUCTURE
@@ -353,7 +367,7 @@ def flush(args):
               f"{'FAIL ' + problem if problem else 'PASS'}")
 
     # SHIFT
-    binary = verilate("scan_flush_tb", ["tb/scan_flush_tb.sv", netlist_copy, MACRO_MODEL] + models,
+    binary = verilate("scan_flush_tb", ["tb/scan_flush_tb.sv", simulated, MACRO_MODEL] + models,
                       os.path.join(work, "sim"))
     plusargs = [f"+length{n}={chains[n]['count']}" for n in range(CHAINS)]
     plusargs += [f"+inverted{n}={inverted[n]}" for n in range(CHAINS)]
