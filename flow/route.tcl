@@ -22,14 +22,14 @@ estimate_parasitics -global_routing
 # SRAM CLOCK LEAD ON GLOBAL ROUTES
 # Routed clock wires add tens of ps to the macros' lead over its placement estimate, so each copy
 # of a bank's gate moves again along the free tree. A level moves the lead by about 30 ps, and
-# the window of 55 to 85 ps keeps the routed lead, which comes out up to 10 ps longer, inside
+# the window of 55 to 80 ps keeps the routed lead, which comes out up to 15 ps longer, inside
 # the plan's 50 to 100 ps.
 set block [ord::get_db_block]
 global_route -start_incremental
 foreach copy [$block getInsts] {
     if {![string match ICG* [[$copy getMaster] getName]] || ![string match *_sram [$copy getName]]} continue
     set gate [$block findInst [string range [$copy getName] 0 end-5]]
-    tune_sram_lead $gate $copy slow 55.0 85.0 {
+    tune_sram_lead $gate $copy slow 55.0 80.0 {
         global_route -end_incremental
         estimate_parasitics -global_routing
         global_route -start_incremental
@@ -44,7 +44,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin 8
-repair_timing -hold -hold_margin 5 {*}$hold_options
+repair_timing -hold -hold_margin 8 {*}$hold_options
 detailed_placement
 check_placement
 global_route -end_incremental
