@@ -8,6 +8,9 @@ POWER_NETLIST ?= build/place/purslane_snr.v
 POWER_DEF ?= build/place/place.def
 POWER_SPEF ?=
 POWER_WORK ?= build/power/$(if $(POWER_SPEF),final,place)
+# Placement writes the netlist and the chain list along with its DEF.
+build/place/purslane_snr.v build/place/scan_chains.txt: build/place/place.def
+
 POWER_SOURCES := scripts/power_compare.py scripts/scan_flush.py flow/power.tcl tb/power_trace.sv \
     tb/purslane_snr_tb.sv tb/macro/fakeram_256x128.sv constraints/func.sdc design.json
 

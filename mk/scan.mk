@@ -2,13 +2,17 @@
 # The placed netlist by default; the routed one with SCAN_NETLIST=<final netlist>.
 .PHONY: scan-flush check-scan-faults
 
+PYTHON ?= python3
 SCAN_NETLIST ?= build/place/purslane_snr.v
 SCAN_CHAINS ?= build/place/scan_chains.txt
 SCAN_WORK ?= build/scan/$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
+# Placement writes the netlist and the chain list along with its DEF.
+build/place/purslane_snr.v build/place/scan_chains.txt: build/place/place.def
+
 SCAN_SOURCES := scripts/scan_flush.py tb/scan_flush_tb.sv tb/macro/fakeram_256x128.sv
 
 scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SOURCES)
-	python3 scripts/scan_flush.py run $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_WORK)
+	$(PYTHON) scripts/scan_flush.py run $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_WORK)
 
 # Each fault is planted in a copy of the netlist. A cut link and links exchanged between two
 # chains must fail the flush itself; two neighbours exchanged within a chain still shift, so only
@@ -18,9 +22,9 @@ check-scan-faults: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SOURCES)
 	rm -rf $(SCAN_FAULTS)
 	mkdir -p $(SCAN_FAULTS)
 	for fault in cut cross order; do \
-	    python3 scripts/scan_flush.py doctor $$fault $(SCAN_NETLIST) $(SCAN_FAULTS)/$$fault.v \
+	    $(PYTHON) scripts/scan_flush.py doctor $$fault $(SCAN_NETLIST) $(SCAN_FAULTS)/$$fault.v \
 	        --chains $(SCAN_CHAINS) --work $(SCAN_FAULTS) || exit 1; \
-	    ! python3 scripts/scan_flush.py run $(SCAN_FAULTS)/$$fault.v --chains $(SCAN_CHAINS) \
+	    ! $(PYTHON) scripts/scan_flush.py run $(SCAN_FAULTS)/$$fault.v --chains $(SCAN_CHAINS) \
 	        --work $(SCAN_FAULTS)/$$fault > $(SCAN_FAULTS)/$$fault.log 2>&1 || { cat $(SCAN_FAULTS)/$$fault.log; exit 1; }; \
 	    grep -E 'FAIL|scan_flush:' $(SCAN_FAULTS)/$$fault.log; \
 	done

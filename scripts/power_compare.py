@@ -173,9 +173,13 @@ def analyse(name, saif, copies, folder):
         raise PowerError(f"openroad failed on {name}, see {log}")
     with open(log) as handle:
         text = handle.read()
-    errors = re.findall(r"^\[ERROR.*$", text, re.M)
-    if errors:
-        raise PowerError(f"openroad on {name}: {errors[0]}")
+    # The kit's Liberty gives 300 timing groups on output pins; any other warning, such as a
+    # parasitic net or a constraint that matches nothing, means that the inputs disagree.
+    problems = [line for line in re.findall(r"^\[(?:ERROR|WARNING).*$", text, re.M) if "STA-1212" not in line]
+    if problems:
+        raise PowerError(f"openroad on {name}: {problems[0]} ({len(problems)} such lines in {log})")
+    if not re.search(r"^Annotated \d+ pin activities", text, re.M):
+        raise PowerError(f"openroad on {name} read no activity from {saif}")
     with open(os.path.join(out, "clock_cells.txt")) as handle:
         clock_cells = {line.strip().replace("\\", "") for line in handle if line.strip()}
     return read_groups(os.path.join(out, "power.txt")), read_annotation(os.path.join(out, "annotation.txt")), \
@@ -258,6 +262,59 @@ def breakdown(instances, netlist, clock_cells, key):
     return totals
 
 
+def clock_toggles(saif):
+    """Toggle counts of the clock pins (CLK and GCLK) and the Y outputs of every cell, from a SAIF."""
+    toggles = {}
+    scopes = []
+    depth = len(SCOPE.split("/"))
+    with open(saif) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith("(INSTANCE "):
+                scopes.append(text.split(None, 1)[1])
+            elif text == "(NET":
+                scopes.append("")
+            elif text == ")" and scopes:
+                scopes.pop()
+            elif len(scopes) == depth + 2 and "/".join(scopes[:depth]) == SCOPE:
+                entry = re.match(r"\((G?CLK|Y) .*\(TC (\d+)\)\)$", text)
+                if entry:
+                    toggles[(scopes[depth], entry.group(1))] = int(entry.group(2))
+    return toggles
+
+
+def print_clocked(netlist, saifs, clock_cells):
+    """Flip-flops whose clock runs and clock gates that are open in each window, by unit."""
+    toggles = {name: clock_toggles(path) for name, path in saifs.items()}
+    columns = ("flops", "clocked in load", "clocked in idle", "gates", "open in load", "open in idle")
+    counts = defaultdict(lambda: dict.fromkeys(columns, 0))
+    for name, instance in netlist.instances.items():
+        cell = cell_kind(instance.cell)
+        if cell.startswith("SDF"):
+            pin, total, running = "CLK", "flops", "clocked"
+        elif cell.startswith("ICG"):
+            pin, total, running = "GCLK", "gates", "open"
+        else:
+            continue
+        row = counts[unit(name, clock_cells)]
+        row[total] += 1
+        row[f"{running} in load"] += toggles["workload"].get((name, pin), 0) > 0
+        row[f"{running} in idle"] += toggles["idle"].get((name, pin), 0) > 0
+    if not sum(row["clocked in load"] for row in counts.values()):
+        raise PowerError("the workload activity clocks no flip-flop")
+    buffers = [name for name in clock_cells if name in netlist.instances
+               and not cell_kind(netlist.instances[name].cell).startswith(("ICG", "SDF"))]
+    running = {window: sum(toggles[window].get((name, "Y"), 0) > 0 for name in buffers) for window in toggles}
+    counts["all"] = {column: sum(row[column] for row in list(counts.values())) for column in columns}
+    width = max(len(name) for name in counts)
+    print()
+    print(f"{'unit':<{width}} " + " ".join(columns))
+    for name in sorted(counts, key=lambda key: (key == "all", -counts[key]["clocked in idle"], key)):
+        print(f"{name:<{width}} " + " ".join(f"{counts[name][column]:>{len(column)}}" for column in columns))
+    print(f"clock tree buffers switching: {running['workload']} of {len(buffers)} in load, "
+          f"{running['idle']} in idle")
+
+
 def print_breakdown(title, load, idle, rows):
     shown = sorted(idle, key=idle.get, reverse=True)[:rows]
     width = max([len(title)] + [len(name) for name in shown])
@@ -337,6 +394,11 @@ def main():
     for title, key in keys.items():
         print_breakdown(title, breakdown(results["workload"][2], netlist, clock_cells, key),
                         breakdown(results["idle"][2], netlist, clock_cells, key), args.rows)
+
+    try:
+        print_clocked(netlist, saifs, clock_cells)
+    except PowerError as error:
+        sys.exit(f"power_compare: {error}")
 
     load = standard_cells(results["workload"][0])
     idle = standard_cells(results["idle"][0])
