@@ -1,0 +1,210 @@
+Purslane-SNR integration notes
+==============================
+
+Purslane-SNR is delivered as one hard block, ``purslane_snr``, of 204.768 x 151.2 um on
+ASAP7, and a chip places four copies of it. The chip integration receives the views
+below, all made from the final layout, and must provide at the block's pins what these
+notes ask for. The ports and their behaviour are fixed in the interface specification.
+
+Views
+-----
+
+``make views`` builds the views in ``build/views/`` from the final layout
+(``build/final/``) and then reads them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``purslane_snr.lef``
+     - Abstract with every pin shape of the layout. Each layer that the block uses is
+       blocked over the whole outline, so the chip routes around the block and joins it
+       only at its pins.
+   * - ``purslane_snr_SS.lib``, ``purslane_snr_FF.lib``, ``purslane_snr_TT.lib``
+     - Timing models at the slow (0.63 V, 100 C), fast (0.77 V, 0 C) and typical
+       (0.70 V, 25 C) corners, in functional mode
+   * - ``purslane_snr.v``
+     - Final netlist, without fill and tap cells and without supply pins, as the kit's
+       cell models have none
+   * - ``purslane_snr_SS.spef``, ``purslane_snr_FF.spef``, ``purslane_snr_TT.spef``
+     - Parasitics of the routed block, extracted with the platform's rules
+   * - ``purslane_snr.sdc``
+     - The functional constraints as the timer writes them on the final layout
+   * - ``purslane_snr.gds``
+     - The final layout, with the standard cells as instances of the kit's cells
+
+Each timing model is written in a session that holds only its own corner's libraries,
+because with several corners loaded every model takes the slow corner's delays. The
+models are written from the functional constraints without the ports' driving cell, which
+the writer would otherwise count into every arc from the clock port. Each clock-to-output
+arc has a late and an early table.
+
+ASAP7 has one set of extraction rules, so the three SPEF files come from the same
+extraction and differ only in the last digit of a few values. The written SDC holds every
+port budget with the register that it was counted from as its reference pin, so it reads
+without the sign-off command's procedures that the block's own constraints source.
+
+The SRAM macros (``fakeram_256x128``) have no layout in the platform, so they stand in the
+GDS as empty cells. The chip's GDS merge or its sign-off must treat them as black boxes, as
+the block's own sign-off does.
+
+Read-back
+~~~~~~~~~
+
+``scripts/check_views.py`` reads the abstract and each timing model back in OpenROAD and
+holds them to the final DEF:
+
+* the abstract has the die's size, and every pin has the DEF's direction, use, layer and
+  shapes, with both supply pins on M9 only,
+* each model has every port of the DEF with its direction, and marks exactly ``clk`` and
+  ``axil_clk`` as clocks,
+* timed in a wrapper with propagated clocks and 5 fF loads, the clock-to-output of
+  ``rpt_tdata`` is later at SS than at TT, and later at TT than at FF, both late and early,
+* the netlist's ports and every SPEF's ports are the DEF's signal pins.
+
+``make check-views-faults`` plants one fault at a time in a copy of a view (a supply pin
+on M8, a signal pin on M5, ``clk`` not marked as a clock, ``rpt_tready`` as an output, and
+the SS and FF models exchanged) and requires the read-back to fail on each.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span
+   * - West
+     - M4
+     - 81, the tone bus
+     - y = 60.3 to 91.0 um
+   * - East
+     - M4
+     - 35 of the report stream, then 108 of the AXI4-Lite slave with ``axil_clk`` and
+       ``axil_rst_n``
+     - y = 13.0 to 22.8 um and 23.1 to 53.9 um
+   * - South
+     - M5
+     - 20: ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - x = 91.8 to 113.0 um
+
+The supply pins are the block's M9 straps, vertical, 1.6 um wide and 147 um long (y =
+2.151 to 149.049 um). ``VSS`` has ten straps starting at x = 3.76 um and ``VDD`` ten
+starting at x = 6.96 um, each on a pitch of 21.6 um. M8 and M9 carry only power inside
+the block, and signals stay on M1 to M7. The chip's power grid joins the block at these
+straps.
+
+Clocks
+------
+
+``clk`` is the compute clock of 889 ps. ``axil_clk`` is ``clk`` divided by two in the
+chip's clock controller, with rising edges aligned. The block's constraints declare it as a
+generated clock on its own port, so every path between the two clocks is a single-cycle
+path. The timing models mark both ports as clocks but do not record that relation, so the
+chip must declare ``axil_clk`` as a generated clock of ``clk`` at its divider.
+
+The two ports come from separate branches of the chip's clock tree. We set an integration
+limit of 20 ps on the skew between ``clk`` and ``axil_clk`` at the block's pins, in both
+directions, at every corner. The block's constraints add these 20 ps to the setup and hold
+uncertainty between the two clocks, so a larger skew is not covered by the block's
+sign-off.
+
+Each model gives both clock pins a minimum and a maximum clock tree path, which the chip's
+tree builder can take as the pins' insertion delay. The figures below were read from the
+views of run route-8, at zero input slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 203 to 328 ps
+     - 154 to 234 ps
+     - 127 to 181 ps
+   * - ``axil_clk``
+     - 302 to 323 ps
+     - 211 to 226 ps
+     - 160 to 172 ps
+
+The minimum of ``clk`` is that of the SRAM clock pins, which arrive 50 to 100 ps ahead of
+their bank controllers' registers by design.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously at the port and released through a
+two-stage synchroniser in their own domain. Both clocks must run while either reset is
+asserted, because every register has a synchronous reset and every clock gate opens
+during reset. The interface specification (section Resets) gives the minimum low times,
+which are 4 ``clk`` cycles for ``rst_n`` and 4 ``axil_clk`` cycles for ``axil_rst_n``, and
+what a reset of one domain does to the other. After ``rst_n`` releases, the block writes
+every SRAM word once (256 cycles) and drops tones until then, which ``STATUS`` bit 0
+shows.
+
+The models have a setup check on each reset pin and no hold check. The constraints bound
+the path from ``rst_n`` to its synchroniser to 889 ps and that from ``axil_rst_n`` to
+1,778 ps, and cut their hold, since each synchroniser takes an asynchronous input.
+``scan_mode`` must be held low in functional operation, since it bypasses the
+synchronisers.
+
+Port budgets
+------------
+
+The block's constraints give the chip the following share of each path outside the block.
+Each budget is counted from the mean clock arrival at the block's registers. The timing
+models hold the block's own share of these paths, counted from its clock pins. Every input is driven by a
+``BUFx4_ASAP7_75t_R``, and every output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block, late
+     - Outside, early
+   * - ``tone_*``
+     - ``clk``
+     - 355 ps
+     - 0 ps
+   * - ``rpt_tready``
+     - ``clk``
+     - 445 ps
+     - 0 ps
+   * - ``rpt_tdata``, ``rpt_tvalid``, ``rpt_tlast``
+     - ``clk``
+     - 445 ps
+     - 0 ps
+   * - ``axil_*`` inputs and outputs
+     - ``axil_clk`` (1,778 ps)
+     - 800 ps
+     - 0 ps
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 445 ps
+     - 0 ps
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``axil_clk``
+     - 889 ps
+     - 0 ps
+
+The models leave 23 pins without an arc: ``scan_en`` and ``scan_mode``, which functional
+mode holds low, ``axil_awaddr[1:0]``, ``axil_araddr[1:0]``, ``axil_wdata[31:20]`` and
+``axil_wstrb[3]``, which no register reads, and ``axil_bresp`` and ``axil_rresp``, which are tied to OKAY. Scan shift
+at 100 MHz has its own constraints (``constraints/shift.sdc``) and no timing model.
+
+Derates and estimates
+---------------------
+
+The model arcs already hold the block's 5% on-chip variation and the 10% that the block's
+constraints put on the SRAM's typical-only view. A chip that derates the block's instance
+again counts that variation twice, which is pessimistic by about 5% of each arc.
+
+The SRAM's timing view is typical only, and the same view serves every corner. The block's
+slack on paths to and from an SRAM rests on that view and is an estimate. No port arc
+passes through an SRAM, since every SRAM pin meets a register of its bank controller.

@@ -1,0 +1,87 @@
+# HAND-OFF VIEWS
+# The abstract, timing models, netlist, parasitics, constraints and GDS of the final layout, for
+# chip integration, read back and held to that layout.
+.PHONY: views check-views-faults
+
+PYTHON ?= python3
+VIEWS := build/views
+VIEWS_WORK := $(VIEWS)/work
+VIEWS_LAYOUT := build/final/purslane_snr
+VIEW_CORNERS := SS FF TT
+VIEW_FILES := $(VIEWS)/purslane_snr.lef $(VIEWS)/purslane_snr.v $(VIEWS)/purslane_snr.sdc $(VIEWS)/purslane_snr.gds \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/purslane_snr_$(corner).lib $(VIEWS)/purslane_snr_$(corner).spef)
+
+views: $(VIEWS)/check.txt
+
+# CONSTRAINTS FOR THE TIMING MODELS
+# A timing model written with the ports' driving cell counts it into every arc from the clock
+# port, so the models are written without it and the integration SDC gets it back.
+$(VIEWS_WORK)/views.sdc $(VIEWS_WORK)/drivers.sdc &: constraints/func.sdc scripts/views_sdc.py
+	mkdir -p $(VIEWS_WORK)
+	$(PYTHON) scripts/views_sdc.py constraints/func.sdc $(VIEWS_WORK)/views.sdc $(VIEWS_WORK)/drivers.sdc
+
+# ONE SESSION A CORNER
+# With several corners in one session, every timing model takes the slow corner's delays.
+VIEW_INPUTS := $(VIEWS_LAYOUT).gds $(VIEWS_WORK)/views.sdc $(VIEWS_WORK)/drivers.sdc flow/views.tcl
+
+define view_session
+	FLOW_DB=$(VIEWS_LAYOUT).odb FLOW_OUT=$(VIEWS) VIEW_CORNER=$(1) VIEW_SDC=$(VIEWS_WORK)/views.sdc \
+	    VIEW_DRIVERS=$(VIEWS_WORK)/drivers.sdc $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_WORK)/$(1).log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/$(1).log; rm -f $(2); exit 1; }
+	! grep -E '$(LAYOUT_UNMATCHED)' $(VIEWS_WORK)/$(1).log || { rm -f $(2); exit 1; }
+endef
+
+# The slow session also writes the views that have no corner.
+VIEWS_SLOW := $(VIEWS)/purslane_snr_SS.lib $(VIEWS)/purslane_snr_SS.spef $(VIEWS)/purslane_snr.lef \
+    $(VIEWS)/purslane_snr.v $(VIEWS)/purslane_snr.sdc
+$(VIEWS_SLOW) &: $(VIEW_INPUTS)
+	$(call view_session,SS,$(VIEWS_SLOW))
+
+$(VIEWS)/purslane_snr_%.lib $(VIEWS)/purslane_snr_%.spef: $(VIEW_INPUTS)
+	$(call view_session,$*,$(VIEWS)/purslane_snr_$*.lib $(VIEWS)/purslane_snr_$*.spef)
+
+# Each session holds the whole layout, so they run one after another.
+$(VIEWS)/purslane_snr_FF.lib: | $(VIEWS)/purslane_snr_SS.lib
+$(VIEWS)/purslane_snr_TT.lib: | $(VIEWS)/purslane_snr_FF.lib
+
+$(VIEWS)/purslane_snr.gds: $(VIEWS_LAYOUT).gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# READ-BACK
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(VIEWS_LAYOUT).def \
+    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --netlist $(VIEWS)/purslane_snr.v \
+    $(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(VIEWS)/purslane_snr_$(corner).spef) --openroad $(OPENROAD)
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(VIEWS)/purslane_snr_$(corner).lib)
+
+$(VIEWS)/check.txt: $(VIEW_FILES) $(VIEWS_LAYOUT).def scripts/check_views.py scripts/check_views.tcl scripts/layout.py
+	$(VIEW_CHECK) --lef $(VIEWS)/purslane_snr.lef $(VIEW_LIBS) --work $(VIEWS_WORK)/check > $@ 2>&1 \
+	    || { cat $@; rm -f $@; exit 1; }
+	cat $@
+
+# Each fault is planted in a copy of one view, and the read-back must fail on it: a supply pin
+# off M9, a signal pin on another layer, a clock pin not marked as a clock, an input turned
+# into an output, and the slow and fast models exchanged.
+VIEW_FAULTS := $(VIEWS)/faults
+check-views-faults: $(VIEWS)/check.txt
+	rm -rf $(VIEW_FAULTS)
+	mkdir -p $(VIEW_FAULTS)
+	sed '/^  PIN VDD/,/^  END VDD/s/LAYER M9/LAYER M8/' $(VIEWS)/purslane_snr.lef > $(VIEW_FAULTS)/supply.lef
+	sed '/^  PIN rpt_tvalid/,/^  END rpt_tvalid/s/LAYER M4/LAYER M5/' $(VIEWS)/purslane_snr.lef > $(VIEW_FAULTS)/pin.lef
+	sed '/pin("clk")/,/clock : true/{/clock : true/d}' $(VIEWS)/purslane_snr_SS.lib > $(VIEW_FAULTS)/clock.lib
+	sed '/pin("rpt_tready")/,/direction/s/direction : input/direction : output/' \
+	    $(VIEWS)/purslane_snr_SS.lib > $(VIEW_FAULTS)/direction.lib
+	! $(VIEW_CHECK) --lef $(VIEW_FAULTS)/supply.lef $(VIEW_LIBS) --work $(VIEW_FAULTS)/work > $(VIEW_FAULTS)/supply.txt 2>&1
+	grep 'supply pin VDD' $(VIEW_FAULTS)/supply.txt
+	! $(VIEW_CHECK) --lef $(VIEW_FAULTS)/pin.lef $(VIEW_LIBS) --work $(VIEW_FAULTS)/work > $(VIEW_FAULTS)/pin.txt 2>&1
+	grep 'pin rpt_tvalid has shapes' $(VIEW_FAULTS)/pin.txt
+	! $(VIEW_CHECK) --lef $(VIEWS)/purslane_snr.lef --lib SS=$(VIEW_FAULTS)/clock.lib \
+	    --lib FF=$(VIEWS)/purslane_snr_FF.lib --work $(VIEW_FAULTS)/work > $(VIEW_FAULTS)/clock.txt 2>&1
+	grep 'SS Liberty marks' $(VIEW_FAULTS)/clock.txt
+	! $(VIEW_CHECK) --lef $(VIEWS)/purslane_snr.lef --lib SS=$(VIEW_FAULTS)/direction.lib \
+	    --lib FF=$(VIEWS)/purslane_snr_FF.lib --work $(VIEW_FAULTS)/work > $(VIEW_FAULTS)/direction.txt 2>&1
+	grep 'pin rpt_tready is output in the SS Liberty' $(VIEW_FAULTS)/direction.txt
+	! $(VIEW_CHECK) --lef $(VIEWS)/purslane_snr.lef --lib SS=$(VIEWS)/purslane_snr_FF.lib \
+	    --lib FF=$(VIEWS)/purslane_snr_SS.lib --work $(VIEW_FAULTS)/work > $(VIEW_FAULTS)/corners.txt 2>&1
+	grep 'late clock-to-output of rpt_tdata' $(VIEW_FAULTS)/corners.txt
+	@echo "check-views-faults: the read-back failed on every planted fault"
