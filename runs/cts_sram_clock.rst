@@ -38,6 +38,38 @@ the lead first reaches 50 ps, one BUFx16f drives each macro's pin, and the stage
 110 um apart, since a stage costs 40 to 50 ps at the slow corner. The copy is a clock gate
 that signoff proves as an enable of the macro.
 
+On routed wires
+---------------
+
+The lead grew by 30 to 60 ps from the placement estimate to the routed layout: route-3 read
+97 to 130 ps at the slow corner, above the plan's window for three macros. The route stage
+now measures the lead again on the global routes and moves each copy of the gate along the
+free tree, a level (about 30 ps) at a time, until the lead is within a window on that
+estimate. The routed lead comes out 5 to 13 ps longer than the estimate, so the window ended
+at 55 to 80 ps. Where no level falls inside it, the copy stays on the level nearer its middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Routed lead, slow
+     - Routed lead, fast
+   * - route-3
+     - 97 to 130 ps
+     - 33 to 58 ps
+   * - route-5 (window 55 to 90 ps)
+     - 68 to 101 ps
+     - 22 to 43 ps
+   * - route-6 (window 55 to 85 ps)
+     - 59 to 88 ps
+     - 18 to 31 ps
+   * - route-7 (window 55 to 85 ps, new hold margins)
+     - 63 to 101 ps
+     - 15 to 43 ps
+   * - route-8 (window 55 to 80 ps)
+     - 66 to 98 ps
+     - 17 to 40 ps
+
 Hold buffers
 ------------
 

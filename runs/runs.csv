@@ -12,3 +12,10 @@ signoff-1,signoff,29.6,0,-44.6,0,0,5460,57,SIGNOFF FAIL: electrical slew and por
 route-3,route,16.4,0,6.9,0,0,5574,57,current RTL; port buffers; scan_en tree; shift hold stage; 459 mm of wire
 eco-3,eco,16.4,0,11.6,0,0,5594,57,256 hold buffers
 signoff-2,signoff,23.0,0,11.5,0,0,5480,57,SIGNOFF PASS: 28 checks passed; 35679 placed cells; 459 mm of wire
+route-4,eco,27.8,0,2.4,0,0,,,hold margins 3/3/2 ps and no padding of ends that meet them: 3202 hold buffers against 4713
+route-5,eco,20.9,0,4.3,0,0,,,hold margins 5/5/4 ps without padding: 2818 hold buffers; SRAM lead tuned on global routes to 55-90 ps: routed 68 to 101 ps
+route-6,eco,30.5,0,4.2,0,0,5431,57,SRAM lead window 55-85 ps on global routes: routed 59 to 88 ps; 33682 cells; 455 mm of wire
+signoff-3,signoff,38.5,0,2.4,0,0,5318,57,SIGNOFF PASS on route-6; own checks pass: idle power 6.0% of load; sign-off reads hold 1.8 ps below the flow's extraction
+route-7,eco,17.8,0,7.4,0,0,5444,57,hold margins 8/8/7 ps: 3083 hold buffers; SRAM lead routed 63 to 101 ps with the 55-85 ps window
+route-8,eco,30.3,0,7.1,0,0,5448,57,SRAM lead window 55-80 ps: routed 66 to 98 ps; 3084 hold buffers
+signoff-4,signoff,36.0,0,4.7,0,0,5334,57,SIGNOFF PASS on route-8 by make signoff; 33857 placed cells; 461 mm of wire; sign-off reads hold 2.4 ps below the flow's extraction

@@ -1,5 +1,5 @@
-First whole sign-offs (runs signoff-1 and signoff-2)
-====================================================
+Whole sign-offs (runs signoff-1 to signoff-4)
+=============================================
 
 Run signoff-1 judged the first routed layout (route-2, eco-1). It failed on five checks::
 
@@ -77,3 +77,52 @@ The project's own checks on the same layout (signoff-2) all passed:
      - 0.339 mW against 5.783 mW, 5.9% (limit 15%)
    * - Scan flush of the routed netlist
      - all eight chains pass
+
+Later runs
+----------
+
+Run signoff-3 judged route-6, whose hold repair no longer padded ends that met the margin,
+and passed, with the worst hold at 2.4 ps. Run signoff-4 judged route-8, with 7 to 8 ps of
+hold margin in the flow, through ``make signoff`` from the rebuilt layout, and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-3
+     - signoff-4
+   * - Verdict
+     - PASS (28 checks)
+     - PASS (28 checks)
+   * - Setup slack, func, SS
+     - 38.5 ps
+     - 36.0 ps
+   * - Hold slack, FF (func and shift)
+     - 2.4 ps
+     - 4.7 ps
+   * - Placed cells
+     - 33,682
+     - 33,857
+   * - Cell area
+     - 5,318 um2
+     - 5,334 um2
+   * - Wire length
+     - 455 mm
+     - 461 mm
+   * - Clock latency and skew
+     - 319 ps, 29.9 ps
+     - 319 ps, 29.9 ps
+   * - Idle power against load
+     - 6.0%
+     - 6.0% (0.345 mW against 5.735 mW)
+   * - Utilisation before fillers, SLVT share
+     - 56.6%, 4.4%
+     - 56.7%, 4.5%
+   * - Scan flush of the routed netlist
+     - pass
+     - pass
+
+In signoff-4 the clock report read clk at 298 to 328 ps (mean 312, skew 30) and axil_clk
+at 319 to 322 ps (mean 320) at the slow corner, and 158 to 181 ps (mean 169) and 168 to
+171 ps (mean 169) at the fast one. The worst hold, 4.7 ps, is on scan inputs of bank 0's
+read-data and write-data registers, 2.4 ps below the flow's own reading of 7.1 ps.
