@@ -187,10 +187,12 @@ signoff-timing: $(GDS)
 
 clock-report: build/final/clock_report.txt
 
+CLOCK_REPORT_RUN = FLOW_DB=$(FINAL_DB) FLOW_SDC=constraints/func.sdc CLOCK_REPORT=build/final/clock_report.txt \
+    $(LAYOUT_RUN) scripts/clock_report.tcl > build/final/clock_report.log 2>&1 \
+    || { tail -20 build/final/clock_report.log; rm -f build/final/clock_report.txt; false; }
+
 build/final/clock_report.txt: $(FINAL) $(LAYOUT_COMMON) scripts/clock_report.tcl
-	FLOW_DB=$(FINAL_DB) FLOW_SDC=constraints/func.sdc CLOCK_REPORT=$@ \
-	    $(LAYOUT_RUN) scripts/clock_report.tcl > build/final/clock_report.log 2>&1 \
-	    || { tail -20 build/final/clock_report.log; rm -f $@; exit 1; }
+	$(CLOCK_REPORT_RUN)
 	cat $@
 
 # The whole sign-off of the final layout, its figures added to runs/signoff.csv, then the
@@ -201,7 +203,7 @@ build/final/clock_report.txt: $(FINAL) $(LAYOUT_COMMON) scripts/clock_report.tcl
 signoff: $(GDS) $(LAYOUT_PICTURE)
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff_full --record || status=1; \
-	$(MAKE) clock-report || status=1; \
+	{ $(CLOCK_REPORT_RUN) && cat build/final/clock_report.txt; } || status=1; \
 	$(PYTHON) scripts/check_utilisation.py build/eco/eco.def --synth $(SYNTH) || status=1; \
 	$(PYTHON) scripts/check_slvt.py $(FINAL) || status=1; \
 	$(PYTHON) scripts/power_compare.py --netlist build/final/$(TOP).v --def $(FINAL) \
