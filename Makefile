@@ -1,6 +1,8 @@
 include tools/tools.mk
 include mk/bench.mk
 
+.DEFAULT_GOAL := all
+
 TOP := purslane_snr
 CONFIG := signoff/purslane_snr.toml
 PYTHON := python3
@@ -178,8 +180,9 @@ export EQCHECK_JOB
 early: $(PLACED)
 	signoff run $(CONFIG) --early $(PLACED)
 
+# CI's part of the sign-off: the bench with its coverage and mutants.
 signoff-bench:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 # Timing and limits alone, between layouts.
 signoff-timing: $(GDS)
@@ -200,7 +203,7 @@ build/final/clock_report.txt: $(FINAL) $(LAYOUT_COMMON) scripts/clock_report.tcl
 # utilisation is read before the fillers, which it would count as cells. The idle power comparison
 # takes the typical corner's parasitics that sign-off extracted, and the scan flush shifts
 # through every chain of the routed netlist.
-signoff: $(GDS) $(LAYOUT_PICTURE)
+signoff: $(GDS) $(LAYOUT_PICTURE) views
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff_full --record || status=1; \
 	{ $(CLOCK_REPORT_RUN) && cat build/final/clock_report.txt; } || status=1; \
@@ -227,4 +230,7 @@ ci: tools signoff-bench all checks check-faults equivalence early
 
 clean:
 	rm -rf build/synth build/floorplan build/place build/equivalence build/flow \
-	    build/cts build/route build/eco build/final build/signoff_full build/signoff_timing
+	    build/cts build/route build/eco build/final build/signoff_full build/signoff_timing \
+	    build/signoff_ci build/views build/power build/scan
+
+include mk/scan.mk mk/power.mk mk/views.mk
