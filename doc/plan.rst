@@ -158,3 +158,113 @@ edge.
 The power grid has M1 and M2 rails, M5 straps over logic and macros (reaching the macros'
 M4 rails), M6 and M7, and M8 and M9 for power only; the block's supply pins are its M9
 straps. Signals stay on M1 to M7.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+Both trees are built on RVT buffers with the clock wires estimated on M5, and the tree
+builder's skew bound is 30 ps. ``axil_clk``'s port is buffered until its mean insertion
+delay matches that of ``clk``, so that the single-cycle paths between the two domains see
+only the tree's skew.
+
+The SRAMs need 55 ps of input hold (50 ps plus 10% for their typical-only view). We
+clock each bank pair's macros ahead of its controller's flip-flops, so that the controller
+meets that hold without delay chains. Hanging the macro clock pins on the controller's own
+branch did not give the lead: that branch reaches the channel about 150 um after its gate,
+and the pins came out up to 84 ps behind the flip-flops (run cts-1 in ``runs/``). Each bank
+pair's clock gate therefore has a copy with the same enable and test enable, placed with
+the coarse gates at the ``clk`` entry, and the copy drives the pair's two macros through a
+buffer string from a chosen level of the ungated tree. The lead is tuned on the global
+routes and lands at 66 to 98 ps at the slow corner; at the fast corner it shrinks to 17 to
+40 ps, and hold into the SRAMs is met there by the sign-off timing.
+
+Sizes
+-----
+
+``LINES`` sets the size. The first synthesis at ``LINES`` = 4, the largest value the
+requirements accept, gave 28,466 standard cells (6,707 flip-flops and 579 clock gates, 570
+of them inferred by synthesis) and 4,137 um2 of cell area beside the 11,236 um2 of the
+eight macros. That is below the planned 50,000 cells, and ``LINES`` = 4 is the nearest
+allowed value, so we keep it. We added no logic to reach the planned count.
+
+.. list-table:: Cells by unit at the first synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - Report engine (divider 4,818, channel power 2,841, log2 1,338, FIFO 1,018,
+       formatter 976, control and sequencer 2,290)
+     - 13,281
+     - 3,027
+   * - Bank pairs (four)
+     - 5,341
+     - 1,668
+   * - Line control (four)
+     - 2,517
+     - 508
+   * - Merge and write-back
+     - 1,762
+     - 344
+   * - Configuration registers and AXI4-Lite slave
+     - 1,661
+     - 372
+   * - Input stage
+     - 1,329
+     - 162
+   * - Group accumulator
+     - 1,045
+     - 304
+   * - Report read port
+     - 849
+     - 141
+   * - Symbol tracker
+     - 396
+     - 96
+   * - Tone input
+     - 246
+     - 81
+
+The outline follows from the macro band. Four pairs of 16.72 um macros with 14.38 um
+channels and 2.16 um between pairs make the band about 200 um wide, and the core is sized
+for 53% utilization of cells and macros, which gives a core of about 200 x 147 um (aspect
+1.36 to 1.39). Clock-tree, repair and hold buffers bring the placed utilization to about
+57%.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Setup
+     - 889 ps at SS, 0.63 V, 100 C, 5% derate on cells and nets, 27 ps uncertainty
+   * - Hold
+     - At FF, 8 ps uncertainty
+   * - Between ``clk`` and ``axil_clk``
+     - 20 ps more uncertainty in setup and hold, both directions (port skew limit)
+   * - SRAM
+     - Typical view only, 10% derate on delays and checks
+   * - Tone inputs
+     - 355 ps outside, port to flip-flop inside
+   * - ``tone_valid`` to the tone gate
+     - 355 ps outside, then buffer and gate enable setup
+   * - Report stream
+     - 445 ps outside; outputs straight from flip-flops; ``rpt_tready`` through one mux
+       level to the output register's load enable
+   * - AXI4-Lite
+     - 800 ps outside of 1,778 ps, inputs and outputs
+   * - SLVT
+     - At most 32% of cells
+   * - Idle power
+     - Standard-cell power at most 15% of the sustained workload's, both at the typical
+       corner
+   * - IR drop
+     - 3% per rail with 3 mW per SRAM
+
+In the routed layout the idle power is mostly the clock tree ahead of the coarse gates:
+the tree builder puts about 40 buffers between the ``clk`` port and the 13 coarse gates,
+and they switch in idle. They take about 70% of the idle standard-cell power, which is
+still 6% of the full-load figure (``runs/signoff_runs.rst``).
