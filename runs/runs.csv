@@ -1,21 +1,22 @@
-run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilisation_pct,note
-place-1,place,19.2,0,,,,4875,55,ideal clocks; slow corner only
-cts-1,cts,,,,,,,,SRAM clock pins on their bank's branch net: pins 59 to 84 ps behind the bank controller
-cts-2,cts,,,,,,,,two buffers from the bank's gate: pins 6 to 26 ps behind
-cts-3,cts,,,,,,,,copy of the bank's gate on the free tree and buffers 110 um apart: pins 55 to 69 ps ahead
-cts-4,cts,26.7,0,6.3,,,5272,57,hold buffers HB1 to HB4 freed: 583 slew violations up to 604 ps; reverted
-cts-5,cts,22.6,0,6.2,,,5438,57,plain buffers for hold: 3380 of them and no limit broken
-route-1,route,-75.4,-2128.2,9.7,0,0,,,port budgets read against an ideal clock after the tree; 3557 needless hold buffers
-route-2,route,21.3,0,7.5,0,0,5554,58,port budgets against the tree; 476 mm of wire
-eco-1,eco,21.3,0,10.2,0,0,5573,58,243 hold buffers on the extracted wires
-signoff-1,signoff,29.6,0,-44.6,0,0,5460,57,SIGNOFF FAIL: electrical slew and port buffers; shift hold on axil_rst_n; rtl and gatesim on a layout older than the RTL; mutants
-route-3,route,16.4,0,6.9,0,0,5574,57,current RTL; port buffers; scan_en tree; shift hold stage; 459 mm of wire
-eco-3,eco,16.4,0,11.6,0,0,5594,57,256 hold buffers
-signoff-2,signoff,23.0,0,11.5,0,0,5480,57,SIGNOFF PASS: 28 checks passed; 35679 placed cells; 459 mm of wire
-route-4,eco,27.8,0,2.4,0,0,,,hold margins 3/3/2 ps and no padding of ends that meet them: 3202 hold buffers against 4713
-route-5,eco,20.9,0,4.3,0,0,,,hold margins 5/5/4 ps without padding: 2818 hold buffers; SRAM lead tuned on global routes to 55-90 ps: routed 68 to 101 ps
-route-6,eco,30.5,0,4.2,0,0,5431,57,SRAM lead window 55-85 ps on global routes: routed 59 to 88 ps; 33682 cells; 455 mm of wire
-signoff-3,signoff,38.5,0,2.4,0,0,5318,57,SIGNOFF PASS on route-6; own checks pass: idle power 6.0% of load; sign-off reads hold 1.8 ps below the flow's extraction
-route-7,eco,17.8,0,7.4,0,0,5444,57,hold margins 8/8/7 ps: 3083 hold buffers; SRAM lead routed 63 to 101 ps with the 55-85 ps window
-route-8,eco,30.3,0,7.1,0,0,5448,57,SRAM lead window 55-80 ps: routed 66 to 98 ps; 3084 hold buffers
-signoff-4,signoff,36.0,0,4.7,0,0,5334,57,SIGNOFF PASS on route-8 by make signoff; 33857 placed cells; 461 mm of wire; sign-off reads hold 2.4 ps below the flow's extraction
+run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilisation_pct,note
+place-1,work before ba7bd0f,place,19.2,0,,,,4875,55,ideal clocks; slow corner only
+cts-1,work before ba7bd0f,cts,,,,,,,,SRAM clock pins on their bank's branch net: pins 59 to 84 ps behind the bank controller
+cts-2,work before ba7bd0f,cts,,,,,,,,two buffers from the bank's gate: pins 6 to 26 ps behind
+cts-3,work before ba7bd0f,cts,,,,,,,,copy of the bank's gate on the free tree and buffers 110 um apart: pins 55 to 69 ps ahead
+cts-4,work before ba7bd0f,cts,26.7,0,6.3,,,5272,57,hold buffers HB1 to HB4 freed: 583 slew violations up to 604 ps; reverted
+cts-5,work before ba7bd0f,cts,22.6,0,6.2,,,5438,57,plain buffers for hold: 3380 of them and no limit broken
+route-1,work before ba7bd0f,route,-75.4,-2128.2,9.7,0,0,,,port budgets read against an ideal clock after the tree; 3557 needless hold buffers
+route-2,work before ba7bd0f,route,21.3,0,7.5,0,0,5554,58,port budgets against the tree; 476 mm of wire
+eco-1,work before ba7bd0f,eco,21.3,0,10.2,0,0,5573,58,243 hold buffers on the extracted wires
+signoff-1,work before ba7bd0f,signoff,29.6,0,-44.6,0,0,5460,57,SIGNOFF FAIL: electrical slew and port buffers; shift hold on axil_rst_n; rtl and gatesim on a layout older than the RTL; mutants
+route-3,work before ba7bd0f,route,16.4,0,6.9,0,0,5574,57,current RTL; port buffers; scan_en tree; shift hold stage; 459 mm of wire
+eco-3,work before ba7bd0f,eco,16.4,0,11.6,0,0,5594,57,256 hold buffers
+signoff-2,work before ba7bd0f,signoff,23.0,0,11.5,0,0,5480,57,SIGNOFF PASS: 28 checks passed; 35679 placed cells; 459 mm of wire
+route-4,work before eedaa35,eco,27.8,0,2.4,0,0,,,hold margins 3/3/2 ps and no padding of ends that meet them: 3202 hold buffers against 4713
+route-5,work before eedaa35,eco,20.9,0,4.3,0,0,,,hold margins 5/5/4 ps without padding: 2818 hold buffers; SRAM lead tuned on global routes to 55-90 ps: routed 68 to 101 ps
+route-6,work before eedaa35,eco,30.5,0,4.2,0,0,5431,57,SRAM lead window 55-85 ps on global routes: routed 59 to 88 ps; 33682 cells; 455 mm of wire
+signoff-3,work before eedaa35,signoff,38.5,0,2.4,0,0,5318,57,SIGNOFF PASS on route-6; own checks pass: idle power 6.0% of load; sign-off reads hold 1.8 ps below the flow's extraction
+route-7,work before eedaa35,eco,17.8,0,7.4,0,0,5444,57,hold margins 8/8/7 ps: 3083 hold buffers; SRAM lead routed 63 to 101 ps with the 55-85 ps window
+route-8,work before eedaa35,eco,30.3,0,7.1,0,0,5448,57,SRAM lead window 55-80 ps: routed 66 to 98 ps; 3084 hold buffers
+signoff-4,work before eedaa35,signoff,36.0,0,4.7,0,0,5334,57,SIGNOFF PASS on route-8 by make signoff; 33857 placed cells; 461 mm of wire; sign-off reads hold 2.4 ps below the flow's extraction
+signoff-5,b69f2e6,signoff,36.0,0,4.7,0,0,5334,57,"SIGNOFF PASS by make signoff in a clean checkout, 21 min; own checks pass; figures equal to signoff-4"

@@ -1,0 +1,77 @@
+# Purslane-SNR
+
+Purslane-SNR is the per-tone SNR, Hlog and quiet-line-noise accumulator of a 16-line G.fast
+distribution-point chip. One instance serves four lines: it takes the equalizer's tone
+stream at one tone a cycle, accumulates per line and per group of eight tones the error
+power, the quiet-line noise and the channel estimate in eight single-port SRAMs, and at the
+end of each measurement window sends SNR, QLN and Hlog in the G.fast test-parameter formats
+on a 32-bit AXI4-Stream port. Configuration is on AXI4-Lite. The block is hardened flat on
+ASAP7 at 1.125 GHz.
+
+![Layout of purslane_snr](doc/layout.png)
+
+## Targets and results
+
+All figures are from run signoff-5: `make signoff` in a clean checkout of commit
+b69f2e6, which ended in SIGNOFF PASS with all 28 applicable checks passing, and the
+project's own checks passing (`runs/signoff-5_excerpt.txt`). The design is signed off.
+
+| Target | Limit | Measured (signoff-5, b69f2e6) |
+|---|---|---|
+| Compute clock, setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 | +36.0 ps (func), +3,590 ps (shift at 100 MHz) |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +4.7 ps (func and shift) |
+| AXI4-Lite clock, clk / 2, synchronous | 1,778 ps | met in the same timing runs; 20 ps port skew allowed between the clocks |
+| Port budgets: tone bus 355 ps, report stream 445 ps, AXI4-Lite 800 ps | from the mean clock arrival | met (sign-off checks sdc, slack, clocks); port skew 16 ps |
+| Clock tree, per clock at SS | own report | clk 298 to 328 ps (skew 30 ps), axil_clk 319 to 322 ps (skew 3 ps); clock-pin slew 34 ps at TT |
+| SLVT share | at most 32% of cells | 4.5% |
+| Idle standard-cell power against the sustained workload, TT | at most 15% | 6.0% (0.345 mW against 5.735 mW) |
+| Total power on the workload, TT | none | 34.8 mW, of which SRAMs 29.2 mW (estimate: typical-only SRAM views) |
+| Static IR drop, 3 mW per SRAM | at most 3% per rail | 0.43% |
+| Report drain | within 8,192 cycles of the close | 2,095 cycles at most |
+| Outline | rectangle, aspect 1:1 to 1.4:1 | 204.8 x 151.2 um die, 200.4 x 146.9 um core (aspect 1.36) |
+| Starting utilisation | 53% | 52.3% (56.7% placed, before fillers) |
+| Size | about 50,000 cells, ceiling 100,000 | 28,670 synthesised, 33,857 placed, 8 SRAM macros, `LINES` = 4 |
+| Pins | tone bus west; reports and AXI4-Lite east | as required (own floorplan check) |
+| Layers | signals M1 to M7; M8 and M9 power | signals on M2 to M7; supply pins on M9 |
+| DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS pass, 0 router violations |
+| Bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants |
+
+Timing near the SRAMs rests on their typical-only views with a 10% derate, and SRAM power
+on their abstract Liberty, so those figures are estimates. The DRC deck ran on 68 of the
+die's 336 windows, as the sign-off samples a die of this size, and LVS treats the SRAMs as
+black boxes, since the platform has no layout for them. The size is below the planned
+50,000 cells because the function at the largest accepted `LINES` needs no more
+(`doc/plan.rst`, Sizes).
+
+## Documents
+
+- `doc/plan.rst`: the design plan, with the block diagram, pipeline, bank schedule,
+  clocking, power intent, floorplan, sizes and budgets.
+- `doc/interface.rst`: ports, registers, report formats, resets and the outcome wherever
+  requests meet.
+- `doc/verification.rst`: the reference model, the testbench, the case files and what
+  each run covers.
+- `doc/design_review.rst`: the faults found in the plan, their fixes and the tests that
+  cover them.
+- `doc/integration.rst`: the hand-off views and what chip integration must provide.
+- `runs/`: the table of layout and sign-off runs and a record of each run that decided
+  something.
+- `tools/README.rst`: the tools and their versions, and which tool runs each step.
+
+## Building and testing
+
+The project needs the chip machine's installed tools: the synthesis, place-and-route,
+simulation and equivalence tools named in `tools/`, Verilator, OpenROAD, KLayout and the
+`signoff` command, which is the project's sign-off. The ASAP7 platform is read in place
+from the installed flow scripts.
+
+| Command | What it does |
+|---|---|
+| `make test` | The test command: the model's unit tests, the nine sign-off bench runs and the long run |
+| `make synth floorplan place` | Synthesis, floorplan with power grid and scan flip-flops, placement with scan chains |
+| `make cts route eco final gds` | Clock trees, routing, the ECO stage, fill, final DEF and GDS |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then `signoff run` and the project's own checks (clock report, utilisation, SLVT share, idle power, scan flush) |
+| `make views` | Hand-off views of the final layout: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS (`doc/integration.rst`) |
+| `make ci` | What CI runs: sign-off of lock, design, bench and mutants, the flow through placement with its checks, equivalence and the early sign-off |
+
+`build/` holds every product; it is not committed, and `make signoff` rebuilds all of it.
