@@ -201,8 +201,9 @@ build/final/clock_report.txt: $(FINAL) $(LAYOUT_COMMON) scripts/clock_report.tcl
 # The whole sign-off of the final layout, its figures added to runs/signoff.csv, then the
 # project's own checks. Every check runs, and the target fails if any of them failed. The
 # utilisation is read before the fillers, which it would count as cells. The idle power comparison
-# takes the typical corner's parasitics that sign-off extracted, and the scan flush shifts
-# through every chain of the routed netlist.
+# takes the typical corner's parasitics that sign-off extracted, the scan flush shifts
+# through every chain of the routed netlist, and the four-state runs of the bench show that no
+# control output is unknown after reset.
 signoff: $(GDS) $(LAYOUT_PICTURE) views
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff_full --record || status=1; \
@@ -213,6 +214,7 @@ signoff: $(GDS) $(LAYOUT_PICTURE) views
 	    --spef build/signoff_full/parasitics/TT.spef --work build/power/final || status=1; \
 	$(PYTHON) scripts/scan_flush.py run build/final/$(TOP).v --chains build/place/scan_chains.txt \
 	    --work build/scan/final || status=1; \
+	scripts/run_bench.sh --poppy || status=1; \
 	exit $$status
 
 # TESTS

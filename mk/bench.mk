@@ -10,4 +10,4 @@ bench-long:
 bench-poppy:
 	scripts/run_bench.sh --poppy $(BENCH_RUNS)
 
-test: bench bench-long
+test: bench bench-long bench-poppy

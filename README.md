@@ -67,7 +67,7 @@ from the installed flow scripts.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: the model's unit tests, the nine sign-off bench runs and the long run |
+| `make test` | The test command: the model's unit tests, the nine sign-off bench runs in Verilator and in the four-state simulator, and the long run |
 | `make synth floorplan place` | Synthesis, floorplan with power grid and scan flip-flops, placement with scan chains |
 | `make cts route eco final gds` | Clock trees, routing, the ECO stage, fill, final DEF and GDS |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then `signoff run` and the project's own checks (clock report, utilisation, SLVT share, idle power, scan flush) |
