@@ -208,3 +208,8 @@ again counts that variation twice, which is pessimistic by about 5% of each arc.
 The SRAM's timing view is typical only, and the same view serves every corner. The block's
 slack on paths to and from an SRAM rests on that view and is an estimate. No port arc
 passes through an SRAM, since every SRAM pin meets a register of its bank controller.
+
+The block's worst hold slack is 4.7 ps at the fast corner (run signoff-5, between registers
+inside the block). Timing the chip flat, with the block's netlist and parasitics, reads hold
+inside a block a few picoseconds worse than the block alone on this kit, so the chip's flat
+timing should include the block's internal paths.
