@@ -57,3 +57,9 @@ output_ns = [0.0, 0.800]
 [[goal]]
 figure = "bench_max_drain_cycles"
 max = 8192
+
+# Outline, fixed at RTL freeze: the core that holds the frozen netlist's cells and the eight
+# macros at 53% starting utilisation, aspect 1.36, plus the pin margin (204.8 x 151.2 um).
+[[goal]]
+figure = "die_area_um2"
+max = 31000
