@@ -38,6 +38,8 @@ SLOW_LIBS := $(foreach vt,RVT LVT SLVT,\
 REFERENCE_RUN = $(GATESYN) ref --top purslane_snr --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
     --lib $(LIB_DIR)/fakeram_256x128.lib --remove-port scan_out
 EQCHECK_RUN = $(EQCHECK) --config
+# The job is written into the check's own folder, where the recipe runs it.
+EQUIV_RUN = printf '%s\n' "$$EQCHECK_JOB" > job.yaml && $(EQCHECK) --config job.yaml
 
 # eqcheck reads its inputs from in/ below its working folder and refuses paths through links. Both clocks count, so pulses on
 # clocks and crossings are left to the timing and crossing checks (control_rule off). Scan
@@ -66,12 +68,14 @@ budget_wall_s: 1800
 report_json: report.json
 log_file: eqcheck.log
 endef
+export EQCHECK_JOB
 
 # GDS
 # laypnr streams the final database with the platform's layer map, the cells as instances.
 GDS_RUN = $(LAYPNR) -exit tools/stream_gds.tcl
 
 # HOLD REPAIR
-# laypnr pads ends that already meet the hold margin unless told not to; sign-off read the same
-# hold slack as laypnr's extraction on the routed block, so the margin alone is kept in hand.
+# laypnr pads ends that already meet the hold margin unless told not to, so only the ends that
+# miss the margin get buffers. Sign-off has read hold up to 2.4 ps below laypnr's extraction on
+# the routed block, and the flow's margins allow for that.
 export FLOW_HOLD_OPTIONS := -hold_missed_only
