@@ -169,12 +169,9 @@ $(EQ)/report.json: $(PLACED) $(SYNTH) scripts/drop_ports.py tools/tools.mk $(RTL
 	    || { tail -20 $(EQ)/reference.log; exit 1; }
 	cp -r build/synth/hints $(EQ)/in/hints
 	$(PYTHON) scripts/drop_ports.py $(PLACED_NETLIST) $(EQ)/in/netlist.v scan_out
-	printf '%s\n' "$$EQCHECK_JOB" > $(EQ)/job.yaml
-	cd $$(realpath $(EQ)) && $(EQCHECK_RUN) job.yaml > run.log 2>&1 \
+	cd $$(realpath $(EQ)) && $(EQUIV_RUN) > run.log 2>&1 \
 	    || { tail -5 run.log; rm -f report.json; exit 1; }
 	tail -n 1 $(EQ)/run.log
-
-export EQCHECK_JOB
 
 # SIGN-OFF
 early: $(PLACED)
@@ -214,7 +211,7 @@ signoff: $(GDS) $(LAYOUT_PICTURE) views
 	    --spef build/signoff_full/parasitics/TT.spef --work build/power/final || status=1; \
 	$(PYTHON) scripts/scan_flush.py run build/final/$(TOP).v --chains build/place/scan_chains.txt \
 	    --work build/scan/final || status=1; \
-	scripts/run_bench.sh --poppy || status=1; \
+	scripts/run_bench.sh --four-state || status=1; \
 	exit $$status
 
 # TESTS

@@ -1,5 +1,5 @@
 # TESTBENCH
-.PHONY: bench bench-long bench-poppy
+.PHONY: bench bench-long bench-four-state
 
 bench:
 	scripts/run_bench.sh $(BENCH_RUNS)
@@ -7,7 +7,7 @@ bench:
 bench-long:
 	scripts/run_bench.sh long
 
-bench-poppy:
-	scripts/run_bench.sh --poppy $(BENCH_RUNS)
+bench-four-state:
+	scripts/run_bench.sh --four-state $(BENCH_RUNS)
 
-test: bench bench-long bench-poppy
+test: bench bench-long bench-four-state

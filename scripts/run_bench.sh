@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: scripts/run_bench.sh [--poppy] [-j JOBS] [NAME...]
+# Usage: scripts/run_bench.sh [--four-state] [-j JOBS] [NAME...]
 # With no NAME it runs every sign-off run listed in design.json; "long" is run by name.
 set -euo pipefail
 
@@ -10,7 +10,7 @@ jobs=1
 runs=()
 while [ $# -gt 0 ]; do
   case "$1" in
-    --poppy) simulator=poppy ;;
+    --four-state) simulator=four_state ;;
     -j) jobs=$2; shift ;;
     -h|--help) sed -n '2,3s/^# //p' "$0"; exit 0 ;;
     -*) echo "run_bench: unknown option $1" >&2; exit 2 ;;
@@ -87,8 +87,8 @@ run_one() {
   if [ "$simulator" = verilator ]; then
     ( ulimit -f 1000000; timeout 3600 "$binary" "+test=$name" "+period_ns=$period_ns" ) > "$log" 2>&1 || status=$?
   else
-    ( ulimit -f 1000000; timeout 3600 poppy sim -f "$work/files.f" --top purslane_snr_tb --timescale 1ns/1ps \
-      --threads 1 "+test=$name" "+period_ns=$period_ns" ) > "$log" 2>&1 || status=$?
+    ( ulimit -f 1000000; timeout 3600 tools/four_state_sim.sh "$work/files.f" purslane_snr_tb \
+      "+test=$name" "+period_ns=$period_ns" ) > "$log" 2>&1 || status=$?
   fi
   end=$(date +%s.%N)
   # Verilator closes every run with its own lines starting "- "
