@@ -37,7 +37,6 @@ SLOW_LIBS := $(foreach vt,RVT LVT SLVT,\
     $(LIB_DIR)/fakeram_256x128.lib
 REFERENCE_RUN = $(GATESYN) ref --top purslane_snr --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
     --lib $(LIB_DIR)/fakeram_256x128.lib --remove-port scan_out
-EQCHECK_RUN = $(EQCHECK) --config
 # The job is written into the check's own folder, where the recipe runs it.
 EQUIV_RUN = printf '%s\n' "$$EQCHECK_JOB" > job.yaml && $(EQCHECK) --config job.yaml
 
