@@ -44,7 +44,7 @@ build/synth/cells_by_unit.txt: $(SYNTH) scripts/cell_count.py scripts/layout.py
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
 floorplan: $(FLOORPLAN)
 
-$(FLOORPLAN): $(SYNTH) constraints/func.sdc flow/read.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(FLOORPLAN): $(SYNTH) constraints/func.sdc flow/read.tcl flow/scan_controls.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 	mkdir -p build/floorplan
 	FLOW_NETLIST=$(SYNTH) FLOW_SDC=constraints/func.sdc FLOW_OUT=build/floorplan \
 	    $(LAYOUT_RUN) flow/floorplan.tcl > build/floorplan/log.txt 2>&1 \
@@ -55,7 +55,7 @@ $(FLOORPLAN): $(SYNTH) constraints/func.sdc flow/read.tcl flow/floorplan.tcl flo
 # PLACEMENT AND SCAN CHAINS
 place: $(PLACED) $(PICTURE)
 
-$(PLACED): $(FLOORPLAN) constraints/func.sdc flow/read.tcl flow/place.tcl flow/scan_stitch.tcl
+$(PLACED): $(FLOORPLAN) constraints/func.sdc flow/read.tcl flow/scan_controls.tcl flow/place.tcl flow/scan_stitch.tcl
 	mkdir -p build/place
 	FLOW_DB=$(FLOORPLAN) FLOW_SDC=constraints/func.sdc FLOW_OUT=build/place \
 	    $(LAYOUT_RUN) flow/place.tcl > build/place/log.txt 2>&1 \
@@ -73,7 +73,7 @@ $(PICTURE): $(PLACED) flow/picture.tcl
 
 # CLOCK TREES AND REPAIR AT BOTH CORNERS
 # Every stage from here reads the slow and the fast corner, and its reports go to its reports/.
-LAYOUT_COMMON := constraints/func.sdc flow/read_corners.tcl flow/clock_arrival.tcl flow/reports.tcl
+LAYOUT_COMMON := constraints/func.sdc flow/read_corners.tcl flow/scan_controls.tcl flow/clock_arrival.tcl flow/reports.tcl
 
 define layout_stage
 	mkdir -p build/$(1)

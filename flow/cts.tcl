@@ -140,10 +140,9 @@ report_clock_latency -scenes slow > $out/reports/latency_before_repair.txt
 
 # REPAIR
 # Setup at the slow corner and hold at the fast one, with margins for the routes to come.
-# scan_en is held by case analysis in func, so its port keeps all loads unless named here.
 # Hold keeps 8 ps in hand, because sign-off reads about 2 ps less than this flow's extraction
 # and timing across the chip, with four copies of the block, reads hold 4 to 6 ps worse.
-repair_design -case_ports
+repair_limits
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8 {*}$hold_options
 detailed_placement

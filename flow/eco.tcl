@@ -15,7 +15,7 @@ write_reports $out/reports/before
 # Setup and hold that the extracted wires still miss are repaired on the routed database. Only
 # the nets whose pins changed are routed again; with nothing to repair the layout stays as it is.
 global_route -start_incremental
-repair_design -case_ports
+repair_limits
 repair_timing -setup -setup_margin 4
 repair_timing -hold -hold_margin 7 {*}$hold_options
 detailed_placement

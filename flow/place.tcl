@@ -11,9 +11,8 @@ global_placement -incremental -timing_driven -density 0.65
 write_db $out/global.odb
 
 # REPAIR AND LEGALISATION
-# scan_en is held by case analysis in func, so its port keeps all loads unless named here.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_limits
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -18,6 +18,8 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
+source [file dirname [info script]]/scan_controls.tcl
+
 # DESIGN
 if {[info exists ::env(FLOW_DB)]} {
     read_db $::env(FLOW_DB)

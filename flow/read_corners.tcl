@@ -26,6 +26,8 @@ foreach {corner process} {slow SS fast FF} {
 # Options of the router's own for hold repair, given by the tool settings.
 set hold_options [expr {[info exists ::env(FLOW_HOLD_OPTIONS)] ? $::env(FLOW_HOLD_OPTIONS) : ""}]
 
+source [file dirname [info script]]/scan_controls.tcl
+
 # DESIGN
 read_db $::env(FLOW_DB)
 read_sdc $::env(FLOW_SDC)

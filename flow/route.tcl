@@ -42,7 +42,7 @@ estimate_parasitics -global_routing
 # Setup at the slow corner and hold at the fast one, on the wires as routed; the changed nets are
 # routed again before the detailed route.
 global_route -start_incremental
-repair_design -case_ports
+repair_limits
 repair_timing -setup -setup_margin 8
 repair_timing -hold -hold_margin 8 {*}$hold_options
 detailed_placement
