@@ -1,8 +1,6 @@
 # SCAN CHAINS
-# Seven chains on clk and one on axil_clk, so that no chain crosses clocks. The clk flops are
-# cut into seven vertical stripes of equal count; each chain climbs the west half of its stripe
-# and comes down the east half, so that it starts and ends near the south edge, where the scan
-# pins are. A synchroniser's second stage follows its first, so no chain ends on a first stage.
+# Seven chains on clk and one on axil_clk, so that no chain crosses clocks. A synchroniser's
+# second stage follows its first, so no chain ends on a first stage.
 set block [ord::get_db_block]
 set clock_chains 7
 set reset_ports {rst_n axil_rst_n}
@@ -80,13 +78,99 @@ foreach first $first_stages {
 }
 puts "scan: [llength $first_stages] synchroniser first stages"
 
-# ORDER BY LOCATION
-proc u_order {insts} {
-    set sorted [lsort -integer -index 1 [lmap inst $insts { list $inst {*}[centre $inst] }]]
+# CLOCK BRANCHES
+# A flop's branch is the clock gate nearest above its clock pin, or the clock port for a free
+# one. Neighbours on different branches see the skew between them, and each such scan path
+# took a hold buffer or two, so every chain keeps the flops of a branch together.
+proc branch_of {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set inst [[driver $net] getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+        set iterm [lindex [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
+    }
+    error "no clock gate or port within 64 levels of [[$iterm getInst] getName]"
+}
+
+# A branch of more than 16 flops is cut in halves across its longer side, again and again, so
+# that each group of flops is small enough to be walked in one direction.
+set group_size 16
+proc split_group {flops} {
+    if {[llength $flops] <= $::group_size} { return [list $flops] }
+    set points [lmap inst $flops { list $inst {*}[centre $inst] }]
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points] { lindex $point 0 }]
     set half [expr {[llength $sorted] / 2}]
-    set up [lsort -integer -index 2 [lrange $sorted 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $sorted $half end]]
-    lmap entry [concat $up $down] { lindex $entry 0 }
+    concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]
+}
+
+proc group_centre {flops} {
+    set x 0
+    set y 0
+    foreach inst $flops {
+        lassign [centre $inst] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+}
+
+proc branch_groups {flops} {
+    set branches {}
+    foreach inst $flops { dict lappend branches [branch_of [$inst findITerm CLK]] $inst }
+    set groups {}
+    dict for {branch members} $branches { lappend groups {*}[split_group $members] }
+    return $groups
+}
+
+# ORDER BY LOCATION
+# Groups are taken from west to east and cut into chains of equal length; a group is split only
+# where a chain ends. Each chain climbs through the west half of its groups and comes down
+# through the east half, so that it starts and ends near the south edge, where the scan pins are.
+proc west_to_east {groups} {
+    lmap entry [lsort -integer -index 1 [lmap group $groups { list $group {*}[group_centre $group] }]] { lindex $entry 0 }
+}
+
+proc u_order {groups} {
+    set sorted [lsort -integer -index 1 [lmap group $groups { list $group {*}[group_centre $group] }]]
+    set half [expr {[llength $sorted] / 2}]
+    set order {}
+    foreach entry [lsort -integer -index 2 [lrange $sorted 0 [expr {$half - 1}]]] {
+        set points [lmap inst [lindex $entry 0] { list $inst {*}[centre $inst] }]
+        lappend order {*}[lmap point [lsort -integer -index 2 $points] { lindex $point 0 }]
+    }
+    foreach entry [lsort -integer -decreasing -index 2 [lrange $sorted $half end]] {
+        set points [lmap inst [lindex $entry 0] { list $inst {*}[centre $inst] }]
+        lappend order {*}[lmap point [lsort -integer -decreasing -index 2 $points] { lindex $point 0 }]
+    }
+    return $order
+}
+
+proc cut_chains {groups chain_count} {
+    set total [tcl::mathop::+ {*}[lmap group $groups { llength $group }]]
+    set chains {}
+    set current {}
+    set filled 0
+    set chain 0
+    foreach group $groups {
+        while {[llength $group]} {
+            set room [expr {($chain + 1) * $total / $chain_count - $filled}]
+            set part [lrange $group 0 [expr {$room - 1}]]
+            set group [lrange $group $room end]
+            lappend current $part
+            incr filled [llength $part]
+            if {$filled == ($chain + 1) * $total / $chain_count} {
+                lappend chains $current
+                set current {}
+                incr chain
+            }
+        }
+    }
+    return $chains
 }
 
 proc keep_synchronisers {order second_stage} {
@@ -100,22 +184,27 @@ proc keep_synchronisers {order second_stage} {
     return $result
 }
 
+set seconds [dict values $second_stage]
 set chains {}
 set chain_clocks {}
-set clk_flops [lsort -integer -index 1 [lmap inst [dict get $domains clk] { list $inst {*}[centre $inst] }]]
-set clk_flops [lmap entry $clk_flops { lindex $entry 0 }]
-set seconds [dict values $second_stage]
-set clk_flops [lmap inst $clk_flops { expr {$inst in $seconds ? [continue] : $inst} }]
-set count [llength $clk_flops]
-for {set chain 0} {$chain < $clock_chains} {incr chain} {
-    set from [expr {$chain * $count / $clock_chains}]
-    set to [expr {($chain + 1) * $count / $clock_chains - 1}]
-    lappend chains [keep_synchronisers [u_order [lrange $clk_flops $from $to]] $second_stage]
+set clk_flops [lmap inst [dict get $domains clk] { expr {$inst in $seconds ? [continue] : $inst} }]
+foreach groups [cut_chains [west_to_east [branch_groups $clk_flops]] $clock_chains] {
+    lappend chains [keep_synchronisers [u_order $groups] $second_stage]
     lappend chain_clocks clk
 }
 set axil_flops [lmap inst [dict get $domains axil_clk] { expr {$inst in $seconds ? [continue] : $inst} }]
-lappend chains [keep_synchronisers [u_order $axil_flops] $second_stage]
+lappend chains [keep_synchronisers [u_order [branch_groups $axil_flops]] $second_stage]
 lappend chain_clocks axil_clk
+
+# Neighbours in a chain on one branch and on two, for the record.
+set same 0
+set crossing 0
+foreach flops $chains {
+    foreach first [lrange $flops 0 end-1] second [lrange $flops 1 end] {
+        if {[branch_of [$first findITerm CLK]] eq [branch_of [$second findITerm CLK]]} { incr same } else { incr crossing }
+    }
+}
+puts "scan: $same neighbours on one clock branch, $crossing on two"
 
 # STITCH
 proc port_net {block name} {
