@@ -140,11 +140,11 @@ report_clock_latency -scenes slow > $out/reports/latency_before_repair.txt
 
 # REPAIR
 # Setup at the slow corner and hold at the fast one, with margins for the routes to come.
-# Hold keeps 8 ps in hand, because sign-off reads about 2 ps less than this flow's extraction
-# and timing across the chip, with four copies of the block, reads hold 4 to 6 ps worse.
+# Hold keeps 10 ps in hand: sign-off reads up to 2.4 ps less than this flow's extraction, and
+# the block must keep at least 6 ps at sign-off for flat timing at the chip.
 repair_limits
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8 {*}$hold_options
+repair_timing -hold -hold_margin 10 {*}$hold_options
 detailed_placement
 check_placement
 estimate_parasitics -placement

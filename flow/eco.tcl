@@ -17,7 +17,7 @@ write_reports $out/reports/before
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin 4
-repair_timing -hold -hold_margin 7 {*}$hold_options
+repair_timing -hold -hold_margin 10 {*}$hold_options
 detailed_placement
 check_placement
 global_route -end_incremental

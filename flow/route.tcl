@@ -44,7 +44,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin 8
-repair_timing -hold -hold_margin 8 {*}$hold_options
+repair_timing -hold -hold_margin 10 {*}$hold_options
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 # Shift bypasses the reset synchronisers and times the reset ports as data of their clocks, so
 # hold on those paths is repaired under the shift constraints, which this session reads in place
 # of the functional ones. Setup in shift has ten times the functional period.
-repair_timing -hold -hold_margin 8 {*}$hold_options
+repair_timing -hold -hold_margin 10 {*}$hold_options
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -68,3 +68,13 @@ scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the ports and enter only their own domain's two-stage synchroniser"
+
+# Flat timing across the chip reads hold inside a block up to 6 ps worse than the block alone,
+# so the block keeps that much at the fast corner in both modes.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.006
