@@ -22,7 +22,7 @@ GDS := build/final/$(TOP).gds
 LAYOUT_PICTURE := doc/layout.png
 
 .PHONY: all synth floorplan place picture cts route eco final gds layout-picture checks equivalence early signoff-bench \
-    signoff signoff-timing clock-report test ci check-faults tools clean
+    signoff signoff-record signoff-timing clock-report hold-buffers test ci check-faults tools clean
 .DELETE_ON_ERROR:
 
 all: synth floorplan place
@@ -195,15 +195,15 @@ build/final/clock_report.txt: $(FINAL) $(LAYOUT_COMMON) scripts/clock_report.tcl
 	$(CLOCK_REPORT_RUN)
 	cat $@
 
-# The whole sign-off of the final layout, its figures added to runs/signoff.csv, then the
-# project's own checks. Every check runs, and the target fails if any of them failed. The
+# The whole sign-off of the final layout, its main figures compared with runs/signoff.csv, then
+# the project's own checks. Every check runs, and the target fails if any of them failed. The
 # utilisation is read before the fillers, which it would count as cells. The idle power comparison
 # takes the typical corner's parasitics that sign-off extracted, the scan flush shifts
 # through every chain of the routed netlist, and the four-state runs of the bench show that no
 # control output is unknown after reset.
 signoff: $(GDS) $(LAYOUT_PICTURE) views
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff_full --record || status=1; \
+	signoff run $(CONFIG) --out build/signoff_full || status=1; \
 	{ $(CLOCK_REPORT_RUN) && cat build/final/clock_report.txt; } || status=1; \
 	$(PYTHON) scripts/check_utilisation.py build/eco/eco.def --synth $(SYNTH) || status=1; \
 	$(PYTHON) scripts/check_slvt.py $(FINAL) || status=1; \
@@ -212,7 +212,23 @@ signoff: $(GDS) $(LAYOUT_PICTURE) views
 	$(PYTHON) scripts/scan_flush.py run build/final/$(TOP).v --chains build/place/scan_chains.txt \
 	    --work build/scan/final || status=1; \
 	scripts/run_bench.sh --four-state || status=1; \
+	{ $(HOLD_BUFFERS_RUN) && cat build/final/hold_buffers.txt; } || status=1; \
 	exit $$status
+
+# The same sign-off, with its main figures written to runs/signoff.csv for the next comparison.
+signoff-record: $(GDS) $(LAYOUT_PICTURE) views
+	signoff run $(CONFIG) --out build/signoff_full --record
+
+# Hold buffers of the final layout by the class of path that they delay.
+hold-buffers: build/final/hold_buffers.txt
+
+HOLD_BUFFERS_RUN = FLOW_DB=$(FINAL_DB) FLOW_SDC=constraints/func.sdc HOLD_REPORT=build/final/hold_buffers.txt \
+    $(LAYOUT_RUN) scripts/hold_buffers.tcl > build/final/hold_buffers.log 2>&1 \
+    || { tail -20 build/final/hold_buffers.log; rm -f build/final/hold_buffers.txt; false; }
+
+build/final/hold_buffers.txt: $(FINAL) $(LAYOUT_COMMON) scripts/hold_buffers.tcl
+	$(HOLD_BUFFERS_RUN)
+	cat $@
 
 # TESTS
 # The bench runs and the long run come from mk/bench.mk; the model's unit tests follow them.
