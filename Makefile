@@ -22,7 +22,7 @@ GDS := build/final/$(TOP).gds
 LAYOUT_PICTURE := doc/layout.png
 
 .PHONY: all synth floorplan place picture cts route eco final gds layout-picture checks equivalence early signoff-bench \
-    signoff signoff-record signoff-timing clock-report hold-buffers test ci check-faults tools clean
+    signoff signoff-record own-checks signoff-timing clock-report hold-buffers test ci check-faults tools clean
 .DELETE_ON_ERROR:
 
 all: synth floorplan place
@@ -197,13 +197,21 @@ build/final/clock_report.txt: $(FINAL) $(LAYOUT_COMMON) scripts/clock_report.tcl
 
 # The whole sign-off of the final layout, its main figures compared with runs/signoff.csv, then
 # the project's own checks. Every check runs, and the target fails if any of them failed. The
-# utilisation is read before the fillers, which it would count as cells. The idle power comparison
-# takes the typical corner's parasitics that sign-off extracted, the scan flush shifts
-# through every chain of the routed netlist, and the four-state runs of the bench show that no
-# control output is unknown after reset.
+# release bars apply unless SIGNOFF_BARS is set empty, as it must be while items are open.
+SIGNOFF_BARS ?= --release
+
 signoff: $(GDS) $(LAYOUT_PICTURE) views
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff_full || status=1; \
+	signoff run $(CONFIG) --out build/signoff_full $(SIGNOFF_BARS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own checks of the final layout. The utilisation is read before the fillers, which
+# it would count as cells. The idle power comparison takes the typical corner's parasitics that
+# sign-off extracted, the scan flush shifts through every chain of the routed netlist, and the
+# four-state runs of the bench show that no control output is unknown after reset.
+own-checks:
+	status=0; \
 	{ $(CLOCK_REPORT_RUN) && cat build/final/clock_report.txt; } || status=1; \
 	$(PYTHON) scripts/check_utilisation.py build/eco/eco.def --synth $(SYNTH) || status=1; \
 	$(PYTHON) scripts/check_slvt.py $(FINAL) || status=1; \
