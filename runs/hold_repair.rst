@@ -52,9 +52,10 @@ own extraction, on a scan input of a read-data flip-flop::
 
     func/FF hold  0.0024  u_tone_input.tone_index_q[11] -> g_line[0].u_bank_pair.read_data[75]
 
-Timing across the chip, with four copies of the block, reads hold inside a block 4 to 6 ps
-worse than the block alone, so the margins went up to 8 ps at the tree, on global routes and
-in shift, and 7 ps on the routed database (route-8, 3,084 hold buffers, 7.1 ps by the flow's
-extraction). That costs 249 buffers over route-6, and still 1,783 fewer than route-3. A
-quarter of the buffers sit on scan inputs, between neighbours of a chain that hang on
-different gated branches.
+Flat timing across a chip on this kit reads hold inside a block 4 to 6 ps worse than the
+block alone (the sign-off command's notes on closing, section "asap7, at 20,000 cells and
+more"), so the margins went up to 8 ps at the tree, on global routes and in shift, and
+7 ps on the routed database (route-8, 3,084 hold buffers, 7.1 ps by the flow's
+extraction). That costs 249 buffers over route-6, and still 1,783 fewer than route-3.
+Sign-off then read +4.7 ps (signoff-4), still short of that margin; the closure of hold and
+the count of buffers by path class are in ``hold_closure.rst``.
