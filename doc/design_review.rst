@@ -1,9 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, each time by working concrete
-cases through the plan and the requirements. Every fault found is listed here with the
-fix now in the specification and the test or run that would fail if the fault came back.
+The plan was reviewed once before the RTL was written, by working concrete cases through
+the plan and the requirements. The second review's cases came in while the RTL existed,
+and their fixes changed the RTL as well as the specification. Every fault found is listed
+here with the fix now in the specification and the test or run that would fail if the
+fault came back.
 The runs are those of the sign-off bench (``doc/verification.rst``), named by their
 ``+test`` argument.
 

@@ -231,6 +231,17 @@ for 53% utilization of cells and macros, which gives a core of about 200 x 147 u
 1.36 to 1.39). Clock-tree, repair and hold buffers bring the placed utilization to about
 57%.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a44a946, whose last change masked the AXI4-Lite slave's ready
+and valid outputs with its reset. From there on, every change to ``rtl/`` needs a reason
+from a report, a review case or a failing test, named in its commit message and in a run
+record under ``runs/``. At the freeze the outline joined the specification's limits as a
+goal of at most 31,000 um2 of die area, which the die of 204.768 x 151.2 um (30,961 um2)
+meets. The outline, its aspect of 1.36 and the starting utilization of 53% stay as they
+are, and the project's utilization check holds them.
+
 Budgets
 -------
 
@@ -242,7 +253,8 @@ Budgets
    * - Setup
      - 889 ps at SS, 0.63 V, 100 C, 5% derate on cells and nets, 27 ps uncertainty
    * - Hold
-     - At FF, 8 ps uncertainty
+     - At FF, 8 ps uncertainty, and at least 6 ps of slack kept in the block in both modes
+       for flat timing at the chip (a goal of the sign-off configuration)
    * - Between ``clk`` and ``axil_clk``
      - 20 ps more uncertainty in setup and hold, both directions (port skew limit)
    * - SRAM
