@@ -113,8 +113,9 @@ uncertainty between the two clocks, so a larger skew is not covered by the block
 sign-off.
 
 Each model gives both clock pins a minimum and a maximum clock tree path, which the chip's
-tree builder can take as the pins' insertion delay. The figures below were read from the
-views of run route-8, at zero input slew:
+tree builder should take as the pins' insertion delay at that corner: balance the chip's
+tree to the maximum, and count the spread between minimum and maximum as the block's own
+skew. The figures below were read from the views of run signoff-6, at zero input slew:
 
 .. list-table::
    :header-rows: 1
@@ -124,16 +125,18 @@ views of run route-8, at zero input slew:
      - TT
      - FF
    * - ``clk``
-     - 203 to 328 ps
-     - 154 to 234 ps
-     - 127 to 181 ps
+     - 193 to 312 ps
+     - 147 to 220 ps
+     - 121 to 170 ps
    * - ``axil_clk``
-     - 302 to 323 ps
-     - 211 to 226 ps
-     - 160 to 172 ps
+     - 290 to 314 ps
+     - 200 to 220 ps
+     - 149 to 167 ps
 
-The minimum of ``clk`` is that of the SRAM clock pins, which arrive 50 to 100 ps ahead of
-their bank controllers' registers by design.
+The minimum of ``clk`` is that of the SRAM clock pins, which arrive ahead of their bank
+controllers' registers by design. Over the registers alone, ``clk`` arrives at 292 to 324 ps
+at SS and 155 to 172 ps at FF, and ``axil_clk`` at 306 to 316 ps and 156 to 167 ps (the
+project's clock report of the same run).
 
 Resets
 ------
@@ -209,7 +212,49 @@ The SRAM's timing view is typical only, and the same view serves every corner. T
 slack on paths to and from an SRAM rests on that view and is an estimate. No port arc
 passes through an SRAM, since every SRAM pin meets a register of its bank controller.
 
-The block's worst hold slack is 4.7 ps at the fast corner (run signoff-5, between registers
-inside the block). Timing the chip flat, with the block's netlist and parasitics, reads hold
-inside a block a few picoseconds worse than the block alone on this kit, so the chip's flat
-timing should include the block's internal paths.
+Hold margin
+-----------
+
+Flat timing across a chip on this kit reads hold inside a block 4 to 6 ps worse than the
+block alone, as the sign-off command's notes on closing say ("closing: tool traps between a
+stock flow and sign-off", section "asap7, at 20,000 cells and more"). The block keeps at
+least 6 ps of hold slack at FF in both modes for that, and its sign-off holds it as a goal.
+In run signoff-6 the worst hold slack was +10.2 ps at FF in both modes, between registers
+inside the block, so the chip's flat timing can expect about +4 ps or more inside the block
+and should need no hold ECO there. The chip's flat timing should still include the block's
+internal paths.
+
+Power
+-----
+
+Power of one instance at TT (0.70 V, 25 C), from the netlist simulation's activity and the
+parasitics that sign-off extracted, run signoff-6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Standard cells
+     - SRAMs (estimate)
+     - Total
+   * - Sustained workload (four lines, 70% of cycles)
+     - 5.70 mW
+     - 5.27 mW
+     - 10.97 mW
+   * - Idle (no tones, no report, ``axil_clk`` running)
+     - 0.32 mW
+     - 1.03 mW
+     - 1.35 mW
+
+The SRAM figures come from the macro's abstract Liberty, which has a typical view only, so
+they are estimates. Sign-off's own power run counts 3 mW more for each of the eight SRAMs,
+as the specification asks for the IR-drop budget, and reads 34.8 mW in all on the workload.
+Leakage of the standard cells is 0.02 mW at TT.
+
+Power grid and IR drop
+----------------------
+
+The block's static IR drop is 0.37% of the supply on each rail (run signoff-6), with every
+SRAM drawing 3 mW and the supply fed at the M9 straps. The specification allows 3% per
+rail for the whole path from the chip's bumps to the block's cells, and the drops add, so
+the chip's grid down to the block's M9 straps may use the remaining 2.63%.
