@@ -12,25 +12,26 @@ ASAP7 at 1.125 GHz.
 
 ## Targets and results
 
-All figures are from run signoff-5: `make signoff` in a clean checkout of commit
-b69f2e6, which ended in SIGNOFF PASS with all 28 applicable checks passing, and the
-project's own checks passing (`runs/signoff-5_excerpt.txt`). The design is signed off.
+All figures are from run signoff-6: the whole sign-off of the layout of commit aa96beb
+(`make signoff-record`), which ended in SIGNOFF PASS with all 28 applicable checks passing,
+and the project's own checks on the same layout (`make own-checks`), which all passed. The
+release bars passed on the same layout, with the record compared. The design is signed off.
 
-| Target | Limit | Measured (signoff-5, b69f2e6) |
+| Target | Limit | Measured (signoff-6, aa96beb) |
 |---|---|---|
-| Compute clock, setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 | +36.0 ps (func), +3,590 ps (shift at 100 MHz) |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +4.7 ps (func and shift) |
+| Compute clock, setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 | +24.7 ps (func), +3,648 ps (shift at 100 MHz) |
+| Hold at FF, 8 ps uncertainty | slack >= 0; the block keeps 6 ps for flat timing at the chip | +10.2 ps (func and shift) |
 | AXI4-Lite clock, clk / 2, synchronous | 1,778 ps | met in the same timing runs; 20 ps port skew allowed between the clocks |
-| Port budgets: tone bus 355 ps, report stream 445 ps, AXI4-Lite 800 ps | from the mean clock arrival | met (sign-off checks sdc, slack, clocks); port skew 16 ps |
-| Clock tree, per clock at SS | own report | clk 298 to 328 ps (skew 30 ps), axil_clk 319 to 322 ps (skew 3 ps); clock-pin slew 34 ps at TT |
-| SLVT share | at most 32% of cells | 4.5% |
-| Idle standard-cell power against the sustained workload, TT | at most 15% | 6.0% (0.345 mW against 5.735 mW) |
-| Total power on the workload, TT | none | 34.8 mW, of which SRAMs 29.2 mW (estimate: typical-only SRAM views) |
-| Static IR drop, 3 mW per SRAM | at most 3% per rail | 0.43% |
+| Port budgets: tone bus 355 ps, report stream 445 ps, AXI4-Lite 800 ps | from the mean clock arrival | met (sign-off checks sdc, slack, clocks); port skew 23 ps |
+| Clock tree, per clock at SS | own report | clk 292 to 324 ps (skew 32 ps), axil_clk 306 to 316 ps (skew 10 ps); clock-pin slew 37 ps at TT |
+| SLVT share | at most 32% of cells | 4.2% |
+| Idle standard-cell power against the sustained workload, TT | at most 15% | 5.6% (0.320 mW against 5.701 mW) |
+| Total power on the workload, TT | none | 34.8 mW, of which SRAMs 29.2 mW with 3 mW each counted for IR drop (estimate: typical-only SRAM views) |
+| Static IR drop, 3 mW per SRAM | at most 3% per rail | 0.37% |
 | Report drain | within 8,192 cycles of the close | 2,095 cycles at most |
-| Outline | rectangle, aspect 1:1 to 1.4:1 | 204.8 x 151.2 um die, 200.4 x 146.9 um core (aspect 1.36) |
-| Starting utilisation | 53% | 52.3% (56.7% placed, before fillers) |
-| Size | about 50,000 cells, ceiling 100,000 | 28,670 synthesised, 33,857 placed, 8 SRAM macros, `LINES` = 4 |
+| Outline | rectangle, aspect 1:1 to 1.4:1; die area at most 31,000 um2 | 204.8 x 151.2 um die (30,961 um2), 200.4 x 146.9 um core (aspect 1.36) |
+| Starting utilisation | 53% | 52.3% (56.3% placed, before fillers) |
+| Size | about 50,000 cells, ceiling 100,000 | 28,670 synthesised, 33,251 placed (2,440 of them hold buffers), 8 SRAM macros, `LINES` = 4 |
 | Pins | tone bus west; reports and AXI4-Lite east | as required (own floorplan check) |
 | Layers | signals M1 to M7; M8 and M9 power | signals on M2 to M7; supply pins on M9 |
 | DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS pass, 0 router violations |
@@ -42,6 +43,10 @@ die's 336 windows, as the sign-off samples a die of this size, and LVS treats th
 black boxes, since the platform has no layout for them. The size is below the planned
 50,000 cells because the function at the largest accepted `LINES` needs no more
 (`doc/plan.rst`, Sizes).
+
+The RTL is frozen at commit a44a946. Every later change to `rtl/` needs a reason from a
+report, a review case or a failing test, named in its commit message and in a run record
+under `runs/`.
 
 ## Documents
 
@@ -61,16 +66,17 @@ black boxes, since the platform has no layout for them. The size is below the pl
 ## Building and testing
 
 The project needs the chip machine's installed tools: the synthesis, place-and-route,
-simulation and equivalence tools named in `tools/`, Verilator, OpenROAD, KLayout and the
-`signoff` command, which is the project's sign-off. The ASAP7 platform is read in place
-from the installed flow scripts.
+simulation and equivalence tools that `tools/README.rst` names with their versions and
+steps, Verilator, OpenROAD, KLayout and the `signoff` command, which is the project's
+sign-off. The ASAP7 platform is read in place from the installed flow scripts.
 
 | Command | What it does |
 |---|---|
 | `make test` | The test command: the model's unit tests, the nine sign-off bench runs in Verilator and in the four-state simulator, and the long run |
 | `make synth floorplan place` | Synthesis, floorplan with power grid and scan flip-flops, placement with scan chains |
 | `make cts route eco final gds` | Clock trees, routing, the ECO stage, fill, final DEF and GDS |
-| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then `signoff run` and the project's own checks (clock report, utilisation, SLVT share, idle power, scan flush) |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then `signoff run` with the release bars, its figures compared with `runs/signoff.csv`, and the project's own checks (`make own-checks`: clock report, utilisation, SLVT share, idle power, scan flush, four-state bench, hold buffers by class) |
+| `make signoff-record` | The same sign-off, writing its figures to `runs/signoff.csv` for later comparisons |
 | `make views` | Hand-off views of the final layout: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS (`doc/integration.rst`) |
 | `make ci` | What CI runs: sign-off of lock, design, bench and mutants, the flow through placement with its checks, equivalence and the early sign-off |
 
