@@ -175,8 +175,20 @@ and the pins came out up to 84 ps behind the flip-flops (run cts-1 in ``runs/``)
 pair's clock gate therefore has a copy with the same enable and test enable, placed with
 the coarse gates at the ``clk`` entry, and the copy drives the pair's two macros through a
 buffer string from a chosen level of the ungated tree. The lead is tuned on the global
-routes and lands at 66 to 98 ps at the slow corner; at the fast corner it shrinks to 17 to
-40 ps, and hold into the SRAMs is met there by the sign-off timing.
+routes and lands at 62 to 93 ps at the slow corner; at the fast corner it shrinks to 19 to
+37 ps (run route-10, the flow's extraction), and hold into the SRAMs is met there by hold
+buffers, about two for each macro input.
+
+Scan chains
+~~~~~~~~~~~
+
+Seven chains run on ``clk`` and one on ``axil_clk``, so that no chain crosses clocks. They
+are stitched after the first global placement. The flops of each clock branch (those under
+one clock gate) stay together in groups of at most 16, and the groups are cut into seven
+chains of equal length from west to east. Neighbours in a chain then mostly share a clock
+gate, and the scan path between them sees little skew, which saved 787 hold buffers on
+scan inputs (``runs/hold_closure.rst``). A synchroniser's second stage follows its first,
+so no chain ends on a first stage.
 
 Sizes
 -----
@@ -185,7 +197,8 @@ Sizes
 requirements accept, gave 28,466 standard cells (6,707 flip-flops and 579 clock gates, 570
 of them inferred by synthesis) and 4,137 um2 of cell area beside the 11,236 um2 of the
 eight macros. That is below the planned 50,000 cells, and ``LINES`` = 4 is the nearest
-allowed value, so we keep it. We added no logic to reach the planned count.
+allowed value, so we keep it. We added no logic to reach the planned count. The frozen
+RTL synthesises to 28,670 cells, and the routed block holds 33,251 (run signoff-6).
 
 .. list-table:: Cells by unit at the first synthesis
    :header-rows: 1
@@ -228,8 +241,8 @@ allowed value, so we keep it. We added no logic to reach the planned count.
 The outline follows from the macro band. Four pairs of 16.72 um macros with 14.38 um
 channels and 2.16 um between pairs make the band about 200 um wide, and the core is sized
 for 53% utilization of cells and macros, which gives a core of about 200 x 147 um (aspect
-1.36 to 1.39). Clock-tree, repair and hold buffers bring the placed utilization to about
-57%.
+1.36 to 1.39). Clock-tree, repair and hold buffers bring the placed utilization to 56.3%
+(run signoff-6).
 
 RTL freeze
 ----------
@@ -277,6 +290,6 @@ Budgets
      - 3% per rail with 3 mW per SRAM
 
 In the routed layout the idle power is mostly the clock tree ahead of the coarse gates:
-the tree builder puts about 40 buffers between the ``clk`` port and the 13 coarse gates,
-and they switch in idle. They take about 70% of the idle standard-cell power, which is
-still 6% of the full-load figure (``runs/signoff_runs.rst``).
+37 tree buffers still switch in idle, those between ``clk`` and the 13 coarse gates and
+those of ``axil_clk``'s tree. They take 68% of the idle standard-cell power, which is still
+5.6% of the full-load figure (run signoff-6, the project's own power comparison).
