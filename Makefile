@@ -131,7 +131,7 @@ layout-picture: $(LAYOUT_PICTURE)
 $(LAYOUT_PICTURE): $(FINAL) flow/picture.tcl
 	PICTURE_DEF=$(FINAL) PICTURE_PNG=build/final/$(TOP).png $(PICTURE_RUN) flow/picture.tcl > build/final/picture.log 2>&1 \
 	    || { tail -20 build/final/picture.log; exit 1; }
-	convert build/final/$(TOP).png -resize 640x -colors 64 $@
+	convert build/final/$(TOP).png -resize 640x -colors 64 -strip -define png:exclude-chunks=date,time $@
 
 # OWN CHECKS
 checks: $(PLACED)
