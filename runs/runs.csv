@@ -23,3 +23,4 @@ signoff-5,b69f2e6,signoff,36.0,0,4.7,0,0,5334,57,"SIGNOFF PASS by make signoff i
 route-9,work before a0e4238,eco,21.9,0,10.1,0,0,,,"chains stitched by clock branch, 676 of 6,699 neighbour pairs on two gates; hold margins 10 ps: 2,437 hold buffers; sign-off (slack, electrical) setup 29.0 ps, hold 9.7 ps, FAIL on 12 scan_en tree pins at 0.399 ns slew"
 route-10,f08a6a7,eco,19.4,0,10.0,0,0,5240,56,"repair_design with the case on scan_en lifted; sign-off (slack, electrical) PASS, setup 24.7 ps, hold 10.2 ps; 2,440 hold buffers, 133 on scan inputs"
 signoff-6,aa96beb,signoff,24.7,0,10.2,0,0,5240,56,"SIGNOFF PASS by make signoff-record on route-10 with the hold goals; own checks pass: idle power 5.6% of load, SLVT 4.2%; 33,251 placed cells; 443 mm of wire"
+signoff-7,3c59f9e,signoff,24.7,0,10.2,0,0,5240,56,"release 1.0: make signoff in a clean checkout, 1,348 s; SIGNOFF PASS with the release bars, record compared (20 of 20); own checks pass; DEF and timing models equal to signoff-6"

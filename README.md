@@ -1,5 +1,8 @@
 # Purslane-SNR
 
+Release 1.0 is commit 3c59f9e. A clean checkout of it passes `make signoff` with the
+release bars (run signoff-7, `runs/release-1.0.rst`).
+
 Purslane-SNR is the per-tone SNR, Hlog and quiet-line-noise accumulator of a 16-line G.fast
 distribution-point chip. One instance serves four lines: it takes the equalizer's tone
 stream at one tone a cycle, accumulates per line and per group of eight tones the error
@@ -12,12 +15,12 @@ ASAP7 at 1.125 GHz.
 
 ## Targets and results
 
-All figures are from run signoff-6: the whole sign-off of the layout of commit aa96beb
-(`make signoff-record`), which ended in SIGNOFF PASS with all 28 applicable checks passing,
-and the project's own checks on the same layout (`make own-checks`), which all passed. The
-release bars passed on the same layout, with the record compared. The design is signed off.
+All figures are from run signoff-7, the release 1.0 sign-off: `make signoff` in a clean
+checkout of commit 3c59f9e. It ended in SIGNOFF PASS with the release bars (29 checks
+passed, the record compared with `runs/signoff.csv`), and every one of the project's own
+checks passed (`runs/signoff-7_excerpt.txt`). The design is signed off.
 
-| Target | Limit | Measured (signoff-6, aa96beb) |
+| Target | Limit | Measured (signoff-7, 3c59f9e) |
 |---|---|---|
 | Compute clock, setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 | +24.7 ps (func), +3,648 ps (shift at 100 MHz) |
 | Hold at FF, 8 ps uncertainty | slack >= 0; the block keeps 6 ps for flat timing at the chip | +10.2 ps (func and shift) |
@@ -43,6 +46,11 @@ die's 336 windows, as the sign-off samples a die of this size, and LVS treats th
 black boxes, since the platform has no layout for them. The size is below the planned
 50,000 cells because the function at the largest accepted `LINES` needs no more
 (`doc/plan.rst`, Sizes).
+
+Closed: every target of the statement of work, the outline goal, the hold margin for flat
+timing at the chip, and the hand-off views, which `make views` builds and reads back. Open:
+nothing fails. What rests on estimates or samples (the SRAM's typical-only views, 68 of 336
+DRC windows, LVS with the SRAMs as black boxes) is listed in `runs/release-1.0.rst`.
 
 The RTL is frozen at commit a44a946. Every later change to `rtl/` needs a reason from a
 report, a review case or a failing test, named in its commit message and in a run record
