@@ -6,7 +6,7 @@ EQCHECK := eqcheck
 OPENROAD := openroad
 
 # Every tool that the flow calls, for the check that they are installed.
-FLOW_TOOLS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD)
+FLOW_TOOLS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) $(OPENROAD)
 
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 export PLATFORM_DIR
