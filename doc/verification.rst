@@ -474,7 +474,8 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
 logic, and the testbench must fail on 26 and 14 of them. We answer every survivor with a
 test, or show why no input can reach it. The figures come from ``signoff run
 signoff/purslane_snr.toml --only design,bench,coverage,mutants`` with the default draw,
-before and after the tests below were added.
+before and after the tests below were added. The release sign-off (run signoff-7) measured
+the same figures as the After column.
 
 .. list-table::
    :header-rows: 1

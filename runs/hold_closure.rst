@@ -38,7 +38,8 @@ Fix
   into seven chains of equal length, and each chain climbs through the west half of its
   groups and comes down through the east half, as before. Chains hold 904 to 906 flops on
   ``clk`` and 374 on ``axil_clk``, and 676 of the 6,699 neighbour pairs now hang on two
-  gates. The scan flush passes on all eight chains.
+  gates. Since the flops hang on 581 branches in eight chains, at least 573 pairs must.
+  The scan flush passes on all eight chains.
 - Every hold repair (tree, shift, global route and ECO) asks for 10 ps, where it asked for
   8, 8, 8 and 7 ps. Sign-off had read hold 1.8 and 2.4 ps below the flow's extraction in
   runs signoff-3 and signoff-4, so 10 ps at the flow leaves at least 7.6 ps at sign-off.
