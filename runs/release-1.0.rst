@@ -70,9 +70,15 @@ Project's own checks
    * - Hold buffers by class
      - 2,440: 133 scan shift, 152 between gated branches, 1,976 at SRAM pins, 179 other
 
+The commits after 3c59f9e change only documents, records, CI's setup and the way the
+layout picture is written. A clean checkout of a8a1b1a, the last of them that the build
+reads, passed ``make signoff`` again in 1,347 s (run signoff-8) with the same verdict and
+figures, a byte-for-byte equal DEF, and the checkout left unchanged.
+
 ``make views`` built every hand-off view (GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF at the three corners and SDC), and their read-back passed. CI (``.ci/run``) passed
-in 334 s on a fresh clone with an empty HOME.
+in 334 s on a fresh clone of 3c59f9e with its later CI setup, and in 277 s on a8a1b1a, both
+with an empty HOME and the system's bare PATH.
 
 Not run, sampled or estimated
 -----------------------------
@@ -91,5 +97,6 @@ Not run, sampled or estimated
 - The 4 to 6 ps by which flat timing at a chip reads hold worse inside a block comes from
   the sign-off command's notes on closing; no run of ours measured it.
 - Five mutants survive, each explained in ``doc/verification.rst``.
-- The run rewrote ``doc/layout.png`` with the same pixels and a new time stamp in the
-  file; the picture is now written without time stamps.
+- Run signoff-7 rewrote ``doc/layout.png`` with the same pixels and a new time stamp in
+  the file; the picture is now written without time stamps, and run signoff-8 left it
+  unchanged.

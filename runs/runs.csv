@@ -24,3 +24,4 @@ route-9,work before a0e4238,eco,21.9,0,10.1,0,0,,,"chains stitched by clock bran
 route-10,f08a6a7,eco,19.4,0,10.0,0,0,5240,56,"repair_design with the case on scan_en lifted; sign-off (slack, electrical) PASS, setup 24.7 ps, hold 10.2 ps; 2,440 hold buffers, 133 on scan inputs"
 signoff-6,aa96beb,signoff,24.7,0,10.2,0,0,5240,56,"SIGNOFF PASS by make signoff-record on route-10 with the hold goals; own checks pass: idle power 5.6% of load, SLVT 4.2%; 33,251 placed cells; 443 mm of wire"
 signoff-7,3c59f9e,signoff,24.7,0,10.2,0,0,5240,56,"release 1.0: make signoff in a clean checkout, 1,348 s; SIGNOFF PASS with the release bars, record compared (20 of 20); own checks pass; DEF and timing models equal to signoff-6"
+signoff-8,a8a1b1a,signoff,24.7,0,10.2,0,0,5240,56,"make signoff in a clean checkout of the final commit of this work, 1,347 s; SIGNOFF PASS with the release bars, record compared; own checks pass; DEF equal to signoff-7; checkout left unchanged"
