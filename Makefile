@@ -22,7 +22,7 @@ GDS := build/final/$(TOP).gds
 LAYOUT_PICTURE := doc/layout.png
 
 .PHONY: all synth floorplan place picture cts route eco final gds layout-picture checks equivalence early signoff-bench \
-    signoff signoff-record own-checks signoff-timing clock-report hold-buffers test ci check-faults tools clean
+    signoff signoff-record own-checks signoff-timing clock-report hold-buffers sram-lead test ci check-faults tools clean
 .DELETE_ON_ERROR:
 
 all: synth floorplan place
@@ -237,6 +237,15 @@ HOLD_BUFFERS_RUN = FLOW_DB=$(FINAL_DB) FLOW_SDC=constraints/func.sdc HOLD_REPORT
 build/final/hold_buffers.txt: $(FINAL) $(LAYOUT_COMMON) scripts/hold_buffers.tcl
 	$(HOLD_BUFFERS_RUN)
 	cat $@
+
+# SRAM clock lead of the final layout at both corners, with setup and hold at the macro pins.
+sram-lead: build/final/sram_lead.txt
+
+build/final/sram_lead.txt: $(FINAL) $(LAYOUT_COMMON) scripts/sram_lead.tcl
+	FLOW_DB=$(FINAL_DB) FLOW_SDC=constraints/func.sdc LEAD_REPORT=$@ \
+	    $(LAYOUT_RUN) scripts/sram_lead.tcl > build/final/sram_lead.log 2>&1 \
+	    || { tail -20 build/final/sram_lead.log; rm -f $@; exit 1; }
+	head -n 9 $@
 
 # TESTS
 # The bench runs and the long run come from mk/bench.mk; the model's unit tests follow them.

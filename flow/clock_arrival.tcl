@@ -71,21 +71,43 @@ proc sram_lead {gate copy corner} {
     expr {[mean_pin_arrival $flops $corner] - [mean_pin_arrival $pins $corner]}
 }
 
-# Moves the copy of a bank's gate up or down the free tree, a level at a time, until its macros
-# lead by low to high ps; estimate is the command that brings the parasitics up to date. Where
-# the window falls between two levels, the copy stays on the one nearer its middle.
-proc tune_sram_lead {gate copy corner low high estimate} {
-    set tried {}
-    for {set step 0} {$step < 6} {incr step} {
-        set lead [sram_lead $gate $copy $corner]
+# The data, address and control pins of the macros on a copy's branch.
+proc sram_input_pins {copy} {
+    set pins {}
+    foreach iterm [dict get [clock_branch [[$copy findITerm GCLK] getNet]] macros] {
+        foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "direction == input"] {
+            if {[get_property $pin name] ne "clk"} { lappend pins $pin }
+        }
+    }
+    return $pins
+}
+
+# Worst hold slack into those pins at the fast corner, or setup slack at the slow one, in ps.
+proc sram_pin_slack {copy check} {
+    set pins [sram_input_pins $copy]
+    if {$check eq "hold"} {
+        set path [lindex [find_timing_paths -to $pins -path_delay min -scene fast] 0]
+    } else {
+        set path [lindex [find_timing_paths -to $pins -path_delay max -scene slow] 0]
+    }
+    if {$path eq ""} { error "no timed path into the macros below [$copy getName]" }
+    get_property $path slack
+}
+
+# Moves the copy of a bank's gate along the free tree, a level at a time. The macros' input hold
+# is the same at every corner while the lead shrinks with the cells' delay, so the lead is set at
+# the fast corner: the copy climbs until hold into the macro pins has hold_target ps in hand, or
+# it reaches the clock port. An earlier macro clock costs setup into the same pins at the slow
+# corner, so the copy goes down again while that setup has less than setup_floor ps. estimate is
+# the command that brings the parasitics up to date.
+proc tune_sram_clock {copy hold_target setup_floor estimate} {
+    set climbed 0
+    for {set step 0} {$step < 8} {incr step} {
+        set hold [sram_pin_slack $copy hold]
+        set setup [sram_pin_slack $copy setup]
         set net [[$copy findITerm CLK] getNet]
-        puts "sram clock: [$copy getName] on [$net getName], lead [format %.1f $lead] ps"
-        if {$lead >= $low && $lead <= $high} return
-        dict set tried $net [expr {abs($lead - ($low + $high) / 2.0)}]
-        if {$lead < $low} {
-            if {[llength [$net getBTerms]]} return
-            set next [[[[driver_of $net] getInst] getFirstInput] getNet]
-        } else {
+        puts "sram clock: [$copy getName] on [$net getName], hold [format %.1f $hold] ps at fast, setup [format %.1f $setup] ps at slow into the macro pins"
+        if {$setup < $setup_floor} {
             # Down the tree: the output of the tree buffer on this net nearest to the copy
             set next ""
             set best 1e18
@@ -101,17 +123,18 @@ proc tune_sram_lead {gate copy corner low high estimate} {
                 }
             }
             if {$next eq ""} return
-        }
-        if {[dict exists $tried $next]} {
-            set next [lindex [lsort -real -stride 2 -index 1 $tried] 0]
-            if {$next eq $net} return
             [$copy findITerm CLK] disconnect
             [$copy findITerm CLK] connect $next
             eval $estimate
+            if {$climbed} return
+        } elseif {$hold < $hold_target} {
+            if {[llength [$net getBTerms]]} return
+            [$copy findITerm CLK] disconnect
+            [$copy findITerm CLK] connect [[[[driver_of $net] getInst] getFirstInput] getNet]
+            eval $estimate
+            set climbed 1
+        } else {
             return
         }
-        [$copy findITerm CLK] disconnect
-        [$copy findITerm CLK] connect $next
-        eval $estimate
     }
 }

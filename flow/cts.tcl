@@ -64,18 +64,35 @@ for {set count 0} {$count < 12} {incr count} {
 # The bank's gate stands at the south edge and its macros' clock pins at the top of the channel,
 # 150 um away, while the bank controller's flip-flops get the gated clock over several levels of
 # the tree. Each pair of macros gets a copy of its bank's gate, with the same enable, beside the
-# original, and a string of buffers about 110 um apart up the channel's centre line. The copy
-# takes its clock from the level of the free tree at which the pins arrive 50 to 100 ps ahead
-# of the bank controller's flip-flops, so that the macros' input hold needs no long buffer chains
-# on the pin registers' paths.
+# original, and a string of buffers up the channel's centre line, so that the macros' clock can
+# arrive ahead of the flip-flops that drive their pins. BUFx6f stages 80 um apart gave the
+# earliest macro clock of the buffers and spacings tried: a larger buffer loads the stage before
+# it more than it gains, and closer stages add more cell delay than they save in wire.
 set dbu [$block getDbUnitsPerMicron]
-set spacing 110.0
+set spacing 80.0
 set pairs {}
 foreach entry $srams {
     lassign $entry inst gate
     dict lappend pairs $gate $inst
 }
+# A buffer that stands in a bank controller's channel joins that channel's group, since the
+# channels are kept for their groups.
+proc join_channel {block inst location} {
+    lassign $location x y
+    set dbu [$block getDbUnitsPerMicron]
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            if {$x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+                $group addInst $inst
+                return
+            }
+        }
+    }
+}
 set sram_gates {}
+set sram_clock_cells {}
 dict for {gate macros} $pairs {
     set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_sram"]
     foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
@@ -114,20 +131,38 @@ dict for {gate macros} $pairs {
         # The macros' clock pins are heavy, so each gets a buffer of its own.
         set buffers {}
         foreach load [expr {$stage == 0 ? $loads : [list $loads]}] {
-            lappend buffers [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins $load -location $location \
+            lappend buffers [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $load -location $location \
                 -buffer_name ${name}_sram_clock -net_name ${name}_sram_clock]
         }
         set loads [lmap buffer $buffers { sta_pin [[$block findInst [get_full_name $buffer]] findITerm A] }]
+        foreach buffer $buffers {
+            set inst [$block findInst [get_full_name $buffer]]
+            lappend sram_clock_cells $inst
+            join_channel $block $inst $location
+        }
     }
 }
+
+# Repair would move the strings' buffers away from their pins and resize them, so once legal they
+# stay where they are and as they are.
+detailed_placement
+foreach inst $sram_clock_cells {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+}
+dict for {gate copy} $sram_gates { $copy setPlacementStatus FIRM }
 estimate_parasitics -placement
 
-# The copy's clock moves along the free tree until the pins lead by 50 to 100 ps.
+# The copy's clock moves along the free tree until hold into the macro pins at the fast corner
+# has the repair margin in hand, as long as setup into them at the slow corner keeps 50 ps for
+# the routes to come.
 dict for {gate copy} $sram_gates {
-    tune_sram_lead $gate $copy slow 50.0 100.0 {estimate_parasitics -placement}
+    tune_sram_clock $copy 10.0 50.0 {estimate_parasitics -placement}
 }
 dict for {gate copy} $sram_gates {
-    puts "sram clock: [$copy getName] arrives [format %.1f [sram_lead $gate $copy slow]] ps ahead of its bank controller"
+    set_dont_touch [get_cells [$copy getName]]
+    puts "sram clock: [$copy getName] arrives [format %.1f [sram_lead $gate $copy slow]] ps (slow) and\
+        [format %.1f [sram_lead $gate $copy fast]] ps (fast) ahead of its bank controller"
 }
 
 # PORT BUDGETS FOLLOW THE TREE

@@ -20,16 +20,15 @@ global_route -guide_file $out/route.guide -congestion_report_file $out/reports/c
 estimate_parasitics -global_routing
 
 # SRAM CLOCK LEAD ON GLOBAL ROUTES
-# Routed clock wires add tens of ps to the macros' lead over its placement estimate, so each copy
-# of a bank's gate moves again along the free tree. A level moves the lead by about 30 ps, and
-# the window of 55 to 80 ps keeps the routed lead, which comes out up to 15 ps longer, inside
-# the plan's 50 to 100 ps.
+# Routed clock wires change the macros' lead from its placement estimate, so each copy of a bank's
+# gate is checked again: it climbs the free tree while hold into the macro pins at the fast corner
+# misses the repair margin, and goes down while setup into them at the slow corner has less than
+# 30 ps.
 set block [ord::get_db_block]
 global_route -start_incremental
 foreach copy [$block getInsts] {
     if {![string match ICG* [[$copy getMaster] getName]] || ![string match *_sram [$copy getName]]} continue
-    set gate [$block findInst [string range [$copy getName] 0 end-5]]
-    tune_sram_lead $gate $copy slow 55.0 80.0 {
+    tune_sram_clock $copy 10.0 30.0 {
         global_route -end_incremental
         estimate_parasitics -global_routing
         global_route -start_incremental
