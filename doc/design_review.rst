@@ -142,3 +142,33 @@ Second review
        and releases on a clock edge.
      - ``reset_axil`` (``axil_rst_n`` alone in traffic, window length taken from
        either the old or the reset value).
+
+Found after release 1.0
+-----------------------
+
+This finding is DR-11 of the plan's design review ("Purslane-SNR: design review of the
+architecture plan", section Found after release 1.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-11
+     - The SRAM clock lead was given without its corner, and the flow set it at SS (55 to
+       80 ps on the global routes). Made of cell and wire delay, it shrank to 17 to 37 ps
+       at FF, where the macros' 55 ps input hold is checked, and 1,976 of the 2,440 hold
+       buffers of release 1.0 sat on the 1,104 macro inputs. The last clock buffer of
+       each macro stood 87 um below its pin, pushed out of the bank controller's channel
+       by legalisation.
+     - Medium
+     - The lead is set at FF: each copy of a bank's gate climbs the free tree until hold
+       into its macros' pins keeps the 10 ps repair margin, bounded at SS by setup into
+       those pins. The clock buffers join the channel's group and stay by the pins.
+     - ``make sram-lead`` (lead at SS and FF, setup into and out of the macro pins) and
+       ``make hold-buffers`` on the final layout: run route-11 in ``runs/sram_lead.rst``,
+       12 hold buffers on macro pins.

@@ -174,10 +174,19 @@ branch did not give the lead: that branch reaches the channel about 150 um after
 and the pins came out up to 84 ps behind the flip-flops (run cts-1 in ``runs/``). Each bank
 pair's clock gate therefore has a copy with the same enable and test enable, placed with
 the coarse gates at the ``clk`` entry, and the copy drives the pair's two macros through a
-buffer string from a chosen level of the ungated tree. The lead is tuned on the global
-routes and lands at 62 to 93 ps at the slow corner; at the fast corner it shrinks to 19 to
-37 ps (run route-10, the flow's extraction), and hold into the SRAMs is met there by hold
-buffers, about two for each macro input.
+string of BUFx6f buffers 80 um apart, up the channel's centre line. The last buffer of each
+macro stands next to its clock pin, in the bank controller's channel.
+
+The macros' hold is the same at every corner, while the lead is made of cell and wire delay
+and is shortest at FF, where hold is checked. The lead is therefore set at FF: each copy
+takes its clock from the highest level of the ungated tree needed for hold into its macros'
+pins to keep the 10 ps repair margin before any repair. An earlier macro clock takes setup
+from the paths into the macros (address, write data and enables) and gives it to the read
+data out of them, so at SS the lead is bounded by setup into the macro pins, which must keep
+50 ps at the tree and 30 ps on the global routes. On the final layout the lead is 56 to 70
+ps at SS and 37 to 48 ps at FF over the flip-flops that drive the macro pins, setup into the
+pins keeps 280 ps at SS, and 12 hold buffers sit on macro inputs (run route-11,
+``runs/sram_lead.rst``).
 
 Scan chains
 ~~~~~~~~~~~

@@ -110,9 +110,11 @@ What remains
 ------------
 
 Four fifths of the remaining hold buffers sit on SRAM input pins. The macro's typical-only
-view asks for 55 ps of hold (50 ps and the 10% derate), and the SRAM clock lead that serves
-setup into the macros shrinks from 62 to 93 ps at SS to 19 to 37 ps at FF (route-10), so each of the
-1,104 macro inputs (138 a macro) takes one or two buffers. The paths between two gated branches are few
+view asks for 55 ps of hold (50 ps and the 10% derate). An earlier macro clock takes setup
+from the paths into the macros and gives it to the paths out of them and to hold into them.
+The flow set that lead at SS, where it is 62 to 93 ps, and it shrinks to 19 to 37 ps at FF
+(route-10), where hold is checked, so each of the 1,104 macro inputs (138 a macro) takes one
+or two buffers. Run route-11 sets the lead at FF instead (``runs/sram_lead.rst``). The paths between two gated branches are few
 (152), and their clock paths part 9 or 10 cells below the ``clk`` port, at the leaf level
 of the tree where the gates inferred by synthesis hang, not near the ``clk`` pin. We left
 the clock structure as it is.
