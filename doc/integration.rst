@@ -10,7 +10,13 @@ Views
 -----
 
 ``make views`` builds the views in ``build/views/`` from the final layout
-(``build/final/``) and then reads them back.
+(``build/final/``) and then reads them back. The abstract, the three timing models and the
+SDC of the release layout are also kept in ``views/``, so the chip can read them without
+building the block. Every whole sign-off holds those five files equal to the ones just built
+(``[[rebuilt]]`` in the sign-off configuration), and ``make release-views`` copies the built
+ones there after a change of the layout. The GDS, the netlist and the SPEF files are not
+kept in the repository; the release record gives the SHA-256 of each as ``make views``
+writes it, and the same layout gives the same files on every run.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # The abstract, timing models, netlist, parasitics, constraints and GDS of the final layout, for
 # chip integration, read back and held to that layout.
-.PHONY: views check-views-faults
+.PHONY: views check-views-faults release-views
 
 PYTHON ?= python3
 VIEWS := build/views
@@ -24,11 +24,14 @@ $(VIEWS_WORK)/views.sdc $(VIEWS_WORK)/drivers.sdc &: constraints/func.sdc script
 # With several corners in one session, every timing model takes the slow corner's delays.
 VIEW_INPUTS := $(VIEWS_LAYOUT).gds $(VIEWS_WORK)/views.sdc $(VIEWS_WORK)/drivers.sdc flow/views.tcl
 
+# The writer's stamp on the first line of the abstract, the timing models and the constraints is
+# dropped, so that the committed views name no tool and stay equal across its versions.
 define view_session
 	FLOW_DB=$(VIEWS_LAYOUT).odb FLOW_OUT=$(VIEWS) VIEW_CORNER=$(1) VIEW_SDC=$(VIEWS_WORK)/views.sdc \
 	    VIEW_DRIVERS=$(VIEWS_WORK)/drivers.sdc $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_WORK)/$(1).log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/$(1).log; rm -f $(2); exit 1; }
 	! grep -E '$(LAYOUT_UNMATCHED)' $(VIEWS_WORK)/$(1).log || { rm -f $(2); exit 1; }
+	for view in $(filter %.lib %.lef %.sdc,$(2)); do sed -i '1{/generated-by: /d}' $$view || exit 1; done
 endef
 
 # The slow session also writes the views that have no corner.
@@ -85,3 +88,14 @@ check-views-faults: $(VIEWS)/check.txt
 	    --lib FF=$(VIEWS)/purslane_snr_SS.lib --work $(VIEW_FAULTS)/work > $(VIEW_FAULTS)/corners.txt 2>&1
 	grep 'late clock-to-output of rpt_tdata' $(VIEW_FAULTS)/corners.txt
 	@echo "check-views-faults: the read-back failed on every planted fault"
+
+# KEPT VIEWS
+# The abstract, the timing models and the constraints of the release layout are kept in views/,
+# and every whole sign-off holds them equal to the ones just built. This copies the built ones
+# there after a change of the layout.
+KEPT_VIEWS := purslane_snr.lef purslane_snr.sdc $(foreach corner,$(VIEW_CORNERS),purslane_snr_$(corner).lib)
+
+release-views: $(VIEWS)/check.txt
+	mkdir -p views
+	for view in $(KEPT_VIEWS); do cp $(VIEWS)/$$view views/$$view || exit 1; done
+	cd $(VIEWS) && sha256sum purslane_snr.gds purslane_snr.v $(foreach corner,$(VIEW_CORNERS),purslane_snr_$(corner).spef)
