@@ -55,13 +55,14 @@ $(FLOORPLAN): $(SYNTH) constraints/func.sdc flow/read.tcl flow/scan_controls.tcl
 # PLACEMENT AND SCAN CHAINS
 place: $(PLACED) $(PICTURE)
 
-$(PLACED): $(FLOORPLAN) constraints/func.sdc flow/read.tcl flow/scan_controls.tcl flow/place.tcl flow/scan_stitch.tcl
+$(PLACED): $(FLOORPLAN) constraints/func.sdc flow/read.tcl flow/scan_controls.tcl flow/place.tcl flow/scan_stitch.tcl \
+    flow/spare_cells.tcl flow/spare_report.tcl
 	mkdir -p build/place
 	FLOW_DB=$(FLOORPLAN) FLOW_SDC=constraints/func.sdc FLOW_OUT=build/place \
 	    $(LAYOUT_RUN) flow/place.tcl > build/place/log.txt 2>&1 \
 	    || { tail -20 build/place/log.txt; rm -f $@; exit 1; }
 	! grep -E '$(LAYOUT_UNMATCHED)' build/place/log.txt || { rm -f $@; exit 1; }
-	grep -E '^scan' build/place/log.txt
+	grep -E '^(scan|spare)' build/place/log.txt
 	cat build/place/reports/slack.txt
 
 picture: $(PICTURE)
@@ -114,8 +115,9 @@ $(ECO): $(ROUTED) $(LAYOUT_COMMON) flow/eco.tcl
 # FILLERS, FINAL DEF AND GDS
 final: $(FINAL)
 
-$(FINAL): $(ECO) $(LAYOUT_COMMON) flow/finish.tcl
+$(FINAL): $(ECO) $(LAYOUT_COMMON) flow/finish.tcl flow/spare_report.tcl
 	$(call layout_stage,final,$(ECO),finish)
+	grep -E '^spare' build/final/log.txt
 	cat build/final/reports/slack.txt
 
 gds: $(GDS)
@@ -148,7 +150,7 @@ check-faults: $(PLACED)
 	! $(PYTHON) scripts/check_utilisation.py $(FAULTS)/crowded.def --synth $(SYNTH)
 	$(PYTHON) scripts/doctor.py slvt $(PLACED) $(FAULTS)/slvt.def
 	! $(PYTHON) scripts/check_slvt.py $(FAULTS)/slvt.def
-	for fault in orientation pin keep-out chain; do \
+	for fault in orientation pin keep-out chain spare; do \
 	    $(PYTHON) scripts/doctor.py $$fault $(PLACED) $(FAULTS)/$$fault.def || exit 1; \
 	    ! $(PYTHON) scripts/check_floorplan.py $(FAULTS)/$$fault.def --synth $(SYNTH) --flow flow || exit 1; \
 	done

@@ -14,6 +14,7 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
                   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
+source [file dirname [info script]]/spare_report.tcl
 
 # RESULTS
 # The final database and DEF are written before extraction, which drops the router's patches.

@@ -9,6 +9,7 @@ global_placement -timing_driven -density 0.65
 source [file dirname [info script]]/scan_stitch.tcl
 global_placement -incremental -timing_driven -density 0.65
 write_db $out/global.odb
+source [file dirname [info script]]/spare_cells.tcl
 
 # REPAIR AND LEGALISATION
 estimate_parasitics -placement
@@ -16,6 +17,7 @@ repair_limits
 detailed_placement
 global_connect
 estimate_parasitics -placement
+source [file dirname [info script]]/spare_report.tcl
 
 # CHECKS
 # The flow stops on an illegal placement, a macro outside the core or over another, a supply

@@ -20,6 +20,7 @@ SIDES = {
     "south": ("clk", "rst_n", "scan_"),
 }
 RESET_PORTS = ("rst_n", "axil_rst_n")
+SPARE_PREFIX = "spare_"
 TOP_SIGNAL_LAYER = 7
 SUPPLY_LAYER = "M9"
 
@@ -216,6 +217,7 @@ def check_gates(design, netlist, failures):
 
 def check_chains(design, netlist, failures):
     flops = {c.name for c in design.components.values() if c.master.startswith("SDF")}
+    spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
     plain = [c.name for c in design.components.values() if re.match(r"DFF|DHL|DLL", c.master)]
     if plain:
         failures.append(f"chains: {len(plain)} flip-flops have no scan twin, such as {plain[0]}")
@@ -238,6 +240,8 @@ def check_chains(design, netlist, failures):
                 if flop in chained or flop in members:
                     failures.append(f"chains: {flop} stands in two chains or loops")
                     break
+                if flop in spares:
+                    failures.append(f"chains: spare flip-flop {flop} stands in chain {chain}")
                 members.append(flop)
                 net = design.net_of.get((flop, "QN"))
                 continue
@@ -260,9 +264,10 @@ def check_chains(design, netlist, failures):
         if source and source[0] == "PIN" and source[1] in RESET_PORTS:
             failures.append(f"chains: chain {chain} ends on the synchroniser's first stage {last}")
         print(f"chains: chain {chain} on {clock}, {len(members)} flip-flops, from scan_in[{chain}] to scan_out[{chain}]")
-    left = flops - chained
+    left = flops - chained - spares
     if left:
         failures.append(f"chains: {len(left)} scan flip-flops are in no chain, such as {sorted(left)[0]}")
+    print(f"chains: {len(spares - chained)} of {len(spares)} spare flip-flops in no chain")
 
 
 def check_layers(design, flow_dir, failures):

@@ -16,6 +16,8 @@ foreach inst [$block getInsts] {
     set pin [$inst findITerm CLK]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
     set net [$pin getNet]
+    # Spare flops keep their clock tied low until an ECO joins them to the tree.
+    if {[string match TIE* [[[[driver_of $net] getInst] getMaster] getName]]} continue
     dict lappend sinks [clock_root $pin] $pin
 }
 set report [open $::env(CLOCK_REPORT) w]

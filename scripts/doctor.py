@@ -42,12 +42,23 @@ def keep_out(text):
 
 
 def chain(text):
-    """Cut one scan input pin off its net."""
-    return re.sub(r" \( (\S+) SI \)", "", text, count=1)
+    """Cut one scan input pin, not a spare flip-flop's, off its net."""
+    return re.sub(r" \( (?!spare_)(\S+) SI \)", "", text, count=1)
+
+
+def spare(text):
+    """Put a spare flip-flop into a chain, ahead of the first chained flip-flop found."""
+    spare_flop = re.search(r"^\s*- (spare_\S+) SDF\S+ ", text, re.M).group(1)
+    victim = re.search(r"^\s*- \S+ .*? \( ((?!spare_)\S+) SI \)", text, re.M).group(1)
+    text = text.replace(f" ( {spare_flop} SI )", "", 1)
+    text = text.replace(f" ( {victim} SI )", f" ( {spare_flop} SI )", 1)
+    count = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
+    return re.sub(r"^NETS \d+ ;\n", f"NETS {count + 1} ;\n    - spare_fault ( {spare_flop} QN ) ( {victim} SI ) ;\n",
+                  text, count=1, flags=re.M)
 
 
 FAULTS = {"crowd": crowd, "slvt": slvt, "orientation": orientation, "pin": pin, "keep-out": keep_out,
-          "chain": chain}
+          "chain": chain, "spare": spare}
 
 
 def main():
