@@ -256,6 +256,6 @@ ci: tools signoff-bench all checks check-faults equivalence early
 clean:
 	rm -rf build/synth build/floorplan build/place build/equivalence build/flow \
 	    build/cts build/route build/eco build/final build/signoff_full build/signoff_timing \
-	    build/signoff_ci build/views build/power build/scan
+	    build/signoff_ci build/views build/power build/scan build/eco_drill build/signoff_eco_drill
 
-include mk/scan.mk mk/power.mk mk/views.mk
+include mk/scan.mk mk/power.mk mk/views.mk mk/eco_drill.mk
