@@ -258,3 +258,61 @@ The block's static IR drop is 0.37% of the supply on each rail (run signoff-6), 
 SRAM drawing 3 mW and the supply fed at the M9 straps. The specification allows 3% per
 rail for the whole path from the chip's bumps to the block's cells, and the drops add, so
 the chip's grid down to the block's M9 straps may use the remaining 2.63%.
+
+Spare cells
+-----------
+
+The block holds 99 groups of spare cells for a functional fix after tape-out that changes
+only metal and vias. Placement puts them in after the scan chains are stitched, on a
+13.4 um grid over the rows, and fixes them in place before legalisation. Every logic cell
+has a group within 12.0 um of its centre (run spare-1). The spares take 103.9 um2, which
+is 1.9% of the 5,375 um2 of standard cells, and they are all RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Inputs held by
+   * - ``spare_<group>_tielo_0``
+     - ``TIELOx1_ASAP7_75t_R``
+     - (drives ``spare_<group>_tie_0``)
+   * - ``spare_<group>_flop_0``
+     - ``SDFHx1_ASAP7_75t_R``
+     - ``spare_<group>_tie_0`` (D, SI, SE and CLK)
+   * - ``spare_<group>_aoi22_0``
+     - ``AOI22x1_ASAP7_75t_R``
+     - ``spare_<group>_tie_0``
+   * - ``spare_<group>_tielo_1``
+     - ``TIELOx1_ASAP7_75t_R``
+     - (drives ``spare_<group>_tie_1``)
+   * - ``spare_<group>_nand2_0``, ``spare_<group>_nor2_0``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - ``spare_<group>_tie_1``
+   * - ``spare_<group>_inv1_0``, ``spare_<group>_inv2_0``
+     - ``INVx1_ASAP7_75t_R``, ``INVx2_ASAP7_75t_R``
+     - ``spare_<group>_tie_1``
+   * - ``spare_<group>_buf2_0``, ``spare_<group>_buf4_0``
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - ``spare_<group>_tie_1``
+
+A group stands in one row, 3.9 um long, in the order of the table. Every input is tied
+low and every output is open. The kit has no 2:1 multiplexer, so the AOI22 serves as one
+with inverters. The inverters and buffers are the drive strengths that the routed
+netlist uses most. ``build/final/spare_cells.txt`` lists every spare with its group, cell
+and lower-left corner in um, from the final database.
+
+The spare flip-flops are in no scan chain, and their clock pin is tied low. On the nearest
+leaf of the clock tree a spare flop would add a sink, load and idle clock power to the
+tree. An ECO that needs one joins its CLK pin to the nearest leaf net by metal, and the
+ECO's sign-off then times it. The other spares and the tie nets are marked dont_touch, so
+that repair neither resizes nor removes them. The flops are left free, because the tree
+builder stops on a dont_touch flop.
+
+A metal-only ECO is a list of edits on the final database (``eco/``), applied by
+``flow/eco_metal.tcl``. Each edit connects a pin to a named net, which is made if it is
+new, cuts a pin from its net, or names a net to be routed again. The stage lifts
+dont_touch for the pins that it edits, routes only the touched nets again, and stops
+before it writes anything if a cell was added, removed, swapped or moved. Runs eco-drill-1
+and eco-drill-2 tried it on a copy of the final layout, as their run record "Metal-only ECO
+drill" describes.
