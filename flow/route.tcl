@@ -37,6 +37,33 @@ foreach copy [$block getInsts] {
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# AXI4-LITE TREE ON GLOBAL ROUTES
+# The routes speed the small axil_clk tree up by 15 to 30 ps against the clk tree's placement
+# estimate, so its port takes another delay buffer while its registers arrive more than half a
+# buffer (16 ps) ahead of clk's at the slow corner.
+set dbu [$block getDbUnitsPerMicron]
+set axil_port [$block findBTerm axil_clk]
+set port_box [[lindex [$axil_port getBPins] 0] getBBox]
+set delays [llength [lmap inst [$block getInsts] { expr {[string match axil_clk_delay* [$inst getName]] ? $inst : [continue]} }]]
+for {set count 0} {$count < 4} {incr count} {
+    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]
+    puts "clock balance: axil_clk arrives [format %.1f $gap] ps before clk on the global routes"
+    if {$gap < 16.0} break
+    global_route -start_incremental
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$axil_port getNet] getName] \
+        -buffer_name axil_clk_delay -net_name axil_clk_delay \
+        -location [list [expr {[$port_box xMin] / double($dbu) - 3.0 - $delays - $count}] [expr {[$port_box yMin] / double($dbu)}]]
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+# The port budgets count from the mean arrival, so the constraints are read again after a change.
+if {$count > 0} {
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+}
+
 # REPAIR ON GLOBAL ROUTES
 # Setup at the slow corner and hold at the fast one, on the wires as routed; the changed nets are
 # routed again before the detailed route.
