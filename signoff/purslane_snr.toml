@@ -5,3 +5,25 @@ include = ["signoff/purslane_snr.limits.toml", "signoff/purslane_snr.settings.to
 synth = "build/synth/purslane_snr.v"
 def = "build/final/purslane_snr.def"
 gds = "build/final/purslane_snr.gds"
+
+# Hand-off views kept with the release: each must equal the one that make views builds from the
+# final layout.
+[[rebuilt]]
+committed = "views/purslane_snr.lef"
+built = "build/views/purslane_snr.lef"
+
+[[rebuilt]]
+committed = "views/purslane_snr.sdc"
+built = "build/views/purslane_snr.sdc"
+
+[[rebuilt]]
+committed = "views/purslane_snr_SS.lib"
+built = "build/views/purslane_snr_SS.lib"
+
+[[rebuilt]]
+committed = "views/purslane_snr_TT.lib"
+built = "build/views/purslane_snr_TT.lib"
+
+[[rebuilt]]
+committed = "views/purslane_snr_FF.lib"
+built = "build/views/purslane_snr_FF.lib"
