@@ -121,7 +121,8 @@ sign-off.
 Each model gives both clock pins a minimum and a maximum clock tree path, which the chip's
 tree builder should take as the pins' insertion delay at that corner: balance the chip's
 tree to the maximum, and count the spread between minimum and maximum as the block's own
-skew. The figures below were read from the views of run signoff-6, at zero input slew:
+skew. The figures below were read from the kept views of release 1.1 (run signoff-10), at
+zero input slew:
 
 .. list-table::
    :header-rows: 1
@@ -131,17 +132,18 @@ skew. The figures below were read from the views of run signoff-6, at zero input
      - TT
      - FF
    * - ``clk``
-     - 193 to 312 ps
-     - 147 to 220 ps
-     - 121 to 170 ps
+     - 210 to 303 ps
+     - 145 to 215 ps
+     - 109 to 167 ps
    * - ``axil_clk``
-     - 290 to 314 ps
-     - 200 to 220 ps
+     - 291 to 315 ps
+     - 201 to 221 ps
      - 149 to 167 ps
 
 The minimum of ``clk`` is that of the SRAM clock pins, which arrive ahead of their bank
-controllers' registers by design. Over the registers alone, ``clk`` arrives at 292 to 324 ps
-at SS and 155 to 172 ps at FF, and ``axil_clk`` at 306 to 316 ps and 156 to 167 ps (the
+controllers' registers by design, by 53 to 75 ps at SS and 35 to 49 ps at FF on average over the
+flip-flops that drive the macro pins. Over the registers alone, ``clk`` arrives at 295 to 320 ps
+at SS and 155 to 173 ps at FF, and ``axil_clk`` at 307 to 317 ps and 156 to 168 ps (the
 project's clock report of the same run).
 
 Resets
@@ -225,7 +227,7 @@ Flat timing across a chip on this kit reads hold inside a block 4 to 6 ps worse 
 block alone, as the sign-off command's notes on closing say ("closing: tool traps between a
 stock flow and sign-off", section "asap7, at 20,000 cells and more"). The block keeps at
 least 6 ps of hold slack at FF in both modes for that, and its sign-off holds it as a goal.
-In run signoff-6 the worst hold slack was +10.2 ps at FF in both modes, between registers
+In run signoff-10 the worst hold slack was +9.8 ps at FF in both modes, between registers
 inside the block, so the chip's flat timing can expect about +4 ps or more inside the block
 and should need no hold ECO there. The chip's flat timing should still include the block's
 internal paths.
@@ -234,7 +236,7 @@ Power
 -----
 
 Power of one instance at TT (0.70 V, 25 C), from the netlist simulation's activity and the
-parasitics that sign-off extracted, run signoff-6:
+parasitics that sign-off extracted, run signoff-10:
 
 .. list-table::
    :header-rows: 1
@@ -244,23 +246,23 @@ parasitics that sign-off extracted, run signoff-6:
      - SRAMs (estimate)
      - Total
    * - Sustained workload (four lines, 70% of cycles)
-     - 5.70 mW
+     - 5.59 mW
      - 5.27 mW
-     - 10.97 mW
+     - 10.85 mW
    * - Idle (no tones, no report, ``axil_clk`` running)
-     - 0.32 mW
+     - 0.33 mW
      - 1.03 mW
-     - 1.35 mW
+     - 1.36 mW
 
 The SRAM figures come from the macro's abstract Liberty, which has a typical view only, so
 they are estimates. Sign-off's own power run counts 3 mW more for each of the eight SRAMs,
-as the specification asks for the IR-drop budget, and reads 34.8 mW in all on the workload.
+as the specification asks for the IR-drop budget, and reads 34.7 mW in all on the workload.
 Leakage of the standard cells is 0.02 mW at TT.
 
 Power grid and IR drop
 ----------------------
 
-The block's static IR drop is 0.37% of the supply on each rail (run signoff-6), with every
+The block's static IR drop is 0.37% of the supply on each rail (run signoff-10), with every
 SRAM drawing 3 mW and the supply fed at the M9 straps. The specification allows 3% per
 rail for the whole path from the chip's bumps to the block's cells, and the drops add, so
 the chip's grid down to the block's M9 straps may use the remaining 2.63%.
@@ -271,8 +273,8 @@ Spare cells
 The block holds 99 groups of spare cells for a functional fix after tape-out that changes
 only metal and vias. Placement puts them in after the scan chains are stitched, on a
 13.4 um grid over the rows, and fixes them in place before legalisation. Every logic cell
-has a group within 12.0 um of its centre (run spare-1). The spares take 103.9 um2, which
-is 1.9% of the 5,375 um2 of standard cells, and they are all RVT.
+has a group within 11.9 um of its centre. The spares take 103.9 um2, which is 2.0% of the
+5,180 um2 of standard cells in the final layout, and they are all RVT (run signoff-10).
 
 .. list-table::
    :header-rows: 1

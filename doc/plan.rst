@@ -183,10 +183,10 @@ takes its clock from the highest level of the ungated tree needed for hold into 
 pins to keep the 10 ps repair margin before any repair. An earlier macro clock takes setup
 from the paths into the macros (address, write data and enables) and gives it to the read
 data out of them, so at SS the lead is bounded by setup into the macro pins, which must keep
-50 ps at the tree and 30 ps on the global routes. On the final layout the lead is 56 to 70
-ps at SS and 37 to 48 ps at FF over the flip-flops that drive the macro pins, setup into the
-pins keeps 280 ps at SS, and 12 hold buffers sit on macro inputs (run route-11,
-``runs/sram_lead.rst``).
+50 ps at the tree and 30 ps on the global routes. On the final layout the lead is 53 to 75
+ps at SS and 35 to 49 ps at FF on average over the flip-flops that drive the macro pins,
+setup into the pins keeps 223 ps at SS, and 34 hold buffers sit on macro inputs (run
+signoff-10, ``runs/sram_lead.rst``).
 
 Scan chains
 ~~~~~~~~~~~
@@ -207,7 +207,8 @@ requirements accept, gave 28,466 standard cells (6,707 flip-flops and 579 clock 
 of them inferred by synthesis) and 4,137 um2 of cell area beside the 11,236 um2 of the
 eight macros. That is below the planned 50,000 cells, and ``LINES`` = 4 is the nearest
 allowed value, so we keep it. We added no logic to reach the planned count. The frozen
-RTL synthesises to 28,670 cells, and the routed block holds 33,251 (run signoff-6).
+RTL synthesises to 28,670 cells, and the routed block holds 32,263, 990 of them spare cells
+(run signoff-10).
 
 .. list-table:: Cells by unit at the first synthesis
    :header-rows: 1
@@ -250,8 +251,8 @@ RTL synthesises to 28,670 cells, and the routed block holds 33,251 (run signoff-
 The outline follows from the macro band. Four pairs of 16.72 um macros with 14.38 um
 channels and 2.16 um between pairs make the band about 200 um wide, and the core is sized
 for 53% utilization of cells and macros, which gives a core of about 200 x 147 um (aspect
-1.36 to 1.39). Clock-tree, repair and hold buffers bring the placed utilization to 56.3%
-(run signoff-6).
+1.36 to 1.39). Clock-tree, repair and hold buffers and the spare cells bring the placed utilization to
+56.1% (run signoff-10).
 
 RTL freeze
 ----------
@@ -299,6 +300,6 @@ Budgets
      - 3% per rail with 3 mW per SRAM
 
 In the routed layout the idle power is mostly the clock tree ahead of the coarse gates:
-37 tree buffers still switch in idle, those between ``clk`` and the 13 coarse gates and
+40 tree buffers still switch in idle, those between ``clk`` and the 13 coarse gates and
 those of ``axil_clk``'s tree. They take 68% of the idle standard-cell power, which is still
-5.6% of the full-load figure (run signoff-6, the project's own power comparison).
+5.9% of the full-load figure (run signoff-10, the project's own power comparison).

@@ -73,3 +73,45 @@ release layout, and ``make signoff`` does not build it. Gatesim, rtl, structure,
 placement, power, IR drop, clocks and the project's own checks were not run on it. The net's
 name comes from repair, so the edit list holds only for this layout and must be chosen again
 after any change that rebuilds it.
+
+On the release layout (run eco-drill-3)
+---------------------------------------
+
+The SRAM clock change and the second balance of ``axil_clk`` came after eco-drill-2, and
+neither touches the placement stage, so ``net1169``, its eight AO33 loads and spare group
+86 kept their names and places, and the same edit list applied. We ran the stage on a copy
+of the release layout of run signoff-10 (``make eco-drill``) and its sign-off (``make
+signoff-eco-drill``, 308 s)::
+
+    eco: 18 edits, 3 nets to route again: net1169 net1169_spare spare_86_tie_1
+    eco: 420238 cells with the same masters, places and orientations
+    PASS  frozen       4 of 4 items passed, 97 s
+    PASS  electrical   13 of 13 items passed, 101 s
+    PASS  slack        36 of 36 items passed, 101 s
+    PASS  lvs          7 of 7 items passed, 156 s
+    PASS  equiv        6 of 6 items passed, 169 s
+    PASS  routing      6 of 6 items passed, 240 s
+    PASS  drc          3 of 3 items passed, 303 s
+    SIGNOFF PARTIAL purslane_snr-eco_drill (not signed off): 7 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release (signoff-10)
+     - Drill (eco-drill-3)
+   * - Cells added, removed, resized, moved
+     - not applicable
+     - 0, 0, 0, 0
+   * - Nets rerouted (frozen check)
+     - not applicable
+     - 3
+   * - Setup slack, func, SS / TT / FF (sign-off)
+     - +35.4 / +179.7 / +237.2 ps
+     - +35.4 / +179.7 / +237.2 ps
+   * - Hold slack, func, FF / TT / SS (sign-off)
+     - +9.8 / +15.7 / +31.4 ps
+     - +9.8 / +15.7 / +31.4 ps
+
+The slack at the moved pins was not read on this run. The same checks as in eco-drill-2
+were left out.

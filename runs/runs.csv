@@ -28,3 +28,9 @@ signoff-8,a8a1b1a,signoff,24.7,0,10.2,0,0,5240,56,"make signoff in a clean check
 spare-1,f7d1aa8,final,21.2,0,10.1,0,0,5375,57,"99 spare groups, 103.9 um2 (1.9% of cells), every logic cell within 12.0 um of one; sign-off with --only on 21 checks PASS after the tie cells were renamed, setup 30.8 ps, hold 7.7 ps at FF; 2,699 hold buffers"
 eco-drill-1,work before f0d6b0a,eco,21.2,0,10.1,0,0,5375,57,"metal-only drill on a copy of spare-1: 16 of 49 loads of net1169 behind spare_86_buf4_0; sign-off frozen ERROR (the start database's schema is newer than the reader's), six other checks PASS"
 eco-drill-2,work before f0d6b0a,eco,21.2,0,10.1,0,0,5375,57,"the same drill with the release's DEF as the frozen start: frozen, equiv, routing, slack, electrical, drc, lvs PASS; 0 cells added or moved, 6 nets rerouted"
+route-11,e9d94b3,eco,42.3,0,10.1,0,0,5067,56,"SRAM clock lead set at FF, the strings' last buffers kept by their pins in the channels: 447 hold buffers, 12 at SRAM pins; sign-off (slack, electrical, clocks) PASS, setup 50.2 ps, hold 10.1 ps"
+signoff-9,work before 929345c,signoff,50.2,0,10.1,0,0,5067,56,"make signoff without the release bars on route-11: 29 checks PASS, record FAIL as expected (cell area, setup and wire moved); own checks PASS, idle/load 5.6% (0.316 / 5.658 mW)"
+route-12,7733468,eco,28.3,0,10.2,0,0,,,"spare cells merged with the SRAM lead at FF: 560 hold buffers, 34 at SRAM pins, 214 between gated branches; axil_clk 28 ps ahead of clk after routing; sign-off (slack, electrical, clocks) PASS, setup 35.9 ps, hold 8.4 ps"
+route-13,2974fd5,eco,27.9,0,10.2,0,0,5180,56,"axil_clk balanced again on the global routes, one more port buffer: axil_clk 5 ps behind clk at SS; 561 hold buffers"
+signoff-10,8135f34,signoff,35.4,0,9.8,0,0,5180,56,"SIGNOFF PASS by make signoff-record on route-13, 29 checks with rebuilt; own checks PASS; 32,263 placed cells, 387 mm of wire"
+eco-drill-3,8135f34,eco,27.9,0,10.2,0,0,5180,56,"the drill on a copy of the release layout of signoff-10: frozen, equiv, routing, slack, electrical, drc, lvs PASS; 0 cells added or moved, 3 nets rerouted, block slack unchanged"

@@ -1,5 +1,5 @@
-SRAM clock lead set at the fast corner (run route-11)
-=====================================================
+SRAM clock lead set at the fast corner (runs route-11 and signoff-10)
+=====================================================================
 
 In release 1.0, 1,976 of the 2,440 hold buffers sat on the 1,104 macro input pins. The
 macro's typical-only view asks for 55 ps of hold at every corner (50 ps and the 10% derate),
@@ -103,3 +103,50 @@ The worst setup path of the block moved from the divider (stage 20 to 21, +19.4 
 flow's extraction of route-10) to the log unit (+42.3 ps). Neither path holds a hold
 buffer, and we did not trace which change moved them, since repair and routing come out
 differently with 2,000 fewer buffers.
+
+On the release layout
+---------------------
+
+The spare cells (``runs/spare_cells.rst``) came in after route-11. With them, the
+``axil_clk`` tree came out of routing 27 ps ahead of ``clk`` (route-12): the tree stage
+balances the two on placement estimates, and the routes sped the small tree up more than
+the large one. The route stage now balances them again on the global routes with one more
+port buffer (route-13), and ``axil_clk`` arrives 5 ps after ``clk`` at SS. The hold buffers
+that the tree stage had put between the two clocks' branches stayed.
+Run signoff-10 (``make signoff-record`` on route-13) passed the whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-7 (release 1.0)
+     - signoff-10
+   * - Lead at SS, least and mean over the launching flip-flops
+     - 59 to 89 ps, 61 to 92 ps
+     - 48 to 73 ps, 53 to 75 ps
+   * - Lead at FF, least and mean
+     - 17 to 34 ps, 19 to 36 ps
+     - 32 to 48 ps, 35 to 49 ps
+   * - Setup into the macro pins, SS
+     - +104 ps
+     - +223 ps
+   * - Setup out of the macro read data, SS
+     - +448 ps
+     - +446 ps
+   * - Hold into the macro pins, FF
+     - +44 ps
+     - +35 ps
+   * - Hold buffers: scan shift, between gated branches, SRAM pins, other
+     - 133, 152, 1,976, 179
+     - HB_SCAN, HB_BETWEEN, HB_SRAM, HB_OTHER
+   * - Hold buffers in all
+     - 2,440
+     - HB_TOTAL
+   * - Setup slack, func, SS / hold slack, FF (sign-off)
+     - +24.7 ps / +10.2 ps
+     - +35.4 ps / +9.8 ps
+
+Setup into the macro pins bound nowhere: the worst of it is +223 ps at SS, and every copy
+of a bank's gate stands at the clock port or one level below it. What limits the lead is
+the copies' place on the tree and the delay of the strings themselves. We did not trace
+which macro pins the 34 remaining hold buffers serve.
