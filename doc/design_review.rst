@@ -170,5 +170,5 @@ architecture plan", section Found after release 1.0).
        into its macros' pins keeps the 10 ps repair margin, bounded at SS by setup into
        those pins. The clock buffers join the channel's group and stay by the pins.
      - ``make sram-lead`` (lead at SS and FF, setup into and out of the macro pins) and
-       ``make hold-buffers`` on the final layout: run route-11 in ``runs/sram_lead.rst``,
-       12 hold buffers on macro pins.
+       ``make hold-buffers`` on the final layout: runs route-11 and signoff-10 in
+       ``runs/sram_lead.rst``, 34 hold buffers on macro pins in release 1.1.

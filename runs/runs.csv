@@ -34,3 +34,4 @@ route-12,7733468,eco,28.3,0,10.2,0,0,,,"spare cells merged with the SRAM lead at
 route-13,2974fd5,eco,27.9,0,10.2,0,0,5180,56,"axil_clk balanced again on the global routes, one more port buffer: axil_clk 5 ps behind clk at SS; 561 hold buffers"
 signoff-10,8135f34,signoff,35.4,0,9.8,0,0,5180,56,"SIGNOFF PASS by make signoff-record on route-13, 29 checks with rebuilt; own checks PASS; 32,263 placed cells, 387 mm of wire"
 eco-drill-3,8135f34,eco,27.9,0,10.2,0,0,5180,56,"the drill on a copy of the release layout of signoff-10: frozen, equiv, routing, slack, electrical, drc, lvs PASS; 0 cells added or moved, 3 nets rerouted, block slack unchanged"
+signoff-11,3aaa2ef,signoff,35.4,0,9.8,0,0,5180,56,"release 1.1: make signoff in a clean checkout, 1,289 s; SIGNOFF PASS with the release bars, rebuilt and record (20 of 20) passed; own checks pass; DEF, views, GDS, netlist and SPEF equal to signoff-10; checkout left unchanged"

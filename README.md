@@ -1,11 +1,12 @@
 # Purslane-SNR
 
-This is release 1.1. Release 1.0 is commit 3c59f9e, and stays buildable from it
-(run signoff-7, `runs/release-1.0.rst`). Release 1.1 keeps the RTL of 1.0 (frozen at
-a44a946) and changes the layout: the SRAM clock lead is set at the fast corner, which takes
-the hold buffers from 2,440 to 561, the block carries 99 groups of spare cells with a
-metal-only ECO stage tried on a drill, and the abstract, the timing models and the SDC are
-kept in `views/` (`runs/release-1.1.rst`).
+Release 1.1 is commit 3aaa2ef: a clean checkout of it passes `make signoff` with the release
+bars, `rebuilt` and `record` included (run signoff-11). Release 1.0 is commit 3c59f9e, and
+stays buildable from it (run signoff-7, `runs/release-1.0.rst`). Release 1.1 keeps the RTL
+of 1.0 (frozen at a44a946) and changes the layout: the SRAM clock lead is set at the fast
+corner, which takes the hold buffers from 2,440 to 561, the block carries 99 groups of spare
+cells with a metal-only ECO stage tried on a drill, and the abstract, the timing models and
+the SDC are kept in `views/` (`runs/release-1.1.rst`).
 
 Purslane-SNR is the per-tone SNR, Hlog and quiet-line-noise accumulator of a 16-line G.fast
 distribution-point chip. One instance serves four lines: it takes the equalizer's tone
@@ -22,7 +23,9 @@ ASAP7 at 1.125 GHz.
 All figures are from run signoff-10, `make signoff-record` on the release 1.1 layout
 (commit 8135f34, whose build inputs are those of release 1.1). It ended in SIGNOFF PASS (29
 checks passed, `rebuilt` among them), and every one of the project's own checks passed.
-The design is signed off.
+Run signoff-11, `make signoff` in a clean checkout of 3aaa2ef, gave the same figures and
+the same layout, with the release bars and the record compared
+(`runs/signoff-11_excerpt.txt`). The design is signed off.
 
 | Target | Limit | Measured (signoff-10, 8135f34) |
 |---|---|---|
