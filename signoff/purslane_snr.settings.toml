@@ -1,10 +1,6 @@
 design = "design.json"
 
 [[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 

@@ -1,6 +1,11 @@
 # The settings that the release layout shares with its ECO variants stand in their own file.
 include = ["signoff/purslane_snr.limits.toml", "signoff/purslane_snr.settings.toml"]
 
+# Functional mode at this grade's period
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
 [files]
 synth = "build/synth/purslane_snr.v"
 def = "build/final/purslane_snr.def"

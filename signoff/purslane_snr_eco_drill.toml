@@ -4,6 +4,10 @@
 include = ["signoff/purslane_snr.limits.toml", "signoff/purslane_snr.settings.toml"]
 name = "purslane_snr-eco_drill"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
 [files]
 synth = "build/synth/purslane_snr.v"
 def = "build/eco_drill/purslane_snr.def"
