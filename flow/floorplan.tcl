@@ -7,9 +7,11 @@ proc snap {value grid} { expr {round(floor($value / $grid + 1e-9) * $grid * 1000
 proc snap_up {value grid} { expr {round(ceil($value / $grid - 1e-9) * $grid * 1000) / 1000.0} }
 
 # OUTLINE
-# The core holds the synthesised cells and the macros at 53%, 1.3 times as wide as tall.
-set utilisation 0.53
-set aspect 1.3
+# The core is the one of the 1.125 GHz release, 200.448 x 146.88 um, sized then for its cells
+# and macros at 53%. Both speed grades share it, so that the block drops into the same place on
+# the chip with its pins where they were. The starting utilisation is checked after synthesis.
+set core_width 200.448
+set core_height 146.88
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,8 +23,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-
 # The macro band sets the least width: eight macros, four channels for the bank controllers,
 # a gap of twice the row keep-out between neighbouring pairs, where no row survives, and one
 # keep-out at each end.
@@ -50,12 +50,7 @@ set a_to_b [snap_up [expr {$macro_width + $channel}] 0.432]
 set b_to_a [snap_up [expr {$macro_width + $pair_gap}] 0.432]
 set band_width [expr {4 * $a_to_b + 3 * $b_to_a + $macro_width}]
 
-set core_width [expr {sqrt($core_area * $aspect)}]
-set core_width [expr {max($core_width, $band_width + 2 * $halo_x)}]
-set core_width [snap [expr {$core_width + 0.431}] 0.432]
-# A small netlist leaves the band wider than 1.4 times the height: the core then grows in height.
-set core_height [expr {max($core_area / $core_width, $core_width / 1.4)}]
-set core_height [snap [expr {$core_height + 2.159}] 2.16]
+if {$core_width < $band_width + 2 * $halo_x} { error "the macro band needs [expr {$band_width + 2 * $halo_x}] um" }
 
 # The die leaves 2.16 um for the pins around the core.
 set margin 2.16
@@ -65,7 +60,7 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
-puts "core [format %.2f $core_width] x [format %.2f $core_height] um for [format %.0f $cell_area] um2 of cells and [format %.0f $macro_area] um2 of macros"
+puts "core [format %.2f $core_width] x [format %.2f $core_height] um for [format %.0f $cell_area] um2 of cells and [format %.0f $macro_area] um2 of macros, [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
 
 # MACROS
 # A band along the north edge, lines 0 to 3 from west to east. Bank A is mirrored so that its
