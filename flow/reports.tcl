@@ -1,5 +1,8 @@
+source [file dirname [info script]]/path_report.tcl
+
 # STAGE REPORTS
-# Setup at the slow corner, hold at the fast one, the clock trees at both, and the limits.
+# Setup at the slow corner, hold at the fast one, the clock trees at both, the limits, and the
+# failing endpoints by unit with the named paths.
 proc write_reports {folder} {
     file mkdir $folder
     report_checks -path_delay max -scene slow -group_path_count 10 -format full_clock_expanded \
@@ -23,4 +26,5 @@ proc write_reports {folder} {
     report_clock_skew -hold -scenes fast -digits 1 > $folder/clock_skew_fast.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes {slow fast} > $folder/electrical.txt
     report_design_area > $folder/area.txt
+    write_path_report $folder/paths.txt
 }
