@@ -21,6 +21,9 @@ FINAL_DB := build/final/$(TOP).odb
 GDS := build/final/$(TOP).gds
 LAYOUT_PICTURE := doc/layout.png
 
+# The layout is closed at the faster grade's period, and signed off at both grades.
+LAYOUT_SDC := constraints/func_1250.sdc
+
 .PHONY: all synth floorplan place picture cts route eco final gds layout-picture checks equivalence early signoff-bench \
     signoff signoff-record own-checks signoff-timing clock-report hold-buffers sram-lead test ci check-faults tools clean
 .DELETE_ON_ERROR:
@@ -30,10 +33,10 @@ all: synth floorplan place
 # SYNTHESIS
 synth: $(SYNTH) build/synth/cells_by_unit.txt
 
-$(SYNTH): tools/synth.tcl tools/tools.mk constraints/func.sdc design.json $(RTL)
+$(SYNTH): tools/synth.tcl tools/tools.mk $(LAYOUT_SDC) design.json $(RTL)
 	rm -rf build/synth
 	mkdir -p build/synth
-	$(SYNTH_RUN) build/synth constraints/func.sdc $(TOP) $(RTL) > build/synth/log.txt 2>&1 \
+	$(SYNTH_RUN) build/synth $(LAYOUT_SDC) $(TOP) $(RTL) > build/synth/log.txt 2>&1 \
 	    || { tail -20 build/synth/log.txt; exit 1; }
 	tail -n 8 build/synth/results.txt
 
@@ -44,9 +47,9 @@ build/synth/cells_by_unit.txt: $(SYNTH) scripts/cell_count.py scripts/layout.py
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
 floorplan: $(FLOORPLAN)
 
-$(FLOORPLAN): $(SYNTH) constraints/func.sdc flow/read.tcl flow/scan_controls.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(FLOORPLAN): $(SYNTH) $(LAYOUT_SDC) flow/read.tcl flow/scan_controls.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 	mkdir -p build/floorplan
-	FLOW_NETLIST=$(SYNTH) FLOW_SDC=constraints/func.sdc FLOW_OUT=build/floorplan \
+	FLOW_NETLIST=$(SYNTH) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=build/floorplan \
 	    $(LAYOUT_RUN) flow/floorplan.tcl > build/floorplan/log.txt 2>&1 \
 	    || { tail -20 build/floorplan/log.txt; rm -f $@; exit 1; }
 	! grep -E '$(LAYOUT_UNMATCHED)' build/floorplan/log.txt || { rm -f $@; exit 1; }
@@ -55,10 +58,10 @@ $(FLOORPLAN): $(SYNTH) constraints/func.sdc flow/read.tcl flow/scan_controls.tcl
 # PLACEMENT AND SCAN CHAINS
 place: $(PLACED) $(PICTURE)
 
-$(PLACED): $(FLOORPLAN) constraints/func.sdc flow/read.tcl flow/scan_controls.tcl flow/place.tcl flow/scan_stitch.tcl \
+$(PLACED): $(FLOORPLAN) $(LAYOUT_SDC) flow/read.tcl flow/scan_controls.tcl flow/place.tcl flow/scan_stitch.tcl \
     flow/spare_cells.tcl flow/spare_report.tcl
 	mkdir -p build/place
-	FLOW_DB=$(FLOORPLAN) FLOW_SDC=constraints/func.sdc FLOW_OUT=build/place \
+	FLOW_DB=$(FLOORPLAN) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=build/place \
 	    $(LAYOUT_RUN) flow/place.tcl > build/place/log.txt 2>&1 \
 	    || { tail -20 build/place/log.txt; rm -f $@; exit 1; }
 	! grep -E '$(LAYOUT_UNMATCHED)' build/place/log.txt || { rm -f $@; exit 1; }
@@ -74,11 +77,11 @@ $(PICTURE): $(PLACED) flow/picture.tcl
 
 # CLOCK TREES AND REPAIR AT BOTH CORNERS
 # Every stage from here reads the slow and the fast corner, and its reports go to its reports/.
-LAYOUT_COMMON := constraints/func.sdc flow/read_corners.tcl flow/scan_controls.tcl flow/clock_arrival.tcl flow/reports.tcl
+LAYOUT_COMMON := $(LAYOUT_SDC) flow/read_corners.tcl flow/scan_controls.tcl flow/clock_arrival.tcl flow/reports.tcl flow/path_report.tcl
 
 define layout_stage
 	mkdir -p build/$(1)
-	FLOW_DB=$(2) FLOW_SDC=constraints/func.sdc FLOW_OUT=build/$(1) \
+	FLOW_DB=$(2) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=build/$(1) \
 	    $(LAYOUT_RUN) flow/$(3).tcl > build/$(1)/log.txt 2>&1 \
 	    || { tail -20 build/$(1)/log.txt; rm -f $@; exit 1; }
 	! grep -E '$(LAYOUT_UNMATCHED)' build/$(1)/log.txt || { rm -f $@; exit 1; }

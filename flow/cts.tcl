@@ -174,12 +174,11 @@ estimate_parasitics -placement
 report_clock_latency -scenes slow > $out/reports/latency_before_repair.txt
 
 # REPAIR
-# Setup at the slow corner and hold at the fast one, with margins for the routes to come.
-# Hold keeps 10 ps in hand: sign-off reads up to 2.4 ps less than this flow's extraction, and
-# the block must keep at least 6 ps at sign-off for flat timing at the chip.
+# Setup at the slow corner, with a margin for the routes to come. Hold waits for the global
+# routes: the route stage balances axil_clk against clk again there, and hold buffers placed for
+# the balance of this stage would stay in the layout after that balance had made them needless.
 repair_limits
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 {*}$hold_options
 detailed_placement
 check_placement
 estimate_parasitics -placement

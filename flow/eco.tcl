@@ -8,6 +8,12 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # TIMING ON THE ROUTED WIRES
+# The port budgets count from the register nearest the mean clock arrival, chosen when the
+# constraints are read. Read before any wire, they would take another register than sign-off
+# takes on the extracted tree, so they are read again once the wires are extracted.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 write_reports $out/reports/before
 

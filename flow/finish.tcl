@@ -23,5 +23,10 @@ write_def $out/purslane_snr.def
 write_verilog $out/purslane_snr.v
 
 # REPORTS
+# The constraints are read again on the extracted wires, as in the ECO stage, so that the port
+# budgets count from the register that sign-off takes.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 write_reports $out/reports

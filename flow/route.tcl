@@ -57,16 +57,17 @@ for {set count 0} {$count < 4} {incr count} {
     global_route -end_incremental
     estimate_parasitics -global_routing
 }
-# The port budgets count from the mean arrival, so the constraints are read again after a change.
-if {$count > 0} {
-    read_sdc $::env(FLOW_SDC)
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
-}
+# The port budgets count from the register nearest the mean arrival, chosen when the constraints
+# are read, so they are read again on the routed trees.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
 # Setup at the slow corner and hold at the fast one, on the wires as routed; the changed nets are
-# routed again before the detailed route.
+# routed again before the detailed route. This is the first functional hold repair, made once
+# both trees are balanced. Hold keeps 10 ps in hand, since the block must keep at least 6 ps at
+# sign-off for flat timing at the chip.
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin 8
