@@ -138,10 +138,10 @@ Run signoff-10 (``make signoff-record`` on route-13) passed the whole sign-off.
      - +35 ps
    * - Hold buffers: scan shift, between gated branches, SRAM pins, other
      - 133, 152, 1,976, 179
-     - HB_SCAN, HB_BETWEEN, HB_SRAM, HB_OTHER
+     - 135, 214, 34, 178
    * - Hold buffers in all
      - 2,440
-     - HB_TOTAL
+     - 561
    * - Setup slack, func, SS / hold slack, FF (sign-off)
      - +24.7 ps / +10.2 ps
      - +35.4 ps / +9.8 ps
