@@ -133,8 +133,9 @@ over the standard cells in the sign-off power check's instance table (TT, worklo
      - 0 beyond a stock block's, pass, 0
    * - Drain, coverage, mutants
      - 8,192 cycles; 90%; 85% and 70%
-     - 2,095; 99.2% / 96.3%; 27 of 30, 18 of 20
-     - 2,093; 99.2% / 96.3%; 27 of 30, 18 of 20
+     - 2,095 at most; 99.2% / 96.3%; 27 of 30, 18 of 20
+     - 2,095 at most (``bench_max_drain_cycles``), 2,093 in the workload run
+       (``bench_drain_cycles``); 99.2% / 96.3%; 27 of 30, 18 of 20
 
 Hold buffers between gated branches rose from 152 to 214. The tree stage balances
 ``axil_clk`` against ``clk`` on placement estimates, and with the spare cells in, the routes

@@ -38,7 +38,7 @@ the same layout, with the release bars and the record compared
 | Idle standard-cell power against the sustained workload, TT | at most 15% | 5.9% (0.330 mW against 5.585 mW) |
 | Total power on the workload, TT | none | 34.7 mW, of which SRAMs 29.2 mW with 3 mW each counted for IR drop (estimate: typical-only SRAM views) |
 | Static IR drop, 3 mW per SRAM | at most 3% per rail | 0.37% |
-| Report drain | within 8,192 cycles of the close | 2,093 cycles at most |
+| Report drain | within 8,192 cycles of the close | 2,095 cycles at most (`bench_max_drain_cycles`, run signoff-10) |
 | Outline | rectangle, aspect 1:1 to 1.4:1; die area at most 31,000 um2 | 204.8 x 151.2 um die (30,961 um2), 200.4 x 146.9 um core (aspect 1.36) |
 | Starting utilisation | 53% | 52.3% (56.1% placed, before fillers) |
 | Size | about 50,000 cells, ceiling 100,000 | 28,670 synthesised, 32,263 placed (561 of them hold buffers, 990 spare cells), 8 SRAM macros, `LINES` = 4 |
