@@ -112,8 +112,8 @@ generated clock on its own port, so every path between the two clocks is a singl
 path. The timing models mark both ports as clocks but do not record that relation, so the
 chip must declare ``axil_clk`` as a generated clock of ``clk`` at its divider.
 
-The two ports come from separate branches of the chip's clock tree. We set an integration
-limit of 20 ps on the skew between ``clk`` and ``axil_clk`` at the block's pins, in both
+The two ports come from separate branches of the chip's clock tree. An integration limit
+of 20 ps is set on the skew between ``clk`` and ``axil_clk`` at the block's pins, in both
 directions, at every corner. The block's constraints add these 20 ps to the setup and hold
 uncertainty between the two clocks, so a larger skew is not covered by the block's
 sign-off.

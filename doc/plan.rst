@@ -34,7 +34,7 @@ Block diagram
 Data flow
 ---------
 
-We follow one symbol at a time. The symbol tracker decides per tone whether it is
+This section follows one symbol through the block. The symbol tracker decides per tone whether it is
 accepted, and the line control of the tone's line keeps the window, the counts, the
 epoch bit and the sync index. The input stage forms the error vector and its power in
 four pipeline stages. The group accumulator adds the eight powers of a group in a loop
@@ -108,8 +108,8 @@ Clocks and resets
 ``clk`` is the compute clock (889 ps). ``axil_clk`` is ``clk`` divided by two in the
 chip's clock controller, with rising edges aligned; the SDC declares it as a generated
 clock on its own port, so every path between the two is a single-cycle synchronous path.
-The two ports come from separate branches of the chip's tree, so we set an integration
-limit of 20 ps on the skew between them and add it to the setup and hold uncertainty
+The two ports come from separate branches of the chip's tree, so an integration limit of
+20 ps is set on the skew between them and added to the setup and hold uncertainty
 between the two clocks in both directions.
 
 Each reset passes through two plain flip-flops in its own domain, so the internal reset
@@ -167,8 +167,8 @@ builder's skew bound is 30 ps. ``axil_clk``'s port is buffered until its mean in
 delay matches that of ``clk``, so that the single-cycle paths between the two domains see
 only the tree's skew.
 
-The SRAMs need 55 ps of input hold (50 ps plus 10% for their typical-only view). We
-clock each bank pair's macros ahead of its controller's flip-flops, so that the controller
+The SRAMs need 55 ps of input hold (50 ps plus 10% for their typical-only view).
+Each bank pair's macros are clocked ahead of its controller's flip-flops, so that the controller
 meets that hold without delay chains. Hanging the macro clock pins on the controller's own
 branch did not give the lead: that branch reaches the channel about 150 um after its gate,
 and the pins came out up to 84 ps behind the flip-flops (run cts-1 in ``runs/``). Each bank
@@ -206,7 +206,7 @@ Sizes
 requirements accept, gave 28,466 standard cells (6,707 flip-flops and 579 clock gates, 570
 of them inferred by synthesis) and 4,137 um2 of cell area beside the 11,236 um2 of the
 eight macros. That is below the planned 50,000 cells, and ``LINES`` = 4 is the nearest
-allowed value, so we keep it. We added no logic to reach the planned count. The frozen
+allowed value, so it is kept. No logic was added to reach the planned count. The frozen
 RTL synthesises to 28,670 cells, and the routed block holds 32,263, 990 of them spare cells
 (run signoff-10).
 

@@ -1,7 +1,7 @@
 Purslane-SNR verification
 =========================
 
-We verify Purslane-SNR at its ports. A Python reference model of the interface
+Purslane-SNR is verified at its ports. A Python reference model of the interface
 specification generates, for every testbench run, a stimulus file and a file of expected
 report beats. The SystemVerilog testbench replays the stimulus cycle by cycle, compares
 every report beat and every register read with the files, checks the AXI4-Stream and
@@ -210,7 +210,7 @@ late bound, and merges the results.
 The early bound lets reports win every race with the next window and lets writes land
 before a reset that meets them. The late bound does the reverse. A result that
 depends on timing moves one way between these extremes, so the two runs bracket the
-design. We merge them as follows:
+design. They are merged as follows:
 
 * a register read keeps the bits on which both bounds agree, and a counter field
   (``DROPPED``, ``CUT``, ``OVERRUN``, the closed-window count, the sync index) is masked
@@ -458,7 +458,7 @@ sign-off runs reach every reason.
      - ``backpressure``
 
 Rounding is seldom visible in a code, because half an LSB of a mean with 8 or 16
-fraction bits moves its log by far less than a code step. We therefore place cases where
+fraction bits moves its log by far less than a code step. Cases are therefore placed where
 it is visible. In ``saturation`` the divider's rounding half up decides 25 codes, and in
 ``config`` the log2 interpolation's rounding decides 32 codes, chosen by setting one
 tone of each of those groups so that the mean falls on such a step.
@@ -471,8 +471,8 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control
-logic, and the testbench must fail on 26 and 14 of them. We answer every survivor with a
-test, or show why no input can reach it. The figures come from ``signoff run
+logic, and the testbench must fail on 26 and 14 of them. Every survivor is answered with a
+test, or with the reason why no input can reach it. The figures come from ``signoff run
 signoff/purslane_snr.toml --only design,bench,coverage,mutants`` with the default draw,
 before and after the tests below were added. The release sign-off (run signoff-7) measured
 the same figures as the After column.

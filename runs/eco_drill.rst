@@ -1,7 +1,7 @@
 Metal-only ECO drill (runs eco-drill-1 and eco-drill-2)
 =======================================================
 
-We tried the metal-only ECO stage (``flow/eco_metal.tcl``, ``make eco-drill``) once on a
+The metal-only ECO stage (``flow/eco_metal.tcl``, ``make eco-drill``) was tried once on a
 copy of the final layout of run spare-1, with an edit that changes no function. The net
 ``net1169`` is the output of a repair buffer in the AXI4-Lite configuration registers. It
 has 49 load pins, at least 1,221 ps of setup slack at SS and 143 ps of hold slack at FF. The
@@ -14,7 +14,7 @@ The stage applied the 18 edits, took the wires of the three touched nets away
 incrementally. The detailed route left one M2 spacing marker after its first pass and none
 after its second, and DRT-1231 did not occur. The stage then found all 415,528 cells with
 the same masters, places and orientations, and wrote the database, DEF, netlist and GDS in
-5 s. After this run we dropped the stage's own extraction before the edits, since it drops
+5 s. After this run the stage's own extraction before the edits was removed, since it drops
 the router's patches from the database that the stage writes. The DEF that the committed
 stage writes is equal to the one judged here.
 
@@ -79,9 +79,9 @@ On the release layout (run eco-drill-3)
 
 The SRAM clock change and the second balance of ``axil_clk`` came after eco-drill-2, and
 neither touches the placement stage, so ``net1169``, its eight AO33 loads and spare group
-86 kept their names and places, and the same edit list applied. We ran the stage on a copy
-of the release layout of run signoff-10 (``make eco-drill``) and its sign-off (``make
-signoff-eco-drill``, 308 s)::
+86 kept their names and places, and the same edit list applied. The stage ran on a copy
+of the release layout of run signoff-10 (``make eco-drill``), followed by its sign-off
+(``make signoff-eco-drill``, 308 s)::
 
     eco: 18 edits, 3 nets to route again: net1169 net1169_spare spare_86_tie_1
     eco: 420238 cells with the same masters, places and orientations

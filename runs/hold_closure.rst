@@ -5,8 +5,8 @@ The frozen block passed sign-off in run signoff-5 with a worst hold slack of +4.
 in both modes. Flat timing across a chip on this kit reads hold inside a block 4 to 6 ps
 worse than the block alone, as the sign-off command's notes on closing say ("closing: tool
 traps between a stock flow and sign-off", section "asap7, at 20,000 cells and more"), and
-the same notes ask that the block keep that margin. We did not measure that figure with a
-run of our own. The block now keeps at least 6 ps at FF in both modes, and the sign-off
+the same notes ask that the block keep that margin. That figure was not measured by a
+run of the project. The block now keeps at least 6 ps at FF in both modes, and the sign-off
 configuration holds it as a goal on ``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns``.
 
 Hold buffers by path class
@@ -116,5 +116,5 @@ The flow set that lead at SS, where it is 62 to 93 ps, and it shrinks to 19 to 3
 (route-10), where hold is checked, so each of the 1,104 macro inputs (138 a macro) takes one
 or two buffers. Run route-11 sets the lead at FF instead (``runs/sram_lead.rst``). The paths between two gated branches are few
 (152), and their clock paths part 9 or 10 cells below the ``clk`` port, at the leaf level
-of the tree where the gates inferred by synthesis hang, not near the ``clk`` pin. We left
-the clock structure as it is.
+of the tree where the gates inferred by synthesis hang, not near the ``clk`` pin. The
+clock structure was left as it is.

@@ -1,7 +1,7 @@
 Release 1.0 (run signoff-7, commit 3c59f9e)
 ============================================
 
-Release 1.0 is commit 3c59f9e on main. We ran ``make signoff`` in a clean checkout of that
+Release 1.0 is commit 3c59f9e on main. ``make signoff`` was run in a clean checkout of that
 commit, with an empty ``build/``. It rebuilt the design from the RTL through synthesis,
 floorplan, placement, clock trees, routing, the ECO round, fill and GDS, built the
 hand-off views, ran the whole sign-off with the release bars and then the project's own

@@ -14,7 +14,7 @@ three ways:
 - The abstract, the three timing models and the SDC of the release layout are kept in
   ``views/``, and every whole sign-off holds them equal to the rebuilt ones (``rebuilt``).
 
-Release 1.1 is commit 3aaa2ef on main. We ran ``make signoff`` in a clean checkout of that
+Release 1.1 is commit 3aaa2ef on main. ``make signoff`` was run in a clean checkout of that
 commit, with an empty ``build/``. It rebuilt the design from the RTL to GDS, built the
 hand-off views, ran the whole sign-off with the release bars and then the project's own
 checks, and ended with exit status 0 after 1,289 s. The checkout was left unchanged.
@@ -141,8 +141,8 @@ Hold buffers between gated branches rose from 152 to 214. The tree stage balance
 ``axil_clk`` against ``clk`` on placement estimates, and with the spare cells in, the routes
 then sped the ``axil_clk`` tree up by 27 ps; the buffers that the tree stage put on paths
 between the two clocks stayed after the route stage balanced them again (route-12,
-route-13). Setup at TT and FF fell by 20 to 25 ps while SS gained 11 ps; we did not trace
-that.
+route-13). Setup at TT and FF fell by 20 to 25 ps while SS gained 11 ps. The cause was not
+traced.
 
 Views
 -----
@@ -170,7 +170,7 @@ Not checked, or resting on estimates
 - The DRC deck ran on 68 of the die's 336 windows, as the sign-off samples a die of this
   size. LVS traces metal to pins with the SRAMs as black boxes.
 - The rtl check leaves 107 of 21,170 compare points to random cycles.
-- The chip-level hold margin rests on the sign-off command's notes, not on a flat run of
-  our own.
+- The chip-level hold margin rests on the sign-off command's notes and was not measured
+  by a flat run.
 - The ECO drill's sign-off ran frozen, equiv, routing, slack, electrical, drc and lvs only.
 - Five mutant survivors stand as explained in ``doc/verification.rst``.

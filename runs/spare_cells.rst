@@ -60,5 +60,5 @@ as before. The flow's final stage still reads 10.1 ps there, and sign-off reads 
 as the flow's margin expects. The tree's balance loop now stops with ``axil_clk`` 8 ps
 ahead of ``clk`` at placement estimates, where it stopped 15 ps behind before. After
 routing that gap is 24 ps. The 259 more hold buffers (172 on SRAM pins, 81 between gated
-branches) come with that tree, and we have not traced them further. The idle power
+branches) come with that tree and were not traced further. The idle power
 comparison and ``make signoff`` were not run on this layout.

@@ -101,7 +101,7 @@ the result (all three passed).
 Setup into the macro pins gained because the hold buffers that padded those paths are gone.
 The worst setup path of the block moved from the divider (stage 20 to 21, +19.4 ps on the
 flow's extraction of route-10) to the log unit (+42.3 ps). Neither path holds a hold
-buffer, and we did not trace which change moved them, since repair and routing come out
+buffer. Which change moved them was not traced, since repair and routing come out
 differently with 2,000 fewer buffers.
 
 On the release layout
@@ -148,5 +148,5 @@ Run signoff-10 (``make signoff-record`` on route-13) passed the whole sign-off.
 
 Setup into the macro pins bound nowhere: the worst of it is +223 ps at SS, and every copy
 of a bank's gate stands at the clock port or one level below it. What limits the lead is
-the copies' place on the tree and the delay of the strings themselves. We did not trace
-which macro pins the 34 remaining hold buffers serve.
+the copies' place on the tree and the delay of the strings themselves. The macro pins
+that the 34 remaining hold buffers serve were not traced.
