@@ -321,6 +321,6 @@ A metal-only ECO is a list of edits on the final database (``eco/``), applied by
 ``flow/eco_metal.tcl``. Each edit connects a pin to a named net, which is made if it is
 new, cuts a pin from its net, or names a net to be routed again. The stage lifts
 dont_touch for the pins that it edits, routes only the touched nets again, and stops
-before it writes anything if a cell was added, removed, swapped or moved. Runs eco-drill-1
-and eco-drill-2 tried it on a copy of the final layout, as their run record "Metal-only ECO
-drill" describes.
+before it writes anything if a cell was added, removed, swapped or moved. Run eco-drill-3
+tried it on a copy of the release layout (run signoff-10), after runs eco-drill-1 and
+eco-drill-2 on an earlier layout, as the run record "Metal-only ECO drill" describes.

@@ -1,5 +1,5 @@
-Metal-only ECO drill (runs eco-drill-1 and eco-drill-2)
-=======================================================
+Metal-only ECO drill (runs eco-drill-1 to eco-drill-3)
+======================================================
 
 The metal-only ECO stage (``flow/eco_metal.tcl``, ``make eco-drill``) was tried once on a
 copy of the final layout of run spare-1, with an edit that changes no function. The net
