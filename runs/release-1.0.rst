@@ -88,8 +88,9 @@ Not run, sampled or estimated
 - The DRC deck ran on 68 of the die's 336 windows, as sign-off samples a die of this size.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no devices, and the SRAMs are black boxes taken as their LEF pins.
-- The rtl check is no full proof: 107 of 21,170 compare points (in the input stage's
-  products) rest on 20,000 random cycles. The equivalence checks compare with ``scan_en``
+- The rtl check is no full proof: in run signoff-7, 107 of 21,170 compare points (in the
+  input stage's products) rested on 20,000 random cycles. The count varies with the
+  machine's speed between runs. The equivalence checks compare with ``scan_en``
   at 0 and leave the scan outputs out, since shift is covered by the project's scan flush.
 - The crossing check did not search shift mode, and the reset crossing in shift is listed
   with a reason, not verified.

@@ -169,7 +169,8 @@ Not checked, or resting on estimates
 - Timing and power at the SRAMs rest on their typical-only views with a 10% derate.
 - The DRC deck ran on 68 of the die's 336 windows, as the sign-off samples a die of this
   size. LVS traces metal to pins with the SRAMs as black boxes.
-- The rtl check leaves 107 of 21,170 compare points to random cycles.
+- The rtl check of run signoff-11 left 103 of 21,170 compare points to random cycles. The
+  count varies with the machine's speed between runs.
 - The chip-level hold margin rests on the sign-off command's notes and was not measured
   by a flat run.
 - The ECO drill's sign-off ran frozen, equiv, routing, slack, electrical, drc and lvs only.

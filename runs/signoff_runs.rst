@@ -55,8 +55,9 @@ caught enough of them.
      - 0 and 0
      - 0 and 0
 
-The DRC deck ran on 63 of the die's 315 windows, as signoff samples a die of this size. The
-rtl check rests on random cycles for 104 of 21,170 points in the input stage's products.
+The DRC deck ran on 63 of the die's 315 windows, as signoff samples a die of this size. In run
+signoff-2 the rtl check rested on random cycles for 104 of 21,170 points in the input
+stage's products. The count varies with the machine's speed between runs.
 
 The project's own checks on the same layout (signoff-2) all passed:
 
