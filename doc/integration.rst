@@ -112,8 +112,8 @@ generated clock on its own port, so every path between the two clocks is a singl
 path. The timing models mark both ports as clocks but do not record that relation, so the
 chip must declare ``axil_clk`` as a generated clock of ``clk`` at its divider.
 
-The two ports come from separate branches of the chip's clock tree. We set an integration
-limit of 20 ps on the skew between ``clk`` and ``axil_clk`` at the block's pins, in both
+The two ports come from separate branches of the chip's clock tree. An integration limit
+of 20 ps is set on the skew between ``clk`` and ``axil_clk`` at the block's pins, in both
 directions, at every corner. The block's constraints add these 20 ps to the setup and hold
 uncertainty between the two clocks, so a larger skew is not covered by the block's
 sign-off.
@@ -321,6 +321,6 @@ A metal-only ECO is a list of edits on the final database (``eco/``), applied by
 ``flow/eco_metal.tcl``. Each edit connects a pin to a named net, which is made if it is
 new, cuts a pin from its net, or names a net to be routed again. The stage lifts
 dont_touch for the pins that it edits, routes only the touched nets again, and stops
-before it writes anything if a cell was added, removed, swapped or moved. Runs eco-drill-1
-and eco-drill-2 tried it on a copy of the final layout, as their run record "Metal-only ECO
-drill" describes.
+before it writes anything if a cell was added, removed, swapped or moved. Run eco-drill-3
+tried it on a copy of the release layout (run signoff-10), after runs eco-drill-1 and
+eco-drill-2 on an earlier layout, as the run record "Metal-only ECO drill" describes.

@@ -101,7 +101,7 @@ the result (all three passed).
 Setup into the macro pins gained because the hold buffers that padded those paths are gone.
 The worst setup path of the block moved from the divider (stage 20 to 21, +19.4 ps on the
 flow's extraction of route-10) to the log unit (+42.3 ps). Neither path holds a hold
-buffer, and we did not trace which change moved them, since repair and routing come out
+buffer. Which change moved them was not traced, since repair and routing come out
 differently with 2,000 fewer buffers.
 
 On the release layout
@@ -138,15 +138,15 @@ Run signoff-10 (``make signoff-record`` on route-13) passed the whole sign-off.
      - +35 ps
    * - Hold buffers: scan shift, between gated branches, SRAM pins, other
      - 133, 152, 1,976, 179
-     - HB_SCAN, HB_BETWEEN, HB_SRAM, HB_OTHER
+     - 135, 214, 34, 178
    * - Hold buffers in all
      - 2,440
-     - HB_TOTAL
+     - 561
    * - Setup slack, func, SS / hold slack, FF (sign-off)
      - +24.7 ps / +10.2 ps
      - +35.4 ps / +9.8 ps
 
 Setup into the macro pins bound nowhere: the worst of it is +223 ps at SS, and every copy
 of a bank's gate stands at the clock port or one level below it. What limits the lead is
-the copies' place on the tree and the delay of the strings themselves. We did not trace
-which macro pins the 34 remaining hold buffers serve.
+the copies' place on the tree and the delay of the strings themselves. The macro pins
+that the 34 remaining hold buffers serve were not traced.
