@@ -154,7 +154,9 @@ place_pin_row [lreverse [bus scan_out 8]] M5 [expr {$clock_x + 3.84}] 0 0.96
 
 # CLOCK GATES
 # The coarse gates of the RTL stand together next to their clock's pin, so that the ungated
-# tree is only a few buffers; each gated branch grows from there.
+# tree is only a few buffers; each gated branch grows from there. The tone gate is the one
+# exception: its enable comes straight from tone_valid, so it stands by the west pins next to
+# its registers, and the tree clocks it late, after the wire across the block.
 proc clock_port {iterm} {
     set net [$iterm getNet]
     foreach bterm [$net getBTerms] { return [$bterm getName] }
@@ -199,6 +201,18 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set port [clock_port [$inst findITerm CLK]]
     if {$port ni {clk axil_clk}} { error "clock gate [$inst getName] is not fed by a clock port" }
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    if {[regexp {(^|[./])u_cg_tone[./]} [$inst getName]]} {
+        set valid_box [[lindex [[$block findBTerm tone_valid] getBPins] 0] getBBox]
+        set x [expr {round(($margin + 3.0) * $dbu)}]
+        set y [expr {$core_bottom + (([$valid_box yMin] - $core_bottom) / $row_height) * $row_height}]
+        set x [expr {($x / $site) * $site}]
+        lassign [free_spot $inst $x $y] x y
+        $inst setOrient [[row_at $block $y] getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus LOCKED
+        puts "clock gate [$inst getName] on $port by tone_valid at [microns $x] [microns $y]"
+        continue
+    }
     dict incr count $port
     set k [expr {[dict get $count $port] - 1}]
     if {$port eq "clk"} {
