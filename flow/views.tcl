@@ -30,8 +30,11 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/purslane_snr_${corner}.spef
-read_spef $out/purslane_snr_${corner}.spef
+set constraints_only [expr {[info exists ::env(VIEW_CONSTRAINTS_ONLY)] && $::env(VIEW_CONSTRAINTS_ONLY)}]
+if {!$constraints_only} {
+    write_spef $out/purslane_snr_${corner}.spef
+    read_spef $out/purslane_snr_${corner}.spef
+}
 
 # CONSTRAINTS
 # The tree stands, so the port budgets count from the registers' mean arrival.
@@ -40,12 +43,18 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # TIMING MODEL
-write_timing_model -library_name purslane_snr_${corner} -cell_name purslane_snr $out/purslane_snr_${corner}.lib
+# A session of its own writes the other speed grade's constraints and nothing else.
+if {!$constraints_only} {
+    write_timing_model -library_name purslane_snr_${corner} -cell_name purslane_snr $out/purslane_snr_${corner}.lib
+}
 
 # VIEWS WITHOUT A CORNER
 # The slow session also writes the abstract, the netlist and the constraints, whose port
 # budgets it counts from the slow corner's mean clock arrival.
-if {$corner eq "SS"} {
+if {$constraints_only} {
+    source $::env(VIEW_DRIVERS)
+    write_sdc $::env(VIEW_SDC_OUT)
+} elseif {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/purslane_snr.lef
 
     # Fill and tap cells carry no signal, and the kit's cell models have no supply pins.
@@ -53,5 +62,5 @@ if {$corner eq "SS"} {
 
     # The functional constraints for integration, with the ports' driving cell back in place.
     source $::env(VIEW_DRIVERS)
-    write_sdc $out/purslane_snr.sdc
+    write_sdc $::env(VIEW_SDC_OUT)
 }

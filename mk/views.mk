@@ -8,17 +8,24 @@ VIEWS := build/views
 VIEWS_WORK := $(VIEWS)/work
 VIEWS_LAYOUT := build/final/purslane_snr
 VIEW_CORNERS := SS FF TT
-VIEW_FILES := $(VIEWS)/purslane_snr.lef $(VIEWS)/purslane_snr.v $(VIEWS)/purslane_snr.sdc $(VIEWS)/purslane_snr.gds \
+VIEW_FILES := $(VIEWS)/purslane_snr.lef $(VIEWS)/purslane_snr.v $(VIEWS)/purslane_snr.sdc $(VIEWS)/purslane_snr_1250.sdc \
+    $(VIEWS)/purslane_snr.gds \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/purslane_snr_$(corner).lib $(VIEWS)/purslane_snr_$(corner).spef)
 
 views: $(VIEWS)/check.txt
 
 # CONSTRAINTS FOR THE TIMING MODELS
 # A timing model written with the ports' driving cell counts it into every arc from the clock
-# port, so the models are written without it and the integration SDC gets it back.
-$(VIEWS_WORK)/views.sdc $(VIEWS_WORK)/drivers.sdc &: constraints/func.sdc scripts/views_sdc.py
+# port, so the models are written without it and the integration SDC gets it back. The models
+# are written with the layout's own constraints, those of the 1.25 GHz grade; the 1.125 GHz
+# grade's constraints are written for integration in a session of their own.
+$(VIEWS_WORK)/views.sdc $(VIEWS_WORK)/drivers.sdc &: $(LAYOUT_SDC) scripts/views_sdc.py
 	mkdir -p $(VIEWS_WORK)
-	$(PYTHON) scripts/views_sdc.py constraints/func.sdc $(VIEWS_WORK)/views.sdc $(VIEWS_WORK)/drivers.sdc
+	$(PYTHON) scripts/views_sdc.py $(LAYOUT_SDC) $(VIEWS_WORK)/views.sdc $(VIEWS_WORK)/drivers.sdc
+
+$(VIEWS_WORK)/views_1125.sdc $(VIEWS_WORK)/drivers_1125.sdc &: constraints/func.sdc scripts/views_sdc.py
+	mkdir -p $(VIEWS_WORK)
+	$(PYTHON) scripts/views_sdc.py constraints/func.sdc $(VIEWS_WORK)/views_1125.sdc $(VIEWS_WORK)/drivers_1125.sdc
 
 # ONE SESSION A CORNER
 # With several corners in one session, every timing model takes the slow corner's delays.
@@ -28,7 +35,8 @@ VIEW_INPUTS := $(VIEWS_LAYOUT).gds $(VIEWS_WORK)/views.sdc $(VIEWS_WORK)/drivers
 # dropped, so that the committed views name no tool and stay equal across its versions.
 define view_session
 	FLOW_DB=$(VIEWS_LAYOUT).odb FLOW_OUT=$(VIEWS) VIEW_CORNER=$(1) VIEW_SDC=$(VIEWS_WORK)/views.sdc \
-	    VIEW_DRIVERS=$(VIEWS_WORK)/drivers.sdc $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_WORK)/$(1).log 2>&1 \
+	    VIEW_DRIVERS=$(VIEWS_WORK)/drivers.sdc VIEW_SDC_OUT=$(VIEWS)/purslane_snr_1250.sdc \
+	    $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_WORK)/$(1).log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/$(1).log; rm -f $(2); exit 1; }
 	! grep -E '$(LAYOUT_UNMATCHED)' $(VIEWS_WORK)/$(1).log || { rm -f $(2); exit 1; }
 	for view in $(filter %.lib %.lef %.sdc,$(2)); do sed -i '1{/generated-by: /d}' $$view || exit 1; done
@@ -36,9 +44,18 @@ endef
 
 # The slow session also writes the views that have no corner.
 VIEWS_SLOW := $(VIEWS)/purslane_snr_SS.lib $(VIEWS)/purslane_snr_SS.spef $(VIEWS)/purslane_snr.lef \
-    $(VIEWS)/purslane_snr.v $(VIEWS)/purslane_snr.sdc
+    $(VIEWS)/purslane_snr.v $(VIEWS)/purslane_snr_1250.sdc
 $(VIEWS_SLOW) &: $(VIEW_INPUTS)
 	$(call view_session,SS,$(VIEWS_SLOW))
+
+# The 1.125 GHz grade's constraints, with port budgets counted on the same slow-corner tree.
+$(VIEWS)/purslane_snr.sdc: $(VIEW_INPUTS) $(VIEWS_WORK)/views_1125.sdc $(VIEWS_WORK)/drivers_1125.sdc | $(VIEWS)/purslane_snr_SS.lib
+	FLOW_DB=$(VIEWS_LAYOUT).odb FLOW_OUT=$(VIEWS) VIEW_CORNER=SS VIEW_SDC=$(VIEWS_WORK)/views_1125.sdc \
+	    VIEW_DRIVERS=$(VIEWS_WORK)/drivers_1125.sdc VIEW_SDC_OUT=$@ VIEW_CONSTRAINTS_ONLY=1 \
+	    $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_WORK)/SS_1125.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/SS_1125.log; rm -f $@; exit 1; }
+	! grep -E '$(LAYOUT_UNMATCHED)' $(VIEWS_WORK)/SS_1125.log || { rm -f $@; exit 1; }
+	sed -i '1{/generated-by: /d}' $@
 
 $(VIEWS)/purslane_snr_%.lib $(VIEWS)/purslane_snr_%.spef: $(VIEW_INPUTS)
 	$(call view_session,$*,$(VIEWS)/purslane_snr_$*.lib $(VIEWS)/purslane_snr_$*.spef)
@@ -64,7 +81,8 @@ $(VIEWS)/check.txt: $(VIEW_FILES) $(VIEWS_LAYOUT).def scripts/check_views.py scr
 
 # Each fault is planted in a copy of one view, and the read-back must fail on it: a supply pin
 # off M9, a signal pin on another layer, a clock pin not marked as a clock, an input turned
-# into an output, and the slow and fast models exchanged.
+# into an output, and the slow and fast models exchanged. The drop-in check must fail on an
+# abstract with one pin moved and on one a row taller than release 1.1's.
 VIEW_FAULTS := $(VIEWS)/faults
 check-views-faults: $(VIEWS)/check.txt
 	rm -rf $(VIEW_FAULTS)
@@ -87,13 +105,21 @@ check-views-faults: $(VIEWS)/check.txt
 	! $(VIEW_CHECK) --lef $(VIEWS)/purslane_snr.lef --lib SS=$(VIEWS)/purslane_snr_FF.lib \
 	    --lib FF=$(VIEWS)/purslane_snr_SS.lib --work $(VIEW_FAULTS)/work > $(VIEW_FAULTS)/corners.txt 2>&1
 	grep 'late clock-to-output of rpt_tdata' $(VIEW_FAULTS)/corners.txt
-	@echo "check-views-faults: the read-back failed on every planted fault"
+	sed '/^  PIN tone_valid$$/,/^  END tone_valid/s/RECT  0 /RECT  0.5 /' $(VIEWS)/purslane_snr.lef > $(VIEW_FAULTS)/moved_pin.lef
+	! $(PYTHON) scripts/check_dropin.py $(VIEW_FAULTS)/moved_pin.lef --release views/release-1.1/purslane_snr.lef \
+	    > $(VIEW_FAULTS)/moved_pin.txt 2>&1
+	grep 'pin tone_valid differs' $(VIEW_FAULTS)/moved_pin.txt
+	sed 's/^  SIZE 204.768 BY 151.2 ;/  SIZE 204.768 BY 153.36 ;/' $(VIEWS)/purslane_snr.lef > $(VIEW_FAULTS)/taller.lef
+	! $(PYTHON) scripts/check_dropin.py $(VIEW_FAULTS)/taller.lef --release views/release-1.1/purslane_snr.lef \
+	    > $(VIEW_FAULTS)/taller.txt 2>&1
+	grep 'outline 204.768 x 153.36 um, not' $(VIEW_FAULTS)/taller.txt
+	@echo "check-views-faults: the read-back and the drop-in check failed on every planted fault"
 
 # KEPT VIEWS
 # The abstract, the timing models and the constraints of the release layout are kept in views/,
 # and every whole sign-off holds them equal to the ones just built. This copies the built ones
 # there after a change of the layout.
-KEPT_VIEWS := purslane_snr.lef purslane_snr.sdc $(foreach corner,$(VIEW_CORNERS),purslane_snr_$(corner).lib)
+KEPT_VIEWS := purslane_snr.lef purslane_snr.sdc purslane_snr_1250.sdc $(foreach corner,$(VIEW_CORNERS),purslane_snr_$(corner).lib)
 
 release-views: $(VIEWS)/check.txt
 	mkdir -p views
