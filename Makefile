@@ -25,7 +25,8 @@ LAYOUT_PICTURE := doc/layout.png
 LAYOUT_SDC := constraints/func_1250.sdc
 
 .PHONY: all synth floorplan place picture cts route eco final gds layout-picture checks equivalence early signoff-bench \
-    signoff signoff-record own-checks signoff-timing clock-report hold-buffers sram-lead test ci check-faults tools clean
+    signoff signoff-record own-checks grade-checks signoff-timing clock-report hold-buffers sram-lead paths test ci \
+    check-faults tools clean
 .DELETE_ON_ERROR:
 
 all: synth floorplan place
@@ -179,78 +180,122 @@ $(EQ)/report.json: $(PLACED) $(SYNTH) scripts/drop_ports.py tools/tools.mk $(RTL
 	tail -n 1 $(EQ)/run.log
 
 # SIGN-OFF
-early: $(PLACED)
-	signoff run $(CONFIG) --early $(PLACED)
+# One layout, signed off at both speed grades, each with its configuration, its functional
+# constraints and the period at which the bench gives the power runs their activity.
+GRADES := 1125 1250
+GRADE ?= 1250
+CONFIG_1125 := signoff/purslane_snr.toml
+CONFIG_1250 := signoff/purslane_snr_1250.toml
+SDC_1125 := constraints/func.sdc
+SDC_1250 := constraints/func_1250.sdc
+PERIOD_1125 := 0.889
+PERIOD_1250 := 0.8
+SIGNOFF_OUT_1125 := build/signoff_full
+SIGNOFF_OUT_1250 := build/signoff_full_1250
+GRADE_OUT := build/final/grade_$(GRADE)
 
-# CI's part of the sign-off: the bench with its coverage and mutants.
+early: $(PLACED)
+	$(foreach grade,$(GRADES),signoff run $(CONFIG_$(grade)) --early $(PLACED) --out build/signoff_early_$(grade) &&) true
+
+# CI's part of the sign-off: the bench with its coverage and mutants, which no grade changes.
 signoff-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 # Timing and limits alone, between layouts.
 signoff-timing: $(GDS)
-	signoff run $(CONFIG) --only slack,electrical --out build/signoff_timing
+	signoff run $(CONFIG_$(GRADE)) --only slack,electrical --out build/signoff_timing_$(GRADE)
 
-clock-report: build/final/clock_report.txt
-
-CLOCK_REPORT_RUN = FLOW_DB=$(FINAL_DB) FLOW_SDC=constraints/func.sdc CLOCK_REPORT=build/final/clock_report.txt \
-    $(LAYOUT_RUN) scripts/clock_report.tcl > build/final/clock_report.log 2>&1 \
-    || { tail -20 build/final/clock_report.log; rm -f build/final/clock_report.txt; false; }
-
-build/final/clock_report.txt: $(FINAL) $(LAYOUT_COMMON) scripts/clock_report.tcl
-	$(CLOCK_REPORT_RUN)
-	cat $@
-
-# The whole sign-off of the final layout, its main figures compared with runs/signoff.csv, then
-# the project's own checks. Every check runs, and the target fails if any of them failed. The
-# release bars apply unless SIGNOFF_BARS is set empty, as it must be while items are open.
+# The whole sign-off of the final layout at each grade, its main figures compared with
+# runs/signoff.csv, then the project's own checks. Every check runs, and the target fails if any
+# of them failed. The release bars apply unless SIGNOFF_BARS is set empty, as it must be while
+# items are open.
 SIGNOFF_BARS ?= --release
 
 signoff: $(GDS) $(LAYOUT_PICTURE) views
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff_full $(SIGNOFF_BARS) || status=1; \
+	$(foreach grade,$(GRADES),signoff run $(CONFIG_$(grade)) --out $(SIGNOFF_OUT_$(grade)) $(SIGNOFF_BARS) || status=1;) \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
-
-# The project's own checks of the final layout. The utilisation is read before the fillers, which
-# it would count as cells. The idle power comparison takes the typical corner's parasitics that
-# sign-off extracted, the scan flush shifts through every chain of the routed netlist, and the
-# four-state runs of the bench show that no control output is unknown after reset.
-own-checks:
-	status=0; \
-	{ $(CLOCK_REPORT_RUN) && cat build/final/clock_report.txt; } || status=1; \
-	$(PYTHON) scripts/check_utilisation.py build/eco/eco.def --synth $(SYNTH) || status=1; \
-	$(PYTHON) scripts/check_slvt.py $(FINAL) || status=1; \
-	$(PYTHON) scripts/power_compare.py --netlist build/final/$(TOP).v --def $(FINAL) \
-	    --spef build/signoff_full/parasitics/TT.spef --work build/power/final || status=1; \
-	$(PYTHON) scripts/scan_flush.py run build/final/$(TOP).v --chains build/place/scan_chains.txt \
-	    --work build/scan/final || status=1; \
-	scripts/run_bench.sh --four-state || status=1; \
-	{ $(HOLD_BUFFERS_RUN) && cat build/final/hold_buffers.txt; } || status=1; \
 	exit $$status
 
 # The same sign-off, with its main figures written to runs/signoff.csv for the next comparison.
 signoff-record: $(GDS) $(LAYOUT_PICTURE) views
-	signoff run $(CONFIG) --out build/signoff_full --record
+	status=0; \
+	$(foreach grade,$(GRADES),signoff run $(CONFIG_$(grade)) --out $(SIGNOFF_OUT_$(grade)) --record || status=1;) \
+	exit $$status
+
+# The project's own checks of the final layout: first those that no grade changes, then those of
+# each grade. The utilisation is read before the fillers, which it would count as cells. The
+# scan flush shifts through every chain of the routed netlist, and the four-state runs of the
+# bench show that no control output is unknown after reset.
+own-checks:
+	status=0; \
+	$(PYTHON) scripts/check_utilisation.py build/eco/eco.def --synth $(SYNTH) || status=1; \
+	$(PYTHON) scripts/check_dropin.py build/views/$(TOP).lef --release views/release-1.1/$(TOP).lef || status=1; \
+	$(PYTHON) scripts/scan_flush.py run build/final/$(TOP).v --chains build/place/scan_chains.txt \
+	    --work build/scan/final || status=1; \
+	scripts/run_bench.sh --four-state || status=1; \
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory grade-checks GRADE=$(grade) || status=1;) \
+	exit $$status
+
+# The checks of one grade: the clock trees, the SLVT share, idle against full-load power at the
+# grade's period with the typical corner's parasitics that sign-off extracted, the hold buffers
+# by class and the SRAM clock lead.
+grade-checks:
+	status=0; \
+	mkdir -p $(GRADE_OUT); \
+	echo "grade $(GRADE): $(CONFIG_$(GRADE)), $(SDC_$(GRADE)), clk period $(PERIOD_$(GRADE)) ns"; \
+	{ $(CLOCK_REPORT_RUN) && cat $(GRADE_OUT)/clock_report.txt; } || status=1; \
+	$(PYTHON) scripts/check_slvt.py $(FINAL) || status=1; \
+	$(PYTHON) scripts/power_compare.py --netlist build/final/$(TOP).v --def $(FINAL) \
+	    --spef $(SIGNOFF_OUT_$(GRADE))/parasitics/TT.spef --sdc $(SDC_$(GRADE)) --period-ns $(PERIOD_$(GRADE)) \
+	    --work build/power/final_$(GRADE) || status=1; \
+	{ $(HOLD_BUFFERS_RUN) && cat $(GRADE_OUT)/hold_buffers.txt; } || status=1; \
+	{ $(SRAM_LEAD_RUN) && head -n 9 $(GRADE_OUT)/sram_lead.txt; } || status=1; \
+	exit $$status
+
+# Clock trees of the final layout, per clock and corner.
+clock-report: $(GRADE_OUT)/clock_report.txt
+
+CLOCK_REPORT_RUN = mkdir -p $(GRADE_OUT) && FLOW_DB=$(FINAL_DB) FLOW_SDC=$(SDC_$(GRADE)) \
+    CLOCK_REPORT=$(GRADE_OUT)/clock_report.txt $(LAYOUT_RUN) scripts/clock_report.tcl > $(GRADE_OUT)/clock_report.log 2>&1 \
+    || { tail -20 $(GRADE_OUT)/clock_report.log; rm -f $(GRADE_OUT)/clock_report.txt; false; }
+
+$(GRADE_OUT)/clock_report.txt: $(FINAL) $(LAYOUT_COMMON) $(SDC_$(GRADE)) scripts/clock_report.tcl
+	$(CLOCK_REPORT_RUN)
+	cat $@
 
 # Hold buffers of the final layout by the class of path that they delay.
-hold-buffers: build/final/hold_buffers.txt
+hold-buffers: $(GRADE_OUT)/hold_buffers.txt
 
-HOLD_BUFFERS_RUN = FLOW_DB=$(FINAL_DB) FLOW_SDC=constraints/func.sdc HOLD_REPORT=build/final/hold_buffers.txt \
-    $(LAYOUT_RUN) scripts/hold_buffers.tcl > build/final/hold_buffers.log 2>&1 \
-    || { tail -20 build/final/hold_buffers.log; rm -f build/final/hold_buffers.txt; false; }
+HOLD_BUFFERS_RUN = mkdir -p $(GRADE_OUT) && FLOW_DB=$(FINAL_DB) FLOW_SDC=$(SDC_$(GRADE)) \
+    HOLD_REPORT=$(GRADE_OUT)/hold_buffers.txt $(LAYOUT_RUN) scripts/hold_buffers.tcl > $(GRADE_OUT)/hold_buffers.log 2>&1 \
+    || { tail -20 $(GRADE_OUT)/hold_buffers.log; rm -f $(GRADE_OUT)/hold_buffers.txt; false; }
 
-build/final/hold_buffers.txt: $(FINAL) $(LAYOUT_COMMON) scripts/hold_buffers.tcl
+$(GRADE_OUT)/hold_buffers.txt: $(FINAL) $(LAYOUT_COMMON) $(SDC_$(GRADE)) scripts/hold_buffers.tcl
 	$(HOLD_BUFFERS_RUN)
 	cat $@
 
 # SRAM clock lead of the final layout at both corners, with setup and hold at the macro pins.
-sram-lead: build/final/sram_lead.txt
+sram-lead: $(GRADE_OUT)/sram_lead.txt
 
-build/final/sram_lead.txt: $(FINAL) $(LAYOUT_COMMON) scripts/sram_lead.tcl
-	FLOW_DB=$(FINAL_DB) FLOW_SDC=constraints/func.sdc LEAD_REPORT=$@ \
-	    $(LAYOUT_RUN) scripts/sram_lead.tcl > build/final/sram_lead.log 2>&1 \
-	    || { tail -20 build/final/sram_lead.log; rm -f $@; exit 1; }
+SRAM_LEAD_RUN = mkdir -p $(GRADE_OUT) && FLOW_DB=$(FINAL_DB) FLOW_SDC=$(SDC_$(GRADE)) \
+    LEAD_REPORT=$(GRADE_OUT)/sram_lead.txt $(LAYOUT_RUN) scripts/sram_lead.tcl > $(GRADE_OUT)/sram_lead.log 2>&1 \
+    || { tail -20 $(GRADE_OUT)/sram_lead.log; rm -f $(GRADE_OUT)/sram_lead.txt; false; }
+
+$(GRADE_OUT)/sram_lead.txt: $(FINAL) $(LAYOUT_COMMON) $(SDC_$(GRADE)) scripts/sram_lead.tcl
+	$(SRAM_LEAD_RUN)
 	head -n 9 $@
+
+# Failing endpoints by unit and the named paths of the final layout, on sign-off's slow-corner
+# parasitics of the grade.
+paths: $(GRADE_OUT)/paths.txt
+
+$(GRADE_OUT)/paths.txt: $(FINAL) $(LAYOUT_COMMON) $(SDC_$(GRADE)) scripts/grade_paths.tcl
+	mkdir -p $(GRADE_OUT)
+	FLOW_DB=$(FINAL_DB) FLOW_SDC=$(SDC_$(GRADE)) PATHS_REPORT=$@ PATHS_PARASITICS=$(SIGNOFF_OUT_$(GRADE))/parasitics/SS.spef \
+	    $(LAYOUT_RUN) scripts/grade_paths.tcl > $(GRADE_OUT)/paths.log 2>&1 \
+	    || { tail -20 $(GRADE_OUT)/paths.log; rm -f $@; exit 1; }
+	cat $@
 
 # TESTS
 # The bench runs and the long run come from mk/bench.mk; the model's unit tests follow them.
@@ -268,6 +313,7 @@ ci: tools signoff-bench all checks check-faults equivalence early
 clean:
 	rm -rf build/synth build/floorplan build/place build/equivalence build/flow \
 	    build/cts build/route build/eco build/final build/signoff_full build/signoff_timing \
-	    build/signoff_ci build/views build/power build/scan build/eco_drill build/signoff_eco_drill
+	    build/signoff_ci build/views build/power build/scan build/eco_drill build/signoff_eco_drill \
+	    build/signoff_full_1250 build/signoff_early_* build/signoff_timing_*
 
 include mk/scan.mk mk/power.mk mk/views.mk mk/eco_drill.mk

@@ -158,12 +158,12 @@ def window_saif(raw, saif, window):
 
 
 # POWER ANALYSIS
-def analyse(name, saif, copies, folder):
+def analyse(name, saif, copies, folder, sdc):
     """Power of one window at the typical corner, from openroad with the SAIF's activity."""
     out = os.path.join(folder, name)
     os.makedirs(out, exist_ok=True)
     environment = dict(os.environ, POWER_OUT=out, POWER_DEF=copies["layout"], POWER_SPEF=copies.get("parasitics", ""),
-                       POWER_SDC="constraints/func.sdc", POWER_SAIF=saif, POWER_SCOPE=SCOPE)
+                       POWER_SDC=sdc, POWER_SAIF=saif, POWER_SCOPE=SCOPE)
     environment.setdefault("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
     log = os.path.join(out, "openroad.log")
     with open(log, "w") as handle:
@@ -339,6 +339,9 @@ def main():
     parser.add_argument("--saif-load", default="", help="take this activity for the load window instead of simulating")
     parser.add_argument("--saif-idle", default="", help="take this activity for the idle window instead of simulating")
     parser.add_argument("--rows", type=int, default=12)
+    parser.add_argument("--sdc", default="constraints/func.sdc", help="functional constraints of the speed grade")
+    parser.add_argument("--period-ns", type=float, default=None,
+                        help="clk period of the bench runs; the bench's own period by default")
     args = parser.parse_args()
 
     try:
@@ -356,7 +359,7 @@ def main():
         if not all(saifs.values()):
             binary = verilate("power_trace", BENCH_FILES + [simulated, MACRO_MODEL] + models,
                               os.path.join(args.work, "sim"), trace=True)
-            period_ns = bench_period_ns()
+            period_ns = args.period_ns if args.period_ns else bench_period_ns()
             for name in RUNS:
                 if saifs[name]:
                     continue
@@ -367,7 +370,7 @@ def main():
         # POWER
         results = {}
         for name in RUNS:
-            groups, annotated, instances, clock_cells = analyse(name, saifs[name], copies, args.work)
+            groups, annotated, instances, clock_cells = analyse(name, saifs[name], copies, args.work, args.sdc)
             if annotated < MIN_ANNOTATED:
                 raise PowerError(f"the {name} activity covers {annotated:.1%} of the pins, "
                                  f"below {MIN_ANNOTATED:.0%}")
@@ -377,7 +380,7 @@ def main():
 
     # REPORT
     parasitics = "extracted parasitics" if args.spef else "wires estimated from placement"
-    print(f"\npower of {args.netlist} at TT, 0.7 V, 25 C, {parasitics}")
+    print(f"\npower of {args.netlist} at TT, 0.7 V, 25 C, {parasitics}, constraints {args.sdc}")
     print(f"{'run':<10} {'activity':>9} {'sequential':>11} {'combinational':>14} {'clock':>8} "
           f"{'std cells':>10} {'macros':>8} {'total mW':>9}")
     for name, (groups, annotated, _) in results.items():

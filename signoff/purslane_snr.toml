@@ -12,7 +12,7 @@ def = "build/final/purslane_snr.def"
 gds = "build/final/purslane_snr.gds"
 
 # Hand-off views kept with the release: each must equal the one that make views builds from the
-# final layout.
+# final layout. Both grades share the abstract and the timing models, and each has its SDC.
 [[rebuilt]]
 committed = "views/purslane_snr.lef"
 built = "build/views/purslane_snr.lef"
@@ -20,6 +20,10 @@ built = "build/views/purslane_snr.lef"
 [[rebuilt]]
 committed = "views/purslane_snr.sdc"
 built = "build/views/purslane_snr.sdc"
+
+[[rebuilt]]
+committed = "views/purslane_snr_1250.sdc"
+built = "build/views/purslane_snr_1250.sdc"
 
 [[rebuilt]]
 committed = "views/purslane_snr_SS.lib"

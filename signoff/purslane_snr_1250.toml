@@ -11,3 +11,29 @@ sdc = ["constraints/func_1250.sdc"]
 synth = "build/synth/purslane_snr.v"
 def = "build/final/purslane_snr.def"
 gds = "build/final/purslane_snr.gds"
+
+# Hand-off views kept with the release: each must equal the one that make views builds from the
+# final layout. Both grades share the abstract and the timing models, and each has its SDC.
+[[rebuilt]]
+committed = "views/purslane_snr.lef"
+built = "build/views/purslane_snr.lef"
+
+[[rebuilt]]
+committed = "views/purslane_snr.sdc"
+built = "build/views/purslane_snr.sdc"
+
+[[rebuilt]]
+committed = "views/purslane_snr_1250.sdc"
+built = "build/views/purslane_snr_1250.sdc"
+
+[[rebuilt]]
+committed = "views/purslane_snr_SS.lib"
+built = "build/views/purslane_snr_SS.lib"
+
+[[rebuilt]]
+committed = "views/purslane_snr_TT.lib"
+built = "build/views/purslane_snr_TT.lib"
+
+[[rebuilt]]
+committed = "views/purslane_snr_FF.lib"
+built = "build/views/purslane_snr_FF.lib"
