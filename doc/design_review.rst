@@ -172,3 +172,91 @@ architecture plan", section Found after release 1.0).
      - ``make sram-lead`` (lead at SS and FF, setup into and out of the macro pins) and
        ``make hold-buffers`` on the final layout: runs route-11 and signoff-10 in
        ``runs/sram_lead.rst``, 34 hold buffers on macro pins in release 1.1.
+
+Plan of the 1.25 GHz grade
+--------------------------
+
+These findings are DR-12 to DR-16 of the plan's design review ("Purslane-SNR: design review
+of the architecture plan", section Plan of the 1.25 GHz grade), and the two cases after them
+came from the review of release 1.1's records. The runs are recorded in
+``runs/speed_grade_1250.rst`` and ``runs/release-1.2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-12
+     - The floorplan sized the core from the synthesised cell area at 53%, so a deeper
+       pipeline or a faster mapping would add a row, give a 31,403 um2 die against the
+       limit of 31,000 and move the west and east pins, and the part would no longer drop
+       into release 1.1's place.
+     - High
+     - The core is a fixed figure from release 1.1 (200.448 x 146.88 um), and with it the
+       die, the macro places and the pin places. The starting utilisation is checked
+       against 53 +- 1% after synthesis.
+     - ``scripts/check_dropin.py`` in ``make own-checks``: the new abstract's outline and
+       every pin's layer and shape equal release 1.1's; ``make check-views-faults`` shows
+       it failing on a moved pin and on a taller outline. Starting utilisation 52.5%
+       (route-14).
+   * - DR-13
+     - ``tone_valid`` to the tone gate's enable: the gate stood by the south ``clk`` pin,
+       clocked at about 42 ps, so at 800 ps about 95 ps were left for the input driver,
+       the OR gate and about 175 um of route.
+     - Medium
+     - The tone gate stands by the west pins next to its registers, and the tree clocks it
+       late. The enable still comes straight from the port.
+     - Named path in every stage's ``reports/paths.txt``: +15.3 ps at the tree stage before
+       the move (route-15), +111.7 ps after it (route-16).
+   * - DR-14
+     - Placed timing with ideal clocks hides what gate enables lose to their early clocks,
+       so a freeze judged that way could leave RTL work after it.
+     - Medium
+     - Placed timing is judged at the tree stage, with the clock arrivals that the tree
+       gives, scan flip-flops, clock gates, OCV and uncertainty in; the RTL is frozen only
+       at zero or better there.
+     - Tree-stage slack at 800 ps: +13.7 ps with the RTL of a44a946 (route-14), +14.8 ps on
+       the release layout (route-16); no RTL change was called for.
+   * - DR-15
+     - Release 1.1's list of worst paths stopped at +61 ps at 889 ps, so failures at 800 ps
+       were unlisted, and the accumulator loop, which cannot be pipelined, was unproven.
+     - High
+     - Release 1.1's routed database was timed at 800 ps first, with every failing
+       endpoint by unit and the loop's slack; the loop was to be redesigned if short.
+     - Run grade-1: 265 failing endpoints in ten units, worst -53.6 ps; the loop at
+       +59.1 ps, so it stays a one-adder loop. The loop is a named path on every run.
+   * - DR-16
+     - Limits written by the project for the grade could drop a goal or a port budget and
+       still give SIGNOFF PASS.
+     - Medium
+     - The grade's limits are locked (0.8 and 1.6 ns, 3.34 mW per SRAM, every other limit
+       as at 1.125 GHz), and its configuration includes that file.
+     - ``signoff lock``, and the grade's whole sign-off with the release bars in
+       ``make signoff``.
+   * - Case 3
+     - Hold buffers between gated branches rose from 152 to 214 in release 1.1: the tree
+       stage repaired hold before the route stage balanced ``axil_clk`` again on the global
+       routes, and the buffers placed for the first balance stayed.
+     - Low
+     - Functional hold is repaired first on the global routes, after both clock balances
+       and the SRAM lead's second tuning.
+     - ``make hold-buffers``: 145 in that class before the change (route-14), 101 after it
+       (route-15); the 34 SRAM-pin buffers of release 1.1 had the same cause and none are
+       left.
+   * - Case 8
+     - Left untraced in release 1.1: setup at TT and FF fell by 20 to 25 ps while SS
+       gained 11 ps, and which macro pins the 34 SRAM-pin hold buffers served.
+     - Low
+     - At TT and FF the worst setup path is ``rpt_tready`` to
+       ``u_report_engine.u_fifo.read_pointer`` (signoff-11 and route-16): its 445 ps
+       outside the block does not scale with the corner, so those figures follow that
+       path's wire and its register's clock arrival, not the logic that sets SS. The 34
+       buffers sat on the macros of lines 0 and 3 (24 and 10, 28 on write data and 6 on
+       addresses), whose gate copies had reached the clock port at the tree stage with hold
+       at +2.2 and +9.0 ps on estimates, under the 10 ps margin; the global routes gave them
+       +31.7 and +38.1 ps.
+     - Run grade-1 and the sign-off of route-16.
