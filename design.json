@@ -82,7 +82,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_1250.sdc"
     ]
   },
   "goal": {

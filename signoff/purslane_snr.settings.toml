@@ -1,9 +1,5 @@
 design = "design.json"
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macro/fakeram_256x128.sv"]

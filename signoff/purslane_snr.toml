@@ -1,10 +1,14 @@
 # The settings that the release layout shares with its ECO variants stand in their own file.
 include = ["signoff/purslane_snr.limits.toml", "signoff/purslane_snr.settings.toml"]
 
-# Functional mode at this grade's period
+# Functional mode at this grade's period first, then scan shift
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/synth/purslane_snr.v"

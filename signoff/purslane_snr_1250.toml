@@ -2,10 +2,14 @@
 # limits and its own functional constraints.
 include = ["signoff/purslane_snr_1250.limits.toml", "signoff/purslane_snr.settings.toml"]
 
-# Functional mode at this grade's period
+# Functional mode at this grade's period first, then scan shift
 [[mode]]
 name = "func"
 sdc = ["constraints/func_1250.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/synth/purslane_snr.v"

@@ -8,6 +8,10 @@ name = "purslane_snr-eco_drill"
 name = "func"
 sdc = ["constraints/func.sdc"]
 
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/synth/purslane_snr.v"
 def = "build/eco_drill/purslane_snr.def"
