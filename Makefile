@@ -154,7 +154,7 @@ check-faults: $(PLACED)
 	! $(PYTHON) scripts/check_utilisation.py $(FAULTS)/crowded.def --synth $(SYNTH)
 	$(PYTHON) scripts/doctor.py slvt $(PLACED) $(FAULTS)/slvt.def
 	! $(PYTHON) scripts/check_slvt.py $(FAULTS)/slvt.def
-	for fault in orientation pin keep-out chain spare; do \
+	for fault in orientation pin keep-out chain spare gate; do \
 	    $(PYTHON) scripts/doctor.py $$fault $(PLACED) $(FAULTS)/$$fault.def || exit 1; \
 	    ! $(PYTHON) scripts/check_floorplan.py $(FAULTS)/$$fault.def --synth $(SYNTH) --flow flow || exit 1; \
 	done

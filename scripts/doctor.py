@@ -57,8 +57,15 @@ def spare(text):
                   text, count=1, flags=re.M)
 
 
+def gate(text):
+    """Move the tone gate from the west pins to the middle of the die."""
+    width = int(re.search(r"^DIEAREA \( -?\d+ -?\d+ \) \( (-?\d+) ", text, re.M).group(1))
+    return re.sub(r"(- u_tone_input\.u_cg_tone\.u_icg ICG\S+ \+ (?:FIXED|PLACED) \( )-?\d+", rf"\g<1>{width // 2}",
+                  text, count=1)
+
+
 FAULTS = {"crowd": crowd, "slvt": slvt, "orientation": orientation, "pin": pin, "keep-out": keep_out,
-          "chain": chain, "spare": spare}
+          "chain": chain, "spare": spare, "gate": gate}
 
 
 def main():
