@@ -317,10 +317,16 @@ ECO's sign-off then times it. The other spares and the tie nets are marked dont_
 that repair neither resizes nor removes them. The flops are left free, because the tree
 builder stops on a dont_touch flop.
 
-A metal-only ECO is a list of edits on the final database (``eco/``), applied by
+A metal-only ECO is a list of edits on the final database, applied by
 ``flow/eco_metal.tcl``. Each edit connects a pin to a named net, which is made if it is
 new, cuts a pin from its net, or names a net to be routed again. The stage lifts
 dont_touch for the pins that it edits, routes only the touched nets again, and stops
-before it writes anything if a cell was added, removed, swapped or moved. Run eco-drill-3
-tried it on a copy of the release layout (run signoff-10), after runs eco-drill-1 and
-eco-drill-2 on an earlier layout, as the run record "Metal-only ECO drill" describes.
+before it writes anything if a cell was added, removed, swapped or moved.
+
+The drill (``make eco-drill``) tries the stage on a copy of the final layout. Its list is
+not kept in the repository, since repair names nets anew on every layout. It is written by
+``scripts/eco_drill_edits.tcl`` from a query on the final database: a high-fanout signal
+net with setup and hold slack in hand, part of whose loads move behind a free spare BUFx4
+that stands within 5 um of them. The choice follows a fixed order, so the same layout
+gives the same list. Runs eco-drill-1 to eco-drill-3 used a fixed list on earlier layouts,
+and run eco-drill-4 the query, as the run record "Metal-only ECO drill" describes.

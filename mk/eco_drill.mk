@@ -9,8 +9,21 @@ ECO_DRILL_GDS := $(ECO_DRILL)/$(TOP).gds
 
 eco-drill: $(ECO_DRILL_GDS)
 
-$(ECO_DRILL_DEF): export ECO_EDITS := eco/drill_spare_buffer.txt
-$(ECO_DRILL_DEF): $(FINAL) $(LAYOUT_COMMON) flow/eco_metal.tcl eco/drill_spare_buffer.txt
+# The edit list comes from a query on the final database, so that it holds for whatever layout
+# the flow builds: one high-fanout net with slack in hand and a free spare BUFx4 beside a cluster
+# of its loads.
+ECO_DRILL_EDITS := $(ECO_DRILL)/edits.txt
+
+$(ECO_DRILL_EDITS): $(FINAL) $(LAYOUT_COMMON) scripts/eco_drill_edits.tcl
+	mkdir -p $(ECO_DRILL)
+	FLOW_DB=$(FINAL_DB) FLOW_SDC=$(LAYOUT_SDC) ECO_EDITS=$@ \
+	    $(LAYOUT_RUN) scripts/eco_drill_edits.tcl > $(ECO_DRILL)/edits.log 2>&1 \
+	    || { tail -20 $(ECO_DRILL)/edits.log; rm -f $@; exit 1; }
+	! grep -E '$(LAYOUT_UNMATCHED)' $(ECO_DRILL)/edits.log || { rm -f $@; exit 1; }
+	grep '^#' $@
+
+$(ECO_DRILL_DEF): export ECO_EDITS := $(ECO_DRILL_EDITS)
+$(ECO_DRILL_DEF): $(FINAL) $(LAYOUT_COMMON) flow/eco_metal.tcl $(ECO_DRILL_EDITS)
 	$(call layout_stage,eco_drill,$(FINAL_DB),eco_metal)
 	grep -E '^eco' $(ECO_DRILL)/log.txt
 	cat build/final/reports/slack.txt $(ECO_DRILL)/reports/slack.txt
@@ -25,16 +38,19 @@ signoff-eco-drill: $(ECO_DRILL_GDS)
 	signoff run signoff/$(TOP)_eco_drill.toml --only frozen,equiv,routing,slack,electrical,drc,lvs \
 	    --out build/signoff_eco_drill
 
-# The stage must stop on a moved cell: a copy of it moves one of the edited cells after the edits,
-# and must fail there without writing a database.
+# The stage must stop on a moved cell: a copy of it moves the first load cell of the drill's
+# list after the edits, and must fail there without writing a database. The name goes to the
+# copy through the environment, since layout names can hold brackets and backslashes.
 ECO_FAULTS := $(ECO_DRILL)/faults
-check-eco-faults: $(FINAL)
+check-eco-faults: $(FINAL) $(ECO_DRILL_EDITS)
 	rm -rf $(ECO_FAULTS)
 	mkdir -p $(ECO_FAULTS)/flow
 	cp flow/*.tcl $(ECO_FAULTS)/flow/
-	sed -i '/^# CELLS AFTER THE EDITS/i [$$block findInst u_config_regs._1966_] setLocation 0 0' $(ECO_FAULTS)/flow/eco_metal.tcl
-	! FLOW_DB=$(FINAL_DB) FLOW_SDC=constraints/func.sdc FLOW_OUT=$(ECO_FAULTS) ECO_EDITS=eco/drill_spare_buffer.txt \
-	    $(LAYOUT_RUN) $(ECO_FAULTS)/flow/eco_metal.tcl > $(ECO_FAULTS)/log.txt 2>&1
-	grep 'eco: cell u_config_regs._1966_ was' $(ECO_FAULTS)/log.txt
+	sed -i '/^# CELLS AFTER THE EDITS/i [$$block findInst $$::env(ECO_FAULT_CELL)] setLocation 0 0' $(ECO_FAULTS)/flow/eco_metal.tcl
+	cell=$$(awk '$$1 == "connect" && $$2 !~ /^spare_/ { print $$2; exit }' $(ECO_DRILL_EDITS)); \
+	test -n "$$cell" || { echo "check-eco-faults: no load cell in $(ECO_DRILL_EDITS)"; exit 1; }; \
+	! FLOW_DB=$(FINAL_DB) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=$(ECO_FAULTS) ECO_EDITS=$(ECO_DRILL_EDITS) ECO_FAULT_CELL="$$cell" \
+	    $(LAYOUT_RUN) $(ECO_FAULTS)/flow/eco_metal.tcl > $(ECO_FAULTS)/log.txt 2>&1 || exit 1; \
+	grep -F "eco: cell $$cell was" $(ECO_FAULTS)/log.txt
 	test ! -e $(ECO_FAULTS)/$(TOP).odb
 	@echo "check-eco-faults: the stage stopped on a moved cell"

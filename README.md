@@ -96,7 +96,7 @@ sign-off. The ASAP7 platform is read in place from the installed flow scripts.
 | `make views` | Hand-off views of the final layout: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS (`doc/integration.rst`) |
 | `make release-views` | Copies the built LEF, Liberty and SDC into `views/`, which every whole sign-off holds equal to the rebuilt ones |
 | `make sram-lead`, `make hold-buffers` | The SRAM clock lead at SS and FF with setup and hold at the macro pins, and the hold buffers by class |
-| `make eco-drill`, `make signoff-eco-drill` | The metal-only ECO stage on a copy of the final layout with the drill's edits (`eco/`), and its own sign-off against the release layout |
+| `make eco-drill`, `make signoff-eco-drill` | The metal-only ECO stage on a copy of the final layout with edits drawn from a query on that layout (`scripts/eco_drill_edits.tcl`), and its own sign-off against the release layout |
 | `make ci` | What CI runs: sign-off of lock, design, bench and mutants, the flow through placement with its checks, equivalence and the early sign-off |
 
 `build/` holds every product; it is not committed, and `make signoff` rebuilds all of it.
