@@ -1,4 +1,4 @@
-Metal-only ECO drill (runs eco-drill-1 to eco-drill-3)
+Metal-only ECO drill (runs eco-drill-1 to eco-drill-4)
 ======================================================
 
 The metal-only ECO stage (``flow/eco_metal.tcl``, ``make eco-drill``) was tried once on a
@@ -115,3 +115,98 @@ of the release layout of run signoff-10 (``make eco-drill``), followed by its si
 
 The slack at the moved pins was not read on this run. The same checks as in eco-drill-2
 were left out.
+
+Edit list from the final database (run eco-drill-4)
+---------------------------------------------------
+
+Closing the layout at 800 ps rebuilt it, and repair named its nets anew, so the final layout
+at 83a4a43 has no ``net1169``. Given the fixed list on that layout, the stage made a new,
+undriven ``net1169`` for the spare's input and stopped at the 13th edit only because
+``u_config_regs._1973_`` is now a cell without an A1 pin. Had the named cells kept their
+pins, the list would have rewired unrelated logic, and only the equivalence check of the
+sign-off would have caught it.
+
+The drill's list is now written by ``scripts/eco_drill_edits.tcl`` into
+``build/eco_drill/edits.txt``, from a query on the final database. It times the database at
+both corners with extracted wires and the layout's constraints. A net qualifies if it is a
+signal net with one combinational driver, no port and 16 or more load pins, every load timed
+with at least 150 ps of setup and 30 ps of hold slack (worst of both corners). Clock trees,
+tie nets, nets with a spare on them, and every net that the reset and scan control ports
+reach through logic before a register are left out. The last rule takes the synchronised
+resets, whose trees start at a gate of the synchroniser's scan bypass. For each qualifying
+net and each free spare BUFx4, the load cells within 5 um of the spare (Manhattan, centre to
+centre) move, nearest first, up to half of the net's load pins. The pair that moves the most
+pins is chosen, then the least summed distance, then the names. The list's comment lines
+give the net, its loads and slack, the spare and the moved loads. The fixed list
+``eco/drill_spare_buffer.txt`` was removed. ``make check-eco-faults`` now moves the first
+load cell of the generated list and reads the layout's constraints.
+
+On the layout of 83a4a43, the query and the stage (``make eco-drill``) gave::
+
+    # Net net367: driven by rebuffer367 (BUFx6f_ASAP7_75t_R), 59 load pins, worst slack over them +168.2 ps setup and +135.3 ps hold (both corners, extracted).
+    # Chosen from 70 candidates among 176 signal nets with 16 or more loads and one combinational driver, all loads timed with at least 150 ps setup and 30 ps hold slack,
+    # by the most load pins within 5.0 um (Manhattan) of a free spare BUFx4, up to half of the loads, then the least summed distance, then by name.
+    # Spare spare_10_buf4_0 at (24.651, 75.465) um drives the new net net367_spare.
+    # Moved: 29 load pins of 29 cells, 1.7 to 4.0 um from the spare; 30 load pins stay on net367.
+    eco: 31 edits, 3 nets to route again: net367 net367_spare spare_10_tie_1
+    eco: 418976 cells with the same masters, places and orientations
+
+The moved pins are the A3 inputs of 29 AO32 cells in line 0's bank pair. The detailed route
+left one violation after its first pass and none after its second. Two runs on the same
+layout gave the same edits and the same DEF. ``make check-eco-faults`` passed, with the
+stage stopping on ``g_line\[0\].u_bank_pair._1931_`` moved to (0, 0) and writing no
+database. The sign-off (``make signoff-eco-drill``, 421 s) gave::
+
+    PASS  frozen       4 of 4 items passed, 120 s
+    PASS  electrical   13 of 13 items passed, 121 s
+    PASS  slack        36 of 36 items passed, 123 s
+    PASS  equiv        6 of 6 items passed, 136 s
+    PASS  lvs          7 of 7 items passed, 173 s
+    PASS  routing      6 of 6 items passed, 269 s
+    PASS  drc          3 of 3 items passed, 417 s
+    SIGNOFF PARTIAL purslane_snr-eco_drill (not signed off): 7 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final layout (83a4a43)
+     - Drill (eco-drill-4)
+   * - Cells added, removed, resized, moved
+     - not applicable
+     - 0, 0, 0, 0
+   * - Nets rerouted (frozen check)
+     - not applicable
+     - 3
+   * - Worst setup slack at the 29 moved pins, SS
+     - 261.6 ps
+     - 204.0 ps
+   * - Worst hold slack at the 29 moved pins, FF
+     - 146.1 ps
+     - 168.0 ps
+   * - Worst setup slack at the 30 other loads, SS
+     - 168.2 ps
+     - 188.5 ps
+   * - Worst hold slack at the 30 other loads, FF
+     - 135.3 ps
+     - 127.7 ps
+   * - Stage report, setup / hold (``reports/slack.txt``)
+     - +20.2 / +10.5 ps
+     - +20.2 / +10.8 ps
+   * - Setup slack, func, SS / TT / FF (sign-off)
+     - +112.9 / +209.8 / +263.1 ps
+     - +112.9 / +209.8 / +263.1 ps
+   * - Hold slack, func, FF / TT / SS (sign-off)
+     - +9.7 / +16.5 / +19.1 ps
+     - +9.7 / +16.5 / +19.1 ps
+
+The pin slacks were read with the router's own extraction on each database, at the layout's
+period of 800 ps. The final layout's sign-off figures come from ``make signoff-timing`` on
+the same build. The hold figure of the stage reports differs because the ECO stage times
+its database after one reading of the constraints, while the final stage reads them again
+on the extracted wires. Read the same way, both databases give +20.2 / +10.5 ps (read
+again) and +20.2 / +10.8 ps (read once), so the edit left the block's slack unchanged.
+
+The query's rules were tried on this one layout only. The DRC deck ran on 68 of the die's
+336 windows. Gatesim, rtl, structure, crossings, placement, antenna, power, IR drop, clocks
+and the project's own checks were not run on the drill, as in the earlier runs.
