@@ -1,5 +1,3 @@
-design = "design.json"
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macro/fakeram_256x128.sv"]

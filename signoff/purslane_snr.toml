@@ -1,6 +1,8 @@
 # The settings that the release layout shares with its ECO variants stand in their own file.
 include = ["signoff/purslane_snr.limits.toml", "signoff/purslane_snr.settings.toml"]
 
+design = "design.json"
+
 # Functional mode at this grade's period first, then scan shift
 [[mode]]
 name = "func"

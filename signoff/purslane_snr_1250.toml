@@ -2,6 +2,10 @@
 # limits and its own functional constraints.
 include = ["signoff/purslane_snr_1250.limits.toml", "signoff/purslane_snr.settings.toml"]
 
+# The design file gives the grade's clock periods, so that the bench and the power workload
+# run clk at 800 ps and axil_clk at 1,600 ps.
+design = "design_1250.json"
+
 # Functional mode at this grade's period first, then scan shift
 [[mode]]
 name = "func"

@@ -4,6 +4,8 @@
 include = ["signoff/purslane_snr.limits.toml", "signoff/purslane_snr.settings.toml"]
 name = "purslane_snr-eco_drill"
 
+design = "design.json"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
