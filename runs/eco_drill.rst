@@ -1,4 +1,4 @@
-Metal-only ECO drill (runs eco-drill-1 to eco-drill-4)
+Metal-only ECO drill (runs eco-drill-1 to eco-drill-5)
 ======================================================
 
 The metal-only ECO stage (``flow/eco_metal.tcl``, ``make eco-drill``) was tried once on a
@@ -210,3 +210,35 @@ again) and +20.2 / +10.8 ps (read once), so the edit left the block's slack unch
 The query's rules were tried on this one layout only. The DRC deck ran on 68 of the die's
 336 windows. Gatesim, rtl, structure, crossings, placement, antenna, power, IR drop, clocks
 and the project's own checks were not run on the drill, as in the earlier runs.
+
+On the release 1.2 layout (run eco-drill-5)
+-------------------------------------------
+
+The query ran again on the release 1.2 layout (the final layout of run signoff-12, closed at
+800 ps) and chose another net, as it is meant to, since repair names nets anew on every
+layout (``build/eco_drill/edits.txt``)::
+
+    # Net net403: driven by rebuffer403 (INVx13_ASAP7_75t_R), 64 load pins, worst slack over them +281.5 ps setup and +130.9 ps hold (both corners, extracted).
+    # Chosen from 68 candidates among 182 signal nets with 16 or more loads and one combinational driver, ...
+    # Spare spare_88_buf4_0 at (183.087, 75.465) um drives the new net net403_spare.
+    # Moved: 32 load pins of 32 cells, 0.4 to 3.3 um from the spare; 32 load pins stay on net403.
+
+The stage applied 34 edits, routed ``net403``, ``net403_spare`` and ``spare_88_tie_1``
+again, and found all 418,437 cells with the same masters, places and orientations. The
+drill's sign-off (``make signoff-eco-drill``, the 1.125 GHz grade's limits) passed every
+check that it ran::
+
+    PASS  electrical   13 of 13 items passed, 145 s
+    PASS  slack        36 of 36 items passed, 147 s
+    PASS  frozen       4 of 4 items passed, 152 s
+    PASS  equiv        6 of 6 items passed, 184 s
+    PASS  lvs          7 of 7 items passed, 233 s
+    PASS  routing      6 of 6 items passed, 324 s
+    PASS  drc          3 of 3 items passed, 500 s
+    figures: wire_length_um=3.7898e+05 period_ns=0.889 setup_slack_ns=0.10673 hold_slack_ns=0.009892
+
+The block's setup (+106.7 ps at 889 ps) and hold (+9.9 ps at FF) are those of the release
+layout, and the frozen check found no change in logic, base layers, pins or outline. The
+drill was signed off at 1.125 GHz only; its slack at 800 ps and the slack at the moved pins
+were not read on this run. Gatesim, rtl, structure, crossings, placement, power, IR drop,
+clocks and the project's own checks were not run on it.

@@ -35,3 +35,11 @@ route-13,2974fd5,eco,27.9,0,10.2,0,0,5180,56,"axil_clk balanced again on the glo
 signoff-10,8135f34,signoff,35.4,0,9.8,0,0,5180,56,"SIGNOFF PASS by make signoff-record on route-13, 29 checks with rebuilt; own checks PASS; 32,263 placed cells, 387 mm of wire"
 eco-drill-3,8135f34,eco,27.9,0,10.2,0,0,5180,56,"the drill on a copy of the release layout of signoff-10: frozen, equiv, routing, slack, electrical, drc, lvs PASS; 0 cells added or moved, 3 nets rerouted, block slack unchanged"
 signoff-11,3aaa2ef,signoff,35.4,0,9.8,0,0,5180,56,"release 1.1: make signoff in a clean checkout, 1,289 s; SIGNOFF PASS with the release bars, rebuilt and record (20 of 20) passed; own checks pass; DEF, views, GDS, netlist and SPEF equal to signoff-10; checkout left unchanged"
+grade-1,3aaa2ef,signoff,-53.6,-5115.3,,,,,,"release 1.1's routed database timed at 800 ps on signoff-11's slow-corner parasitics: 265 failing endpoints in ten units; accumulator loop +59.1 ps, tone_valid to the tone gate +26.1 ps, rpt_tready -17.9 ps"
+route-14,work before 73b224c,eco,24.1,0,9.5,0,0,,,"synthesis and layout at 800 ps, RTL of a44a946, core fixed at release 1.1's: tree stage +13.7 ps with no failing endpoint; sign-off (slack, electrical) at 1.25 GHz setup +32.4 ps, hold +4.5 ps at FF, under the 6 ps goal; 451 hold buffers"
+route-15,73b224c,eco,20.2,0,10.5,0,0,,,"hold repaired first on the global routes and constraints read again on the extracted wires: sign-off at 1.25 GHz setup +23.9 ps, hold +9.7 ps; 471 hold buffers, 101 between gated branches, none at SRAM pins"
+route-16,e3109f0,eco,14.7,0,10.1,0,0,,,"tone gate by the west pins: tone_valid to its enable +111.7 ps at the tree stage (+15.3 before); sign-off (slack, electrical, clocks) at 1.25 GHz setup +17.7 ps, hold +9.9 ps; 381 hold buffers"
+frozen-probe,56d6a0d,signoff,,,,,,,,"the frozen check given the router's database as its start: ERROR again, schema 0.139 newer than the reader's 0.129; the drill keeps the release's DEF as its start"
+eco-drill-4,00de6c2,eco,20.2,0,10.8,0,0,,,"the drill's edit list drawn from a query on the final database of the route-15 layout: 29 of net367's 59 loads behind spare_10_buf4_0; frozen, equiv, routing, slack, electrical, drc, lvs PASS; 0 cells added or moved, 3 nets rerouted, block slack unchanged"
+eco-drill-5,eb43637,eco,14.7,0,8.5,0,0,5234,,"the query on the release 1.2 layout: 32 of net403's 64 loads behind spare_88_buf4_0; frozen, equiv, routing, slack, electrical, drc, lvs PASS at 1.125 GHz; 0 cells added or moved, 3 nets rerouted, sign-off slack unchanged (+106.7 / +9.9 ps)"
+signoff-12,b4b0c13 and 684cf02,signoff,106.7,0,9.9,0,0,5234,56,"make signoff-record on the release 1.2 layout (route-16's build inputs): SIGNOFF PASS at 1.125 GHz (setup +106.7 ps, 34.8 mW, IR 0.38%) and at 1.25 GHz (setup +17.7 ps, 38.6 mW, IR 0.42%), hold +9.9 ps at both; 32,928 placed cells, 379 mm of wire; own checks: idle/load 6.7% at both grades, 381 hold buffers (108, 99, 0, 174)"

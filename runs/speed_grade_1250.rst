@@ -165,3 +165,53 @@ there with +2.2 and +9.0 ps of hold into their pins on placement estimates, unde
 10 ps repair margin, so the tree stage's repair buffered the pins. On the global routes the
 same copies read +31.7 and +38.1 ps, and the buffers were no longer needed. With hold
 repaired first on the global routes (route-15), no hold buffer stands at a macro pin.
+
+Sign-off of the release layout (run signoff-12)
+-----------------------------------------------
+
+``make signoff-record`` on the layout of route-16 passed at both grades on the third
+attempt. The first (commit c5a11a4) listed the scan shift mode first, through the shared
+settings, so the crossing check took shift as the main mode and asked for an entry between
+the two test clocks; it was stopped, and each configuration now lists its functional mode
+first (commit b4b0c13). The second passed at 1.125 GHz, and at 1.25 GHz its power check
+found the workload run at 889 ps, the first clock's period in the design file, against the
+grade's 800 ps, which left the IR check without a power figure::
+
+    FAIL  power        3 of 4 items passed, 484 s
+            fail period/clk: the workload test=workload runs clk at 0.889 ns, and the mode func signs it off at 0.8 ns
+    ERROR ir           0 of 1 items passed, 484 s
+
+The grade now has its own design file, ``design_1250.json``, with ``clk`` at 800 ps and
+``axil_clk`` at 1,600 ps, so that the bench and the workload run at the grade's periods
+(commit 684cf02), and the third attempt passed at 1.25 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz
+     - 1.25 GHz
+   * - Setup at SS, func
+     - +106.7 ps
+     - +17.7 ps
+   * - Setup at TT and FF, func
+     - +209.2 and +257.9 ps
+     - +120.2 and +168.9 ps
+   * - Hold at FF, func and shift
+     - +9.9 ps
+     - +9.9 ps
+   * - Power on the workload (sign-off)
+     - 34.8 mW
+     - 38.6 mW
+   * - Static IR drop
+     - 0.38%
+     - 0.42%
+   * - Idle against full load, standard cells (own check)
+     - 6.7% (0.388 / 5.757 mW)
+     - 6.7% (0.426 / 6.394 mW)
+   * - Hold buffers (scan, between gated branches, SRAM pins, other)
+     - 381 (108, 99, 0, 174)
+     - the same layout
+   * - Placed cells, cell area, wire
+     - 32,928, 5,234 um2, 379 mm
+     - the same layout
