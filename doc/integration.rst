@@ -2,7 +2,10 @@ Purslane-SNR integration notes
 ==============================
 
 Purslane-SNR is delivered as one hard block, ``purslane_snr``, of 204.768 x 151.2 um on
-ASAP7, and a chip places four copies of it. The chip integration receives the views
+ASAP7, and a chip places four copies of it. One layout serves two speed grades, 1.125 GHz
+and 1.25 GHz, and is signed off at each. Release 1.2 is a drop-in for release 1.1: its
+abstract is byte-equal to 1.1's, with the same outline and every pin on the same layer at
+the same place, so the chip's floorplan and routes do not change. The chip integration receives the views
 below, all made from the final layout, and must provide at the block's pins what these
 notes ask for. The ports and their behaviour are fixed in the interface specification.
 
@@ -11,8 +14,9 @@ Views
 
 ``make views`` builds the views in ``build/views/`` from the final layout
 (``build/final/``) and then reads them back. The abstract, the three timing models and the
-SDC of the release layout are also kept in ``views/``, so the chip can read them without
-building the block. Every whole sign-off holds those five files equal to the ones just built
+SDC of each grade are also kept in ``views/``, so the chip can read them without building
+the block. The abstract and the timing models serve both grades. Every whole sign-off holds
+those six files equal to the ones just built
 (``[[rebuilt]]`` in the sign-off configuration), and ``make release-views`` copies the built
 ones there after a change of the layout. The GDS, the netlist and the SPEF files are not
 kept in the repository; the release record gives the SHA-256 of each as ``make views``
@@ -35,8 +39,9 @@ writes it, and the same layout gives the same files on every run.
        cell models have none
    * - ``purslane_snr_SS.spef``, ``purslane_snr_FF.spef``, ``purslane_snr_TT.spef``
      - Parasitics of the routed block, extracted with the platform's rules
-   * - ``purslane_snr.sdc``
-     - The functional constraints as the timer writes them on the final layout
+   * - ``purslane_snr.sdc``, ``purslane_snr_1250.sdc``
+     - The functional constraints of the 1.125 GHz and the 1.25 GHz grade as the timer
+       writes them on the final layout
    * - ``purslane_snr.gds``
      - The final layout, with the standard cells as instances of the kit's cells
 
@@ -106,8 +111,11 @@ straps.
 Clocks
 ------
 
-``clk`` is the compute clock of 889 ps. ``axil_clk`` is ``clk`` divided by two in the
-chip's clock controller, with rising edges aligned. The block's constraints declare it as a
+``clk`` is the compute clock: 889 ps in the 1.125 GHz grade and 800 ps in the 1.25 GHz
+grade. ``axil_clk`` is ``clk`` divided by two in the chip's clock controller, with rising
+edges aligned. The chip reads the SDC of the grade that it runs: ``purslane_snr.sdc`` or
+``purslane_snr_1250.sdc``. They differ only in the two periods, the bounds on the reset
+inputs and the budget of the AXI4-Lite scan chain's ports. The block's constraints declare it as a
 generated clock on its own port, so every path between the two clocks is a single-cycle
 path. The timing models mark both ports as clocks but do not record that relation, so the
 chip must declare ``axil_clk`` as a generated clock of ``clk`` at its divider.
@@ -121,8 +129,8 @@ sign-off.
 Each model gives both clock pins a minimum and a maximum clock tree path, which the chip's
 tree builder should take as the pins' insertion delay at that corner: balance the chip's
 tree to the maximum, and count the spread between minimum and maximum as the block's own
-skew. The figures below were read from the kept views of release 1.1 (run signoff-10), at
-zero input slew:
+skew. Both grades have the same figures, since the timing models serve both. They were
+read from the kept views of release 1.2 (run signoff-12), at zero input slew:
 
 .. list-table::
    :header-rows: 1
@@ -132,19 +140,19 @@ zero input slew:
      - TT
      - FF
    * - ``clk``
-     - 210 to 303 ps
-     - 145 to 215 ps
-     - 109 to 167 ps
+     - 213 to 315 ps
+     - 147 to 222 ps
+     - 111 to 172 ps
    * - ``axil_clk``
-     - 291 to 315 ps
-     - 201 to 221 ps
-     - 149 to 167 ps
+     - 294 to 315 ps
+     - 206 to 220 ps
+     - 155 to 166 ps
 
 The minimum of ``clk`` is that of the SRAM clock pins, which arrive ahead of their bank
-controllers' registers by design, by 53 to 75 ps at SS and 35 to 49 ps at FF on average over the
-flip-flops that drive the macro pins. Over the registers alone, ``clk`` arrives at 295 to 320 ps
-at SS and 155 to 173 ps at FF, and ``axil_clk`` at 307 to 317 ps and 156 to 168 ps (the
-project's clock report of the same run).
+controllers' registers by design, by 53 to 78 ps at SS and 32 to 50 ps at FF on average over
+the flip-flops that drive the macro pins. Over the registers alone, ``clk`` arrives at 305
+to 329 ps at SS and 163 to 177 ps at FF, and ``axil_clk`` at 311 to 315 ps and 163 to
+166 ps (the project's clock report of the same run).
 
 Resets
 ------
@@ -159,8 +167,9 @@ every SRAM word once (256 cycles) and drops tones until then, which ``STATUS`` b
 shows.
 
 The models have a setup check on each reset pin and no hold check. The constraints bound
-the path from ``rst_n`` to its synchroniser to 889 ps and that from ``axil_rst_n`` to
-1,778 ps, and cut their hold, since each synchroniser takes an asynchronous input.
+the path from ``rst_n`` to its synchroniser to one ``clk`` period and that from
+``axil_rst_n`` to one ``axil_clk`` period of the grade, and cut their hold, since each
+synchroniser takes an asynchronous input.
 ``scan_mode`` must be held low in functional operation, since it bypasses the
 synchronisers.
 
@@ -192,7 +201,7 @@ models hold the block's own share of these paths, counted from its clock pins. E
      - 445 ps
      - 0 ps
    * - ``axil_*`` inputs and outputs
-     - ``axil_clk`` (1,778 ps)
+     - ``axil_clk`` (1,778 or 1,600 ps)
      - 800 ps
      - 0 ps
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
@@ -201,8 +210,34 @@ models hold the block's own share of these paths, counted from its clock pins. E
      - 0 ps
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``axil_clk``
-     - 889 ps
+     - 889 or 800 ps (half the period)
      - 0 ps
+
+The block meets every budget at both grades. The worst setup slack of each port path at SS,
+on sign-off's parasitics of run signoff-12 (``make paths`` with ``GRADE=1125`` and
+``GRADE=1250``), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 1.125 GHz
+     - 1.25 GHz
+   * - ``tone_valid`` to the tone gate's enable
+     - +213.6 ps
+     - +124.6 ps
+   * - ``rpt_tready`` to the FIFO's read pointer
+     - +114.4 ps
+     - +25.4 ps
+   * - Report stream outputs
+     - +217.9 ps
+     - +128.9 ps
+   * - AXI4-Lite inputs
+     - +372.0 ps
+     - +194.0 ps
+   * - AXI4-Lite outputs
+     - +504.2 ps
+     - +326.2 ps
 
 The models leave 23 pins without an arc: ``scan_en`` and ``scan_mode``, which functional
 mode holds low, ``axil_awaddr[1:0]``, ``axil_araddr[1:0]``, ``axil_wdata[31:20]`` and
@@ -227,16 +262,16 @@ Flat timing across a chip on this kit reads hold inside a block 4 to 6 ps worse 
 block alone, as the sign-off command's notes on closing say ("closing: tool traps between a
 stock flow and sign-off", section "asap7, at 20,000 cells and more"). The block keeps at
 least 6 ps of hold slack at FF in both modes for that, and its sign-off holds it as a goal.
-In run signoff-10 the worst hold slack was +9.8 ps at FF in both modes, between registers
-inside the block, so the chip's flat timing can expect about +4 ps or more inside the block
-and should need no hold ECO there. The chip's flat timing should still include the block's
+In run signoff-12 the worst hold slack was +9.9 ps at FF in both modes at both grades,
+between registers inside the block, so the chip's flat timing can expect about +4 ps or
+more inside the block and should need no hold ECO there. The chip's flat timing should still include the block's
 internal paths.
 
 Power
 -----
 
-Power of one instance at TT (0.70 V, 25 C), from the netlist simulation's activity and the
-parasitics that sign-off extracted, run signoff-10:
+Power of one instance at TT (0.70 V, 25 C), from the netlist simulation's activity at each
+grade's period and the parasitics that sign-off extracted, run signoff-12:
 
 .. list-table::
    :header-rows: 1
@@ -245,27 +280,38 @@ parasitics that sign-off extracted, run signoff-10:
      - Standard cells
      - SRAMs (estimate)
      - Total
-   * - Sustained workload (four lines, 70% of cycles)
-     - 5.59 mW
+   * - Sustained workload (four lines, 70% of cycles), 1.125 GHz
+     - 5.76 mW
      - 5.27 mW
-     - 10.85 mW
-   * - Idle (no tones, no report, ``axil_clk`` running)
-     - 0.33 mW
+     - 11.03 mW
+   * - Sustained workload, 1.25 GHz
+     - 6.39 mW
+     - 5.74 mW
+     - 12.13 mW
+   * - Idle (no tones, no report, ``axil_clk`` running), 1.125 GHz
+     - 0.39 mW
      - 1.03 mW
-     - 1.36 mW
+     - 1.42 mW
+   * - Idle, 1.25 GHz
+     - 0.43 mW
+     - 1.03 mW
+     - 1.46 mW
 
 The SRAM figures come from the macro's abstract Liberty, which has a typical view only, so
-they are estimates. Sign-off's own power run counts 3 mW more for each of the eight SRAMs,
-as the specification asks for the IR-drop budget, and reads 34.7 mW in all on the workload.
-Leakage of the standard cells is 0.02 mW at TT.
+they are estimates. Sign-off's own power run counts 3 mW more for each of the eight SRAMs at
+1.125 GHz and 3.34 mW at 1.25 GHz, as the specification asks for the IR-drop budget, and
+reads 34.8 mW and 38.6 mW in all on the workload. Leakage of the standard cells is
+0.03 to 0.04 mW at TT, more than release 1.1's 0.02 mW, since the mapping for 800 ps uses
+more LVT and SLVT cells (10.7% and 8.1% of the cells).
 
 Power grid and IR drop
 ----------------------
 
-The block's static IR drop is 0.37% of the supply on each rail (run signoff-10), with every
-SRAM drawing 3 mW and the supply fed at the M9 straps. The specification allows 3% per
-rail for the whole path from the chip's bumps to the block's cells, and the drops add, so
-the chip's grid down to the block's M9 straps may use the remaining 2.63%.
+The block's static IR drop is at most 0.38% of the supply at 1.125 GHz, with every SRAM
+drawing 3 mW, and 0.42% at 1.25 GHz, with 3.34 mW each (run signoff-12), the supply fed at
+the M9 straps. The specification allows 3% per rail for the whole path from the chip's
+bumps to the block's cells, and the drops add, so the chip's grid down to the block's M9
+straps may use the remaining 2.62% at 1.125 GHz and 2.58% at 1.25 GHz.
 
 Spare cells
 -----------

@@ -7,7 +7,8 @@ group of eight tones the error power of data and sync symbols, the received powe
 quiet symbols and the channel estimate of sync symbols. When a line's measurement window
 closes, it turns the sums into SNR, QLN and Hlog in the G.fast test-parameter formats and
 sends them on an AXI4-Stream port. It is hardened as one flat block, ``purslane_snr``, on
-ASAP7 at 1.125 GHz. A chip carries four instances of four lines each.
+ASAP7. One layout serves two speed grades, 1.125 GHz and 1.25 GHz, with the same outline
+and pins. A chip carries four instances of four lines each.
 
 The ports, registers, formats and reset behaviour are in ``interface.rst``. This plan
 covers how the block is built, and derives the sizes and margins. It follows the
@@ -105,9 +106,14 @@ window at most every 4,096 cycles.
 Clocks and resets
 -----------------
 
-``clk`` is the compute clock (889 ps). ``axil_clk`` is ``clk`` divided by two in the
-chip's clock controller, with rising edges aligned; the SDC declares it as a generated
-clock on its own port, so every path between the two is a single-cycle synchronous path.
+``clk`` is the compute clock: 889 ps in the 1.125 GHz grade and 800 ps in the 1.25 GHz
+grade. ``axil_clk`` is ``clk`` divided by two in the chip's clock controller, with rising
+edges aligned; the SDC declares it as a generated clock on its own port, so every path
+between the two is a single-cycle synchronous path. The layout is closed at 800 ps and
+signed off at both periods, each grade with its own constraints (``constraints/func.sdc``
+and ``constraints/func_1250.sdc``), which differ only in the periods and the bounds that
+follow them. The external delays belong to the neighbouring blocks and are the same in
+time at both grades.
 The two ports come from separate branches of the chip's tree, so an integration limit of
 20 ps is set on the skew between them and added to the setup and hold uncertainty
 between the two clocks in both directions.
@@ -140,8 +146,11 @@ ungated clock tree, leakage and flip-flops that toggle in idle. Clock gates:
      - A write
 
 Every enable also includes the domain's reset. The coarse gates stand together near the
-``clk`` entry. Flip-flops and clock buffers are RVT; LVT and SLVT cells are used only
-where slack needs them.
+``clk`` entry, except the tone gate, which stands by the west pins next to the tone
+registers. Its enable comes straight from ``tone_valid``, and standing there it is clocked
+late, after the wire across the block, which leaves that port path more than 100 ps at
+800 ps. Flip-flops and clock buffers are RVT; LVT and SLVT cells are used only where slack
+needs them.
 
 Floorplan
 ---------
@@ -165,7 +174,9 @@ Clock structure
 Both trees are built on RVT buffers with the clock wires estimated on M5, and the tree
 builder's skew bound is 30 ps. ``axil_clk``'s port is buffered until its mean insertion
 delay matches that of ``clk``, so that the single-cycle paths between the two domains see
-only the tree's skew.
+only the tree's skew, and the balance is checked again on the global routes. Functional
+hold is repaired only after that second balance, so that no hold buffer is placed for a
+balance that changes.
 
 The SRAMs need 55 ps of input hold (50 ps plus 10% for their typical-only view).
 Each bank pair's macros are clocked ahead of its controller's flip-flops, so that the controller
@@ -183,10 +194,10 @@ takes its clock from the highest level of the ungated tree needed for hold into 
 pins to keep the 10 ps repair margin before any repair. An earlier macro clock takes setup
 from the paths into the macros (address, write data and enables) and gives it to the read
 data out of them, so at SS the lead is bounded by setup into the macro pins, which must keep
-50 ps at the tree and 30 ps on the global routes. On the final layout the lead is 53 to 75
-ps at SS and 35 to 49 ps at FF on average over the flip-flops that drive the macro pins,
-setup into the pins keeps 223 ps at SS, and 34 hold buffers sit on macro inputs (run
-signoff-10, ``runs/sram_lead.rst``).
+50 ps at the tree and 30 ps on the global routes. On the release 1.2 layout the lead is 53
+to 78 ps at SS and 32 to 50 ps at FF on average over the flip-flops that drive the macro
+pins, setup into the pins keeps 285 ps at SS at 800 ps, and no hold buffer sits on a macro
+input (run signoff-12, ``make sram-lead``).
 
 Scan chains
 ~~~~~~~~~~~
@@ -207,8 +218,9 @@ requirements accept, gave 28,466 standard cells (6,707 flip-flops and 579 clock 
 of them inferred by synthesis) and 4,137 um2 of cell area beside the 11,236 um2 of the
 eight macros. That is below the planned 50,000 cells, and ``LINES`` = 4 is the nearest
 allowed value, so it is kept. No logic was added to reach the planned count. The frozen
-RTL synthesises to 28,670 cells, and the routed block holds 32,263, 990 of them spare cells
-(run signoff-10).
+RTL synthesised to 28,670 cells at 889 ps (release 1.1). Since release 1.2 the flow
+synthesises it at the 1.25 GHz grade's 800 ps, which maps the arithmetic for speed: 29,232
+cells and 4,209 um2 of cell area, 58 um2 more than at 889 ps (run signoff-12).
 
 .. list-table:: Cells by unit at the first synthesis
    :header-rows: 1
@@ -251,19 +263,25 @@ RTL synthesises to 28,670 cells, and the routed block holds 32,263, 990 of them 
 The outline follows from the macro band. Four pairs of 16.72 um macros with 14.38 um
 channels and 2.16 um between pairs make the band about 200 um wide, and the core is sized
 for 53% utilization of cells and macros, which gives a core of about 200 x 147 um (aspect
-1.36 to 1.39). Clock-tree, repair and hold buffers and the spare cells bring the placed utilization to
-56.1% (run signoff-10).
+1.36 to 1.39). Since release 1.2 the core is a fixed figure, release 1.1's 200.448 x
+146.88 um, so that both grades have the same outline and pins; the netlist of 800 ps starts
+at 52.5%, within the check's 53 +- 1%.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit a44a946, whose last change masked the AXI4-Lite slave's ready
-and valid outputs with its reset. From there on, every change to ``rtl/`` needs a reason
-from a report, a review case or a failing test, named in its commit message and in a run
-record under ``runs/``. At the freeze the outline joined the specification's limits as a
-goal of at most 31,000 um2 of die area, which the die of 204.768 x 151.2 um (30,961 um2)
-meets. The outline, its aspect of 1.36 and the starting utilization of 53% stay as they
-are, and the project's utilization check holds them.
+The RTL was frozen at commit a44a946, whose last change masked the AXI4-Lite slave's ready
+and valid outputs with its reset. For release 1.2 the freeze was declared again at commit
+b4b0c13, with the RTL of a44a946 unchanged. Release 1.1's routed database failed 265
+endpoints at 800 ps (run grade-1), all of them mapped by synthesis for 889 ps; synthesis at
+800 ps left none failing at the tree stage, timed with the tree's clock arrivals, scan
+flip-flops, clock gates, OCV and uncertainty (route-14, +13.7 ps), so no report called for a
+deeper pipeline, and the pipeline table above stands for both grades. From there on, every
+change to ``rtl/`` needs a reason from a report, a review case or a failing test, named in
+its commit message and in a run record under ``runs/``. At the freeze the outline joined the
+specification's limits as a goal of at most 31,000 um2 of die area, which the die of 204.768
+x 151.2 um (30,961 um2) meets. The outline, its aspect of 1.36 and the starting utilization
+of 53% stay as they are, and the project's utilization check holds them.
 
 Budgets
 -------
@@ -274,7 +292,8 @@ Budgets
    * - Item
      - Budget
    * - Setup
-     - 889 ps at SS, 0.63 V, 100 C, 5% derate on cells and nets, 27 ps uncertainty
+     - 889 ps (1.125 GHz grade) or 800 ps (1.25 GHz grade) at SS, 0.63 V, 100 C, 5% derate
+       on cells and nets, 27 ps uncertainty; the layout is closed at 800 ps
    * - Hold
      - At FF, 8 ps uncertainty, and at least 6 ps of slack kept in the block in both modes
        for flat timing at the chip (a goal of the sign-off configuration)
@@ -290,16 +309,18 @@ Budgets
      - 445 ps outside; outputs straight from flip-flops; ``rpt_tready`` through one mux
        level to the output register's load enable
    * - AXI4-Lite
-     - 800 ps outside of 1,778 ps, inputs and outputs
+     - 800 ps outside of 1,778 ps or 1,600 ps, inputs and outputs
    * - SLVT
      - At most 32% of cells
    * - Idle power
      - Standard-cell power at most 15% of the sustained workload's, both at the typical
        corner
    * - IR drop
-     - 3% per rail with 3 mW per SRAM
+     - 3% per rail with 3 mW per SRAM, 3.34 mW at 1.25 GHz
 
 In the routed layout the idle power is mostly the clock tree ahead of the coarse gates:
-40 tree buffers still switch in idle, those between ``clk`` and the 13 coarse gates and
-those of ``axil_clk``'s tree. They take 68% of the idle standard-cell power, which is still
-5.9% of the full-load figure (run signoff-10, the project's own power comparison).
+46 tree buffers still switch in idle, those between ``clk`` and the coarse gates, now with
+the tone gate's branch across the block, and those of ``axil_clk``'s tree. They take 69% of
+the idle standard-cell power, which is 6.7% of the full-load figure at both grades (run
+signoff-12, the project's own power comparison: 0.388 against 5.757 mW at 1.125 GHz, 0.426
+against 6.394 mW at 1.25 GHz).
