@@ -318,9 +318,9 @@ Spare cells
 
 The block holds 99 groups of spare cells for a functional fix after tape-out that changes
 only metal and vias. Placement puts them in after the scan chains are stitched, on a
-13.4 um grid over the rows, and fixes them in place before legalisation. Every logic cell
+13.3 um grid over the rows, and fixes them in place before legalisation. Every logic cell
 has a group within 11.9 um of its centre. The spares take 103.9 um2, which is 2.0% of the
-5,180 um2 of standard cells in the final layout, and they are all RVT (run signoff-10).
+5,234 um2 of standard cells in the final layout, and they are all RVT (run signoff-12).
 
 .. list-table::
    :header-rows: 1
