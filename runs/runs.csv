@@ -43,3 +43,4 @@ frozen-probe,56d6a0d,signoff,,,,,,,,"the frozen check given the router's databas
 eco-drill-4,00de6c2,eco,20.2,0,10.8,0,0,,,"the drill's edit list drawn from a query on the final database of the route-15 layout: 29 of net367's 59 loads behind spare_10_buf4_0; frozen, equiv, routing, slack, electrical, drc, lvs PASS; 0 cells added or moved, 3 nets rerouted, block slack unchanged"
 eco-drill-5,eb43637,eco,14.7,0,8.5,0,0,5234,,"the query on the release 1.2 layout: 32 of net403's 64 loads behind spare_88_buf4_0; frozen, equiv, routing, slack, electrical, drc, lvs PASS at 1.125 GHz; 0 cells added or moved, 3 nets rerouted, sign-off slack unchanged (+106.7 / +9.9 ps)"
 signoff-12,b4b0c13 and 684cf02,signoff,106.7,0,9.9,0,0,5234,56,"make signoff-record on the release 1.2 layout (route-16's build inputs): SIGNOFF PASS at 1.125 GHz (setup +106.7 ps, 34.8 mW, IR 0.38%) and at 1.25 GHz (setup +17.7 ps, 38.6 mW, IR 0.42%), hold +9.9 ps at both; 32,928 placed cells, 379 mm of wire; own checks: idle/load 6.7% at both grades, 381 hold buffers (108, 99, 0, 174)"
+signoff-13,7283e3e,signoff,106.7,0,9.9,0,0,5234,56,"release 1.2: make signoff in a clean checkout, 2,458 s; SIGNOFF PASS with the release bars at 1.125 GHz and at 1.25 GHz (setup +17.7 ps), rebuilt and record (20 of 20 at each) passed; own checks of both grades pass; DEF, views, GDS, netlist and SPEF equal to signoff-12; checkout left unchanged"

@@ -1,8 +1,10 @@
 # Purslane-SNR
 
-Release 1.2 adds a 1.25 GHz speed grade: one layout, closed at 800 ps on release 1.1's
-outline and pins, is signed off at 1.125 GHz with the specification's limits and at
-1.25 GHz with the grade's limits (run signoff-12, `runs/speed_grade_1250.rst`). The RTL is
+Release 1.2 is commit 7283e3e: a clean checkout of it passes `make signoff` with the
+release bars at both speed grades, `rebuilt` and `record` included (run signoff-13,
+`runs/release-1.2.rst`). It adds a 1.25 GHz speed grade: one layout, closed at 800 ps on
+release 1.1's outline and pins, is signed off at 1.125 GHz with the specification's limits
+and at 1.25 GHz with the grade's limits (`runs/speed_grade_1250.rst`). The RTL is
 that of 1.1 and 1.0 (frozen at a44a946); synthesis now maps it for 800 ps, the tone gate
 stands by the west pins, and hold is repaired first on the global routes, which takes the
 hold buffers from 561 to 381. The abstract is byte-equal to release 1.1's, so the block
@@ -26,7 +28,9 @@ All figures are from run signoff-12, `make signoff-record` on the release 1.2 la
 (commit b4b0c13 for the 1.125 GHz grade and 684cf02 for the 1.25 GHz grade, whose design
 file gives the bench that grade's periods; the layout is the same), and from
 `make own-checks` on the same layout. Each grade ended in SIGNOFF PASS, and every one of
-the project's own checks passed. The design is signed off at both grades.
+the project's own checks passed. Run signoff-13, `make signoff` in a clean checkout of
+7283e3e, gave the same figures and the same layout, with the release bars and the record
+compared (`runs/signoff-13_excerpt.txt`). The design is signed off at both grades.
 
 | Target | Limit, 1.125 GHz / 1.25 GHz | Measured at 1.125 GHz | Measured at 1.25 GHz |
 |---|---|---|---|
