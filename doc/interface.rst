@@ -25,7 +25,7 @@ two with rising edges aligned, so the two clocks form one timing domain.
    * - ``clk``
      - in
      - 1
-     - Compute clock, 1.125 GHz
+     - Compute clock, 1.125 GHz or 1.25 GHz by speed grade
    * - ``rst_n``
      - in
      - 1
