@@ -103,5 +103,10 @@ write_def $out/purslane_snr.def
 write_verilog $out/purslane_snr.v
 
 # TIMING AFTER
+# The constraints are read again on the extracted wires, as in the final stage, so that the
+# port budgets count from the same register and the two stages' reports compare.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 write_reports $out/reports

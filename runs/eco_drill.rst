@@ -242,3 +242,10 @@ layout, and the frozen check found no change in logic, base layers, pins or outl
 drill was signed off at 1.125 GHz only; its slack at 800 ps and the slack at the moved pins
 were not read on this run. Gatesim, rtl, structure, crossings, placement, power, IR drop,
 clocks and the project's own checks were not run on it.
+
+The stage's own report after the edits read +8.5 ps of hold against the final stage's
++10.1 ps, with no timing change from the edits: it read the constraints before any wire was
+loaded, so its port budgets counted from another register than the final stage's. The stage
+now reads them again on the extracted wires, as the final stage does, and the same drill's
+report reads +14.7 ps of setup and +10.1 ps of hold, equal to the final stage's. The drill's
+DEF is written before that step and did not change.
