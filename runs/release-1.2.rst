@@ -202,6 +202,13 @@ have these SHA-256 sums as ``make views`` writes them:
 The same sums came from signoff-12 and signoff-13, built apart. The SPEF files name the tool
 that wrote them in their header, so their sums change with its version.
 
+Earlier releases
+----------------
+
+A fresh clone checked out at release 1.1's commit 3aaa2ef, with an empty ``build/``, built
+to GDS again with ``make gds`` in 60 s, and its GDS was byte-equal to release 1.1's
+(d2e0f67e...). Its whole sign-off was not run again here. Release 1.0 was not rebuilt.
+
 Not checked, or resting on estimates
 ------------------------------------
 
