@@ -319,8 +319,9 @@ Budgets
      - 3% per rail with 3 mW per SRAM, 3.34 mW at 1.25 GHz
 
 In the routed layout the idle power is mostly the clock tree ahead of the coarse gates:
-46 tree buffers still switch in idle, those between ``clk`` and the coarse gates, now with
-the tone gate's branch across the block, and those of ``axil_clk``'s tree. They take 69% of
+46 tree buffers still switch in idle (40 in release 1.1), those between ``clk`` and the
+coarse gates and those of ``axil_clk``'s tree. The tone gate now takes its clock six buffers
+down the free tree, which is the likely source of the six more; that was not traced. They take 69% of
 the idle standard-cell power, which is 6.7% of the full-load figure at both grades (run
 signoff-12, the project's own power comparison: 0.388 against 5.757 mW at 1.125 GHz, 0.426
 against 6.394 mW at 1.25 GHz).

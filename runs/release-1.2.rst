@@ -180,8 +180,9 @@ Setup at 1.25 GHz is set by the log unit's output into the formatter (+17.7 ps, 
 ``u_report_engine.u_log2.out_log[4]`` to ``u_report_engine.u_formatter.scale_low[23]``);
 at TT and FF the ``rpt_tready`` port path to the FIFO's read pointer has the least slack.
 Leakage grew by 60%, since the mapping for 800 ps uses twice the SLVT cells, and the idle
-share rose from 5.9% to 6.7%, mostly through the tone gate's ungated branch across the
-block (46 tree buffers switch in idle, 40 in release 1.1).
+share rose from 5.9% to 6.7%. 46 tree buffers switch in idle against 40 in release 1.1; the
+tone gate now takes its clock six buffers down the free tree (``clkbuf_0_clk`` to
+``clkbuf_leaf_4_clk``), the likely source of the six more, which was not traced further.
 
 Views
 -----
