@@ -1,6 +1,6 @@
 // Per-tone SNR, quiet-line noise and channel accumulator of up to four G.fast lines.
 module purslane_snr #(
-  parameter int LINES = 4
+  parameter int LINES = `ifdef PURSLANE_SNR_LINES `PURSLANE_SNR_LINES `else 4 `endif
 ) (
   input  logic        clk,
   input  logic        rst_n,
