@@ -27,7 +27,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* DFFL* DFFASR* DH
               ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # DESIGN
-read_rtl -top $top {*}$rtl_files
+# The design file's RTL defines come as NAME=VALUE words in SYNTH_DEFINES; the four-line block has none.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $top {*}$defines {*}$rtl_files
 
 # Units stay as modules in the netlist, so that cells can be counted by unit, while logic
 # is still optimised across their borders. The reset synchronisers are built where they stand,
