@@ -168,6 +168,42 @@ The power grid has M1 and M2 rails, M5 straps over logic and macros (reaching th
 M4 rails), M6 and M7, and M8 and M9 for power only; the block's supply pins are its M9
 straps. Signals stay on M1 to M7.
 
+Two-line derivative
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's floorplan follows the four-line block's with two bank pairs, and was fixed
+before its first placement from its trial synthesis (run l2-synth-1: 3,331 um2 of cells and
+5,618 um2 of macros).
+
+- Band: the four macros stand along the north edge as in the four-line block, two pairs facing
+  across their channels (bank A mirrored, bank B as drawn), each line's bank controller in its
+  channel, the pairs back to back, line 0 west of line 1. With 14.38 um channels and 2.29 um
+  between the pairs the band is 97.9 um wide, centred on the core.
+- Outline: the core is 150.336 x 112.32 um (16,886 um2), which puts the synthesised cells and
+  macros at 53.0%, with an aspect of 1.34. The height is 52 rows of 2.16 um: the band's 84 um
+  leaves 28 um below it for the merge and bank interface, the clock gates by the ``clk`` pin
+  and the south pins' logic. The width leaves 26 um of core beside the band on each side: the
+  tone input, input stage and group accumulator lie in the west column by the tone pins, and the
+  report engine, which is 58% of the cell area, fills the east column by the report and
+  AXI4-Lite pins and the east half of the strip below the band. A square core of the same area
+  (130 x 130 um) would leave 16 um beside the band, too narrow for the report engine by its
+  pins, and spread the logic under the band away from both pin columns. The core is a fixed
+  figure of the level (``CORE_purslane_snr_l2`` in the Makefile), so it does not drift with the
+  netlist, and the die adds 2.16 um round it for the pins.
+- Pins, as in the plan's table of ports by edge: the tone bus at mid-height of the west edge;
+  the report stream and the whole AXI4-Lite interface, ``axil_clk`` and ``axil_rst_n`` included,
+  on the east edge; ``clk``, ``rst_n``, ``scan_en``, ``scan_mode`` and the scan ports on the south
+  edge about its middle. Below the band there is no room for the east column of 132 pins, so it
+  stands at mid-height beside the band, next to the report engine. The floorplan check holds
+  every pin to its side by that table (not by the flow's own settings) and fails on a layout
+  with ``axil_clk`` moved to the south edge (``make check-faults``, fault ``axil-clk``).
+- Clock gates: as in the four-line block, the coarse gates stand by their clock's pin and the
+  tone gate by ``tone_valid``; the SRAM gate copies climb the free tree as far as the lead at
+  FF needs.
+- Power grid: the four-line block's (``flow/pdn.tcl``), which finds macros and rows by query.
+- Spare cells: the same groups on a grid that the flow derives from the core, about 2% of the
+  cell area, a group within about 20 um of every logic cell.
+
 Clock structure
 ~~~~~~~~~~~~~~~
 
@@ -260,6 +296,71 @@ cells and 4,209 um2 of cell area, 58 um2 more than at 889 ps (run signoff-12).
      - 246
      - 81
 
+Two-line derivative
+~~~~~~~~~~~~~~~~~~~
+
+The derivative ``purslane_snr_l2`` is the same RTL with ``LINES`` = 2, chosen by the define
+``PURSLANE_SNR_LINES=2`` in its design file, ``design_l2.json``, for a distribution point with
+fewer lines per instance. Its trial synthesis at 889 ps (run l2-synth-1, commit fdebecd, the
+RTL of commit 89ce226) gave 22,739 standard cells, 5,312 flip-flops, 493 clock gates and
+3,331 um2 of cell area beside the 5,618 um2 of four macros: 9% under the estimate of about
+25,000 cells and far under the ceiling of 50,000. The units shared by all lines keep their size
+(the report engine, input stage, accumulator, merge, report read port, symbol tracker and
+AXI4-Lite slave), while the bank pairs, the line controls and the line registers halve.
+
+.. list-table:: Cells by unit at the derivative's trial synthesis (run l2-synth-1)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Area um2
+   * - Report engine (divider 4,827, channel power 2,812, log2 1,335, FIFO 1,019,
+       formatter 1,002, control, sequencer, stream and assembly 1,723)
+     - 12,718
+     - 2,894
+     - 1,915
+   * - Bank pairs (two)
+     - 2,667
+     - 834
+     - 392
+   * - Merge and write-back
+     - 1,490
+     - 344
+     - 221
+   * - Input stage
+     - 1,347
+     - 162
+     - 177
+   * - Line control (two)
+     - 1,268
+     - 254
+     - 166
+   * - Group accumulator
+     - 1,042
+     - 304
+     - 156
+   * - Configuration registers and AXI4-Lite slave
+     - 931
+     - 204
+     - 125
+   * - Report read port
+     - 586
+     - 141
+     - 89
+   * - Symbol tracker
+     - 409
+     - 90
+     - 53
+   * - Tone input
+     - 246
+     - 81
+     - 35
+   * - Reset synchronisers, pipeline gate and top
+     - 35
+     - 4
+     - 4
+
 The outline follows from the macro band. Four pairs of 16.72 um macros with 14.38 um
 channels and 2.16 um between pairs make the band about 200 um wide, and the core is sized
 for 53% utilization of cells and macros, which gives a core of about 200 x 147 um (aspect
@@ -278,7 +379,11 @@ endpoints at 800 ps (run grade-1), all of them mapped by synthesis for 889 ps; s
 flip-flops, clock gates, OCV and uncertainty (route-14, +13.7 ps), so no report called for a
 deeper pipeline, and the pipeline table above stands for both grades. From there on, every
 change to ``rtl/`` needs a reason from a report, a review case or a failing test, named in
-its commit message and in a run record under ``runs/``. At the freeze the outline joined the
+its commit message and in a run record under ``runs/``. One such change was made for release
+1.3: commit 89ce226 changed the one line of ``rtl/purslane_snr.sv`` that sets ``LINES``, so
+that it takes the define ``PURSLANE_SNR_LINES`` when the design file gives one, for the two-line
+derivative ``purslane_snr_l2``. Without the define the value stays 4, and the four-line block's
+synthesised netlist is byte-equal to release 1.2's. At the freeze the outline joined the
 specification's limits as a goal of at most 31,000 um2 of die area, which the die of 204.768
 x 151.2 um (30,961 um2) meets. The outline, its aspect of 1.36 and the starting utilization
 of 53% stay as they are, and the project's utilization check holds them.
