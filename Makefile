@@ -4,44 +4,84 @@ include mk/bench.mk
 .DEFAULT_GOAL := all
 
 TOP := purslane_snr
-CONFIG := signoff/purslane_snr.toml
 PYTHON := python3
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-SYNTH := build/synth/$(TOP).v
-FLOORPLAN := build/floorplan/floorplan.odb
-PLACED := build/place/place.def
-PLACED_NETLIST := build/place/$(TOP).v
-PICTURE := build/place/$(TOP).png
-CTS := build/cts/cts.odb
-ROUTED := build/route/route.odb
-ECO := build/eco/eco.odb
-FINAL := build/final/$(TOP).def
-FINAL_DB := build/final/$(TOP).odb
-GDS := build/final/$(TOP).gds
-LAYOUT_PICTURE := doc/layout.png
+# LEVELS
+# Two levels are built from the same RTL: the four-line block, purslane_snr, and the two-line
+# derivative, purslane_snr_l2, whose design file sets the define PURSLANE_SNR_LINES=2. Each has its
+# design file, build folder, layout constraints, core and speed grades. LEVEL picks the one that a
+# target builds or checks; the four-line block is the default, and its products keep the paths
+# of its releases.
+LEVEL ?= purslane_snr
+LEVELS := purslane_snr purslane_snr_l2
 
-# The layout is closed at the faster grade's period, and signed off at both grades.
-LAYOUT_SDC := constraints/func_1250.sdc
+DESIGN_purslane_snr := design.json
+DESIGN_purslane_snr_l2 := design_l2.json
+B_purslane_snr := build
+B_purslane_snr_l2 := build/l2
+# The four-line layout is closed at the faster grade's period and signed off at both grades; the
+# derivative is closed and signed off at 1.125 GHz.
+LAYOUT_SDC_purslane_snr := constraints/func_1250.sdc
+LAYOUT_SDC_purslane_snr_l2 := constraints/func.sdc
+GRADES_purslane_snr := 1125 1250
+GRADES_purslane_snr_l2 := l2
+# Core width and height in um, fixed figures chosen for 53% starting utilisation (doc/plan.rst,
+# Floorplan): release 1.1's core for the four-line block, the derivative's own.
+CORE_purslane_snr := 200.448 146.88
+CORE_purslane_snr_l2 := 150.336 112.32
+# The floorplan check's lines (two macros each) and range of aspect, from the plan.
+FLOORPLAN_LEVEL_purslane_snr := --lines 4 --aspect 1.2 1.4
+FLOORPLAN_LEVEL_purslane_snr_l2 := --lines 2 --aspect 1.0 1.4
+LAYOUT_PICTURE_purslane_snr := doc/layout.png
+LAYOUT_PICTURE_purslane_snr_l2 := doc/layout_l2.png
+# The layout that views/ keeps the abstract, timing models and constraints of.
+KEPT_purslane_snr := views
+KEPT_purslane_snr_l2 := views/l2
+
+DESIGN := $(DESIGN_$(LEVEL))
+B := $(B_$(LEVEL))
+LAYOUT_SDC := $(LAYOUT_SDC_$(LEVEL))
+GRADES := $(GRADES_$(LEVEL))
+CORE := $(CORE_$(LEVEL))
+KEPT := $(KEPT_$(LEVEL))
+FLOORPLAN_LEVEL := $(FLOORPLAN_LEVEL_$(LEVEL))
+ifeq ($(DESIGN),)
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines", [])))')
+
+SYNTH := $(B)/synth/$(TOP).v
+FLOORPLAN := $(B)/floorplan/floorplan.odb
+PLACED := $(B)/place/place.def
+PLACED_NETLIST := $(B)/place/$(TOP).v
+PICTURE := $(B)/place/$(TOP).png
+CTS := $(B)/cts/cts.odb
+ROUTED := $(B)/route/route.odb
+ECO := $(B)/eco/eco.odb
+FINAL := $(B)/final/$(TOP).def
+FINAL_DB := $(B)/final/$(TOP).odb
+GDS := $(B)/final/$(TOP).gds
+LAYOUT_PICTURE := $(LAYOUT_PICTURE_$(LEVEL))
 
 .PHONY: all synth floorplan place picture cts route eco final gds layout-picture checks equivalence early signoff-bench \
-    signoff signoff-record own-checks grade-checks signoff-timing clock-report hold-buffers sram-lead paths test ci \
+    signoff signoff-level signoff-record signoff-record-level ci-level own-checks grade-checks signoff-timing clock-report hold-buffers sram-lead paths test ci \
     check-faults tools clean
 .DELETE_ON_ERROR:
 
 all: synth floorplan place
 
 # SYNTHESIS
-synth: $(SYNTH) build/synth/cells_by_unit.txt
+synth: $(SYNTH) $(B)/synth/cells_by_unit.txt
 
-$(SYNTH): tools/synth.tcl tools/tools.mk $(LAYOUT_SDC) design.json $(RTL)
-	rm -rf build/synth
-	mkdir -p build/synth
-	$(SYNTH_RUN) build/synth $(LAYOUT_SDC) $(TOP) $(RTL) > build/synth/log.txt 2>&1 \
-	    || { tail -20 build/synth/log.txt; exit 1; }
-	tail -n 8 build/synth/results.txt
+$(SYNTH): tools/synth.tcl tools/tools.mk $(LAYOUT_SDC) $(DESIGN) $(RTL)
+	rm -rf $(B)/synth
+	mkdir -p $(B)/synth
+	SYNTH_DEFINES="$(DEFINES)" $(SYNTH_RUN) $(B)/synth $(LAYOUT_SDC) $(TOP) $(RTL) > $(B)/synth/log.txt 2>&1 \
+	    || { tail -20 $(B)/synth/log.txt; exit 1; }
+	tail -n 8 $(B)/synth/results.txt
 
-build/synth/cells_by_unit.txt: $(SYNTH) scripts/cell_count.py scripts/layout.py
+$(B)/synth/cells_by_unit.txt: $(SYNTH) scripts/cell_count.py scripts/layout.py
 	$(PYTHON) scripts/cell_count.py --depth 2 $(SYNTH) > $@
 	cat $@
 
@@ -49,31 +89,31 @@ build/synth/cells_by_unit.txt: $(SYNTH) scripts/cell_count.py scripts/layout.py
 floorplan: $(FLOORPLAN)
 
 $(FLOORPLAN): $(SYNTH) $(LAYOUT_SDC) flow/read.tcl flow/scan_controls.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-	mkdir -p build/floorplan
-	FLOW_NETLIST=$(SYNTH) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=build/floorplan \
-	    $(LAYOUT_RUN) flow/floorplan.tcl > build/floorplan/log.txt 2>&1 \
-	    || { tail -20 build/floorplan/log.txt; rm -f $@; exit 1; }
-	! grep -E '$(LAYOUT_UNMATCHED)' build/floorplan/log.txt || { rm -f $@; exit 1; }
-	grep -E '^(core|scan)' build/floorplan/log.txt
+	mkdir -p $(B)/floorplan
+	FLOW_NETLIST=$(SYNTH) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=$(B)/floorplan FLOW_CORE="$(CORE)" \
+	    $(LAYOUT_RUN) flow/floorplan.tcl > $(B)/floorplan/log.txt 2>&1 \
+	    || { tail -20 $(B)/floorplan/log.txt; rm -f $@; exit 1; }
+	! grep -E '$(LAYOUT_UNMATCHED)' $(B)/floorplan/log.txt || { rm -f $@; exit 1; }
+	grep -E '^(core|scan)' $(B)/floorplan/log.txt
 
 # PLACEMENT AND SCAN CHAINS
 place: $(PLACED) $(PICTURE)
 
 $(PLACED): $(FLOORPLAN) $(LAYOUT_SDC) flow/read.tcl flow/scan_controls.tcl flow/place.tcl flow/scan_stitch.tcl \
     flow/spare_cells.tcl flow/spare_report.tcl
-	mkdir -p build/place
-	FLOW_DB=$(FLOORPLAN) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=build/place \
-	    $(LAYOUT_RUN) flow/place.tcl > build/place/log.txt 2>&1 \
-	    || { tail -20 build/place/log.txt; rm -f $@; exit 1; }
-	! grep -E '$(LAYOUT_UNMATCHED)' build/place/log.txt || { rm -f $@; exit 1; }
-	grep -E '^(scan|spare)' build/place/log.txt
-	cat build/place/reports/slack.txt
+	mkdir -p $(B)/place
+	FLOW_DB=$(FLOORPLAN) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=$(B)/place \
+	    $(LAYOUT_RUN) flow/place.tcl > $(B)/place/log.txt 2>&1 \
+	    || { tail -20 $(B)/place/log.txt; rm -f $@; exit 1; }
+	! grep -E '$(LAYOUT_UNMATCHED)' $(B)/place/log.txt || { rm -f $@; exit 1; }
+	grep -E '^(scan|spare)' $(B)/place/log.txt
+	cat $(B)/place/reports/slack.txt
 
 picture: $(PICTURE)
 
 $(PICTURE): $(PLACED) flow/picture.tcl
-	PICTURE_DEF=$(PLACED) PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > build/place/picture.log 2>&1 \
-	    || { tail -20 build/place/picture.log; exit 1; }
+	PICTURE_DEF=$(PLACED) PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(B)/place/picture.log 2>&1 \
+	    || { tail -20 $(B)/place/picture.log; exit 1; }
 	test -s $@
 
 # CLOCK TREES AND REPAIR AT BOTH CORNERS
@@ -81,72 +121,72 @@ $(PICTURE): $(PLACED) flow/picture.tcl
 LAYOUT_COMMON := $(LAYOUT_SDC) flow/read_corners.tcl flow/scan_controls.tcl flow/clock_arrival.tcl flow/reports.tcl flow/path_report.tcl
 
 define layout_stage
-	mkdir -p build/$(1)
-	FLOW_DB=$(2) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=build/$(1) \
-	    $(LAYOUT_RUN) flow/$(3).tcl > build/$(1)/log.txt 2>&1 \
-	    || { tail -20 build/$(1)/log.txt; rm -f $@; exit 1; }
-	! grep -E '$(LAYOUT_UNMATCHED)' build/$(1)/log.txt || { rm -f $@; exit 1; }
+	mkdir -p $(B)/$(1)
+	FLOW_DB=$(2) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=$(B)/$(1) \
+	    $(LAYOUT_RUN) flow/$(3).tcl > $(B)/$(1)/log.txt 2>&1 \
+	    || { tail -20 $(B)/$(1)/log.txt; rm -f $@; exit 1; }
+	! grep -E '$(LAYOUT_UNMATCHED)' $(B)/$(1)/log.txt || { rm -f $@; exit 1; }
 endef
 
 cts: $(CTS)
 
 # The tree and the functional repair come first, then hold in scan shift under its own constraints.
 $(CTS): $(PLACED) $(LAYOUT_COMMON) constraints/shift.sdc flow/cts.tcl flow/shift_hold.tcl
-	$(call layout_stage,cts,build/place/place.odb,cts)
-	grep -E '^(clock balance|sram clock: .* ahead)' build/cts/log.txt
-	cat build/cts/reports/slack.txt
-	FLOW_DB=build/cts/tree.odb FLOW_SDC=constraints/shift.sdc FLOW_OUT=build/cts \
-	    $(LAYOUT_RUN) flow/shift_hold.tcl > build/cts/shift_log.txt 2>&1 \
-	    || { tail -20 build/cts/shift_log.txt; rm -f $@; exit 1; }
-	! grep -E '$(LAYOUT_UNMATCHED)' build/cts/shift_log.txt || { rm -f $@; exit 1; }
-	cat build/cts/reports/shift/slack.txt
+	$(call layout_stage,cts,$(B)/place/place.odb,cts)
+	grep -E '^(clock balance|sram clock: .* ahead)' $(B)/cts/log.txt
+	cat $(B)/cts/reports/slack.txt
+	FLOW_DB=$(B)/cts/tree.odb FLOW_SDC=constraints/shift.sdc FLOW_OUT=$(B)/cts \
+	    $(LAYOUT_RUN) flow/shift_hold.tcl > $(B)/cts/shift_log.txt 2>&1 \
+	    || { tail -20 $(B)/cts/shift_log.txt; rm -f $@; exit 1; }
+	! grep -E '$(LAYOUT_UNMATCHED)' $(B)/cts/shift_log.txt || { rm -f $@; exit 1; }
+	cat $(B)/cts/reports/shift/slack.txt
 
 # GLOBAL AND DETAILED ROUTE
 route: $(ROUTED)
 
 $(ROUTED): $(CTS) $(LAYOUT_COMMON) flow/route.tcl
 	$(call layout_stage,route,$(CTS),route)
-	grep -E '^Total wire length =|GRT-9010' build/route/log.txt
-	cat build/route/reports/slack.txt
+	grep -E '^Total wire length =|GRT-9010' $(B)/route/log.txt
+	cat $(B)/route/reports/slack.txt
 
 # ECO ROUND ON THE ROUTED DATABASE
 eco: $(ECO)
 
 $(ECO): $(ROUTED) $(LAYOUT_COMMON) flow/eco.tcl
 	$(call layout_stage,eco,$(ROUTED),eco)
-	cat build/eco/reports/slack.txt
+	cat $(B)/eco/reports/slack.txt
 
 # FILLERS, FINAL DEF AND GDS
 final: $(FINAL)
 
 $(FINAL): $(ECO) $(LAYOUT_COMMON) flow/finish.tcl flow/spare_report.tcl
 	$(call layout_stage,final,$(ECO),finish)
-	grep -E '^spare' build/final/log.txt
-	cat build/final/reports/slack.txt
+	grep -E '^spare' $(B)/final/log.txt
+	cat $(B)/final/reports/slack.txt
 
 gds: $(GDS)
 
 $(GDS): $(FINAL) tools/stream_gds.tcl tools/tools.mk
-	GDS_DB=$(FINAL_DB) GDS_OUT=$@ $(GDS_RUN) > build/final/gds.log 2>&1 \
-	    || { tail -20 build/final/gds.log; rm -f $@; exit 1; }
+	GDS_DB=$(FINAL_DB) GDS_OUT=$@ $(GDS_RUN) > $(B)/final/gds.log 2>&1 \
+	    || { tail -20 $(B)/final/gds.log; rm -f $@; exit 1; }
 	test -s $@
 
 # The committed picture of the final layout, drawn without a display and made small.
 layout-picture: $(LAYOUT_PICTURE)
 
 $(LAYOUT_PICTURE): $(FINAL) flow/picture.tcl
-	PICTURE_DEF=$(FINAL) PICTURE_PNG=build/final/$(TOP).png $(PICTURE_RUN) flow/picture.tcl > build/final/picture.log 2>&1 \
-	    || { tail -20 build/final/picture.log; exit 1; }
-	convert build/final/$(TOP).png -resize 640x -colors 64 -strip -define png:exclude-chunks=date,time $@
+	PICTURE_DEF=$(FINAL) PICTURE_PNG=$(B)/final/$(TOP).png $(PICTURE_RUN) flow/picture.tcl > $(B)/final/picture.log 2>&1 \
+	    || { tail -20 $(B)/final/picture.log; exit 1; }
+	convert $(B)/final/$(TOP).png -resize 640x -colors 64 -strip -define png:exclude-chunks=date,time $@
 
 # OWN CHECKS
 checks: $(PLACED)
 	$(PYTHON) scripts/check_utilisation.py $(PLACED) --synth $(SYNTH)
 	$(PYTHON) scripts/check_slvt.py $(PLACED)
-	$(PYTHON) scripts/check_floorplan.py $(PLACED) --synth $(SYNTH) --flow flow
+	$(PYTHON) scripts/check_floorplan.py $(PLACED) --synth $(SYNTH) --flow flow $(FLOORPLAN_LEVEL)
 
 # Each check is run once on a doctored copy of the layout or the flow, and must fail there.
-FAULTS := build/flow/faults
+FAULTS := $(B)/flow/faults
 check-faults: $(PLACED)
 	rm -rf $(FAULTS)
 	mkdir -p $(FAULTS)
@@ -154,87 +194,109 @@ check-faults: $(PLACED)
 	! $(PYTHON) scripts/check_utilisation.py $(FAULTS)/crowded.def --synth $(SYNTH)
 	$(PYTHON) scripts/doctor.py slvt $(PLACED) $(FAULTS)/slvt.def
 	! $(PYTHON) scripts/check_slvt.py $(FAULTS)/slvt.def
-	for fault in orientation pin keep-out chain spare gate; do \
+	for fault in orientation pin axil-clk keep-out chain spare gate; do \
 	    $(PYTHON) scripts/doctor.py $$fault $(PLACED) $(FAULTS)/$$fault.def || exit 1; \
-	    ! $(PYTHON) scripts/check_floorplan.py $(FAULTS)/$$fault.def --synth $(SYNTH) --flow flow || exit 1; \
+	    ! $(PYTHON) scripts/check_floorplan.py $(FAULTS)/$$fault.def --synth $(SYNTH) --flow flow $(FLOORPLAN_LEVEL) || exit 1; \
 	done
 	mkdir -p $(FAULTS)/flow
 	sed 's/-signal M2-M7/-signal M2-M9/' flow/floorplan.tcl > $(FAULTS)/flow/floorplan.tcl
-	! $(PYTHON) scripts/check_floorplan.py $(PLACED) --synth $(SYNTH) --flow $(FAULTS)/flow
+	! $(PYTHON) scripts/check_floorplan.py $(PLACED) --synth $(SYNTH) --flow $(FAULTS)/flow $(FLOORPLAN_LEVEL)
 	@echo "check-faults: every check failed on its doctored input"
 
 # EQUIVALENCE
 # The placed, scan-stitched netlist against the RTL, run in the folder's real path.
-EQ := build/equivalence
+EQ := $(B)/equivalence
 equivalence: $(EQ)/report.json
 
 $(EQ)/report.json: $(PLACED) $(SYNTH) scripts/drop_ports.py tools/tools.mk $(RTL)
 	rm -rf $(EQ)
 	mkdir -p $(EQ)/in
-	$(REFERENCE_RUN) -o $(EQ)/in/reference.v $(RTL) > $(EQ)/reference.log 2>&1 \
+	$(REFERENCE_RUN) $(addprefix -D ,$(DEFINES)) -o $(EQ)/in/reference.v $(RTL) > $(EQ)/reference.log 2>&1 \
 	    || { tail -20 $(EQ)/reference.log; exit 1; }
-	cp -r build/synth/hints $(EQ)/in/hints
+	cp -r $(B)/synth/hints $(EQ)/in/hints
 	$(PYTHON) scripts/drop_ports.py $(PLACED_NETLIST) $(EQ)/in/netlist.v scan_out
 	cd $$(realpath $(EQ)) && $(EQUIV_RUN) > run.log 2>&1 \
 	    || { tail -5 run.log; rm -f report.json; exit 1; }
 	tail -n 1 $(EQ)/run.log
 
 # SIGN-OFF
-# One layout, signed off at both speed grades, each with its configuration, its functional
-# constraints and the period at which the bench gives the power runs their activity.
-GRADES := 1125 1250
-GRADE ?= 1250
+# The four-line layout is signed off at both speed grades and the derivative at 1.125 GHz, each
+# grade with its configuration, its functional constraints and the period at which the bench
+# gives the power runs their activity.
+GRADE ?= $(lastword $(GRADES))
 CONFIG_1125 := signoff/purslane_snr.toml
 CONFIG_1250 := signoff/purslane_snr_1250.toml
+CONFIG_l2 := signoff/purslane_snr_l2.toml
 SDC_1125 := constraints/func.sdc
 SDC_1250 := constraints/func_1250.sdc
+SDC_l2 := constraints/func.sdc
 PERIOD_1125 := 0.889
 PERIOD_1250 := 0.8
+PERIOD_l2 := 0.889
 SIGNOFF_OUT_1125 := build/signoff_full
 SIGNOFF_OUT_1250 := build/signoff_full_1250
-GRADE_OUT := build/final/grade_$(GRADE)
+SIGNOFF_OUT_l2 := build/l2/signoff_full
+GRADE_OUT := $(B)/final/grade_$(GRADE)
+CONFIG := $(CONFIG_$(firstword $(GRADES)))
+# The run_bench.sh and power_compare.py option that names a design file other than design.json.
+DESIGN_OPTION := $(if $(filter-out design.json,$(DESIGN)),--design $(DESIGN))
+# The abstract of the release that the four-line block must drop in for; the derivative has none.
+DROPIN_purslane_snr := views/release-1.1/purslane_snr.lef
+DROPIN := $(DROPIN_$(LEVEL))
 
 early: $(PLACED)
-	$(foreach grade,$(GRADES),signoff run $(CONFIG_$(grade)) --early $(PLACED) --out build/signoff_early_$(grade) &&) true
+	$(foreach grade,$(GRADES),signoff run $(CONFIG_$(grade)) --early $(PLACED) --out $(B)/signoff_early_$(grade) &&) true
 
 # CI's part of the sign-off: the bench with its coverage and mutants, which no grade changes.
 signoff-bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(B)/signoff_ci
 
 # Timing and limits alone, between layouts.
 signoff-timing: $(GDS)
-	signoff run $(CONFIG_$(GRADE)) --only slack,electrical --out build/signoff_timing_$(GRADE)
+	signoff run $(CONFIG_$(GRADE)) --only slack,electrical --out $(B)/signoff_timing_$(GRADE)
 
-# The whole sign-off of the final layout at each grade, its main figures compared with
-# runs/signoff.csv, then the project's own checks. Every check runs, and the target fails if any
-# of them failed. The release bars apply unless SIGNOFF_BARS is set empty, as it must be while
-# items are open.
+# The whole sign-off of every level: for each, the final layout at each of its grades, its main
+# figures compared with runs/signoff.csv, then the project's own checks. Every check runs, and
+# the target fails if any of them failed. The release bars apply unless SIGNOFF_BARS is set
+# empty, as it must be while items are open.
 SIGNOFF_BARS ?= --release
 
-signoff: $(GDS) $(LAYOUT_PICTURE) views
+signoff:
+	status=0; \
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) signoff-level || status=1;) \
+	exit $$status
+
+signoff-level: $(GDS) $(LAYOUT_PICTURE) views
 	status=0; \
 	$(foreach grade,$(GRADES),signoff run $(CONFIG_$(grade)) --out $(SIGNOFF_OUT_$(grade)) $(SIGNOFF_BARS) || status=1;) \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) own-checks || status=1; \
 	exit $$status
 
 # The same sign-off, with its main figures written to runs/signoff.csv for the next comparison.
-signoff-record: $(GDS) $(LAYOUT_PICTURE) views
+signoff-record:
+	status=0; \
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) signoff-record-level || status=1;) \
+	exit $$status
+
+signoff-record-level: $(GDS) $(LAYOUT_PICTURE) views
 	status=0; \
 	$(foreach grade,$(GRADES),signoff run $(CONFIG_$(grade)) --out $(SIGNOFF_OUT_$(grade)) --record || status=1;) \
 	exit $$status
 
 # The project's own checks of the final layout: first those that no grade changes, then those of
 # each grade. The utilisation is read before the fillers, which it would count as cells. The
-# scan flush shifts through every chain of the routed netlist, and the four-state runs of the
-# bench show that no control output is unknown after reset.
+# four-line block's abstract must drop in for release 1.1's. The scan flush shifts through every
+# chain of the routed netlist, and the four-state runs of the bench on the level's own cases show
+# that no control output is unknown after reset.
 own-checks:
 	status=0; \
-	$(PYTHON) scripts/check_utilisation.py build/eco/eco.def --synth $(SYNTH) || status=1; \
-	$(PYTHON) scripts/check_dropin.py build/views/$(TOP).lef --release views/release-1.1/$(TOP).lef || status=1; \
-	$(PYTHON) scripts/scan_flush.py run build/final/$(TOP).v --chains build/place/scan_chains.txt \
-	    --work build/scan/final || status=1; \
-	scripts/run_bench.sh --four-state || status=1; \
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory grade-checks GRADE=$(grade) || status=1;) \
+	echo "level $(LEVEL): $(DESIGN), $(B)"; \
+	$(PYTHON) scripts/check_utilisation.py $(B)/eco/eco.def --synth $(SYNTH) || status=1; \
+	$(if $(DROPIN),$(PYTHON) scripts/check_dropin.py $(B)/views/$(TOP).lef --release $(DROPIN) || status=1;,echo "drop-in: $(LEVEL) has no earlier release";) \
+	$(PYTHON) scripts/scan_flush.py run $(B)/final/$(TOP).v --chains $(B)/place/scan_chains.txt \
+	    --work $(B)/scan/final || status=1; \
+	scripts/run_bench.sh --four-state $(DESIGN_OPTION) || status=1; \
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory LEVEL=$(LEVEL) grade-checks GRADE=$(grade) || status=1;) \
 	exit $$status
 
 # The checks of one grade: the clock trees, the SLVT share, idle against full-load power at the
@@ -246,9 +308,9 @@ grade-checks:
 	echo "grade $(GRADE): $(CONFIG_$(GRADE)), $(SDC_$(GRADE)), clk period $(PERIOD_$(GRADE)) ns"; \
 	{ $(CLOCK_REPORT_RUN) && cat $(GRADE_OUT)/clock_report.txt; } || status=1; \
 	$(PYTHON) scripts/check_slvt.py $(FINAL) || status=1; \
-	$(PYTHON) scripts/power_compare.py --netlist build/final/$(TOP).v --def $(FINAL) \
+	$(PYTHON) scripts/power_compare.py $(DESIGN_OPTION) --netlist $(B)/final/$(TOP).v --def $(FINAL) \
 	    --spef $(SIGNOFF_OUT_$(GRADE))/parasitics/TT.spef --sdc $(SDC_$(GRADE)) --period-ns $(PERIOD_$(GRADE)) \
-	    --work build/power/final_$(GRADE) || status=1; \
+	    --work $(B)/power/final_$(GRADE) || status=1; \
 	{ $(HOLD_BUFFERS_RUN) && cat $(GRADE_OUT)/hold_buffers.txt; } || status=1; \
 	{ $(SRAM_LEAD_RUN) && head -n 9 $(GRADE_OUT)/sram_lead.txt; } || status=1; \
 	exit $$status
@@ -308,12 +370,17 @@ tools:
 	    command -v $$tool > /dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
 	done
 
-ci: tools signoff-bench all checks check-faults equivalence early
+# Each level in turn: its bench sign-off, the flow through placement with the floorplan checks and
+# their faults, equivalence and the early sign-off.
+ci: tools
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) ci-level &&) true
+
+ci-level: signoff-bench all checks check-faults equivalence early
 
 clean:
 	rm -rf build/synth build/floorplan build/place build/equivalence build/flow \
 	    build/cts build/route build/eco build/final build/signoff_full build/signoff_timing \
 	    build/signoff_ci build/views build/power build/scan build/eco_drill build/signoff_eco_drill \
-	    build/signoff_full_1250 build/signoff_early_* build/signoff_timing_*
+	    build/signoff_full_1250 build/signoff_early_* build/signoff_timing_* build/l2
 
 include mk/scan.mk mk/power.mk mk/views.mk mk/eco_drill.mk

@@ -7,11 +7,12 @@ proc snap {value grid} { expr {round(floor($value / $grid + 1e-9) * $grid * 1000
 proc snap_up {value grid} { expr {round(ceil($value / $grid - 1e-9) * $grid * 1000) / 1000.0} }
 
 # OUTLINE
-# The core is the one of the 1.125 GHz release, 200.448 x 146.88 um, sized then for its cells
-# and macros at 53%. Both speed grades share it, so that the block drops into the same place on
-# the chip with its pins where they were. The starting utilisation is checked after synthesis.
-set core_width 200.448
-set core_height 146.88
+# The core is a fixed figure of the level, FLOW_CORE (width and height in um), so that it does not
+# drift with the netlist. The four-line block keeps the core of the 1.125 GHz release, 200.448 x
+# 146.88 um, sized then for its cells and macros at 53%; both speed grades share it, so that the
+# block drops into the same place on the chip with its pins where they were. The two-line
+# derivative has its own, sized the same way. The starting utilisation is checked after synthesis.
+lassign $::env(FLOW_CORE) core_width core_height
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -23,7 +24,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-# The macro band sets the least width: eight macros, four channels for the bank controllers,
+# The macro band sets the least width: two macros a line, a channel for each bank controller,
 # a gap of twice the row keep-out between neighbouring pairs, where no row survives, and one
 # keep-out at each end.
 set macros {}
@@ -37,7 +38,10 @@ foreach inst [$block getInsts] {
     lappend macros [list $line $bank $inst]
 }
 set macros [lsort -index 1 [lsort -integer -index 0 $macros]]
-if {[llength $macros] != 8} { error "found [llength $macros] fakeram_256x128 macros, not 8" }
+set lines [lsort -integer -unique [lmap entry $macros { lindex $entry 0 }]]
+if {[llength $macros] != 2 * [llength $lines] || [llength $lines] < 2} {
+    error "found [llength $macros] fakeram_256x128 macros on lines $lines, not two for each of two lines or more"
+}
 set macro_master [[lindex $macros 0 2] getMaster]
 set macro_width [microns [$macro_master getWidth]]
 set macro_height [microns [$macro_master getHeight]]
@@ -48,7 +52,7 @@ set channel 14.04
 set pair_gap [expr {2 * $halo_x}]
 set a_to_b [snap_up [expr {$macro_width + $channel}] 0.432]
 set b_to_a [snap_up [expr {$macro_width + $pair_gap}] 0.432]
-set band_width [expr {4 * $a_to_b + 3 * $b_to_a + $macro_width}]
+set band_width [expr {[llength $lines] * $a_to_b + ([llength $lines] - 1) * $b_to_a + $macro_width}]
 
 if {$core_width < $band_width + 2 * $halo_x} { error "the macro band needs [expr {$band_width + 2 * $halo_x}] um" }
 
@@ -63,7 +67,7 @@ source $platform/openRoad/make_tracks.tcl
 puts "core [format %.2f $core_width] x [format %.2f $core_height] um for [format %.0f $cell_area] um2 of cells and [format %.0f $macro_area] um2 of macros, [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
 
 # MACROS
-# A band along the north edge, lines 0 to 3 from west to east. Bank A is mirrored so that its
+# A band along the north edge, lines in order from west to east. Bank A is mirrored so that its
 # pins face east, bank B stands as drawn with its pins facing west, and the two face each other
 # across the channel that holds the line's bank controller. Pairs stand back to back.
 # Macro corners sit on 2.16 um in y (rows and M4 tracks) and 0.432 um in x (sites and M5 tracks).
@@ -71,7 +75,7 @@ set core_top [expr {$margin + $core_height}]
 set macro_y [snap [expr {$core_top - $macro_height}] 2.16]
 set band_left [snap [expr {$margin + ($core_width - $band_width) / 2}] 0.432]
 set x $band_left
-foreach line {0 1 2 3} {
+foreach line $lines {
     set bank_x(a,$line) $x
     set bank_x(b,$line) [expr {$x + $a_to_b}]
     set x [expr {$x + $a_to_b + $b_to_a}]
@@ -93,7 +97,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Each line's bank controller stands in the channel between its two macros, next to their pins,
 # so that its address, data and read-capture flops reach the SRAM pins over a few microns.
 set band_top [expr {$macro_y + $macro_height}]
-foreach line {0 1 2 3} {
+foreach line $lines {
     set region [odb::dbRegion_create $block "channel_$line"]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region \
@@ -114,7 +118,9 @@ foreach line {0 1 2 3} {
 
 # PINS
 # Tone bus at mid-height of the west edge, report stream and AXI4-Lite on the east edge below
-# the macro band, clock, reset and scan on the south edge around the middle.
+# the macro band, clock, reset and scan on the south edge around the middle. Where the east
+# column does not fit below the band, as in the two-line derivative's lower core, it stands at
+# mid-height beside the band, where the report engine lies.
 proc place_pin_column {ports layer x y_centre pitch} {
     set y [expr {$y_centre - ([llength $ports] - 1) * $pitch / 2}]
     foreach port $ports {
@@ -145,7 +151,11 @@ set east_ports [concat rpt_tvalid rpt_tready rpt_tlast [bus rpt_tdata 32] \
     axil_bvalid axil_bready [bus axil_bresp 2] \
     axil_arvalid axil_arready [bus axil_araddr 12] \
     axil_rvalid axil_rready [bus axil_rdata 32] [bus axil_rresp 2]]
-place_pin_column $east_ports M4 $die_width [expr {($margin + $band_bottom) / 2}] 0.288
+set east_centre [expr {($margin + $band_bottom) / 2}]
+if {$east_centre - ([llength $east_ports] - 1) * 0.288 / 2 < $margin} {
+    set east_centre [expr {$die_height / 2}]
+}
+place_pin_column $east_ports M4 $die_width $east_centre 0.288
 
 set clock_x [snap [expr {$die_width / 2}] 0.432]
 place_pin_row {rst_n clk scan_en scan_mode} M5 [expr {$clock_x - 0.96}] 0 0.96

@@ -4,15 +4,15 @@
 .PHONY: power check-power-faults
 
 PYTHON ?= python3
-POWER_NETLIST ?= build/place/purslane_snr.v
-POWER_DEF ?= build/place/place.def
+POWER_NETLIST ?= $(B)/place/purslane_snr.v
+POWER_DEF ?= $(B)/place/place.def
 POWER_SPEF ?=
-POWER_WORK ?= build/power/$(if $(POWER_SPEF),final,place)
+POWER_WORK ?= $(B)/power/$(if $(POWER_SPEF),final,place)
 # Placement writes the netlist and the chain list along with its DEF.
-build/place/purslane_snr.v build/place/scan_chains.txt: build/place/place.def
+$(B)/place/purslane_snr.v $(B)/place/scan_chains.txt: $(B)/place/place.def
 
 POWER_SOURCES := scripts/power_compare.py scripts/scan_flush.py flow/power.tcl tb/power_trace.sv \
-    tb/purslane_snr_tb.sv tb/macro/fakeram_256x128.sv constraints/func.sdc design.json
+    tb/purslane_snr_tb.sv tb/macro/fakeram_256x128.sv constraints/func.sdc $(DESIGN)
 
 power: $(POWER_NETLIST) $(POWER_DEF) $(POWER_SPEF) $(POWER_SOURCES)
 	mkdir -p $(POWER_WORK)
@@ -22,7 +22,7 @@ power: $(POWER_NETLIST) $(POWER_DEF) $(POWER_SPEF) $(POWER_SOURCES)
 
 # Two bad inputs, each taken from the last power run and its copy of the layout: the load
 # window's activity given as idle, and idle activity whose design scope no pin can match.
-POWER_FAULTS := build/power/faults
+POWER_FAULTS := $(B)/power/faults
 POWER_LAST = --netlist $(POWER_WORK)/inputs/netlist.v --def $(POWER_WORK)/inputs/layout.def \
     $(if $(wildcard $(POWER_WORK)/inputs/parasitics.spef),--spef $(POWER_WORK)/inputs/parasitics.spef)
 check-power-faults: $(POWER_SOURCES)

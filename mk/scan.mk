@@ -3,11 +3,11 @@
 .PHONY: scan-flush check-scan-faults
 
 PYTHON ?= python3
-SCAN_NETLIST ?= build/place/purslane_snr.v
-SCAN_CHAINS ?= build/place/scan_chains.txt
-SCAN_WORK ?= build/scan/$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
+SCAN_NETLIST ?= $(B)/place/purslane_snr.v
+SCAN_CHAINS ?= $(B)/place/scan_chains.txt
+SCAN_WORK ?= $(B)/scan/$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
 # Placement writes the netlist and the chain list along with its DEF.
-build/place/purslane_snr.v build/place/scan_chains.txt: build/place/place.def
+$(B)/place/purslane_snr.v $(B)/place/scan_chains.txt: $(B)/place/place.def
 
 SCAN_SOURCES := scripts/scan_flush.py tb/scan_flush_tb.sv tb/macro/fakeram_256x128.sv
 
@@ -17,7 +17,7 @@ scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SOURCES)
 # Each fault is planted in a copy of the netlist. A cut link and links exchanged between two
 # chains must fail the flush itself; two neighbours exchanged within a chain still shift, so only
 # the trace against the chain list can catch them.
-SCAN_FAULTS := build/scan/faults
+SCAN_FAULTS := $(B)/scan/faults
 check-scan-faults: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SOURCES)
 	rm -rf $(SCAN_FAULTS)
 	mkdir -p $(SCAN_FAULTS)

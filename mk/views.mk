@@ -4,11 +4,16 @@
 .PHONY: views check-views-faults release-views
 
 PYTHON ?= python3
-VIEWS := build/views
+VIEWS := $(B)/views
 VIEWS_WORK := $(VIEWS)/work
-VIEWS_LAYOUT := build/final/purslane_snr
+VIEWS_LAYOUT := $(B)/final/purslane_snr
 VIEW_CORNERS := SS FF TT
-VIEW_FILES := $(VIEWS)/purslane_snr.lef $(VIEWS)/purslane_snr.v $(VIEWS)/purslane_snr.sdc $(VIEWS)/purslane_snr_1250.sdc \
+# The constraints written with the layout's own: the 1.25 GHz grade's for the four-line block,
+# which gets the 1.125 GHz grade's in a session of their own, and the 1.125 GHz ones for the
+# derivative.
+VIEW_LAYOUT_SDC := $(if $(filter purslane_snr,$(LEVEL)),purslane_snr_1250.sdc,purslane_snr.sdc)
+VIEW_SDCS := $(sort $(VIEWS)/purslane_snr.sdc $(VIEWS)/$(VIEW_LAYOUT_SDC))
+VIEW_FILES := $(VIEWS)/purslane_snr.lef $(VIEWS)/purslane_snr.v $(VIEW_SDCS) \
     $(VIEWS)/purslane_snr.gds \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/purslane_snr_$(corner).lib $(VIEWS)/purslane_snr_$(corner).spef)
 
@@ -35,7 +40,7 @@ VIEW_INPUTS := $(VIEWS_LAYOUT).gds $(VIEWS_WORK)/views.sdc $(VIEWS_WORK)/drivers
 # dropped, so that the committed views name no tool and stay equal across its versions.
 define view_session
 	FLOW_DB=$(VIEWS_LAYOUT).odb FLOW_OUT=$(VIEWS) VIEW_CORNER=$(1) VIEW_SDC=$(VIEWS_WORK)/views.sdc \
-	    VIEW_DRIVERS=$(VIEWS_WORK)/drivers.sdc VIEW_SDC_OUT=$(VIEWS)/purslane_snr_1250.sdc \
+	    VIEW_DRIVERS=$(VIEWS_WORK)/drivers.sdc VIEW_SDC_OUT=$(VIEWS)/$(VIEW_LAYOUT_SDC) \
 	    $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_WORK)/$(1).log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/$(1).log; rm -f $(2); exit 1; }
 	! grep -E '$(LAYOUT_UNMATCHED)' $(VIEWS_WORK)/$(1).log || { rm -f $(2); exit 1; }
@@ -44,11 +49,12 @@ endef
 
 # The slow session also writes the views that have no corner.
 VIEWS_SLOW := $(VIEWS)/purslane_snr_SS.lib $(VIEWS)/purslane_snr_SS.spef $(VIEWS)/purslane_snr.lef \
-    $(VIEWS)/purslane_snr.v $(VIEWS)/purslane_snr_1250.sdc
+    $(VIEWS)/purslane_snr.v $(VIEWS)/$(VIEW_LAYOUT_SDC)
 $(VIEWS_SLOW) &: $(VIEW_INPUTS)
 	$(call view_session,SS,$(VIEWS_SLOW))
 
-# The 1.125 GHz grade's constraints, with port budgets counted on the same slow-corner tree.
+# The four-line block's 1.125 GHz constraints, with port budgets counted on the same slow-corner tree.
+ifeq ($(LEVEL),purslane_snr)
 $(VIEWS)/purslane_snr.sdc: $(VIEW_INPUTS) $(VIEWS_WORK)/views_1125.sdc $(VIEWS_WORK)/drivers_1125.sdc | $(VIEWS)/purslane_snr_SS.lib
 	FLOW_DB=$(VIEWS_LAYOUT).odb FLOW_OUT=$(VIEWS) VIEW_CORNER=SS VIEW_SDC=$(VIEWS_WORK)/views_1125.sdc \
 	    VIEW_DRIVERS=$(VIEWS_WORK)/drivers_1125.sdc VIEW_SDC_OUT=$@ VIEW_CONSTRAINTS_ONLY=1 \
@@ -56,6 +62,7 @@ $(VIEWS)/purslane_snr.sdc: $(VIEW_INPUTS) $(VIEWS_WORK)/views_1125.sdc $(VIEWS_W
 	    || { tail -20 $(VIEWS_WORK)/SS_1125.log; rm -f $@; exit 1; }
 	! grep -E '$(LAYOUT_UNMATCHED)' $(VIEWS_WORK)/SS_1125.log || { rm -f $@; exit 1; }
 	sed -i '1{/generated-by: /d}' $@
+endif
 
 $(VIEWS)/purslane_snr_%.lib $(VIEWS)/purslane_snr_%.spef: $(VIEW_INPUTS)
 	$(call view_session,$*,$(VIEWS)/purslane_snr_$*.lib $(VIEWS)/purslane_snr_$*.spef)
@@ -105,6 +112,7 @@ check-views-faults: $(VIEWS)/check.txt
 	! $(VIEW_CHECK) --lef $(VIEWS)/purslane_snr.lef --lib SS=$(VIEWS)/purslane_snr_FF.lib \
 	    --lib FF=$(VIEWS)/purslane_snr_SS.lib --work $(VIEW_FAULTS)/work > $(VIEW_FAULTS)/corners.txt 2>&1
 	grep 'late clock-to-output of rpt_tdata' $(VIEW_FAULTS)/corners.txt
+ifeq ($(LEVEL),purslane_snr)
 	sed '/^  PIN tone_valid$$/,/^  END tone_valid/s/RECT  0 /RECT  0.5 /' $(VIEWS)/purslane_snr.lef > $(VIEW_FAULTS)/moved_pin.lef
 	! $(PYTHON) scripts/check_dropin.py $(VIEW_FAULTS)/moved_pin.lef --release views/release-1.1/purslane_snr.lef \
 	    > $(VIEW_FAULTS)/moved_pin.txt 2>&1
@@ -113,15 +121,16 @@ check-views-faults: $(VIEWS)/check.txt
 	! $(PYTHON) scripts/check_dropin.py $(VIEW_FAULTS)/taller.lef --release views/release-1.1/purslane_snr.lef \
 	    > $(VIEW_FAULTS)/taller.txt 2>&1
 	grep 'outline 204.768 x 153.36 um, not' $(VIEW_FAULTS)/taller.txt
+endif
 	@echo "check-views-faults: the read-back and the drop-in check failed on every planted fault"
 
 # KEPT VIEWS
-# The abstract, the timing models and the constraints of the release layout are kept in views/,
-# and every whole sign-off holds them equal to the ones just built. This copies the built ones
-# there after a change of the layout.
-KEPT_VIEWS := purslane_snr.lef purslane_snr.sdc purslane_snr_1250.sdc $(foreach corner,$(VIEW_CORNERS),purslane_snr_$(corner).lib)
+# The abstract, the timing models and the constraints of the release layout are kept in views/
+# (the derivative's in views/l2/), and every whole sign-off holds them equal to the ones just
+# built. This copies the built ones there after a change of the layout.
+KEPT_VIEWS := purslane_snr.lef $(notdir $(VIEW_SDCS)) $(foreach corner,$(VIEW_CORNERS),purslane_snr_$(corner).lib)
 
 release-views: $(VIEWS)/check.txt
-	mkdir -p views
-	for view in $(KEPT_VIEWS); do cp $(VIEWS)/$$view views/$$view || exit 1; done
+	mkdir -p $(KEPT)
+	for view in $(KEPT_VIEWS); do cp $(VIEWS)/$$view $(KEPT)/$$view || exit 1; done
 	cd $(VIEWS) && sha256sum purslane_snr.gds purslane_snr.v $(foreach corner,$(VIEW_CORNERS),purslane_snr_$(corner).spef)

@@ -9,6 +9,7 @@ import check_utilisation
 import layout
 
 ASPECT = (1.2, 1.4)
+LINES = 4
 CHANNEL = (12.0, 16.0)
 PAIR_GAP = 5.0
 KEEP_OUT = (1.0, 2.0)
@@ -121,8 +122,8 @@ def macro_entries(design, masters, failures):
 def check_macros(design, masters, failures):
     x0, y0, x1, y1 = layout.core_box(design, masters)
     entries = macro_entries(design, masters, failures)
-    if len(entries) != 8 or any(masters[entry[2].master].name != "fakeram_256x128" for entry in entries):
-        failures.append(f"macros: {len(entries)} macros found, not eight fakeram_256x128")
+    if len(entries) != 2 * LINES or any(masters[entry[2].master].name != "fakeram_256x128" for entry in entries):
+        failures.append(f"macros: {len(entries)} macros found, not {2 * LINES} fakeram_256x128")
         return entries
     boxes = {}
     for line, bank, component in entries:
@@ -135,19 +136,19 @@ def check_macros(design, masters, failures):
             failures.append(f"macros: {component.name} is {y1 - box[3]:.2f} um below the north edge of the core")
         if box[3] - box[1] < box[2] - box[0]:
             failures.append(f"macros: {component.name} is turned on its side")
-    for line in range(4):
+    for line in range(LINES):
         if (line, "a") not in boxes or (line, "b") not in boxes:
             failures.append(f"macros: line {line} lacks a bank")
             continue
         channel = boxes[(line, "b")][0] - boxes[(line, "a")][2]
         if not CHANNEL[0] <= channel <= CHANNEL[1]:
             failures.append(f"macros: line {line} has a channel of {channel:.2f} um")
-        if line < 3 and (line + 1, "a") in boxes:
+        if line < LINES - 1 and (line + 1, "a") in boxes:
             gap = boxes[(line + 1, "a")][0] - boxes[(line, "b")][2]
             if not 0 <= gap <= PAIR_GAP:
                 failures.append(f"macros: lines {line} and {line + 1} stand {gap:.2f} um apart, not back to back")
     print(f"macros: {len(entries)} in the north band, channels "
-          + ", ".join(f"{boxes[(line, 'b')][0] - boxes[(line, 'a')][2]:.2f}" for line in range(4)) + " um")
+          + ", ".join(f"{boxes[(line, 'b')][0] - boxes[(line, 'a')][2]:.2f}" for line in range(LINES)) + " um")
     return entries
 
 
@@ -297,12 +298,18 @@ def check_layers(design, flow_dir, failures):
 
 
 def main():
+    global LINES, ASPECT
     parser = argparse.ArgumentParser(
         description="Hold a placed layout and the flow's settings to the floorplan and scan targets of the plan.")
     parser.add_argument("def_file", help="the placed layout")
     parser.add_argument("--synth", required=True, help="the synthesised netlist, for the starting utilisation")
     parser.add_argument("--flow", default="flow", help="the folder of the flow's Tcl stages")
+    parser.add_argument("--lines", type=int, default=LINES, help="the level's lines, two macros each")
+    parser.add_argument("--aspect", type=float, nargs=2, default=ASPECT, metavar=("LOW", "HIGH"),
+                        help="the range of the core's width over its height")
     args = parser.parse_args()
+    LINES = args.lines
+    ASPECT = tuple(args.aspect)
     failures = []
     try:
         masters = layout.read_masters()

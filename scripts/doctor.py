@@ -34,6 +34,14 @@ def pin(text):
     return re.sub(r"(- tone_valid .*?\+ (?:FIXED|PLACED) \( )-?\d+", rf"\g<1>{width}", text, count=1, flags=re.S)
 
 
+def axil_clk(text):
+    """Move axil_clk from the east edge to the south edge, next to clk."""
+    clock = re.search(r"- clk \+ NET clk .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text, re.S)
+    x, y = int(clock.group(1)), int(clock.group(2))
+    return re.sub(r"(- axil_clk \+ NET axil_clk .*?\+ (?:FIXED|PLACED) \( )-?\d+ -?\d+", rf"\g<1>{x + 3840} {y}",
+                  text, count=1, flags=re.S)
+
+
 def keep_out(text):
     """Put one flip-flop right under a macro's edge."""
     macro = re.search(r"u_bank_b\.u_macro fakeram_256x128 \+ FIXED \( (-?\d+) (-?\d+) \)", text)
@@ -65,7 +73,7 @@ def gate(text):
 
 
 FAULTS = {"crowd": crowd, "slvt": slvt, "orientation": orientation, "pin": pin, "keep-out": keep_out,
-          "chain": chain, "spare": spare, "gate": gate}
+          "chain": chain, "spare": spare, "gate": gate, "axil-clk": axil_clk}
 
 
 def main():
