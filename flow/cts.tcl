@@ -44,7 +44,8 @@ estimate_parasitics -placement
 
 # AXI4-LITE TREE BALANCED TO THE COMPUTE TREE
 # Every path between the two clocks is a single-cycle path, so axil_clk gets buffers at its port
-# until its registers' mean arrival is within half a buffer of clk's at the slow corner.
+# until its registers' mean arrival is within half a buffer (a BUFx4 adds about 32 ps) of
+# clk's at the slow corner, as on the global routes.
 set axil_port [$block findBTerm axil_clk]
 set port_box [[lindex [$axil_port getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] - 3.0 * [$block getDbUnitsPerMicron]) / double([$block getDbUnitsPerMicron])}]
@@ -54,7 +55,7 @@ set ::clock_tree_built 1
 for {set count 0} {$count < 12} {incr count} {
     set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]
     puts "clock balance: axil_clk arrives [format %.1f $gap] ps before clk"
-    if {$gap < 9.0} break
+    if {$gap < 16.0} break
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$axil_port getNet] getName] \
         -buffer_name axil_clk_delay -net_name axil_clk_delay -location [list [expr {$port_x - 1.0 * $count}] $port_y]
     estimate_parasitics -placement
