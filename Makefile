@@ -243,6 +243,11 @@ DESIGN_OPTION := $(if $(filter-out design.json,$(DESIGN)),--design $(DESIGN))
 # The abstract of the release that the four-line block must drop in for; the derivative has none.
 DROPIN_purslane_snr := views/release-1.1/purslane_snr.lef
 DROPIN := $(DROPIN_$(LEVEL))
+# SHA-256 sums of the four-line block's products as released in 1.2 (run signoff-12): its
+# synthesised netlist, final DEF and GDS, and every hand-off view. The block must rebuild to them
+# byte for byte; the derivative has no released products yet.
+RELEASED_purslane_snr := views/release-1.2/purslane_snr.sha256
+RELEASED := $(RELEASED_$(LEVEL))
 
 early: $(PLACED)
 	$(foreach grade,$(GRADES),signoff run $(CONFIG_$(grade)) --early $(PLACED) --out $(B)/signoff_early_$(grade) &&) true
@@ -285,7 +290,8 @@ signoff-record-level: $(GDS) $(LAYOUT_PICTURE) views
 
 # The project's own checks of the final layout: first those that no grade changes, then those of
 # each grade. The utilisation is read before the fillers, which it would count as cells. The
-# four-line block's abstract must drop in for release 1.1's. The scan flush shifts through every
+# four-line block's abstract must drop in for release 1.1's, and its products must equal release
+# 1.2's. The scan flush shifts through every
 # chain of the routed netlist, and the four-state runs of the bench on the level's own cases show
 # that no control output is unknown after reset.
 own-checks:
@@ -293,6 +299,7 @@ own-checks:
 	echo "level $(LEVEL): $(DESIGN), $(B)"; \
 	$(PYTHON) scripts/check_utilisation.py $(B)/eco/eco.def --synth $(SYNTH) || status=1; \
 	$(if $(DROPIN),$(PYTHON) scripts/check_dropin.py $(B)/views/$(TOP).lef --release $(DROPIN) || status=1;,echo "drop-in: $(LEVEL) has no earlier release";) \
+	$(if $(RELEASED),sha256sum --check $(RELEASED) || status=1;,echo "released products: $(LEVEL) has none to rebuild";) \
 	$(PYTHON) scripts/scan_flush.py run $(B)/final/$(TOP).v --chains $(B)/place/scan_chains.txt \
 	    --work $(B)/scan/final || status=1; \
 	scripts/run_bench.sh --four-state $(DESIGN_OPTION) || status=1; \

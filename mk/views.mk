@@ -89,7 +89,8 @@ $(VIEWS)/check.txt: $(VIEW_FILES) $(VIEWS_LAYOUT).def scripts/check_views.py scr
 # Each fault is planted in a copy of one view, and the read-back must fail on it: a supply pin
 # off M9, a signal pin on another layer, a clock pin not marked as a clock, an input turned
 # into an output, and the slow and fast models exchanged. The drop-in check must fail on an
-# abstract with one pin moved and on one a row taller than release 1.1's.
+# abstract with one pin moved and on one a row taller than release 1.1's, and the comparison with
+# release 1.2's products on a sum changed in one place.
 VIEW_FAULTS := $(VIEWS)/faults
 check-views-faults: $(VIEWS)/check.txt
 	rm -rf $(VIEW_FAULTS)
@@ -121,6 +122,9 @@ ifeq ($(LEVEL),purslane_snr)
 	! $(PYTHON) scripts/check_dropin.py $(VIEW_FAULTS)/taller.lef --release views/release-1.1/purslane_snr.lef \
 	    > $(VIEW_FAULTS)/taller.txt 2>&1
 	grep 'outline 204.768 x 153.36 um, not' $(VIEW_FAULTS)/taller.txt
+	sed '/purslane_snr_FF.lib$$/{s/^0/1/;t;s/^./0/}' $(RELEASED) > $(VIEW_FAULTS)/released.sha256
+	! sha256sum --check $(VIEW_FAULTS)/released.sha256 > $(VIEW_FAULTS)/released.txt 2>&1
+	grep 'purslane_snr_FF.lib: FAILED' $(VIEW_FAULTS)/released.txt
 endif
 	@echo "check-views-faults: the read-back and the drop-in check failed on every planted fault"
 
