@@ -126,7 +126,7 @@ ifeq ($(LEVEL),purslane_snr)
 	! sha256sum --check $(VIEW_FAULTS)/released.sha256 > $(VIEW_FAULTS)/released.txt 2>&1
 	grep 'purslane_snr_FF.lib: FAILED' $(VIEW_FAULTS)/released.txt
 endif
-	@echo "check-views-faults: the read-back and the drop-in check failed on every planted fault"
+	@echo "check-views-faults: every check failed on its planted fault"
 
 # KEPT VIEWS
 # The abstract, the timing models and the constraints of the release layout are kept in views/
