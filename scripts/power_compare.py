@@ -16,7 +16,8 @@ from scan_flush import (MACRO_MODEL, FlushError, Netlist, cell_kind, cell_models
 IDLE_LIMIT = 0.15
 RUNS = {"workload": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
 SCOPE = "power_trace/bench/dut"
-BENCH_FILES = ["tb/power_trace.sv", "tb/purslane_snr_tb.sv"]
+# The power top wraps the bench that the design file names.
+POWER_TOP = "tb/power_trace.sv"
 # Sign-off's own power run needs the activity of 95% of the pins; the comparison asks the same.
 MIN_ANNOTATED = 0.95
 SEED = 1
@@ -70,16 +71,40 @@ def check_same_design(netlist, def_path):
 
 
 # SIMULATION
-def bench_period_ns():
-    with open("design.json") as handle:
-        return json.load(handle)["clocks"][0]["period_ns"]
+class Design:
+    """The bench files, the clk period and the plusargs of each power run, from a design file.
+
+    The design file lists the bench's runs as plusargs, one string a run; the workload and idle
+    runs are those whose string holds +test=workload and +test=idle, with every other plusarg of
+    that string, such as a derivative's +cases folder, passed on as it stands."""
+
+    def __init__(self, path):
+        if not os.path.exists(path):
+            raise PowerError(f"design file {path} does not exist")
+        try:
+            with open(path) as handle:
+                design = json.load(handle)
+            self.period_ns = float(design["clocks"][0]["period_ns"])
+            self.bench_files = [POWER_TOP] + list(design["bench"]["files"])
+            listed = [entry.split() for entry in design["bench"]["plusargs"]]
+            folders = list(design["bench"].get("data", []))
+        except (ValueError, KeyError, IndexError, TypeError) as error:
+            raise PowerError(f"{path} gives no clk period, bench files or bench plusargs ({error!r})")
+        self.path = path
+        self.plusargs = {}
+        for name in RUNS:
+            entries = [words for words in listed if f"+test={name}" in words]
+            if len(entries) != 1:
+                raise PowerError(f"{path} lists the bench run {name} {len(entries)} times, not once")
+            self.plusargs[name] = entries[0]
+        self.missing = [folder for folder in folders if not os.path.isdir(folder)]
 
 
-def check_run(binary, name, folder, period_ns):
+def check_run(binary, name, folder, period_ns, plusargs):
     """Run the whole bench run on the netlist; it must pass and print both marks."""
     log = os.path.join(folder, f"{name}.log")
     with open(log, "w") as handle:
-        status = subprocess.run([binary, f"+test={name}", f"+period_ns={period_ns}", "+verilator+rand+reset+2",
+        status = subprocess.run([binary] + plusargs + [f"+period_ns={period_ns}", "+verilator+rand+reset+2",
                                  f"+verilator+seed+{SEED}"], stdout=handle, stderr=subprocess.STDOUT,
                                 timeout=600).returncode
     with open(log) as handle:
@@ -98,12 +123,12 @@ def check_run(binary, name, folder, period_ns):
     return start, end
 
 
-def trace_run(binary, name, folder, period_ns, window):
+def trace_run(binary, name, folder, period_ns, window, plusargs):
     """Run the bench again up to the window's end with the activity dumped over the window."""
     raw = os.path.join(folder, f"{name}.raw.saif")
     log = os.path.join(folder, f"{name}.trace.log")
     with open(log, "w") as handle:
-        status = subprocess.run([binary, f"+test={name}", f"+period_ns={period_ns}", "+verilator+rand+reset+2",
+        status = subprocess.run([binary] + plusargs + [f"+period_ns={period_ns}", "+verilator+rand+reset+2",
                                  f"+verilator+seed+{SEED}", f"+saif={raw}", f"+from_ns={window[0]}",
                                  f"+to_ns={window[1]}"], stdout=handle, stderr=subprocess.STDOUT,
                                 timeout=900).returncode
@@ -341,10 +366,24 @@ def main():
     parser.add_argument("--rows", type=int, default=12)
     parser.add_argument("--sdc", default="constraints/func.sdc", help="functional constraints of the speed grade")
     parser.add_argument("--period-ns", type=float, default=None,
-                        help="clk period of the bench runs; the bench's own period by default")
+                        help="clk period of the bench runs; the design file's period by default")
+    parser.add_argument("--design", default="design.json",
+                        help="design file that gives the bench, its period and the plusargs of the workload and idle runs")
+    parser.add_argument("--list-runs", action="store_true",
+                        help="print the plusargs that each run would be given, and stop")
     args = parser.parse_args()
 
     try:
+        design = Design(args.design)
+        period_ns = args.period_ns if args.period_ns else design.period_ns
+        if args.list_runs:
+            for name in RUNS:
+                print(f"{args.design} {name}: {' '.join(design.plusargs[name])} +period_ns={period_ns}")
+            for folder in design.missing:
+                print(f"{args.design}: its bench data folder {folder} does not exist yet")
+            return
+        if design.missing and not (args.saif_load and args.saif_idle):
+            raise PowerError(f"the bench data folder {design.missing[0]} that {args.design} names does not exist")
         copies = snapshot({"netlist": args.netlist, "layout": args.layout, "parasitics": args.spef},
                           os.path.join(args.work, "inputs"))
         models = cell_models(os.path.join(args.work, "cells"))
@@ -357,15 +396,16 @@ def main():
         saifs = {"workload": args.saif_load, "idle": args.saif_idle}
         windows = {}
         if not all(saifs.values()):
-            binary = verilate("power_trace", BENCH_FILES + [simulated, MACRO_MODEL] + models,
+            binary = verilate("power_trace", design.bench_files + [simulated, MACRO_MODEL] + models,
                               os.path.join(args.work, "sim"), trace=True)
-            period_ns = args.period_ns if args.period_ns else bench_period_ns()
             for name in RUNS:
                 if saifs[name]:
                     continue
-                windows[name] = check_run(binary, name, args.work, period_ns)
-                print(f"netlist run {name}: BENCH PASS, window {windows[name][0]} to {windows[name][1]} ns")
-                saifs[name] = trace_run(binary, name, args.work, period_ns, windows[name])
+                plusargs = design.plusargs[name]
+                windows[name] = check_run(binary, name, args.work, period_ns, plusargs)
+                print(f"netlist run {name} ({' '.join(plusargs)}, {args.design}): BENCH PASS, "
+                      f"window {windows[name][0]} to {windows[name][1]} ns")
+                saifs[name] = trace_run(binary, name, args.work, period_ns, windows[name], plusargs)
 
         # POWER
         results = {}
