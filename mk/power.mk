@@ -1,22 +1,24 @@
 # IDLE AGAINST FULL-LOAD POWER
 # The placed netlist by default, with wires estimated from placement. The routed design takes
 # POWER_NETLIST, POWER_DEF and POWER_SPEF (sign-off's final netlist and extracted parasitics).
-.PHONY: power check-power-faults
+# POWER_DESIGN names the design file whose bench, period and workload and idle runs are simulated.
+.PHONY: power check-power-faults idle-tree check-idle-tree-faults
 
 PYTHON ?= python3
 POWER_NETLIST ?= build/place/purslane_snr.v
 POWER_DEF ?= build/place/place.def
 POWER_SPEF ?=
 POWER_WORK ?= build/power/$(if $(POWER_SPEF),final,place)
+POWER_DESIGN ?= design.json
 # Placement writes the netlist and the chain list along with its DEF.
 build/place/purslane_snr.v build/place/scan_chains.txt: build/place/place.def
 
 POWER_SOURCES := scripts/power_compare.py scripts/scan_flush.py flow/power.tcl tb/power_trace.sv \
-    tb/purslane_snr_tb.sv tb/macro/fakeram_256x128.sv constraints/func.sdc design.json
+    tb/purslane_snr_tb.sv tb/macro/fakeram_256x128.sv constraints/func.sdc $(POWER_DESIGN)
 
 power: $(POWER_NETLIST) $(POWER_DEF) $(POWER_SPEF) $(POWER_SOURCES)
 	mkdir -p $(POWER_WORK)
-	$(PYTHON) scripts/power_compare.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
+	$(PYTHON) scripts/power_compare.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) --design $(POWER_DESIGN) \
 	    $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --work $(POWER_WORK) > $(POWER_WORK)/report.txt 2>&1; \
 	    status=$$?; cat $(POWER_WORK)/report.txt; exit $$status
 
@@ -42,3 +44,39 @@ check-power-faults: $(POWER_SOURCES)
 	grep -q 'covers .* of the pins' $(POWER_FAULTS)/idle_elsewhere.txt
 	tail -n 1 $(POWER_FAULTS)/idle_elsewhere.txt
 	@echo "check-power-faults: the comparison failed on both bad inputs"
+
+# CLOCK-TREE BUFFERS SWITCHING IN IDLE
+# Every buffer and inverter of both trees whose output toggles in the idle window of a power run
+# (POWER_WORK, or the grade checks' build/power/final_1125), with its clock, level, branch,
+# location, fanout and idle power, counted by branch. It reads that run's copies of the netlist
+# and layout, its activity and power by instance, and holds the traced trees against the
+# timer's clock cells of the run.
+idle-tree: scripts/idle_tree.py scripts/power_compare.py scripts/scan_flush.py
+	$(PYTHON) scripts/idle_tree.py --netlist $(POWER_WORK)/inputs/netlist.v --def $(POWER_WORK)/inputs/layout.def \
+	    --saif $(POWER_WORK)/idle.saif --clock-cells $(POWER_WORK)/idle/clock_cells.txt \
+	    --instances $(POWER_WORK)/idle/instances.txt --work $(POWER_WORK) --out $(POWER_WORK)/idle_tree.txt
+
+# Three bad inputs, each made from the same power run: no activity file, an activity file with a
+# line that is no SAIF, and activity that lacks the root buffer of clk's tree.
+IDLE_TREE_FAULTS := build/power/idle_tree_faults
+IDLE_TREE_LAST = --netlist $(POWER_WORK)/inputs/netlist.v --def $(POWER_WORK)/inputs/layout.def --work $(POWER_WORK)
+check-idle-tree-faults: scripts/idle_tree.py
+	test -s $(POWER_WORK)/idle.saif \
+	    || { echo "check-idle-tree-faults: no activity in $(POWER_WORK), run make power first"; exit 1; }
+	rm -rf $(IDLE_TREE_FAULTS)
+	mkdir -p $(IDLE_TREE_FAULTS)
+	! $(PYTHON) scripts/idle_tree.py $(IDLE_TREE_LAST) --saif $(IDLE_TREE_FAULTS)/none.saif \
+	    > $(IDLE_TREE_FAULTS)/none.txt 2>&1
+	grep -q 'none.saif does not exist' $(IDLE_TREE_FAULTS)/none.txt
+	tail -n 1 $(IDLE_TREE_FAULTS)/none.txt
+	sed '/(INSTANCE clkbuf_0_clk$$/a\      toggles of the root buffer' $(POWER_WORK)/idle.saif > $(IDLE_TREE_FAULTS)/unparsed.saif
+	! $(PYTHON) scripts/idle_tree.py $(IDLE_TREE_LAST) --saif $(IDLE_TREE_FAULTS)/unparsed.saif \
+	    > $(IDLE_TREE_FAULTS)/unparsed.txt 2>&1
+	grep -q 'unparsed line' $(IDLE_TREE_FAULTS)/unparsed.txt
+	tail -n 1 $(IDLE_TREE_FAULTS)/unparsed.txt
+	sed '/(INSTANCE clkbuf_0_clk$$/,/^ *)$$/{/(Y /d}' $(POWER_WORK)/idle.saif > $(IDLE_TREE_FAULTS)/no_root.saif
+	! $(PYTHON) scripts/idle_tree.py $(IDLE_TREE_LAST) --saif $(IDLE_TREE_FAULTS)/no_root.saif \
+	    > $(IDLE_TREE_FAULTS)/no_root.txt 2>&1
+	grep -q 'no entry for clkbuf_0_clk/Y' $(IDLE_TREE_FAULTS)/no_root.txt
+	tail -n 1 $(IDLE_TREE_FAULTS)/no_root.txt
+	@echo "check-idle-tree-faults: the listing failed on all three bad inputs"
