@@ -44,3 +44,4 @@ eco-drill-4,00de6c2,eco,20.2,0,10.8,0,0,,,"the drill's edit list drawn from a qu
 eco-drill-5,eb43637,eco,14.7,0,8.5,0,0,5234,,"the query on the release 1.2 layout: 32 of net403's 64 loads behind spare_88_buf4_0; frozen, equiv, routing, slack, electrical, drc, lvs PASS at 1.125 GHz; 0 cells added or moved, 3 nets rerouted, sign-off slack unchanged (+106.7 / +9.9 ps)"
 signoff-12,b4b0c13 and 684cf02,signoff,106.7,0,9.9,0,0,5234,56,"make signoff-record on the release 1.2 layout (route-16's build inputs): SIGNOFF PASS at 1.125 GHz (setup +106.7 ps, 34.8 mW, IR 0.38%) and at 1.25 GHz (setup +17.7 ps, 38.6 mW, IR 0.42%), hold +9.9 ps at both; 32,928 placed cells, 379 mm of wire; own checks: idle/load 6.7% at both grades, 381 hold buffers (108, 99, 0, 174)"
 signoff-13,7283e3e,signoff,106.7,0,9.9,0,0,5234,56,"release 1.2: make signoff in a clean checkout, 2,458 s; SIGNOFF PASS with the release bars at 1.125 GHz and at 1.25 GHz (setup +17.7 ps), rebuilt and record (20 of 20 at each) passed; own checks of both grades pass; DEF, views, GDS, netlist and SPEF equal to signoff-12; checkout left unchanged"
+idle-trace-1,e438dca and 1268748,power,,,,,,,,"make idle-tree on the release 1.2 layout at 1.125 GHz with sign-off TT parasitics (idle 0.3876 of 5.7572 mW, 6.7%): 46 of 498 tree buffers switch in idle: clk 6 by the pin to the coarse gates, 4 trunk to the tone gate and free-running registers, 1 to the tone gate alone, 17 to the 30 free-running registers alone; axil_clk 18; release 1.1 (3aaa2ef) 40: clk 10 to the gates, 13 to free-running registers, axil_clk 17; the 1.2 flow with the tone gate by the clk pin gave 51 ungated and +15.3 ps on tone_valid; the rise is the free-running registers subtree, not the tone gate"
