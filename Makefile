@@ -307,8 +307,8 @@ own-checks:
 	exit $$status
 
 # The checks of one grade: the clock trees, the SLVT share, idle against full-load power at the
-# grade's period with the typical corner's parasitics that sign-off extracted, the hold buffers
-# by class and the SRAM clock lead.
+# grade's period with the typical corner's parasitics that sign-off extracted, the tree buffers
+# that switch in the idle run, the hold buffers by class and the SRAM clock lead.
 grade-checks:
 	status=0; \
 	mkdir -p $(GRADE_OUT); \
@@ -318,6 +318,7 @@ grade-checks:
 	$(PYTHON) scripts/power_compare.py $(DESIGN_OPTION) --netlist $(B)/final/$(TOP).v --def $(FINAL) \
 	    --spef $(SIGNOFF_OUT_$(GRADE))/parasitics/TT.spef --sdc $(SDC_$(GRADE)) --period-ns $(PERIOD_$(GRADE)) \
 	    --work $(B)/power/final_$(GRADE) || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) idle-tree POWER_WORK=$(B)/power/final_$(GRADE) || status=1; \
 	{ $(HOLD_BUFFERS_RUN) && cat $(GRADE_OUT)/hold_buffers.txt; } || status=1; \
 	{ $(SRAM_LEAD_RUN) && head -n 9 $(GRADE_OUT)/sram_lead.txt; } || status=1; \
 	exit $$status
