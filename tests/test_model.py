@@ -281,6 +281,25 @@ def test_symbol_rules():
     assert block.cut == 1 and block.lines[0].window.damaged == 1
 
 
+def test_absent_lines_drop_their_tones():
+    # LINES = 2: tone 0 of lines 2 and 3 neither starts a symbol nor cuts the current one
+    block = ready_model(lines=2)
+    block.config.enable[0] = 1
+    tones = list(mode_tones(DATA, 0))
+    send_symbol(block, 0, DATA, tones, count=100)
+    for line in (2, 3):
+        for kind in (DATA, SYNC, QUIET):
+            assert block.tone(0, 0, line, 0, kind, 0, 0, 0, 0) is None
+    assert (block.dropped, block.cut, block.current.line) == (6, 0, 0)
+    for index in range(100, 4096):
+        block.tone(0, 0, 0, index, DATA, *tones[index])
+    assert block.lines[0].window is None and block.lines[0].closed == 1
+    block.dropped = model.COUNTER_MAX - 1
+    for index in range(3):
+        block.tone(0, 0, 3, index, DATA, 0, 0, 0, 0)
+    assert block.dropped == model.COUNTER_MAX
+
+
 def test_cut_inside_a_group_overwrites_the_waiting_report():
     block = ready_model()
     block.config.enable[0] = 1
@@ -396,3 +415,64 @@ def test_committed_cases_are_current(name, tmp_path, monkeypatch):
     for suffix in (".stim", ".exp"):
         committed = os.path.join(ROOT, "tests", "cases", name + suffix)
         assert filecmp.cmp(committed, str(tmp_path / (name + suffix)), shallow=False)
+
+
+# THE TWO-LINE DERIVATIVE
+
+@pytest.mark.parametrize("name", cases.ALL_RUNS)
+def test_committed_l2_cases_are_current(name, tmp_path, monkeypatch):
+    monkeypatch.setattr(cases, "CASES", str(tmp_path))
+    cases.generate(name, lines=2)
+    for suffix in (".stim", ".exp"):
+        committed = os.path.join(ROOT, "tests", "cases", "l2", name + suffix)
+        assert filecmp.cmp(committed, str(tmp_path / "l2" / (name + suffix)), shallow=False)
+
+
+def absent_line_traffic(name):
+    """Tones (with tone 0 among them), register writes and register reads that the
+    derivative's run sends to lines 2 and 3."""
+    run = cases.RUN_BUILDERS_L2[name]()
+    assert run.lines == 2
+    tone_lines, zero_lines, written, read = set(), set(), set(), set()
+    for command in run.commands:
+        if isinstance(command, (stimulus.Sym, stimulus.Tone)):
+            tone_lines.add(command.line)
+            if isinstance(command, stimulus.Sym) or command.index == 0:
+                zero_lines.add(command.line)
+        elif isinstance(command, (stimulus.AxiWrite, stimulus.AxiRead)):
+            line = (command.address - model.LINE_BASE) // model.LINE_STRIDE
+            if 0 <= command.address - model.LINE_BASE < 4 * model.LINE_STRIDE:
+                (written if isinstance(command, stimulus.AxiWrite) else read).add(line)
+    return tone_lines, zero_lines, written, read
+
+
+def test_l2_cases_reach_the_absent_lines():
+    # Over the nine runs, lines 2 and 3 get tone 0 and other tones, every register of both
+    # is written and read, and every run but the workload sends them something.
+    zero_lines, offsets_written, offsets_read = set(), set(), set()
+    for name in cases.SIGNOFF_RUNS:
+        tone_lines, zeros, written, read = absent_line_traffic(name)
+        zero_lines |= zeros
+        if name != "workload":
+            assert (tone_lines | written | read) & {2, 3}, name
+    assert {2, 3} <= zero_lines
+    run = cases.RUN_BUILDERS_L2["config"]()
+    for command in run.commands:
+        if isinstance(command, (stimulus.AxiWrite, stimulus.AxiRead)) \
+                and command.address >= model.LINE_BASE + 2 * model.LINE_STRIDE \
+                and command.address < model.LINE_BASE + 4 * model.LINE_STRIDE:
+            offset = (command.address - model.LINE_BASE) % model.LINE_STRIDE
+            target = offsets_written if isinstance(command, stimulus.AxiWrite) else offsets_read
+            target.add((command.address - model.LINE_BASE) // model.LINE_STRIDE * 0x100 + offset)
+    every = {line * 0x100 + offset for line in (2, 3) for offset in range(0, model.LINE_STRIDE, 4)}
+    assert every <= offsets_written and every <= offsets_read
+
+
+def test_l2_workload_fills_35_percent():
+    summary_run = cases.RUN_BUILDERS_L2["workload"]()
+    summary_run.add(stimulus.End())
+    _, (early, _) = timeline.resolve(summary_run.commands, 2)
+    (start, first), (end, last) = early.marks["load_start_ns"], early.marks["load_end_ns"]
+    assert {command.line for command in summary_run.commands
+            if isinstance(command, stimulus.Sym)} == {0, 1}
+    assert 0.345 <= (last - first) / (end - start) <= 0.355
