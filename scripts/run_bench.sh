@@ -1,16 +1,18 @@
 #!/usr/bin/env bash
-# Usage: scripts/run_bench.sh [--four-state] [-j JOBS] [NAME...]
-# With no NAME it runs every sign-off run listed in design.json; "long" is run by name.
+# Usage: scripts/run_bench.sh [--four-state] [--design FILE] [-j JOBS] [NAME...]
+# With no NAME it runs every sign-off run that the design file (design.json) lists; "long" is run by name.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 root=$PWD
 simulator=verilator
+design=design.json
 jobs=1
 runs=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --four-state) simulator=four_state ;;
+    --design) design=$2; shift ;;
     -j) jobs=$2; shift ;;
     -h|--help) sed -n '2,3s/^# //p' "$0"; exit 0 ;;
     -*) echo "run_bench: unknown option $1" >&2; exit 2 ;;
@@ -22,44 +24,75 @@ if [ "$jobs" -lt 1 ] || [ "$jobs" -gt 4 ]; then
   echo "run_bench: -j takes 1 to 4" >&2
   exit 2
 fi
+if [ ! -f "$design" ]; then
+  echo "run_bench: missing design file $design" >&2
+  exit 1
+fi
+export design
 
 # SOURCES
-# design.json names the design's files and the bench; the project's own runs add the models
-# of the SRAM macro and the clock-gate cell.
-mapfile -t sources < <(python3 - <<'PY'
-import json
-design = json.load(open("design.json"))
+# The design file names the design's files, include folders, RTL defines and the bench; the
+# project's own runs add the models of the SRAM macro and the clock-gate cell. The defines go
+# into the file list as +define+ lines, which Verilator and the four-state simulator both read.
+listing=$(python3 - <<'PY'
+import json, os
+design = json.load(open(os.environ["design"]))
 for path in design["files"] + ["tb/macro/fakeram_256x128.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv"] + design["bench"]["files"]:
     print(path)
 PY
 )
-if [ ${#runs[@]} -eq 0 ]; then
-  mapfile -t runs < <(python3 - <<'PY'
-import json
-for plusargs in json.load(open("design.json"))["bench"]["plusargs"]:
-    print(plusargs.split("=", 1)[1].split()[0])
+mapfile -t sources <<< "$listing"
+listing=$(python3 - <<'PY'
+import json, os
+design = json.load(open(os.environ["design"]))
+for folder in design.get("inc", []) + design["bench"].get("inc", []):
+    print(f"+incdir+{folder}")
+for define in design.get("defines", []) + design["bench"].get("defines", []):
+    print(f"+define+{define}")
 PY
 )
-fi
-for path in "${sources[@]}"; do
+mapfile -t options <<< "$listing"
+# Each run NAME takes the plusargs of the design file's entry +test=NAME; a run that the file
+# does not list (long) takes the other plusargs of its first entry, such as +cases=FOLDER.
+listing=$(python3 - "${runs[@]}" <<'PY'
+import json, os, sys
+entries = {}
+for plusargs in json.load(open(os.environ["design"]))["bench"]["plusargs"]:
+    words = plusargs.split()
+    if not words[0].startswith("+test="):
+        raise SystemExit(f"run_bench: plusargs '{plusargs}' do not start with +test=NAME")
+    entries[words[0].split("=", 1)[1]] = words
+first = next(iter(entries.values()))
+for name in sys.argv[1:] or list(entries):
+    words = entries.get(name, [f"+test={name}"] + first[1:])
+    print(" ".join(words))
+PY
+)
+mapfile -t run_plusargs <<< "$listing"
+for path in "${sources[@]}" "$design"; do
   if [ ! -f "$path" ]; then
     echo "run_bench: missing source $path" >&2
     exit 1
   fi
 done
-period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period_ns=$(python3 -c 'import json, os; print(json.load(open(os.environ["design"]))["clocks"][0]["period_ns"])')
 
-work=build/bench/$simulator
+# design.json's runs keep build/bench/SIMULATOR; another design file's go to a folder of its name
+if [ "$design" = design.json ]; then
+  work=build/bench/$simulator
+else
+  work=build/bench/$(basename "$design" .json)/$simulator
+fi
 binary=
 mkdir -p "$work/logs"
-printf '%s\n' "${sources[@]}" > "$work/files.f"
+printf '%s\n' "${options[@]}" "${sources[@]}" | sed '/^$/d' > "$work/files.f"
 
 # BUILD
 if [ "$simulator" = verilator ]; then
   binary=$work/obj/Vpurslane_snr_tb
   stale=0
   [ -x "$binary" ] || stale=1
-  for path in "${sources[@]}" "$0"; do
+  for path in "${sources[@]}" "$design" "$0"; do
     [ "$path" -nt "$binary" ] && stale=1
   done
   if [ $stale -eq 1 ]; then
@@ -80,15 +113,17 @@ fi
 run_one() {
   local name=$1
   local log=$work/logs/$name.log
+  local -a plusargs
+  read -r -a plusargs <<< "$2"
   local start end status last
   start=$(date +%s.%N)
   status=0
   # a run is stopped at 1 GB of log or after an hour
   if [ "$simulator" = verilator ]; then
-    ( ulimit -f 1000000; timeout 3600 "$binary" "+test=$name" "+period_ns=$period_ns" ) > "$log" 2>&1 || status=$?
+    ( ulimit -f 1000000; timeout 3600 "$binary" "${plusargs[@]}" "+period_ns=$period_ns" ) > "$log" 2>&1 || status=$?
   else
     ( ulimit -f 1000000; timeout 3600 tools/four_state_sim.sh "$work/files.f" purslane_snr_tb \
-      "+test=$name" "+period_ns=$period_ns" ) > "$log" 2>&1 || status=$?
+      "${plusargs[@]}" "+period_ns=$period_ns" ) > "$log" 2>&1 || status=$?
   fi
   end=$(date +%s.%N)
   # Verilator closes every run with its own lines starting "- "
@@ -104,11 +139,12 @@ run_one() {
 export -f run_one
 export simulator work binary period_ns
 
-echo "runs with $simulator, clk period $period_ns ns"
-printf '%s\n' "${runs[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one {}' | tee "$work/summary.txt"
+echo "runs of $design with $simulator, clk period $period_ns ns"
+printf '%s\n' "${run_plusargs[@]}" | xargs -P "$jobs" -L 1 bash -c 'run_one "${1#+test=}" "$*"' _ \
+  | tee "$work/summary.txt"
 failed=$(grep -c ' FAIL ' "$work/summary.txt" || true)
 if [ "$failed" -ne 0 ]; then
-  echo "run_bench: $failed of ${#runs[@]} runs failed; logs in $work/logs" >&2
+  echo "run_bench: $failed of ${#run_plusargs[@]} runs failed; logs in $work/logs" >&2
   exit 1
 fi
-echo "run_bench: ${#runs[@]} runs passed"
+echo "run_bench: ${#run_plusargs[@]} runs passed"
