@@ -8,6 +8,10 @@ parameters). This document fixes what is seen at the ports and in the registers.
 plan (``plan.rst``) describes how the block is built.
 
 The block is parameterized by ``LINES`` (2 to 4). The hardened block uses ``LINES`` = 4.
+The two-line derivative ``purslane_snr_l2`` is the same design with ``LINES`` = 2 and the
+same ports: ``PARAMS`` reads 2, tones for lines 2 and 3 are dropped and counted in
+``DROPPED``, and the registers of lines 2 and 3 read 0 and ignore writes, as the rules
+for a line at or above ``LINES`` below say.
 
 Ports
 -----
@@ -117,7 +121,8 @@ its previous window closed, and takes its length from ``WINDOW`` at that moment.
 closes when its last symbol is counted, and a report is requested at once.
 
 Gaps (``tone_valid`` low) may fall anywhere, also inside a symbol and inside a group.
-Four lines at 70% of cycles is the sustained load; one line may stream every cycle.
+Four lines at 70% of cycles is the sustained load, and two lines at 35% with ``LINES`` =
+2; one line may stream every cycle.
 
 Measurements
 ------------
