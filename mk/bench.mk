@@ -27,7 +27,7 @@ bench-four-state-l2:
 
 # The derivative's part of CI's sign-off: the bench with its coverage and mutants.
 signoff-bench-l2:
-	signoff run signoff/purslane_snr_l2.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_l2
+	signoff run signoff/purslane_snr_l2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci_l2
 
 # The four-state runs, once on each of two doctored copies of the derivative's RTL in which a
 # two-entry array is indexed by the 2-bit tone_line (the active-line test) or by the line
