@@ -465,7 +465,8 @@ tone of each of those groups so that the mean falls on such a step.
 
 The specification fixes ``tone_line`` at two bits for every ``LINES``, so with the
 hardened ``LINES`` = 4 no tone can name an absent line. Absent lines are covered in the
-register map only (``config``).
+register map only (``config``). The two-line derivative's runs reach absent lines by tone
+as well (section Two-line derivative).
 
 Mutants
 -------
@@ -560,6 +561,206 @@ the same figures as the After column.
 
 Mutants 9, 18 and 24 of the first draw and 101 and 109 of the second survive.
 
+Two-line derivative
+-------------------
+
+``purslane_snr_l2`` is the same RTL with ``LINES`` = 2, chosen by the define
+``PURSLANE_SNR_LINES=2`` in its design file ``design_l2.json``. The locked testbench runs it
+on its own cases in ``tests/cases/l2``, which the design file passes with
+``+cases=tests/cases/l2``. The same reference model makes them at ``LINES`` = 2
+(``python3 model/cases.py --lines 2``). The model did not change: no case failed on the
+derivative, so no case is listed as showing the model wrong. Only ``model/cases.py`` gained
+the derivative's runs, and the four-line cases regenerate byte-equal from it.
+
+Cases and runs
+~~~~~~~~~~~~~~
+
+The nine sign-off runs keep their names and their purpose. What a four-line run does on
+lines 2 and 3 moves to lines 0 and 1, and every run but ``workload`` also sends tones or
+register accesses to the absent lines 2 and 3: their tones must be dropped and counted in
+``DROPPED`` and cut no symbol, their registers must read 0, and writes to them must change
+nothing. ``idle`` and ``long`` are the four-line runs at ``LINES`` = 2.
+
+Cycles are the generator's early and late bounds and the cycles that the testbench ran;
+the times are the wall time of each run, Verilator in run l2-bench-1 (``make bench-l2``)
+and the four-state simulator in run l2-four-state-1 (``make bench-four-state-l2``), both at
+commit bfed9cf, one run at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 17 12 58
+
+   * - Run
+     - Cycles: bounds, ran
+     - Wall time: Verilator, four-state
+     - Content, where it differs from the four-line run
+   * - ``workload``
+     - 143,458 to 144,550; 144,530
+     - 0.21 s, 0.31 s
+     - Lines 0 and 1 alone, each at 197 M tones/s: tones on 35.0% of the cycles between
+       ``load_start_ns`` and ``load_end_ns`` (one symbol every 11,702 cycles, against 5,851
+       for four lines), twelve symbols, windows of 1 and 3 symbols, eight reports. It gives
+       the activity for the derivative's power check.
+   * - ``idle``
+     - 18,600 to 20,632; 18,773
+     - 0.04 s, 0.11 s
+     - The four-line run: its configuration of lines 2 and 3 is ignored, and its reads of
+       line 2's ``LINE_STATUS`` and line 3's ``SYNC_INDEX`` during idle return 0.
+   * - ``reset_compute``
+     - 32,890 to 35,451; 34,130
+     - 0.06 s, 0.16 s
+     - The ten resets across a ``SYNC_INDEX`` load on line 1, each followed by a read of
+       line 2's or line 3's ``SYNC_INDEX``; 512 tones of line 2 after the reset in traffic.
+   * - ``reset_axil``
+     - 28,419 to 31,056; 30,095
+     - 0.06 s, 0.16 s
+     - Line 0 takes line 3's part (the symbol that finishes after ``axil_rst_n``), line 1
+       takes line 2's (the reset near a window start) and has its QLN offset written a byte
+       at a time; 64 tones of line 3 while the lines are disabled; two resets across writes
+       to lines 2 and 3.
+   * - ``reset_both``
+     - 31,617 to 34,650; 32,859
+     - 0.07 s, 0.16 s
+     - The twelve resets across a ``SYNC_INDEX`` load and the Hlog clamp on line 1; a sync
+       symbol of line 3 inside line 0's open window.
+   * - ``backpressure``
+     - 45,313 to 46,769; 45,427
+     - 0.09 s, 0.18 s
+     - Line 1 takes line 3's part, so three reports are replaced in the stall (one of line 0,
+       two of line 1) and two lines wait for round robin. Tone 0 of line 3 and a sync tone 0
+       of line 2 come inside group 20 of line 0's symbol and cut nothing; line 1's tone 0
+       then cuts it inside group 40.
+   * - ``backtoback``
+     - 28,855 to 30,952; 30,478
+     - 0.07 s, 0.19 s
+     - The isolated tone 0 cut by the next symbol of its line is on line 1; between them an
+       isolated tone of line 2 and an isolated tone 0 of line 3 are dropped and cut nothing.
+   * - ``saturation``
+     - 102,949 to 104,405; 103,063
+     - 0.10 s, 0.25 s
+     - The zero means are on line 0 in a second window. Sixteen symbols of lines 2 and 3 of
+       every type, 65,536 tones, saturate ``DROPPED`` at 65,535.
+   * - ``config``
+     - 37,729 to 43,966; 39,762
+     - 0.08 s, 0.17 s
+     - ``PARAMS`` reads 2; every register of lines 2 and 3 is written with all ones and
+       read as 0, and every register of lines 0 and 1 is read unchanged after it; byte
+       writes to line 2; line 1 takes the parts of lines 2 and 3 (window length 0, the
+       replaced sync index load and the pattern change); the sync pattern of both lines
+       written with byte 2 alone. Tone 0 of lines 2 and 3 with every type, and a tone of line
+       2 in mid-symbol, come inside line 0's symbol; nine foreign tones are dropped.
+   * - ``long``
+     - 4,192,612 to 4,193,953; 4,194,160
+     - 3.45 s, 1.81 s
+     - The four-line run on line 0, outside the sign-off bench: in ``make test``
+       (``make bench-long-l2``, run l2-long-1), and in the four-state simulator once (run
+       l2-four-state-long-1).
+
+The nine sign-off runs add up to 469,830 to 492,431 cycles in the generator and 479,117
+cycles in the testbench; one after another they took 0.78 s in Verilator and 1.69 s in
+the four-state simulator, after 9 s for the Verilator build, against the sign-off bench's
+bound of 40 s for the runs. Every run passed in both simulators. Every code outcome listed
+under coverage of the formats is reached by the derivative's sign-off runs too.
+
+The runs reach lines 2 and 3 by tone 0 of every type and by other tones (``reset_compute``,
+``reset_axil``, ``reset_both``, ``backpressure``, ``backtoback``, ``saturation``,
+``config``), by every register (``config``) and by reads and writes around resets
+(``idle``, ``reset_compute``, ``reset_axil``, ``reset_both``, and the status reads at the end
+of each run). A unit test checks this of the stimulus.
+
+Sign-off bench, coverage and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run l2-signoff-bench-1 is ``make signoff-bench-l2``, that is ``signoff run
+signoff/purslane_snr_l2.toml --only lock,design,bench,coverage,mutants``, at commit bfed9cf:
+lock, design, bench, coverage and mutants passed (SIGNOFF PARTIAL, as ``--only`` gives), in
+161 s; the bench check took 21 s with its build, of which 0.89 s for the nine runs. The
+lines and branches left uncovered are the same 8 lines and 15 branches as the four-line
+block's (the same command on ``signoff/purslane_snr.toml`` at the same commit, run
+signoff-bench-4l-1, which again gave 27 of 30 and 18 of 20 mutants).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Needed
+     - First cases
+     - l2-signoff-bench-1
+   * - Mutants caught, all modules
+     - 26 of 30
+     - 26 of 30
+     - 27 of 30
+   * - Mutants caught, control logic
+     - 14 of 20
+     - 18 of 20
+     - 19 of 20
+   * - Lines covered
+     - 90%
+     - 1,032 of 1,040
+     - 1,032 of 1,040 (99.2%)
+   * - Branches covered
+     - 90%
+     - 388 of 403
+     - 388 of 403 (96.3%)
+
+The first cases had the byte writes of ``reset_axil`` on line 0 and the byte-2 pattern
+write of ``config`` on line 1 alone. The survivors and their answers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 0
+     - Bit 6 of line 1's ``QLN_OFFSET`` set by a write to it that leaves the low byte
+       alone
+     - ``reset_axil`` writes line 1's offset a byte at a time, the low byte first with bit
+       6 clear, reads it back and reports a quiet symbol with it.
+   * - 92
+     - Line 0's ``SYNC_PATTERN`` bits 15 to 8 written when write strobe 1 is clear
+     - ``config`` writes the pattern of lines 0 and 1 with strobe 2 alone and reads it
+       back.
+   * - 9, 18
+     - Bit 16 of the held channel Q sum, and bit 6 of the held SNR code, inverted
+     - No input shows them, as for the four-line block's mutants 9 and 18.
+   * - 24
+     - Bit 9 of a difference in stage 8 of the divider stuck at 0
+     - As the four-line block's mutant 24: only a window of more than 512 symbols of one
+       kind reaches it. The derivative's ``long`` run fails with it (run l2-mutant-24-1:
+       the mutant bench that l2-signoff-bench-1 built, run on ``long``, got 0x00CD5D63 for
+       0x00CD5D62 in beat 8, and passed with no mutant on).
+   * - 100
+     - Every line's bank pair takes the report's read requests (``rpt_rd_line == line``
+       stuck at 1), the same change as the four-line block's mutant 101
+     - No input shows it, for the four-line block's reason: an extra read replaces only
+       the read word of another line's bank, after the merge has taken its group's word,
+       and the report takes its data from its own line. It was not proved anew for two
+       lines.
+
+Mutants 9, 18 and 24 of the first draw and 100 of the second survive.
+
+Four-state runs
+~~~~~~~~~~~~~~~
+
+The four-state runs on the derivative's cases are among its own checks (finding DR-18 of the
+plan's design review): ``scripts/run_bench.sh --four-state --design design_l2.json`` (``make
+bench-four-state-l2``, in ``make test``) takes the files, the define and the plusargs
+from the design file, and the define reaches Verilator and the four-state simulator alike
+through the file list. All nine runs passed in run l2-four-state-1, and ``long`` too.
+
+``make bench-four-state-l2-faults`` (run l2-faults-1, at commit bfed9cf) runs them on two
+doctored copies of the RTL in which a two-entry per-line array is indexed by a 2-bit line
+number. With ``cfg_enable[tone_line_q]`` as the symbol tracker's active-line test, six of
+the nine runs fail (``reset_axil``, ``reset_both``, ``backpressure``, ``backtoback``,
+``saturation``, ``config``: ``DROPPED`` differs). With the read multiplexer returning
+``cfg_enable`` indexed by the address's line field for every line address, all nine fail
+with ``axil_rdata`` unknown on reads of lines 2 and 3. Verilator's two-state runs also
+failed on both copies (six and nine runs), since its out-of-range reads of these packed
+arrays did not give 0; these two faults therefore do not show a fault that only the
+four-state runs catch.
+
 Unit tests
 ----------
 
@@ -573,14 +774,19 @@ deliberately wrong model (truncating interpolation, a wrong table entry, truncat
 division, a missing clamp, a wrong zero mean, missing saturation, a wrong xorshift shift)
 and must fail there. Two tests check
 that the cases themselves change under a truncating divider (``saturation``) and a
-truncating log2 interpolation (``config``). The last test regenerates every case into a
-scratch folder and compares it with the committed files.
+truncating log2 interpolation (``config``). The last tests regenerate every case of the
+block and of the two-line derivative into a scratch folder and compare them with the
+committed files. Three more check the derivative: the model drops tones of lines 2 and 3
+without a cut and saturates ``DROPPED``, the runs reach lines 2 and 3 by tone 0 and by every
+register, and the workload sends tones of lines 0 and 1 alone on 34.5% to 35.5% of the
+cycles between its marks.
 
 Regenerating the cases
 ----------------------
 
 ``python3 model/cases.py`` rewrites every file in ``tests/cases`` and prints each run's
-cycle estimates, packets, optional packets and loose beats and reads. Names of runs
+cycle estimates, packets, optional packets and loose beats and reads. With ``--lines 2`` it
+writes the derivative's cases into ``tests/cases/l2``. Names of runs
 limit it to those, and ``--verbose`` lists the packets and the code outcomes of each.
 The long run takes about half a minute. ``python3 -m pytest tests/test_model.py`` runs
 the unit tests (``requirements-dev.txt`` names pytest).
