@@ -378,9 +378,10 @@ tools:
 	    command -v $$tool > /dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
 	done
 
-# Each level in turn: its bench sign-off, the flow through placement with the floorplan checks and
-# their faults, equivalence and the early sign-off.
-ci: tools
+# The derivative's four-state runs on their doctored copies, then each level in turn: its bench
+# sign-off, the flow through placement with the floorplan checks and their faults, equivalence and
+# the early sign-off.
+ci: tools bench-four-state-l2-faults
 	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) ci-level &&) true
 
 ci-level: signoff-bench all checks check-faults equivalence early
