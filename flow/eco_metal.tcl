@@ -23,34 +23,88 @@ set cells_before [cell_record $block]
 
 # EDITS
 # One edit a line:
-#   connect INSTANCE PIN NET   the pin leaves its net, if any, for NET, which is made if new
+#   net NET                    NET is made, empty; it must not exist yet
+#   connect INSTANCE PIN NET   the pin leaves its net, if any, for NET, which exists or was made
+#                              by a net line above
 #   cut INSTANCE PIN           the pin leaves its net
 #   reroute NET                the net keeps its pins and is routed again
+# The whole list is read and its names checked before the first edit, so that a mistyped net,
+# instance or pin stops the stage with nothing changed: a connect line never makes a net.
 # A detailed route can stop with DRT-1231 (a pin without access point) on a net next to the
 # edits; such a net takes a reroute line, and the stage runs again.
-global_route -start_incremental
-set touched {}
-set edits 0
 set list_file [open $::env(ECO_EDITS)]
-foreach line [split [read $list_file] "\n"] {
+set text [read $list_file]
+close $list_file
+set edits {}
+set declared {}
+set faults {}
+set number 0
+foreach line [split $text "\n"] {
+    incr number
     set line [string trim [regsub {#.*} $line ""]]
     if {$line eq ""} continue
     set words [regexp -inline -all {\S+} $line]
     set command [lindex $words 0]
-    if {$command eq "reroute"} {
-        set net [$block findNet [lindex $words 1]]
-        if {[llength $words] != 2 || $net eq "NULL"} { error "eco: cannot read '$line'" }
-        dict set touched [$net getName] $net
-        incr edits
+    set where "eco: line $number '$line':"
+    set found [llength $faults]
+    if {!($command in {net reroute} && [llength $words] == 2) && !($command eq "connect" && [llength $words] == 4)
+        && !($command eq "cut" && [llength $words] == 3)} {
+        lappend faults "$where cannot read it"
         continue
     }
-    if {!($command eq "connect" && [llength $words] == 4) && !($command eq "cut" && [llength $words] == 3)} {
-        error "eco: cannot read '$line'"
+    if {$command eq "net"} {
+        set name [lindex $words 1]
+        if {[$block findNet $name] ne "NULL"} {
+            lappend faults "$where net $name exists already"
+        } elseif {[dict exists $declared $name]} {
+            lappend faults "$where net $name is made twice"
+        } else {
+            dict set declared $name $number
+        }
+    } elseif {$command eq "reroute"} {
+        if {[$block findNet [lindex $words 1]] eq "NULL"} { lappend faults "$where no net [lindex $words 1]" }
+    } else {
+        set inst [$block findInst [lindex $words 1]]
+        if {$inst eq "NULL"} {
+            lappend faults "$where no instance [lindex $words 1]"
+        } elseif {[$inst findITerm [lindex $words 2]] eq "NULL"} {
+            lappend faults "$where [lindex $words 1] ([[$inst getMaster] getName]) has no pin [lindex $words 2]"
+        }
+        if {$command eq "connect"} {
+            set name [lindex $words 3]
+            set net [$block findNet $name]
+            if {$net eq "NULL" && ![dict exists $declared $name]} {
+                lappend faults "$where no net $name, and no net line above makes it"
+            } elseif {$net ne "NULL" && [$net isDoNotTouch]} {
+                lappend faults "$where net $name is dont_touch"
+            }
+        }
+    }
+    if {[llength $faults] == $found} { lappend edits $words }
+}
+if {[llength $faults]} {
+    puts [join $faults "\n"]
+    error "eco: stopped on [llength $faults] of [expr {[llength $edits] + [llength $faults]}] edit lines of $::env(ECO_EDITS), nothing changed"
+}
+
+global_route -start_incremental
+set touched {}
+set pins {}
+foreach words $edits {
+    set command [lindex $words 0]
+    if {$command eq "net"} {
+        set net [odb::dbNet_create $block [lindex $words 1]]
+        dict set touched [$net getName] $net
+        continue
+    }
+    if {$command eq "reroute"} {
+        set net [$block findNet [lindex $words 1]]
+        dict set touched [$net getName] $net
+        continue
     }
     set inst [$block findInst [lindex $words 1]]
-    if {$inst eq "NULL"} { error "eco: no instance [lindex $words 1]" }
     set iterm [$inst findITerm [lindex $words 2]]
-    if {$iterm eq "NULL"} { error "eco: [lindex $words 1] has no pin [lindex $words 2]" }
+    dict set pins "[lindex $words 1]/[lindex $words 2]" $iterm
 
     # Spares and their tie nets are dont_touch, which forbids any change to their pins, so the
     # flag is lifted for the edit and set again after it.
@@ -63,22 +117,35 @@ foreach line [split [read $list_file] "\n"] {
     }
     if {$command eq "connect"} {
         set net [$block findNet [lindex $words 3]]
-        if {$net eq "NULL"} { set net [odb::dbNet_create $block [lindex $words 3]] }
-        if {[$net isDoNotTouch]} { error "eco: net [$net getName] is dont_touch" }
         $iterm connect $net
         dict set touched [$net getName] $net
     }
     foreach object $held { $object setDoNotTouch 1 }
-    incr edits
 }
-close $list_file
+
+# NETS AFTER THE EDITS
+# Every input pin that the list names is on a net, every touched net with a load has one
+# driver, an output pin or an input port, and every net that the list makes has a load, so that
+# no edit leaves a floating input or an unused net.
+dict for {name iterm} $pins {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} { error "eco: input pin $name is left open" }
+}
+dict for {name net} $touched {
+    set drivers [llength [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]} }]]
+    set loads [llength [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]} }]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { incr drivers } elseif {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads && $drivers != 1} { error "eco: net $name has $loads loads and $drivers drivers after the edits" }
+    if {[dict exists $declared $name] && !$loads} { error "eco: net $name, made by line [dict get $declared $name], has no load" }
+}
 
 # Each touched net loses its wires and is routed anew from its pins.
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: $edits edits, [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
+puts "eco: [llength [lsearch -all -not -index 0 $edits net]] edits, new nets: [dict keys $declared]; [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
 global_route -end_incremental
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
 

@@ -183,6 +183,7 @@ lappend lines [format "# Spare %s at (%.3f, %.3f) um drives the new net %s." \
 lappend lines [format "# Moved: %d load pins of %d cells, %.1f to %.1f um from the spare; %d load pins stay on %s." \
     $pins [llength $moved] [tcl::mathfunc::min {*}$distances] [tcl::mathfunc::max {*}$distances] \
     [expr {[llength $loads] - $pins}] $net_name]
+lappend lines "net $new_net"
 lappend lines "connect $spare A $net_name"
 lappend lines "connect $spare Y $new_net"
 foreach cell [lsort -index 1 $moved] {
