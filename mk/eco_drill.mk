@@ -38,10 +38,19 @@ signoff-eco-drill: $(ECO_DRILL_GDS)
 	signoff run signoff/$(TOP)_eco_drill.toml --only frozen,equiv,routing,slack,electrical,drc,lvs \
 	    --out build/signoff_eco_drill
 
+# FAULTS
 # The stage must stop on a moved cell: a copy of it moves the first load cell of the drill's
 # list after the edits, and must fail there without writing a database. The name goes to the
 # copy through the environment, since layout names can hold brackets and backslashes.
+# It must also stop, with nothing changed and no database written, on a copy of the drill's
+# list with one fault: the new net's name mistyped in the first moved load's line, that load's
+# instance name mistyped, its pin name in lower case, the new net's net line left out, and the
+# spare's output line left out, which leaves the new net with loads and no driver.
 ECO_FAULTS := $(ECO_DRILL)/faults
+ECO_LIST_FAULTS := net instance pin undeclared undriven
+ECO_SWAP := function swap(s) { return substr(s, 1, length(s) - 2) substr(s, length(s), 1) substr(s, length(s) - 1, 1) }
+ECO_FIRST_LOAD := !done && $$1 == "connect" && $$2 !~ /^spare_/
+
 check-eco-faults: $(FINAL) $(ECO_DRILL_EDITS)
 	rm -rf $(ECO_FAULTS)
 	mkdir -p $(ECO_FAULTS)/flow
@@ -53,4 +62,27 @@ check-eco-faults: $(FINAL) $(ECO_DRILL_EDITS)
 	    $(LAYOUT_RUN) $(ECO_FAULTS)/flow/eco_metal.tcl > $(ECO_FAULTS)/log.txt 2>&1 || exit 1; \
 	grep -F "eco: cell $$cell was" $(ECO_FAULTS)/log.txt
 	test ! -e $(ECO_FAULTS)/$(TOP).odb
-	@echo "check-eco-faults: the stage stopped on a moved cell"
+	awk '$(ECO_SWAP) $(ECO_FIRST_LOAD) { $$4 = swap($$4); done = 1 } { print }' $(ECO_DRILL_EDITS) > $(ECO_FAULTS)/net.txt
+	awk '$(ECO_SWAP) $(ECO_FIRST_LOAD) { $$2 = swap($$2); done = 1 } { print }' $(ECO_DRILL_EDITS) > $(ECO_FAULTS)/instance.txt
+	awk '$(ECO_FIRST_LOAD) { $$3 = tolower($$3); done = 1 } { print }' $(ECO_DRILL_EDITS) > $(ECO_FAULTS)/pin.txt
+	awk '$$1 != "net"' $(ECO_DRILL_EDITS) > $(ECO_FAULTS)/undeclared.txt
+	awk '!($$1 == "connect" && $$2 ~ /^spare_/ && $$3 == "Y")' $(ECO_DRILL_EDITS) > $(ECO_FAULTS)/undriven.txt
+	for fault in $(ECO_LIST_FAULTS); do \
+	    ! cmp -s $(ECO_DRILL_EDITS) $(ECO_FAULTS)/$$fault.txt || { echo "check-eco-faults: $$fault.txt is the drill's list"; exit 1; }; \
+	    ! FLOW_DB=$(FINAL_DB) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=$(ECO_FAULTS)/$$fault ECO_EDITS=$(ECO_FAULTS)/$$fault.txt \
+	        $(LAYOUT_RUN) flow/eco_metal.tcl > $(ECO_FAULTS)/$$fault.log 2>&1 || { echo "check-eco-faults: the stage passed $$fault.txt"; exit 1; }; \
+	    test ! -e $(ECO_FAULTS)/$$fault/$(TOP).odb || exit 1; \
+	done
+	grep -E "^eco: line [0-9]+ .*: no net [^ ]+, and no net line above makes it$$" $(ECO_FAULTS)/net.log
+	grep -E "^eco: line [0-9]+ .*: no instance [^ ]+$$" $(ECO_FAULTS)/instance.log
+	grep -E "^eco: line [0-9]+ .*: .* has no pin [^ ]+$$" $(ECO_FAULTS)/pin.log
+	for fault in net instance pin; do grep -E "eco: stopped on 1 of [0-9]+ edit lines of .*, nothing changed" $(ECO_FAULTS)/$$fault.log || exit 1; done
+	grep -m 1 -E "^eco: line [0-9]+ .*: no net $$(awk '$$1 == "net" { print $$2; exit }' $(ECO_DRILL_EDITS)), and no net line above makes it$$" \
+	    $(ECO_FAULTS)/undeclared.log
+	grep -E "eco: stopped on [0-9]+ of [0-9]+ edit lines of .*, nothing changed" $(ECO_FAULTS)/undeclared.log
+	grep -E "eco: net [^ ]+ has [0-9]+ loads and 0 drivers after the edits" $(ECO_FAULTS)/undriven.log
+	@echo "check-eco-faults: the stage stopped on a moved cell and on each faulty edit list"
+
+# The faults of the hand-off views' target run these too.
+check-views-faults: check-eco-faults
+
