@@ -1,7 +1,7 @@
 # METAL-ONLY ECO DRILL
 # A copy of the final layout in which the stage moves part of one net's fanout behind a spare
 # buffer. It checks the stage and its sign-off; the release layout stays build/final.
-.PHONY: eco-drill signoff-eco-drill check-eco-faults
+.PHONY: eco-drill signoff-eco-drill eco-drill-slack check-eco-faults clean-eco-drill
 
 ECO_DRILL := build/eco_drill
 ECO_DRILL_DEF := $(ECO_DRILL)/$(TOP).def
@@ -33,10 +33,43 @@ $(ECO_DRILL_GDS): $(ECO_DRILL_DEF) tools/stream_gds.tcl tools/tools.mk
 	    || { tail -20 $(ECO_DRILL)/gds.log; rm -f $@; exit 1; }
 	test -s $@
 
-# The drill's own sign-off: the layout against the release's, routing, timing and the decks.
+# The drill's own sign-off at both grades, each with its configuration and folder: the layout
+# against the release's, routing, timing and the decks. Then the slack at the drill's pins.
+ECO_DRILL_CONFIG_1125 := signoff/$(TOP)_eco_drill.toml
+ECO_DRILL_CONFIG_1250 := signoff/$(TOP)_eco_drill_1250.toml
+ECO_DRILL_SIGNOFF_1125 := build/signoff_eco_drill
+ECO_DRILL_SIGNOFF_1250 := build/signoff_eco_drill_1250
+
 signoff-eco-drill: $(ECO_DRILL_GDS)
-	signoff run signoff/$(TOP)_eco_drill.toml --only frozen,equiv,routing,slack,electrical,drc,lvs \
-	    --out build/signoff_eco_drill
+	status=0; \
+	$(foreach grade,$(GRADES),signoff run $(ECO_DRILL_CONFIG_$(grade)) --only frozen,equiv,routing,slack,electrical,drc,lvs \
+	    --out $(ECO_DRILL_SIGNOFF_$(grade)) || status=1;) \
+	$(MAKE) --no-print-directory eco-drill-slack || status=1; \
+	exit $$status
+
+# SLACK AT THE DRILL'S PINS
+# The source net's driver, its kept and moved loads and the spare's pins, on the final and the
+# drill's database, with each grade's functional constraints.
+ECO_DRILL_SLACK_DIR := $(ECO_DRILL)/slack
+ECO_DRILL_SLACK := $(foreach grade,$(GRADES),$(ECO_DRILL_SLACK_DIR)/final_$(grade).txt $(ECO_DRILL_SLACK_DIR)/drill_$(grade).txt)
+ECO_DRILL_SLACK_INPUTS := $(ECO_DRILL_EDITS) $(LAYOUT_COMMON) $(SDC_1125) $(SDC_1250) scripts/eco_drill_slack.tcl
+
+eco-drill-slack: $(ECO_DRILL_SLACK)
+
+define eco_drill_slack
+	mkdir -p $(ECO_DRILL_SLACK_DIR)
+	FLOW_DB=$(1) FLOW_SDC=$(SDC_$(2)) ECO_EDITS=$(ECO_DRILL_EDITS) ECO_SLACK=$@ \
+	    $(LAYOUT_RUN) scripts/eco_drill_slack.tcl > $(basename $@).log 2>&1 \
+	    || { tail -20 $(basename $@).log; rm -f $@; exit 1; }
+	! grep -E '$(LAYOUT_UNMATCHED)' $(basename $@).log || { rm -f $@; exit 1; }
+	sed -n '1,8p' $@
+endef
+
+$(ECO_DRILL_SLACK_DIR)/final_%.txt: $(FINAL) $(ECO_DRILL_SLACK_INPUTS)
+	$(call eco_drill_slack,$(FINAL_DB),$*)
+
+$(ECO_DRILL_SLACK_DIR)/drill_%.txt: $(ECO_DRILL_DEF) $(ECO_DRILL_SLACK_INPUTS)
+	$(call eco_drill_slack,$(ECO_DRILL)/$(TOP).odb,$*)
 
 # FAULTS
 # The stage must stop on a moved cell: a copy of it moves the first load cell of the drill's
@@ -86,3 +119,7 @@ check-eco-faults: $(FINAL) $(ECO_DRILL_EDITS)
 # The faults of the hand-off views' target run these too.
 check-views-faults: check-eco-faults
 
+# clean takes the 1.25 GHz drill's sign-off too.
+clean: clean-eco-drill
+clean-eco-drill:
+	rm -rf $(ECO_DRILL_SIGNOFF_1250)
