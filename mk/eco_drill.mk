@@ -75,12 +75,15 @@ $(ECO_DRILL_SLACK_DIR)/drill_%.txt: $(ECO_DRILL_DEF) $(ECO_DRILL_SLACK_INPUTS)
 # The stage must stop on a moved cell: a copy of it moves the first load cell of the drill's
 # list after the edits, and must fail there without writing a database. The name goes to the
 # copy through the environment, since layout names can hold brackets and backslashes.
-# It must also stop, with nothing changed and no database written, on a copy of the drill's
-# list with one fault: the new net's name mistyped in the first moved load's line, that load's
-# instance name mistyped, its pin name in lower case, the new net's net line left out, and the
-# spare's output line left out, which leaves the new net with loads and no driver.
+# It must also stop without writing a database on each copy of the drill's list with one fault.
+# Before the first edit, with nothing changed: the new net's name mistyped in the first moved
+# load's line, that load's instance name mistyped, its pin name in lower case, its line without
+# the net, the new net's net line left out, that line twice, and a net line for the source net,
+# which exists. After the edits: the spare's output line left out, which leaves the new net
+# with loads and no driver, the first moved load cut instead of connected, which leaves its pin
+# open, and a net line for a net that no line uses.
 ECO_FAULTS := $(ECO_DRILL)/faults
-ECO_LIST_FAULTS := net instance pin undeclared undriven
+ECO_LIST_FAULTS := net instance pin garbled undeclared twice existing undriven open unused
 ECO_SWAP := function swap(s) { return substr(s, 1, length(s) - 2) substr(s, length(s), 1) substr(s, length(s) - 1, 1) }
 ECO_FIRST_LOAD := !done && $$1 == "connect" && $$2 !~ /^spare_/
 
@@ -98,8 +101,13 @@ check-eco-faults: $(FINAL) $(ECO_DRILL_EDITS)
 	awk '$(ECO_SWAP) $(ECO_FIRST_LOAD) { $$4 = swap($$4); done = 1 } { print }' $(ECO_DRILL_EDITS) > $(ECO_FAULTS)/net.txt
 	awk '$(ECO_SWAP) $(ECO_FIRST_LOAD) { $$2 = swap($$2); done = 1 } { print }' $(ECO_DRILL_EDITS) > $(ECO_FAULTS)/instance.txt
 	awk '$(ECO_FIRST_LOAD) { $$3 = tolower($$3); done = 1 } { print }' $(ECO_DRILL_EDITS) > $(ECO_FAULTS)/pin.txt
+	awk '$(ECO_FIRST_LOAD) { $$4 = ""; done = 1 } { print }' $(ECO_DRILL_EDITS) > $(ECO_FAULTS)/garbled.txt
 	awk '$$1 != "net"' $(ECO_DRILL_EDITS) > $(ECO_FAULTS)/undeclared.txt
+	awk '{ print } $$1 == "net" { print }' $(ECO_DRILL_EDITS) > $(ECO_FAULTS)/twice.txt
+	awk '{ print } $$1 == "connect" && $$2 ~ /^spare_/ && $$3 == "A" { print "net " $$4 }' $(ECO_DRILL_EDITS) > $(ECO_FAULTS)/existing.txt
 	awk '!($$1 == "connect" && $$2 ~ /^spare_/ && $$3 == "Y")' $(ECO_DRILL_EDITS) > $(ECO_FAULTS)/undriven.txt
+	awk '$(ECO_FIRST_LOAD) { $$0 = "cut " $$2 " " $$3; done = 1 } { print }' $(ECO_DRILL_EDITS) > $(ECO_FAULTS)/open.txt
+	awk '{ print } $$1 == "net" { print "net " $$2 "_unused" }' $(ECO_DRILL_EDITS) > $(ECO_FAULTS)/unused.txt
 	for fault in $(ECO_LIST_FAULTS); do \
 	    ! cmp -s $(ECO_DRILL_EDITS) $(ECO_FAULTS)/$$fault.txt || { echo "check-eco-faults: $$fault.txt is the drill's list"; exit 1; }; \
 	    ! FLOW_DB=$(FINAL_DB) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=$(ECO_FAULTS)/$$fault ECO_EDITS=$(ECO_FAULTS)/$$fault.txt \
@@ -109,11 +117,18 @@ check-eco-faults: $(FINAL) $(ECO_DRILL_EDITS)
 	grep -E "^eco: line [0-9]+ .*: no net [^ ]+, and no net line above makes it$$" $(ECO_FAULTS)/net.log
 	grep -E "^eco: line [0-9]+ .*: no instance [^ ]+$$" $(ECO_FAULTS)/instance.log
 	grep -E "^eco: line [0-9]+ .*: .* has no pin [^ ]+$$" $(ECO_FAULTS)/pin.log
-	for fault in net instance pin; do grep -E "eco: stopped on 1 of [0-9]+ edit lines of .*, nothing changed" $(ECO_FAULTS)/$$fault.log || exit 1; done
+	grep -E "^eco: line [0-9]+ .*: cannot read it$$" $(ECO_FAULTS)/garbled.log
+	grep -E "^eco: line [0-9]+ .*: net [^ ]+ is made twice$$" $(ECO_FAULTS)/twice.log
+	grep -E "^eco: line [0-9]+ .*: net [^ ]+ exists already$$" $(ECO_FAULTS)/existing.log
+	for fault in net instance pin garbled twice existing; do \
+	    grep -E "eco: stopped on 1 of [0-9]+ edit lines of .*, nothing changed" $(ECO_FAULTS)/$$fault.log || exit 1; \
+	done
 	grep -m 1 -E "^eco: line [0-9]+ .*: no net $$(awk '$$1 == "net" { print $$2; exit }' $(ECO_DRILL_EDITS)), and no net line above makes it$$" \
 	    $(ECO_FAULTS)/undeclared.log
 	grep -E "eco: stopped on [0-9]+ of [0-9]+ edit lines of .*, nothing changed" $(ECO_FAULTS)/undeclared.log
 	grep -E "eco: net [^ ]+ has [0-9]+ loads and 0 drivers after the edits" $(ECO_FAULTS)/undriven.log
+	grep -E "eco: input pin [^ ]+ is left open" $(ECO_FAULTS)/open.log
+	grep -E "eco: net [^ ]+, made by line [0-9]+, has no load" $(ECO_FAULTS)/unused.log
 	@echo "check-eco-faults: the stage stopped on a moved cell and on each faulty edit list"
 
 # The faults of the hand-off views' target run these too.
