@@ -1,4 +1,4 @@
-Metal-only ECO drill (runs eco-drill-1 to eco-drill-5)
+Metal-only ECO drill (runs eco-drill-1 to eco-drill-7)
 ======================================================
 
 The metal-only ECO stage (``flow/eco_metal.tcl``, ``make eco-drill``) was tried once on a
@@ -249,3 +249,170 @@ loaded, so its port budgets counted from another register than the final stage's
 now reads them again on the extracted wires, as the final stage does, and the same drill's
 report reads +14.7 ps of setup and +10.1 ps of hold, equal to the final stage's. The drill's
 DEF is written before that step and did not change.
+
+Both grades and the slack at the drill's pins (run eco-drill-6)
+---------------------------------------------------------------
+
+``make gds views`` in a fresh clone of e438dca built the release 1.2 layout again, and its GDS
+equals that of release 1.2 byte for byte (SHA-256 ``f927a65e...``). On it the query chose the
+same edits as in eco-drill-5: 32 of ``net403``'s 64 loads behind ``spare_88_buf4_0``. The
+list now declares the new net on a line of its own (``net net403_spare``, see eco-drill-7),
+and the stage (``make eco-drill``) gave::
+
+    eco: 34 edits, new nets: net403_spare; 3 nets to route again: net403 net403_spare spare_88_tie_1
+    eco: 418437 cells with the same masters, places and orientations
+
+The drill's DEF, netlist and GDS are byte-equal to those that the stage wrote before that
+change from the same list without its net line. ``make signoff-eco-drill`` now runs the
+1.125 GHz configuration (``signoff/purslane_snr_eco_drill.toml``, into
+``build/signoff_eco_drill``) and the 1.25 GHz one
+(``signoff/purslane_snr_eco_drill_1250.toml``, into ``build/signoff_eco_drill_1250``). The
+second takes the grade's limits, design file and functional constraints and the same
+``[frozen]`` section. Each run passed every check that it ran, on four cores, with other
+jobs on the machine::
+
+    1.125 GHz (1,296 s)                           1.25 GHz (783 s)
+    PASS  frozen       4 of 4 items passed         PASS  frozen       4 of 4 items passed
+    PASS  lvs          7 of 7 items passed         PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed       PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed       PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed         PASS  routing      6 of 6 items passed
+    PASS  equiv        6 of 6 items passed         PASS  equiv        6 of 6 items passed
+    PASS  drc          3 of 3 items passed         PASS  drc          3 of 3 items passed
+    figures: ... period_ns=0.889                   figures: ... period_ns=0.8
+        setup_slack_ns=0.10673                         setup_slack_ns=0.017731
+        hold_slack_ns=0.009892                         hold_slack_ns=0.009892
+    SIGNOFF PARTIAL purslane_snr-eco_drill         SIGNOFF PARTIAL purslane_snr-eco_drill_1250
+    (not signed off): 7 passed                     (not signed off): 7 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (signoff-12), both grades
+     - Drill at 1.125 GHz (eco-drill-6)
+     - Drill at 1.25 GHz (eco-drill-6)
+   * - Frozen check: logic, base layers, pins, outline
+     - not applicable
+     - 0 changes each (PASS)
+     - 0 changes each (PASS)
+   * - Cells added, removed, resized, moved
+     - not applicable
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Nets rerouted (frozen check)
+     - not applicable
+     - 4
+     - 4
+   * - Setup slack, func, SS / TT / FF (sign-off)
+     - +106.7 / +209.2 / +257.9 ps at 1.125 GHz; +17.7 / +120.2 / +168.9 ps at 1.25 GHz
+     - +106.7 / +209.2 / +257.9 ps
+     - +17.7 / +120.2 / +168.9 ps
+   * - Hold slack, func, FF / TT / SS (sign-off)
+     - +9.9 / +17.0 / +30.2 ps
+     - +9.9 / +17.0 / +30.2 ps
+     - +9.9 / +17.0 / +30.2 ps
+   * - Wire length (sign-off)
+     - 378,982 um
+     - 378,983 um
+     - 378,983 um
+
+The four rerouted nets are ``net403``, ``net403_spare``, ``spare_88_tie_1`` and
+``g_line\[3\].u_bank_pair._0490_``: a comparison of the two DEFs' nets finds these four
+changed, the last a neighbour whose wires the detailed route changed. The detailed route left
+one violation after its first pass and none after its second.
+
+The slack at the drill's pins comes from ``scripts/eco_drill_slack.tcl``, which
+``make signoff-eco-drill`` runs after the two sign-offs (``make eco-drill-slack``). It reads
+the pins from the edit list: the source net's driver, the loads that stay on the source net,
+the loads moved to the new net, and the spare's input and output. It times the final and
+the drill's database with each grade's functional constraints, on wires extracted with the
+router's rules and the constraints read again on them, as the final stage does. It writes
+``build/eco_drill/slack/{final,drill}_{1125,1250}.txt``, worst per group and per pin. Setup
+at SS and hold at FF, worst over each group, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - 1.125 GHz, final
+     - 1.125 GHz, drill
+     - 1.25 GHz, final
+     - 1.25 GHz, drill
+   * - ``rebuffer403/Y`` (source driver), setup / hold
+     - +370.5 / +130.9
+     - +299.7 / +120.3
+     - +281.5 / +130.9
+     - +210.7 / +120.3
+   * - 32 loads kept on ``net403``, setup / hold
+     - +370.5 / +130.9
+     - +386.9 / +120.3
+     - +281.5 / +130.9
+     - +297.9 / +120.3
+   * - 32 loads moved to ``net403_spare``, setup / hold
+     - +371.9 / +133.9
+     - +299.7 / +166.4
+     - +282.9 / +133.9
+     - +210.7 / +166.4
+   * - ``spare_88_buf4_0/A`` and ``/Y``, setup / hold
+     - untimed (tie net, open output)
+     - +299.7 / +166.4
+     - untimed (tie net, open output)
+     - +210.7 / +166.4
+
+The moved loads lose 72.2 ps of setup at both grades, the spare's delay and its wires, and
+gain 32.5 ps of hold; the kept loads, on a lighter net, gain 16.4 ps of setup and lose 10.6
+ps of hold. The driver's slack after the edit is that of the paths through the spare. The
+grades differ by the period's 89 ps at SS setup and not at all in hold. The report files
+also give setup at FF and hold at SS.
+
+Left out: the sign-off of the drill is partial at both grades. Gatesim, rtl, structure,
+crossings, placement, antenna, power, IR drop, clocks and the project's own checks were not
+run on it, and the DRC deck ran on 68 of the die's 336 windows. The pin slacks are the
+router's extraction, not sign-off's, and only functional mode was reported at the pins.
+
+A checked edit list (run eco-drill-7)
+-------------------------------------
+
+Given a connect line to a net that did not exist, the stage made the net and went on. With
+the drill's list of eco-drill-6 in its earlier form (without the net line), and the net of its
+first moved load (``g_line\[3\].u_bank_pair._1783_`` A3) mistyped as ``net403_spaer``, the
+stage before this change made an undriven ``net403_spaer`` with that one load, routed it and
+wrote its database::
+
+    eco: 34 edits, 4 nets to route again: net403 net403_spaer net403_spare spare_88_tie_1
+    eco: 418437 cells with the same masters, places and orientations
+
+The stage now reads the whole list and checks every name before the first edit: each
+instance, each pin, and each net, which must exist or be made by a ``net NAME`` line above
+it. A ``net`` line for a net that exists, or a second one for the same name, is a fault. All
+faulty lines are listed, and the stage stops with nothing changed. After the edits and
+before routing, every input pin that the list names must be on a net, every touched net with
+a load must have one driver, and every net that the list makes must have a load.
+``scripts/eco_drill_edits.tcl`` writes the ``net`` line for the spare's new net.
+
+``make check-eco-faults``, which ``make check-views-faults`` now runs first, keeps the moved
+cell of eco-drill-4 and plants ten faulty copies of the drill's list. The stage must fail on
+each with the expected message and write no database. In run eco-drill-7
+(``make check-views-faults``, 35 s) every one failed as expected::
+
+    eco: line 10 'connect g_line\[3\].u_bank_pair._1783_ A3 net403_spaer': no net net403_spaer, and no net line above makes it
+    eco: line 10 'connect g_line\[3\].u_bank_pair._178_3 A3 net403_spare': no instance g_line\[3\].u_bank_pair._178_3
+    eco: line 10 'connect g_line\[3\].u_bank_pair._1783_ a3 net403_spare': g_line\[3\].u_bank_pair._1783_ (AO32x1_ASAP7_75t_R) has no pin a3
+    eco: line 10 'connect g_line\[3\].u_bank_pair._1783_ A3': cannot read it
+    eco: line 8 'net net403_spare': net net403_spare is made twice
+    eco: line 9 'net net403': net net403 exists already
+    Error: eco_metal.tcl, 88 eco: stopped on 1 of 35 edit lines of build/eco_drill/faults/net.txt, nothing changed
+    (the same for instance.txt, pin.txt and garbled.txt; 1 of 36 for twice.txt and existing.txt)
+    eco: line 8 'connect spare_88_buf4_0 Y net403_spare': no net net403_spare, and no net line above makes it
+    Error: eco_metal.tcl, 88 eco: stopped on 33 of 34 edit lines of build/eco_drill/faults/undeclared.txt, nothing changed
+    Error: eco_metal.tcl, 141 eco: net net403_spare has 32 loads and 0 drivers after the edits
+    Error: eco_metal.tcl, 132 eco: input pin g_line\[3\].u_bank_pair._1783_/A3 is left open
+    Error: eco_metal.tcl, 141 eco: net net403_spare_unused, made by line 8, has no load
+    check-eco-faults: the stage stopped on a moved cell and on each faulty edit list
+    check-views-faults: the read-back and the drop-in check failed on every planted fault
+
+Not planted: a ``reroute`` line for a missing net, and a connect to a dont_touch net, which
+the stage rejects too. The checks find names that do not exist, not a mistyped name that
+happens to be another net's: such a list still rewires the wrong net, and only the
+sign-off's equivalence check catches it.

@@ -44,3 +44,5 @@ eco-drill-4,00de6c2,eco,20.2,0,10.8,0,0,,,"the drill's edit list drawn from a qu
 eco-drill-5,eb43637,eco,14.7,0,8.5,0,0,5234,,"the query on the release 1.2 layout: 32 of net403's 64 loads behind spare_88_buf4_0; frozen, equiv, routing, slack, electrical, drc, lvs PASS at 1.125 GHz; 0 cells added or moved, 3 nets rerouted, sign-off slack unchanged (+106.7 / +9.9 ps)"
 signoff-12,b4b0c13 and 684cf02,signoff,106.7,0,9.9,0,0,5234,56,"make signoff-record on the release 1.2 layout (route-16's build inputs): SIGNOFF PASS at 1.125 GHz (setup +106.7 ps, 34.8 mW, IR 0.38%) and at 1.25 GHz (setup +17.7 ps, 38.6 mW, IR 0.42%), hold +9.9 ps at both; 32,928 placed cells, 379 mm of wire; own checks: idle/load 6.7% at both grades, 381 hold buffers (108, 99, 0, 174)"
 signoff-13,7283e3e,signoff,106.7,0,9.9,0,0,5234,56,"release 1.2: make signoff in a clean checkout, 2,458 s; SIGNOFF PASS with the release bars at 1.125 GHz and at 1.25 GHz (setup +17.7 ps), rebuilt and record (20 of 20 at each) passed; own checks of both grades pass; DEF, views, GDS, netlist and SPEF equal to signoff-12; checkout left unchanged"
+eco-drill-6,9b8eff4,eco,14.7,0,10.1,0,0,,,"release 1.2 layout rebuilt in a fresh clone (GDS byte-equal to release 1.2), same query as eco-drill-5 with the new net declared: 32 of net403's 64 loads behind spare_88_buf4_0; drill's sign-off at 1.125 GHz and 1.25 GHz: frozen (0 changes in logic, base layers, pins, outline), equiv, routing, slack, electrical, drc, lvs PASS at each (SIGNOFF PARTIAL, 7 checks run); setup +106.7 / +17.7 ps, hold +9.9 ps, as the release; 4 nets rerouted; moved loads setup at SS +371.9 to +299.7 ps at 1.125 GHz and +282.9 to +210.7 ps at 1.25 GHz, hold at FF +133.9 to +166.4 ps; kept loads +370.5 to +386.9 / +281.5 to +297.9 ps setup, +130.9 to +120.3 ps hold; spare pins +299.7 / +210.7 ps setup, +166.4 ps hold (router's extraction)"
+eco-drill-7,9f1faad,eco,,,,,,,,"make check-views-faults (runs check-eco-faults): the ECO stage stopped on the moved cell and on all ten faulty edit lists with no database written, e.g. 'no net net403_spaer, and no net line above makes it', 'no instance ...', 'has no pin a3', 'net net403_spare has 32 loads and 0 drivers after the edits'; the stage before the change passed the mistyped list and made an undriven net403_spaer"
