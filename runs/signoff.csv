@@ -35,3 +35,21 @@ purslane_snr_1250,setup_slack_ns,0.017731
 purslane_snr_1250,synth_cells,29232
 purslane_snr_1250,timed_endpoints,30295
 purslane_snr_1250,wire_length_um,378982
+purslane_snr_l2,bench_drain_cycles,2093
+purslane_snr_l2,bench_idle_end_ns,16616
+purslane_snr_l2,bench_idle_start_ns,479
+purslane_snr_l2,bench_load_end_ns,125293
+purslane_snr_l2,bench_load_start_ns,21127
+purslane_snr_l2,cell_area_um2,4057.83
+purslane_snr_l2,core_area_um2,16885.7
+purslane_snr_l2,die_area_um2,18039.1
+purslane_snr_l2,excepted_endpoints,10
+purslane_snr_l2,exceptions,8
+purslane_snr_l2,hold_slack_ns,0.009535
+purslane_snr_l2,max_delays_ns,2.667
+purslane_snr_l2,period_ns,0.889
+purslane_snr_l2,power_mw,17.2519
+purslane_snr_l2,setup_slack_ns,0.035611
+purslane_snr_l2,synth_cells,22739
+purslane_snr_l2,timed_endpoints,23463
+purslane_snr_l2,wire_length_um,202115
