@@ -260,3 +260,112 @@ came from the review of release 1.1's records. The runs are recorded in
        at +2.2 and +9.0 ps on estimates, under the 10 ps margin; the global routes gave them
        +31.7 and +38.1 ps.
      - Run grade-1 and the sign-off of route-16.
+
+Plan of the two-line derivative
+-------------------------------
+
+These findings are DR-17 to DR-21 of the plan's design review ("Purslane-SNR: design review
+of the architecture plan", section Plan of the two-line derivative), and the four cases after
+them came from the review of release 1.2's records. The runs are recorded in
+``runs/derivative_l2.rst``, ``runs/idle_tree.rst``, ``runs/eco_drill.rst`` and
+``runs/release-1.3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-17
+     - The hold margin that the block keeps for flat timing at the chip was not carried
+       over: a derivative that closed hold at +2 ps would pass its own sign-off and read
+       -2 to -4 ps in the chip's flat timing.
+     - Medium
+     - The derivative's configuration includes the settings file that both levels share,
+       which holds at least 6 ps of hold at FF in func and in shift as goals; its flow
+       repairs hold with the four-line block's 10 ps margin.
+     - The derivative's sign-off with the goals in it: hold at FF +9.5 ps in both modes
+       (l2-record-1 and signoff-14).
+   * - DR-18
+     - Without four-state runs on the derivative's cases, a two-entry per-line array indexed
+       by ``tone_line`` or by a register address of line 2 or 3 returns X in four-state
+       simulation, while the two-state bench sees a defined value and passes.
+     - Medium
+     - The four-state runs of the bench on the derivative's cases are among its own checks
+       (``scripts/run_bench.sh --four-state --design design_l2.json`` in ``make
+       own-checks``), and its cases reach lines 2 and 3 by tone and by every register.
+     - ``make bench-four-state-l2-faults`` in CI: doctored copies of the RTL with such an
+       array fail 6 and 9 of the nine four-state runs (run l2-faults-1 in
+       ``doc/verification.rst``). Weakness: the two-state runs fail on both copies too, so
+       neither copy shows a miss that only the four-state runs catch.
+   * - DR-19
+     - The plan's derivative section put ``axil_clk`` and ``axil_rst_n`` on the south edge;
+       a floorplan check against the flow's own pin settings would have passed that.
+     - Medium
+     - The derivative's pins follow the plan's table of ports by edge: the whole
+       AXI4-Lite interface, its clock and reset included, on the east edge.
+     - ``scripts/check_floorplan.py`` holds every pin to the side of that table and fails on
+       the ``axil-clk`` fault (``axil_clk`` moved to the south edge) for both levels in
+       ``make check-faults``: "pins: axil_clk is on the south edge, not the east"
+       (l2-route-1, fourline-check-1).
+   * - DR-20
+     - A define given to the bench alone leaves synthesis, equivalence and the crossing
+       check at four lines; and the top file's change could touch the released block.
+     - High
+     - The define is in ``design_l2.json``'s RTL defines and reaches synthesis
+       (``SYNTH_DEFINES``), the project's equivalence run (``-D``), the bench's builds
+       (``run_bench.sh --design``) and every sign-off check that reads the design file.
+       The top's default stays 4, and the one-line change names the derivative (commit
+       89ce226).
+     - The four-line block's synthesised netlist, final DEF, GDS and every view are
+       byte-equal to release 1.2's (fourline-check-1; ``sha256sum --check`` against
+       ``views/release-1.2/purslane_snr.sha256`` in its own checks); the derivative's
+       equivalence run compares four macros as boxes.
+   * - DR-21
+     - With two lines the sustained load halves while the idle floor stays, so the idle
+       share rises toward the 15% limit; a workload at 70% of cycles would hide it.
+     - Medium
+     - The derivative's workload is its own, two lines at the full tone rate (35% of
+       cycles); the coarse gates stand together by the ``clk`` pin; the budget is in
+       ``doc/plan.rst``.
+     - The derivative's power runs: idle 12.1% of load (0.316 against 2.604 mW), 46 tree
+       buffers switching in idle, counted by branch (``make idle-tree``, l2-record-1).
+   * - Case 9
+     - The ECO drill was signed off at 1.125 GHz only, and its pin slacks were not read.
+     - Low
+     - ``make signoff-eco-drill`` signs the drill's variant off at both grades, each with
+       ``frozen``, and reports the slack at its pins before and after the edit
+       (``scripts/eco_drill_slack.tcl``).
+     - Run eco-drill-6 in ``runs/eco_drill.rst``.
+   * - Case 10
+     - The metal-only ECO stage made a new, undriven net when a connect line mistyped a
+       net's name, and passed.
+     - Medium
+     - The stage checks every name of the edit list before its first edit; a new net must
+       be declared by a ``net`` line, and the stage stops on an open input or a net
+       without one driver.
+     - ``make check-eco-faults`` (run by ``make check-views-faults``): ten faulty lists,
+       each of which stops the stage with no database (eco-drill-7).
+   * - Case 11
+     - The tree buffers that switch in idle rose from 40 to 46 in release 1.2, and the tone
+       gate's place was named as the likely cause without a trace.
+     - Low
+     - Traced: 6 of the 46 lead to the coarse gates by the ``clk`` pin, 4 form a trunk to
+       the tone gate and the free-running registers, 1 serves the tone gate alone, 17 the
+       30 free-running registers and 18 ``axil_clk``; with the tone gate back by the
+       ``clk`` pin the same flow gave 51. The rise is in the tree to the free-running
+       registers, so no tone-gate fix was made, for the derivative or for the four-line
+       block's next layout.
+     - ``make idle-tree`` (run idle-trace-1 in ``runs/idle_tree.rst``).
+   * - Case 12
+     - A clean checkout of release 1.0 or 1.1 no longer passes ``signoff lock``, since the
+       locked limits added since (the 1.25 GHz grade's, and the derivative's) are not in
+       those commits.
+     - Low
+     - The README says so; each release was signed off against the locked files of its
+       time, and its record gives that run.
+     - The release records: signoff-7 (1.0), signoff-11 (1.1), signoff-13 (1.2),
+       signoff-15 (1.3).

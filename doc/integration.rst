@@ -364,9 +364,11 @@ that repair neither resizes nor removes them. The flops are left free, because t
 builder stops on a dont_touch flop.
 
 A metal-only ECO is a list of edits on the final database, applied by
-``flow/eco_metal.tcl``. Each edit connects a pin to a named net, which is made if it is
-new, cuts a pin from its net, or names a net to be routed again. The stage lifts
-dont_touch for the pins that it edits, routes only the touched nets again, and stops
+``flow/eco_metal.tcl``. Each edit connects a pin to an existing net or to one that a
+``net`` line above it declares, cuts a pin from its net, or names a net to be routed again.
+The stage checks every name of the list before its first edit and stops on a net, instance
+or pin that does not exist, on an input left open and on a net without exactly one driver.
+It lifts dont_touch for the pins that it edits, routes only the touched nets again, and stops
 before it writes anything if a cell was added, removed, swapped or moved.
 
 The drill (``make eco-drill``) tries the stage on a copy of the final layout. Its list is
@@ -376,3 +378,101 @@ net with setup and hold slack in hand, part of whose loads move behind a free sp
 that stands within 5 um of them. The choice follows a fixed order, so the same layout
 gives the same list. Runs eco-drill-1 to eco-drill-3 used a fixed list on earlier layouts,
 and run eco-drill-4 the query, as the run record "Metal-only ECO drill" describes.
+Since release 1.3 the drill's variant is signed off at both grades, each with ``frozen``, and
+``scripts/eco_drill_slack.tcl`` reports the slack at its pins before and after the edit (run
+eco-drill-6).
+
+Two-line derivative
+-------------------
+
+``purslane_snr_l2`` is the same block with ``LINES`` = 2 (four SRAM macros), for a
+distribution point with fewer lines per instance. It is signed off at 1.125 GHz with
+``signoff/purslane_snr_l2.toml``, against the four-line block's limits at that grade, and
+built with ``make LEVEL=purslane_snr_l2``. Its ports, their widths, clocks, resets, modes and
+port budgets are the four-line block's: the notes above on clocks, resets, port budgets,
+derates and hold margin hold for it at 1.125 GHz, with the figures below. Tones for lines 2
+and 3 are dropped and counted in ``DROPPED``, and their registers read 0 and ignore writes,
+as the interface specification defines; ``PARAMS`` reads 2. The figures below are from run
+l2-record-1 (``runs/derivative_l2.rst``) and the kept views of that layout.
+
+Its module keeps the name ``purslane_snr``, and so do its views: the LEF macro, the Liberty
+cell, the netlist's module and the GDS's top cell. A chip that holds both variants cannot read
+both sets of views under one name. It must give one variant another name, the same in its
+LEF, Liberty, netlist, SPEF and GDS (for example ``purslane_snr_l2``), before its tools read
+them together, or keep the two in libraries that its tools bind per instance. The project
+delivers both under ``purslane_snr`` and makes no renamed copy.
+
+Views and outline
+~~~~~~~~~~~~~~~~~
+
+``make LEVEL=purslane_snr_l2 views`` builds the same set of views in ``build/l2/views/``;
+``views/l2/`` keeps its abstract, its three timing models and ``purslane_snr.sdc``, its
+constraints at 1.125 GHz, and its sign-off holds them equal to the rebuilt ones. The die is
+154.656 x 116.64 um (18,039 um2), the core 150.336 x 112.32 um, and the four macros stand in a
+band on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span
+   * - West
+     - M4
+     - 81, the tone bus
+     - y = 43.0 to 73.7 um
+   * - East
+     - M4
+     - 35 of the report stream, then 108 of the AXI4-Lite slave with ``axil_clk`` and
+       ``axil_rst_n``
+     - y = 37.9 to 47.7 um and 48.0 to 78.8 um
+   * - South
+     - M5
+     - 20: ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - x = 66.8 to 87.9 um
+
+The supply pins are seven ``VSS`` and seven ``VDD`` straps on M9, 1.6 um wide, from y = 2.151
+to 114.489 um, starting at x = 3.76 um (``VSS``) and 6.96 um (``VDD``) on a pitch of 21.6 um.
+
+Clocks and port timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay at the clock pins, from the kept views' clock tree paths at zero input slew
+(minimum to maximum):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 242 to 336 ps
+     - 168 to 241 ps
+     - 127 to 188 ps
+   * - ``axil_clk``
+     - 321 to 341 ps
+     - 225 to 240 ps
+     - 170 to 182 ps
+
+Over the registers alone, ``clk`` arrives at 305 to 335 ps at SS and 160 to 186 ps at FF, and
+``axil_clk`` at 305 to 311 ps and 160 to 166 ps (the project's clock report); the SRAM clock
+pins arrive 52 to 55 ps ahead of their bank controllers' flip-flops at SS and 36 to 37 ps at
+FF on average. The worst setup slack of each port path at SS on sign-off's parasitics
+(``make LEVEL=purslane_snr_l2 paths``): ``tone_valid`` to the tone gate's enable +195.3 ps,
+``rpt_tready`` to the FIFO's read pointer +100.7 ps, report stream outputs +147.2 ps,
+AXI4-Lite inputs +390.4 ps and outputs +549.7 ps. Hold at FF is at least +9.5 ps in both
+modes, so the chip's flat timing can expect about +3.5 ps or more inside the block.
+
+Power, IR drop and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At TT on its own workload (two lines at the full tone rate, 35% of cycles), the derivative's
+standard cells take 2.60 mW and its SRAMs 2.58 mW (estimate), 5.19 mW in all; in idle they
+take 0.32 and 0.52 mW, 0.83 mW in all. Sign-off counts 3 mW more for each of the four SRAMs and
+reads 17.3 mW on the workload, with a static IR drop of 0.43%, which leaves the chip's grid
+2.57% of the 3%. It holds 68 groups of spare cells, the same groups as the four-line block on
+a 12.0 um grid, 71.4 um2 or 1.8% of its 4,058 um2 of standard cells, with a group within
+10.2 um of every logic cell.

@@ -424,9 +424,19 @@ Budgets
      - 3% per rail with 3 mW per SRAM, 3.34 mW at 1.25 GHz
 
 In the routed layout the idle power is mostly the clock tree ahead of the coarse gates:
-46 tree buffers still switch in idle (40 in release 1.1), those between ``clk`` and the
-coarse gates and those of ``axil_clk``'s tree. The tone gate now takes its clock six buffers
-down the free tree, which is the likely source of the six more; that was not traced. They take 69% of
-the idle standard-cell power, which is 6.7% of the full-load figure at both grades (run
-signoff-12, the project's own power comparison: 0.388 against 5.757 mW at 1.125 GHz, 0.426
-against 6.394 mW at 1.25 GHz).
+46 tree buffers switch in idle (40 in release 1.1). Traced by branch (run idle-trace-1,
+``make idle-tree``): 6 lead to the coarse gates by the ``clk`` pin, 4 form a trunk to the
+tone gate and the 30 free-running registers (busy, init, drain and in-flight flags and the
+reset synchroniser), 1 serves the tone gate alone, 17 the free-running registers alone, and
+18 are ``axil_clk``'s. The six more than in release 1.1 are in the tree to the free-running
+registers, not the tone gate's doing: with the tone gate back by the ``clk`` pin the same
+flow gave 51. They take 69% of the idle standard-cell power, which is 6.7% of the full-load
+figure at both grades (run signoff-12, the project's own power comparison: 0.388 against
+5.757 mW at 1.125 GHz, 0.426 against 6.394 mW at 1.25 GHz).
+
+The two-line derivative's sustained workload is two lines at the full tone rate, 35% of
+cycles, so its load is about half the four-line block's while the idle floor (the free
+tree, the AXI4-Lite domain and leakage) stays: the plan's budget is an idle share near 13%
+against the 15% limit. Its own workload and idle runs give 12.1% (0.316 against 2.604 mW at
+TT, run l2-record-1), with 46 tree buffers switching in idle; the coarse gates stand two to
+five buffers below the ``clk`` pin.

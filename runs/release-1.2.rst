@@ -183,6 +183,9 @@ Leakage grew by 60%, since the mapping for 800 ps uses twice the SLVT cells, and
 share rose from 5.9% to 6.7%. 46 tree buffers switch in idle against 40 in release 1.1; the
 tone gate now takes its clock six buffers down the free tree (``clkbuf_0_clk`` to
 ``clkbuf_leaf_4_clk``), the likely source of the six more, which was not traced further.
+Traced later, for release 1.3 (run idle-trace-1, ``runs/idle_tree.rst``): the six more are
+in the tree to the free-running registers, and with the tone gate back by the ``clk`` pin the
+same flow gave 51, so the tone gate's place is not their source.
 
 Views
 -----

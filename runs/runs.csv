@@ -47,3 +47,8 @@ signoff-13,7283e3e,signoff,106.7,0,9.9,0,0,5234,56,"release 1.2: make signoff in
 idle-trace-1,e438dca and 1268748,power,,,,,,,,"make idle-tree on the release 1.2 layout at 1.125 GHz with sign-off TT parasitics (idle 0.3876 of 5.7572 mW, 6.7%): 46 of 498 tree buffers switch in idle: clk 6 by the pin to the coarse gates, 4 trunk to the tone gate and free-running registers, 1 to the tone gate alone, 17 to the 30 free-running registers alone; axil_clk 18; release 1.1 (3aaa2ef) 40: clk 10 to the gates, 13 to free-running registers, axil_clk 17; the 1.2 flow with the tone gate by the clk pin gave 51 ungated and +15.3 ps on tone_valid; the rise is the free-running registers subtree, not the tone gate"
 eco-drill-6,9b8eff4,eco,14.7,0,10.1,0,0,,,"release 1.2 layout rebuilt in a fresh clone (GDS byte-equal to release 1.2), same query as eco-drill-5 with the new net declared: 32 of net403's 64 loads behind spare_88_buf4_0; drill's sign-off at 1.125 GHz and 1.25 GHz: frozen (0 changes in logic, base layers, pins, outline), equiv, routing, slack, electrical, drc, lvs PASS at each (SIGNOFF PARTIAL, 7 checks run); setup +106.7 / +17.7 ps, hold +9.9 ps, as the release; 4 nets rerouted; moved loads setup at SS +371.9 to +299.7 ps at 1.125 GHz and +282.9 to +210.7 ps at 1.25 GHz, hold at FF +133.9 to +166.4 ps; kept loads +370.5 to +386.9 / +281.5 to +297.9 ps setup, +130.9 to +120.3 ps hold; spare pins +299.7 / +210.7 ps setup, +166.4 ps hold (router's extraction)"
 eco-drill-7,9f1faad,eco,,,,,,,,"make check-views-faults (runs check-eco-faults): the ECO stage stopped on the moved cell and on all ten faulty edit lists with no database written, e.g. 'no net net403_spaer, and no net line above makes it', 'no instance ...', 'has no pin a3', 'net net403_spare has 32 loads and 0 drivers after the edits'; the stage before the change passed the mistyped list and made an undriven net403_spaer"
+l2-synth-1,fdebecd,synth,-51.0,-3286.2,,,,3331,53,"the derivative's trial synthesis at 889 ps with PURSLANE_SNR_LINES=2: 22,739 cells (estimate about 25,000), 5,312 flip-flops, 493 clock gates; slack on ideal clocks and fan-out wires"
+l2-route-1,9403d92,final,41.6,0,10.2,0,,,,"the derivative's first layout, 44 s to GDS: placement +12.5 ps, floorplan check PASS; layout sign-off checks pass; axil_clk 24 ps behind clk at SS, the tree's balance having stopped only under 9 ps"
+l2-route-2,194c010,final,30.2,0,10.5,0,,4058,58,"the tree's axil_clk balance stops within half a buffer (16 ps): axil_clk 10 ps ahead of clk at SS; the four-line block's tree unchanged"
+fourline-check-1,9403d92 and 194c010,final,,,,,,5234,56,"clean checkouts build the four-line block with make gds views: synthesised netlist, final DEF, GDS, hand-off netlist, SPEF and kept views byte-equal to release 1.2's (13 files); check-faults with the new axil-clk fault passes"
+l2-record-1,2088ec0,signoff,35.6,0,9.5,0,0,4058,58,"make signoff-record-level for purslane_snr_l2: every check passed but rebuilt (kept views from l2-route-1); own checks pass: idle/load 12.1%, 46 tree buffers switch in idle, 422 hold buffers (130, 130, 0, 162), SLVT 5.0%"
