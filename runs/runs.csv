@@ -52,3 +52,5 @@ l2-route-1,9403d92,final,41.6,0,10.2,0,,,,"the derivative's first layout, 44 s t
 l2-route-2,194c010,final,30.2,0,10.5,0,,4058,58,"the tree's axil_clk balance stops within half a buffer (16 ps): axil_clk 10 ps ahead of clk at SS; the four-line block's tree unchanged"
 fourline-check-1,9403d92 and 194c010,final,,,,,,5234,56,"clean checkouts build the four-line block with make gds views: synthesised netlist, final DEF, GDS, hand-off netlist, SPEF and kept views byte-equal to release 1.2's (13 files); check-faults with the new axil-clk fault passes"
 l2-record-1,2088ec0,signoff,35.6,0,9.5,0,0,4058,58,"make signoff-record-level for purslane_snr_l2: every check passed but rebuilt (kept views from l2-route-1); own checks pass: idle/load 12.1%, 46 tree buffers switch in idle, 422 hold buffers (130, 130, 0, 162), SLVT 5.0%"
+l2-signoff-bench-1,bfed9cf,bench,,,,,,,,"make signoff-bench-l2: lock, design, bench, coverage and mutants pass on the derivative's own cases (tests/cases/l2); 99.2% lines, 96.3% branches, mutants 27 of 30 and 19 of 20 after two better cases; nine runs 0.89 s"
+l2-faults-1,bfed9cf,bench,,,,,,,,"make bench-four-state-l2-faults: doctored RTL copies with a two-entry array indexed by tone_line or by a register address fail 6 and 9 of the nine four-state runs; the two-state runs fail on both too"
