@@ -54,3 +54,5 @@ fourline-check-1,9403d92 and 194c010,final,,,,,,5234,56,"clean checkouts build t
 l2-record-1,2088ec0,signoff,35.6,0,9.5,0,0,4058,58,"make signoff-record-level for purslane_snr_l2: every check passed but rebuilt (kept views from l2-route-1); own checks pass: idle/load 12.1%, 46 tree buffers switch in idle, 422 hold buffers (130, 130, 0, 162), SLVT 5.0%"
 l2-signoff-bench-1,bfed9cf,bench,,,,,,,,"make signoff-bench-l2: lock, design, bench, coverage and mutants pass on the derivative's own cases (tests/cases/l2); 99.2% lines, 96.3% branches, mutants 27 of 30 and 19 of 20 after two better cases; nine runs 0.89 s"
 l2-faults-1,bfed9cf,bench,,,,,,,,"make bench-four-state-l2-faults: doctored RTL copies with a two-entry array indexed by tone_line or by a register address fail 6 and 9 of the nine four-state runs; the two-state runs fail on both too"
+lock-check-1,3c59f9e 3aaa2ef 7283e3e,lock,,,,,,,,"signoff lock in clean checkouts of releases 1.0, 1.1 and 1.2 against today's locked files: LOCK FAIL at each; 1.0 and 1.1 miss purslane_snr_1250.limits.toml and purslane_snr_l2.limits.toml, 1.2 misses purslane_snr_l2.limits.toml"
+signoff-14,328d735,signoff,35.6,0,9.5,0,0,4058,58,"make signoff in a clean checkout, 3,723 s: SIGNOFF PASS with the release bars for purslane_snr (+106.7 ps), purslane_snr_1250 (+17.7 ps) and purslane_snr_l2 (+35.6 ps, hold +9.5 ps), rebuilt and record (20 of 20) at each; every own check of both levels passes, the four-line products equal to release 1.2's sums; checkout left unchanged"
