@@ -368,4 +368,4 @@ them came from the review of release 1.2's records. The runs are recorded in
      - The README says so; each release was signed off against the locked files of its
        time, and its record gives that run.
      - The release records: signoff-7 (1.0), signoff-11 (1.1), signoff-13 (1.2),
-       signoff-14 (1.3).
+       signoff-15 (1.3).

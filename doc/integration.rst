@@ -5,7 +5,9 @@ Purslane-SNR is delivered as one hard block, ``purslane_snr``, of 204.768 x 151.
 ASAP7, and a chip places four copies of it. One layout serves two speed grades, 1.125 GHz
 and 1.25 GHz, and is signed off at each. Release 1.2 is a drop-in for release 1.1: its
 abstract is byte-equal to 1.1's, with the same outline and every pin on the same layer at
-the same place, so the chip's floorplan and routes do not change. The chip integration receives the views
+the same place, so the chip's floorplan and routes do not change; release 1.3 leaves the
+four-line block as it is and adds the two-line derivative ``purslane_snr_l2`` (section
+Two-line derivative). The chip integration receives the views
 below, all made from the final layout, and must provide at the block's pins what these
 notes ask for. The ports and their behaviour are fixed in the interface specification.
 

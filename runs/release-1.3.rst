@@ -1,4 +1,4 @@
-Release 1.3 (run signoff-14)
+Release 1.3 (run signoff-15)
 ============================
 
 Release 1.3 adds the two-line derivative ``purslane_snr_l2`` beside the four-line block,
@@ -31,12 +31,12 @@ which stays as released in 1.2.
 The release run
 ---------------
 
-Run signoff-14 is ``make signoff`` in a clean checkout of commit 328d735, whose build inputs
-are those of release 1.3 (later commits change records, documents and the cell count's report
-of a placed DEF), with an empty ``build/``. For each level it rebuilt the design from the RTL
-to GDS, built the hand-off views, ran the whole sign-off of each grade with the release bars
-and then the project's own checks, and it ended with exit status 0 after 3,723 s. The
-checkout was left unchanged.
+Release 1.3 is commit b24675d on main. ``make signoff`` was run in a clean checkout of that
+commit, with an empty ``build/`` (run signoff-15). For each level it rebuilt the design from
+the RTL to GDS, built the hand-off views, ran the whole sign-off of each grade with the release
+bars and then the project's own checks, and it ended with exit status 0 after 3,644 s. The
+checkout was left unchanged. The same run on commit 328d735, whose build inputs are the same
+(run signoff-14, 3,723 s), had passed the same way with the same figures.
 
 All three configurations ended in **SIGNOFF PASS** with the release bars, 30 checks each:
 ``purslane_snr`` and ``purslane_snr_1250`` with ``rebuilt`` (6 of 6 kept views) and ``record``
@@ -48,18 +48,18 @@ against release 1.1's abstract and the 13 products against release 1.2's sums (a
 scan flush of all eight chains; the four-state bench on each level's own cases; and for each
 grade the clock report, the SLVT share, the idle power (6.7% at both grades, 12.1% for the
 derivative), the tree buffers that switch in idle, the hold buffers by class and the SRAM
-lead. The derivative's DEF and views came out byte-equal to l2-record-1's. The excerpt is in
-``signoff-14_excerpt.txt``.
+lead. The derivative's DEF, GDS, netlist and SPEF files came out byte-equal to those of
+l2-record-1 and signoff-14. The excerpt is in ``signoff-15_excerpt.txt``.
 
-CI (``.ci/run``) passed in 680 s on a fresh clone of e61a026, which has the same build inputs,
-with an empty HOME and a bare system PATH.
+CI (``.ci/run``) passed in 653 s on a fresh clone of b24675d with an empty HOME and a bare
+system PATH (and in 680 s on e61a026).
 
 Derivative against the four-line block at 1.125 GHz
 ----------------------------------------------------
 
 The four-line block is run signoff-12 (its figures at 1.125 GHz; every later run repeated them
-on the same layout). The derivative is run l2-record-1, on the layout that signoff-14 rebuilt
-byte for byte. Power is the project's own comparison at TT, each level on
+on the same layout). The derivative is run l2-record-1, on the layout that signoff-14 and
+signoff-15 rebuilt byte for byte. Power is the project's own comparison at TT, each level on
 its own workload and idle runs; leakage is that of the standard cells in the workload run.
 
 .. list-table::

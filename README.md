@@ -1,16 +1,16 @@
 # Purslane-SNR
 
-Release 1.3 adds the two-line derivative `purslane_snr_l2`: the same RTL with `LINES` = 2
-(four SRAM macros), chosen by a define in its design file, on its own outline, signed off at
-the four-line block's 1.125 GHz targets (`runs/derivative_l2.rst`). A clean checkout of
-commit 328d735, whose build inputs are those of release 1.3, passed `make signoff` with the
-release bars for three configurations, `purslane_snr` at 1.125 GHz, `purslane_snr_1250` and
-`purslane_snr_l2`, `rebuilt` and `record` included for each, and every project check of each
-level and grade (run signoff-14, `runs/release-1.3.rst`). The four-line block is as released
-in 1.2: its synthesised netlist, final DEF, GDS and every hand-off view rebuild byte-equal to
-1.2's, and its own checks compare them with the sums in `views/release-1.2/`. Release 1.3
-also signs the metal-only ECO drill off at both grades and makes the ECO stage stop on a name
-that does not exist (`runs/eco_drill.rst`), and traces the tree buffers that switch in idle
+Release 1.3 is commit b24675d: a clean checkout of it passes `make signoff` with the release
+bars for three configurations, `purslane_snr` at 1.125 GHz, `purslane_snr_1250` and the new
+two-line derivative `purslane_snr_l2`, `rebuilt` and `record` included for each, and every
+project check of each level and grade (run signoff-15, `runs/release-1.3.rst`). It adds
+`purslane_snr_l2`: the same RTL with `LINES` = 2 (four SRAM macros), chosen by a define in
+its design file, on its own outline, signed off at the four-line block's 1.125 GHz targets
+(`runs/derivative_l2.rst`). The four-line block is as released in 1.2: its synthesised
+netlist, final DEF, GDS and every hand-off view rebuild byte-equal to 1.2's, and its own
+checks compare them with the sums in `views/release-1.2/`. Release 1.3 also signs the
+metal-only ECO drill off at both grades and makes the ECO stage stop on a name that does not
+exist (`runs/eco_drill.rst`), and traces the tree buffers that switch in idle
 (`runs/idle_tree.rst`).
 
 Release 1.2 is commit 7283e3e (run signoff-13, `runs/release-1.2.rst`), release 1.1 is
@@ -39,11 +39,12 @@ per instance, and is hardened on its own outline at 1.125 GHz.
 The four-line block's figures are from run signoff-12, `make signoff-record` on the release
 1.2 layout (commit b4b0c13 for the 1.125 GHz grade and 684cf02 for the 1.25 GHz grade, whose
 design file gives the bench that grade's periods; the layout is the same), and from
-`make own-checks` on the same layout; runs signoff-13 (release 1.2) and signoff-14 (release
-1.3) rebuilt that layout byte for byte and passed with the same figures.
+`make own-checks` on the same layout; runs signoff-13 (release 1.2) and signoff-14 and
+signoff-15 (release 1.3) rebuilt that layout byte for byte and passed with the same figures.
 The derivative's figures are from run l2-record-1 (`make LEVEL=purslane_snr_l2
 signoff-record-level` and `own-checks` on the build inputs of commit 2088ec0, whose layout
-every later commit keeps), confirmed by signoff-14 on the same layout. Every configuration ended in
+every later commit keeps), confirmed by signoff-14 and signoff-15 on the same layout. Every
+configuration ended in
 SIGNOFF PASS with the release bars, and every project check passed. The design is signed off
 at both grades and as the derivative.
 
