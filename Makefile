@@ -326,11 +326,17 @@ grade-checks:
 # Clock trees of the final layout, per clock and corner.
 clock-report: $(GRADE_OUT)/clock_report.txt
 
+# The slow and fast corners in one session, as the flow reads them, then the typical corner in a
+# session of its own; its rows join the report.
 CLOCK_REPORT_RUN = mkdir -p $(GRADE_OUT) && FLOW_DB=$(FINAL_DB) FLOW_SDC=$(SDC_$(GRADE)) \
     CLOCK_REPORT=$(GRADE_OUT)/clock_report.txt $(LAYOUT_RUN) scripts/clock_report.tcl > $(GRADE_OUT)/clock_report.log 2>&1 \
-    || { tail -20 $(GRADE_OUT)/clock_report.log; rm -f $(GRADE_OUT)/clock_report.txt; false; }
+    && FLOW_DB=$(FINAL_DB) FLOW_SDC=$(SDC_$(GRADE)) CLOCK_REPORT_CORNERS=typical \
+    CLOCK_REPORT=$(GRADE_OUT)/clock_report_typical.txt $(LAYOUT_RUN) scripts/clock_report.tcl \
+    > $(GRADE_OUT)/clock_report_typical.log 2>&1 \
+    && tail -n +2 $(GRADE_OUT)/clock_report_typical.txt >> $(GRADE_OUT)/clock_report.txt \
+    || { tail -20 $(GRADE_OUT)/clock_report.log $(GRADE_OUT)/clock_report_typical.log; rm -f $(GRADE_OUT)/clock_report.txt; false; }
 
-$(GRADE_OUT)/clock_report.txt: $(FINAL) $(LAYOUT_COMMON) $(SDC_$(GRADE)) scripts/clock_report.tcl
+$(GRADE_OUT)/clock_report.txt: $(FINAL) $(LAYOUT_COMMON) $(SDC_$(GRADE)) scripts/clock_report.tcl scripts/read_typical.tcl
 	$(CLOCK_REPORT_RUN)
 	cat $@
 

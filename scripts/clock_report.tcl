@@ -1,6 +1,15 @@
 # The tree stands, so the constraints count port budgets from the registers' mean arrival.
+# CLOCK_REPORT_CORNERS is "slow fast" (the flow's two corners, the default) or "typical",
+# which is read in a session of its own.
 set ::clock_tree_built 1
-source [file dirname [info script]]/../flow/read_corners.tcl
+set report_corners [expr {[info exists ::env(CLOCK_REPORT_CORNERS)] ? $::env(CLOCK_REPORT_CORNERS) : "slow fast"}]
+if {$report_corners eq "typical"} {
+    source [file dirname [info script]]/read_typical.tcl
+} elseif {$report_corners eq "slow fast"} {
+    source [file dirname [info script]]/../flow/read_corners.tcl
+} else {
+    error "CLOCK_REPORT_CORNERS is '$report_corners', not 'slow fast' or 'typical'"
+}
 source [file dirname [info script]]/../flow/clock_arrival.tcl
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
@@ -21,12 +30,12 @@ foreach inst [$block getInsts] {
     dict lappend sinks [clock_root $pin] $pin
 }
 set report [open $::env(CLOCK_REPORT) w]
-puts $report [format "%-9s %-5s %6s %8s %8s %8s %7s" clock corner sinks min_ps mean_ps max_ps skew_ps]
+puts $report [format "%-9s %-7s %6s %8s %8s %8s %7s" clock corner sinks min_ps mean_ps max_ps skew_ps]
 dict for {clock pins} $sinks {
-    foreach corner {slow fast} {
+    foreach corner $report_corners {
         set times [lsort -real [lmap pin $pins { pin_arrival $pin $corner }]]
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        puts $report [format "%-9s %-5s %6d %8.1f %8.1f %8.1f %7.1f" $clock $corner [llength $times] \
+        puts $report [format "%-9s %-7s %6d %8.1f %8.1f %8.1f %7.1f" $clock $corner [llength $times] \
             [lindex $times 0] $mean [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
     }
 }
