@@ -58,7 +58,9 @@ Derivative against the four-line block at 1.125 GHz
 ----------------------------------------------------
 
 The four-line block is run signoff-12 (its figures at 1.125 GHz; every later run repeated them
-on the same layout). The derivative is run l2-record-1, on the layout that signoff-14 and
+on the same layout); the typical corner of the own clock report comes from ``make
+clock-report`` at commit c2f644a on signoff-15's build of both layouts, the report having
+gained that corner after the release commit. The derivative is run l2-record-1, on the layout that signoff-14 and
 signoff-15 rebuilt byte for byte. Power is the project's own comparison at TT, each level on
 its own workload and idle runs; leakage is that of the standard cells in the workload run.
 
@@ -151,14 +153,14 @@ its own workload and idle runs; leakage is that of the standard cells in the wor
      - balanced
      - 315 / 221 / 169 ps; 311 / 216 / 163 ps
      - 316 / 223 / 171 ps; 306 / 214 / 162 ps
-   * - clk at SS / FF (own clock report): earliest to latest, skew
+   * - clk at SS / TT / FF (own clock report): earliest to latest, skew
      - none
-     - 305 to 329 ps, 24 ps / 163 to 177 ps, 15 ps
-     - 305 to 335 ps, 30 ps / 160 to 186 ps, 27 ps
-   * - axil_clk at SS / FF
+     - 305 to 329 ps, 24 ps / 213 to 230 ps, 17 ps / 163 to 177 ps, 15 ps
+     - 305 to 335 ps, 30 ps / 212 to 240 ps, 29 ps / 160 to 186 ps, 27 ps
+   * - axil_clk at SS / TT / FF
      - balanced to clk
-     - 311 to 315 ps, 4 ps / 163 to 166 ps, 3 ps
-     - 305 to 311 ps, 5 ps / 160 to 166 ps, 5 ps
+     - 311 to 315 ps, 4 ps / 216 to 220 ps, 3 ps / 163 to 166 ps, 3 ps
+     - 305 to 311 ps, 5 ps / 213 to 218 ps, 6 ps / 160 to 166 ps, 5 ps
    * - SRAM clock lead at SS / FF, mean over the launching flip-flops
      - hold at FF covered
      - 53 to 78 / 32 to 50 ps

@@ -57,3 +57,4 @@ l2-faults-1,bfed9cf,bench,,,,,,,,"make bench-four-state-l2-faults: doctored RTL 
 lock-check-1,3c59f9e 3aaa2ef 7283e3e,lock,,,,,,,,"signoff lock in clean checkouts of releases 1.0, 1.1 and 1.2 against today's locked files: LOCK FAIL at each; 1.0 and 1.1 miss purslane_snr_1250.limits.toml and purslane_snr_l2.limits.toml, 1.2 misses purslane_snr_l2.limits.toml"
 signoff-14,328d735,signoff,35.6,0,9.5,0,0,4058,58,"make signoff in a clean checkout, 3,723 s: SIGNOFF PASS with the release bars for purslane_snr (+106.7 ps), purslane_snr_1250 (+17.7 ps) and purslane_snr_l2 (+35.6 ps, hold +9.5 ps), rebuilt and record (20 of 20) at each; every own check of both levels passes, the four-line products equal to release 1.2's sums; checkout left unchanged"
 signoff-15,b24675d,signoff,35.6,0,9.5,0,0,4058,58,"release 1.3: make signoff in a clean checkout, 3,644 s; SIGNOFF PASS with the release bars for purslane_snr (+106.7 ps), purslane_snr_1250 (+17.7 ps) and purslane_snr_l2 (+35.6 ps, hold +9.5 ps), rebuilt and record at each; every own check of both levels passes; products equal to signoff-14's and, for the four-line block, to release 1.2's; checkout left unchanged"
+clock-tt-1,c2f644a,report,,,,,,,,"make clock-report on signoff-15's build of both layouts, with the typical corner in a session of its own: clk 213 to 230 ps (skew 17) and axil_clk 216 to 220 ps at TT in the four-line block, 212 to 240 ps (skew 29) and 213 to 218 ps in the derivative"
