@@ -459,8 +459,9 @@ Insertion delay at the clock pins, from the kept views' clock tree paths at zero
      - 225 to 240 ps
      - 170 to 182 ps
 
-Over the registers alone, ``clk`` arrives at 305 to 335 ps at SS and 160 to 186 ps at FF, and
-``axil_clk`` at 305 to 311 ps and 160 to 166 ps (the project's clock report); the SRAM clock
+Over the registers alone, ``clk`` arrives at 305 to 335 ps at SS, 212 to 240 ps at TT and 160
+to 186 ps at FF, and ``axil_clk`` at 305 to 311 ps, 213 to 218 ps and 160 to 166 ps (the
+project's clock report, runs l2-record-1 and clock-tt-1); the SRAM clock
 pins arrive 52 to 55 ps ahead of their bank controllers' flip-flops at SS and 36 to 37 ps at
 FF on average. The worst setup slack of each port path at SS on sign-off's parasitics
 (``make LEVEL=purslane_snr_l2 paths``): ``tone_valid`` to the tone gate's enable +195.3 ps,

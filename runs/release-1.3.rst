@@ -322,8 +322,11 @@ Seen and left alone
 
 - Hold buffers between gated branches in the derivative rose from 36 to 130 when the tree's
   balance moved ``axil_clk`` from 24 ps behind ``clk`` to 10 ps ahead of it (l2-route-1 to
-  l2-route-2); 99 of them sit where the branches part at the leaves. Not traced further; hold
-  passes with +9.5 ps.
+  l2-route-2); 99 of them sit where the branches part at the leaves. Nearly all of the
+  derivative's hold buffers come from the scan-shift hold repair at the tree stage (397
+  inserted there, 8 by the functional repair on the global routes), and the class counts those
+  that also delay a functional path between gated branches. Not traced further; hold passes
+  with +9.5 ps.
 - The derivative's spare cells are 1.8% of its cell area, against about 2%: the flow budgets 2%
   of the placed cells, and the grid drops the points that fall on macros.
 - The derivative's free-running registers and ``axil_clk``'s tree take most of its idle
