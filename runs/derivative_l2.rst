@@ -18,10 +18,11 @@ Trial synthesis (run l2-synth-1)
 At commit fdebecd (RTL of 89ce226), synthesis at 889 ps gave 22,739 cells, 5,312 flip-flops,
 493 clock gates and 3,331 um2 of cell area beside 5,618 um2 of macros, 9% under the estimate
 of about 25,000 cells. The count by unit is in ``doc/plan.rst`` (Sizes); the shared units keep
-their size and the bank pairs, line controls and line registers halve. The floorplan was then
-written down in ``doc/plan.rst`` (Floorplan, Two-line derivative) and committed (fd404f4)
-before the layout commits: core 150.336 x 112.32 um (53.0%, aspect 1.34), band of two facing
-pairs on the north edge, pins by the plan's table.
+their size and the bank pairs, line controls and line registers halve. The floorplan's figures
+were chosen from this count before the first placement: core 150.336 x 112.32 um (53.0%,
+aspect 1.34), band of two facing pairs on the north edge, pins by the plan's table. Its text in
+``doc/plan.rst`` (Floorplan, Two-line derivative) was committed (fd404f4) while that first
+placement ran, before any layout commit.
 
 First layout (run l2-route-1, commit 9403d92)
 ----------------------------------------------
