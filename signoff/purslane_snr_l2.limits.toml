@@ -59,3 +59,9 @@ output_ns = [0.0, 0.800]
 [[goal]]
 figure = "bench_max_drain_cycles"
 max = 8192
+
+# Outline, fixed from the trial synthesis: the core that holds the cells and the four macros at
+# 53% starting utilisation, aspect 1.34, plus the pin margin (154.656 x 116.64 um).
+[[goal]]
+figure = "die_area_um2"
+max = 18100
