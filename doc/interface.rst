@@ -13,6 +13,11 @@ same ports: ``PARAMS`` reads 2, tones for lines 2 and 3 are dropped and counted 
 ``DROPPED``, and the registers of lines 2 and 3 read 0 and ignore writes, as the rules
 for a line at or above ``LINES`` below say.
 
+The four-line block has two revisions, which ``PARAMS`` [11:8] tells apart. Revision 0 is
+the block as first released. Revision 1 is the same layout changed in metal only, and
+adds one register bit, ``STATUS`` [2] ``REPORT_BUSY`` (see Report busy). Everything else
+in this document holds for both revisions. The two-line derivative is revision 0.
+
 Ports
 -----
 
@@ -323,13 +328,14 @@ Global registers:
    * - 0x004
      - ``PARAMS``
      - RO
-     - ``LINES``
-     - [2:0] ``LINES``
+     - ``LINES`` + 0x100 x revision
+     - [2:0] ``LINES``, [11:8] ``REVISION`` (0 or 1)
    * - 0x008
      - ``STATUS``
      - RO
      - 0
-     - [0] initialisation done, [1] compute domain in reset
+     - [0] initialisation done, [1] compute domain in reset, [2] ``REPORT_BUSY``
+       (revision 1; 0 in revision 0)
    * - 0x00C
      - ``DROPPED``
      - RO
@@ -397,6 +403,48 @@ Configuration lives in the AXI4-Lite domain. ``DROPPED``, ``CUT``, ``STATUS``, t
 current sync index, aligned and pending bits and ``LINE_STATUS`` are compute-domain
 state read over synchronous paths.
 
+Report busy
+~~~~~~~~~~~
+
+In revision 1, ``STATUS`` [2] ``REPORT_BUSY`` reads 1 while any line's report waits, runs,
+or has a beat anywhere before the report stream's output register or held on the stream
+(``rpt_tvalid`` high), and 0 whenever ``STATUS`` [1] reads 1. Firmware polls it to learn
+that every closed window's report has left the block, before it disables a line or stops
+the clocks for a low-power state:
+
+1. Clear ``LINE_CTRL`` [0] of every line. Windows still open stay open and send nothing.
+2. Read ``STATUS`` until [2] reads 0. Every report of a window closed before that read has
+   then been taken on the stream, its last beat included.
+
+A read returns the value at the ``axil_clk`` edge that accepts its address (the edge
+with ``axil_arvalid`` and ``axil_arready`` high). Since ``axil_clk`` edges are ``clk``
+edges, the timing is given in ``clk`` edges. Let edge ``C`` take the last tone of a
+window (tone 4,095 of its last symbol), and edge ``E`` take the last beat of that
+window's report (``rpt_tvalid``, ``rpt_tready`` and ``rpt_tlast`` high). The report
+holds ``REPORT_BUSY`` at 1 for a read at every edge from ``C`` + 4 to ``E``, both
+included. ``REPORT_BUSY`` is 1 at an edge if any report holds it there, and 0 otherwise:
+
+* A read at ``C`` + 3 or earlier does not yet see the close.
+* A read at ``E`` + 1 or later sees 0 unless another report holds it.
+* A report replaced while waiting (see Report stream) holds ``REPORT_BUSY`` until the
+  close that replaces it, whose own report holds it from there on, so the bit stays 1
+  across the replacement.
+* Where one report's last beat and another window's close meet, the bit stays 1 if the
+  second report starts holding it by ``E`` + 1 (``C`` + 4 <= ``E`` + 1). Otherwise it
+  reads 0 for the edges from ``E`` + 1 to ``C`` + 3.
+
+Resets, with ``R`` the first ``clk`` edge at which ``rst_n`` is low and ``F`` the first
+at which it is high again:
+
+* A read at ``R`` + 1 or earlier returns ``REPORT_BUSY`` as above and ``STATUS`` [1] = 0.
+* A read from ``R`` + 2 to ``F`` + 1 returns ``STATUS`` [1] = 1 and [2] = 0, the
+  ``axil_clk`` phase of ``R`` notwithstanding. Every report is dropped at ``R`` + 2.
+* A read at ``F`` + 2 or later returns [1] = 0 and [2] = 0 until the next close holds it.
+* ``axil_rst_n`` alone does not change ``REPORT_BUSY``. The first read accepted after
+  the AXI4-Lite domain's reset returns its current value.
+* Before ``rst_n`` has been low at two ``clk`` edges after power-up, ``STATUS`` [2:1]
+  are undefined.
+
 When a configuration write takes effect:
 
 * ``LINE_CTRL`` at the line's next tone 0; a symbol already started completes. A line
@@ -428,8 +476,8 @@ synchronizers are bypassed. Both clocks must run during reset.
      - Lines, windows, epochs, sync indices and counters cleared; any report dropped at
        once (``rpt_tvalid`` low); after release every bank word is written to zero
        (256 cycles) before tone 0 is accepted
-     - Configuration kept; compute-domain status reads as its reset value and
-       ``STATUS`` [1] reads 1 during the reset
+     - Configuration kept; compute-domain status reads as its reset value,
+       ``STATUS`` [1] reads 1 and ``STATUS`` [2] reads 0 during the reset
    * - ``axil_rst_n``
      - 4 ``axil_clk`` cycles
      - Registers to reset values, AXI4-Lite handshakes dropped
@@ -464,6 +512,8 @@ Requests that meet
      - As listed under registers
    * - A close while the line's report waits or runs
      - As listed under report stream
+   * - A read of ``STATUS`` where a report's last beat and another close meet
+     - As listed under report busy
    * - Tones for a line at or above ``LINES``, tones during initialisation, tones out of
        order
      - Dropped and counted
