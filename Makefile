@@ -17,12 +17,15 @@ LEVELS := purslane_snr purslane_snr_l2
 
 DESIGN_purslane_snr := design.json
 DESIGN_purslane_snr_l2 := design_l2.json
+DESIGN_purslane_snr_rev1 := design_rev1.json
 B_purslane_snr := build
 B_purslane_snr_l2 := build/l2
+B_purslane_snr_rev1 := build/rev1
 # The four-line layout is closed at the faster grade's period and signed off at both grades; the
 # derivative is closed and signed off at 1.125 GHz.
 LAYOUT_SDC_purslane_snr := constraints/func_1250.sdc
 LAYOUT_SDC_purslane_snr_l2 := constraints/func.sdc
+LAYOUT_SDC_purslane_snr_rev1 := constraints/func_1250.sdc
 GRADES_purslane_snr := 1125 1250
 GRADES_purslane_snr_l2 := l2
 # Core width and height in um, fixed figures chosen for 53% starting utilisation (doc/plan.rst,
@@ -398,4 +401,4 @@ clean:
 	    build/signoff_ci build/views build/power build/scan build/eco_drill build/signoff_eco_drill \
 	    build/signoff_full_1250 build/signoff_early_* build/signoff_timing_* build/l2
 
-include mk/scan.mk mk/power.mk mk/views.mk mk/eco_drill.mk
+include mk/scan.mk mk/power.mk mk/views.mk mk/eco_drill.mk mk/rev1.mk
