@@ -11,9 +11,12 @@ PYTHON := python3
 # derivative, purslane_snr_l2, whose design file sets the define PURSLANE_SNR_LINES=2. Each has its
 # design file, build folder, layout constraints, core and speed grades. LEVEL picks the one that a
 # target builds or checks; the four-line block is the default, and its products keep the paths
-# of its releases.
+# of its releases. A third level, purslane_snr_rev1, is revision 1 of the four-line block: the
+# patched copy's synthesis and the release layout changed in metal only (mk/rev1.mk). It has no
+# layout flow of its own, so CI's flow runs cover the first two, and the sign-off all three.
 LEVEL ?= purslane_snr
 LEVELS := purslane_snr purslane_snr_l2
+SIGNOFF_LEVELS := $(LEVELS) purslane_snr_rev1
 
 DESIGN_purslane_snr := design.json
 DESIGN_purslane_snr_l2 := design_l2.json
@@ -28,6 +31,7 @@ LAYOUT_SDC_purslane_snr_l2 := constraints/func.sdc
 LAYOUT_SDC_purslane_snr_rev1 := constraints/func_1250.sdc
 GRADES_purslane_snr := 1125 1250
 GRADES_purslane_snr_l2 := l2
+GRADES_purslane_snr_rev1 := rev1_1125 rev1_1250
 # Core width and height in um, fixed figures chosen for 53% starting utilisation (doc/plan.rst,
 # Floorplan): release 1.1's core for the four-line block, the derivative's own.
 CORE_purslane_snr := 200.448 146.88
@@ -40,6 +44,7 @@ LAYOUT_PICTURE_purslane_snr_l2 := doc/layout_l2.png
 # The layout that views/ keeps the abstract, timing models and constraints of.
 KEPT_purslane_snr := views
 KEPT_purslane_snr_l2 := views/l2
+KEPT_purslane_snr_rev1 := views/rev1
 
 DESIGN := $(DESIGN_$(LEVEL))
 B := $(B_$(LEVEL))
@@ -69,7 +74,7 @@ LAYOUT_PICTURE := $(LAYOUT_PICTURE_$(LEVEL))
 
 .PHONY: all synth floorplan place picture cts route eco final gds layout-picture checks equivalence early signoff-bench \
     signoff signoff-level signoff-record signoff-record-level ci-level own-checks grade-checks signoff-timing clock-report hold-buffers sram-lead paths test ci \
-    check-faults tools clean
+    check-faults tools ci-rev1 clean
 .DELETE_ON_ERROR:
 
 all: synth floorplan place
@@ -230,22 +235,39 @@ GRADE ?= $(lastword $(GRADES))
 CONFIG_1125 := signoff/purslane_snr.toml
 CONFIG_1250 := signoff/purslane_snr_1250.toml
 CONFIG_l2 := signoff/purslane_snr_l2.toml
+CONFIG_rev1_1125 := signoff/purslane_snr_rev1.toml
+CONFIG_rev1_1250 := signoff/purslane_snr_rev1_1250.toml
 SDC_1125 := constraints/func.sdc
 SDC_1250 := constraints/func_1250.sdc
 SDC_l2 := constraints/func.sdc
+SDC_rev1_1125 := constraints/func.sdc
+SDC_rev1_1250 := constraints/func_1250.sdc
 PERIOD_1125 := 0.889
 PERIOD_1250 := 0.8
 PERIOD_l2 := 0.889
+PERIOD_rev1_1125 := 0.889
+PERIOD_rev1_1250 := 0.8
 SIGNOFF_OUT_1125 := build/signoff_full
 SIGNOFF_OUT_1250 := build/signoff_full_1250
 SIGNOFF_OUT_l2 := build/l2/signoff_full
+SIGNOFF_OUT_rev1_1125 := build/rev1/signoff_full
+SIGNOFF_OUT_rev1_1250 := build/rev1/signoff_full_1250
 GRADE_OUT := $(B)/final/grade_$(GRADE)
 CONFIG := $(CONFIG_$(firstword $(GRADES)))
 # The run_bench.sh and power_compare.py option that names a design file other than design.json.
 DESIGN_OPTION := $(if $(filter-out design.json,$(DESIGN)),--design $(DESIGN))
 # The abstract of the release that the four-line block must drop in for; the derivative has none.
+# Revision 1's must equal revision 0's byte for byte, as kept in views/.
 DROPIN_purslane_snr := views/release-1.1/purslane_snr.lef
+DROPIN_purslane_snr_rev1 := views/release-1.1/purslane_snr.lef
 DROPIN := $(DROPIN_$(LEVEL))
+EQUAL_ABSTRACT_purslane_snr_rev1 := views/purslane_snr.lef
+EQUAL_ABSTRACT := $(EQUAL_ABSTRACT_$(LEVEL))
+# Revision 1 has revision 0's cells, places and scan chains.
+UTILISATION_DEF_purslane_snr := build/eco/eco.def
+UTILISATION_DEF_purslane_snr_l2 := build/l2/eco/eco.def
+UTILISATION_DEF := $(UTILISATION_DEF_$(LEVEL))
+SCAN_CHAIN_LIST := $(if $(filter purslane_snr_rev1,$(LEVEL)),build/place/scan_chains.txt,$(B)/place/scan_chains.txt)
 # SHA-256 sums of the four-line block's products as released in 1.2 (run signoff-12): its
 # synthesised netlist, final DEF and GDS, and every hand-off view. The block must rebuild to them
 # byte for byte; the derivative has no released products yet.
@@ -271,7 +293,7 @@ SIGNOFF_BARS ?= --release
 
 signoff:
 	status=0; \
-	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) signoff-level || status=1;) \
+	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) signoff-level || status=1;) \
 	exit $$status
 
 signoff-level: $(GDS) $(LAYOUT_PICTURE) views
@@ -283,7 +305,7 @@ signoff-level: $(GDS) $(LAYOUT_PICTURE) views
 # The same sign-off, with its main figures written to runs/signoff.csv for the next comparison.
 signoff-record:
 	status=0; \
-	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) signoff-record-level || status=1;) \
+	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) signoff-record-level || status=1;) \
 	exit $$status
 
 signoff-record-level: $(GDS) $(LAYOUT_PICTURE) views
@@ -300,10 +322,11 @@ signoff-record-level: $(GDS) $(LAYOUT_PICTURE) views
 own-checks:
 	status=0; \
 	echo "level $(LEVEL): $(DESIGN), $(B)"; \
-	$(PYTHON) scripts/check_utilisation.py $(B)/eco/eco.def --synth $(SYNTH) || status=1; \
+	$(if $(UTILISATION_DEF),$(PYTHON) scripts/check_utilisation.py $(UTILISATION_DEF) --synth $(SYNTH) || status=1;,echo "utilisation: $(LEVEL) has revision 0's cells and places";) \
 	$(if $(DROPIN),$(PYTHON) scripts/check_dropin.py $(B)/views/$(TOP).lef --release $(DROPIN) || status=1;,echo "drop-in: $(LEVEL) has no earlier release";) \
+	$(if $(EQUAL_ABSTRACT),{ cmp $(B)/views/$(TOP).lef $(EQUAL_ABSTRACT) && echo "abstract: equal to $(EQUAL_ABSTRACT)"; } || status=1;) \
 	$(if $(RELEASED),sha256sum --check $(RELEASED) || status=1;,echo "released products: $(LEVEL) has none to rebuild";) \
-	$(PYTHON) scripts/scan_flush.py run $(B)/final/$(TOP).v --chains $(B)/place/scan_chains.txt \
+	$(PYTHON) scripts/scan_flush.py run $(B)/final/$(TOP).v --chains $(SCAN_CHAIN_LIST) \
 	    --work $(B)/scan/final || status=1; \
 	scripts/run_bench.sh --four-state $(DESIGN_OPTION) || status=1; \
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory LEVEL=$(LEVEL) grade-checks GRADE=$(grade) || status=1;) \
@@ -390,15 +413,19 @@ tools:
 # The derivative's four-state runs on their doctored copies, then each level in turn: its bench
 # sign-off, the flow through placement with the floorplan checks and their faults, equivalence and
 # the early sign-off.
-ci: tools bench-four-state-l2-faults
+ci: tools bench-four-state-l2-faults ci-rev1
 	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) ci-level &&) true
 
 ci-level: signoff-bench all checks check-faults equivalence early
+
+# Revision 1's bench in the sign-off, on the patched copy and its cases.
+ci-rev1: $(REV1_SRC)/patched
+	signoff run $(CONFIG_rev1_1125) --only lock,design,bench --out build/rev1/signoff_ci
 
 clean:
 	rm -rf build/synth build/floorplan build/place build/equivalence build/flow \
 	    build/cts build/route build/eco build/final build/signoff_full build/signoff_timing \
 	    build/signoff_ci build/views build/power build/scan build/eco_drill build/signoff_eco_drill \
-	    build/signoff_full_1250 build/signoff_early_* build/signoff_timing_* build/l2
+	    build/signoff_full_1250 build/signoff_early_* build/signoff_timing_* build/l2 build/rev1
 
 include mk/scan.mk mk/power.mk mk/views.mk mk/eco_drill.mk mk/rev1.mk
