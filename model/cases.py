@@ -8,14 +8,14 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from purslane_model import (CHANNEL_MAX, CHANNEL_MIN, DATA, HLOG_OFFSET, LINE_CTRL,
                             LINE_STATUS, LINE_STRIDE, OVERRUN_BEAT, QLN_OFFSET, QUIET, REG_CUT,
-                            REG_DROPPED, REG_ID, REG_PARAMS, REG_STATUS, RESERVED, SNR_OFFSET, SYNC,
-                            SYNC_INDEX, SYNC_PATTERN, WINDOW, K_SNR, LOG2_TABLE,
+                            REG_DROPPED, REG_ID, REG_PARAMS, REG_STATUS, RESERVED, REVISIONS,
+                            SNR_OFFSET, SYNC, SYNC_INDEX, SYNC_PATTERN, WINDOW, K_SNR, LOG2_TABLE,
                             check_log2_table, format_code, group_outcomes, line_register,
                             mean_power)
-from stimulus import (MAX_EXPECT_WORDS, MAX_STIM_WORDS, READY_LOW, READY_RANDOM,
-                      AxiRead, AxiWrite, End, Idle, Mark, Probe, Ready, Reset, Sym, Tone,
-                      WaitInit, expect_words, symbol_tones)
-from timeline import resolve
+from stimulus import (MAX_EXPECT_WORDS, MAX_STIM_WORDS, READY_HIGH, READY_HOLD_LAST, READY_LOW,
+                      READY_RANDOM, Align, AxiRead, AxiWrite, End, Idle, Mark, Poll, Probe, Ready,
+                      Reset, Sym, Tone, WaitInit, expect_words, symbol_tones)
+from timeline import merge_closes, resolve
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -119,6 +119,21 @@ class Run:
 
     def probe(self, check, message):
         self.add(Probe(check, message))
+
+    # REVISION 1
+
+    def poll(self, on, edges=()):
+        self.add(Poll(on, edges))
+
+    def align(self, phase, modulus=4):
+        self.add(Align(modulus, phase))
+
+    def release_last_beat(self):
+        """Takes the last beat held under READY_HOLD_LAST two cycles after this command and
+        holds the next one."""
+        self.ready(READY_HIGH)
+        self.idle(1)
+        self.ready(READY_HOLD_LAST)
 
 
 def load_symbol(run, line, kind, gap_every, window=WORKLOAD_SPACING[4]):
@@ -1053,6 +1068,198 @@ RUN_BUILDERS_L2 = {
 BUILDERS = {4: RUN_BUILDERS, 2: RUN_BUILDERS_L2}
 
 
+# RUNS OF REVISION 1
+# The nine runs are revision 0's, with PARAMS at 0x104 and STATUS [2] left to the testbench,
+# which judges it at every read of STATUS from the closes, last beats and resets. The new runs
+# read STATUS back to back (one read every four clk edges), and shift each close, last beat or
+# reset through the four phases of that rhythm so that every boundary is read at its exact edge.
+
+# Cycles that let a report reach its last beat with rpt_tready high under both bounds
+REPORT_CYCLES = 3500
+
+
+def close_window(run, line, kind=DATA, gap_before=10, release=None, **fields):
+    """One closing symbol of a one-symbol window. With release = m, the last beat held under
+    READY_HOLD_LAST is released before the last m tones, so that it is taken at E = C + 2 - m;
+    release = -n releases it n cycles after the close (E = C + 2 + n)."""
+    if release is None or release <= 0:
+        run.sym(line, kind, gap_before=gap_before, **fields)
+        if release is not None:
+            if release < 0:
+                run.idle(-release)
+            run.release_last_beat()
+        return
+    fields.setdefault("seed", run.seed())
+    fields.setdefault("nshift", 4)
+    run.sym(line, kind, gap_before=gap_before, ntones=4096 - release, **fields)
+    run.ready(READY_HIGH)
+    run.add(*sym_tones(line, kind, range(4096 - release, 4096), fields["seed"], nshift=fields["nshift"]))
+    run.ready(READY_HOLD_LAST)
+
+
+def run_report_busy():
+    run = Run("report_busy", 11)
+    run.start()
+    for line in range(4):
+        run.configure(line, window=1)
+    run.read(REG_PARAMS)
+    run.read(REG_STATUS)
+    run.poll(True, ("rise_before", "rise_at", "fall_at", "fall_after", "meet_held", "meet_gap"))
+
+    # single reports, the close at each phase
+    for phase in range(4):
+        run.align(phase)
+        run.sym(phase, (DATA, SYNC, QUIET, DATA)[phase], gap_before=20, nshift=5)
+        run.idle(REPORT_CYCLES)
+
+    # back-to-back symbols closing every line in turn, with gaps of 0 to 3 cycles
+    for number, line in enumerate((0, 1, 2, 3, 3, 2, 1, 0)):
+        run.sym(line, (DATA, SYNC, QUIET)[number % 3], gap_before=number % 4,
+                nshift=run.rng.randrange(3, 9))
+    run.idle(REPORT_CYCLES)
+
+    # Each report's last beat is held and taken 0 to 4 cycles after the next close of another
+    # line, each at every phase: E + 1 to C + 3 read 0 where E < C + 3, and the bit stays 1
+    # where E >= C + 3.
+    run.ready(READY_HOLD_LAST)
+    run.sym(3, DATA, gap_before=10, nshift=6)
+    run.idle(REPORT_CYCLES)
+    for variant in range(20):
+        difference = variant % 5
+        run.align(variant // 5)
+        close_window(run, variant % 4, release=2 - difference, gap_before=10,
+                     nshift=run.rng.randrange(3, 9))
+        run.idle(REPORT_CYCLES)
+    run.ready(READY_HIGH)
+    run.idle(REPORT_CYCLES)
+    run.poll(False)
+    run.read(REG_PARAMS)
+    run.read(REG_STATUS)
+    run.status()
+    return run
+
+
+def run_busy_stall():
+    run = Run("busy_stall", 12)
+    run.start()
+    for line in range(4):
+        run.configure(line, window=1)
+    run.poll(True, ("rise_before", "rise_at", "fall_at", "fall_after"))
+
+    # Stalls of about 20,000 cycles from before the first close. Line a's report runs into the
+    # stall, line b waits, a closes again (the rest of its running report is marked), b closes
+    # again (its waiting report is replaced), and c waits. The four reports then drain with
+    # each last beat held and taken in turn, the last at each phase.
+    for phase in range(4):
+        first, second, third = phase, (phase + 1) % 4, (phase + 2) % 4
+        run.ready(READY_LOW)
+        run.align(phase)
+        run.sym(first, DATA, gap_before=10, nshift=5)
+        run.sym(second, QUIET, gap_before=phase, nshift=4)
+        run.sym(first, SYNC, gap_before=0, nshift=6)
+        run.sym(second, DATA, gap_before=1, nshift=7)
+        run.sym(third, DATA, gap_before=2, nshift=3)
+        run.probe(lambda m, count=phase + 1: len(m.replaced) == count,
+                  "one more report replaced while waiting")
+        run.ready(READY_HOLD_LAST)
+        for report in range(4):
+            run.idle(REPORT_CYCLES)
+            if report == 3:
+                run.align(phase)
+            run.release_last_beat()
+        run.idle(REPORT_CYCLES)
+    run.ready(READY_HIGH)
+    run.poll(False)
+    run.read(REG_PARAMS)
+    run.status()
+    return run
+
+
+def run_busy_reset():
+    run = Run("busy_reset", 13)
+    run.start()
+    for line in range(4):
+        run.configure(line, window=1)
+    run.poll(True, ("reset_before", "reset_at", "release_before", "release_at", "axil_release"))
+    lengths = (4, 5, 6, 7)
+
+    # The closes go round the lines, and a line's symbol type changes at each of its turns and
+    # its window is damaged (by a lone tone 0 before the symbol) at every other three turns, so
+    # that the packets of window 0 that every line sends after each reset differ in their header.
+    closes = iter(range(1000))
+
+    def close(gap_before=10):
+        number = next(closes)
+        line = number % 4
+        kind = (DATA, SYNC, QUIET)[number // 4 % 3]
+        if number // 12 % 2:
+            run.tone(line, 0, kind=kind, gap_before=gap_before)
+            gap_before = 0
+        run.sym(line, kind, gap_before=gap_before, nshift=run.rng.randrange(3, 9))
+
+    # rst_n alone two cycles after a close (before the close shows), in the report's start,
+    # header and reads, each at every phase, and for 300 cycles in mid-report
+    variant = 0
+    for delay, offset, phases in ((0, 0, 1), (0, 8, 4), (0, 40, 1), (1000, 0, 4), (600, 0, 1)):
+        for phase in range(phases):
+            run.align(phase)
+            close()
+            if delay:
+                run.idle(delay)
+            low = 300 if delay == 600 else lengths[variant % 4]
+            run.reset(low=low, offset=offset)
+            run.add(WaitInit())
+            variant += 1
+
+    # rst_n alone around the last beat: R - E from -3 to 2, the last beat held and released
+    for difference in range(-3, 3):
+        run.ready(READY_HOLD_LAST)
+        close()
+        run.idle(REPORT_CYCLES)
+        run.align(variant % 4)
+        low = lengths[variant % 4]
+        run.reset(low=low, nonblocking=True, offset=max(difference, 0))
+        if difference < 0:
+            run.idle(-difference)
+        run.ready(READY_HIGH)
+        run.idle(low + 10)
+        run.add(WaitInit())
+        variant += 1
+
+    # axil_rst_n alone in mid-report, at every phase: the first read after it still reads 1
+    for phase in range(4):
+        run.align(phase)
+        close()
+        run.idle(800)
+        run.reset(compute=False, axil=True, low=8 + 2 * phase)
+        for line in range(4):
+            run.write_line(line, LINE_CTRL, 1)
+        run.idle(REPORT_CYCLES)
+
+    # both resets together in mid-report
+    for phase in range(4):
+        run.align(phase)
+        close()
+        run.idle(500 + 300 * phase)
+        run.reset(compute=True, axil=True, low=8 + phase)
+        run.add(WaitInit())
+        for line in range(4):
+            run.write_line(line, LINE_CTRL, 1)
+    close()
+    run.idle(REPORT_CYCLES)
+    run.poll(False)
+    run.read(REG_PARAMS)
+    run.read(REG_STATUS)
+    run.status()
+    return run
+
+
+REV1_RUNS = SIGNOFF_RUNS + ("report_busy", "busy_stall", "busy_reset")
+REV1_BUILDERS = {name: RUN_BUILDERS[name] for name in SIGNOFF_RUNS}
+REV1_BUILDERS.update(report_busy=run_report_busy, busy_stall=run_busy_stall,
+                     busy_reset=run_busy_reset)
+
+
 # OUTPUT
 
 def outcome_statistics(model_packets):
@@ -1079,18 +1286,21 @@ def describe(packet):
             f"{' optional' if packet.optional else ''} loose {sum(packet.loose)}")
 
 
-def case_folder(lines):
-    """tests/cases for the four-line block, tests/cases/l2 for the two-line derivative."""
+def case_folder(lines, revision=0):
+    """tests/cases for the four-line block, tests/cases/l2 for the two-line derivative and
+    tests/cases/rev1 for revision 1 of the four-line block."""
+    if revision:
+        return os.path.join(CASES, f"rev{revision}")
     return CASES if lines == 4 else os.path.join(CASES, f"l{lines}")
 
 
-def write_case(name, commands, packets, folder):
+def write_case(name, commands, packets, folder, closes=()):
     stim = [HEADER]
     for command in commands:
         word = command.encode()
         if word is not None:
             stim.append(f"{word:032x}")
-    expect = [HEADER] + [f"{word:010x}" for word in expect_words(packets)]
+    expect = [HEADER] + [f"{word:010x}" for word in expect_words(packets, closes)]
     if len(stim) - 1 > MAX_STIM_WORDS or len(expect) - 1 > MAX_EXPECT_WORDS:
         raise AssertionError(f"{name}: case files too long")
     os.makedirs(folder, exist_ok=True)
@@ -1100,19 +1310,22 @@ def write_case(name, commands, packets, folder):
         handle.write("\n".join(expect) + "\n")
 
 
-def generate(name, lines=4):
-    run = BUILDERS[lines][name]()
+def generate(name, lines=4, revision=0):
+    run = (REV1_BUILDERS if revision else BUILDERS[lines])[name]()
     if run.lines != lines:
         raise AssertionError(f"{name}: built for LINES = {run.lines}, not {lines}")
     run.add(End())
-    packets, runners = resolve(run.commands, lines)
-    write_case(name, run.commands, packets, case_folder(lines))
+    packets, runners = resolve(run.commands, lines, revision)
     early, late = runners
+    # Revision 1's testbench judges STATUS [2] from every close, so its cases list them
+    closes = merge_closes(early.model.closes, late.model.closes) if revision else ()
+    write_case(name, run.commands, packets, case_folder(lines, revision), closes)
     reads = [c for c in run.commands if isinstance(c, AxiRead)]
     loose_reads = [f"{c.address:03x}/{c.final_mask:08x}" for c in reads
                    if c.final_mask != c.mask]
     summary = {
         "name": name,
+        "closes": len(closes),
         "cycles": (early.end_time, late.end_time),
         "tones": early.sequence,
         "packets": len(packets),
@@ -1137,38 +1350,51 @@ REQUIRED_OUTCOMES += ["Hlog not aligned", "overrun"]
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes tests/cases (LINES = 4) or "
-                                     "tests/cases/l2 (LINES = 2) from the reference model.")
-    parser.add_argument("runs", nargs="*", default=list(ALL_RUNS))
+    parser = argparse.ArgumentParser(description="Writes tests/cases (LINES = 4), "
+                                     "tests/cases/l2 (LINES = 2) or tests/cases/rev1 (revision 1) "
+                                     "from the reference model.")
+    parser.add_argument("runs", nargs="*")
     parser.add_argument("--lines", type=int, choices=LINE_COUNTS, default=4,
                         help="4 for the block purslane_snr, 2 for the derivative purslane_snr_l2")
+    parser.add_argument("--revision", type=int, choices=REVISIONS, default=0,
+                        help="1 for revision 1 of the four-line block; the derivative is revision 0")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
     check_log2_table()
-    unknown = [name for name in arguments.runs if name not in ALL_RUNS]
+    if arguments.revision and arguments.lines != 4:
+        parser.error("revision 1 is a revision of the four-line block")
+    known = REV1_RUNS if arguments.revision else ALL_RUNS
+    signoff_runs = REV1_RUNS if arguments.revision else SIGNOFF_RUNS
+    runs = arguments.runs or list(known)
+    unknown = [name for name in runs if name not in known]
     if unknown:
         parser.error(f"unknown runs: {' '.join(unknown)}")
-    lines = [arguments.lines] * len(arguments.runs)
+    lines = [arguments.lines] * len(runs)
+    revisions = [arguments.revision] * len(runs)
     if arguments.jobs > 1:
         with ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
-            summaries = list(pool.map(generate, arguments.runs, lines))
+            summaries = list(pool.map(generate, runs, lines, revisions))
     else:
-        summaries = [generate(name, arguments.lines) for name in arguments.runs]
-    folder = os.path.relpath(case_folder(arguments.lines), ROOT)
-    print(f"LINES = {arguments.lines}, cases in {folder}")
+        summaries = [generate(name, arguments.lines, arguments.revision) for name in runs]
+    folder = os.path.relpath(case_folder(arguments.lines, arguments.revision), ROOT)
+    if arguments.revision:
+        print(f"LINES = {arguments.lines}, revision {arguments.revision}, cases in {folder}")
+    else:
+        print(f"LINES = {arguments.lines}, cases in {folder}")
 
     totals = [0, 0]
     covered = set()
     for summary in summaries:
-        if summary["name"] in SIGNOFF_RUNS:
+        if summary["name"] in signoff_runs:
             totals[0] += summary["cycles"][0]
             totals[1] += summary["cycles"][1]
             covered.update(summary["codes"])
         print(f"{summary['name']:14s} cycles {summary['cycles'][0]:>8d} to {summary['cycles'][1]:>8d}"
               f"  tones {summary['tones']:>7d}  packets {summary['packets']:>2d}"
               f" (optional {summary['optional']})  loose beats {summary['loose_beats']:>3d}"
-              f"  reads {summary['reads']:>2d} (loose {len(summary['loose_reads'])})")
+              f"  reads {summary['reads']:>2d} (loose {len(summary['loose_reads'])})"
+              + (f"  closes {summary['closes']}" if arguments.revision else ""))
         if summary["load"] is not None:
             print(f"{'':14s} tones on {100 * summary['load']:.1f}% of the cycles between the load marks")
         if arguments.verbose:
@@ -1177,7 +1403,7 @@ def main():
             for key in sorted(summary["codes"]):
                 print(f"    {key}: {summary['codes'][key]}")
             print(f"    loose reads {' '.join(summary['loose_reads'])}")
-    if set(SIGNOFF_RUNS) <= {summary["name"] for summary in summaries}:
+    if set(signoff_runs) <= {summary["name"] for summary in summaries}:
         print(f"sign-off runs {totals[0]} to {totals[1]} cycles")
         missing = [outcome for outcome in REQUIRED_OUTCOMES if outcome not in covered]
         if missing:

@@ -41,6 +41,9 @@ LOG2_TABLE = (
 
 # REGISTER MAP
 ID_VALUE = 0x50534E52
+REVISIONS = (0, 1)
+REVISION_SHIFT = 8
+REPORT_BUSY = 1 << 2
 REG_ID = 0x000
 REG_PARAMS = 0x004
 REG_STATUS = 0x008
@@ -297,10 +300,13 @@ class Purslane:
     word's epoch, so that a report read can be ordered against it.
     """
 
-    def __init__(self, lines=4):
+    def __init__(self, lines=4, revision=0):
         if not 2 <= lines <= 4:
             raise ValueError("LINES must be 2 to 4")
+        if revision not in REVISIONS:
+            raise ValueError(f"no revision {revision}")
         self.lines_count = lines
+        self.revision = revision
         self.config = Config(lines)
         self.writeback_time = lambda first, last: last
         self.packets = []
@@ -530,7 +536,7 @@ class Purslane:
         if address == REG_ID:
             return ID_VALUE
         if address == REG_PARAMS:
-            return self.lines_count
+            return self.lines_count | self.revision << REVISION_SHIFT
         if address == REG_STATUS:
             return int(self.init_done) | int(self.in_reset) << 1
         if address == REG_DROPPED:

@@ -15,16 +15,25 @@ OP_RESET = 0x06
 OP_TREADY = 0x07
 OP_WAIT_INIT = 0x08
 OP_MARK = 0x09
+OP_ALIGN = 0x0A
+OP_POLL = 0x0B
 OP_END = 0xFF
 
 # EXPECTATION RECORDS
 KIND_PACKET = 0x1
 KIND_BEAT = 0x2
+KIND_CLOSE = 0x3
 KIND_END = 0xF
 
 READY_HIGH = 0
 READY_RANDOM = 1
 READY_LOW = 2
+READY_HOLD_LAST = 3
+
+# Boundaries of STATUS [2] that a run with polling must sample at their exact edges
+EDGE_CODES = {"rise_before": 0, "rise_at": 1, "fall_at": 2, "fall_after": 3,
+              "reset_before": 4, "reset_at": 5, "release_before": 6, "release_at": 7,
+              "axil_release": 8, "meet_held": 9, "meet_gap": 10}
 
 MARK_CODES = {"idle_start_ns": 0, "idle_end_ns": 1, "load_start_ns": 2, "load_end_ns": 3}
 
@@ -191,7 +200,8 @@ class Ready:
     seed: int = 1
 
     def encode(self):
-        assert self.mode in (READY_HIGH, READY_RANDOM, READY_LOW) and 0 <= self.probability <= 255
+        assert self.mode in (READY_HIGH, READY_RANDOM, READY_LOW, READY_HOLD_LAST)
+        assert 0 <= self.probability <= 255
         return OP_TREADY << 120 | self.mode << 118 | self.probability << 110 | self.seed << 78
 
 
@@ -207,6 +217,31 @@ class Mark:
 
     def encode(self):
         return OP_MARK << 120 | MARK_CODES[self.name] << 80
+
+
+@dataclass
+class Align:
+    """Waits for the first cycle whose number is residue modulo modulus."""
+    modulus: int
+    residue: int
+
+    def encode(self):
+        assert 1 <= self.modulus < 1 << 16 and 0 <= self.residue < self.modulus
+        return OP_ALIGN << 120 | self.modulus << 104 | self.residue << 88
+
+
+@dataclass
+class Poll:
+    """Starts or stops reading STATUS back to back; edges names the boundaries that the
+    run must sample exactly."""
+    on: bool
+    edges: tuple = ()
+
+    def encode(self):
+        required = 0
+        for name in self.edges:
+            required |= 1 << EDGE_CODES[name]
+        return OP_POLL << 120 | int(self.on) << 119 | required << 100
 
 
 @dataclass
@@ -236,8 +271,11 @@ class ExpectedPacket:
     note: str = ""
 
 
-def expect_words(packets):
+def expect_words(packets, closes=()):
+    """closes: (tone sequence, line, optional) of every window close, for revision 1."""
     words = []
+    for sequence, line, optional in closes:
+        words.append(KIND_CLOSE << 36 | line << 33 | int(optional) << 32 | sequence)
     for packet in packets:
         words.append(KIND_PACKET << 36 | int(packet.optional) << 32 | packet.sequence)
         values = list(packet.header) + list(packet.beats)

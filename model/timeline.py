@@ -4,9 +4,9 @@ from collections import deque
 from dataclasses import dataclass
 
 from purslane_model import (GROUPS, LINE_BASE, LINE_STATUS, LINE_STRIDE, OVERRUN_BEAT,
-                            PACKET_BEATS, REG_CUT, REG_DROPPED, SYNC_INDEX, Purslane,
-                            group_beat)
-from stimulus import READY_HIGH, READY_LOW, AxiRead, ExpectedPacket
+                            PACKET_BEATS, REG_CUT, REG_DROPPED, REG_STATUS, REPORT_BUSY,
+                            SYNC_INDEX, Purslane, group_beat)
+from stimulus import READY_HIGH, READY_HOLD_LAST, READY_LOW, AxiRead, ExpectedPacket
 
 INFINITY = float("inf")
 
@@ -33,6 +33,7 @@ class Timing:
     init_cycles: int
     axil_assert: int
     axil_release: int
+    align_late: bool = False  # ALIGN waits its longest, modulus - 1 cycles
 
 
 # The report reads early, writes act early, and resets act late, so a write crossing a
@@ -47,7 +48,7 @@ EARLY = Timing("early", report_start=1, read_period=4, latency=4, capacity=64,
 LATE = Timing("late", report_start=8, read_period=6, latency=48, capacity=16,
               start_after_output=True, random_ready_period=3, writeback_delay=2,
               axi_latency=40, poll=64, reset_assert=-4, reset_release=-1, init_cycles=256,
-              axil_assert=-3, axil_release=-2)
+              axil_assert=-3, axil_release=-2, align_late=True)
 
 COUNT_FIELDS = {REG_DROPPED: ((0, 16),), REG_CUT: ((0, 16),)}
 LINE_COUNT_FIELDS = {SYNC_INDEX: ((0, 4),), LINE_STATUS: ((0, 16), (16, 16))}
@@ -76,9 +77,14 @@ class Engine:
         self.ready_mode = mode
         self.now = max(self.now, time)
 
+    def held(self):
+        """The last beat of a packet waits at the output until rpt_tready is set high."""
+        return (self.ready_mode == READY_HOLD_LAST and bool(self.output)
+                and self.output[0][2] == PACKET_BEATS - 1)
+
     def ready_at(self, cycle):
-        if self.ready_mode == READY_HIGH:
-            return True
+        if self.ready_mode in (READY_HIGH, READY_HOLD_LAST):
+            return not self.held()
         if self.ready_mode == READY_LOW:
             return False
         return cycle % self.timing.random_ready_period == 0
@@ -92,7 +98,7 @@ class Engine:
 
     def next_time(self):
         candidates = []
-        if self.output and self.ready_mode != READY_LOW:
+        if self.output and self.ready_mode != READY_LOW and not self.held():
             candidates.append(self.now)
         if self.reading and len(self.output) < self.timing.capacity:
             candidates.append(max(self.now, self.next_read))
@@ -144,10 +150,10 @@ class Engine:
 
 
 class Runner:
-    def __init__(self, commands, timing, lines=4):
+    def __init__(self, commands, timing, lines=4, revision=0):
         self.commands = commands
         self.timing = timing
-        self.model = Purslane(lines)
+        self.model = Purslane(lines, revision)
         self.model.writeback_time = lambda first, last: last + timing.writeback_delay
         self.engine = Engine(self)
         self.time = 0
@@ -274,6 +280,14 @@ class Runner:
         if not self.model.init_done:
             raise RuntimeError("initialisation not done at the end of WAIT_INIT")
 
+    def do_align(self, index, command):
+        if self.timing.align_late:
+            self.time += command.modulus - 1
+
+    def do_poll(self, index, command):
+        # STATUS reads back to back take the read channel; they change no state
+        pass
+
     def do_mark(self, index, command):
         self.marks[command.name] = (self.time, self.sequence)
 
@@ -286,6 +300,10 @@ class Runner:
         self.advance(self.time)
         if self.engine.ready_mode == READY_LOW and (self.engine.output or self.model.has_waiting()):
             raise RuntimeError("the run ends with rpt_tready low and reports left")
+        if self.engine.ready_mode == READY_HOLD_LAST:
+            self.advance(INFINITY)
+            if self.engine.output:
+                raise RuntimeError("the run ends with a last beat held")
         self.advance(INFINITY)
         self.end_time = max([self.time] + [p.end_time for p in self.model.packets
                                             if p.end_time is not None])
@@ -403,9 +421,20 @@ def check_skips(packets):
                 break
 
 
-def resolve(commands, lines=4):
-    """Runs both bounds and returns (reads, packets, runners)."""
-    runners = [Runner(commands, timing, lines).run() for timing in (EARLY, LATE)]
+def merge_closes(first, second):
+    """(tone sequence, line, optional) of every close under either bound, in order; a close
+    under one bound only is optional."""
+    seen = {}
+    for closes in (first, second):
+        for report in closes:
+            entry = seen.setdefault(report.sequence, [report.line, 0])
+            entry[1] += 1
+    return [(sequence, line, count == 1) for sequence, (line, count) in sorted(seen.items())]
+
+
+def resolve(commands, lines=4, revision=0):
+    """Runs both bounds and returns (packets, runners)."""
+    runners = [Runner(commands, timing, lines, revision).run() for timing in (EARLY, LATE)]
     early, late = runners
     for index, command in enumerate(commands):
         if isinstance(command, AxiRead):
@@ -413,6 +442,10 @@ def resolve(commands, lines=4):
             second = late.reads[index]
             command.expected = first
             command.final_mask = command.mask & read_mask(command.address, first, second)
+            # REPORT_BUSY follows closes and last beats to the cycle, which the bounds do not
+            # place; the testbench checks it at every read of STATUS.
+            if revision >= 1 and command.address & ~3 == REG_STATUS:
+                command.final_mask &= ~REPORT_BUSY
     packets = merge_packets([expected_from(p) for p in early.model.packets],
                             [expected_from(p) for p in late.model.packets])
     return packets, runners

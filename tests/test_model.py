@@ -476,3 +476,56 @@ def test_l2_workload_fills_35_percent():
     assert {command.line for command in summary_run.commands
             if isinstance(command, stimulus.Sym)} == {0, 1}
     assert 0.345 <= (last - first) / (end - start) <= 0.355
+
+
+# REVISION 1
+
+def test_params_carry_the_revision():
+    assert ready_model().read(model.REG_PARAMS) == 0x004
+    assert Purslane(4, revision=1).read(model.REG_PARAMS) == 0x104
+    with pytest.raises(ValueError):
+        Purslane(4, revision=2)
+
+
+def test_close_records():
+    words = stimulus.expect_words([], [(7, 2, False), (4102, 3, True)])
+    assert words == [0x3 << 36 | 2 << 33 | 7, 0x3 << 36 | 3 << 33 | 1 << 32 | 4102, 0xF << 36]
+
+
+def case_lines(folder, name, suffix):
+    with open(os.path.join(ROOT, "tests", "cases", *folder, name + suffix)) as handle:
+        return handle.read().splitlines()[1:]
+
+
+@pytest.mark.parametrize("name", cases.SIGNOFF_RUNS)
+def test_rev1_cases_change_only_params_status_and_closes(name):
+    # Revision 0's nine runs, regenerated for revision 1: the stimulus differs in the expected
+    # PARAMS and in STATUS [2] left to the testbench, the expectations in the close records.
+    old = case_lines((), name, ".stim")
+    new = case_lines(("rev1",), name, ".stim")
+    assert len(old) == len(new)
+    for old_word, new_word in zip(old, new):
+        if old_word == new_word:
+            continue
+        old_word, new_word = int(old_word, 16), int(new_word, 16)
+        assert old_word >> 120 == new_word >> 120 == stimulus.OP_AXI_READ
+        address = new_word >> 108 & 0xFFF
+        assert old_word >> 108 & 0xFFF == address
+        old_value, new_value = old_word >> 76 & 0xFFFFFFFF, new_word >> 76 & 0xFFFFFFFF
+        old_mask, new_mask = old_word >> 44 & 0xFFFFFFFF, new_word >> 44 & 0xFFFFFFFF
+        if address & ~3 == model.REG_PARAMS:
+            assert (old_value, new_value, new_mask) == (4, 0x104, old_mask)
+        else:
+            assert address & ~3 == model.REG_STATUS
+            assert new_mask == old_mask & ~model.REPORT_BUSY and new_value == old_value & new_mask
+    kept = [line for line in case_lines(("rev1",), name, ".exp") if not line.startswith("3")]
+    assert kept == case_lines((), name, ".exp")
+
+
+@pytest.mark.parametrize("name", cases.REV1_RUNS)
+def test_committed_rev1_cases_are_current(name, tmp_path, monkeypatch):
+    monkeypatch.setattr(cases, "CASES", str(tmp_path))
+    cases.generate(name, revision=1)
+    for suffix in (".stim", ".exp"):
+        committed = os.path.join(ROOT, "tests", "cases", "rev1", name + suffix)
+        assert filecmp.cmp(committed, str(tmp_path / "rev1" / (name + suffix)), shallow=False)
