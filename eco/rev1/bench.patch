@@ -127,7 +127,7 @@
      drain = cycle - close_cycle[closing_tone];
      // A stall lets reports of several lines queue up; after DRAIN_SETTLE cycles of rpt_tready high
      // the queue has drained, since windows close at most once every 4,096 cycles.
-@@ -580,6 +636,256 @@
+@@ -580,6 +636,259 @@
      end
    endtask
  
@@ -164,6 +164,9 @@
 +    end else if (data[2] && data[1]) begin
 +      fail($sformatf("STATUS read accepted at clk edge %0d returned %08h: REPORT_BUSY with the compute domain in reset",
 +                     accepted, data));
++    end
++    if (data[31:3] !== '0) begin
++      fail($sformatf("STATUS read accepted at clk edge %0d returned %08h, with bits above 2 set", accepted, data));
 +    end
 +    status_edge.push_back(accepted);
 +    status_bits.push_back(data[2:1]);
@@ -384,7 +387,7 @@
    // AXI4-LITE MASTER
    localparam int WRITE_IDLE = 0;
    localparam int WRITE_ADDRESS = 1;
-@@ -608,6 +914,18 @@
+@@ -608,6 +917,18 @@
    logic [1:0] last_bresp = '0;
    bit last_rvalid = 1'b0;
    bit last_rready = 1'b0;
@@ -403,7 +406,7 @@
    logic [31:0] last_rdata = '0;
    logic [1:0] last_rresp = '0;
  
-@@ -660,7 +978,7 @@
+@@ -660,7 +981,7 @@
      if (axil_bvalid === 1'b1 && write_state != WRITE_RESPONSE) begin
        fail("axil_bvalid high with no write awaiting its response");
      end
@@ -412,7 +415,7 @@
        fail("axil_rvalid high with no read awaiting its data");
      end
      if (axil_bvalid === 1'b1 && axil_bready === 1'b1 && axil_bresp !== 2'b00) begin
-@@ -732,14 +1050,63 @@
+@@ -732,14 +1053,63 @@
      axil_bready <= write_state != WRITE_IDLE && axil_random[1:0] != 2'b00;
    endtask
  
@@ -476,7 +479,7 @@
        end
      end else if (read_state == READ_DATA) begin
        if (axil_rvalid === 1'b1 && axil_rready) begin
-@@ -748,6 +1115,10 @@
+@@ -748,6 +1118,10 @@
          read_dropped = 1'b0;
          last_progress = cycle;
          read_state = READ_IDLE;
@@ -487,7 +490,7 @@
        end
      end
  
-@@ -756,6 +1127,7 @@
+@@ -756,6 +1130,7 @@
        read_done = 1'b1;
        read_dropped = 1'b1;
        read_state = READ_IDLE;
@@ -495,7 +498,7 @@
      end
  
      if (read_state == READ_IDLE && read_requested) begin
-@@ -820,6 +1192,8 @@
+@@ -820,6 +1195,8 @@
          tready_random = xorshift(tready_random);
          rpt_tready <= tready_random[7:0] < tready_probability;
        end
@@ -504,7 +507,7 @@
        default: rpt_tready <= 1'b0;
      endcase
    endtask
-@@ -842,6 +1216,7 @@
+@@ -842,6 +1219,7 @@
    int write_ticket = 0;
    bit read_issued = 1'b0;
    int polls = 0;
@@ -512,7 +515,7 @@
    bit reset_started = 1'b0;
  
    task automatic drive_tone(input logic [1:0] line, input logic [1:0] kind, input logic [11:0] index,
-@@ -858,6 +1233,9 @@
+@@ -858,6 +1236,9 @@
      if (close_cycle.exists(tone_sequence)) begin
        close_cycle[tone_sequence] = cycle + 1;
      end
@@ -522,7 +525,7 @@
      tone_sequence++;
      last_progress = cycle;
    endtask
-@@ -964,6 +1342,7 @@
+@@ -964,6 +1345,7 @@
      if (drain_stalled_max >= 0) begin
        $display("NOTE longest drain of a packet that met back-pressure: %0d cycles", drain_stalled_max);
      end
@@ -530,7 +533,7 @@
      finish_run();
    endtask
  
-@@ -1024,14 +1403,31 @@
+@@ -1024,14 +1406,31 @@
          tready_mode = int'(command[119:118]);
          tready_probability = command[117:110];
          tready_random = command[109:78] == 0 ? 32'h1 : command[109:78];
@@ -565,7 +568,7 @@
        end
        OP_MARK: begin
          mark = command[87:80];
-@@ -1099,6 +1495,10 @@
+@@ -1099,6 +1498,10 @@
          return;
        end
        OP_AXI_READ: begin
@@ -576,7 +579,7 @@
          if (!read_issued) begin
            read_address = command[119:108];
            read_requested = 1'b1;
-@@ -1144,6 +1544,22 @@
+@@ -1144,6 +1547,22 @@
          return;
        end
        OP_WAIT_INIT: begin
@@ -599,7 +602,7 @@
          if (read_issued && read_done && !read_dropped && read_data[0] === 1'b1) begin
            command_active = 1'b0;
            used = 1'b0;
-@@ -1162,7 +1578,28 @@
+@@ -1162,7 +1581,28 @@
          end
          return;
        end
