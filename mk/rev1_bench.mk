@@ -44,7 +44,7 @@ bench-rev1-faults: $(REV1_SRC)/patched
 	    ! cmp -s $(REV1_DESIGN) $(REV1_FAULTS)/design_rev1_$$fault.json || exit 1; \
 	done
 	set -e; \
-	for case in enable:busy_reset unmasked:busy_reset stream:report_busy stream:busy_stall \
+	for case in enable:reset_compute enable:busy_reset unmasked:busy_reset stream:report_busy stream:busy_stall \
 	    params:config revision0:report_busy; do \
 	    fault=$${case%%:*}; run=$${case#*:}; \
 	    ! scripts/run_bench.sh --design $(REV1_FAULTS)/design_rev1_$$fault.json -j 4 $$run; \
