@@ -761,6 +761,237 @@ failed on both copies (six and nine runs), since its out-of-range reads of these
 arrays did not give 0; these two faults therefore do not show a fault that only the
 four-state runs catch.
 
+Revision 1
+----------
+
+Revision 1's testbench is revision 0's with ``eco/rev1/bench.patch`` applied, in the copy
+that ``make rev1-src`` makes under ``build/rev1/src``, and its cases are in
+``tests/cases/rev1`` (``python3 model/cases.py --revision 1``). The model differs between
+the revisions in ``PARAMS`` alone, which reads ``LINES`` + 0x100 x revision, and revision 0's
+cases regenerate from it byte-equal. ``STATUS`` [2] follows closes and last beats to the
+cycle, which the two bounds do not place, so the generator leaves it out of the mask of
+every ``STATUS`` read and the testbench judges it.
+
+Report busy checks
+~~~~~~~~~~~~~~~~~~
+
+The testbench keeps every read of ``STATUS`` with the ``clk`` edge that accepted its
+address, whether the run's stimulus or ``WAIT_INIT`` issued it. It also keeps the edge ``C``
+of every close, the edge ``E`` of every received packet's last beat and the edges ``R`` and
+``F`` of every ``rst_n`` pulse, and at ``END`` it judges each read by the rules of the
+specification's report busy section:
+
+* a report holds bit 2 from ``C`` + 4 to ``E``, and a report replaced while waiting holds
+  it until ``C`` + 3 of the close that replaces it,
+* ``rst_n`` ends every hold at ``R`` + 1, and from ``R`` + 2 to ``F`` + 1 bit 1 must read 1
+  and bit 2 must read 0; outside these edges bit 1 must read 0,
+* bits 31 to 3 must read 0, and a read with bits 2 and 1 both set fails at once.
+
+The closes come from the expectation file. A close seen under one bound only, whose
+packet never arrives, may not have happened, so a read that only such a close would hold
+at 1 is not judged; no read of the twelve runs is of that kind. For the new runs the
+testbench has two commands and a ready mode of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Word
+     - Name
+     - Fields
+   * - opcode 0x0A
+     - ``ALIGN``
+     - [119:104] modulus, [103:88] residue. Waits with ``tone_valid`` low for the first
+       ``clk`` edge whose number is the residue modulo the modulus.
+   * - opcode 0x0B
+     - ``POLL``
+     - [119] 1 starts reading ``STATUS`` back to back, with ``arvalid`` and ``rready``
+       held high, which gives one read every four ``clk`` edges (the slave takes an
+       address every other ``axil_clk`` cycle); 0 stops once the reads in flight are
+       done. A request is held across ``axil_rst_n``. [110:100] names boundaries that
+       the run must read at their exact edges (below). While polling, ``WAIT_INIT``
+       watches the polled reads, and ``AXI_READ`` stops the run.
+   * - opcode 0x07, mode 3
+     - ``TREADY``
+     - ``rpt_tready`` high, but low from the edge after a packet's second-to-last beat
+       is taken until the next ``TREADY`` command, so that the stimulus sets ``E``.
+   * - kind 0x3
+     - ``CLOSE``
+     - The sequence number of a closing tone. Flag 0 marks a close seen under one bound
+       only, flags [2:1] give its line.
+
+A boundary is read at its exact edge when a judged read falls on it: bit 2 rising (read at
+the edge before the rise, as ``C`` + 3, and at the rise, ``C`` + 4), falling (at ``E`` and
+``E`` + 1), ``R`` + 1 with bit 2 at 1, ``R`` + 2 after bit 2 at 1, ``F`` + 1, ``F`` + 2, the
+first read accepted after ``axil_rst_n`` with bit 2 at 1, a last beat at the edge before
+with a hold that began at most three edges earlier (the bit stays 1), and a 0 between a
+last beat and a close's ``C`` + 4 at most three edges apart. Because the reads come every
+four edges, each new run repeats its events at the four phases of that rhythm with
+``ALIGN``, and ``END`` fails if a boundary that the run names was never read.
+
+Runs
+~~~~
+
+Cycles are the generator's early and late bounds and the cycles that the testbench ran.
+The times are the wall time of each run, Verilator in run rev1-bench-1 (``make
+bench-rev1``) and the four-state simulator in run rev1-four-state-1 (``make
+bench-four-state-rev1``), both at commit c1f9069, one run at a time. Every run passed in
+both simulators with the same reads and verdicts. Every run also passes on the design
+file of the 1.25 GHz grade, ``design_rev1_1250.json`` (run rev1-bench-1250-1, at commit
+69cb95d).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 19 9 11 48
+
+   * - Run
+     - Cycles: bounds, ran
+     - Reads of ``STATUS``
+     - Wall time: Verilator, four-state
+     - Content
+   * - the nine runs of revision 0
+     - as revision 0's; 18,773 to 86,281
+     - 31 to 389
+     - 0.05 to 0.24 s, 0.09 to 0.32 s
+     - Revision 0's stimulus; ``PARAMS`` must read 0x104 (``config``), and every read of
+       ``STATUS``, the polls of ``WAIT_INIT`` and the reads during ``rst_n`` included, is
+       judged.
+   * - ``report_busy``
+     - 230,524 to 232,124; 230,695
+     - 57,538
+     - 0.64 s, 0.59 s
+     - Four single reports, the close at each phase; eight back-to-back closes round the
+       lines and back, after gaps of 0 to 3 cycles; then twenty closes, each while the
+       previous line's report holds its last beat, which is taken 0 to 4 cycles after the
+       close, every difference at every phase. For ``E`` = ``C`` to ``C`` + 2 the bit
+       reads 0 from ``E`` + 1 to ``C`` + 3, for ``C`` + 3 and ``C`` + 4 it stays 1.
+   * - ``busy_stall``
+     - 152,509 to 153,953; 152,639
+     - 38,031
+     - 0.48 s, 0.39 s
+     - Four stalls with ``rpt_tready`` low from before the first close. Line a's report
+       runs into the stall, line b waits, a closes again (the rest of the running report
+       is marked), b closes again (its waiting report is replaced) and c waits. The four
+       reports then drain with each last beat held and taken in turn, the last one at each
+       phase, so bit 2 stays 1 for about 35,000 cycles and falls at ``E`` + 1 of the last.
+   * - ``busy_reset``
+     - 164,499 to 167,494; 163,929
+     - 40,825
+     - 0.63 s, 0.38 s
+     - ``rst_n`` alone at ``C`` + 2 (before the close shows), ``C`` + 10 at every phase,
+       ``C`` + 42, in mid-report at every phase, for 300 cycles in mid-report, and
+       around a held last beat with ``R`` - ``E`` from -3 to 2, low for 4 to 7 cycles;
+       ``axil_rst_n`` alone in mid-report at every phase; both together in mid-report
+       four times. The reads go on through each reset and the initialisation after it.
+
+The boundaries that the new runs read at their exact edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``C`` + 3, ``C`` + 4
+     - ``E``, ``E`` + 1
+     - ``R`` + 1, ``R`` + 2
+     - ``F`` + 1, ``F`` + 2
+     - After ``axil_rst_n``
+     - Beat and close: held, gap
+   * - ``report_busy``
+     - 6, 7
+     - 6, 6
+     -
+     -
+     -
+     - 2, 6
+   * - ``busy_stall``
+     - 1, 1
+     - 1, 1
+     -
+     -
+     -
+     -
+   * - ``busy_reset``
+     - 12, 4
+     - 1, 2
+     - 5, 3
+     - 7, 2
+     - 4
+     -
+
+Faults
+~~~~~~
+
+``make bench-rev1-faults`` (run rev1-faults-1, at commit 69cb95d) runs the bench on
+doctored copies of the copy's RTL and on revision 0's RTL, and requires each to fail its
+named runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - RTL
+     - Runs that fail
+     - First failure
+   * - ``REPORT_BUSY`` taken from the report gate's enable (DR-22)
+     - ``reset_compute``, ``busy_reset``
+     - A read of ``STATUS`` during ``rst_n`` returns 0x6
+   * - ``REPORT_BUSY`` without the reset mask (DR-22)
+     - ``busy_reset``
+     - The read at ``R`` + 2 in mid-report returns 0x7
+   * - ``REPORT_BUSY`` without ``rpt_tvalid``
+     - ``report_busy``, ``busy_stall``
+     - Reads while a last beat waits on the stream return 0
+   * - ``PARAMS`` without ``REVISION``
+     - ``config``
+     - ``PARAMS`` reads 0x004
+   * - Revision 0's RTL
+     - ``report_busy``
+     - ``PARAMS`` reads 0x004, and ``STATUS`` [2] reads 0 from ``C`` + 5 on
+
+Fourteen hand-made mutants of the changed lines, each run on the twelve runs (run
+rev1-hand-mutants-1, at commit c1f9069), all fail: ``REPORT_BUSY`` stuck at 0 and at 1,
+inverted, without the reset mask, and without each of its four terms (waiting reports,
+engine state, credits, ``rpt_tvalid``); ``REVISION`` at 0 and at 3; ``STATUS`` [2] stuck
+at 0 and at 1, bits 2 and 1 swapped, and ``REPORT_BUSY`` on bit 3 as well. Every one fails
+at least two of the three new runs, and the reset mask is caught by ``busy_reset`` alone.
+
+Sign-off bench, coverage and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run rev1-signoff-bench-1 is ``signoff run --only lock,design,bench,coverage,mutants -j 4``
+at commit c1f9069 on a configuration that is ``signoff/purslane_snr.toml`` with the design
+file ``design_rev1.json`` and the copy's synthesised netlist, since revision 1's own
+configuration was not yet in the project: lock, design, bench, coverage and mutants passed
+(SIGNOFF PARTIAL, as ``--only`` gives). The checks took 329 s together, the bench check 33 s
+with its build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Needed
+     - rev1-signoff-bench-1
+   * - Mutants caught, all modules
+     - 26 of 30
+     - 27 of 30
+   * - Mutants caught, control logic
+     - 14 of 20
+     - 18 of 20
+   * - Lines covered
+     - 90%
+     - 1,032 of 1,040 (99.2%)
+   * - Branches covered
+     - 90%
+     - 388 of 403 (96.3%)
+
+The uncovered lines and branches are revision 0's 8 lines and 15 branches, and the
+survivors, 9, 18 and 24 of the first draw and 101 and 109 of the second, are revision 0's
+mutants of those numbers, with the same answers. The draw has no mutant in the
+changed lines, nor do the draws with ``--seed 2`` and ``--seed 3`` (runs rev1-mutants-2 and
+rev1-mutants-3, at commit 29168ba, before the check of bits 31 to 3): 26 of 30 and 14 of 20,
+and 30 of 30 and 19 of 20. The ten survivors of the second draw are all in revision 0's
+logic. The hand-made mutants above stand for the changed lines.
+
 Unit tests
 ----------
 
@@ -775,18 +1006,21 @@ division, a missing clamp, a wrong zero mean, missing saturation, a wrong xorshi
 and must fail there. Two tests check
 that the cases themselves change under a truncating divider (``saturation``) and a
 truncating log2 interpolation (``config``). The last tests regenerate every case of the
-block and of the two-line derivative into a scratch folder and compare them with the
-committed files. Three more check the derivative: the model drops tones of lines 2 and 3
+block, of the two-line derivative and of revision 1 into a scratch folder and compare them
+with the committed files. Three more check the derivative: the model drops tones of lines 2 and 3
 without a cut and saturates ``DROPPED``, the runs reach lines 2 and 3 by tone 0 and by every
 register, and the workload sends tones of lines 0 and 1 alone on 34.5% to 35.5% of the
-cycles between its marks.
+cycles between its marks. Two check revision 1: ``PARAMS`` carries the revision, and
+revision 1's nine runs differ from revision 0's only in the expected ``PARAMS``, in
+``STATUS`` [2] left out of the mask, and in the close records.
 
 Regenerating the cases
 ----------------------
 
 ``python3 model/cases.py`` rewrites every file in ``tests/cases`` and prints each run's
 cycle estimates, packets, optional packets and loose beats and reads. With ``--lines 2`` it
-writes the derivative's cases into ``tests/cases/l2``. Names of runs
+writes the derivative's cases into ``tests/cases/l2``, and with ``--revision 1`` revision 1's
+into ``tests/cases/rev1``. Names of runs
 limit it to those, and ``--verbose`` lists the packets and the code outcomes of each.
 The long run takes about half a minute. ``python3 -m pytest tests/test_model.py`` runs
 the unit tests (``requirements-dev.txt`` names pytest).
