@@ -414,7 +414,7 @@ tools:
 # The derivative's four-state runs on their doctored copies, then each level in turn: its bench
 # sign-off, the flow through placement with the floorplan checks and their faults, equivalence and
 # the early sign-off.
-ci: tools bench-four-state-l2-faults ci-rev1
+ci: tools bench-four-state-l2-faults bench-rev1-faults ci-rev1
 	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) ci-level &&) true
 
 ci-level: signoff-bench all checks check-faults equivalence early
