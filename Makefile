@@ -93,6 +93,10 @@ $(B)/synth/cells_by_unit.txt: $(SYNTH) scripts/cell_count.py scripts/layout.py
 	$(PYTHON) scripts/cell_count.py --depth 2 $(SYNTH) > $@
 	cat $@
 
+# Revision 1's layout is the release layout changed in metal only (mk/rev1.mk), so the layout
+# stages below never build it.
+ifneq ($(LEVEL),purslane_snr_rev1)
+
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
 floorplan: $(FLOORPLAN)
 
@@ -178,6 +182,11 @@ $(GDS): $(FINAL) tools/stream_gds.tcl tools/tools.mk
 	GDS_DB=$(FINAL_DB) GDS_OUT=$@ $(GDS_RUN) > $(B)/final/gds.log 2>&1 \
 	    || { tail -20 $(B)/final/gds.log; rm -f $@; exit 1; }
 	test -s $@
+
+else
+final: $(FINAL)
+gds: $(GDS)
+endif
 
 # The committed picture of the final layout, drawn without a display and made small.
 layout-picture: $(LAYOUT_PICTURE)

@@ -140,14 +140,54 @@ dict for {name net} $touched {
     if {[dict exists $declared $name] && !$loads} { error "eco: net $name, made by line [dict get $declared $name], has no load" }
 }
 
+# LAYERS OF THE NEW WIRES
+# ECO_LAYERS (such as M2-M5) keeps the masks above that range as they are. Each net that is
+# routed anew stays within the range. A touched net with wire above it keeps all its wire
+# instead, and the detailed route goes on from it to the net's new pins, since a net routed
+# anew would lose its shapes on the held masks. The design's own layers stay set, because
+# lowering them has every net with wire above them routed anew.
+set layers [expr {[info exists ::env(ECO_LAYERS)] ? $::env(ECO_LAYERS) : ""}]
+set extended {}
+if {$layers ne ""} {
+    set top_level [[[ord::get_db_tech] findLayer [lindex [split $layers -] end]] getRoutingLevel]
+    set shape [odb::dbShape]
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            if {[$layer getRoutingLevel] > $top_level} {
+                dict set extended $name $net
+                break
+            }
+        }
+    }
+    set touched [dict remove $touched {*}[dict keys $extended]]
+}
+
 # Each touched net loses its wires and is routed anew from its pins.
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [llength [lsearch -all -not -index 0 $edits net]] edits, new nets: [dict keys $declared]; [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
+if {$layers ne ""} {
+    set_net_routing -layers $layers [dict values $touched]
+    puts "eco: nets routed again on $layers only; [dict size $extended] nets keep their wires above $layers and are extended: [lsort [dict keys $extended]]"
+}
 global_route -end_incremental
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+if {$layers ne ""} {
+    set faults [check_wiring -verbose]
+    if {$faults} { error "eco: $faults wiring faults after the route" }
+}
 
 # CELLS AFTER THE EDITS
 # The stage stops before it writes anything if a cell was added, removed, swapped or moved.

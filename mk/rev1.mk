@@ -22,3 +22,125 @@ $(REV1_SRC)/patched: $(REV1_PATCHES) $(REV1_COPIED) mk/rev1.mk
 
 # The copy's files come from the rule above.
 $(addprefix $(REV1_SRC)/,$(REV1_COPIED)): $(REV1_SRC)/patched ;
+
+# REVISION 1 LAYOUT
+# The release's routed database, build/final, changed in metal only by the metal-only ECO stage:
+# the edit list wires spare gates into the read-data register's bits 2 and 8. The new and
+# touched nets are routed on M2 to M5, so that V5 and every layer above it keep the release's
+# wires, vias and fill; the comparison of the two DEFs on those layers fails the stage where
+# they differ. No layout stage of the flow runs for this level.
+.PHONY: rev1-edits rev1-layout rev1-slack
+
+REV1_FINAL := $(REV1)/final
+REV1_DEF := $(REV1_FINAL)/$(TOP).def
+REV1_DB := $(REV1_FINAL)/$(TOP).odb
+REV1_GDS := $(REV1_FINAL)/$(TOP).gds
+REV1_LAYOUT_SDC := constraints/func_1250.sdc
+REV1_LAYERS := M2-M5
+REV1_HELD_FROM := V5
+RELEASE_DEF := build/final/$(TOP).def
+RELEASE_DB := build/final/$(TOP).odb
+
+# Other levels build the release layout through the flow.
+ifneq ($(LEVEL),purslane_snr)
+$(RELEASE_DEF):
+	$(MAKE) --no-print-directory LEVEL=purslane_snr final
+endif
+
+# EDIT LIST
+REV1_EDITS ?= $(REV1)/edits.txt
+
+rev1-edits: $(REV1_EDITS)
+
+$(REV1)/edits.txt: $(RELEASE_DEF) $(REV1)/synth/$(TOP).v scripts/eco_rev1_edits.py
+	mkdir -p $(REV1)
+	$(PYTHON) scripts/eco_rev1_edits.py --release-netlist build/final/$(TOP).v --release-def $(RELEASE_DEF) \
+	    --revision-netlist $(REV1)/synth/$(TOP).v --out $@ > $(REV1)/edits.log 2>&1 \
+	    || { tail -20 $(REV1)/edits.log; rm -f $@; exit 1; }
+	grep '^#' $@
+
+# ECO STAGE
+rev1-layout: $(REV1_GDS)
+
+$(REV1_DEF): export ECO_EDITS := $(REV1_EDITS)
+$(REV1_DEF): export ECO_LAYERS := $(REV1_LAYERS)
+$(REV1_DEF): $(RELEASE_DEF) $(REV1_LAYOUT_SDC) flow/read_corners.tcl flow/scan_controls.tcl flow/reports.tcl \
+    flow/path_report.tcl flow/clock_arrival.tcl flow/eco_metal.tcl $(REV1_EDITS) scripts/check_held_layers.py
+	mkdir -p $(REV1_FINAL)
+	FLOW_DB=$(RELEASE_DB) FLOW_SDC=$(REV1_LAYOUT_SDC) FLOW_OUT=$(REV1_FINAL) \
+	    $(LAYOUT_RUN) flow/eco_metal.tcl > $(REV1_FINAL)/log.txt 2>&1 \
+	    || { tail -20 $(REV1_FINAL)/log.txt; rm -f $@; exit 1; }
+	! grep -E '$(LAYOUT_UNMATCHED)' $(REV1_FINAL)/log.txt || { rm -f $@; exit 1; }
+	grep -E '^eco' $(REV1_FINAL)/log.txt
+	test ! -s $(REV1_FINAL)/reports/route_drc.rpt \
+	    || { echo "rev1: the route left violations, see $(REV1_FINAL)/reports/route_drc.rpt"; rm -f $@; exit 1; }
+	$(PYTHON) scripts/check_held_layers.py $(RELEASE_DEF) $@ --held-from $(REV1_HELD_FROM) \
+	    --report $(REV1_FINAL)/held_layers.txt || { rm -f $@ $(REV1_DB); exit 1; }
+	cat build/final/reports/slack.txt $(REV1_FINAL)/reports/slack.txt
+
+$(REV1_GDS): $(REV1_DEF) tools/stream_gds.tcl tools/tools.mk
+	GDS_DB=$(REV1_DB) GDS_OUT=$@ $(GDS_RUN) > $(REV1_FINAL)/gds.log 2>&1 \
+	    || { tail -20 $(REV1_FINAL)/gds.log; rm -f $@; exit 1; }
+	test -s $@
+
+# SLACK AT THE ECO'S PINS
+# The spares' pins, the other moved pins and the drivers of the nets that gain a load, on the
+# release and revision 1's database, with each grade's functional constraints, and the new
+# nets' length and layers.
+REV1_SLACK_DIR := $(REV1)/slack
+REV1_GRADE_SDC_1125 := constraints/func.sdc
+REV1_GRADE_SDC_1250 := constraints/func_1250.sdc
+REV1_SLACK := $(foreach grade,1125 1250,$(REV1_SLACK_DIR)/release_$(grade).txt $(REV1_SLACK_DIR)/rev1_$(grade).txt)
+REV1_SLACK_INPUTS := $(REV1_EDITS) flow/read_corners.tcl flow/scan_controls.tcl $(REV1_GRADE_SDC_1125) $(REV1_GRADE_SDC_1250) \
+    scripts/eco_rev1_slack.tcl
+
+rev1-slack: $(REV1_SLACK)
+
+define rev1_slack
+	mkdir -p $(REV1_SLACK_DIR)
+	FLOW_DB=$(1) FLOW_SDC=$(REV1_GRADE_SDC_$(2)) ECO_EDITS=$(REV1_EDITS) ECO_SLACK=$@ \
+	    $(LAYOUT_RUN) scripts/eco_rev1_slack.tcl > $(basename $@).log 2>&1 \
+	    || { tail -20 $(basename $@).log; rm -f $@; exit 1; }
+	! grep -E '$(LAYOUT_UNMATCHED)' $(basename $@).log || { rm -f $@; exit 1; }
+	sed '/^pin /,$$d' $@
+endef
+
+$(REV1_SLACK_DIR)/release_%.txt: $(RELEASE_DEF) $(REV1_SLACK_INPUTS)
+	$(call rev1_slack,$(RELEASE_DB),$*)
+
+$(REV1_SLACK_DIR)/rev1_%.txt: $(REV1_DEF) $(REV1_SLACK_INPUTS)
+	$(call rev1_slack,$(REV1_DB),$*)
+
+# FAULTS OF THE HELD-LAYER COMPARISON
+# The comparison must fail on a copy of revision 1's DEF in which the end of one M6 wire of a
+# signal net moved by 1 nm, and on one without one V5 via of a signal net.
+.PHONY: check-rev1-faults
+
+REV1_FAULTS := $(REV1)/faults
+REV1_HELD_CHECK = $(PYTHON) scripts/check_held_layers.py $(RELEASE_DEF) $(1) --held-from $(REV1_HELD_FROM)
+
+check-rev1-faults: $(REV1_DEF)
+	rm -rf $(REV1_FAULTS)
+	mkdir -p $(REV1_FAULTS)
+	awk '!done && /^ +NEW M6 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)$$/ { $$8 = $$8 + 1; done = 1 } { print }' \
+	    $(REV1_DEF) > $(REV1_FAULTS)/moved_wire.def
+	awk '!done && /^ +NEW M5 \( [0-9]+ [0-9]+ \) VIA56$$/ { done = 1; next } { print }' $(REV1_DEF) > $(REV1_FAULTS)/removed_via.def
+	for fault in moved_wire removed_via; do \
+	    ! cmp -s $(REV1_DEF) $(REV1_FAULTS)/$$fault.def || { echo "check-rev1-faults: $$fault.def is not changed"; exit 1; }; \
+	    ! $(call REV1_HELD_CHECK,$(REV1_FAULTS)/$$fault.def) > $(REV1_FAULTS)/$$fault.txt 2>&1 \
+	        || { echo "check-rev1-faults: the comparison passed $$fault.def"; exit 1; }; \
+	done
+	grep -E '^M6 +[0-9]+ +[0-9]+ +1 +1 +1  yes$$' $(REV1_FAULTS)/moved_wire.txt
+	grep -E '^V5 +[0-9]+ +[0-9]+ +1 +0 +1  yes$$' $(REV1_FAULTS)/removed_via.txt
+	grep -h '^held layers CHANGED' $(REV1_FAULTS)/moved_wire.txt $(REV1_FAULTS)/removed_via.txt
+	@echo "check-rev1-faults: the held-layer comparison failed on each doctored DEF"
+
+# VIEWS
+# Revision 1's hand-off views come from mk/views.mk at its level, into build/rev1/views, and
+# release-views keeps them in views/rev1. Revision 1 drops in for revision 0, so its abstract
+# must equal revision 0's kept one.
+.PHONY: rev1-views
+
+rev1-views:
+	$(MAKE) --no-print-directory LEVEL=purslane_snr_rev1 views
+	cmp views/purslane_snr.lef $(REV1)/views/purslane_snr.lef
