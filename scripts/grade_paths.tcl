@@ -19,3 +19,19 @@ if {$parasitics eq "placement"} {
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 write_path_report $::env(PATHS_REPORT)
+
+# REPORT BUSY TO READ DATA
+# Revision 1's path from the report engine's busy state on clk to the read-data register's bit 2
+# on axil_clk, as one more named path. Revision 0 has no such path, and its line says so.
+set busy_state [get_cells {u_report_engine.waiting* u_report_engine.state* u_report_engine.credit*
+    u_report_engine.u_stream.rpt_tvalid*}]
+set read_data [get_pins -of_objects [get_cells {u_config_regs.u_slave.axil_rdata\[2\]*}] -filter "name == D"]
+set path [lindex [find_timing_paths -path_delay max -scene slow -sort_by_slack -from $busy_state -to $read_data] 0]
+set report [open $::env(PATHS_REPORT) a]
+if {$path eq ""} {
+    puts $report [format "%-30s %8s  %s" "report busy to read data" none "no timed path from the busy state to read-data bit 2"]
+} else {
+    puts $report [format "%-30s %8.1f  %s -> %s" "report busy to read data" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $report
