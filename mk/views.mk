@@ -8,10 +8,11 @@ VIEWS := $(B)/views
 VIEWS_WORK := $(VIEWS)/work
 VIEWS_LAYOUT := $(B)/final/purslane_snr
 VIEW_CORNERS := SS FF TT
-# The constraints written with the layout's own: the 1.25 GHz grade's for the four-line block,
-# which gets the 1.125 GHz grade's in a session of their own, and the 1.125 GHz ones for the
-# derivative.
-VIEW_LAYOUT_SDC := $(if $(filter purslane_snr,$(LEVEL)),purslane_snr_1250.sdc,purslane_snr.sdc)
+# The constraints written with the layout's own: the 1.25 GHz grade's for the four-line block
+# and its revision 1, which get the 1.125 GHz grade's in a session of their own, and the
+# 1.125 GHz ones for the derivative.
+BOTH_GRADES := purslane_snr purslane_snr_rev1
+VIEW_LAYOUT_SDC := $(if $(filter $(BOTH_GRADES),$(LEVEL)),purslane_snr_1250.sdc,purslane_snr.sdc)
 VIEW_SDCS := $(sort $(VIEWS)/purslane_snr.sdc $(VIEWS)/$(VIEW_LAYOUT_SDC))
 VIEW_FILES := $(VIEWS)/purslane_snr.lef $(VIEWS)/purslane_snr.v $(VIEW_SDCS) \
     $(VIEWS)/purslane_snr.gds \
@@ -54,7 +55,7 @@ $(VIEWS_SLOW) &: $(VIEW_INPUTS)
 	$(call view_session,SS,$(VIEWS_SLOW))
 
 # The four-line block's 1.125 GHz constraints, with port budgets counted on the same slow-corner tree.
-ifeq ($(LEVEL),purslane_snr)
+ifneq ($(filter $(BOTH_GRADES),$(LEVEL)),)
 $(VIEWS)/purslane_snr.sdc: $(VIEW_INPUTS) $(VIEWS_WORK)/views_1125.sdc $(VIEWS_WORK)/drivers_1125.sdc | $(VIEWS)/purslane_snr_SS.lib
 	FLOW_DB=$(VIEWS_LAYOUT).odb FLOW_OUT=$(VIEWS) VIEW_CORNER=SS VIEW_SDC=$(VIEWS_WORK)/views_1125.sdc \
 	    VIEW_DRIVERS=$(VIEWS_WORK)/drivers_1125.sdc VIEW_SDC_OUT=$@ VIEW_CONSTRAINTS_ONLY=1 \
@@ -130,8 +131,9 @@ endif
 
 # KEPT VIEWS
 # The abstract, the timing models and the constraints of the release layout are kept in views/
-# (the derivative's in views/l2/), and every whole sign-off holds them equal to the ones just
-# built. This copies the built ones there after a change of the layout.
+# (the derivative's in views/l2/, revision 1's in views/rev1/), and every whole sign-off holds
+# them equal to the ones just built. This copies the built ones there after a change of the
+# layout.
 KEPT_VIEWS := purslane_snr.lef $(notdir $(VIEW_SDCS)) $(foreach corner,$(VIEW_CORNERS),purslane_snr_$(corner).lib)
 
 release-views: $(VIEWS)/check.txt
