@@ -178,13 +178,45 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [llength [lsearch -all -not -index 0 $edits net]] edits, new nets: [dict keys $declared]; [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
+
+# HELD NETS
+# With ECO_LAYERS, every other net with wires is held: its wire is detached from it for the
+# route, and the net is made special, with the wire's shapes as special wires, which the
+# detailed route takes as fixed. The router otherwise moves neighbours of the new wires and
+# clock trunks, on every layer. After the route each held net gets its own wire back.
+set held {}
 if {$layers ne ""} {
     set_net_routing -layers $layers [dict values $touched]
     puts "eco: nets routed again on $layers only; [dict size $extended] nets keep their wires above $layers and are extended: [lsort [dict keys $extended]]"
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]] || [dict exists $extended [$net getName]]} continue
+        set special_wire [odb::dbSWire_create $net ROUTED]
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                odb::dbSBox_create $special_wire $via {*}[$shape getViaXY] NONE
+            } else {
+                odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        $wire detach
+        $net setSpecial
+        lappend held [list $net $wire $special_wire]
+    }
+    puts "eco: [llength $held] nets held with their wires for the route"
 }
 global_route -end_incremental
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
 if {$layers ne ""} {
+    foreach item $held {
+        lassign $item net wire special_wire
+        odb::dbSWire_destroy $special_wire
+        $net clearSpecial
+        $wire attach $net
+    }
     set faults [check_wiring -verbose]
     if {$faults} { error "eco: $faults wiring faults after the route" }
 }

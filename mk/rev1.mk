@@ -26,9 +26,10 @@ $(addprefix $(REV1_SRC)/,$(REV1_COPIED)): $(REV1_SRC)/patched ;
 # REVISION 1 LAYOUT
 # The release's routed database, build/final, changed in metal only by the metal-only ECO stage:
 # the edit list wires spare gates into the read-data register's bits 2 and 8. The new and
-# touched nets are routed on M2 to M5, so that V5 and every layer above it keep the release's
-# wires, vias and fill; the comparison of the two DEFs on those layers fails the stage where
-# they differ. No layout stage of the flow runs for this level.
+# touched nets are routed on M2 to M5 while every other net is held with its wires, so that V5
+# and every layer above it keep the release's wires, vias and fill. The comparison of the two
+# DEFs on those layers, and any violation that the route leaves, fail the stage. No layout stage
+# of the flow runs for this level.
 .PHONY: rev1-edits rev1-layout rev1-slack
 
 REV1_FINAL := $(REV1)/final
