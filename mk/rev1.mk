@@ -51,12 +51,21 @@ endif
 # EDIT LIST
 REV1_EDITS ?= $(REV1)/edits.txt
 
+# The resynthesised copy comes from the synthesis rule at revision 1's level.
+ifneq ($(LEVEL),purslane_snr_rev1)
+$(REV1)/synth/$(TOP).v: $(REV1_SRC)/patched design_rev1.json tools/synth.tcl tools/tools.mk
+	$(MAKE) --no-print-directory LEVEL=purslane_snr_rev1 synth
+endif
+
 rev1-edits: $(REV1_EDITS)
 
+# The edits come from a comparison of the release netlist with the resynthesised copy's, and
+# use the spare cells that the final stage lists.
 $(REV1)/edits.txt: $(RELEASE_DEF) $(REV1)/synth/$(TOP).v scripts/eco_rev1_edits.py
 	mkdir -p $(REV1)
 	$(PYTHON) scripts/eco_rev1_edits.py --release-netlist build/final/$(TOP).v --release-def $(RELEASE_DEF) \
-	    --revision-netlist $(REV1)/synth/$(TOP).v --out $@ > $(REV1)/edits.log 2>&1 \
+	    --rev1-netlist $(REV1)/synth/$(TOP).v --spares build/final/spare_cells.txt --out $@ \
+	    --report $(REV1)/edits_report.txt > $(REV1)/edits.log 2>&1 \
 	    || { tail -20 $(REV1)/edits.log; rm -f $@; exit 1; }
 	grep '^#' $@
 
