@@ -184,7 +184,7 @@ puts "eco: [llength [lsearch -all -not -index 0 $edits net]] edits, new nets: [d
 # route, and the net is made special, with the wire's shapes as special wires, which the
 # detailed route takes as fixed. The router otherwise moves neighbours of the new wires and
 # clock trunks, on every layer. After the route each held net gets its own wire back.
-set held {}
+set held_nets {}
 if {$layers ne ""} {
     set_net_routing -layers $layers [dict values $touched]
     puts "eco: nets routed again on $layers only; [dict size $extended] nets keep their wires above $layers and are extended: [lsort [dict keys $extended]]"
@@ -204,14 +204,32 @@ if {$layers ne ""} {
         }
         $wire detach
         $net setSpecial
-        lappend held [list $net $wire $special_wire]
+        lappend held_nets [list $net $wire $special_wire]
     }
-    puts "eco: [llength $held] nets held with their wires for the route"
+    puts "eco: [llength $held_nets] nets held with their wires for the route"
+}
+
+# The incremental global route routes a net whose pins changed anew, and the detailed route
+# then drops the wire off that route, held layers included. So the pins that an extended net
+# gains join it only after the global route, and the detailed route reaches them from the net's
+# own wire.
+set joining {}
+dict for {name iterm} $pins {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $extended [$net getName]]} continue
+    set inst [$iterm getInst]
+    lappend joining $iterm $net [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
 }
 global_route -end_incremental
+foreach {iterm net dont_touch} $joining {
+    $iterm connect $net
+    [$iterm getInst] setDoNotTouch $dont_touch
+}
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
 if {$layers ne ""} {
-    foreach item $held {
+    foreach item $held_nets {
         lassign $item net wire special_wire
         odb::dbSWire_destroy $special_wire
         $net clearSpecial
