@@ -149,6 +149,7 @@ dict for {name net} $touched {
 set layers [expr {[info exists ::env(ECO_LAYERS)] ? $::env(ECO_LAYERS) : ""}]
 set extended {}
 if {$layers ne ""} {
+    source $::env(FLOW_ECO_ROUTE)
     set top_level [[[ord::get_db_tech] findLayer [lindex [split $layers -] end]] getRoutingLevel]
     set shape [odb::dbShape]
     dict for {name net} $touched {
@@ -186,7 +187,7 @@ puts "eco: [llength [lsearch -all -not -index 0 $edits net]] edits, new nets: [d
 # clock trunks, on every layer. After the route each held net gets its own wire back.
 set held_nets {}
 if {$layers ne ""} {
-    set_net_routing -layers $layers [dict values $touched]
+    eco_route_layers $layers [dict values $touched]
     puts "eco: nets routed again on $layers only; [dict size $extended] nets keep their wires above $layers and are extended: [lsort [dict keys $extended]]"
     foreach net [$block getNets] {
         set wire [$net getWire]
@@ -235,7 +236,7 @@ if {$layers ne ""} {
         $net clearSpecial
         $wire attach $net
     }
-    set faults [check_wiring -verbose]
+    set faults [eco_wiring_faults]
     if {$faults} { error "eco: $faults wiring faults after the route" }
 }
 

@@ -19,8 +19,10 @@ $(REV1_SRC)/patched: $(REV1_PATCHES) $(REV1_COPIED) mk/rev1.mk
 	    patch -s -p1 -d $(REV1_SRC) --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
 	done
 	touch $@
+	find $(REV1_SRC) -type f -exec touch -r $@ {} +
 
-# The copy's files come from the rule above.
+# The copy's files come from the rule above, which gives them the marker's time, so that the
+# synthesis that reads them is not run again at every call.
 $(addprefix $(REV1_SRC)/,$(REV1_COPIED)): $(REV1_SRC)/patched ;
 
 # REVISION 1 LAYOUT
@@ -74,8 +76,11 @@ rev1-layout: $(REV1_GDS)
 
 $(REV1_DEF): export ECO_EDITS := $(REV1_EDITS)
 $(REV1_DEF): export ECO_LAYERS := $(REV1_LAYERS)
+# The router's own commands for the layer range and the wiring check
+$(REV1_DEF): export FLOW_ECO_ROUTE := tools/eco_route.tcl
 $(REV1_DEF): $(RELEASE_DEF) $(REV1_LAYOUT_SDC) flow/read_corners.tcl flow/scan_controls.tcl flow/reports.tcl \
-    flow/path_report.tcl flow/clock_arrival.tcl flow/eco_metal.tcl $(REV1_EDITS) scripts/check_held_layers.py
+    flow/path_report.tcl flow/clock_arrival.tcl flow/eco_metal.tcl tools/eco_route.tcl $(REV1_EDITS) \
+    scripts/check_held_layers.py
 	mkdir -p $(REV1_FINAL)
 	FLOW_DB=$(RELEASE_DB) FLOW_SDC=$(REV1_LAYOUT_SDC) FLOW_OUT=$(REV1_FINAL) \
 	    $(LAYOUT_RUN) flow/eco_metal.tcl > $(REV1_FINAL)/log.txt 2>&1 \
