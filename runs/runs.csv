@@ -58,3 +58,15 @@ lock-check-1,3c59f9e 3aaa2ef 7283e3e,lock,,,,,,,,"signoff lock in clean checkout
 signoff-14,328d735,signoff,35.6,0,9.5,0,0,4058,58,"make signoff in a clean checkout, 3,723 s: SIGNOFF PASS with the release bars for purslane_snr (+106.7 ps), purslane_snr_1250 (+17.7 ps) and purslane_snr_l2 (+35.6 ps, hold +9.5 ps), rebuilt and record (20 of 20) at each; every own check of both levels passes, the four-line products equal to release 1.2's sums; checkout left unchanged"
 signoff-15,b24675d,signoff,35.6,0,9.5,0,0,4058,58,"release 1.3: make signoff in a clean checkout, 3,644 s; SIGNOFF PASS with the release bars for purslane_snr (+106.7 ps), purslane_snr_1250 (+17.7 ps) and purslane_snr_l2 (+35.6 ps, hold +9.5 ps), rebuilt and record at each; every own check of both levels passes; products equal to signoff-14's and, for the four-line block, to release 1.2's; checkout left unchanged"
 clock-tt-1,c2f644a,report,,,,,,,,"make clock-report on signoff-15's build of both layouts, with the typical corner in a session of its own: clk 213 to 230 ps (skew 17) and axil_clk 216 to 220 ps at TT in the four-line block, 212 to 240 ps (skew 29) and 213 to 218 ps in the derivative"
+eco-rev1-1,work before 3090c4a,eco,,,,,42705,,,"revision 1's stage on a hand-written test list with the signal layers set to M2-M5 for the route: 4,213 nets with wire above M5 routed anew, 4,214 nets changed on V5 to M7"
+eco-rev1-2,work before 3090c4a,eco,,,,,0,,,"design layers kept, layer range M2-M5 on the 4 rerouted nets: 4 nets changed; u_config_regs.u_slave._018_, which gains a load, lost its M6 span"
+eco-rev1-3,3090c4a,eco,,,,,0,,,"touched nets with wire above M5 keep it and are extended: 4 nets changed, held layers unchanged; frozen check with the ten held layers PASS at 1.25 GHz"
+eco-rev1-4,3090c4a,eco,,,,,0,,,"test list moving rebuffer356/A off _022_: the M6 branch to the moved pin went with it, the held-layer comparison stopped the stage"
+eco-rev1-5,3090c4a,eco,,,,,0,,,"70 um test nets between spare groups 85 and 64: 49 neighbours rerouted, 12 of them on V5 to M7; comparison stopped the stage"
+eco-rev1-6,0aeaf44,eco,,,,,0,,,"every other net held (special, wires as special wires) for the route: only the 7 routed nets changed, held layers unchanged; frozen, routing, drc, lvs PASS at 1.25 GHz"
+eco-rev1-7,work before 8db5205,eco,,,,,0,,,"the query's list (33 edits, 9 spare gates in groups 76, 81, 86 and 97): net518, which gains a load, lost its M6 span to the incremental global route; comparison stopped the stage"
+eco-rev1-8,8db5205,eco,14.7,0,10.1,,0,,,"pins gained by extended nets join after the global route: 30 nets changed, none from V5 up, 0 violations; partial sign-off (frozen, equiv, routing, slack, electrical, drc, lvs) PASS at both grades; 8 masks changed (V1 to M5)"
+eco-rev1-9,366ba8d,signoff,106.7,0,9.9,0,0,5234,,"signoff run --record of purslane_snr_rev1 (1.125 GHz), 700 s: SIGNOFF PASS, 30 checks; 379,121 um of wire, 34.83 mW"
+eco-rev1-10,366ba8d,signoff,17.7,0,9.9,0,0,5234,,"signoff run --record of purslane_snr_rev1_1250 (1.25 GHz), 732 s: SIGNOFF PASS, 30 checks; 38.64 mW"
+eco-rev1-11,c6e0b60,signoff,106.7,0,9.9,0,0,5234,,"signoff run --release of purslane_snr_rev1, 744 s: SIGNOFF PASS, 31 checks, record 20 of 20"
+eco-rev1-12,c6e0b60,signoff,17.7,0,9.9,0,0,5234,,"signoff run --release of purslane_snr_rev1_1250, 736 s: SIGNOFF PASS, 31 checks, record 20 of 20"
