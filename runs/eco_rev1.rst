@@ -1,4 +1,4 @@
-Revision 1 by a metal-only ECO (runs eco-rev1-1 to eco-rev1-12)
+Revision 1 by a metal-only ECO (runs eco-rev1-1 to eco-rev1-13)
 ================================================================
 
 Revision 1 is the release 1.2 layout (``build/final``, DEF SHA-256 ``683ddb19...``) changed
@@ -314,6 +314,13 @@ which also compare the figures with those just recorded, both passed::
 The router's own commands of the stage then moved to ``tools/eco_route.tcl``; the stage
 rebuilt the same DEF, GDS and netlist, and the views the same files as ``views/rev1``.
 
+The project's own checks on that layout (``make LEVEL=purslane_snr_rev1 own-checks``, run
+eco-rev1-13, 1,275 s) all passed: the abstract drops in for release 1.1's and equals revision
+0's, the scan flush shifted through all eight chains of the routed netlist with revision 0's
+chain list, the copy's bench passed its twelve four-state runs, SLVT is 8.1%, idle power is
+6.7% of load at both grades (5.76 and 6.39 mW of standard cells at load), and the clock
+report, hold buffers (381) and SRAM clock lead were written for both grades.
+
 Left unchecked
 --------------
 
@@ -322,7 +329,7 @@ Left unchecked
   own check covered every net.
 - The pin slacks of ``make rev1-slack`` are the router's extraction, in functional mode only;
   the sign-off's figures are block-wide.
-- The project's own checks (scan flush, four-state runs of the copy's bench, clock report,
-  SLVT, idle power, hold buffers, SRAM lead) were not run on revision 1 in these runs.
+- ``make check-rev1-faults`` ran on eco-rev1-6's layout, not on the final one; the drill's
+  fault targets do not run it.
 - The stage holds the masks only where the edit list lets it: a moved pin at the end of a
   branch on the held layers (eco-rev1-4) stops it, and the list then needs another net.

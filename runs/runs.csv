@@ -70,3 +70,4 @@ eco-rev1-9,366ba8d,signoff,106.7,0,9.9,0,0,5234,,"signoff run --record of pursla
 eco-rev1-10,366ba8d,signoff,17.7,0,9.9,0,0,5234,,"signoff run --record of purslane_snr_rev1_1250 (1.25 GHz), 732 s: SIGNOFF PASS, 30 checks; 38.64 mW"
 eco-rev1-11,c6e0b60,signoff,106.7,0,9.9,0,0,5234,,"signoff run --release of purslane_snr_rev1, 744 s: SIGNOFF PASS, 31 checks, record 20 of 20"
 eco-rev1-12,c6e0b60,signoff,17.7,0,9.9,0,0,5234,,"signoff run --release of purslane_snr_rev1_1250, 736 s: SIGNOFF PASS, 31 checks, record 20 of 20"
+eco-rev1-13,3a716b8,report,,,,,,,,"make LEVEL=purslane_snr_rev1 own-checks, 1,275 s: drop-in and abstract equal to revision 0's, scan flush of 8 chains, 12 four-state runs, SLVT 8.1%, idle/load 6.7% at both grades: all PASS"
