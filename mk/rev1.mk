@@ -131,23 +131,23 @@ $(REV1_SLACK_DIR)/rev1_%.txt: $(REV1_DEF) $(REV1_SLACK_INPUTS)
 # signal net moved by 1 nm, and on one without one V5 via of a signal net.
 .PHONY: check-rev1-faults
 
-REV1_FAULTS := $(REV1)/faults
+REV1_HELD_FAULTS := $(REV1)/faults
 REV1_HELD_CHECK = $(PYTHON) scripts/check_held_layers.py $(RELEASE_DEF) $(1) --held-from $(REV1_HELD_FROM)
 
-check-rev1-faults: $(REV1_DEF)
-	rm -rf $(REV1_FAULTS)
-	mkdir -p $(REV1_FAULTS)
+check-rev1-faults: $(REV1_DEF) check-rev1-edits-faults
+	rm -rf $(REV1_HELD_FAULTS)
+	mkdir -p $(REV1_HELD_FAULTS)
 	awk '!done && /^ +NEW M6 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)$$/ { $$8 = $$8 + 1; done = 1 } { print }' \
-	    $(REV1_DEF) > $(REV1_FAULTS)/moved_wire.def
-	awk '!done && /^ +NEW M5 \( [0-9]+ [0-9]+ \) VIA56$$/ { done = 1; next } { print }' $(REV1_DEF) > $(REV1_FAULTS)/removed_via.def
+	    $(REV1_DEF) > $(REV1_HELD_FAULTS)/moved_wire.def
+	awk '!done && /^ +NEW M5 \( [0-9]+ [0-9]+ \) VIA56$$/ { done = 1; next } { print }' $(REV1_DEF) > $(REV1_HELD_FAULTS)/removed_via.def
 	for fault in moved_wire removed_via; do \
-	    ! cmp -s $(REV1_DEF) $(REV1_FAULTS)/$$fault.def || { echo "check-rev1-faults: $$fault.def is not changed"; exit 1; }; \
-	    ! $(call REV1_HELD_CHECK,$(REV1_FAULTS)/$$fault.def) > $(REV1_FAULTS)/$$fault.txt 2>&1 \
+	    ! cmp -s $(REV1_DEF) $(REV1_HELD_FAULTS)/$$fault.def || { echo "check-rev1-faults: $$fault.def is not changed"; exit 1; }; \
+	    ! $(call REV1_HELD_CHECK,$(REV1_HELD_FAULTS)/$$fault.def) > $(REV1_HELD_FAULTS)/$$fault.txt 2>&1 \
 	        || { echo "check-rev1-faults: the comparison passed $$fault.def"; exit 1; }; \
 	done
-	grep -E '^M6 +[0-9]+ +[0-9]+ +1 +1 +1  yes$$' $(REV1_FAULTS)/moved_wire.txt
-	grep -E '^V5 +[0-9]+ +[0-9]+ +1 +0 +1  yes$$' $(REV1_FAULTS)/removed_via.txt
-	grep -h '^held layers CHANGED' $(REV1_FAULTS)/moved_wire.txt $(REV1_FAULTS)/removed_via.txt
+	grep -E '^M6 +[0-9]+ +[0-9]+ +1 +1 +1  yes$$' $(REV1_HELD_FAULTS)/moved_wire.txt
+	grep -E '^V5 +[0-9]+ +[0-9]+ +1 +0 +1  yes$$' $(REV1_HELD_FAULTS)/removed_via.txt
+	grep -h '^held layers CHANGED' $(REV1_HELD_FAULTS)/moved_wire.txt $(REV1_HELD_FAULTS)/removed_via.txt
 	@echo "check-rev1-faults: the held-layer comparison failed on each doctored DEF"
 
 # VIEWS
@@ -159,3 +159,33 @@ check-rev1-faults: $(REV1_DEF)
 rev1-views:
 	$(MAKE) --no-print-directory LEVEL=purslane_snr_rev1 views
 	cmp views/purslane_snr.lef $(REV1)/views/purslane_snr.lef
+
+# FAULTS OF THE EDIT LIST'S CHECK
+# The generator must stop, with no list written, on a revision 1 netlist in which one more
+# register (the read-data register's bit 3, whose D pin takes bit 4's next state) changed, and on
+# its own result with one reused net exchanged for its inverse.
+.PHONY: check-rev1-edits-faults
+
+REV1_EDITS_FAULTS := $(REV1)/edits_faults
+REV1_EDITS_RUN = $(PYTHON) scripts/eco_rev1_edits.py --release-netlist build/final/$(TOP).v --release-def $(RELEASE_DEF) \
+    --spares build/final/spare_cells.txt --report /dev/null
+
+check-rev1-edits-faults: $(RELEASE_DEF) $(REV1)/synth/$(TOP).v scripts/eco_rev1_edits.py
+	rm -rf $(REV1_EDITS_FAULTS)
+	mkdir -p $(REV1_EDITS_FAULTS)
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    pin = lambda bit: re.search(r"axil_rdata\[" + bit + r"\]\$$\S+\s*\((.*?)\);", text, re.S); \
+	    d4 = re.search(r"\.D\(([^()]*)\)", pin("4").group(1)).group(1); \
+	    block = pin("3"); changed = re.sub(r"\.D\([^()]*\)", lambda m: ".D(" + d4 + ")", block.group(0)); \
+	    open(sys.argv[2], "w").write(text[:block.start()] + changed + text[block.end():])' \
+	    $(REV1)/synth/$(TOP).v $(REV1_EDITS_FAULTS)/register.v
+	! cmp -s $(REV1)/synth/$(TOP).v $(REV1_EDITS_FAULTS)/register.v
+	! $(REV1_EDITS_RUN) --rev1-netlist $(REV1_EDITS_FAULTS)/register.v --out $(REV1_EDITS_FAULTS)/register.txt \
+	    > $(REV1_EDITS_FAULTS)/register.log 2>&1
+	test ! -e $(REV1_EDITS_FAULTS)/register.txt
+	grep 'axil_rdata\[3\]' $(REV1_EDITS_FAULTS)/register.log | tail -n 1
+	! $(REV1_EDITS_RUN) --rev1-netlist $(REV1)/synth/$(TOP).v --fault term --out $(REV1_EDITS_FAULTS)/term.txt \
+	    > $(REV1_EDITS_FAULTS)/term.log 2>&1
+	test ! -e $(REV1_EDITS_FAULTS)/term.txt
+	grep 'differs from revision 1' $(REV1_EDITS_FAULTS)/term.log | tail -n 1
+	@echo "check-rev1-edits-faults: the generator stopped on both faults with no list"
