@@ -369,3 +369,61 @@ them came from the review of release 1.2's records. The runs are recorded in
        time, and its record gives that run.
      - The release records: signoff-7 (1.0), signoff-11 (1.1), signoff-13 (1.2),
        signoff-15 (1.3).
+
+Revision 1
+----------
+
+These findings are DR-22 to DR-24 of the plan's design review ("Purslane-SNR: design review
+of the architecture plan", section Revision 1 by a functional metal-only ECO). The runs are
+recorded in ``runs/eco_rev1.rst``, ``doc/verification.rst`` (Revision 1) and
+``runs/release-1.4.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-22
+     - ``REPORT_BUSY`` taken from the report gate's enable reads 1 in reset, since the
+       enable is the reset OR the close strobe OR the busy terms: with ``rst_n`` low alone
+       and a report running, ``STATUS`` reads [2] = 1 with [1] = 1. Built from the state
+       flip-flops alone it still reads 1 at the ``axil_clk`` edge that meets the first
+       ``clk`` edge of the internal reset, since the flip-flops clear one edge later.
+     - High
+     - ``REPORT_BUSY`` is the OR of the state flip-flops' terms masked by the synchronised
+       compute reset, never the gate's enable; the interface specification gives its
+       value at every edge around a reset and its latency from a close and from the last
+       beat.
+     - The revision 1 runs ``reset_compute`` and ``busy_reset``, which read ``STATUS`` at
+       ``R`` + 1, ``R`` + 2, ``F`` + 1 and ``F`` + 2 at every phase of an ``axil_clk``
+       period, with ``axil_rst_n`` alone and with both resets (rev1-bench-1,
+       rev1-four-state-1); ``make bench-rev1-faults`` fails copies of the RTL with the
+       gate's enable and with the mask taken off (rev1-faults-1); equivalence of the ECO
+       layout with the resynthesised copy in both grades' sign-off (eco-rev1-9,
+       eco-rev1-10).
+   * - DR-23
+     - With only ports, clock tree, base layers, pins and outline kept, the router can take
+       a new net onto M6 or M7, or move a neighbour's wires there, and V5 to M7 change with
+       no check failing.
+     - Medium
+     - The ECO stage routes its nets on M2 to M5 and holds every other net with its wires
+       for the route; it compares the two DEFs on V5 and every layer above and stops on a
+       difference. Both revision 1 configurations list those layers under
+       ``frozen.layers``.
+     - The frozen check with the held layers at both grades (eco-rev1-9, eco-rev1-10); the
+       stage's own comparison fails on two doctored DEFs (``make check-rev1-faults``); the
+       plain incremental route changed held layers on 4,214 nets and, for a 70 um test
+       net, on 12 neighbours (eco-rev1-1, eco-rev1-5).
+   * - DR-24
+     - Revision 1's register table would live only in a patch applied under ``build/``, so
+       ``doc/interface.rst`` would still show ``STATUS`` [2] and ``PARAMS`` [11:8] as 0.
+     - Medium
+     - ``doc/interface.rst`` describes both revisions, which ``PARAMS`` [11:8] tells apart,
+       with a section on ``REPORT_BUSY``; the patches in ``eco/rev1`` hold only the RTL and
+       the bench's expectations, and the model takes the revision as an option.
+     - The revision 1 bench, written from that section (rev1-bench-1); revision 0's cases
+       and the derivative's regenerate byte-equal from the model (``make test``).

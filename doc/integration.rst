@@ -7,7 +7,8 @@ and 1.25 GHz, and is signed off at each. Release 1.2 is a drop-in for release 1.
 abstract is byte-equal to 1.1's, with the same outline and every pin on the same layer at
 the same place, so the chip's floorplan and routes do not change; release 1.3 leaves the
 four-line block as it is and adds the two-line derivative ``purslane_snr_l2`` (section
-Two-line derivative). The chip integration receives the views
+Two-line derivative), and release 1.4 adds revision 1 of the four-line block, the same layout
+changed in metal only (section Revision 1). The chip integration receives the views
 below, all made from the final layout, and must provide at the block's pins what these
 notes ask for. The ports and their behaviour are fixed in the interface specification.
 
@@ -383,6 +384,39 @@ and run eco-drill-4 the query, as the run record "Metal-only ECO drill" describe
 Since release 1.3 the drill's variant is signed off at both grades, each with ``frozen``, and
 ``scripts/eco_drill_slack.tcl`` reports the slack at its pins before and after the edit (run
 eco-drill-6).
+
+Revision 1
+----------
+
+Revision 1 is the four-line block's release layout changed in metal only (interface
+specification, Report busy). Its views replace revision 0's in a chip with no change to the
+chip's floorplan, routes or timing setup:
+
+- The abstract is byte-equal to revision 0's: the same outline, the same pins on the same
+  layers at the same places, and the same blockages. The change lies in V1 to M5, under the
+  layers that the chip routes over the block.
+- Ports, clocks, resets, modes and port budgets are revision 0's, and the notes above on
+  clocks, resets, port budgets, derates, hold margin, power and the power grid hold for it as
+  they stand. The 1.125 GHz constraints are byte-equal to revision 0's. The 1.25 GHz ones give
+  the same budgets in time but name other reference registers for them: each is the register
+  nearest its clock's mean arrival, and the new wires moved the arrivals by fractions of a
+  picosecond.
+- The timing models keep revision 0's arcs and differ from them by fractions of a picosecond,
+  since the new wires change the coupling of their neighbours. Within the block there is one
+  more path between the two clocks, from the report engine's state flip-flops on ``clk`` to
+  the read-data register on ``axil_clk``, timed as a single-cycle path like the other status
+  bits; it does not reach a port.
+- Registers: ``STATUS`` [2] ``REPORT_BUSY`` and ``PARAMS`` [11:8] ``REVISION``, which reads
+  1, so that ``PARAMS`` reads 0x104. Firmware that must run on both revisions reads
+  ``REVISION`` first, since revision 0 has no ``REPORT_BUSY``.
+- Low-power sequence: clear every line's ``LINE_CTRL`` [0], then read ``STATUS`` until [2]
+  reads 0; every report of a window closed before that read has then left the block, and the
+  clocks can stop or ``rst_n`` can assert.
+
+``make LEVEL=purslane_snr_rev1 views`` builds revision 1's views in ``build/rev1/views`` from
+its layout (``build/rev1/final``), and ``views/rev1/`` keeps its abstract, timing models and
+constraints, which its sign-off holds equal to the rebuilt ones. Its module keeps the name
+``purslane_snr``; a chip takes either revision's views, not both.
 
 Two-line derivative
 -------------------

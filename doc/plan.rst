@@ -388,6 +388,48 @@ specification's limits as a goal of at most 31,000 um2 of die area, which the di
 x 151.2 um (30,961 um2) meets. The outline, its aspect of 1.36 and the starting utilization
 of 53% stay as they are, and the project's utilization check holds them.
 
+Revision 1
+----------
+
+Revision 1 of the four-line block adds ``STATUS`` [2] ``REPORT_BUSY`` and ``PARAMS`` [11:8]
+``REVISION`` (interface specification, Report busy) to the release layout in metal only, as a
+change after tape-out would be made: every cell, place, fill shape and pin stays, and the new
+logic is wired from the spare gates that the layout holds. ``rtl/``, the bench, the cases, the
+constraints and the flow of revision 0 stay as they are, and revision 0 still rebuilds
+byte-equal to release 1.2.
+
+- RTL: the change is the patch ``eco/rev1/rtl.patch``. In the report engine, ``report_busy``
+  is the OR of the waiting flags, the state register away from idle, the credit count below
+  the FIFO depth and ``rpt_tvalid``, masked by the synchronised compute reset; the read
+  multiplexer returns it as ``STATUS`` [2] and ``PARAMS`` gains ``REVISION`` = 1. The report
+  gate's enable is not reused, since it holds the reset and the close strobe and so reads 1
+  in reset (review DR-22).
+- Copy: ``make rev1-src`` copies ``rtl/`` and ``tb/`` to ``build/rev1/src`` and applies the
+  patches of ``eco/rev1/`` (the RTL's, then the bench's). The copy has its own design files,
+  ``design_rev1.json`` and ``design_rev1_1250.json``, and its cases are in
+  ``tests/cases/rev1``, written by the model with ``--revision 1``. ``make
+  LEVEL=purslane_snr_rev1 synth`` synthesises the copy with the release's script and
+  constraints, and that netlist is the reference of revision 1's equivalence check.
+- Edits: ``scripts/eco_rev1_edits.py`` derives the edit list from the two netlists and the
+  release DEF. It finds the registers whose next state changed (the read-data register's bits
+  2 and 8), the pin at which each new value is the old one ORed with a term (the input of the
+  cell ahead of the flip-flop that carries the read multiplexer's bit, so that the read
+  enable and the hold path stay as they are), and the term itself. Existing nets are reused
+  where one carries a part of a term exactly, proved over that net's whole support, and the
+  rest is mapped to the NAND2, NOR2, AOI22 and inverters of the nearest spare groups. The
+  edited netlist is compared with revision 1's before the list is written.
+- Layout: the metal-only stage applies the list to the release's routed database and routes
+  the new and touched nets on M2 to M5, while every other net is held with its wires, since
+  the router otherwise moves neighbours' wires onto M6 and M7. V5 and every layer above it
+  stay as released, and the stage compares the two DEFs on them; the sign-off's ``frozen``
+  check holds them too (review DR-23). On the release layout the ECO uses nine spare gates
+  of four groups and changes eight masks, V1 to M5 (run eco-rev1-8, ``runs/eco_rev1.rst``).
+- Timing: the new path runs from the report engine's state flip-flops on ``clk`` to the
+  read-data register on ``axil_clk``, a single-cycle path between the two synchronous clocks,
+  like the other status bits. It must meet setup at SS and hold at FF at both grades in both
+  modes, with the 6 ps hold goal, and every existing net that gains a load must keep its slack
+  at 800 ps.
+
 Budgets
 -------
 
