@@ -329,7 +329,7 @@ Left unchecked
   own check covered every net.
 - The pin slacks of ``make rev1-slack`` are the router's extraction, in functional mode only;
   the sign-off's figures are block-wide.
-- ``make check-rev1-faults`` ran on eco-rev1-6's layout, not on the final one; the drill's
-  fault targets do not run it.
+- ``make check-rev1-faults`` is not part of any other target; it failed as planned on
+  doctored copies of eco-rev1-6's and eco-rev1-8's DEF.
 - The stage holds the masks only where the edit list lets it: a moved pin at the end of a
   branch on the held layers (eco-rev1-4) stops it, and the list then needs another net.
