@@ -429,7 +429,7 @@ ci: tools bench-four-state-l2-faults bench-rev1-faults ci-rev1
 ci-level: signoff-bench all checks check-faults equivalence early
 
 # Revision 1's bench in the sign-off, on the patched copy and its cases.
-ci-rev1: $(REV1_SRC)/patched
+ci-rev1: rev1-src
 	signoff run $(CONFIG_rev1_1125) --only lock,design,bench --out build/rev1/signoff_ci
 
 clean:
