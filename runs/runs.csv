@@ -71,3 +71,12 @@ eco-rev1-10,366ba8d,signoff,17.7,0,9.9,0,0,5234,,"signoff run --record of pursla
 eco-rev1-11,c6e0b60,signoff,106.7,0,9.9,0,0,5234,,"signoff run --release of purslane_snr_rev1, 744 s: SIGNOFF PASS, 31 checks, record 20 of 20"
 eco-rev1-12,c6e0b60,signoff,17.7,0,9.9,0,0,5234,,"signoff run --release of purslane_snr_rev1_1250, 736 s: SIGNOFF PASS, 31 checks, record 20 of 20"
 eco-rev1-13,3a716b8,report,,,,,,,,"make LEVEL=purslane_snr_rev1 own-checks, 1,275 s: drop-in and abstract equal to revision 0's, scan flush of 8 chains, 12 four-state runs, SLVT 8.1%, idle/load 6.7% at both grades: all PASS"
+rev1-bench-1,c1f9069,bench,,,,,,,,"make bench-rev1: revision 1's twelve runs in Verilator on the patched copy and tests/cases/rev1 (revision 0's nine with PARAMS 0x104 and every STATUS read judged for REPORT_BUSY, report_busy, busy_stall, busy_reset): all pass, 0.05 to 0.64 s each"
+rev1-four-state-1,c1f9069,bench,,,,,,,,"make bench-four-state-rev1: the same twelve runs in the four-state simulator, same reads and verdicts: all pass, 0.09 to 0.59 s each"
+rev1-bench-1250-1,69cb95d,bench,,,,,,,,"the twelve runs on design_rev1_1250.json (clk at 800 ps): all pass"
+rev1-faults-1,69cb95d,bench,,,,,,,,"make bench-rev1-faults: REPORT_BUSY from the report gate's enable fails reset_compute and busy_reset, without the reset mask busy_reset, without rpt_tvalid report_busy and busy_stall, PARAMS without REVISION config, revision 0's RTL report_busy"
+rev1-hand-mutants-1,c1f9069,bench,,,,,,,,"14 hand-made mutants of report_busy, REVISION and STATUS [2] (stuck, inverted, unmasked, each term dropped, bits swapped or doubled): every one fails at least one revision 1 run"
+rev1-signoff-bench-1,c1f9069,signoff,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants on a scratch copy of the revision 1 configuration, 329 s: all pass; lines 99.2%, branches 96.3%, mutants 27 of 30 and 18 of 20 (survivors 9, 18, 24, 101, 109, as in revision 0); no draw fell on the changed lines"
+rev1-faults-2,1a36ed8,eco,,,,,,,,"make check-rev1-edits-faults, 234 s: the edit generator stops with no list on a revision 1 netlist whose axil_rdata[3] takes bit 4's next state (three changed registers) and on its own result with a reused net inverted (differs at 2 points)"
+signoff-16,938df0d,signoff,17.7,0,9.9,0,0,5234,56,"release 1.4: make signoff in a clean checkout, 6,675 s; SIGNOFF PASS with the release bars for purslane_snr (+106.7 ps), purslane_snr_1250 (+17.7 ps), purslane_snr_l2 (+35.6 ps), purslane_snr_rev1 (+106.7 ps) and purslane_snr_rev1_1250 (+17.7 ps, frozen with the held layers), rebuilt and record at each; every own check of the three levels passes; revision 0 and the derivative equal to their releases' sums, revision 1 equal to eco-rev1-9..13; checkout left unchanged"
+ci-14,938df0d,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH: pass in 832 s"

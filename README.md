@@ -1,5 +1,18 @@
 # Purslane-SNR
 
+Release 1.4 is commit 938df0d: a clean checkout of it passes `make signoff` with the release
+bars for five configurations, `purslane_snr` at 1.125 GHz, `purslane_snr_1250`,
+`purslane_snr_l2` and revision 1 of the four-line block at both grades, `purslane_snr_rev1`
+and `purslane_snr_rev1_1250`, `rebuilt` and `record` included for each, and every project
+check of each level and grade (run signoff-16, `runs/release-1.4.rst`). Revision 1 adds
+`STATUS` [2] `REPORT_BUSY` and `PARAMS` [11:8] `REVISION` (`doc/interface.rst`, Report busy)
+to the released four-line layout in metal only: nine spare gates of four groups, wired by a
+metal-only ECO on the release's routed database, with no cell added, moved or resized, and
+V5 and every layer above it as released, so that eight masks change, V1 to M5
+(`runs/eco_rev1.rst`). Revision 0 and the derivative rebuild byte-equal to their releases,
+and their own checks compare them with the sums in `views/release-1.2/` and
+`views/release-1.3/`.
+
 Release 1.3 is commit b24675d: a clean checkout of it passes `make signoff` with the release
 bars for three configurations, `purslane_snr` at 1.125 GHz, `purslane_snr_1250` and the new
 two-line derivative `purslane_snr_l2`, `rebuilt` and `record` included for each, and every
@@ -30,7 +43,9 @@ end of each measurement window sends SNR, QLN and Hlog in the G.fast test-parame
 on a 32-bit AXI4-Stream port. Configuration is on AXI4-Lite. The block is hardened flat on
 ASAP7, in two speed grades from one layout: 1.125 GHz and 1.25 GHz. The derivative
 `purslane_snr_l2` serves two lines with four SRAMs, for a distribution point with fewer lines
-per instance, and is hardened on its own outline at 1.125 GHz.
+per instance, and is hardened on its own outline at 1.125 GHz. Revision 1 of the four-line block
+is the same layout with one more status bit, which firmware polls before it disables a line or
+stops the clocks, made in metal only as a change after tape-out would be.
 
 ![Layout of purslane_snr](doc/layout.png) ![Layout of purslane_snr_l2](doc/layout_l2.png)
 
@@ -43,30 +58,34 @@ design file gives the bench that grade's periods; the layout is the same), and f
 signoff-15 (release 1.3) rebuilt that layout byte for byte and passed with the same figures.
 The derivative's figures are from run l2-record-1 (`make LEVEL=purslane_snr_l2
 signoff-record-level` and `own-checks` on the build inputs of commit 2088ec0, whose layout
-every later commit keeps), confirmed by signoff-14 and signoff-15 on the same layout. Every
+every later commit keeps), confirmed by signoff-14 and signoff-15 on the same layout.
+Revision 1's figures are from runs eco-rev1-9 and eco-rev1-10 (`signoff run --record` of its two
+configurations on the ECO layout of commit 366ba8d, whose build inputs every later commit
+keeps), eco-rev1-8 (the ECO stage and its slack report) and eco-rev1-13 (its own checks), and
+signoff-16 rebuilt that layout and passed with the same figures. Every
 configuration ended in
 SIGNOFF PASS with the release bars, and every project check passed. The design is signed off
-at both grades and as the derivative.
+at both grades, as the derivative and as revision 1.
 
-| Target | Limit | `purslane_snr`, 1.125 GHz | `purslane_snr_1250` | `purslane_snr_l2`, 1.125 GHz |
-|---|---|---|---|---|
-| Compute clock, setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps (800 ps for the 1.25 GHz grade), slack >= 0 | +106.7 ps (func), +3,586 ps (shift at 100 MHz) | +17.7 ps (func), +3,586 ps (shift) | +35.6 ps (func), +3,675 ps (shift) |
-| Hold at FF, 8 ps uncertainty | slack >= 0; each level keeps 6 ps for flat timing at the chip | +9.9 ps (func and shift) | +9.9 ps (func and shift) | +9.5 ps (func and shift) |
-| AXI4-Lite clock, clk / 2, synchronous | 1,778 ps (1,600 ps) | met in the same timing runs; 20 ps port skew allowed between the clocks | met | met |
-| Port budgets: tone bus 355 ps, report stream 445 ps, AXI4-Lite 800 ps | from the mean clock arrival, the same in time at both grades | met (sign-off checks sdc, slack, clocks); port skew 15 ps; `tone_valid` to the tone gate +213.6 ps, `rpt_tready` +114.4 ps | met; `tone_valid` to the tone gate +124.6 ps, `rpt_tready` +25.4 ps (`make paths` on sign-off's parasitics) | met; port skew 14 ps; `tone_valid` to the tone gate +195.3 ps, `rpt_tready` +100.7 ps |
-| Clock tree, per clock at SS | own report | clk 305 to 329 ps (skew 24 ps), axil_clk 311 to 315 ps (skew 4 ps); clock-pin slew 37 ps at TT | the same | clk 305 to 335 ps (skew 30 ps), axil_clk 305 to 311 ps (skew 5 ps); clock-pin slew 35 ps |
-| SLVT share | at most 32% of cells | 8.1% | 8.1% | 5.0% |
-| Idle standard-cell power against the sustained workload, TT | at most 15% | 6.7% (0.388 mW against 5.757 mW) | 6.7% (0.426 mW against 6.394 mW) | 12.1% (0.316 mW against 2.604 mW, two lines at 35% of cycles); 46 tree buffers switch in idle |
-| Total power on the workload, TT | none | 34.8 mW, of which SRAMs 29.2 mW with 3 mW each counted for IR drop (estimate: typical-only SRAM views) | 38.6 mW, of which SRAMs 32.4 mW with 3.34 mW each counted (estimate) | 17.3 mW, of which SRAMs 14.6 mW with 3 mW each counted (estimate) |
-| Static IR drop | at most 3% per rail; 3 mW (3.34 mW) per SRAM | 0.38% | 0.42% | 0.43% |
-| Report drain | within 8,192 cycles of the close | 2,095 cycles at most (`bench_max_drain_cycles`) | 2,095 cycles at most | 2,095 cycles at most |
-| Outline | rectangle, aspect 1:1 to 1.4:1; four-line: die area at most 31,000 um2, the same die and pins as release 1.1 | 204.8 x 151.2 um die (30,961 um2), 200.4 x 146.9 um core (aspect 1.36); abstract equal to release 1.1's (own drop-in check) | the same | 154.7 x 116.6 um die (18,039 um2), 150.3 x 112.3 um core (aspect 1.34), a fixed figure |
-| Starting utilisation | 53% | 52.5% (56.3% placed, before fillers) | the same | 53.0% (57.9% placed) |
-| Size | about 50,000 cells, ceiling 100,000; derivative: about 25,000, ceiling 50,000 | 29,232 synthesised, 32,928 placed (381 of them hold buffers, 990 spare cells), 8 SRAM macros, `LINES` = 4 | the same | 22,739 synthesised, 25,095 placed (422 hold buffers, 680 spare cells), 4 SRAM macros, `LINES` = 2 |
-| Pins | tone bus west; reports and all of AXI4-Lite east; clock, reset and scan south | as required (own floorplan check) | the same | as required (own floorplan check, against the plan's table) |
-| Layers | signals M1 to M7; M8 and M9 power | signals on M2 to M7; supply pins on M9 | the same | the same |
-| DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS pass, 0 router violations | the same | the same |
-| Bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants | the same RTL and bench | 99.2% lines, 96.3% branches; 27 of 30 and 19 of 20 mutants, on the derivative's own cases |
+| Target | Limit | `purslane_snr`, 1.125 GHz | `purslane_snr_1250` | `purslane_snr_l2`, 1.125 GHz | `purslane_snr_rev1` and `purslane_snr_rev1_1250` |
+|---|---|---|---|---|---|
+| Compute clock, setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps (800 ps for the 1.25 GHz grade), slack >= 0 | +106.7 ps (func), +3,586 ps (shift at 100 MHz) | +17.7 ps (func), +3,586 ps (shift) | +35.6 ps (func), +3,675 ps (shift) | +106.7 / +17.7 ps (func), +3,586 ps (shift); the new path from the busy state to the read-data register +300.8 / +211.8 ps (`make paths`) |
+| Hold at FF, 8 ps uncertainty | slack >= 0; each level keeps 6 ps for flat timing at the chip | +9.9 ps (func and shift) | +9.9 ps (func and shift) | +9.5 ps (func and shift) | +9.9 ps (func and shift, both grades) |
+| AXI4-Lite clock, clk / 2, synchronous | 1,778 ps (1,600 ps) | met in the same timing runs; 20 ps port skew allowed between the clocks | met | met | met |
+| Port budgets: tone bus 355 ps, report stream 445 ps, AXI4-Lite 800 ps | from the mean clock arrival, the same in time at both grades | met (sign-off checks sdc, slack, clocks); port skew 15 ps; `tone_valid` to the tone gate +213.6 ps, `rpt_tready` +114.4 ps | met; `tone_valid` to the tone gate +124.6 ps, `rpt_tready` +25.4 ps (`make paths` on sign-off's parasitics) | met; port skew 14 ps; `tone_valid` to the tone gate +195.3 ps, `rpt_tready` +100.7 ps | met, as revision 0; port skew 15 ps; every net that gains a load keeps +99.8 ps of setup and +36.8 ps of hold at 800 ps (`make rev1-slack`, eco-rev1-8) |
+| Clock tree, per clock at SS | own report | clk 305 to 329 ps (skew 24 ps), axil_clk 311 to 315 ps (skew 4 ps); clock-pin slew 37 ps at TT | the same | clk 305 to 335 ps (skew 30 ps), axil_clk 305 to 311 ps (skew 5 ps); clock-pin slew 35 ps | as revision 0: clk 305 to 329 ps (skew 24 ps), axil_clk 311 to 315 ps; clock-pin slew 37 ps |
+| SLVT share | at most 32% of cells | 8.1% | 8.1% | 5.0% | 8.1% |
+| Idle standard-cell power against the sustained workload, TT | at most 15% | 6.7% (0.388 mW against 5.757 mW) | 6.7% (0.426 mW against 6.394 mW) | 12.1% (0.316 mW against 2.604 mW, two lines at 35% of cycles); 46 tree buffers switch in idle | 6.7% (0.388 against 5.758 mW) / 6.7% (0.426 against 6.394 mW) |
+| Total power on the workload, TT | none | 34.8 mW, of which SRAMs 29.2 mW with 3 mW each counted for IR drop (estimate: typical-only SRAM views) | 38.6 mW, of which SRAMs 32.4 mW with 3.34 mW each counted (estimate) | 17.3 mW, of which SRAMs 14.6 mW with 3 mW each counted (estimate) | 34.8 / 38.6 mW (estimate, as revision 0) |
+| Static IR drop | at most 3% per rail; 3 mW (3.34 mW) per SRAM | 0.38% | 0.42% | 0.43% | 0.38% / 0.42% |
+| Report drain | within 8,192 cycles of the close | 2,095 cycles at most (`bench_max_drain_cycles`) | 2,095 cycles at most | 2,095 cycles at most | 2,095 cycles at most |
+| Outline | rectangle, aspect 1:1 to 1.4:1; four-line: die area at most 31,000 um2, the same die and pins as release 1.1 | 204.8 x 151.2 um die (30,961 um2), 200.4 x 146.9 um core (aspect 1.36); abstract equal to release 1.1's (own drop-in check) | the same | 154.7 x 116.6 um die (18,039 um2), 150.3 x 112.3 um core (aspect 1.34), a fixed figure | as revision 0; abstract byte-equal to revision 0's |
+| Starting utilisation | 53% | 52.5% (56.3% placed, before fillers) | the same | 53.0% (57.9% placed) | as revision 0 (the same cells and places) |
+| Size | about 50,000 cells, ceiling 100,000; derivative: about 25,000, ceiling 50,000 | 29,232 synthesised, 32,928 placed (381 of them hold buffers, 990 spare cells), 8 SRAM macros, `LINES` = 4 | the same | 22,739 synthesised, 25,095 placed (422 hold buffers, 680 spare cells), 4 SRAM macros, `LINES` = 2 | 29,587 cells in the resynthesised copy (the equivalence reference); in the layout revision 0's 32,928 cells with 9 spare gates of groups 76, 81, 86 and 97 wired in, 0 cells added, removed, moved or resized |
+| Pins | tone bus west; reports and all of AXI4-Lite east; clock, reset and scan south | as required (own floorplan check) | the same | as required (own floorplan check, against the plan's table) | as revision 0 |
+| Layers | signals M1 to M7; M8 and M9 power | signals on M2 to M7; supply pins on M9 | the same | the same | new nets on M2 to M5 only (64.4 um); V5 and every layer above as released (frozen check); 8 masks changed, V1 to M5 |
+| DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS pass, 0 router violations | the same | the same | the same, 30 nets rerouted |
+| Bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants | the same RTL and bench | 99.2% lines, 96.3% branches; 27 of 30 and 19 of 20 mutants, on the derivative's own cases | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants on the copy's RTL and its twelve runs; 14 hand-made mutants of the changed lines all killed (rev1-hand-mutants-1) |
 
 Timing near the SRAMs rests on their typical-only views with a 10% derate, and SRAM power
 on their abstract Liberty, so those figures are estimates. The DRC deck ran on 68 of the
@@ -77,20 +96,23 @@ largest accepted `LINES` needs no more (`doc/plan.rst`, Sizes); the derivative's
 cells are 9% under its estimate of about 25,000. The setup slack of the 1.25 GHz grade,
 +17.7 ps, is set by the log unit's output into the formatter, and so is the derivative's
 +35.6 ps, since it is mapped for 889 ps; at TT and FF the `rpt_tready` port path has the
-least slack in the four-line block.
+least slack in the four-line block. Revision 1's worst paths are revision 0's at both grades;
+its new path and the nets that gain a load keep far more slack.
 
-Closed: every target of the statement of work at both grades and for the derivative, the
-outline goal, the drop-in of the abstract, the four-line block unchanged from release 1.2,
-the hold margin for flat timing at the chip, and the hand-off views of both levels, which
-`make views` builds and reads back and `views/` and `views/l2/` keep. Open: nothing fails.
-What rests on estimates or samples, and what was seen and left alone, is listed in
-`runs/release-1.3.rst`.
+Closed: every target of the statement of work at both grades, for the derivative and for
+revision 1, the outline goals (the derivative's die of at most 18,100 um2 among them), the
+drop-in of the abstract, revision 0 unchanged from release 1.2 and the derivative from 1.3,
+revision 1 made in metal only with V5 and above held, the hold margin for flat timing at the
+chip, and the hand-off views of all three levels, which `make views` builds and reads back
+and `views/`, `views/l2/` and `views/rev1/` keep. Open: nothing fails. What rests on
+estimates or samples, and what was seen and left alone, is listed in `runs/release-1.4.rst`.
 
 The RTL freeze stands at the RTL of commit a44a946, declared again for release 1.2 at
 commit b4b0c13. Every later change to `rtl/` needs a reason from a report, a review case or
 a failing test, named in its commit message and in a run record under `runs/`. The one such
 change since is commit 89ce226, for the derivative: the line that sets `LINES` takes the
-define `PURSLANE_SNR_LINES` when a design file gives it, and stays 4 otherwise.
+define `PURSLANE_SNR_LINES` when a design file gives it, and stays 4 otherwise. Revision 1
+leaves `rtl/` as it is: its change is the patch `eco/rev1/rtl.patch`, applied to a copy.
 
 ## Documents
 
@@ -115,18 +137,21 @@ steps, Verilator, OpenROAD, KLayout and the `signoff` command, which is the proj
 sign-off. The ASAP7 platform is read in place from the installed flow scripts.
 
 | Command | What it does |
-|---|---|
-| `make test` | The test command: the model's unit tests, the nine sign-off bench runs in Verilator and in the four-state simulator, and the long run, for the four-line block's cases and the derivative's |
+|---|---|---|
+| `make test` | The test command: the model's unit tests, the nine sign-off bench runs in Verilator and in the four-state simulator, and the long run, for the four-line block's cases and the derivative's, and revision 1's twelve runs on its patched copy in both simulators |
 | `make synth floorplan place` | Synthesis, floorplan with power grid and scan flip-flops, placement with scan chains |
 | `make cts route eco final gds` | Clock trees, routing, the ECO stage, fill, final DEF and GDS |
 | `make LEVEL=purslane_snr_l2 ...` | Any target for the two-line derivative, from `design_l2.json`, in `build/l2/`; the four-line block is the default level |
-| `make signoff` | For each level, everything from a clean checkout to GDS and the hand-off views, then `signoff run` at each of its grades with the release bars, its figures compared with `runs/signoff.csv`, and the project's own checks (`make own-checks`: utilisation, for the four-line block the drop-in against release 1.1's abstract and its products against release 1.2's sums, scan flush, four-state bench on the level's cases, and for each grade the clock report, SLVT share, idle power with the tree buffers that switch in idle, hold buffers by class and SRAM lead) |
+| `make rev1-src`, `make LEVEL=purslane_snr_rev1 synth` | Revision 1's copy of `rtl/` and `tb/` with the patches of `eco/rev1/` in `build/rev1/src`, and its synthesis, the equivalence reference |
+| `make rev1-edits rev1-layout rev1-slack` | Revision 1's edit list from the two netlists (`scripts/eco_rev1_edits.py`), the metal-only ECO stage on the release's routed database with the held-layer comparison, and the slack at the ECO's pins before and after at both grades |
+| `make check-rev1-faults`, `make bench-rev1-faults` | The edit generator's check, the held-layer comparison and revision 1's bench, each run on doctored inputs on which it must fail |
+| `make signoff` | For each level (the four-line block, the derivative and revision 1), everything from a clean checkout to GDS and the hand-off views, then `signoff run` at each of its grades with the release bars, its figures compared with `runs/signoff.csv`, and the project's own checks (`make own-checks`: utilisation, for the four-line block the drop-in against release 1.1's abstract and its products against release 1.2's sums, scan flush, four-state bench on the level's cases, and for each grade the clock report, SLVT share, idle power with the tree buffers that switch in idle, hold buffers by class and SRAM lead) |
 | `make signoff-record` | The same sign-off of each level and grade, writing its figures to `runs/signoff.csv` for later comparisons |
 | `make views` | Hand-off views of the final layout: LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each grade and GDS (`doc/integration.rst`) |
 | `make release-views` | Copies the built LEF, Liberty and SDC into `views/` (the derivative's into `views/l2/`), which every whole sign-off holds equal to the rebuilt ones |
 | `make sram-lead`, `make hold-buffers`, `make paths` | The SRAM clock lead at SS and FF with setup and hold at the macro pins, the hold buffers by class, and the failing endpoints by unit with the named paths, at the grade that `GRADE=1125` or `GRADE=1250` names (1250 by default; the derivative has the one grade `l2`) |
 | `make idle-tree` | The clock-tree buffers and inverters that switch in a power run's idle window, by branch |
 | `make eco-drill`, `make signoff-eco-drill` | The metal-only ECO stage on a copy of the final layout with edits drawn from a query on that layout (`scripts/eco_drill_edits.tcl`), and its own sign-off against the release layout at both grades, with the slack at its pins |
-| `make ci` | What CI runs: the derivative's four-state faults, then for each level the sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks and their faults, equivalence and the early sign-off |
+| `make ci` | What CI runs: the derivative's four-state faults, revision 1's bench faults and its sign-off of lock, design and bench, then for each level the sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks and their faults, equivalence and the early sign-off |
 
 `build/` holds every product; it is not committed, and `make signoff` rebuilds all of it.
