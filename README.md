@@ -1,53 +1,18 @@
 # Purslane-SNR
 
-Release 1.4 is commit 938df0d: a clean checkout of it passes `make signoff` with the release
-bars for five configurations, `purslane_snr` at 1.125 GHz, `purslane_snr_1250`,
-`purslane_snr_l2` and revision 1 of the four-line block at both grades, `purslane_snr_rev1`
-and `purslane_snr_rev1_1250`, `rebuilt` and `record` included for each, and every project
-check of each level and grade (run signoff-16, `runs/release-1.4.rst`). Revision 1 adds
-`STATUS` [2] `REPORT_BUSY` and `PARAMS` [11:8] `REVISION` (`doc/interface.rst`, Report busy)
-to the released four-line layout in metal only: nine spare gates of four groups, wired by a
-metal-only ECO on the release's routed database, with no cell added, moved or resized, and
-V5 and every layer above it as released, so that eight masks change, V1 to M5
-(`runs/eco_rev1.rst`). Revision 0 and the derivative rebuild byte-equal to their releases,
-and their own checks compare them with the sums in `views/release-1.2/` and
-`views/release-1.3/`.
-
-Release 1.3 is commit b24675d: a clean checkout of it passes `make signoff` with the release
-bars for three configurations, `purslane_snr` at 1.125 GHz, `purslane_snr_1250` and the new
-two-line derivative `purslane_snr_l2`, `rebuilt` and `record` included for each, and every
-project check of each level and grade (run signoff-15, `runs/release-1.3.rst`). It adds
-`purslane_snr_l2`: the same RTL with `LINES` = 2 (four SRAM macros), chosen by a define in
-its design file, on its own outline, signed off at the four-line block's 1.125 GHz targets
-(`runs/derivative_l2.rst`). The four-line block is as released in 1.2: its synthesised
-netlist, final DEF, GDS and every hand-off view rebuild byte-equal to 1.2's, and its own
-checks compare them with the sums in `views/release-1.2/`. Release 1.3 also signs the
-metal-only ECO drill off at both grades and makes the ECO stage stop on a name that does not
-exist (`runs/eco_drill.rst`), and traces the tree buffers that switch in idle
-(`runs/idle_tree.rst`).
-
-Release 1.2 is commit 7283e3e (run signoff-13, `runs/release-1.2.rst`), release 1.1 is
-commit 3aaa2ef (run signoff-11, `runs/release-1.1.rst`), and release 1.0 is commit 3c59f9e
-(run signoff-7, `runs/release-1.0.rst`). Each was signed off against the locked limits of its
-time, and its record gives that run. A clean checkout of an earlier release no longer passes
-`signoff lock`, since the locked limits added after it are not in its commit (run
-lock-check-1): at 1.0 and 1.1 the 1.25 GHz grade's and the derivative's limits files are
-missing, at 1.2 the derivative's. A clean checkout of 1.1 still builds its GDS byte for byte
-(recorded with release 1.2); 1.0 was not rebuilt.
-
 Purslane-SNR is the per-tone SNR, Hlog and quiet-line-noise accumulator of a 16-line G.fast
 distribution-point chip. One instance serves four lines: it takes the equalizer's tone
 stream at one tone a cycle, accumulates per line and per group of eight tones the error
 power, the quiet-line noise and the channel estimate in eight single-port SRAMs, and at the
 end of each measurement window sends SNR, QLN and Hlog in the G.fast test-parameter formats
 on a 32-bit AXI4-Stream port. Configuration is on AXI4-Lite. The block is hardened flat on
-ASAP7, in two speed grades from one layout: 1.125 GHz and 1.25 GHz. The derivative
-`purslane_snr_l2` serves two lines with four SRAMs, for a distribution point with fewer lines
-per instance, and is hardened on its own outline at 1.125 GHz. Revision 1 of the four-line block
-is the same layout with one more status bit, which firmware polls before it disables a line or
-stops the clocks, made in metal only as a change after tape-out would be.
+ASAP7 in two speed grades from one layout, 1.125 GHz and 1.25 GHz. Three more levels share
+its RTL: the two-line derivative `purslane_snr_l2` (four SRAMs, its own outline), revision 1
+of the four-line block (one more status bit, `STATUS` [2] `REPORT_BUSY`, made in metal only
+on the released layout), and the derivative `purslane_snr_w256`, which keeps the four-line
+block's outline and pins with one 256 x 256 SRAM per line.
 
-![Layout of purslane_snr](doc/layout.png) ![Layout of purslane_snr_l2](doc/layout_l2.png)
+![Layout of purslane_snr](doc/layout.png)
 
 ## Targets and results
 
@@ -99,13 +64,25 @@ cells are 9% under its estimate of about 25,000. The setup slack of the 1.25 GHz
 least slack in the four-line block. Revision 1's worst paths are revision 0's at both grades;
 its new path and the nets that gain a load keep far more slack.
 
-Closed: every target of the statement of work at both grades, for the derivative and for
-revision 1, the outline goals (the derivative's die of at most 18,100 um2 among them), the
-drop-in of the abstract, revision 0 unchanged from release 1.2 and the derivative from 1.3,
-revision 1 made in metal only with V5 and above held, the hold margin for flat timing at the
-chip, and the hand-off views of all three levels, which `make views` builds and reads back
-and `views/`, `views/l2/` and `views/rev1/` keep. Open: nothing fails. What rests on
-estimates or samples, and what was seen and left alone, is listed in `runs/release-1.4.rst`.
+## Releases
+
+| Release | Commit | Run | What it added |
+|---|---|---|---|
+| 1.0 | 3c59f9e | signoff-7 | The four-line block at 1.125 GHz (`runs/release-1.0.rst`) |
+| 1.1 | 3aaa2ef | signoff-11 | The SRAM clock lead set at FF, spare cells and the metal-only ECO stage (`runs/release-1.1.rst`) |
+| 1.2 | 7283e3e | signoff-13 | The 1.25 GHz grade from the same layout (`runs/release-1.2.rst`) |
+| 1.3 | b24675d | signoff-15 | The two-line derivative `purslane_snr_l2` (`runs/release-1.3.rst`, layout `doc/layout_l2.png`) |
+| 1.4 | 938df0d | signoff-16 | Revision 1 by a metal-only ECO, at both grades (`runs/release-1.4.rst`) |
+
+Each release was signed off with the release bars against the locked limits of its time.
+Revision 0 rebuilds byte-equal to release 1.2, the two-line derivative to 1.3 and revision 1
+to 1.4, and their own checks compare the products with the sums in `views/release-1.2/`,
+`views/release-1.3/` and `views/release-1.4/`. A clean checkout of a release before 1.4 no
+longer passes `signoff lock`, since the limits locked after it are not in its commit.
+
+Closed: every target of the statement of work for the released levels and grades. Open:
+the derivative `purslane_snr_w256` is in progress; what rests on estimates or samples, and
+what was seen and left alone, is listed in each release record.
 
 The RTL freeze stands at the RTL of commit a44a946, declared again for release 1.2 at
 commit b4b0c13. Every later change to `rtl/` needs a reason from a report, a review case or
