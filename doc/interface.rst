@@ -18,6 +18,11 @@ the block as first released. Revision 1 is the same layout changed in metal only
 adds one register bit, ``STATUS`` [2] ``REPORT_BUSY`` (see Report busy). Everything else
 in this document holds for both revisions. The two-line derivative is revision 0.
 
+The derivative ``purslane_snr_w256`` is revision 1 of the four-line block with one 256 x 256
+SRAM per line in place of each line's two 256 x 128 banks. It has the same ports, registers
+and reports (``PARAMS`` reads 0x104). The bank organisation shows only in the slot rule of
+report reads (see Wide banks).
+
 Ports
 -----
 
@@ -493,6 +498,63 @@ the internal reset has released. A pending ``SYNC_INDEX`` load
 is lost with ``rst_n``, and so is a ``SYNC_INDEX`` write whose load reaches the compute
 domain while it is in reset.
 
+Wide banks
+----------
+
+In ``purslane_snr_w256`` each line has one single-port macro of 256 words of 256 bits. A
+word holds a group pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - Word address
+     - Tone index bits [11:4] (the group pair ``2k`` and ``2k + 1``)
+   * - [127:0]
+     - Even group (index bit 3 = 0), in the word layout of one 256 x 128 bank, with its own
+       epoch bit
+   * - [255:128]
+     - Odd group, laid out the same way
+
+The macro has no write mask, so every write-back carries the whole word: the merged half and
+the other group's half. Each group is read once, at its last tone or at the tone 0 that
+cuts it, and written back 5 cycles after its read, as with two banks. A streaming line
+uses its macro 4 cycles in 16, and report reads take the free cycles.
+
+The other half of a write-back is always the value last written to that half, also where
+the other group's write-back was formed after this group's read (a group cut short after
+1 to 4 tones, right behind its partner) and in a damaged window. No write-back carries a
+half older than the last write to that word.
+
+A group read and a write-back of the same line can meet in one cycle only after a symbol
+was cut short (a cut group is read earlier than a full one). The read then takes the macro
+and the write-back waits one cycle in the write pins, or more while further group reads of
+the line arrive. When another write-back is due in the next cycle, the waiting write-back
+goes first and the group read does not reach the macro; this needs cuts within a few
+cycles of each other, so the group's window is damaged, and only the sums of that window,
+which its report does not give, can be affected. The other half stays the last written.
+
+Report reads follow this slot rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Organisation
+     - A report read of group g of line L is accepted in a cycle in which
+   * - Two banks
+     - g's bank has no initialisation write, group read or write-back
+   * - Wide bank
+     - L's macro has no initialisation write, group read, write-back or waiting write-back,
+       and L had no group read in the cycle before
+
+A report reads each word twice, once for each half, and each half keeps its own epoch bit,
+so the drain bound and the overrun rule hold per group. With ``rpt_tready`` high the
+reports are the same in both organisations. When a stalled report resumes while its line
+streams the next window, a report read can be accepted a cycle or two later with the wide
+bank than with two banks, so the first group marked as overrun can be one later in the
+two-bank organisation than in the wide one.
+
 Requests that meet
 ------------------
 
@@ -505,7 +567,8 @@ Requests that meet
      - Initialisation first, then the accumulator, then the report read, which waits for
        a free slot
    * - Accumulator read and write-back on one bank in one cycle
-     - Only possible after a cut symbol: the write wins, and the window is already damaged
+     - Only possible after a cut symbol: the write wins, and the window is already damaged.
+       In the wide bank the read goes first and the write-back waits (see Wide banks)
    * - AXI4-Lite write and read of one register in one cycle
      - The read returns the old value
    * - Configuration write in mid-window or mid-report

@@ -430,6 +430,43 @@ byte-equal to release 1.2.
   modes, with the 6 ps hold goal, and every existing net that gains a load must keep its slack
   at 800 ps.
 
+Wide banks
+----------
+
+The derivative ``purslane_snr_w256`` is revision 1 with one ``fakeram7_256x256`` per line in
+place of the line's two ``fakeram_256x128`` (interface specification, Wide banks). It is
+built from revision 1's copy under ``build/rev1/src``, with the define
+``PURSLANE_SNR_W256`` in its design file ``design_w256.json``, which chooses the wide
+controller in the top's generate; without the define the RTL elaborates as before. The
+symbol tracker, accumulator, merge and report engine stay as they are: the tracker's bank
+bit is the half, its address the word, and the report read port already splits a group
+into word (group bits [8:1]) and half (group bit 0).
+
+- Controller (``bank_wide``): address, control and 256 write-data flip-flops at the macro
+  pins and a 256-bit read capture, as the bank pair has for its two macros. The write pins
+  and an 8-bit address hold the last write-back until the next one, so together they are
+  the newest contents of that word. A group read that meets a write-back takes the macro,
+  since the merge needs its data at a fixed cycle, and the write-back waits in the pins; a
+  four-stage history of group reads tells one cycle ahead that another write-back is due,
+  and then the waiting one goes first. Initialisation writes every word to zero, and the
+  priority is initialisation, write-back, group read, report read. A report read is also
+  refused in the cycle after a group read, so that the capture keeps the group's word one
+  more cycle.
+- Other half (``wide_write_word``): the merge forms the merged 128-bit half as before. One
+  shared stage beside the merge's second stage takes the other half of the group's word
+  from the newest copy: the write-back formed in that cycle, else the line's last
+  write-back if it is of the same word, else the word captured at the read. It travels in
+  one shared 128-bit register to the merge's last stage, which puts the two halves
+  together. A write-back of the same word formed between a group's read and its own
+  write-back (its partner's, after a cut) is so never undone.
+- Area (review DR-27), derived before the first synthesis: revision 1's synthesised cells
+  are 4,236 um2 and the four wide macros 11,172 um2, in a core of 29,442 um2. Each line
+  gains 128 write-pin flip-flops and 12 for the write in flight and the read history, and
+  loses 11 of the second macro's pins and flag; the shared stage adds 152 flip-flops. With
+  0.29 um2 a flip-flop that is about 196 um2, and the half selection, the word assembly and
+  the wider write-data multiplexers add about 150 um2 more, so the start is near
+  (4,236 + 346 + 11,172) / 29,442 = 53.5%, within the project's 53 +- 1%.
+
 Budgets
 -------
 
