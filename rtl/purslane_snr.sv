@@ -105,6 +105,11 @@ module purslane_snr #(
   logic                         pair_read_bank;
   logic [7:0]                   pair_read_address;
   logic [LINES-1:0][1:0][127:0] bank_read_data;
+`ifdef PURSLANE_SNR_W256
+  logic [LINES-1:0][255:0]      bank_last_word;
+  logic [LINES-1:0][7:0]        bank_last_address;
+  logic [255:0]                 group_write_word;
+`endif
 
   // WINDOW CLOSE TO THE REPORT ENGINE
   logic [LINES-1:0]       close_valid;
@@ -294,6 +299,31 @@ module purslane_snr #(
     .group_write_data    (group_write_data)
   );
 
+`ifdef PURSLANE_SNR_W256
+  // WIDE BANK WORD
+  // The derivative purslane_snr_w256 sets this define in its design file: each line has one
+  // 256 x 256 SRAM, whose word holds a group pair, so every write-back carries both halves.
+  wide_write_word #(
+    .LINES (LINES)
+  ) u_wide_write_word (
+    .clk                 (pipe_clk),
+    .rst                 (rst),
+    .group_valid         (group_valid),
+    .group_line          (group_line),
+    .group_half          (group_bank),
+    .group_address       (group_address),
+    .group_write_valid   (group_write_valid),
+    .group_write_line    (group_write_line),
+    .group_write_half    (group_write_bank),
+    .group_write_address (group_write_address),
+    .group_write_data    (group_write_data),
+    .bank_read_data      (bank_read_data),
+    .last_write_word     (bank_last_word),
+    .last_write_address  (bank_last_address),
+    .group_write_word    (group_write_word)
+  );
+`endif
+
   // LINE CONTROL AND BANK PAIRS
   for (genvar line = 0; line < LINES; line++) begin : g_line
 
@@ -327,6 +357,26 @@ module purslane_snr #(
       .window_count        (st_window_count[line])
     );
 
+`ifdef PURSLANE_SNR_W256
+    bank_wide u_bank_wide (
+      .clk                 (clk),
+      .rst                 (rst),
+      .scan_en             (scan_en),
+      .group_read_valid    (group_read_valid && group_read_line == 2'(line)),
+      .group_read_address  (group_read_address),
+      .group_write_valid   (group_write_valid && group_write_line == 2'(line)),
+      .group_write_half    (group_write_bank),
+      .group_write_address (group_write_address),
+      .group_write_word    (group_write_word),
+      .report_read_valid   (pair_read_valid[line]),
+      .report_read_address (pair_read_address),
+      .report_read_ready   (pair_ready[line]),
+      .read_data           (bank_read_data[line]),
+      .last_write_word     (bank_last_word[line]),
+      .last_write_address  (bank_last_address[line]),
+      .init_done           (pair_init_done[line])
+    );
+`else
     bank_pair u_bank_pair (
       .clk                 (clk),
       .rst                 (rst),
@@ -346,6 +396,7 @@ module purslane_snr #(
       .read_data           (bank_read_data[line]),
       .init_done           (pair_init_done[line])
     );
+`endif
 
   end
 

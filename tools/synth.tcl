@@ -14,7 +14,14 @@ foreach vt {RVT LVT SLVT} {
         read_liberty $lib_dir/asap7sc7p5t_[subst $group]
     }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+# The design file's SRAM masters come in SYNTH_MACROS; the four-line block has fakeram_256x128.
+set macros fakeram_256x128
+if {[info exists ::env(SYNTH_MACROS)]} {
+    set macros $::env(SYNTH_MACROS)
+}
+foreach macro $macros {
+    read_liberty $lib_dir/$macro.lib
+}
 read_lef -tech $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
