@@ -528,12 +528,18 @@ the other group's write-back was formed after this group's read (a group cut sho
 half older than the last write to that word.
 
 A group read and a write-back of the same line can meet in one cycle only after a symbol
-was cut short (a cut group is read earlier than a full one). The read then takes the macro
-and the write-back waits one cycle in the write pins, or more while further group reads of
-the line arrive. When another write-back is due in the next cycle, the waiting write-back
-goes first and the group read does not reach the macro; this needs cuts within a few
-cycles of each other, so the group's window is damaged, and only the sums of that window,
-which its report does not give, can be affected. The other half stays the last written.
+was cut short (a cut group is read earlier than a full one).
+
+* Write-back of another word: the read takes the macro and the write-back waits in the
+  write pins, one cycle or more while further group reads of the line arrive. When another
+  write-back is due in the next cycle, the waiting one goes first instead.
+* Write-back of the same word: the write-back goes first, and its word is the read's data.
+
+A group read that does not reach the macro (the second case, or the first when a waiting
+write-back goes first) takes the last write-back's word as its data. Its group is the cut
+group or follows one within a few cycles, so its window is damaged, and only the sums of
+that window, which its report does not give, can differ from exact. The other half of every
+write-back stays the last written.
 
 Report reads follow this slot rule:
 

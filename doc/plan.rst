@@ -445,20 +445,25 @@ into word (group bits [8:1]) and half (group bit 0).
 - Controller (``bank_wide``): address, control and 256 write-data flip-flops at the macro
   pins and a 256-bit read capture, as the bank pair has for its two macros. The write pins
   and an 8-bit address hold the last write-back until the next one, so together they are
-  the newest contents of that word. A group read that meets a write-back takes the macro,
-  since the merge needs its data at a fixed cycle, and the write-back waits in the pins; a
-  four-stage history of group reads tells one cycle ahead that another write-back is due,
-  and then the waiting one goes first. Initialisation writes every word to zero, and the
-  priority is initialisation, write-back, group read, report read. A report read is also
-  refused in the cycle after a group read, so that the capture keeps the group's word one
-  more cycle.
-- Other half (``wide_write_word``): the merge forms the merged 128-bit half as before. One
-  shared stage beside the merge's second stage takes the other half of the group's word
-  from the newest copy: the write-back formed in that cycle, else the line's last
-  write-back if it is of the same word, else the word captured at the read. It travels in
-  one shared 128-bit register to the merge's last stage, which puts the two halves
-  together. A write-back of the same word formed between a group's read and its own
-  write-back (its partner's, after a cut) is so never undone.
+  the newest contents of that word. A group read that meets a write-back of another word
+  takes the macro, since the merge needs its data at a fixed cycle, and the write-back waits
+  in the pins; a four-stage history of group reads tells one cycle ahead that another
+  write-back is due, and then the waiting one goes first. A write-back of the same word goes
+  first. A group read that does not reach the macro loads the write pins into the capture
+  two cycles later, when the macro's data would arrive. Initialisation writes every word to
+  zero, and the priority is initialisation, write-back, group read, report read. A report
+  read is also refused in the cycle after a group read.
+- Other half (``wide_write_word``): the merge forms the merged 128-bit half as before. A
+  shared stage beside the merge's first stage takes the other half of the group's word from
+  the newest copy: the write-back formed in that cycle, else the line's last write-back if
+  it is of the same word, else the capture. In the next stage a write-back of the same word
+  formed then replaces it, and a shared 128-bit register carries it to the merge's last
+  stage, which puts the two halves together. ``model/wide_bank.py`` follows the controller
+  and the merge cycle by cycle with a new value for every merged half, and
+  ``tests/test_wide_bank.py`` runs it on 180 random tone streams (a tone 0 in one tone of
+  fifty to three of five, gaps, other lines, report reads): no write-back carries a stale
+  other half, while leaving out any one source, or the capture of the write pins for a read
+  that misses the macro, gives stale halves.
 - Area (review DR-27), derived before the first synthesis: revision 1's synthesised cells
   are 4,236 um2 and the four wide macros 11,172 um2, in a core of 29,442 um2. Each line
   gains 128 write-pin flip-flops and 12 for the write in flight and the read history, and

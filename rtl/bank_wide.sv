@@ -33,6 +33,7 @@ module bank_wide (
   logic                        write_held;
   logic                        waiting_now;
   logic                        read_now;
+  logic                        read_served;
   logic                        report_take;
   logic                        write_waiting;
   logic                        write_half;
@@ -49,7 +50,9 @@ module bank_wide (
   logic [255:0]                wdata_pin;
   logic                        group_write_pin;  // checks only
   logic                        write_half_pin;   // checks only
+  logic                        serve_pin;
   logic                        read_flag;
+  logic                        serve_flag;
   logic [255:0]                macro_data;
 
   // INITIALISATION
@@ -86,14 +89,17 @@ module bank_wide (
   assign write_due_next = read_history[WRITE_DISTANCE-2];
 
   // SLOT PRIORITY: INITIALISATION, WRITE-BACK, GROUP READ, REPORT READ
-  // A group read that meets a write-back takes the macro, and the write-back waits in the
-  // write pins for the next free cycle, since the merge needs the read data at a fixed cycle.
-  // Only when another write-back is due in the next cycle does the waiting one go first; the
-  // read then leaves the capture register as it is, and the merge takes the word from a write.
-  assign write_now = group_write_valid && (!group_read_valid || write_due_next);
-  assign write_held = group_write_valid && group_read_valid && !write_due_next;
+  // A group read that meets a write-back of another word takes the macro, and the write-back
+  // waits in the write pins for the next free cycle, since the merge needs the read data at a
+  // fixed cycle. A write-back of the same word goes first and is itself the read's data, and
+  // so is the waiting write-back when another one is due in the next cycle: a read that does
+  // not reach the macro takes the write pins' word into the capture two cycles later.
+  assign write_now = group_write_valid
+                     && (!group_read_valid || write_due_next || group_write_address == group_read_address);
+  assign write_held = group_write_valid && !write_now;
   assign waiting_now = write_waiting && (!group_read_valid || write_due_next);
   assign read_now = group_read_valid && !write_now && !waiting_now;
+  assign read_served = group_read_valid && !read_now;
 
   // The cycle after a group read stays free of report reads, so that the capture register
   // keeps the group's word until the merge has taken its other half.
@@ -192,6 +198,7 @@ module bank_wide (
       wdata_pin <= '0;
       group_write_pin <= 1'b0;
       write_half_pin <= 1'b0;
+      serve_pin <= 1'b0;
     end else begin
       ce_pin <= ce_next;
       we_pin <= we_next;
@@ -199,6 +206,7 @@ module bank_wide (
       wdata_pin <= wdata_next;
       group_write_pin <= group_write_next;
       write_half_pin <= write_half_next;
+      serve_pin <= read_served;
     end
   end
 
@@ -216,11 +224,15 @@ module bank_wide (
   always_ff @(posedge bank_clk) begin
     if (rst) begin
       read_flag <= 1'b0;
+      serve_flag <= 1'b0;
       read_data <= '0;
     end else begin
       read_flag <= ce_pin && !we_pin;
+      serve_flag <= serve_pin;
       if (read_flag) begin
         read_data <= macro_data;
+      end else if (serve_flag) begin
+        read_data <= wdata_pin;
       end
     end
   end
