@@ -1,9 +1,10 @@
+import dataclasses
 import heapq
 import itertools
 from collections import deque
 from dataclasses import dataclass
 
-from purslane_model import (GROUPS, LINE_BASE, LINE_STATUS, LINE_STRIDE, OVERRUN_BEAT,
+from purslane_model import (GROUPS, LAST_TONE, LINE_BASE, LINE_STATUS, LINE_STRIDE, OVERRUN_BEAT,
                             PACKET_BEATS, REG_CUT, REG_DROPPED, REG_STATUS, REPORT_BUSY,
                             SYNC_INDEX, Purslane, group_beat)
 from stimulus import READY_HIGH, READY_HOLD_LAST, READY_LOW, AxiRead, ExpectedPacket
@@ -34,6 +35,7 @@ class Timing:
     axil_assert: int
     axil_release: int
     align_late: bool = False  # ALIGN waits its longest, modulus - 1 cycles
+    busy_read_period: int = 0  # read_period while the report's line reads and writes its groups
 
 
 # The report reads early, writes act early, and resets act late, so a write crossing a
@@ -49,6 +51,34 @@ LATE = Timing("late", report_start=8, read_period=6, latency=48, capacity=16,
               start_after_output=True, random_ready_period=3, writeback_delay=2,
               axi_latency=40, poll=64, reset_assert=-4, reset_release=-1, init_cycles=256,
               axil_assert=-3, axil_release=-2, align_late=True)
+
+# BANK ORGANISATIONS
+# pair: two 256 x 128 banks a line, groups alternating by index bit 3. wide: one 256 x 256
+# SRAM a line, whose word holds a group pair, for the derivative purslane_snr_w256.
+BANKS = ("pair", "wide")
+
+# With one SRAM a line, a report read is refused in the cycle of its line's group read, in the
+# cycle after it and in the cycle of the write-back five cycles later. Full groups are read at
+# least 8 cycles apart, so a read waits at most two cycles and the next one then falls in free
+# cycles: 4 + 2 cycles, as the pair's late bound allows. A cut group can be read two cycles
+# after its neighbour, and a group read that meets a write goes a cycle later, which adds
+# refused cycles, so the late bound reads one group every 4 + 3 cycles while the report's
+# own line reads and writes its groups. Only that line's SRAM refuses a report read, so
+# otherwise it reads as the pair's. 7 cycles a group is still faster than a streaming line
+# writes (8), so a report that starts ahead of the line's next window stays ahead, as under
+# the pair's bound. The early bound already reads every 4 cycles and writes back 24 cycles
+# after the last tone.
+LATE_WIDE = dataclasses.replace(LATE, busy_read_period=7)
+
+# A group read this many cycles before a report read can still refuse the next one.
+BUSY_WINDOW = 8
+
+
+def bounds(banks="pair"):
+    """The early and the late bound of a bank organisation."""
+    if banks not in BANKS:
+        raise ValueError(f"no bank organisation {banks}")
+    return EARLY, LATE_WIDE if banks == "wide" else LATE
 
 COUNT_FIELDS = {REG_DROPPED: ((0, 16),), REG_CUT: ((0, 16),)}
 LINE_COUNT_FIELDS = {SYNC_INDEX: ((0, 4),), LINE_STATUS: ((0, 16), (16, 16))}
@@ -122,6 +152,8 @@ class Engine:
             self.model.read_group(cycle)
             self.output.append((cycle + timing.latency, packet, len(packet.beats) + 1))
             self.next_read = cycle + timing.read_period
+            if timing.busy_read_period and self.runner.line_busy(packet.line, cycle):
+                self.next_read = cycle + timing.busy_read_period
             if self.model.running is None:
                 self.reading = False
                 if not timing.start_after_output:
@@ -164,6 +196,7 @@ class Runner:
         self.marks = {}
         self.init_done_at = None
         self.axil_resets = []
+        self.group_reads = {}
 
     # EVENTS
 
@@ -184,10 +217,27 @@ class Runner:
 
     def drive(self, time, line, index, kind, rx_i, rx_q, dec_i, dec_q):
         self.advance(time)
+        before = self.model.current
+        before_next = before.next_index if before is not None else None
         closed = self.model.tone(time, self.sequence, line, index, kind, rx_i, rx_q, dec_i, dec_q)
         if closed is not None:
             self.engine.request(line, time)
         self.sequence += 1
+        symbol = self.model.current
+        if symbol is not before and before is not None and before_next <= LAST_TONE \
+                and before_next % 8:
+            # the cut symbol's partial group is read at the tone 0 that cuts it
+            self.group_reads[before.line] = time
+        accepted = symbol is not None and (symbol is not before or symbol.next_index != before_next)
+        if accepted and index % 8 == 7:
+            self.group_reads[line] = time
+
+    def line_busy(self, line, cycle):
+        """A group read or write-back of the line can refuse a report read in the next cycles."""
+        symbol = self.model.current
+        if symbol is not None and symbol.line == line and 0 < symbol.next_index <= LAST_TONE:
+            return True
+        return self.group_reads.get(line, -INFINITY) >= cycle - BUSY_WINDOW
 
     # COMMANDS
 
@@ -432,9 +482,9 @@ def merge_closes(first, second):
     return [(sequence, line, count == 1) for sequence, (line, count) in sorted(seen.items())]
 
 
-def resolve(commands, lines=4, revision=0):
-    """Runs both bounds and returns (packets, runners)."""
-    runners = [Runner(commands, timing, lines, revision).run() for timing in (EARLY, LATE)]
+def resolve(commands, lines=4, revision=0, banks="pair"):
+    """Runs both bounds of the bank organisation and returns (packets, runners)."""
+    runners = [Runner(commands, timing, lines, revision).run() for timing in bounds(banks)]
     early, late = runners
     for index, command in enumerate(commands):
         if isinstance(command, AxiRead):
