@@ -15,7 +15,7 @@ from purslane_model import (CHANNEL_MAX, CHANNEL_MIN, DATA, HLOG_OFFSET, LINE_CT
 from stimulus import (MAX_EXPECT_WORDS, MAX_STIM_WORDS, READY_HIGH, READY_HOLD_LAST, READY_LOW,
                       READY_RANDOM, Align, AxiRead, AxiWrite, End, Idle, Mark, Poll, Probe, Ready,
                       Reset, Sym, Tone, WaitInit, expect_words, symbol_tones)
-from timeline import merge_closes, resolve
+from timeline import BANKS, merge_closes, resolve
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -384,7 +384,7 @@ def run_reset_both():
     return run
 
 
-def run_backpressure():
+def run_backpressure(cuts=False):
     run = Run("backpressure", 6)
     run.start()
     for line in range(4):
@@ -419,6 +419,8 @@ def run_backpressure():
     run.probe(lambda m: len(m.replaced) == 2, "two reports replaced while waiting")
     run.ready(READY_RANDOM, 160)
     run.idle(10000)
+    if cuts:
+        cut_events(run)
     run.status()
     return run
 
@@ -1260,6 +1262,80 @@ REV1_BUILDERS.update(report_busy=run_report_busy, busy_stall=run_busy_stall,
                      busy_reset=run_busy_reset)
 
 
+# RUNS OF THE DERIVATIVE WITH ONE WIDE SRAM A LINE
+# Revision 1's twelve runs under the wide organisation's bounds, with 28 cut events added to
+# backpressure. A cut group is read at the tone 0 that cuts it and written back with the other
+# half of its pair word. Each event cuts a symbol after 1 to 7 tones of an even or an odd
+# group, which puts the cut group's read 2 to 8 cycles after its neighbour's read, before, at
+# and after the neighbour's write-back. The cut symbol's line has a closed window whose
+# report is stalled with rpt_tready low: it has read groups 0 to 13 (up to 61 under the early
+# bound) and none of the cut symbol's last words. rpt_tready rises after the cut symbol's last
+# tone, and the cutting tone 0 follows in the next cycle, of the same line or of another
+# line. The report then reads groups 62 to the cut group as overrun (the cut symbol wrote
+# them) and the rest measured: the other half of an even cut group's word and every group
+# after it hold the closed window's sums, and an odd cut group's even half the cut symbol's.
+# A symbol of the same line starts over at group 0, 8 cycles a group, behind the report.
+
+# Groups that the early bound's 64 output entries let a stalled report read
+STALLED_GROUPS = 62
+CUT_TONES = range(1, 8)
+
+
+def cut_group(tones, parity, same_line):
+    """A group above those that a stalled report has read, one pair word apart per event."""
+    return 72 + 8 * (tones - 1) + 4 * same_line + parity
+
+
+def cut_event_list():
+    """(tones, parity, same_line) of the 28 events, in the run's order."""
+    return [(tones, parity, same_line) for tones in CUT_TONES for parity in (0, 1)
+            for same_line in (False, True)]
+
+
+def cut_events(run):
+    run.ready(READY_HIGH)
+    run.idle(REPORT_CYCLES)
+    run.probe(lambda m: m.running is None and not m.has_waiting(),
+              "reports drained before the cut events")
+    # A symbol cut by another line leaves its line's window open and damaged. The next such
+    # event's cutting symbol is of that line and closes the window, so that every stalled
+    # report is of an undamaged window; the first closes line 0's, damaged above.
+    damaged = 0
+    line = 1
+    kinds = (DATA, SYNC, QUIET)
+    events = cut_event_list()
+    run.sym(line, DATA, gap_before=10, nshift=run.rng.randrange(3, 9))
+    run.ready(READY_LOW)
+    for number, (tones, parity, same_line) in enumerate(events):
+        group = cut_group(tones, parity, same_line)
+        run.sym(line, kinds[number % 3], ntones=8 * group + tones, gap_before=10,
+                nshift=run.rng.randrange(3, 9))
+        run.probe(lambda m, line=line: m.running is not None and m.running.report.line == line
+                  and not m.running.report.damaged and m.running.next_group <= STALLED_GROUPS,
+                  "the line's report stalled before the cut words")
+        run.ready(READY_HIGH)
+        following = line
+        if not same_line:
+            following, damaged = damaged, line
+        run.sym(following, kinds[(number + 1) % 3], gap_before=0, nshift=run.rng.randrange(3, 9))
+        run.probe(lambda m, count=number + 2, following=following: m.cut == count
+                  and m.lines[following].window is None,
+                  "one more symbol cut, a damaged window closed")
+        if number + 1 == len(events):
+            break
+        # the damaged window's report goes out while the next line's window closes
+        line = (line + 1) % 4
+        if line == damaged:
+            line = (line + 1) % 4
+        run.sym(line, kinds[(number + 2) % 3], gap_before=10, nshift=run.rng.randrange(3, 9))
+        run.ready(READY_LOW)
+    run.idle(REPORT_CYCLES)
+
+
+W256_BUILDERS = dict(REV1_BUILDERS)
+W256_BUILDERS["backpressure"] = lambda: run_backpressure(cuts=True)
+
+
 # OUTPUT
 
 def outcome_statistics(model_packets):
@@ -1286,9 +1362,12 @@ def describe(packet):
             f"{' optional' if packet.optional else ''} loose {sum(packet.loose)}")
 
 
-def case_folder(lines, revision=0):
-    """tests/cases for the four-line block, tests/cases/l2 for the two-line derivative and
-    tests/cases/rev1 for revision 1 of the four-line block."""
+def case_folder(lines, revision=0, banks="pair"):
+    """tests/cases for the four-line block, tests/cases/l2 for the two-line derivative,
+    tests/cases/rev1 for revision 1 of the four-line block and tests/cases/w256 for the
+    derivative with one wide SRAM a line."""
+    if banks == "wide":
+        return os.path.join(CASES, "w256")
     if revision:
         return os.path.join(CASES, f"rev{revision}")
     return CASES if lines == 4 else os.path.join(CASES, f"l{lines}")
@@ -1310,16 +1389,22 @@ def write_case(name, commands, packets, folder, closes=()):
         handle.write("\n".join(expect) + "\n")
 
 
-def generate(name, lines=4, revision=0):
-    run = (REV1_BUILDERS if revision else BUILDERS[lines])[name]()
+def builders(lines=4, revision=0, banks="pair"):
+    if banks == "wide":
+        return W256_BUILDERS
+    return REV1_BUILDERS if revision else BUILDERS[lines]
+
+
+def generate(name, lines=4, revision=0, banks="pair"):
+    run = builders(lines, revision, banks)[name]()
     if run.lines != lines:
         raise AssertionError(f"{name}: built for LINES = {run.lines}, not {lines}")
     run.add(End())
-    packets, runners = resolve(run.commands, lines, revision)
+    packets, runners = resolve(run.commands, lines, revision, banks)
     early, late = runners
     # Revision 1's testbench judges STATUS [2] from every close, so its cases list them
     closes = merge_closes(early.model.closes, late.model.closes) if revision else ()
-    write_case(name, run.commands, packets, case_folder(lines, revision), closes)
+    write_case(name, run.commands, packets, case_folder(lines, revision, banks), closes)
     reads = [c for c in run.commands if isinstance(c, AxiRead)]
     loose_reads = [f"{c.address:03x}/{c.final_mask:08x}" for c in reads
                    if c.final_mask != c.mask]
@@ -1351,19 +1436,25 @@ REQUIRED_OUTCOMES += ["Hlog not aligned", "overrun"]
 
 def main():
     parser = argparse.ArgumentParser(description="Writes tests/cases (LINES = 4), "
-                                     "tests/cases/l2 (LINES = 2) or tests/cases/rev1 (revision 1) "
+                                     "tests/cases/l2 (LINES = 2), tests/cases/rev1 (revision 1) "
+                                     "or tests/cases/w256 (revision 1 with one wide SRAM a line) "
                                      "from the reference model.")
     parser.add_argument("runs", nargs="*")
     parser.add_argument("--lines", type=int, choices=LINE_COUNTS, default=4,
                         help="4 for the block purslane_snr, 2 for the derivative purslane_snr_l2")
     parser.add_argument("--revision", type=int, choices=REVISIONS, default=0,
                         help="1 for revision 1 of the four-line block; the derivative is revision 0")
+    parser.add_argument("--banks", choices=BANKS, default="pair",
+                        help="wide for one 256 x 256 SRAM a line (purslane_snr_w256, revision 1 "
+                        "only); pair, two 256 x 128 banks a line, for the released levels")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
     check_log2_table()
     if arguments.revision and arguments.lines != 4:
         parser.error("revision 1 is a revision of the four-line block")
+    if arguments.banks == "wide" and not arguments.revision:
+        parser.error("the wide bank organisation carries revision 1")
     known = REV1_RUNS if arguments.revision else ALL_RUNS
     signoff_runs = REV1_RUNS if arguments.revision else SIGNOFF_RUNS
     runs = arguments.runs or list(known)
@@ -1372,13 +1463,19 @@ def main():
         parser.error(f"unknown runs: {' '.join(unknown)}")
     lines = [arguments.lines] * len(runs)
     revisions = [arguments.revision] * len(runs)
+    banks = [arguments.banks] * len(runs)
     if arguments.jobs > 1:
         with ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
-            summaries = list(pool.map(generate, runs, lines, revisions))
+            summaries = list(pool.map(generate, runs, lines, revisions, banks))
     else:
-        summaries = [generate(name, arguments.lines, arguments.revision) for name in runs]
-    folder = os.path.relpath(case_folder(arguments.lines, arguments.revision), ROOT)
-    if arguments.revision:
+        summaries = [generate(name, arguments.lines, arguments.revision, arguments.banks)
+                     for name in runs]
+    folder = case_folder(arguments.lines, arguments.revision, arguments.banks)
+    folder = os.path.relpath(folder, ROOT)
+    if arguments.banks == "wide":
+        print(f"LINES = {arguments.lines}, revision {arguments.revision}, one wide SRAM a line,"
+              f" cases in {folder}")
+    elif arguments.revision:
         print(f"LINES = {arguments.lines}, revision {arguments.revision}, cases in {folder}")
     else:
         print(f"LINES = {arguments.lines}, cases in {folder}")
