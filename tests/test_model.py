@@ -529,3 +529,118 @@ def test_committed_rev1_cases_are_current(name, tmp_path, monkeypatch):
     for suffix in (".stim", ".exp"):
         committed = os.path.join(ROOT, "tests", "cases", "rev1", name + suffix)
         assert filecmp.cmp(committed, str(tmp_path / "rev1" / (name + suffix)), shallow=False)
+
+
+# THE DERIVATIVE WITH ONE WIDE SRAM A LINE
+
+def test_bounds_of_the_bank_organisations():
+    early, late = timeline.bounds("pair")
+    assert (early, late) == (timeline.EARLY, timeline.LATE)
+    early, late = timeline.bounds("wide")
+    assert early == timeline.EARLY and late.busy_read_period == 7
+    assert late.read_period == timeline.LATE.read_period
+    with pytest.raises(ValueError):
+        timeline.bounds("single")
+
+
+@pytest.mark.parametrize("name", cases.REV1_RUNS)
+def test_committed_w256_cases_are_current(name, tmp_path, monkeypatch):
+    monkeypatch.setattr(cases, "CASES", str(tmp_path))
+    cases.generate(name, revision=1, banks="wide")
+    for suffix in (".stim", ".exp"):
+        committed = os.path.join(ROOT, "tests", "cases", "w256", name + suffix)
+        assert filecmp.cmp(committed, str(tmp_path / "w256" / (name + suffix)), shallow=False)
+
+
+def stalls_rpt_tready(name):
+    """The run sets rpt_tready low or random at some point (READY_HOLD_LAST only holds a last
+    beat that the run releases)."""
+    return any(isinstance(command, stimulus.Ready)
+               and command.mode in (stimulus.READY_LOW, stimulus.READY_RANDOM)
+               for command in cases.W256_BUILDERS[name]().commands)
+
+
+def read_case(folder, name, suffix):
+    with open(os.path.join(folder, name + suffix)) as handle:
+        return handle.read()
+
+
+def check_w256_equals_rev1(w256_folder, rev1_folder):
+    # With rpt_tready high the wide organisation's reports read the same groups as the pair's.
+    high = [name for name in cases.REV1_RUNS if not stalls_rpt_tready(name)]
+    assert len(high) == 10
+    for name in high:
+        for suffix in (".stim", ".exp"):
+            assert read_case(w256_folder, name, suffix) == read_case(rev1_folder, name, suffix), \
+                name + suffix
+
+
+def test_w256_cases_with_rpt_tready_high_equal_rev1():
+    cases_folder = os.path.join(ROOT, "tests", "cases")
+    check_w256_equals_rev1(os.path.join(cases_folder, "w256"), os.path.join(cases_folder, "rev1"))
+
+
+def test_w256_comparison_catches_a_changed_beat(tmp_path):
+    cases_folder = os.path.join(ROOT, "tests", "cases")
+    for name in cases.REV1_RUNS:
+        for suffix in (".stim", ".exp"):
+            text = read_case(os.path.join(cases_folder, "w256"), name, suffix)
+            (tmp_path / (name + suffix)).write_text(text)
+    lines = (tmp_path / "workload.exp").read_text().splitlines()
+    beat = next(index for index, line in enumerate(lines) if line.startswith("2"))
+    lines[beat] = lines[beat][:-1] + ("0" if lines[beat][-1] != "0" else "1")
+    (tmp_path / "workload.exp").write_text("\n".join(lines) + "\n")
+    with pytest.raises(AssertionError):
+        check_w256_equals_rev1(str(tmp_path), os.path.join(cases_folder, "rev1"))
+
+
+def expectation_records(folder, name):
+    """(close words, packets) of an expectation file; a packet is its record word and its
+    beat words."""
+    closes, packets = [], []
+    for line in case_lines(folder, name, ".exp"):
+        word = int(line, 16)
+        kind = word >> 36
+        if kind == stimulus.KIND_CLOSE:
+            closes.append(word)
+        elif kind == stimulus.KIND_PACKET:
+            packets.append([word, []])
+        elif kind == stimulus.KIND_BEAT:
+            packets[-1][1].append(word)
+    return closes, packets
+
+
+@pytest.mark.parametrize("name", [name for name in cases.REV1_RUNS if stalls_rpt_tready(name)])
+def test_w256_back_pressure_cases_keep_rev1_expectations(name):
+    # Under back-pressure the wide organisation's late bound changes no beat of revision 1's
+    # packets: the w256 files add the cut events' closes and packets after them.
+    closes, packets = expectation_records(("w256",), name)
+    old_closes, old_packets = expectation_records(("rev1",), name)
+    assert closes[:len(old_closes)] == old_closes
+    assert packets[:len(old_packets)] == old_packets
+    # the stimulus up to the closing status reads (ten reads and END) is revision 1's
+    stim = case_lines(("w256",), name, ".stim")
+    old_stim = case_lines(("rev1",), name, ".stim")
+    assert stim[:len(old_stim) - 11] == old_stim[:-11]
+
+
+def test_w256_cut_events_read_as_planned():
+    # Each stalled report has read groups 0 to 13 (14 to 61 under the early bound) before the
+    # cut symbol, reads groups 62 to the cut group as overrun and every later group measured.
+    _, packets = expectation_records(("w256",), "backpressure")
+    _, old_packets = expectation_records(("rev1",), "backpressure")
+    added = packets[len(old_packets):]
+    stalled = [beats for _, beats in added if not beats[0] >> 3 & 1]
+    events = cases.cut_event_list()
+    assert len(events) == 28 and len(stalled) == len(events)
+    assert set(events) == {(tones, parity, same) for tones in range(1, 8) for parity in (0, 1)
+                           for same in (False, True)}
+    for (tones, parity, same_line), beats in zip(events, stalled):
+        group = cases.cut_group(tones, parity, same_line)
+        assert group % 2 == parity and group > cases.STALLED_GROUPS
+        values = [word & 0xFFFFFFFF for word in beats[2:]]
+        loose = [word >> 32 & 1 for word in beats[2:]]
+        assert loose == [0] * 14 + [1] * 48 + [0] * (512 - 62)
+        assert OVERRUN_BEAT not in values[:14]
+        assert values[62:group + 1] == [OVERRUN_BEAT] * (group - 61)
+        assert OVERRUN_BEAT not in values[group + 1:]
