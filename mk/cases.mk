@@ -1,0 +1,17 @@
+# CASES
+# The reference model writes each level's cases: the four-line block's, the two-line
+# derivative's, revision 1's, and those of purslane_snr_w256, which is revision 1 with one
+# wide SRAM a line. The unit tests hold the committed files to what these write.
+.PHONY: cases cases-l2 cases-rev1 cases-w256
+
+cases:
+	$(PYTHON) model/cases.py
+
+cases-l2:
+	$(PYTHON) model/cases.py --lines 2
+
+cases-rev1:
+	$(PYTHON) model/cases.py --revision 1
+
+cases-w256:
+	$(PYTHON) model/cases.py --revision 1 --banks wide
