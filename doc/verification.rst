@@ -992,6 +992,99 @@ rev1-mutants-3, at commit 29168ba, before the check of bits 31 to 3): 26 of 30 a
 and 30 of 30 and 19 of 20. The ten survivors of the second draw are all in revision 0's
 logic. The hand-made mutants above stand for the changed lines.
 
+Derivative with one wide SRAM a line
+------------------------------------
+
+``purslane_snr_w256`` is revision 1 with one 256 x 256 SRAM a line in place of the two
+256 x 128 banks. Its cases are in ``tests/cases/w256`` (``python3 model/cases.py --revision 1
+--banks wide``, ``make cases-w256``). The model takes the bank organisation as an option,
+``pair`` or ``wide``, which changes only the late bound of the report reads; its function
+is revision 1's.
+
+Late bound of the report reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line's group reads, write-backs and report reads share one single-port SRAM. A report
+read is refused in the cycle of a group read of its line (``t``), in the cycle after it
+(``t`` + 1) and in the cycle of the write-back (``t`` + 5), and the report engine requests
+one group every four cycles. Full groups are read at least 8 cycles apart, so a read waits
+at most two cycles and the next one falls in free cycles: 4 + 2 cycles, which the pair's late
+bound of 6 already allows. A cut group can be read two cycles after its neighbour, and a
+group read that meets a write goes a cycle later, which adds refused cycles. The late bound
+of the wide organisation therefore reads one group every 7 cycles while the report's own
+line has a symbol in progress or read a group in the last 8 cycles, and every 6 cycles
+otherwise, since no other line's SRAM can refuse the read. 7 cycles is still faster than a
+streaming line writes (8 cycles a group), so a report that starts ahead of its line's next
+window stays ahead. The early bound is the pair's.
+
+Under this bound every beat and read of revision 1's twelve runs stays as it was: the ten
+runs that keep ``rpt_tready`` high (``READY_HOLD_LAST`` included, which only holds a last
+beat) give byte-equal files, and so does ``busy_stall``. The late bound reads 7 cycles apart
+in ``backtoback`` (both reports of line 0, read while line 0's next window streams),
+``config`` (line 1, groups 64 to 511), ``report_busy`` (line 3's second report) and
+``backpressure`` (line 0's first report from group 140 on), 2,355 reads in all; in the first
+three the report stays ahead of the write front, and in ``backpressure`` the late bound
+already reads line 0's first and second reports as overrun from groups 140 and 147, and
+the early bound from 263 and 264, so groups 140 to 262 and 147 to 263 stay loose as in
+revision 1. A wide design whose overrun point moves by one group (DR-26 of the design
+review) stays inside these ranges.
+
+Cut events
+~~~~~~~~~~
+
+A cut group is read at the tone 0 that cuts it and written back with the other half of its
+pair word. ``backpressure`` adds 28 events after revision 1's content, before its closing
+status reads: a symbol cut after 1 to 7 tones of an even and of an odd group, the cutting
+tone 0 of the same line and of another line. The cut group's read thus comes 2 to 8 cycles
+after its neighbour's read, before, at and after the neighbour's write-back. Each cut symbol's
+line has just closed an undamaged window, whose report runs into ``rpt_tready`` low and
+stalls after group 13 (61 under the early bound). ``rpt_tready`` rises after the cut symbol's
+last tone, and the cutting tone 0 follows in the next cycle. The cut groups are 72 to 125, one
+pair word apart per event, so no bound has read the cut symbol's last words. The report
+then reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Beat
+   * - 0 to 13
+     - measured, read before the cut symbol wrote them
+   * - 14 to 61
+     - loose: measured under the early bound, overrun under the late bound
+   * - 62 to the cut group
+     - overrun: the cut symbol wrote them, an odd cut group's even half included
+   * - after the cut group
+     - measured: the other half of an even cut group's word and every later group hold the
+       closed window's sums; a symbol of the same line starts over at group 0, 8 cycles a
+       group, behind the report
+
+A symbol cut by another line leaves its line's window open and damaged; the next event with
+another line cuts with a symbol of that line, which closes the damaged window, so every
+stalled report is of an undamaged window. The events add 259,112 to 257,921 cycles:
+``backpressure`` takes 304,423 to 305,879 cycles, and the twelve runs 1,149,481 to 1,176,746.
+
+Differences from revision 1's cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Files
+     - Difference
+   * - ten runs with ``rpt_tready`` high, and ``busy_stall``
+     - none, byte-equal
+   * - ``backpressure.stim``
+     - revision 1's words up to its closing status reads, then the 28 events; the status
+       reads expect 29 cuts and the closed-window counts and sync indices after the events,
+       and mask the ``OVERRUN`` fields of all four lines, which the bounds count differently
+       (revision 1 masks line 0's)
+   * - ``backpressure.exp``
+     - revision 1's 7 closes and 5 packets with every beat and loose flag unchanged, then 56
+       closes and 56 packets of the events: 28 stalled reports with 48 loose beats each
+       (groups 14 to 61) and 28 reports of damaged windows
+
 Unit tests
 ----------
 
@@ -1012,15 +1105,21 @@ without a cut and saturates ``DROPPED``, the runs reach lines 2 and 3 by tone 0 
 register, and the workload sends tones of lines 0 and 1 alone on 34.5% to 35.5% of the
 cycles between its marks. Two check revision 1: ``PARAMS`` carries the revision, and
 revision 1's nine runs differ from revision 0's only in the expected ``PARAMS``, in
-``STATUS`` [2] left out of the mask, and in the close records.
+``STATUS`` [2] left out of the mask, and in the close records. For the derivative with one
+wide SRAM a line, the tests check the bounds of both bank organisations, that its cases with
+``rpt_tready`` high equal revision 1's byte for byte (and that this comparison fails on a
+copy with one beat changed), that its back-pressure cases keep revision 1's closes, packets
+and stimulus before the added events, and that every cut event's report reads as planned.
 
 Regenerating the cases
 ----------------------
 
 ``python3 model/cases.py`` rewrites every file in ``tests/cases`` and prints each run's
 cycle estimates, packets, optional packets and loose beats and reads. With ``--lines 2`` it
-writes the derivative's cases into ``tests/cases/l2``, and with ``--revision 1`` revision 1's
-into ``tests/cases/rev1``. Names of runs
+writes the derivative's cases into ``tests/cases/l2``, with ``--revision 1`` revision 1's
+into ``tests/cases/rev1``, and with ``--revision 1 --banks wide`` those of the derivative with
+one wide SRAM a line into ``tests/cases/w256``; ``make cases``, ``make cases-l2``, ``make
+cases-rev1`` and ``make cases-w256`` run these. Names of runs
 limit it to those, and ``--verbose`` lists the packets and the code outcomes of each.
 The long run takes about half a minute. ``python3 -m pytest tests/test_model.py`` runs
 the unit tests (``requirements-dev.txt`` names pytest).
