@@ -303,11 +303,101 @@ signoff-timing: $(GDS)
 # empty, as it must be while items are open.
 SIGNOFF_BARS ?= --release
 
+# SIGN-OFF SCHEDULE
+# The levels run side by side, in a make of their own with at most SIGNOFF_JOBS jobs at once.
+# The jobs of a level: its layout and views; the sign-off of each grade, at SIGNOFF_CORES cores;
+# the own checks that no grade changes; and each grade's checks once that grade's sign-off has
+# extracted its parasitics. A level named in LAYOUT_AFTER_level starts from another level's
+# final layout and waits for it. The flow keeps its own thread counts, so its products stay
+# byte-equal. Each job writes its output, exit status and seconds to SIGNOFF_LOGS, and the jobs
+# of a level whose layout failed do not start and count as failed. Three jobs at once, since a
+# sign-off holds several copies of its layout in memory and three of them must fit together.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_CORES ?= 4
+SIGNOFF_LOGS := build/signoff_logs
+LAYOUT_AFTER_purslane_snr_rev1 := purslane_snr
+
+# Each job's command, with the level as $(1) and the grade as $(2)
+SIGNOFF_LAYOUT_RUN = $(MAKE) -j1 --no-print-directory LEVEL=$(1) signoff-products
+SIGNOFF_GRADE_RUN = signoff run $(CONFIG_$(2)) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT_$(2)) $(SIGNOFF_BARS)
+SIGNOFF_CHECKS_RUN = $(MAKE) -j1 --no-print-directory LEVEL=$(1) own-checks OWN_CHECK_GRADES=
+SIGNOFF_GRADE_CHECKS_RUN = $(MAKE) -j1 --no-print-directory LEVEL=$(1) grade-checks GRADE=$(2)
+
+# Levels that wait for another's layout come first, since theirs is the longest chain.
+SIGNOFF_ORDER := $(strip $(foreach level,$(SIGNOFF_LEVELS),$(if $(LAYOUT_AFTER_$(level)),$(level))) \
+    $(foreach level,$(SIGNOFF_LEVELS),$(if $(LAYOUT_AFTER_$(level)),,$(level))))
+SIGNOFF_RUN_ORDER := $(foreach level,$(SIGNOFF_ORDER),$(addprefix $(level).,$(GRADES_$(level))))
+SIGNOFF_LAYOUT_JOBS := $(addsuffix .layout,$(SIGNOFF_LEVELS))
+SIGNOFF_GRADE_JOBS := $(foreach level,$(SIGNOFF_LEVELS),$(addprefix $(level).,$(GRADES_$(level))))
+SIGNOFF_ALL_JOBS := $(foreach level,$(SIGNOFF_LEVELS),$(level).layout $(addprefix $(level).,$(GRADES_$(level))) \
+    $(addsuffix .checks,$(addprefix $(level).,$(GRADES_$(level)))) $(level).checks)
+
+# One job: its output to its log, its exit status and seconds to a file and a line when it ends.
+# A job starts only if each job that it needs ended with status 0.
+define signoff_job
+	@start=$$(date +%s); status=0; \
+	for need in $(2); do \
+	    [ "$$(cut -d ' ' -f 1 $(SIGNOFF_LOGS)/$$need.status 2>/dev/null)" = 0 ] \
+	        || { echo "not started: $$need failed" >> $(SIGNOFF_LOGS)/$(1).log; status=not-started; }; \
+	done; \
+	if [ $$status = 0 ]; then \
+	    echo "$(1): started"; \
+	    { $(3); } > $(SIGNOFF_LOGS)/$(1).log 2>&1 < /dev/null || status=$$?; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$status $$seconds" > $(SIGNOFF_LOGS)/$(1).status; \
+	echo "$(1): exit $$status after $$seconds s"
+endef
+
+define signoff_level_jobs
+signoff-job-$(1).layout: $(addprefix signoff-job-,$(addsuffix .layout,$(filter $(SIGNOFF_LEVELS),$(LAYOUT_AFTER_$(1)))))
+	$$(call signoff_job,$(1).layout,$(addsuffix .layout,$(filter $(SIGNOFF_LEVELS),$(LAYOUT_AFTER_$(1)))),$$(call SIGNOFF_LAYOUT_RUN,$(1)))
+
+signoff-job-$(1).checks: signoff-job-$(1).layout
+	$$(call signoff_job,$(1).checks,$(1).layout,$$(call SIGNOFF_CHECKS_RUN,$(1)))
+
+$(foreach grade,$(GRADES_$(1)),$(call signoff_grade_jobs,$(1),$(grade)))
+endef
+
+# A sign-off waits for every level's layout, so that the sign-offs then start in SIGNOFF_ORDER
+# and no short job takes the slot that the longest chain needs.
+define signoff_grade_jobs
+signoff-job-$(1).$(2): signoff-job-$(1).layout | $(addprefix signoff-job-,$(SIGNOFF_LAYOUT_JOBS))
+	$$(call signoff_job,$(1).$(2),$(1).layout,$$(call SIGNOFF_GRADE_RUN,$(1),$(2)))
+
+signoff-job-$(1).$(2).checks: signoff-job-$(1).$(2)
+	$$(call signoff_job,$(1).$(2).checks,$(1).layout,$$(call SIGNOFF_GRADE_CHECKS_RUN,$(1),$(2)))
+
+endef
+
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level_jobs,$(level))))
+
+.PHONY: signoff-products signoff-jobs $(addprefix signoff-job-,$(SIGNOFF_ALL_JOBS))
+
+signoff-products: $(GDS) $(LAYOUT_PICTURE) views
+
+# make starts ready jobs in this order: the sign-offs, the checks of each grade, then the rest.
+signoff-jobs: $(addprefix signoff-job-,$(SIGNOFF_RUN_ORDER) $(addsuffix .checks,$(SIGNOFF_RUN_ORDER) $(SIGNOFF_ORDER)))
+
+# Every job's result and seconds, then the verdict of each sign-off. A job without a status failed.
 signoff:
-	status=0; \
-	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) signoff-level || status=1;) \
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-jobs; status=$$?; \
+	echo "sign-off jobs, at most $(SIGNOFF_JOBS) at once: $$(( $$(date +%s) - start )) s, logs in $(SIGNOFF_LOGS)"; \
+	for job in $(SIGNOFF_ALL_JOBS); do \
+	    code=none; seconds=0; \
+	    { read code seconds < $(SIGNOFF_LOGS)/$$job.status; } 2> /dev/null; \
+	    [ "$$code" = 0 ] && result=PASS || { result="FAIL ($$code)"; status=1; }; \
+	    printf '%-36s %-18s %6s s\n' "$$job" "$$result" "$$seconds"; \
+	done; \
+	for grade in $(SIGNOFF_GRADE_JOBS); do \
+	    grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$grade.log 2>/dev/null || echo "$$grade: no sign-off verdict"; \
+	done; \
 	exit $$status
 
+# One level, its grades and own checks one after another.
 signoff-level: $(GDS) $(LAYOUT_PICTURE) views
 	status=0; \
 	$(foreach grade,$(GRADES),signoff run $(CONFIG_$(grade)) --out $(SIGNOFF_OUT_$(grade)) $(SIGNOFF_BARS) || status=1;) \
@@ -330,7 +420,10 @@ signoff-record-level: $(GDS) $(LAYOUT_PICTURE) views
 # four-line block's abstract must drop in for release 1.1's, and its products must equal release
 # 1.2's. The scan flush shifts through every
 # chain of the routed netlist, and the four-state runs of the bench on the level's own cases show
-# that no control output is unknown after reset.
+# that no control output is unknown after reset. The sign-off schedule runs each grade's checks
+# as a job of its own, with OWN_CHECK_GRADES empty.
+OWN_CHECK_GRADES ?= $(GRADES)
+
 own-checks:
 	status=0; \
 	echo "level $(LEVEL): $(DESIGN), $(B)"; \
@@ -341,7 +434,7 @@ own-checks:
 	$(PYTHON) scripts/scan_flush.py run $(B)/final/$(TOP).v --chains $(SCAN_CHAIN_LIST) \
 	    --work $(B)/scan/final || status=1; \
 	scripts/run_bench.sh --four-state $(DESIGN_OPTION) || status=1; \
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory LEVEL=$(LEVEL) grade-checks GRADE=$(grade) || status=1;) \
+	$(foreach grade,$(OWN_CHECK_GRADES),$(MAKE) --no-print-directory LEVEL=$(LEVEL) grade-checks GRADE=$(grade) || status=1;) \
 	exit $$status
 
 # The checks of one grade: the clock trees, the SLVT share, idle against full-load power at the
