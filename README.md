@@ -132,3 +132,12 @@ sign-off. The ASAP7 platform is read in place from the installed flow scripts.
 | `make ci` | What CI runs: the derivative's four-state faults, revision 1's bench faults and its sign-off of lock, design and bench, then for each level the sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks and their faults, equivalence and the early sign-off |
 
 `build/` holds every product; it is not committed, and `make signoff` rebuilds all of it.
+
+`make signoff` runs its jobs side by side in a make of their own, at most three at once
+(`SIGNOFF_JOBS`): each level's layout and hand-off views, the sign-off of each grade at four
+cores (`SIGNOFF_CORES`), the level's own checks, and each grade's checks once that grade's
+sign-off has extracted its parasitics. Revision 1's layout waits for the four-line block's final
+layout; the sign-offs wait for every layout and start with revision 1's, the longest chain. The
+flow's stages keep their own thread counts, so the products stay byte-equal. Each job's output
+and exit status go to `build/signoff_logs/`; the run ends with a line for each job and the
+verdict of each sign-off, and fails if any job failed or could not start.
