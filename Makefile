@@ -58,6 +58,10 @@ $(error LEVEL is $(LEVEL), not one of $(LEVELS))
 endif
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines", [])))')
+# The level's SRAM macros. Every stage reads their views by these names from the kit, and finds
+# their instances in the design by query.
+MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["macros"]))')
+export FLOW_MACROS := $(MACROS)
 
 SYNTH := $(B)/synth/$(TOP).v
 FLOORPLAN := $(B)/floorplan/floorplan.odb

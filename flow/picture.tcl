@@ -3,7 +3,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+foreach macro $::env(FLOW_MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros and pins without the power grid, which would hide them. Cells narrower than a

@@ -6,7 +6,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+foreach macro $::env(FLOW_MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
 
 # The slow corner, in every flavour that synthesis used; the SRAM's typical view comes last.
 foreach vt {RVT LVT SLVT} {
@@ -16,7 +18,9 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+foreach macro $::env(FLOW_MACROS) {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
 
 source [file dirname [info script]]/scan_controls.tcl
 

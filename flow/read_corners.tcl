@@ -9,7 +9,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+foreach macro $::env(FLOW_MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
 
 foreach {corner process} {slow SS fast FF} {
     foreach vt {RVT LVT SLVT} {
@@ -19,7 +21,9 @@ foreach {corner process} {slow SS fast FF} {
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
     }
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+    foreach macro $::env(FLOW_MACROS) {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
 }
 
 # REPAIR OPTIONS

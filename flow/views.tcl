@@ -9,7 +9,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+foreach macro $::env(FLOW_MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
 foreach vt {RVT LVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
@@ -18,7 +20,9 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
 }
 # The SRAM has a typical view only, which serves every corner.
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+foreach macro $::env(FLOW_MACROS) {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
 
 # DESIGN
 read_db $::env(FLOW_DB)

@@ -14,7 +14,7 @@ POWER_DESIGN ?= $(DESIGN)
 $(B)/place/purslane_snr.v $(B)/place/scan_chains.txt: $(B)/place/place.def
 
 POWER_SOURCES := scripts/power_compare.py scripts/scan_flush.py flow/power.tcl tb/power_trace.sv \
-    tb/purslane_snr_tb.sv tb/macro/fakeram_256x128.sv constraints/func.sdc $(POWER_DESIGN)
+    tb/purslane_snr_tb.sv $(foreach macro,$(MACROS),tb/macro/$(macro).sv) constraints/func.sdc $(POWER_DESIGN)
 
 power: $(POWER_NETLIST) $(POWER_DEF) $(POWER_SPEF) $(POWER_SOURCES)
 	mkdir -p $(POWER_WORK)

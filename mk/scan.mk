@@ -9,7 +9,7 @@ SCAN_WORK ?= $(B)/scan/$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
 # Placement writes the netlist and the chain list along with its DEF.
 $(B)/place/purslane_snr.v $(B)/place/scan_chains.txt: $(B)/place/place.def
 
-SCAN_SOURCES := scripts/scan_flush.py tb/scan_flush_tb.sv tb/macro/fakeram_256x128.sv
+SCAN_SOURCES := scripts/scan_flush.py tb/scan_flush_tb.sv $(foreach macro,$(MACROS),tb/macro/$(macro).sv)
 
 scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SOURCES)
 	$(PYTHON) scripts/scan_flush.py run $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_WORK)

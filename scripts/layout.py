@@ -8,7 +8,6 @@ LEF_FILES = [
     "lef/asap7sc7p5t_28_R_1x_220121a.lef",
     "lef/asap7sc7p5t_28_L_1x_220121a.lef",
     "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-    "lef/fakeram_256x128.lef",
 ]
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 
@@ -39,9 +38,18 @@ def open_text(path):
     return open(path)
 
 
+def macro_names():
+    """The level's SRAM macros, which the Makefile takes from the level's design file."""
+    names = os.environ.get("FLOW_MACROS", "").split()
+    if not names:
+        raise CheckError("FLOW_MACROS names no SRAM macro; make sets it from the level's design file")
+    return names
+
+
 def read_masters(paths=None):
-    """Size, class and signal pin directions of each LEF macro."""
-    paths = paths or [os.path.join(PLATFORM_DIR, name) for name in LEF_FILES]
+    """Size, class and signal pin directions of each LEF macro: the cells and the level's SRAMs."""
+    paths = paths or ([os.path.join(PLATFORM_DIR, name) for name in LEF_FILES]
+                      + [os.path.join(PLATFORM_DIR, "lef", f"{name}.lef") for name in macro_names()])
     masters = {}
     for path in paths:
         with open_text(path) as source:

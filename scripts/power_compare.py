@@ -9,7 +9,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_flush import (MACRO_MODEL, FlushError, Netlist, cell_kind, cell_models, is_physical,  # noqa: E402
+from scan_flush import (FlushError, Netlist, cell_kind, cell_models, is_physical, macro_models,  # noqa: E402
                         model_outputs, verilate)
 
 # The statement of work limits standard-cell idle power to 15% of full load.
@@ -396,7 +396,7 @@ def main():
         saifs = {"workload": args.saif_load, "idle": args.saif_idle}
         windows = {}
         if not all(saifs.values()):
-            binary = verilate("power_trace", design.bench_files + [simulated, MACRO_MODEL] + models,
+            binary = verilate("power_trace", design.bench_files + [simulated] + macro_models() + models,
                               os.path.join(args.work, "sim"), trace=True)
             for name in RUNS:
                 if saifs[name]:

@@ -9,7 +9,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+foreach macro $::env(FLOW_MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
 foreach vt {RVT LVT SLVT} {
     read_liberty -corner typical $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
     read_liberty -corner typical $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
@@ -17,7 +19,9 @@ foreach vt {RVT LVT SLVT} {
     read_liberty -corner typical $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz
     read_liberty -corner typical $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz
 }
-read_liberty -corner typical $platform/lib/NLDM/fakeram_256x128.lib
+foreach macro $::env(FLOW_MACROS) {
+    read_liberty -corner typical $platform/lib/NLDM/$macro.lib
+}
 
 source [file dirname [info script]]/../flow/scan_controls.tcl
 

@@ -31,13 +31,15 @@ fi
 export design
 
 # SOURCES
-# The design file names the design's files, include folders, RTL defines and the bench; the
-# project's own runs add the models of the SRAM macro and the clock-gate cell. The defines go
-# into the file list as +define+ lines, which Verilator and the four-state simulator both read.
+# The design file names the design's files, include folders, RTL defines, SRAM macros and the
+# bench; the project's own runs add the models of the SRAM macros and the clock-gate cell. The
+# defines go into the file list as +define+ lines, which Verilator and the four-state simulator
+# both read.
 listing=$(python3 - <<'PY'
 import json, os
 design = json.load(open(os.environ["design"]))
-for path in design["files"] + ["tb/macro/fakeram_256x128.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv"] + design["bench"]["files"]:
+macros = [f"tb/macro/{name}.sv" for name in design["macros"]]
+for path in design["files"] + macros + ["tb/cells/ICGx1_ASAP7_75t_R.sv"] + design["bench"]["files"]:
     print(path)
 PY
 )

@@ -11,7 +11,6 @@ import time
 PLATFORM_DIR = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 CELL_LIBRARIES = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 FLAVOURS = ("R", "L", "SL")
-MACRO_MODEL = "tb/macro/fakeram_256x128.sv"
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 CHAINS = 8
 THREADS = 4
@@ -128,8 +127,23 @@ def model_outputs(paths):
             for declaration in re.finditer(r"^\s*output\s+(?:reg\s+)?([^;]+);", match.group(2), re.M):
                 names.update(name.strip() for name in declaration.group(1).split(","))
             outputs[match.group(1)] = names
-    outputs["fakeram_256x128"] = {"rd_out"}
+    # The kit's SRAMs drive rd_out alone.
+    for name in macro_names():
+        outputs[name] = {"rd_out"}
     return outputs
+
+
+def macro_names():
+    """The level's SRAM macros, which the Makefile takes from the level's design file."""
+    names = os.environ.get("FLOW_MACROS", "").split()
+    if not names:
+        raise FlushError("FLOW_MACROS names no SRAM macro; make sets it from the level's design file")
+    return names
+
+
+def macro_models():
+    """The benches' models of the level's SRAM macros."""
+    return [f"tb/macro/{name}.sv" for name in macro_names()]
 
 
 # SIMULATION BUILD
@@ -367,7 +381,7 @@ def flush(args):
               f"{'FAIL ' + problem if problem else 'PASS'}")
 
     # SHIFT
-    binary = verilate("scan_flush_tb", ["tb/scan_flush_tb.sv", simulated, MACRO_MODEL] + models,
+    binary = verilate("scan_flush_tb", ["tb/scan_flush_tb.sv", simulated] + macro_models() + models,
                       os.path.join(work, "sim"))
     plusargs = [f"+length{n}={chains[n]['count']}" for n in range(CHAINS)]
     plusargs += [f"+inverted{n}={inverted[n]}" for n in range(CHAINS)]

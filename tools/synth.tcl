@@ -7,19 +7,15 @@ set_thread_count 8
 
 # LIBRARIES
 # RVT comes first and is the only flavour allowed for registers and clock gates below.
-# The SRAM's view is read last, since the first file sets the units (ps, fF).
+# The SRAMs' views, named by the level's design file, are read last, since the first file sets
+# the units (ps, fF).
 foreach vt {RVT LVT SLVT} {
     foreach group {SEQ_${vt}_SS_nldm_220123.lib INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz
                    AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz} {
         read_liberty $lib_dir/asap7sc7p5t_[subst $group]
     }
 }
-# The design file's SRAM masters come in SYNTH_MACROS; the four-line block has fakeram_256x128.
-set macros fakeram_256x128
-if {[info exists ::env(SYNTH_MACROS)]} {
-    set macros $::env(SYNTH_MACROS)
-}
-foreach macro $macros {
+foreach macro $::env(FLOW_MACROS) {
     read_liberty $lib_dir/$macro.lib
 }
 read_lef -tech $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

@@ -26,17 +26,18 @@ LAYOUT_UNMATCHED := STA-0366|STA-0471
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
 
 # EQUIVALENCE
-# The reference is the RTL as word-level cells, with the kit's clock gate and the SRAM as cells and
-# the scan outputs taken off: they are tied low in the RTL and end the chains in the layout.
-SLOW_LIBS := $(foreach vt,RVT LVT SLVT,\
+# The reference is the RTL as word-level cells, with the kit's clock gate and the SRAMs as cells and
+# the scan outputs taken off: they are tied low in the RTL and end the chains in the layout. The
+# SRAMs are the level's (MACROS, from its design file).
+SLOW_LIBS = $(foreach vt,RVT LVT SLVT,\
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
-    $(LIB_DIR)/fakeram_256x128.lib
+    $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 REFERENCE_RUN = $(GATESYN) ref --top purslane_snr --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-    --lib $(LIB_DIR)/fakeram_256x128.lib --remove-port scan_out
+    $(foreach macro,$(MACROS),--lib $(LIB_DIR)/$(macro).lib) --remove-port scan_out
 # The job is written into the check's own folder, where the recipe runs it.
 EQUIV_RUN = printf '%s\n' "$$EQCHECK_JOB" > job.yaml && $(EQCHECK) --config job.yaml
 
