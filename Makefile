@@ -36,6 +36,9 @@ GRADES_purslane_snr_rev1 := rev1_1125 rev1_1250
 # Floorplan): release 1.1's core for the four-line block, the derivative's own.
 CORE_purslane_snr := 200.448 146.88
 CORE_purslane_snr_l2 := 150.336 112.32
+# The channel between facing macros in um, from the plan (Floorplan).
+CHANNEL_purslane_snr := 14.04
+CHANNEL_purslane_snr_l2 := 14.04
 # The floorplan check's lines (two macros each) and range of aspect, from the plan.
 FLOORPLAN_LEVEL_purslane_snr := --lines 4 --aspect 1.2 1.4
 FLOORPLAN_LEVEL_purslane_snr_l2 := --lines 2 --aspect 1.0 1.4
@@ -51,6 +54,7 @@ B := $(B_$(LEVEL))
 LAYOUT_SDC := $(LAYOUT_SDC_$(LEVEL))
 GRADES := $(GRADES_$(LEVEL))
 CORE := $(CORE_$(LEVEL))
+CHANNEL := $(CHANNEL_$(LEVEL))
 KEPT := $(KEPT_$(LEVEL))
 FLOORPLAN_LEVEL := $(FLOORPLAN_LEVEL_$(LEVEL))
 ifeq ($(DESIGN),)
@@ -106,7 +110,7 @@ floorplan: $(FLOORPLAN)
 
 $(FLOORPLAN): $(SYNTH) $(LAYOUT_SDC) flow/read.tcl flow/scan_controls.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 	mkdir -p $(B)/floorplan
-	FLOW_NETLIST=$(SYNTH) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=$(B)/floorplan FLOW_CORE="$(CORE)" \
+	FLOW_NETLIST=$(SYNTH) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=$(B)/floorplan FLOW_CORE="$(CORE)" FLOW_CHANNEL=$(CHANNEL) \
 	    $(LAYOUT_RUN) flow/floorplan.tcl > $(B)/floorplan/log.txt 2>&1 \
 	    || { tail -20 $(B)/floorplan/log.txt; rm -f $@; exit 1; }
 	! grep -E '$(LAYOUT_UNMATCHED)' $(B)/floorplan/log.txt || { rm -f $@; exit 1; }

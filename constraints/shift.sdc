@@ -17,12 +17,13 @@ set_timing_derate -cell_delay -late 1.05
 set_timing_derate -net_delay -early 0.95
 set_timing_derate -net_delay -late 1.05
 
-# The SRAM has a typical view only, so it takes 10% at every corner, its setup and hold
+# The SRAMs have a typical view only, so they take 10% at every corner, their setup and hold
 # checks growing both ways.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x128]
+set sram_cells [get_lib_cells -of_objects [get_cells -hierarchical -filter "is_memory == 1" *]]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+set_timing_derate -cell_check -early 1.10 $sram_cells
+set_timing_derate -cell_check -late 1.10 $sram_cells
 
 # TEST MODE
 # Shift: every scan flip-flop takes its scan input.

@@ -24,35 +24,44 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-# The macro band sets the least width: two macros a line, a channel for each bank controller,
-# a gap of twice the row keep-out between neighbouring pairs, where no row survives, and one
-# keep-out at each end.
+# The SRAMs are the design's instances of block masters, each two levels below its line's
+# controller (controller, wrapper, macro). West to east in line order, they face each other in
+# pairs across a channel: a line's two banks where each line has two, two lines' macros where
+# each has one. The macro band sets the least width: the pairs with their channels, a gap of
+# twice the row keep-out between neighbouring pairs, where no row survives, and one keep-out at
+# each end.
 set macros {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
-    if {![regexp {^(.*)u_bank_([ab])[./]} $name -> prefix bank]} {
-        error "macro $name is in no bank A or B"
+    if {![regexp {^(.*)[./][^./]+[./][^./]+$} $name -> controller]} {
+        error "macro $name stands below no controller"
     }
-    set line [lindex [regexp -all -inline {\d+} $prefix] end]
-    lappend macros [list $line $bank $inst]
+    set line [lindex [regexp -all -inline {\d+} $controller] end]
+    if {$line eq ""} { error "macro $name names no line" }
+    lappend macros [list $line $name $inst $controller]
 }
-set macros [lsort -index 1 [lsort -integer -index 0 $macros]]
-set lines [lsort -integer -unique [lmap entry $macros { lindex $entry 0 }]]
-if {[llength $macros] != 2 * [llength $lines] || [llength $lines] < 2} {
-    error "found [llength $macros] fakeram_256x128 macros on lines $lines, not two for each of two lines or more"
+set macros [lsort -integer -index 0 [lsort -index 1 $macros]]
+set pairs [expr {[llength $macros] / 2}]
+if {[llength $macros] % 2 || $pairs < 2} {
+    error "found [llength $macros] macros, not two facing pairs or more"
 }
 set macro_master [[lindex $macros 0 2] getMaster]
+foreach entry $macros {
+    if {[[lindex $entry 2] getMaster] ne $macro_master} { error "the macros are not all [$macro_master getName]" }
+}
 set macro_width [microns [$macro_master getWidth]]
 set macro_height [microns [$macro_master getHeight]]
 
+# The channel between facing macros is a figure of the level, FLOW_CHANNEL in um, derived in the
+# plan from the cells and the wires that it must hold.
 set halo_x 1.08
 set halo_y 2.16
-set channel 14.04
+set channel $::env(FLOW_CHANNEL)
 set pair_gap [expr {2 * $halo_x}]
-set a_to_b [snap_up [expr {$macro_width + $channel}] 0.432]
-set b_to_a [snap_up [expr {$macro_width + $pair_gap}] 0.432]
-set band_width [expr {[llength $lines] * $a_to_b + ([llength $lines] - 1) * $b_to_a + $macro_width}]
+set across [snap_up [expr {$macro_width + $channel}] 0.432]
+set back_to_back [snap_up [expr {$macro_width + $pair_gap}] 0.432]
+set band_width [expr {$pairs * $across + ($pairs - 1) * $back_to_back + $macro_width}]
 
 if {$core_width < $band_width + 2 * $halo_x} { error "the macro band needs [expr {$band_width + 2 * $halo_x}] um" }
 
@@ -67,24 +76,27 @@ source $platform/openRoad/make_tracks.tcl
 puts "core [format %.2f $core_width] x [format %.2f $core_height] um for [format %.0f $cell_area] um2 of cells and [format %.0f $macro_area] um2 of macros, [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
 
 # MACROS
-# A band along the north edge, lines in order from west to east. Bank A is mirrored so that its
-# pins face east, bank B stands as drawn with its pins facing west, and the two face each other
-# across the channel that holds the line's bank controller. Pairs stand back to back.
-# Macro corners sit on 2.16 um in y (rows and M4 tracks) and 0.432 um in x (sites and M5 tracks).
+# A band along the north edge, lines in order from west to east. The west macro of each pair is
+# mirrored so that its pins face east, the east one stands as drawn with its pins facing west,
+# and the two face each other across the channel that holds their controllers. Pairs stand back
+# to back. Macro corners sit on 2.16 um in y (rows and M4 tracks) and 0.432 um in x (sites and
+# M5 tracks).
 set core_top [expr {$margin + $core_height}]
 set macro_y [snap [expr {$core_top - $macro_height}] 2.16]
 set band_left [snap [expr {$margin + ($core_width - $band_width) / 2}] 0.432]
 set x $band_left
-foreach line $lines {
-    set bank_x(a,$line) $x
-    set bank_x(b,$line) [expr {$x + $a_to_b}]
-    set x [expr {$x + $a_to_b + $b_to_a}]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set west_x($pair) $x
+    set east_x($pair) [expr {$x + $across}]
+    set x [expr {$x + $across + $back_to_back}]
 }
-foreach entry $macros {
-    lassign $entry line bank inst
-    set orientation [expr {$bank eq "a" ? "MY" : "R0"}]
-    place_macro -macro_name [$inst getName] -location [list $bank_x($bank,$line) $macro_y] -orientation $orientation -exact
-    $inst setPlacementStatus FIRM
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    foreach side {west east} orientation {MY R0} entry [lrange $macros [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+        set inst [lindex $entry 2]
+        place_macro -macro_name [$inst getName] -location [list [set ${side}_x($pair)] $macro_y] \
+            -orientation $orientation -exact
+        $inst setPlacementStatus FIRM
+    }
 }
 set band_bottom $macro_y
 
@@ -93,27 +105,35 @@ set band_bottom $macro_y
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
-# BANK CONTROLLERS
-# Each line's bank controller stands in the channel between its two macros, next to their pins,
-# so that its address, data and read-capture flops reach the SRAM pins over a few microns.
+# CONTROLLERS IN THE CHANNELS
+# The controllers of each pair's macros stand in the channel between them, next to the pins.
+# Their flip-flops leave the group when the scan swap below makes them anew, so the placer puts
+# those by timing, mostly under the channel.
 set band_top [expr {$macro_y + $macro_height}]
-foreach line $lines {
-    set region [odb::dbRegion_create $block "channel_$line"]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set region [odb::dbRegion_create $block "channel_$pair"]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region \
-        [expr {round(($bank_x(a,$line) + $macro_width + $halo_x) * $dbu)}] [expr {round($macro_y * $dbu)}] \
-        [expr {round(($bank_x(b,$line) - $halo_x) * $dbu)}] [expr {round($band_top * $dbu)}]
-    set group [odb::dbGroup_create $region "bank_controller_$line"]
+        [expr {round(($west_x($pair) + $macro_width + $halo_x) * $dbu)}] [expr {round($macro_y * $dbu)}] \
+        [expr {round(($east_x($pair) - $halo_x) * $dbu)}] [expr {round($band_top * $dbu)}]
+    set group [odb::dbGroup_create $region "bank_controller_$pair"]
+    set controllers [lsort -unique [lmap entry [lrange $macros [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+        lindex $entry 3
+    }]]
     set count 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-        if {[regexp {^(.*)u_bank_pair[./]} [$inst getName] -> prefix]
-                && [lindex [regexp -all -inline {\d+} $prefix] end] == $line} {
-            $group addInst $inst
-            incr count
+        set name [$inst getName]
+        foreach controller $controllers {
+            set length [string length $controller]
+            if {[string range $name 0 $length-1] eq $controller && [string index $name $length] in {. /}} {
+                $group addInst $inst
+                incr count
+                break
+            }
         }
     }
-    puts "bank controller $line: $count cells in the channel"
+    puts "channel $pair: $count cells of [join $controllers {, }]"
 }
 
 # PINS

@@ -70,7 +70,7 @@ proc write_path_report {file_name} {
         }
     }
 
-    set macros [get_cells -filter "ref_name == fakeram_256x128" *]
+    set macros [get_cells -filter "is_memory == 1" *]
     set macro_inputs [lmap pin [get_pins -of_objects $macros -filter "direction == input"] {
         expr {[get_property $pin name] eq "clk" ? [continue] : $pin}
     }]

@@ -26,8 +26,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-# The core's M5 straps cross each SRAM and drop onto its M4 rails.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1.08 2.16 1.08 2.16}
+# The core's M5 straps cross each SRAM and drop onto its M4 rails. The SRAMs are the design's
+# instances of block masters.
+set sram_masters [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
+}]]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {1.08 2.16 1.08 2.16}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
