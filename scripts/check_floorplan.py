@@ -10,6 +10,7 @@ import layout
 
 ASPECT = (1.2, 1.4)
 LINES = 4
+MACROS_PER_LINE = 2
 CHANNEL = (12.0, 16.0)
 PAIR_GAP = 5.0
 KEEP_OUT = (1.0, 2.0)
@@ -106,49 +107,85 @@ def check_outline(design, masters, failures):
 
 
 def macro_entries(design, masters, failures):
+    """The macros west to east in line order, each with its line, taken from the controller's
+    name: a macro stands two levels below its line's controller (controller, wrapper, macro)."""
     entries = []
     for component in design.components.values():
         if not masters[component.master].block:
             continue
-        match = re.match(r"(.*)u_bank_([ab])\.", component.name)
+        match = re.match(r"(.*)[./][^./]+[./][^./]+$", component.name)
         numbers = re.findall(r"\d+", match.group(1)) if match else []
         if not numbers:
-            failures.append(f"macros: {component.name} names no line and bank")
+            failures.append(f"macros: {component.name} names no line")
             continue
-        entries.append((int(numbers[-1]), match.group(2), component))
+        entries.append((int(numbers[-1]), component.name, component))
     return sorted(entries, key=lambda entry: (entry[0], entry[1]))
 
 
+def channel_density(design, masters, west, east):
+    """Placed cell area over the rows of the channel between two facing macros."""
+    x0, x1 = west[2] + KEEP_OUT[0], east[0] - KEEP_OUT[0]
+    y0, y1 = west[1], west[3]
+    area = 0.0
+    for component in design.components.values():
+        master = masters[component.master]
+        if master.block or component.status == "UNPLACED" or layout.is_physical(component.master):
+            continue
+        cx0, cy0, cx1, cy1 = layout.box_of(component, master)
+        if x0 <= cx0 and cx1 <= x1 and y0 <= cy0 and cy1 <= y1:
+            area += master.area
+    return area / ((x1 - x0) * (y1 - y0))
+
+
 def check_macros(design, masters, failures):
+    """The macros stand in facing pairs in the north band, west to east in line order: the west
+    macro of a pair mirrored with its pins to the east, the east one as drawn, and pairs back to
+    back."""
     x0, y0, x1, y1 = layout.core_box(design, masters)
     entries = macro_entries(design, masters, failures)
-    if len(entries) != 2 * LINES or any(masters[entry[2].master].name != "fakeram_256x128" for entry in entries):
-        failures.append(f"macros: {len(entries)} macros found, not {2 * LINES} fakeram_256x128")
+    wanted_masters = layout.macro_names()
+    count = LINES * MACROS_PER_LINE
+    if len(entries) != count or any(entry[2].master not in wanted_masters for entry in entries):
+        failures.append(f"macros: {len(entries)} macros found, not {count} {' or '.join(wanted_masters)}")
         return entries
-    boxes = {}
-    for line, bank, component in entries:
+    per_line = {}
+    for line, _, _ in entries:
+        per_line[line] = per_line.get(line, 0) + 1
+    if sorted(per_line) != list(range(LINES)) or set(per_line.values()) != {MACROS_PER_LINE}:
+        failures.append(f"macros: lines hold {per_line} macros, not {MACROS_PER_LINE} each on lines 0 to {LINES - 1}")
+        return entries
+    if count % 2:
+        failures.append(f"macros: {count} macros cannot stand in facing pairs")
+        return entries
+    boxes = []
+    for index, (line, _, component) in enumerate(entries):
         box = layout.box_of(component, masters[component.master])
-        boxes[(line, bank)] = box
-        wanted = "FN" if bank == "a" else "N"
+        boxes.append(box)
+        wanted = "FN" if index % 2 == 0 else "N"
         if component.orient != wanted:
             failures.append(f"macros: {component.name} stands {component.orient}, not {wanted} (pins toward the channel)")
         if y1 - box[3] > 1.0:
             failures.append(f"macros: {component.name} is {y1 - box[3]:.2f} um below the north edge of the core")
         if box[3] - box[1] < box[2] - box[0]:
             failures.append(f"macros: {component.name} is turned on its side")
-    for line in range(LINES):
-        if (line, "a") not in boxes or (line, "b") not in boxes:
-            failures.append(f"macros: line {line} lacks a bank")
-            continue
-        channel = boxes[(line, "b")][0] - boxes[(line, "a")][2]
+    channels = []
+    densities = []
+    for pair in range(count // 2):
+        west, east = boxes[2 * pair], boxes[2 * pair + 1]
+        channel = east[0] - west[2]
+        channels.append(channel)
         if not CHANNEL[0] <= channel <= CHANNEL[1]:
-            failures.append(f"macros: line {line} has a channel of {channel:.2f} um")
-        if line < LINES - 1 and (line + 1, "a") in boxes:
-            gap = boxes[(line + 1, "a")][0] - boxes[(line, "b")][2]
+            failures.append(f"macros: pair {pair} ({entries[2 * pair][1]}, {entries[2 * pair + 1][1]}) has a channel "
+                            f"of {channel:.2f} um, not {CHANNEL[0]} to {CHANNEL[1]}")
+            continue
+        densities.append(channel_density(design, masters, west, east))
+        if pair < count // 2 - 1:
+            gap = boxes[2 * pair + 2][0] - east[2]
             if not 0 <= gap <= PAIR_GAP:
-                failures.append(f"macros: lines {line} and {line + 1} stand {gap:.2f} um apart, not back to back")
-    print(f"macros: {len(entries)} in the north band, channels "
-          + ", ".join(f"{boxes[(line, 'b')][0] - boxes[(line, 'a')][2]:.2f}" for line in range(LINES)) + " um")
+                failures.append(f"macros: pairs {pair} and {pair + 1} stand {gap:.2f} um apart, not back to back")
+    print(f"macros: {len(entries)} in the north band, {MACROS_PER_LINE} a line, channels "
+          + ", ".join(f"{channel:.2f}" for channel in channels) + " um, placed density "
+          + ", ".join(f"{density:.2f}" for density in densities))
     return entries
 
 
@@ -298,18 +335,24 @@ def check_layers(design, flow_dir, failures):
 
 
 def main():
-    global LINES, ASPECT
+    global LINES, MACROS_PER_LINE, ASPECT, CHANNEL
     parser = argparse.ArgumentParser(
         description="Hold a placed layout and the flow's settings to the floorplan and scan targets of the plan.")
     parser.add_argument("def_file", help="the placed layout")
     parser.add_argument("--synth", required=True, help="the synthesised netlist, for the starting utilisation")
     parser.add_argument("--flow", default="flow", help="the folder of the flow's Tcl stages")
-    parser.add_argument("--lines", type=int, default=LINES, help="the level's lines, two macros each")
+    parser.add_argument("--lines", type=int, default=LINES, help="the level's lines")
+    parser.add_argument("--macros-per-line", type=int, default=MACROS_PER_LINE, choices=(1, 2),
+                        help="SRAM macros a line: two banks that face each other, or one that faces the next line's")
     parser.add_argument("--aspect", type=float, nargs=2, default=ASPECT, metavar=("LOW", "HIGH"),
                         help="the range of the core's width over its height")
+    parser.add_argument("--channel", type=float, nargs=2, default=CHANNEL, metavar=("LOW", "HIGH"),
+                        help="the range of the channel between facing macros, in um")
     args = parser.parse_args()
     LINES = args.lines
+    MACROS_PER_LINE = args.macros_per_line
     ASPECT = tuple(args.aspect)
+    CHANNEL = tuple(args.channel)
     failures = []
     try:
         masters = layout.read_masters()

@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+import layout
+
 
 def crowd(text):
     """Drop the southern half of the rows, so that the core shrinks under the cells."""
@@ -23,9 +25,19 @@ def slvt(text):
     return re.sub(r"(\s(?!TAPCELL)[A-Za-z0-9]+)_ASAP7_75t_R ", swap, text)
 
 
+def first_macro(text, orient):
+    """The first macro of the level's masters that stands in the given orientation."""
+    masters = "|".join(re.escape(name) for name in layout.macro_names())
+    for match in re.finditer(rf"- \S+ (?:{masters}) \+ FIXED \( (-?\d+) (-?\d+) \) (\S+)", text):
+        if match.group(3) == orient:
+            return match
+    sys.exit(f"doctor: no macro of {', '.join(layout.macro_names())} stands {orient}")
+
+
 def orientation(text):
-    """Stand the first bank A macro as drawn, with its pins away from its channel."""
-    return re.sub(r"(u_bank_a\.u_macro fakeram_256x128 \+ FIXED \( -?\d+ -?\d+ \)) FN", r"\1 N", text, count=1)
+    """Stand the first mirrored macro as drawn, with its pins away from its channel."""
+    macro = first_macro(text, "FN")
+    return text[:macro.start(3)] + "N" + text[macro.end(3):]
 
 
 def pin(text):
@@ -43,8 +55,8 @@ def axil_clk(text):
 
 
 def keep_out(text):
-    """Put one flip-flop right under a macro's edge."""
-    macro = re.search(r"u_bank_b\.u_macro fakeram_256x128 \+ FIXED \( (-?\d+) (-?\d+) \)", text)
+    """Put one flip-flop right under the pin edge of a macro that stands as drawn."""
+    macro = first_macro(text, "N")
     x, y = int(macro.group(1)) - 500, int(macro.group(2)) + 2700
     return re.sub(r"(SDFHx1_ASAP7_75t_R \+ PLACED \( )-?\d+ -?\d+", rf"\g<1>{x} {y}", text, count=1)
 
