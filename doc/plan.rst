@@ -204,6 +204,81 @@ before its first placement from its trial synthesis (run l2-synth-1: 3,331 um2 o
 - Spare cells: the same groups on a grid that the flow derives from the core, about 2% of the
   cell area, a group within about 20 um of every logic cell.
 
+Derivative with wide SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``purslane_snr_w256`` keeps the four-line block's die, core (200.448 x
+146.88 um) and pins, so that its abstract drops in for the four-line block's; the floorplan
+check compares its outline and pins with the four-line block's kept abstract. Its four
+``fakeram7_256x256`` macros (33.25 x 84 um) have their 523 signal pins on M4 at 0.144 um pitch
+along the edge at x = 0 of the kit's abstract, which is the west edge as drawn, and block M1 to
+M4 over the whole macro.
+
+- Band: the macros stand along the north edge, unrotated. Line 0's is mirrored so that its pins
+  face east, line 1's stands as drawn with its pins facing west, and the two face each other
+  across a channel that holds both lines' controllers; lines 2 and 3 stand the same way across
+  the second channel, and the two pairs stand back to back, lines 0 to 3 from west to east.
+- Channel width w: the band must fit the core, 4 x 33.25 + 2w + 2.16 between the pairs +
+  1.08 at each end <= 200.448 um, so w <= 31.56 um. The cells and the vertical tracks set the
+  least width, as derived below, and we take w = 30.24 um (``CHANNEL_purslane_snr_w256``).
+  With macro corners on the 0.432 um grid the channel is 30.25 um (63.50 um from corner to
+  corner), the band 195.68 um, and 2.16 um of core stays west of the band and 2.61 um east
+  of it (0.86 um in the four-line block).
+- Everything else comes from the four-line block's scripts, which find the macros by query (the
+  instances of block masters) and read their views by the names in the design file's list of
+  macros: the power grid with the M5 straps reaching the macros' M4 rails, the clock gates by
+  their pins with the tone gate by ``tone_valid``, the SRAM clock lead set at FF, the scan
+  chains, spare cells at about 2% and hold repair by class.
+
+Cells. Each line's controller holds about 550 flip-flops (256 write-data pins, 256 read
+captures, the address, enables and the in-flight write's address), so a channel serves about
+1,100, which are 401 um2 as SDFHx1. The half-select and write multiplexers and the enables
+double the four-line block's controller logic, which is 97 to 105 um2 a channel in release
+1.2's placement, to about 200 um2 a line, 400 um2 a channel. All of it at the placement
+density of 0.65 needs 1,232 um2 of rows, 14.7 um across the 84 um of the band, so w >= 16.9 um
+with the keep-outs: the cells do not set the width. In the four-line block the controllers'
+flip-flops do not stay in the channel group, because the scan swap makes them anew after the
+group is formed; placement puts them by timing, and in release 1.2 1,641 of the 1,668 bank
+flip-flops stand below the band under their channels. The derivative runs the same scripts,
+so its channels hold the controllers' logic, and the macro pins' nets run down the channel to
+the flip-flops below it.
+
+Tracks. The 2 x 523 pin nets of a channel (two lines' 512 read and write data bits with their
+address and enables) leave it southward on the vertical layers. The horizontal layers do not
+limit them (design review, DR-28).
+
+.. list-table:: Vertical tracks a um in a channel
+   :header-rows: 1
+
+   * - Layer
+     - Pitch um
+     - Tracks a um
+     - After the straps
+   * - M3
+     - 0.036
+     - 27.8
+     - 25.8 (via stacks under the M5 straps, about 7%)
+   * - M5
+     - 0.048
+     - 20.8
+     - 19.3 (0.12 um strap pairs at 5.4 um, about 7%)
+   * - M7
+     - 0.064
+     - 15.6
+     - 13.3 (0.544 um strap pairs at 10.8 um, about 15%)
+   * - Total
+     -
+     - 64.2
+     - 58.4
+
+The four-line block's 14.38 um channel has 840 such tracks for one line's 534 pin nets, a
+share of 64%, and routes without violations (release 1.2). The same share for 1,046 nets
+needs w >= 14.38 x 1,046 / 534 = 28.2 um. At 30.25 um the channel has 1,767 tracks, 59% of
+them for the pin nets. M5 and M7 over the macros add about 1,080 vertical tracks each, which
+this count leaves out. The floorplan check holds the channels to 28 to 32 um and prints each
+channel's placed density; the first placement reports the congestion map and global-route
+overflow over the channels.
+
 Clock structure
 ~~~~~~~~~~~~~~~
 
