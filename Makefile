@@ -13,41 +13,54 @@ PYTHON := python3
 # target builds or checks; the four-line block is the default, and its products keep the paths
 # of its releases. A third level, purslane_snr_rev1, is revision 1 of the four-line block: the
 # patched copy's synthesis and the release layout changed in metal only (mk/rev1.mk). It has no
-# layout flow of its own, so CI's flow runs cover the first two, and the sign-off all three.
+# layout flow of its own. The fourth, purslane_snr_w256, is the derivative with one 256 x 256
+# SRAM a line, built from revision 1's patched copy with the define PURSLANE_SNR_W256 in its
+# design file, in the four-line block's die. CI's flow runs cover every level but revision 1,
+# and the sign-off all four.
 LEVEL ?= purslane_snr
-LEVELS := purslane_snr purslane_snr_l2
+LEVELS := purslane_snr purslane_snr_l2 purslane_snr_w256
 SIGNOFF_LEVELS := $(LEVELS) purslane_snr_rev1
 
 DESIGN_purslane_snr := design.json
 DESIGN_purslane_snr_l2 := design_l2.json
 DESIGN_purslane_snr_rev1 := design_rev1.json
+DESIGN_purslane_snr_w256 := design_w256.json
 B_purslane_snr := build
 B_purslane_snr_l2 := build/l2
 B_purslane_snr_rev1 := build/rev1
+B_purslane_snr_w256 := build/w256
 # The four-line layout is closed at the faster grade's period and signed off at both grades; the
-# derivative is closed and signed off at 1.125 GHz.
+# derivatives are closed and signed off at 1.125 GHz.
 LAYOUT_SDC_purslane_snr := constraints/func_1250.sdc
 LAYOUT_SDC_purslane_snr_l2 := constraints/func.sdc
 LAYOUT_SDC_purslane_snr_rev1 := constraints/func_1250.sdc
+LAYOUT_SDC_purslane_snr_w256 := constraints/func.sdc
 GRADES_purslane_snr := 1125 1250
 GRADES_purslane_snr_l2 := l2
 GRADES_purslane_snr_rev1 := rev1_1125 rev1_1250
+GRADES_purslane_snr_w256 := w256
 # Core width and height in um, fixed figures chosen for 53% starting utilisation (doc/plan.rst,
-# Floorplan): release 1.1's core for the four-line block, the derivative's own.
+# Floorplan): release 1.1's core for the four-line block, the two-line derivative's own, and
+# the four-line block's for the derivative with wide SRAMs, which drops in for it.
 CORE_purslane_snr := 200.448 146.88
 CORE_purslane_snr_l2 := 150.336 112.32
+CORE_purslane_snr_w256 := $(CORE_purslane_snr)
 # The channel between facing macros in um, from the plan (Floorplan).
 CHANNEL_purslane_snr := 14.04
 CHANNEL_purslane_snr_l2 := 14.04
-# The floorplan check's lines (two macros each) and range of aspect, from the plan.
+CHANNEL_purslane_snr_w256 := 30.24
+# The floorplan check's lines, macros a line, range of aspect and channel, from the plan.
 FLOORPLAN_LEVEL_purslane_snr := --lines 4 --aspect 1.2 1.4
 FLOORPLAN_LEVEL_purslane_snr_l2 := --lines 2 --aspect 1.0 1.4
+FLOORPLAN_LEVEL_purslane_snr_w256 := --lines 4 --macros-per-line 1 --aspect 1.2 1.4 --channel 28 32
 LAYOUT_PICTURE_purslane_snr := doc/layout.png
 LAYOUT_PICTURE_purslane_snr_l2 := doc/layout_l2.png
+LAYOUT_PICTURE_purslane_snr_w256 := doc/layout_w256.png
 # The layout that views/ keeps the abstract, timing models and constraints of.
 KEPT_purslane_snr := views
 KEPT_purslane_snr_l2 := views/l2
 KEPT_purslane_snr_rev1 := views/rev1
+KEPT_purslane_snr_w256 := views/w256
 
 DESIGN := $(DESIGN_$(LEVEL))
 B := $(B_$(LEVEL))
@@ -245,7 +258,7 @@ $(EQ)/report.json: $(PLACED) $(SYNTH) scripts/drop_ports.py tools/tools.mk $(RTL
 	tail -n 1 $(EQ)/run.log
 
 # SIGN-OFF
-# The four-line layout is signed off at both speed grades and the derivative at 1.125 GHz, each
+# The four-line layout is signed off at both speed grades and the derivatives at 1.125 GHz, each
 # grade with its configuration, its functional constraints and the period at which the bench
 # gives the power runs their activity.
 GRADE ?= $(lastword $(GRADES))
@@ -254,35 +267,43 @@ CONFIG_1250 := signoff/purslane_snr_1250.toml
 CONFIG_l2 := signoff/purslane_snr_l2.toml
 CONFIG_rev1_1125 := signoff/purslane_snr_rev1.toml
 CONFIG_rev1_1250 := signoff/purslane_snr_rev1_1250.toml
+CONFIG_w256 := signoff/purslane_snr_w256.toml
 SDC_1125 := constraints/func.sdc
 SDC_1250 := constraints/func_1250.sdc
 SDC_l2 := constraints/func.sdc
 SDC_rev1_1125 := constraints/func.sdc
 SDC_rev1_1250 := constraints/func_1250.sdc
+SDC_w256 := constraints/func.sdc
 PERIOD_1125 := 0.889
 PERIOD_1250 := 0.8
 PERIOD_l2 := 0.889
 PERIOD_rev1_1125 := 0.889
 PERIOD_rev1_1250 := 0.8
+PERIOD_w256 := 0.889
 SIGNOFF_OUT_1125 := build/signoff_full
 SIGNOFF_OUT_1250 := build/signoff_full_1250
 SIGNOFF_OUT_l2 := build/l2/signoff_full
 SIGNOFF_OUT_rev1_1125 := build/rev1/signoff_full
 SIGNOFF_OUT_rev1_1250 := build/rev1/signoff_full_1250
+SIGNOFF_OUT_w256 := build/w256/signoff_full
 GRADE_OUT := $(B)/final/grade_$(GRADE)
 CONFIG := $(CONFIG_$(firstword $(GRADES)))
 # The run_bench.sh and power_compare.py option that names a design file other than design.json.
 DESIGN_OPTION := $(if $(filter-out design.json,$(DESIGN)),--design $(DESIGN))
-# The abstract of the release that the four-line block must drop in for; the derivative has none.
-# Revision 1's must equal revision 0's byte for byte, as kept in views/.
+# The abstract of the release that the four-line block must drop in for; the two-line derivative
+# has none. Revision 1's must equal revision 0's byte for byte, as kept in views/. The derivative
+# with wide SRAMs drops in for the four-line block, so its outline and pins must equal those of
+# the four-line block's kept abstract.
 DROPIN_purslane_snr := views/release-1.1/purslane_snr.lef
 DROPIN_purslane_snr_rev1 := views/release-1.1/purslane_snr.lef
+DROPIN_purslane_snr_w256 := views/purslane_snr.lef
 DROPIN := $(DROPIN_$(LEVEL))
 EQUAL_ABSTRACT_purslane_snr_rev1 := views/purslane_snr.lef
 EQUAL_ABSTRACT := $(EQUAL_ABSTRACT_$(LEVEL))
 # Revision 1 has revision 0's cells, places and scan chains.
 UTILISATION_DEF_purslane_snr := build/eco/eco.def
 UTILISATION_DEF_purslane_snr_l2 := build/l2/eco/eco.def
+UTILISATION_DEF_purslane_snr_w256 := build/w256/eco/eco.def
 UTILISATION_DEF := $(UTILISATION_DEF_$(LEVEL))
 SCAN_CHAIN_LIST := $(if $(filter purslane_snr_rev1,$(LEVEL)),build/place/scan_chains.txt,$(B)/place/scan_chains.txt)
 # SHA-256 sums of the released products: the four-line block's as released in 1.2 (run
@@ -426,10 +447,10 @@ signoff-record-level: $(GDS) $(LAYOUT_PICTURE) views
 # The project's own checks of the final layout: first those that no grade changes, then those of
 # each grade. The utilisation is read before the fillers, which it would count as cells. The
 # four-line block's abstract must drop in for release 1.1's, and its products must equal release
-# 1.2's. The scan flush shifts through every
-# chain of the routed netlist, and the four-state runs of the bench on the level's own cases show
-# that no control output is unknown after reset. The sign-off schedule runs each grade's checks
-# as a job of its own, with OWN_CHECK_GRADES empty.
+# 1.2's; the derivative with wide SRAMs must drop in for the four-line block. The scan flush
+# shifts through every chain of the routed netlist, and the four-state runs of the bench on the
+# level's own cases show that no control output is unknown after reset. The sign-off schedule
+# runs each grade's checks as a job of its own, with OWN_CHECK_GRADES empty.
 OWN_CHECK_GRADES ?= $(GRADES)
 
 own-checks:
@@ -539,6 +560,6 @@ clean:
 	rm -rf build/synth build/floorplan build/place build/equivalence build/flow \
 	    build/cts build/route build/eco build/final build/signoff_full build/signoff_timing \
 	    build/signoff_ci build/views build/power build/scan build/eco_drill build/signoff_eco_drill \
-	    build/signoff_full_1250 build/signoff_early_* build/signoff_timing_* build/l2 build/rev1
+	    build/signoff_full_1250 build/signoff_early_* build/signoff_timing_* build/l2 build/rev1 build/w256
 
 include mk/scan.mk mk/power.mk mk/views.mk mk/eco_drill.mk mk/rev1.mk mk/rev1_bench.mk mk/cases.mk

@@ -10,7 +10,7 @@ VIEWS_LAYOUT := $(B)/final/purslane_snr
 VIEW_CORNERS := SS FF TT
 # The constraints written with the layout's own: the 1.25 GHz grade's for the four-line block
 # and its revision 1, which get the 1.125 GHz grade's in a session of their own, and the
-# 1.125 GHz ones for the derivative.
+# 1.125 GHz ones for the derivatives.
 BOTH_GRADES := purslane_snr purslane_snr_rev1
 VIEW_LAYOUT_SDC := $(if $(filter $(BOTH_GRADES),$(LEVEL)),purslane_snr_1250.sdc,purslane_snr.sdc)
 VIEW_SDCS := $(sort $(VIEWS)/purslane_snr.sdc $(VIEWS)/$(VIEW_LAYOUT_SDC))
@@ -89,9 +89,10 @@ $(VIEWS)/check.txt: $(VIEW_FILES) $(VIEWS_LAYOUT).def scripts/check_views.py scr
 
 # Each fault is planted in a copy of one view, and the read-back must fail on it: a supply pin
 # off M9, a signal pin on another layer, a clock pin not marked as a clock, an input turned
-# into an output, and the slow and fast models exchanged. The drop-in check must fail on an
-# abstract with one pin moved and on one a row taller than release 1.1's, and the comparison with
-# release 1.2's products on a sum changed in one place.
+# into an output, and the slow and fast models exchanged. At a level that must drop in for
+# another, the drop-in check must fail on an abstract with one pin moved and on one a row taller
+# than that one's; at the four-line block, the comparison with release 1.2's products must fail
+# on a sum changed in one place.
 VIEW_FAULTS := $(VIEWS)/faults
 check-views-faults: $(VIEWS)/check.txt
 	rm -rf $(VIEW_FAULTS)
@@ -114,15 +115,17 @@ check-views-faults: $(VIEWS)/check.txt
 	! $(VIEW_CHECK) --lef $(VIEWS)/purslane_snr.lef --lib SS=$(VIEWS)/purslane_snr_FF.lib \
 	    --lib FF=$(VIEWS)/purslane_snr_SS.lib --work $(VIEW_FAULTS)/work > $(VIEW_FAULTS)/corners.txt 2>&1
 	grep 'late clock-to-output of rpt_tdata' $(VIEW_FAULTS)/corners.txt
-ifeq ($(LEVEL),purslane_snr)
+ifneq ($(DROPIN),)
 	sed '/^  PIN tone_valid$$/,/^  END tone_valid/s/RECT  0 /RECT  0.5 /' $(VIEWS)/purslane_snr.lef > $(VIEW_FAULTS)/moved_pin.lef
-	! $(PYTHON) scripts/check_dropin.py $(VIEW_FAULTS)/moved_pin.lef --release views/release-1.1/purslane_snr.lef \
+	! $(PYTHON) scripts/check_dropin.py $(VIEW_FAULTS)/moved_pin.lef --release $(DROPIN) \
 	    > $(VIEW_FAULTS)/moved_pin.txt 2>&1
 	grep 'pin tone_valid differs' $(VIEW_FAULTS)/moved_pin.txt
 	sed 's/^  SIZE 204.768 BY 151.2 ;/  SIZE 204.768 BY 153.36 ;/' $(VIEWS)/purslane_snr.lef > $(VIEW_FAULTS)/taller.lef
-	! $(PYTHON) scripts/check_dropin.py $(VIEW_FAULTS)/taller.lef --release views/release-1.1/purslane_snr.lef \
+	! $(PYTHON) scripts/check_dropin.py $(VIEW_FAULTS)/taller.lef --release $(DROPIN) \
 	    > $(VIEW_FAULTS)/taller.txt 2>&1
 	grep 'outline 204.768 x 153.36 um, not' $(VIEW_FAULTS)/taller.txt
+endif
+ifeq ($(LEVEL),purslane_snr)
 	sed '/purslane_snr_FF.lib$$/{s/^0/1/;t;s/^./0/}' $(RELEASED) > $(VIEW_FAULTS)/released.sha256
 	! sha256sum --check $(VIEW_FAULTS)/released.sha256 > $(VIEW_FAULTS)/released.txt 2>&1
 	grep 'purslane_snr_FF.lib: FAILED' $(VIEW_FAULTS)/released.txt
@@ -131,9 +134,9 @@ endif
 
 # KEPT VIEWS
 # The abstract, the timing models and the constraints of the release layout are kept in views/
-# (the derivative's in views/l2/, revision 1's in views/rev1/), and every whole sign-off holds
-# them equal to the ones just built. This copies the built ones there after a change of the
-# layout.
+# (the two-line derivative's in views/l2/, revision 1's in views/rev1/, the derivative with wide
+# SRAMs' in views/w256/), and every whole sign-off holds them equal to the ones just built. This
+# copies the built ones there after a change of the layout.
 KEPT_VIEWS := purslane_snr.lef $(notdir $(VIEW_SDCS)) $(foreach corner,$(VIEW_CORNERS),purslane_snr_$(corner).lib)
 
 release-views: $(VIEWS)/check.txt
