@@ -48,7 +48,7 @@ CORE_purslane_snr_w256 := $(CORE_purslane_snr)
 # The channel between facing macros in um, from the plan (Floorplan).
 CHANNEL_purslane_snr := 14.04
 CHANNEL_purslane_snr_l2 := 14.04
-CHANNEL_purslane_snr_w256 := 30.24
+CHANNEL_purslane_snr_w256 := 31.5
 # The floorplan check's lines, macros a line, range of aspect and channel, from the plan.
 FLOORPLAN_LEVEL_purslane_snr := --lines 4 --aspect 1.2 1.4
 FLOORPLAN_LEVEL_purslane_snr_l2 := --lines 2 --aspect 1.0 1.4

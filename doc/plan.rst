@@ -220,10 +220,12 @@ M4 over the whole macro.
   the second channel, and the two pairs stand back to back, lines 0 to 3 from west to east.
 - Channel width w: the band must fit the core, 4 x 33.25 + 2w + 2.16 between the pairs +
   1.08 at each end <= 200.448 um, so w <= 31.56 um. The cells and the vertical tracks set the
-  least width, as derived below, and we take w = 30.24 um (``CHANNEL_purslane_snr_w256``).
-  With macro corners on the 0.432 um grid the channel is 30.25 um (63.50 um from corner to
-  corner), the band 195.68 um, and 2.16 um of core stays west of the band and 2.61 um east
-  of it (0.86 um in the four-line block).
+  least width, 28.2 um as derived below, and we take the widest channel that fits, w = 31.5 um
+  (``CHANNEL_purslane_snr_w256``). With macro corners on the 0.432 um grid the channel is
+  31.55 um (64.80 um from corner to corner) and the band 198.27 um, which leaves 0.86 um of
+  core west of it and 1.31 um east, where no row survives the keep-out, as in the four-line
+  block. The first choice, 30.25 um, left strips of rows 1.08 and 1.51 um wide along the
+  band's ends, where the spare-cell step found no room for a group (run w256-place-1).
 - Everything else comes from the four-line block's scripts, which find the macros by query (the
   instances of block masters) and read their views by the names in the design file's list of
   macros: the power grid with the M5 straps reaching the macros' M4 rails, the clock gates by
@@ -273,7 +275,7 @@ limit them (design review, DR-28).
 
 The four-line block's 14.38 um channel has 840 such tracks for one line's 534 pin nets, a
 share of 64%, and routes without violations (release 1.2). The same share for 1,046 nets
-needs w >= 14.38 x 1,046 / 534 = 28.2 um. At 30.25 um the channel has 1,767 tracks, 59% of
+needs w >= 14.38 x 1,046 / 534 = 28.2 um. At 31.55 um the channel has 1,842 tracks, 57% of
 them for the pin nets. M5 and M7 over the macros add about 1,080 vertical tracks each, which
 this count leaves out. The floorplan check holds the channels to 28 to 32 um and prints each
 channel's placed density; the first placement reports the congestion map and global-route
