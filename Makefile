@@ -49,6 +49,9 @@ CORE_purslane_snr_w256 := $(CORE_purslane_snr)
 CHANNEL_purslane_snr := 14.04
 CHANNEL_purslane_snr_l2 := 14.04
 CHANNEL_purslane_snr_w256 := 31.5
+# The derivative with wide SRAMs keeps its controllers' flip-flops in their channels through the
+# scan swap; the released levels were placed with them free.
+CHANNEL_FLOPS_purslane_snr_w256 := 1
 # The floorplan check's lines, macros a line, range of aspect and channel, from the plan.
 FLOORPLAN_LEVEL_purslane_snr := --lines 4 --aspect 1.2 1.4
 FLOORPLAN_LEVEL_purslane_snr_l2 := --lines 2 --aspect 1.0 1.4
@@ -68,6 +71,7 @@ LAYOUT_SDC := $(LAYOUT_SDC_$(LEVEL))
 GRADES := $(GRADES_$(LEVEL))
 CORE := $(CORE_$(LEVEL))
 CHANNEL := $(CHANNEL_$(LEVEL))
+CHANNEL_FLOPS := $(or $(CHANNEL_FLOPS_$(LEVEL)),0)
 KEPT := $(KEPT_$(LEVEL))
 FLOORPLAN_LEVEL := $(FLOORPLAN_LEVEL_$(LEVEL))
 ifeq ($(DESIGN),)
@@ -124,6 +128,7 @@ floorplan: $(FLOORPLAN)
 $(FLOORPLAN): $(SYNTH) $(LAYOUT_SDC) flow/read.tcl flow/scan_controls.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 	mkdir -p $(B)/floorplan
 	FLOW_NETLIST=$(SYNTH) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=$(B)/floorplan FLOW_CORE="$(CORE)" FLOW_CHANNEL=$(CHANNEL) \
+	    FLOW_CHANNEL_FLOPS=$(CHANNEL_FLOPS) \
 	    $(LAYOUT_RUN) flow/floorplan.tcl > $(B)/floorplan/log.txt 2>&1 \
 	    || { tail -20 $(B)/floorplan/log.txt; rm -f $@; exit 1; }
 	! grep -E '$(LAYOUT_UNMATCHED)' $(B)/floorplan/log.txt || { rm -f $@; exit 1; }

@@ -226,6 +226,8 @@ M4 over the whole macro.
   core west of it and 1.31 um east, where no row survives the keep-out, as in the four-line
   block. The first choice, 30.25 um, left strips of rows 1.08 and 1.51 um wide along the
   band's ends, where the spare-cell step found no room for a group (run w256-place-1).
+- Controllers' flip-flops: the derivative keeps them in their channel's group through the scan
+  swap (``CHANNEL_FLOPS_purslane_snr_w256``), as derived below.
 - Everything else comes from the four-line block's scripts, which find the macros by query (the
   instances of block masters) and read their views by the names in the design file's list of
   macros: the power grid with the M5 straps reaching the macros' M4 rails, the clock gates by
@@ -241,9 +243,13 @@ density of 0.65 needs 1,232 um2 of rows, 14.7 um across the 84 um of the band, s
 with the keep-outs: the cells do not set the width. In the four-line block the controllers'
 flip-flops do not stay in the channel group, because the scan swap makes them anew after the
 group is formed; placement puts them by timing, and in release 1.2 1,641 of the 1,668 bank
-flip-flops stand below the band under their channels. The derivative runs the same scripts,
-so its channels hold the controllers' logic, and the macro pins' nets run down the channel to
-the flip-flops below it.
+flip-flops stand below the band under their channels. Placed that way, the derivative's 1,100
+flip-flops of a channel stood under its mouth, each macro pin's net ran down the channel to
+them and their nets ran on to the merge and the shared other-half stage in the middle, and the
+global route over the placement overflowed by 25,196 tracks, 18% of the die above what
+detailed routing can fill, against 775 tracks for the four-line block's placement (run
+w256-place-2). Kept in the channel next to their pins, the flip-flops fill the channels to a
+placed density of 0.26 and the same global route overflows by 63 tracks (run w256-place-3).
 
 Tracks. The 2 x 523 pin nets of a channel (two lines' 512 read and write data bits with their
 address and enables) leave it southward on the vertical layers. The horizontal layers do not
@@ -278,8 +284,9 @@ share of 64%, and routes without violations (release 1.2). The same share for 1,
 needs w >= 14.38 x 1,046 / 534 = 28.2 um. At 31.55 um the channel has 1,842 tracks, 57% of
 them for the pin nets. M5 and M7 over the macros add about 1,080 vertical tracks each, which
 this count leaves out. The floorplan check holds the channels to 28 to 32 um and prints each
-channel's placed density; the first placement reports the congestion map and global-route
-overflow over the channels.
+channel's placed density. The nets that the global route found short of tracks were not the
+channels' vertical ones but those at their mouths, where the pin nets met the traffic to the
+middle (run w256-place-2).
 
 Clock structure
 ~~~~~~~~~~~~~~~

@@ -107,8 +107,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # CONTROLLERS IN THE CHANNELS
 # The controllers of each pair's macros stand in the channel between them, next to the pins.
-# Their flip-flops leave the group when the scan swap below makes them anew, so the placer puts
-# those by timing, mostly under the channel.
+# The scan swap below makes their flip-flops anew, and they stay in the group only where the
+# level keeps them there (FLOW_CHANNEL_FLOPS); otherwise the placer puts them by timing, mostly
+# under the channel.
 set band_top [expr {$macro_y + $macro_height}]
 for {set pair 0} {$pair < $pairs} {incr pair} {
     set region [odb::dbRegion_create $block "channel_$pair"]

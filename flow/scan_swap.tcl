@@ -7,6 +7,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# A flop in a placement group, such as a controller's in its macro channel, stays in it where the
+# level asks for that (FLOW_CHANNEL_FLOPS). The released levels were placed with those flops
+# free and keep that.
+set keep_groups [expr {[info exists ::env(FLOW_CHANNEL_FLOPS)] && $::env(FLOW_CHANNEL_FLOPS) eq "1"}]
 set swapped 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
@@ -15,8 +19,10 @@ foreach inst [$block getInsts] {
     set inst_name [$inst getName]
     set nets {}
     foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $scan_master $inst_name]
+    if {$keep_groups && $group ne "NULL"} { $group addInst $scan_flop }
     dict for {pin net} $nets {
         if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
     }
