@@ -97,7 +97,7 @@ FINAL_DB := $(B)/final/$(TOP).odb
 GDS := $(B)/final/$(TOP).gds
 LAYOUT_PICTURE := $(LAYOUT_PICTURE_$(LEVEL))
 
-.PHONY: all synth floorplan place picture cts route eco final gds layout-picture checks equivalence early signoff-bench \
+.PHONY: all synth floorplan place picture place-congestion cts route eco final gds layout-picture checks equivalence early signoff-bench \
     signoff signoff-level signoff-record signoff-record-level ci-level own-checks grade-checks signoff-timing clock-report hold-buffers sram-lead paths test ci \
     check-faults tools ci-rev1 clean
 .DELETE_ON_ERROR:
@@ -153,6 +153,24 @@ $(PICTURE): $(PLACED) flow/picture.tcl
 	PICTURE_DEF=$(PLACED) PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(B)/place/picture.log 2>&1 \
 	    || { tail -20 $(B)/place/picture.log; exit 1; }
 	test -s $@
+
+# GLOBAL ROUTE OVER THE PLACEMENT
+# The placed database with the route stage's layers, before the tree and any repair: overflow by
+# region with a map of it, and the failing endpoints and named paths on the global routes.
+PLACE_CONGESTION := $(B)/place/congestion
+place-congestion: $(PLACE_CONGESTION)/map.png
+
+$(PLACE_CONGESTION)/map.png: $(PLACED) $(LAYOUT_SDC) flow/read_corners.tcl flow/scan_controls.tcl flow/path_report.tcl \
+    scripts/place_congestion.tcl scripts/congestion_map.py scripts/layout.py
+	mkdir -p $(PLACE_CONGESTION)
+	FLOW_DB=$(B)/place/place.odb FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=$(PLACE_CONGESTION) \
+	    $(LAYOUT_RUN) scripts/place_congestion.tcl > $(PLACE_CONGESTION)/log.txt 2>&1 \
+	    || { tail -20 $(PLACE_CONGESTION)/log.txt; exit 1; }
+	! grep -E '$(LAYOUT_UNMATCHED)' $(PLACE_CONGESTION)/log.txt
+	grep -E -A 12 'GRT-0096' $(PLACE_CONGESTION)/log.txt
+	grep -E 'GRT-0018' $(PLACE_CONGESTION)/log.txt
+	$(PYTHON) scripts/congestion_map.py $(PLACED) $(PLACE_CONGESTION)/congestion.rpt $@
+	head -n 2 $(PLACE_CONGESTION)/paths.txt
 
 # CLOCK TREES AND REPAIR AT BOTH CORNERS
 # Every stage from here reads the slow and the fast corner, and its reports go to its reports/.
