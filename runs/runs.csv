@@ -80,3 +80,9 @@ rev1-signoff-bench-1,c1f9069,signoff,,,,,,,,"signoff run --only lock,design,benc
 rev1-faults-2,1a36ed8,eco,,,,,,,,"make check-rev1-edits-faults, 234 s: the edit generator stops with no list on a revision 1 netlist whose axil_rdata[3] takes bit 4's next state (three changed registers) and on its own result with a reused net inverted (differs at 2 points)"
 signoff-16,938df0d,signoff,17.7,0,9.9,0,0,5234,56,"release 1.4: make signoff in a clean checkout, 6,675 s; SIGNOFF PASS with the release bars for purslane_snr (+106.7 ps), purslane_snr_1250 (+17.7 ps), purslane_snr_l2 (+35.6 ps), purslane_snr_rev1 (+106.7 ps) and purslane_snr_rev1_1250 (+17.7 ps, frozen with the held layers), rebuilt and record at each; every own check of the three levels passes; revision 0 and the derivative equal to their releases' sums, revision 1 equal to eco-rev1-9..13; checkout left unchanged"
 ci-14,938df0d,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH: pass in 832 s"
+flow-equal-1,50b5ecc,final,,,,,,,,"the flow reads the SRAM masters from the level's design file and finds the macros by query: the four-line block, the two-line derivative and revision 1 rebuilt to the views, every sum of releases 1.2, 1.3 and 1.4 OK; their floorplans and placements equal the main build's byte for byte"
+w256-synth-1,47f67ea,synth,-182.8,-17733.2,,,,4710,53.9,"the derivative with wide SRAMs at 889 ps (RTL of 9388466): 31,926 cells, 7,502 flip-flops, 643 clock gates; the SRAM derate now applies to fakeram7_256x256"
+w256-place-1,2a599c5,place,,,,,,,,"channel 30.25 um: the band left strips of rows 1.08 and 1.51 um wide at its ends, where the spare-cell step found no room for group 107; the channel went to 31.55 um"
+w256-place-2,095b96a,place,-8.0,-8.0,,25196,,5480,57.2,"controllers' flip-flops free, as in the four-line block: global route over the placement 25,196 tracks over, 18% of the die above 100%, 869 mm; 296 ends failing to -292.4 ps on its wires before repair"
+w256-place-3,3655988,place,30.6,0,,63,,5501,57.3,"controllers' flip-flops kept in their channels: global route over the placement 63 tracks over, 2.5% of the die above 100%, 599 mm; channel density 0.26; 86 ends failing to -137.5 ps before repair"
+w256-route-1,3655988,final,16.9,0,10.1,0,0,6021,,"the derivative through the flow in about three minutes: 519.5 mm of wire, 0 routing violations, 48 hold buffers; views read back; the abstract drops in for the four-line block's; no sign-off configuration yet"
