@@ -585,4 +585,4 @@ clean:
 	    build/signoff_ci build/views build/power build/scan build/eco_drill build/signoff_eco_drill \
 	    build/signoff_full_1250 build/signoff_early_* build/signoff_timing_* build/l2 build/rev1 build/w256
 
-include mk/scan.mk mk/power.mk mk/views.mk mk/eco_drill.mk mk/rev1.mk mk/rev1_bench.mk mk/cases.mk
+include mk/scan.mk mk/power.mk mk/views.mk mk/eco_drill.mk mk/rev1.mk mk/rev1_bench.mk mk/cases.mk mk/w256_bench.mk
