@@ -32,14 +32,26 @@ export design
 
 # SOURCES
 # The design file names the design's files, include folders, RTL defines, SRAM macros and the
-# bench; the project's own runs add the models of the SRAM macros and the clock-gate cell. The
-# defines go into the file list as +define+ lines, which Verilator and the four-state simulator
-# both read.
+# bench; the project's own runs add the model files of each SRAM macro as the [[macro]] tables of
+# the sign-off configurations name them (its model, tb/macro/NAME.sv, and for the wide SRAM the
+# check of its write-backs), so that they simulate what the sign-off's bench runs do, and the
+# clock-gate cell's model. The defines go into the file list as +define+ lines, which Verilator
+# and the four-state simulator both read.
 listing=$(python3 - <<'PY'
-import json, os
+import glob, json, os, tomllib
 design = json.load(open(os.environ["design"]))
-macros = [f"tb/macro/{name}.sv" for name in design["macros"]]
-for path in design["files"] + macros + ["tb/cells/ICGx1_ASAP7_75t_R.sv"] + design["bench"]["files"]:
+models = {}
+for path in sorted(glob.glob("signoff/*.toml")):
+    with open(path, "rb") as stream:
+        for entry in tomllib.load(stream).get("macro", []):
+            if models.setdefault(entry["name"], entry.get("model")) != entry.get("model"):
+                raise SystemExit(f"run_bench: {path} gives macro {entry['name']} other model files than another configuration")
+macro_models = []
+for master in design.get("macros") or []:
+    if not models.get(master):
+        raise SystemExit(f"run_bench: no [[macro]] table in signoff/ names the model of {master}")
+    macro_models += models[master]
+for path in design["files"] + macro_models + ["tb/cells/ICGx1_ASAP7_75t_R.sv"] + design["bench"]["files"]:
     print(path)
 PY
 )
@@ -87,12 +99,16 @@ else
 fi
 binary=
 mkdir -p "$work/logs"
-printf '%s\n' "${options[@]}" "${sources[@]}" | sed '/^$/d' > "$work/files.f"
+printf '%s\n' "${options[@]}" "${sources[@]}" | sed '/^$/d' > "$work/files.f.new"
+# a build of another file list is stale whatever the files' times
+listed=0
+cmp -s "$work/files.f.new" "$work/files.f" || listed=1
+mv "$work/files.f.new" "$work/files.f"
 
 # BUILD
 if [ "$simulator" = verilator ]; then
   binary=$work/obj/Vpurslane_snr_tb
-  stale=0
+  stale=$listed
   [ -x "$binary" ] || stale=1
   for path in "${sources[@]}" "$design" "$0"; do
     [ "$path" -nt "$binary" ] && stale=1
@@ -103,6 +119,7 @@ if [ "$simulator" = verilator ]; then
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --no-sched-zero-delay -O3 -j 4 --top-module purslane_snr_tb -Mdir "$work/obj" \
       -f "$work/files.f" > "$work/build.log" 2>&1 || {
+        rm -f "$binary"
         tail -40 "$work/build.log"
         echo "run_bench: Verilator build failed, see $work/build.log" >&2
         exit 1
