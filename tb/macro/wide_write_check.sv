@@ -29,14 +29,14 @@ module wide_write_check (
   always @(posedge macro_clk) begin
     if (armed && rst === 1'b0 && ce !== 1'b0) begin
       if ($isunknown(ce) || $isunknown(we)) begin
-        $error("%m: macro enable or write enable unknown (ce %b, we %b) at %0t", ce, we, $time);
+        $error("macro enable or write enable unknown (ce %b, we %b) at %0t", ce, we, $time);
       end else if (we && $isunknown(group_write)) begin
-        $error("%m: write to word %h with its kind unknown at %0t", address, $time);
+        $error("write to word %h with its kind unknown at %0t", address, $time);
       end else if (we && group_write) begin
         if ($isunknown(write_half) || $isunknown(address)) begin
-          $error("%m: group write-back with half %b to word %h at %0t", write_half, address, $time);
+          $error("group write-back with half %b to word %h at %0t", write_half, address, $time);
         end else if (write_half ? data[127:0] !== stored[127:0] : data[255:128] !== stored[255:128]) begin
-          $error("%m: group write-back to word %h merges half %0d but puts %h in half %0d, which holds %h, at %0t",
+          $error("group write-back to word %h merges half %0d but puts %h in half %0d, which holds %h, at %0t",
                  address, write_half, write_half ? data[127:0] : data[255:128], !write_half,
                  write_half ? stored[127:0] : stored[255:128], $time);
         end else if (!seen) begin
