@@ -2,7 +2,7 @@
 # Revision 1's bench copy on the derivative's RTL (revision 1's copy with the define
 # PURSLANE_SNR_W256) and the cases in tests/cases/w256, in Verilator and in the four-state
 # simulator. The wide SRAM's model files hold the check of every group write-back.
-.PHONY: bench-w256 bench-four-state-w256 bench-w256-faults check-wide-model
+.PHONY: bench-w256 bench-four-state-w256 bench-w256-storm bench-w256-faults check-wide-model
 
 W256_DESIGN := design_w256.json
 
@@ -12,36 +12,77 @@ bench-w256: $(REV1_SRC)/patched
 bench-four-state-w256: $(REV1_SRC)/patched
 	scripts/run_bench.sh --design $(W256_DESIGN) --four-state $(BENCH_RUNS)
 
-# THE WRITE-BACK CHECK ON DOCTORED COPIES
-# The bench on copies of the derivative's RTL in which every write-back carries zeros in its other
-# half (the controller), or takes the other half from the word captured at the group's read alone
-# (the word stage, as if no write-back of that word could come between a group's read and its
-# own). The check must stop the named runs of each with its message, in both simulators for the
-# first.
-W256_FAULTS := build/bench/faults_w256
-W256_ZERO_LINE := ^      wdata_next = group_write_word;$$
-W256_ZERO_WORD := group_write_half ? {group_write_word[255:128], 128'\''d0} : {128'\''d0, group_write_word[127:0]}
-W256_CHECK_SAYS := merges half [01] but puts
+# RANDOM STORMS OF CUT SYMBOLS
+# A bench of its own, tb/wide_storm_tb.sv, drives random streams of symbols cut after 1 to 31
+# tones or anywhere, one-tone symbols back to back and other lines' tone 0s, under phases of
+# back-pressure, with some full symbols whose reports are stalled across the cut words. The
+# write-back check, the RTL's assertions and the stream's packet framing judge it; the reports'
+# contents are the sign-off bench's. Its design file is the derivative's with this bench and
+# these runs, the last two of short symbols on few lines.
+W256_STORM_DESIGN := build/bench/design_w256_storm.json
+W256_STORM_RUNS := +test=storm1 +seed=1;+test=storm2 +seed=3 +full=10;\
+    +test=storm3 +seed=5 +events=4000 +one=60 +anywhere=0 +other_line=30 +gap=20 +tone_gap=10;\
+    +test=storm4 +seed=7 +events=4000 +one=50 +anywhere=0 +other_line=10 +gap=30 +tone_gap=10
 
-bench-w256-faults: $(REV1_SRC)/patched
+$(W256_STORM_DESIGN): $(W256_DESIGN) mk/w256_bench.mk
+	mkdir -p $(@D)
+	W256_STORM_RUNS='$(W256_STORM_RUNS)' $(PYTHON) -c 'import json, os, sys; design = json.load(open(sys.argv[1])); \
+	    design["bench"].update(top="wide_storm_tb", files=["tb/wide_storm_tb.sv"], \
+	    plusargs=[" ".join(run.split()) for run in os.environ["W256_STORM_RUNS"].split(";")]); \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+
+bench-w256-storm: $(REV1_SRC)/patched $(W256_STORM_DESIGN)
+	scripts/run_bench.sh --design $(W256_STORM_DESIGN) -j 4
+	scripts/run_bench.sh --design $(W256_STORM_DESIGN) --four-state -j 4
+	grep -h '^STORM' build/bench/design_w256_storm/verilator/logs/*.log
+
+# THE WRITE-BACK CHECK ON DOCTORED COPIES
+# Copies of the derivative's RTL, each of which the write-back check must stop: a controller that
+# puts zeros in the other half (the sign-off runs' workload, in both simulators), a controller
+# whose group read that misses the macro keeps the old capture, word stages that leave out one
+# source of the other half (the write-back formed at the first stage, the line's last
+# write-back, the write-back formed at the second), and one that takes the capture alone (the
+# storms, and the back-pressure run with its cut events).
+W256_FAULTS := build/bench/faults_w256
+W256_BANK := $(REV1_SRC)/rtl/bank_wide.sv
+W256_WORD := $(REV1_SRC)/rtl/wide_write_word.sv
+W256_CHECK_SAYS := merges half [01] but puts
+W256_ZERO_WORD := group_write_half ? {group_write_word[255:128], 128'\''d0} : {128'\''d0, group_write_word[127:0]}
+W256_NO_WRITE0 := s/^  assign write_hit0 = .*/  assign write_hit0 = 1'\''b0;/
+W256_NO_LAST := s/^    end else if (last_address == group_address) begin/    end else if (1'\''b0) begin/
+W256_NO_WRITE1 := s/^  assign write_hit1 = .*/  assign write_hit1 = 1'\''b0;/
+# design:copy[:four_state][:run], every run where none is named
+W256_FAULT_RUNS := w256:bank_wide_zero:workload w256:bank_wide_zero:four_state:workload \
+    w256:wide_write_word_capture:backpressure w256_storm:bank_wide_served w256_storm:wide_write_word_write0 \
+    w256_storm:wide_write_word_last w256_storm:wide_write_word_write1 w256_storm:wide_write_word_capture
+
+bench-w256-faults: $(REV1_SRC)/patched $(W256_STORM_DESIGN)
 	rm -rf $(W256_FAULTS)
 	mkdir -p $(W256_FAULTS)
-	sed 's/$(W256_ZERO_LINE)/      wdata_next = $(W256_ZERO_WORD);/' $(REV1_SRC)/rtl/bank_wide.sv > $(W256_FAULTS)/bank_wide_zero.sv
-	! cmp -s $(REV1_SRC)/rtl/bank_wide.sv $(W256_FAULTS)/bank_wide_zero.sv
-	sed 's#"$(REV1_SRC)/rtl/bank_wide.sv"#"$(W256_FAULTS)/bank_wide_zero.sv"#' $(W256_DESIGN) > $(W256_FAULTS)/design_w256_zero.json
-	sed -e "s/^  assign write_hit = .*/  assign write_hit = 1'b0;/" -e "s/^  assign last_hit = .*/  assign last_hit = 1'b0;/" \
-	    $(REV1_SRC)/rtl/wide_write_word.sv > $(W256_FAULTS)/wide_write_word_capture.sv
-	test $$(diff $(REV1_SRC)/rtl/wide_write_word.sv $(W256_FAULTS)/wide_write_word_capture.sv | grep -c '^>') -eq 2
-	sed 's#"$(REV1_SRC)/rtl/wide_write_word.sv"#"$(W256_FAULTS)/wide_write_word_capture.sv"#' $(W256_DESIGN) \
-	    > $(W256_FAULTS)/design_w256_capture.json
-	set -e; \
-	for case in zero:verilator:workload zero:four_state:workload capture:verilator:backpressure; do \
-	    fault=$${case%%:*}; run=$${case##*:}; simulator=$$(echo $$case | cut -d: -f2); \
-	    option=$$([ $$simulator = four_state ] && echo --four-state || true); \
-	    ! scripts/run_bench.sh --design $(W256_FAULTS)/design_w256_$$fault.json $$option $$run; \
-	    grep -m 1 '$(W256_CHECK_SAYS)' build/bench/design_w256_$$fault/$$simulator/logs/$$run.log; \
+	sed 's/^      wdata_next = group_write_word;$$/      wdata_next = $(W256_ZERO_WORD);/' $(W256_BANK) > $(W256_FAULTS)/bank_wide_zero.sv
+	sed 's/^      end else if (serve_flag) begin$$/      end else if (1'\''b0) begin/' $(W256_BANK) > $(W256_FAULTS)/bank_wide_served.sv
+	sed '$(W256_NO_WRITE0)' $(W256_WORD) > $(W256_FAULTS)/wide_write_word_write0.sv
+	sed '$(W256_NO_LAST)' $(W256_WORD) > $(W256_FAULTS)/wide_write_word_last.sv
+	sed '$(W256_NO_WRITE1)' $(W256_WORD) > $(W256_FAULTS)/wide_write_word_write1.sv
+	sed -e '$(W256_NO_WRITE0)' -e '$(W256_NO_LAST)' -e '$(W256_NO_WRITE1)' $(W256_WORD) > $(W256_FAULTS)/wide_write_word_capture.sv
+	for copy in $(W256_FAULTS)/*.sv; do \
+	    name=$$(basename $$copy .sv); original=$(REV1_SRC)/rtl/$${name%_*}.sv; \
+	    ! cmp -s $$original $$copy || { echo "bench-w256-faults: $$copy is not changed"; exit 1; }; \
+	    sed "s#\"$$original\"#\"$$copy\"#" $(W256_DESIGN) > $(W256_FAULTS)/design_w256_$$name.json; \
+	    sed "s#\"$$original\"#\"$$copy\"#" $(W256_STORM_DESIGN) > $(W256_FAULTS)/design_w256_storm_$$name.json; \
 	done
-	@echo "bench-w256-faults: the write-back check stopped every doctored copy's runs"
+	set -e; \
+	for case in $(W256_FAULT_RUNS); do \
+	    design=design_$$(echo $$case | cut -d: -f1)_$$(echo $$case | cut -d: -f2); \
+	    simulator=verilator; option=; runs=; \
+	    case $$case in *:four_state:*) simulator=four_state; option=--four-state ;; esac; \
+	    case $$case in w256:*) runs=$${case##*:} ;; esac; \
+	    echo "== $$design $$simulator $${runs:-every run}"; \
+	    ! scripts/run_bench.sh --design $(W256_FAULTS)/$$design.json $$option -j 4 $$runs > $(W256_FAULTS)/$$design.$$simulator.log 2>&1; \
+	    grep -E ' (PASS|FAIL) ' $(W256_FAULTS)/$$design.$$simulator.log; \
+	    grep -h -m 1 '$(W256_CHECK_SAYS)' build/bench/$$design/$$simulator/logs/*.log | head -n 1 | grep .; \
+	done
+	@echo "bench-w256-faults: the write-back check stopped every doctored copy"
 
 # THE WIDE SRAM'S MODEL
 # Its own test in both simulators, then on a copy whose write ORs the data into the word, as the
@@ -70,4 +111,4 @@ check-wide-model:
 	done
 	@echo "check-wide-model: the model passed in both simulators and the copy that ORs on write failed in both"
 
-test: check-wide-model bench-w256 bench-four-state-w256
+test: check-wide-model bench-w256 bench-four-state-w256 bench-w256-storm

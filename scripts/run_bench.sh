@@ -90,6 +90,7 @@ for path in "${sources[@]}" "$design"; do
   fi
 done
 period_ns=$(python3 -c 'import json, os; print(json.load(open(os.environ["design"]))["clocks"][0]["period_ns"])')
+bench_top=$(python3 -c 'import json, os; print(json.load(open(os.environ["design"]))["bench"]["top"])')
 
 # design.json's runs keep build/bench/SIMULATOR; another design file's go to a folder of its name
 if [ "$design" = design.json ]; then
@@ -107,7 +108,7 @@ mv "$work/files.f.new" "$work/files.f"
 
 # BUILD
 if [ "$simulator" = verilator ]; then
-  binary=$work/obj/Vpurslane_snr_tb
+  binary=$work/obj/V$bench_top
   stale=$listed
   [ -x "$binary" ] || stale=1
   for path in "${sources[@]}" "$design" "$0"; do
@@ -117,7 +118,7 @@ if [ "$simulator" = verilator ]; then
     echo "building the bench with Verilator in $work"
     start=$(date +%s)
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      --no-sched-zero-delay -O3 -j 4 --top-module purslane_snr_tb -Mdir "$work/obj" \
+      --no-sched-zero-delay -O3 -j 4 --top-module "$bench_top" -Mdir "$work/obj" \
       -f "$work/files.f" > "$work/build.log" 2>&1 || {
         rm -f "$binary"
         tail -40 "$work/build.log"
@@ -141,7 +142,7 @@ run_one() {
   if [ "$simulator" = verilator ]; then
     ( ulimit -f 1000000; timeout 3600 "$binary" "${plusargs[@]}" "+period_ns=$period_ns" ) > "$log" 2>&1 || status=$?
   else
-    ( ulimit -f 1000000; timeout 3600 tools/four_state_sim.sh "$work/files.f" purslane_snr_tb \
+    ( ulimit -f 1000000; timeout 3600 tools/four_state_sim.sh "$work/files.f" "$bench_top" \
       "${plusargs[@]}" "+period_ns=$period_ns" ) > "$log" 2>&1 || status=$?
   fi
   end=$(date +%s.%N)
@@ -156,7 +157,7 @@ run_one() {
     "$(grep -E '^FIGURE drain_cycles' "$log" | cut -d' ' -f2- || true)"
 }
 export -f run_one
-export simulator work binary period_ns
+export simulator work binary period_ns bench_top
 
 echo "runs of $design with $simulator, clk period $period_ns ns"
 printf '%s\n' "${run_plusargs[@]}" | xargs -P "$jobs" -L 1 bash -c 'run_one "${1#+test=}" "$*"' _ \
