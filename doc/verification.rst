@@ -1085,6 +1085,145 @@ Differences from revision 1's cases
        closes and 56 packets of the events: 28 stalled reports with 48 loose beats each
        (groups 14 to 61) and 28 reports of damaged windows
 
+SRAM model and write-back check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's model of ``fakeram7_256x256`` (``tb/macro/fakeram7_256x256.sv``) behaves as the
+narrow one: a write replaces the whole word, a read returns the old word in the next cycle,
+the contents are unknown at power-up and the read data after a cycle without a read. Its own
+test, ``tb/macro/fakeram7_model_tb.sv`` (``make check-wide-model``), passes in Verilator and
+in the four-state simulator and fails in both on a copy that ORs every write into the word.
+
+``tb/macro/wide_write_check.sv`` is bound into every ``bank_wide``. At each edge of the
+macro's clock that writes a group write-back (``group_write_pin``), it compares the half that
+the write-back did not merge (the other one than ``write_half_pin``) with the model's word
+at that address before the write lands, with no exception for damaged windows, and it also
+fails on an unknown enable or an unknown kind of write. Both files are the macro's model in
+``signoff/purslane_snr_w256.settings.toml``, and ``scripts/run_bench.sh`` takes the model
+files from the sign-off's macro tables, so the check acts in every RTL run of the bench: both
+simulators and the sign-off's bench and coverage runs. A netlist has no ``bank_wide``, so the
+bind is empty at gate level: the sign-off's gate-level runs on the synthesised netlist, which
+take the same model files, passed all twelve runs from its four starts. The sign-off's mutants run on the design as Yosys flattens it,
+where the same holds, so they are caught by the reports alone.
+
+``make bench-w256-faults`` shows the check stop the bench on doctored copies of the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Copy
+     - Stopped by the check in
+   * - Controller puts zeros in the other half
+     - ``workload``, both simulators
+   * - Word stage takes the other half from the read capture alone
+     - ``backpressure``, and every storm
+   * - Word stage without the write-back formed at its first stage, or without the line's
+       last write-back
+     - every storm (``backpressure`` stops on both too)
+   * - Word stage without the write-back formed at its second stage
+     - every storm
+   * - Controller whose group read that misses the macro keeps the old capture
+     - ``storm2`` to ``storm4``
+
+Storms of cut symbols
+~~~~~~~~~~~~~~~~~~~~~
+
+``tb/wide_storm_tb.sv`` is a bench of its own, outside the sign-off. After reset it enables
+every line with windows of one symbol and drives random symbols: full ones, one-tone
+symbols back to back, symbols cut after 1 to 7 tones of groups 0 to 3 and symbols cut
+anywhere, on the same line or another, with and without gaps, while ``rpt_tready`` moves
+through phases of 500 to 5,000 cycles held high, random at 50% or 10%, or low. It then waits
+for ``REPORT_BUSY`` to fall. The write-back check, the RTL's assertions, the packet framing
+of the stream and known control outputs judge it; the report contents are the sign-off
+bench's. Each process draws from its own generator, so both simulators drive the same
+stream. ``make bench-w256-storm`` (part of ``make test``) runs four seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Symbols
+     - Full
+     - Packets
+     - Write-backs
+     - Within 7 cycles of one to the same word
+     - Cycles
+   * - ``storm1`` (seed 1)
+     - 2,001
+     - 57
+     - 57
+     - 116,319
+     - 632
+     - 1,135,199
+   * - ``storm2`` (seed 3, 10% full)
+     - 2,001
+     - 192
+     - 191
+     - 175,462
+     - 575
+     - 1,716,063
+   * - ``storm3`` (seed 5, short symbols)
+     - 4,001
+     - 114
+     - 114
+     - 64,577
+     - 2,435
+     - 574,669
+   * - ``storm4`` (seed 7, short symbols on few lines)
+     - 4,001
+     - 118
+     - 116
+     - 67,062
+     - 2,569
+     - 600,043
+
+Full groups' write-backs to one word are 8 cycles apart, so the last column counts the
+write-backs that cuts brought close together. Every run passes in both simulators, in 1.0 to
+2.7 s in Verilator and 0.9 to 1.4 s in the four-state simulator. On the controller and word
+stage of the derivative's first RTL, before a write-back of the same word went ahead of a
+group read, every storm stopped on the check within 48,000 cycles, while the twelve sign-off
+runs passed.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/purslane_snr_w256.toml --only lock,design,bench,coverage,mutants``
+passed: 99.3% of lines and 96.6% of branches (every line and branch of ``bank_wide`` and
+``wide_write_word``), and 27 of 30 and 18 of 20 mutants caught. Draws with ``--seed`` 2, 3
+and 4 caught 27 of 30 and 15, 17 and 16 of 20. Their survivors in the wide bank, each also
+tried as a hand-made copy on the sign-off runs and the storms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Mutant
+     - Sign-off runs
+     - Storms
+   * - ``write_now`` without its no-read term: every write-back waits unless another is due
+     - pass
+     - 3 of 4 stopped by the check
+   * - ``read_served`` on the reads that reach the macro instead of those that miss it
+     - pass
+     - 3 of 4 stopped by the check
+   * - ``serve_flag`` takes the inverse of ``serve_pin``
+     - pass
+     - 1 of 4 stopped by the check
+   * - ``|busy`` stuck at 1 in the bank clock's enable
+     - pass
+     - pass
+   * - line 1's controller takes every line's group reads
+     - pass
+     - pass
+
+The first three change the other half only where a group read misses the macro, or where a
+write-back waits, and the sign-off's cut events bring neither about: the cases need a group
+read that meets its line's waiting write-back with another due in the next cycle, and two
+reads of one pair word one cycle apart, under a stalled report of the closed window. The
+clock enable is a power-saving term that changes no output. Line 1's extra reads change only
+when its report reads and write-backs reach the macro, inside the bounds of the cases.
+
 Unit tests
 ----------
 
