@@ -567,10 +567,10 @@ tools:
 	    command -v $$tool > /dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
 	done
 
-# The derivative's four-state runs on their doctored copies, then each level in turn: its bench
-# sign-off, the flow through placement with the floorplan checks and their faults, equivalence and
-# the early sign-off.
-ci: tools bench-four-state-l2-faults bench-rev1-faults ci-rev1
+# The doctored copies of the two-line derivative, revision 1 and the derivative with wide SRAMs,
+# then each level in turn: its bench sign-off, the flow through placement with the floorplan
+# checks and their faults, equivalence and the early sign-off.
+ci: tools bench-four-state-l2-faults bench-rev1-faults bench-w256-faults ci-rev1
 	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) ci-level &&) true
 
 ci-level: signoff-bench all checks check-faults equivalence early
