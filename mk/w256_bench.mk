@@ -80,7 +80,9 @@ bench-w256-faults: $(REV1_SRC)/patched $(W256_STORM_DESIGN)
 	    echo "== $$design $$simulator $${runs:-every run}"; \
 	    ! scripts/run_bench.sh --design $(W256_FAULTS)/$$design.json $$option -j 4 $$runs > $(W256_FAULTS)/$$design.$$simulator.log 2>&1; \
 	    grep -E ' (PASS|FAIL) ' $(W256_FAULTS)/$$design.$$simulator.log; \
-	    grep -h -m 1 '$(W256_CHECK_SAYS)' build/bench/$$design/$$simulator/logs/*.log | head -n 1 | grep .; \
+	    logs=build/bench/$$design/$$simulator/logs; \
+	    grep -h -m 1 '$(W256_CHECK_SAYS)' $$(for run in $${runs:-$$(ls $$logs)}; do echo $$logs/$${run%.log}.log; done) \
+	        | head -n 1 | grep .; \
 	done
 	@echo "bench-w256-faults: the write-back check stopped every doctored copy"
 
