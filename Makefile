@@ -187,6 +187,7 @@ endef
 cts: $(CTS)
 
 # The tree and the functional repair come first, then hold in scan shift under its own constraints.
+$(CTS): export FLOW_CHANNEL_FLOPS := $(CHANNEL_FLOPS)
 $(CTS): $(PLACED) $(LAYOUT_COMMON) constraints/shift.sdc flow/cts.tcl flow/shift_hold.tcl
 	$(call layout_stage,cts,$(B)/place/place.odb,cts)
 	grep -E '^(clock balance|sram clock: .* ahead)' $(B)/cts/log.txt

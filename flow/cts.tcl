@@ -42,6 +42,42 @@ clock_tree_synthesis -max_skew 30 -max_slew 60 \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEAVES IN THE CHANNELS
+# Where a level keeps its controllers' flip-flops in their channel's group (FLOW_CHANNEL_FLOPS),
+# the group's region keeps other cells out, so the tree's leaves stood below the band and drove
+# their clock pins over the channel's whole height. A buffer whose loads are all clock pins of
+# one group's cells joins that group and moves to the middle of its loads.
+if {[info exists ::env(FLOW_CHANNEL_FLOPS)] && $::env(FLOW_CHANNEL_FLOPS) eq "1"} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set groups {}
+        set sum_x 0.0
+        set sum_y 0.0
+        set loads 0
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            if {[[$load getMTerm] getSigType] ne "CLOCK"} { set groups {none}; break }
+            set group [[$load getInst] getGroup]
+            lappend groups [expr {$group eq "NULL" ? "none" : [$group getName]}]
+            set box [[$load getInst] getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr loads
+        }
+        set groups [lsort -unique $groups]
+        if {$loads == 0 || [llength $groups] != 1 || $groups eq "none"} continue
+        [$block findGroup [lindex $groups 0]] addInst $inst
+        $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+        incr moved
+    }
+    puts "channel leaves: $moved buffers joined their loads' group"
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # AXI4-LITE TREE BALANCED TO THE COMPUTE TREE
 # Every path between the two clocks is a single-cycle path, so axil_clk gets buffers at its port
 # until its registers' mean arrival is within half a buffer (a BUFx4 adds about 32 ps) of
