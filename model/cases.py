@@ -420,7 +420,8 @@ def run_backpressure(cuts=False):
     run.ready(READY_RANDOM, 160)
     run.idle(10000)
     if cuts:
-        cut_events(run)
+        damaged = cut_events(run)
+        wide_events(run, damaged)
     run.status()
     return run
 
@@ -1263,18 +1264,19 @@ REV1_BUILDERS.update(report_busy=run_report_busy, busy_stall=run_busy_stall,
 
 
 # RUNS OF THE DERIVATIVE WITH ONE WIDE SRAM A LINE
-# Revision 1's twelve runs under the wide organisation's bounds, with 28 cut events added to
-# backpressure. A cut group is read at the tone 0 that cuts it and written back with the other
-# half of its pair word. Each event cuts a symbol after 1 to 7 tones of an even or an odd
-# group, which puts the cut group's read 2 to 8 cycles after its neighbour's read, before, at
-# and after the neighbour's write-back. The cut symbol's line has a closed window whose
-# report is stalled with rpt_tready low: it has read groups 0 to 13 (up to 61 under the early
-# bound) and none of the cut symbol's last words. rpt_tready rises after the cut symbol's last
-# tone, and the cutting tone 0 follows in the next cycle, of the same line or of another
-# line. The report then reads groups 62 to the cut group as overrun (the cut symbol wrote
-# them) and the rest measured: the other half of an even cut group's word and every group
-# after it hold the closed window's sums, and an odd cut group's even half the cut symbol's.
-# A symbol of the same line starts over at group 0, 8 cycles a group, behind the report.
+# Revision 1's twelve runs under the wide organisation's bounds, with 28 cut events and 19
+# events of the wide bank's other paths (below) added to backpressure. A cut group is read at
+# the tone 0 that cuts it and written back with the other half of its pair word. Each cut event
+# cuts a symbol after 1 to 7 tones of an even or an odd group, which puts the cut group's read
+# 2 to 8 cycles after its neighbour's read, before, at and after the neighbour's write-back.
+# The cut symbol's line has a closed window whose report is stalled with rpt_tready low: it has
+# read groups 0 to 13 (up to 61 under the early bound) and none of the cut symbol's last words.
+# rpt_tready rises after the cut symbol's last tone, and the cutting tone 0 follows in the next
+# cycle, of the same line or of another line. The report then reads groups 62 to the cut group
+# as overrun (the cut symbol wrote them) and the rest measured: the other half of an even cut
+# group's word and every group after it hold the closed window's sums, and an odd cut group's
+# even half the cut symbol's. A symbol of the same line starts over at group 0, 8 cycles a
+# group, behind the report.
 
 # Groups that the early bound's 64 output entries let a stalled report read
 STALLED_GROUPS = 62
@@ -1330,6 +1332,116 @@ def cut_events(run):
         run.sym(line, kinds[(number + 2) % 3], gap_before=10, nshift=run.rng.randrange(3, 9))
         run.ready(READY_LOW)
     run.idle(REPORT_CYCLES)
+    return {damaged}
+
+
+# EVENTS OF THE WIDE BANK'S OTHER PATHS
+# Each is a symbol of F tones on line L, a symbol of S tones on L right behind it and the
+# tone 0 that cuts it G cycles later:
+#   second stage (F = 8 + k, k = 1 to 7, S = 1, G = 0): group 1 is read at L's tone 0 and
+#     the one-tone symbol's group 0 in the next cycle, so the word stage takes group 1's
+#     write-back, formed at its second stage, as the other half of word 0.
+#   served read (F = 17, S = n, G = 3 - n, n = 1 to 3): group 2 is cut after one tone and
+#     group 0 is read 5 cycles after group 1, in the cycle of group 1's write-back to the
+#     same word, which goes first and is the read's data. Group 2's write-back comes before
+#     the word stage takes the other half, which then comes from the capture.
+#   behind a write-back (F = 16 q + 1, q = 2 or 3, S = n, G = 4 - n, n = 1 to 4): word 0 is
+#     read in the cycle after group 2q - 1's write-back, which has no group read beside it
+#     and goes at once, while group 2q's write-back, of a word whose odd half is the closed
+#     window's, is due in the next cycle.
+# Each event's line has closed an undamaged window. Under a stalled report of another line
+# its report waits, and reads word 0 after the event: groups 0 to (F - 1) / 8 as overrun
+# and every later group measured. There the next event's first tone cuts the symbol of S
+# tones. Four served reads come instead while L's report reads with rpt_tready high, 40
+# cycles after the close, and a symbol of L cuts: the report has read the event's groups,
+# and its read in the one cycle left free before the served read passes through the capture
+# just before the served read's word is due; the bench's check of every write-back sees
+# what that does to the other half, which no report reads.
+
+# (stalled line, events) of the batches under a stalled report; an event is (kind, F, S, G),
+# on the lines after the stalled one, so that each line has each kind
+STALLED_BATCHES = (
+    (0, (("second stage", 9, 1, 0), ("served read", 17, 1, 2), ("behind a write-back", 33, 1, 3))),
+    (1, (("second stage", 10, 1, 0), ("served read", 17, 2, 1), ("behind a write-back", 33, 2, 2))),
+    (2, (("second stage", 11, 1, 0), ("served read", 17, 3, 0), ("behind a write-back", 49, 3, 1))),
+    (3, (("second stage", 12, 1, 0), ("served read", 17, 1, 2), ("behind a write-back", 49, 4, 0))),
+    (0, (("second stage", 13, 1, 0), ("second stage", 14, 1, 0), ("second stage", 15, 1, 0))),
+)
+READING_EVENTS = ((1, ("served read", 17, 1, 2)), (2, ("served read", 17, 2, 1)),
+                  (3, ("served read", 17, 3, 0)), (0, ("served read", 17, 1, 2)))
+# Cycles from the close to the event under a reading report; both bounds have read groups 0
+# to 2 by then
+READING_DELAY = 40
+
+
+def wide_event_list():
+    """(line, kind, F, S, G, stalled) of the events in the run's order."""
+    events = [(line, *event, False) for line, event in READING_EVENTS]
+    for stalled_line, batch in STALLED_BATCHES:
+        for offset, event in enumerate(batch, 1):
+            events.append(((stalled_line + offset) % 4, *event, True))
+    return events
+
+
+def wide_events(run, damaged):
+    """damaged: lines whose window is open and damaged, or whose open symbol will be cut."""
+    kinds = (DATA, SYNC, QUIET)
+    count = 0
+
+    def symbol(line, gap_before, **fields):
+        nonlocal count
+        run.sym(line, kinds[count % 3], gap_before=gap_before, nshift=run.rng.randrange(3, 9),
+                **fields)
+        count += 1
+
+    def close_undamaged(line):
+        # a damaged window closes first; under a stalled report its report is then replaced
+        if line in damaged:
+            symbol(line, 10)
+            damaged.discard(line)
+        symbol(line, 10)
+
+    # under a reading report
+    run.ready(READY_HIGH)
+    for line, (_, first, second, gap) in READING_EVENTS:
+        close_undamaged(line)
+        symbol(line, READING_DELAY, ntones=first)
+        symbol(line, 0, ntones=second)
+        run.probe(lambda m, line=line: m.running is not None and m.running.report.line == line
+                  and not m.running.report.damaged and 2 < m.running.next_group < 100,
+                  "the line's undamaged report reads, past the event's groups")
+        # the cutting symbol closes the damaged window after the report
+        symbol(line, gap)
+    run.idle(REPORT_CYCLES)
+    run.probe(lambda m: m.running is None and not m.has_waiting(), "reports drained")
+
+    # under a stalled report
+    for stalled_line, batch in STALLED_BATCHES:
+        lines = [(stalled_line + offset) % 4 for offset in range(1, 4)]
+        run.ready(READY_LOW)
+        symbol(stalled_line, 10, ntones=1)
+        symbol(stalled_line, 0)
+        for line in lines:
+            close_undamaged(line)
+            run.probe(lambda m, line=line: m.waiting[line] is not None
+                      and not m.waiting[line].damaged and m.lines[line].window is None,
+                      "the line's undamaged window closed and its report waits")
+        run.probe(lambda m, line=stalled_line: m.running is not None
+                  and m.running.report.line == line and m.running.report.damaged,
+                  "a damaged report stalled")
+        gap = 10
+        for line, (_, first, second, cut_gap) in zip(lines, batch):
+            symbol(line, gap, ntones=first)
+            symbol(line, 0, ntones=second)
+            gap = cut_gap
+        # the last cut starts a symbol of the stalled line, whose report has read word 0
+        symbol(stalled_line, gap, ntones=1)
+        damaged.update(lines + [stalled_line])
+        run.probe(lambda m, lines=lines: all(m.waiting[line] is not None for line in lines),
+                  "the reports still wait")
+        run.ready(READY_HIGH)
+        run.idle(4 * REPORT_CYCLES)
+        run.probe(lambda m: m.running is None and not m.has_waiting(), "reports drained")
 
 
 W256_BUILDERS = dict(REV1_BUILDERS)

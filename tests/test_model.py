@@ -624,15 +624,19 @@ def test_w256_back_pressure_cases_keep_rev1_expectations(name):
     assert stim[:len(old_stim) - 11] == old_stim[:-11]
 
 
+def added_undamaged_packets(folder):
+    """Beats of the undamaged packets that the w256 back-pressure run adds to revision 1's."""
+    _, packets = expectation_records((folder,), "backpressure")
+    _, old_packets = expectation_records(("rev1",), "backpressure")
+    return [beats for _, beats in packets[len(old_packets):] if not beats[0] >> 3 & 1]
+
+
 def test_w256_cut_events_read_as_planned():
     # Each stalled report has read groups 0 to 13 (14 to 61 under the early bound) before the
     # cut symbol, reads groups 62 to the cut group as overrun and every later group measured.
-    _, packets = expectation_records(("w256",), "backpressure")
-    _, old_packets = expectation_records(("rev1",), "backpressure")
-    added = packets[len(old_packets):]
-    stalled = [beats for _, beats in added if not beats[0] >> 3 & 1]
+    stalled = added_undamaged_packets("w256")[:28]
     events = cases.cut_event_list()
-    assert len(events) == 28 and len(stalled) == len(events)
+    assert len(events) == 28
     assert set(events) == {(tones, parity, same) for tones in range(1, 8) for parity in (0, 1)
                            for same in (False, True)}
     for (tones, parity, same_line), beats in zip(events, stalled):
@@ -644,3 +648,78 @@ def test_w256_cut_events_read_as_planned():
         assert OVERRUN_BEAT not in values[:14]
         assert values[62:group + 1] == [OVERRUN_BEAT] * (group - 61)
         assert OVERRUN_BEAT not in values[group + 1:]
+
+
+WIDE_KINDS = ("second stage", "served read", "behind a write-back")
+
+
+def event_symbols(commands, events):
+    """Checks that each event is a symbol of F tones on its line, one of S tones on that line
+    right behind it and a tone 0 G cycles later, of another line under a stalled report and of
+    the line itself under a reading report."""
+    symbols = [command for command in commands if isinstance(command, stimulus.Sym)]
+    start = 0
+    for line, _, first, second, gap, stalled in events:
+        index = next((number for number in range(start, len(symbols) - 2)
+                      if symbols[number].line == line and symbols[number].ntones == first), None)
+        assert index is not None, f"no symbol of {first} tones on line {line}"
+        follower, cutter = symbols[index + 1], symbols[index + 2]
+        assert (follower.line, follower.ntones, follower.gap_before) == (line, second, 0)
+        assert cutter.gap_before == gap and (cutter.line != line) == stalled
+        start = index + 2
+
+
+def check_wide_events(packets):
+    # Under a stalled report the event's line reads word 0 after the event: groups 0 to
+    # (F - 1) / 8 as overrun and every later group measured; under a reading report, which
+    # has read the event's groups, every group measured. No beat is loose.
+    events = cases.wide_event_list()
+    assert len(packets) == len(events)
+    for (line, _, first, _, _, stalled), beats in zip(events, packets):
+        assert beats[0] & 3 == line
+        written = (first - 1) // 8 + 1 if stalled else 0
+        values = [word & 0xFFFFFFFF for word in beats[2:]]
+        assert [word >> 32 & 1 for word in beats[2:]] == [0] * 512
+        assert values[:written] == [OVERRUN_BEAT] * written
+        assert OVERRUN_BEAT not in values[written:]
+
+
+def test_w256_wide_events_as_planned():
+    events = cases.wide_event_list()
+    stalled = [event for event in events if event[5]]
+    # each kind on each line under a stalled report, and a served read on each line under a
+    # reading report
+    assert {(line, kind) for line, kind, *_ in stalled} == {(line, kind) for line in range(4)
+                                                              for kind in WIDE_KINDS}
+    assert {line for line, kind, *_, is_stalled in events if not is_stalled} == set(range(4))
+    for line, kind, first, second, gap, _ in events:
+        if kind == "second stage":
+            assert 9 <= first <= 15 and (second, gap) == (1, 0)
+        elif kind == "served read":
+            assert first == 17 and second + gap == 3 and second >= 1
+        else:
+            assert first in (33, 49) and second + gap == 4 and second >= 1
+    assert sorted(first - 8 for _, kind, first, *_ in events if kind == "second stage") \
+        == list(range(1, 8))
+    assert {second for _, kind, _, second, *_ in stalled if kind == "behind a write-back"} \
+        == {1, 2, 3, 4}
+    assert {second for _, kind, _, second, *_ in events if kind == "served read"} == {1, 2, 3}
+    commands = cases.W256_BUILDERS["backpressure"]().commands
+    event_symbols(commands, events)
+    # a served read cut one cycle late
+    line, kind, first, second, gap, stalled = events[0]
+    with pytest.raises(AssertionError):
+        event_symbols(commands, [(line, kind, first, second, gap + 1, stalled)] + events[1:])
+
+
+def test_w256_wide_events_read_as_planned():
+    check_wide_events(added_undamaged_packets("w256")[28:])
+
+
+def test_w256_wide_event_check_catches_a_changed_beat():
+    packets = [list(beats) for beats in added_undamaged_packets("w256")[28:]]
+    stalled = [event[5] for event in cases.wide_event_list()].index(True)
+    # group 1 read measured, as where a stale other half of the closed window reached word 0
+    packets[stalled][3] = packets[stalled][4]
+    with pytest.raises(AssertionError):
+        check_wide_events(packets)
