@@ -42,7 +42,11 @@ bench-w256-storm: $(REV1_SRC)/patched $(W256_STORM_DESIGN)
 # whose group read that misses the macro keeps the old capture, word stages that leave out one
 # source of the other half (the write-back formed at the first stage, the line's last
 # write-back, the write-back formed at the second), and one that takes the capture alone (the
-# storms, and the back-pressure run with its cut events).
+# storms, and the back-pressure run with its cut events). The back-pressure run's events of the
+# wide bank also stop the word stage without the second stage's source and three controllers:
+# one whose write-back waits unless another is due or a read of its word meets it, one that
+# serves the reads that reach the macro instead of those that miss it, and one whose capture
+# takes the write pins when no read was served.
 W256_FAULTS := build/bench/faults_w256
 W256_BANK := $(REV1_SRC)/rtl/bank_wide.sv
 W256_WORD := $(REV1_SRC)/rtl/wide_write_word.sv
@@ -51,16 +55,24 @@ W256_ZERO_WORD := group_write_half ? {group_write_word[255:128], 128'\''d0} : {1
 W256_NO_WRITE0 := s/^  assign write_hit0 = .*/  assign write_hit0 = 1'\''b0;/
 W256_NO_LAST := s/^    end else if (last_address == group_address) begin/    end else if (1'\''b0) begin/
 W256_NO_WRITE1 := s/^  assign write_hit1 = .*/  assign write_hit1 = 1'\''b0;/
+W256_WAITING := s/(!group_read_valid || write_due_next || group_write_address/(write_due_next || group_write_address/
+W256_REACHED := s/^\(  assign read_served = group_read_valid && \)!read_now;$$/\1read_now;/
+W256_INVERSE := s/^      serve_flag <= serve_pin;$$/      serve_flag <= !serve_pin;/
 # design:copy[:four_state][:run], every run where none is named
 W256_FAULT_RUNS := w256:bank_wide_zero:workload w256:bank_wide_zero:four_state:workload \
     w256:wide_write_word_capture:backpressure w256_storm:bank_wide_served w256_storm:wide_write_word_write0 \
-    w256_storm:wide_write_word_last w256_storm:wide_write_word_write1 w256_storm:wide_write_word_capture
+    w256_storm:wide_write_word_last w256_storm:wide_write_word_write1 w256_storm:wide_write_word_capture \
+    w256:wide_write_word_write1:backpressure w256:bank_wide_waiting:backpressure \
+    w256:bank_wide_reached:backpressure w256:bank_wide_inverse:backpressure
 
 bench-w256-faults: $(REV1_SRC)/patched $(W256_STORM_DESIGN)
 	rm -rf $(W256_FAULTS)
 	mkdir -p $(W256_FAULTS)
 	sed 's/^      wdata_next = group_write_word;$$/      wdata_next = $(W256_ZERO_WORD);/' $(W256_BANK) > $(W256_FAULTS)/bank_wide_zero.sv
 	sed 's/^      end else if (serve_flag) begin$$/      end else if (1'\''b0) begin/' $(W256_BANK) > $(W256_FAULTS)/bank_wide_served.sv
+	sed '$(W256_WAITING)' $(W256_BANK) > $(W256_FAULTS)/bank_wide_waiting.sv
+	sed '$(W256_REACHED)' $(W256_BANK) > $(W256_FAULTS)/bank_wide_reached.sv
+	sed '$(W256_INVERSE)' $(W256_BANK) > $(W256_FAULTS)/bank_wide_inverse.sv
 	sed '$(W256_NO_WRITE0)' $(W256_WORD) > $(W256_FAULTS)/wide_write_word_write0.sv
 	sed '$(W256_NO_LAST)' $(W256_WORD) > $(W256_FAULTS)/wide_write_word_last.sv
 	sed '$(W256_NO_WRITE1)' $(W256_WORD) > $(W256_FAULTS)/wide_write_word_write1.sv
