@@ -1061,8 +1061,57 @@ then reads:
 
 A symbol cut by another line leaves its line's window open and damaged; the next event with
 another line cuts with a symbol of that line, which closes the damaged window, so every
-stalled report is of an undamaged window. The events add 259,112 to 257,921 cycles:
-``backpressure`` takes 304,423 to 305,879 cycles, and the twelve runs 1,149,481 to 1,176,746.
+stalled report is of an undamaged window. The events add 259,112 to 257,921 cycles.
+
+Events of the wide bank's other paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+19 more events follow in ``backpressure``, each a symbol of F tones on line L, a symbol of S
+tones on L right behind it, and a tone 0 that cuts it G cycles later. Each reaches a path of
+the other half that the cut events do not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Event
+     - F, S, G
+     - Path
+   * - Second stage
+     - 8 + k (k = 1 to 7), 1, 0
+     - group 1 is read at L's tone 0 and the one-tone symbol's group 0 one cycle later, so the
+       word stage takes group 1's write-back, formed at its second stage, as the other half
+       of word 0
+   * - Served read
+     - 17, n, 3 - n (n = 1 to 3)
+     - group 2 is cut after one tone, and group 0 is read 5 cycles after group 1, in the cycle
+       of group 1's write-back of the same word, which goes first and is the read's data;
+       group 2's write-back comes before the word stage takes the other half, which then comes
+       from the capture (with m tones of group 2 and m + n + gaps = 4, only m = 1 without a
+       gap does this; otherwise the line's last write-back is of word 0)
+   * - Read behind a write-back
+     - 16q + 1 (q = 2, 3), n, 4 - n (n = 1 to 4)
+     - word 0 is read in the cycle after group 2q - 1's write-back, which has no group read
+       beside it and goes at once, while group 2q's write-back, of a word whose odd half is
+       the closed window's, is due in the next cycle
+
+Each event's line has just closed an undamaged window. In 15 events its report waits behind
+another line's damaged report, which ``rpt_tready`` low stalls, so it reads word 0 after the
+event: groups 0 to (F - 1) / 8 overrun and every later group measured, with no loose beat
+under either bound. In five batches of three, each line has each kind; the symbol of S tones
+is cut by the next event's first tone, the last by a symbol of the stalled line. A line's
+damaged window closes before its next undamaged one, and the report of the damaged window,
+still waiting, is replaced. Four served reads (n = 1, 2, 3, 1 on lines 1, 2, 3, 0) come
+instead 40 cycles after the close while the report reads with ``rpt_tready`` high: it has
+read groups 0 to 2, so every group reads measured. From group 1's read on, the line's group
+reads and write-backs leave one cycle free before the served read, and the report's read
+taken there passes through the capture just before the served read's word is due. The
+symbol of S tones is then cut by a symbol of the same line, which closes the damaged window
+after the report.
+
+``backpressure`` takes 546,880 to 548,336 cycles, and the twelve runs 1,391,938 to
+1,419,203. In Verilator ``backpressure`` runs in 1.0 s (0.5 s before the new events) and in
+0.9 s in the four-state simulator; the bench allows 40 s a run.
 
 Differences from revision 1's cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1076,14 +1125,16 @@ Differences from revision 1's cases
    * - ten runs with ``rpt_tready`` high, and ``busy_stall``
      - none, byte-equal
    * - ``backpressure.stim``
-     - revision 1's words up to its closing status reads, then the 28 events; the status
-       reads expect 29 cuts and the closed-window counts and sync indices after the events,
-       and mask the ``OVERRUN`` fields of all four lines, which the bounds count differently
-       (revision 1 masks line 0's)
+     - revision 1's words up to its closing status reads, then the 28 cut events and the 19
+       events of the other paths; the status reads expect 76 cuts and the closed-window
+       counts and sync indices after the events, and mask the ``OVERRUN`` fields of all four
+       lines, which the bounds count differently (revision 1 masks line 0's)
    * - ``backpressure.exp``
      - revision 1's 7 closes and 5 packets with every beat and loose flag unchanged, then 56
-       closes and 56 packets of the events: 28 stalled reports with 48 loose beats each
-       (groups 14 to 61) and 28 reports of damaged windows
+       closes and 56 packets of the cut events: 28 stalled reports with 48 loose beats each
+       (groups 14 to 61) and 28 reports of damaged windows; then 41 closes and 29 packets of
+       the other events: 19 reports of the events' lines with no loose beat and 10 of damaged
+       windows (12 reports of damaged windows are replaced)
 
 SRAM model and write-back check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1122,9 +1173,20 @@ where the same holds, so they are caught by the reports alone.
        last write-back
      - every storm (``backpressure`` stops on both too)
    * - Word stage without the write-back formed at its second stage
-     - every storm
+     - every storm, and ``backpressure`` (second stage events)
    * - Controller whose group read that misses the macro keeps the old capture
      - ``storm2`` to ``storm4``
+   * - Controller whose write-back waits unless another is due or a read of its word meets
+       it (``write_now`` without its no-read term)
+     - ``backpressure`` (reads behind a write-back)
+   * - Controller that serves the reads that reach the macro instead of those that miss it
+       (``read_served``)
+     - ``backpressure`` (served reads)
+   * - Controller whose capture takes the write pins when no read was served (``serve_flag``
+       takes the inverse of ``serve_pin``)
+     - ``backpressure`` (served reads under a reading report)
+
+The copies build in about 10 s each and ``make bench-w256-faults`` takes 1 min 45 s.
 
 Storms of cut symbols
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1192,37 +1254,54 @@ Coverage and mutants
 passed: 99.3% of lines and 96.6% of branches (every line and branch of ``bank_wide`` and
 ``wide_write_word``), and 27 of 30 and 18 of 20 mutants caught. Draws with ``--seed`` 2, 3
 and 4 caught 27 of 30 and 15, 17 and 16 of 20. Their survivors in the wide bank, each also
-tried as a hand-made copy on the sign-off runs and the storms:
+tried as a hand-made copy on the sign-off runs and the storms; the first three were tried
+again on ``backpressure`` with the events of the other paths, with the check's errors
+stopping the run and with them counted only (Verilator's ``+verilator+error+limit+100000``),
+so that the reports alone judge it, as in the sign-off's mutant runs:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 34 14 16 36
 
    * - Mutant
-     - Sign-off runs
+     - Sign-off runs, cut events only
      - Storms
+     - ``backpressure`` with the other paths' events
    * - ``write_now`` without its no-read term: every write-back waits unless another is due
      - pass
      - 3 of 4 stopped by the check
+     - fails: the check and the reports (group 1 of the four reads behind a write-back, one
+       on each line)
    * - ``read_served`` on the reads that reach the macro instead of those that miss it
      - pass
      - 3 of 4 stopped by the check
+     - fails: the check and the reports (group 1 of the four served reads under a stalled
+       report, one on each line)
    * - ``serve_flag`` takes the inverse of ``serve_pin``
      - pass
      - 1 of 4 stopped by the check
+     - fails: the check alone (the four served reads under a reading report)
    * - ``|busy`` stuck at 1 in the bank clock's enable
      - pass
      - pass
+     - not tried
    * - line 1's controller takes every line's group reads
      - pass
      - pass
+     - not tried
 
 The first three change the other half only where a group read misses the macro, or where a
-write-back waits, and the sign-off's cut events bring neither about: the cases need a group
-read that meets its line's waiting write-back with another due in the next cycle, and two
-reads of one pair word one cycle apart, under a stalled report of the closed window. The
-clock enable is a power-saving term that changes no output. Line 1's extra reads change only
-when its report reads and write-backs reach the macro, inside the bounds of the cases.
+write-back waits, which the cut events did not bring about; the events of the other paths
+do. The word stage without the write-back formed at its second stage also fails the reports,
+in group 1 of all seven second stage events. ``serve_flag`` changes a served read's data only
+where a report read of the same line passed through the capture in the cycle before. The
+wrong half goes into word 0, next to the cut symbol's group 0, in the damaged window; the
+symbol that closes that window writes both halves again before any report can read them, so
+no report can show it, and the write-back check alone stops it. It stays a survivor of the
+sign-off's mutant runs, which have no check; we have not rerun the sign-off's draws with the
+new cases. The clock enable is a power-saving term that changes no output. Line 1's extra
+reads change only when its report reads and write-backs reach the macro, inside the bounds
+of the cases.
 
 Unit tests
 ----------
@@ -1248,7 +1327,10 @@ revision 1's nine runs differ from revision 0's only in the expected ``PARAMS``,
 wide SRAM a line, the tests check the bounds of both bank organisations, that its cases with
 ``rpt_tready`` high equal revision 1's byte for byte (and that this comparison fails on a
 copy with one beat changed), that its back-pressure cases keep revision 1's closes, packets
-and stimulus before the added events, and that every cut event's report reads as planned.
+and stimulus before the added events, that every cut event's report reads as planned, and
+that the events of the other paths have their planned symbols, gaps and lines (a served
+read cut one cycle late fails) and their reports read as planned (a copy with group 1 read
+measured fails).
 
 Regenerating the cases
 ----------------------
