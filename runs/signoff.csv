@@ -89,3 +89,21 @@ purslane_snr_l2,setup_slack_ns,0.035611
 purslane_snr_l2,synth_cells,22739
 purslane_snr_l2,timed_endpoints,23463
 purslane_snr_l2,wire_length_um,202115
+purslane_snr_w256,bench_drain_cycles,2093
+purslane_snr_w256,bench_idle_end_ns,16616
+purslane_snr_w256,bench_idle_start_ns,479
+purslane_snr_w256,bench_load_end_ns,73509
+purslane_snr_w256,bench_load_start_ns,10995
+purslane_snr_w256,cell_area_um2,6038.44
+purslane_snr_w256,core_area_um2,29441.8
+purslane_snr_w256,die_area_um2,30960.9
+purslane_snr_w256,excepted_endpoints,10
+purslane_snr_w256,exceptions,8
+purslane_snr_w256,hold_slack_ns,0.0087
+purslane_snr_w256,max_delays_ns,2.667
+purslane_snr_w256,period_ns,0.889
+purslane_snr_w256,power_mw,32.8279
+purslane_snr_w256,setup_slack_ns,0.020104
+purslane_snr_w256,synth_cells,31922
+purslane_snr_w256,timed_endpoints,33579
+purslane_snr_w256,wire_length_um,528408
