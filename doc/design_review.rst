@@ -427,3 +427,90 @@ recorded in ``runs/eco_rev1.rst``, ``doc/verification.rst`` (Revision 1) and
        the bench's expectations, and the model takes the revision as an option.
      - The revision 1 bench, written from that section (rev1-bench-1); revision 0's cases
        and the derivative's regenerate byte-equal from the model (``make test``).
+
+Derivative with one wide SRAM a line
+------------------------------------
+
+These findings are DR-25 to DR-29 of the plan's design review ("Purslane-SNR: design review
+of the architecture plan", section Derivative with one 256 x 256 SRAM per line). The runs are
+recorded in ``runs/derivative_w256.rst``, ``doc/verification.rst`` (Derivative with one wide
+SRAM a line) and ``runs/release-1.5.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-25
+     - A cut group is read in the cycle of its neighbour's write-back, or before it, on the
+       line's one port. If the write wins, the cut group's later write-back carries an
+       unknown other half over a group that a stalled report still needs; if the read goes
+       first, the cut group puts back the half that its neighbour's write-back is about to
+       change.
+     - High
+     - Every write-back carries the other half as last written: a shared stage takes it
+       from the newest copy (the write-back formed in that cycle, the line's last
+       write-back, the capture) at the merge's first stage and again at its second. A group
+       read that meets a write-back of another word goes first and the write-back waits in
+       the write pins; a write-back of the same word goes first and is the read's data. The
+       plan had the read go one cycle later, which the fixed merge pipeline cannot take
+       (interface specification, Wide banks).
+     - The bench's check of every group write-back against the SRAM model's contents, bound
+       into each controller in every RTL run of the derivative's bench, Verilator and the
+       four-state simulator, with no exception (w256-bench-1); the 28 cut events of
+       ``backpressure`` (cuts after 1 to 7 tones of even and odd groups, the same line and
+       another line, the line's report stalled before the cut words, w256-cases-1), and its
+       19 events of the other paths (a write-back formed at the second stage, reads served
+       from a write-back, reads behind a waiting write-back, w256-cases-2); random storms of
+       cuts (w256-storm-1); the check stops the bench on a controller that zeroes the other
+       half and on copies that the sign-off's mutant draws let pass (w256-faults-1); the
+       cycle model, with each source left out (w256-cycle-model-1).
+   * - DR-26
+     - Under back-pressure a report read can land a slot later with one macro a line, so the
+       group at which overrun starts moves by one, while the locked overrun run's
+       expectations are timed for two banks.
+     - Medium
+     - The interface specification gives the slot rule of each organisation; the model
+       takes the organisation as an option (``--banks``), whose late bound reads one group
+       every 7 cycles while the report's own line reads and writes groups; the derivative's
+       cases come from it.
+     - A unit test holds that the derivative's runs with ``rpt_tready`` high equal revision
+       1's byte for byte (ten runs, and ``busy_stall``); the back-pressure run keeps revision
+       1's expectations and adds the cut events, and the record lists the differences
+       (w256-cases-1).
+   * - DR-27
+     - The fixed die leaves about 64 um2 for a derivative that adds a register per pipeline
+       stage and line; 1,000 added flip-flops start it at 53.8% or more.
+     - Medium
+     - The added cells are the 256-bit write pins, the write in flight (an address; the
+       word is the write pins), the capture of the write pins for a read that misses the
+       macro and one shared stage of 256 flip-flops for the other half; the start was
+       derived before synthesis (53.5%, ``doc/plan.rst``, Wide banks).
+     - The utilisation check at the derivative's synthesis and placement: 53.9% at the
+       start (w256-synth-1), 57.3% placed (w256-place-3) and 58.7% in the final layout
+       (w256-own-1).
+   * - DR-28
+     - The channel width cannot come from the horizontal tracks, which outnumber the pin
+       nets at any width.
+     - Low
+     - The width comes from the controllers' cells and the vertical tracks that two lines'
+       data need to leave the channel southward (``doc/plan.rst``, channel of the
+       derivative), and was widened to the widest that the core allows, 31.55 um, since a
+       narrower band left rows too short for a spare group.
+     - The derivation before the first placement; the congestion map and the channels'
+       placed density at global route: 63 tracks over, density 0.26, against 25,196 with the
+       controllers' flip-flops placed freely (w256-place-2, w256-place-3).
+   * - DR-29
+     - Built from ``rtl/`` without the patches, the derivative would read ``STATUS`` [2] and
+       ``PARAMS`` [11:8] as 0, and firmware's low-power sequence would go ahead with reports
+       still in the block.
+     - High
+     - The derivative is built from revision 1's patched copy under ``build/rev1/src``
+       with its bench; ``PARAMS`` reads 0x104.
+     - Revision 1's twelve runs on the derivative, among them ``report_busy``,
+       ``busy_stall``, ``busy_reset`` and ``config``, which reads ``PARAMS`` as 0x104
+       (w256-bench-1); equivalence of its layout with the copy's synthesis (w256-record-1).

@@ -8,7 +8,9 @@ abstract is byte-equal to 1.1's, with the same outline and every pin on the same
 the same place, so the chip's floorplan and routes do not change; release 1.3 leaves the
 four-line block as it is and adds the two-line derivative ``purslane_snr_l2`` (section
 Two-line derivative), and release 1.4 adds revision 1 of the four-line block, the same layout
-changed in metal only (section Revision 1). The chip integration receives the views
+changed in metal only (section Revision 1). Release 1.5 adds the derivative
+``purslane_snr_w256``, with one 256 x 256 SRAM a line on the four-line block's outline and pins
+(section Derivative with one wide SRAM a line). The chip integration receives the views
 below, all made from the final layout, and must provide at the block's pins what these
 notes ask for. The ports and their behaviour are fixed in the interface specification.
 
@@ -513,3 +515,40 @@ reads 17.3 mW on the workload, with a static IR drop of 0.43%, which leaves the 
 2.57% of the 3%. It holds 68 groups of spare cells, the same groups as the four-line block on
 a 12.0 um grid, 71.4 um2 or 1.8% of its 4,058 um2 of standard cells, with a group within
 10.2 um of every logic cell.
+
+Derivative with one wide SRAM a line
+------------------------------------
+
+``purslane_snr_w256`` is revision 1 of the four-line block with one ``fakeram7_256x256`` a
+line in place of two ``fakeram_256x128``, for a memory supply that offers the wide macro
+(interface specification, Wide banks). It drops into the chip's floorplan in place of an
+instance of ``purslane_snr``:
+
+- The abstract has the four-line block's outline (204.768 x 151.2 um) and its 246 pins with
+  the same shapes, layers and places; the project's drop-in check holds it to the four-line
+  block's abstract. The blockages differ, since the macros and the wires over them do.
+- Ports, clocks, resets, modes and port budgets are the four-line block's at 1.125 GHz, and
+  the notes above on clocks, resets, port budgets, derates and hold margin hold for it. It
+  has one grade, 1.125 GHz; ``views/w256/`` keeps its abstract, timing models and SDC, and
+  ``make LEVEL=purslane_snr_w256 views`` builds them with the netlist, SPEF and GDS in
+  ``build/w256/views``.
+- Registers are revision 1's: ``PARAMS`` reads 0x104, ``STATUS`` [2] is ``REPORT_BUSY``, and
+  the low-power sequence of revision 1 holds.
+- Timing models: the arcs are those of the four-line block, with other values. The worst
+  path at SS runs from the log unit into the formatter, +20.1 ps in the sign-off, as in the
+  two-line derivative, whose report engine is also mapped for 889 ps. The wide controllers'
+  clock gate enables keep +36.7 ps, ``tone_valid`` to the tone gate +149.6 ps and
+  ``rpt_tready`` +89.7 ps (``make LEVEL=purslane_snr_w256 paths GRADE=w256``). The skew between
+  the port registers is 31 ps at SS, against 15 ps in the four-line block, inside the
+  sign-off's limit. Hold at FF is +8.7 ps in both modes.
+- Power: 32.8 mW on the sustained workload at TT, of which the four wide SRAMs take 26.7 mW
+  by their abstract Liberty (an estimate, as for the narrow macro). For static IR drop each
+  wide SRAM counts 6 mW, twice the narrow macro's 3 mW for twice the bits an access moves;
+  the block's drop is 0.47%.
+- Slot rule: with ``rpt_tready`` high the reports are the four-line block's, cycle for
+  cycle at the ports. When a stalled report resumes while its line streams the next window,
+  the first group marked as overrun can be one group earlier than in the four-line block.
+
+Its module keeps the name ``purslane_snr``, as do the two-line derivative's and revision 1's
+views, so a chip that holds several variants must rename all but one, as noted for the
+two-line derivative.

@@ -554,7 +554,10 @@ into word (group bits [8:1]) and half (group bit 0).
   loses 11 of the second macro's pins and flag; the shared stage adds 152 flip-flops. With
   0.29 um2 a flip-flop that is about 196 um2, and the half selection, the word assembly and
   the wider write-data multiplexers add about 150 um2 more, so the start is near
-  (4,236 + 346 + 11,172) / 29,442 = 53.5%, within the project's 53 +- 1%.
+  (4,236 + 346 + 11,172) / 29,442 = 53.5%, within the project's 53 +- 1%. The final RTL
+  synthesised to 4,709.5 um2 of cells by the kit's abstracts, a start of 53.9% (run
+  w256-synth-1); the first-stage register of the other half and the capture of the write
+  pins, added after the estimate, account for about 107 um2 of the synthesis tool's count.
 
 Budgets
 -------

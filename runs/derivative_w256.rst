@@ -112,3 +112,160 @@ block). Final: setup +16.9 ps at SS, hold +10.1 ps at FF, 48 hold buffers over t
 in for the four-line block's (``check_dropin.py`` against ``views/purslane_snr.lef``, 246 pins);
 the drop-in check failed on the copy with ``tone_valid`` moved by 0.5 um and on the one a row
 taller. No sign-off ran: the level has no configuration yet.
+
+RTL and the other half (runs w256-synth-0, w256-cycle-model-1)
+--------------------------------------------------------------
+
+The first RTL (a1fbf15) took the other half at the merge's second stage from the newest of
+the write-back formed then, the line's last write-back and the capture. It synthesised to
+31,557 cells (w256-synth-0, by the synthesis tool's area 53.0%), and revision 1's twelve runs
+passed on it with revision 1's cases. A cycle model of the controller and the merge, with a
+new value for every merged half, then found stale other halves in 83 of 200 random streams
+of cuts: a cut group read one cycle after another group of its line lost its capture to that
+group's read before the second stage took it. The fix (9388466) takes the other half at the
+first stage, replaces it at the second from a write-back of the same word formed then, lets
+a write-back of the same word go ahead of a group read and be its data, and has a read that
+misses the macro take the write pins into the capture. ``model/wide_bank.py`` and
+``tests/test_wide_bank.py`` keep the model: 180 random streams, 173,893 write-backs, 47,587
+reads that missed the macro, no stale half; each of the four sources left out gives stale
+halves (w256-cycle-model-1). The random storms of the bench found the first RTL's fault the
+same way on the RTL itself: every storm stopped within 48,000 cycles, while the twelve
+sign-off runs passed (w256-storm-1).
+
+Cases and bench (runs w256-cases-1, w256-bench-1, w256-storm-1, w256-faults-1, w256-signoff-bench-1)
+------------------------------------------------------------------------------------------------
+
+The cases come from ``model/cases.py --revision 1 --banks wide`` (``make cases-w256``). The
+wide late bound reads one group every 7 cycles while the report's own line reads and writes
+groups, 6 otherwise; a flat 7 changed three runs with ``rpt_tready`` high (a reset cuts a
+report, and a slower bound reads fewer groups before it). Against revision 1's cases
+(w256-cases-1, commit f24ae0c):
+
+- Byte-equal: the ten runs that keep ``rpt_tready`` high and ``busy_stall``.
+- ``backpressure.stim``: revision 1's words up to its closing status reads, then 28 cut
+  events (cuts after 1 to 7 tones of an even and of an odd group, followed by a symbol of
+  the same line or of another line, the line's report stalled with ``rpt_tready`` low before
+  the cut words); the closing reads expect ``CUT`` = 29 and mask ``OVERRUN`` of all four lines.
+- ``backpressure.exp``: revision 1's 7 closes and 5 packets, every beat and loose flag
+  unchanged, then 56 closes and packets. The 28 stalled reports read groups 0 to 13
+  measured, 14 to 61 loose, 62 to the cut group overrun and every later group measured, so
+  the other half of an even cut group's word keeps the closed window's sums.
+- No beat of revision 1's part changed. In ``backpressure`` line 0's first two reports are
+  overrun from groups 140 and 147 under the late bound and 263 and 264 under the early one,
+  so a one-group move of the overrun point (DR-26) stays inside the loose range.
+
+The bench is revision 1's copy with no change; the wide SRAM's model
+(``tb/macro/fakeram7_256x256.sv``, its own test fails on a copy that ORs on write) carries the
+check of every group write-back, bound into each wide controller: the half that was not
+merged must equal the model's current contents, with no exception. Netlists have no such
+module, so the check is empty in gate-level runs. Results (w256-bench-1): twelve runs pass in
+Verilator (1.96 s in all, longest 0.52 s) and in the four-state simulator (3.13 s), drain
+2,093 cycles (2,095 in ``backtoback``). The storms (``make bench-w256-storm``, w256-storm-1):
+four seeds drive the same stream in both simulators, 64,577 to 175,462 write-backs a run,
+575 to 2,569 within 7 cycles of another to the same word, 1.0 to 2.7 s a run, no stale half.
+``make bench-w256-faults`` (w256-faults-1, in CI) stops the bench on a controller that zeroes
+the other half (``workload``, both simulators), on a word stage that takes the other half
+from the capture alone (``backpressure``), and in the storms on each other-half source left
+out and on a missed read that ignores the write pins. Coverage and mutants
+(``signoff run --only lock,design,bench,coverage,mutants``, w256-signoff-bench-1): 99.3% of
+lines and 96.6% of branches, ``bank_wide`` and ``wide_write_word`` fully covered; 27 of 30 and
+18 of 20 mutants at the default seed, no survivor in ``wide_write_word``. At other seeds three
+mutants of ``bank_wide`` pass the twelve runs (``write_now`` without its no-read term,
+``read_served`` inverted, ``serve_flag`` taking the inverse) and fail the storms; one (``|busy``
+held at 1 in the bank clock's enable) changes only power.
+
+Sign-off (runs w256-signoff-1, w256-cts-2, w256-record-1, w256-own-1)
+---------------------------------------------------------------------
+
+The first whole sign-off of the derivative (w256-signoff-1) passed 28 checks and failed two:
+``record``, since the level had no row in ``runs/signoff.csv`` yet, and ``clocks``::
+
+    FAIL  clocks       14 of 16 items passed, 443 s
+            fail slew/func/TT: 61.115 ps (at most 60), g_line[1].u_bank_wide.read_data[249]$_SDFFE_PP0P_/CLK; 12 of 7502 pins over
+
+The tree builder reported a largest slew of 104 ps at a register before repair, against 59
+ps in the four-line block, and a wider leaf cluster span did not change it. The leaf buffer of
+that flip-flop stood 84 um below it: the channel's region keeps every cell that is not in its
+group out, so the tree's leaves for the controllers' flip-flops stood below the band and
+drove their clock pins over the channel's whole height. The tree stage now lets a buffer whose
+loads are all clock pins of one group's cells join that group at the middle of its loads, at
+levels that keep their controllers' flip-flops in the channels (99 buffers here; the released
+levels are not touched). ``clocks`` and ``slack`` then passed (w256-cts-2), and the record run
+(w256-record-1, ``make LEVEL=purslane_snr_w256 signoff-record-level``) gave::
+
+    SIGNOFF PASS purslane_snr_w256: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its own checks on that layout (w256-own-1, ``make LEVEL=purslane_snr_w256 own-checks``): start
+53.9% and 58.7% placed, drop-in against the four-line block's abstract, eight scan chains
+flushed, the twelve runs in the four-state simulator, SLVT 6.1%, idle 6.0% of the workload's
+standard-cell power with 41 of 558 tree buffers switching in idle, 577 hold buffers (22 at
+the SRAM pins), and the SRAM clocks 47.7 to 65.7 ps ahead at FF with hold into the macro pins
++31.2 ps or more. The clock report gives ``clk`` 318.7 to 371.7 ps at SS (skew 53.0 ps) and
+170.0 to 199.7 ps at FF, ``axil_clk`` 341.1 to 343.4 ps at SS.
+
+.. list-table:: The derivative against the four-line block at 1.125 GHz (four-line block: signoff-12 and release 1.2's own checks; derivative: w256-record-1 and w256-own-1)
+   :header-rows: 1
+
+   * - Figure
+     - ``purslane_snr``
+     - ``purslane_snr_w256``
+   * - SRAM macros
+     - 8 ``fakeram_256x128``, 11,236 um2
+     - 4 ``fakeram7_256x256``, 11,172 um2
+   * - Synthesised cells
+     - 29,232
+     - 31,922
+   * - Placed cells (sign-off's count)
+     - 32,928
+     - 38,614
+   * - Cell area in the final layout
+     - 5,234 um2
+     - 6,038 um2
+   * - Starting and placed utilisation
+     - 52.5%, 56.3%
+     - 53.9%, 58.7%
+   * - Setup at SS, func
+     - +106.7 ps (laid out at 800 ps)
+     - +20.1 ps (log unit to formatter)
+   * - Hold at FF, func and shift
+     - +9.9 ps
+     - +8.7 ps
+   * - Power on the workload at TT
+     - 34.8 mW, SRAMs 29.2 mW
+     - 32.8 mW, SRAMs 26.7 mW (estimates)
+   * - Static IR drop
+     - 0.38% (3 mW a SRAM)
+     - 0.47% (6 mW a wide SRAM)
+   * - Report drain
+     - 2,095 cycles at most
+     - 2,097 cycles at most
+   * - Wire
+     - 379 mm
+     - 528 mm
+   * - Global route over the placement, channels
+     - 775 tracks over, channel density 0.08
+     - 63 tracks over, 32 of them in the channels, density 0.26
+   * - Clock skew at SS, ``clk``
+     - 24 ps
+     - 53 ps
+   * - Hold buffers (at the SRAM pins)
+     - 381
+     - 577 (22)
+   * - Idle against load, standard cells at TT
+     - 6.7%
+     - 6.0% (0.383 against 6.357 mW)
+
+What went unchecked
+-------------------
+
+- The SRAM figures rest on the wide macro's typical-only views, as for the narrow macro:
+  timing at its pins, its power and so the IR drop are estimates.
+- The derivative's clock skew at SS is 53 ps (44 ps before the leaves moved into the
+  channels, 30 ps as the tree stage built it), twice the four-line block's. No limit applies
+  to it, and the tree was not balanced again after the move.
+- ``serve_flag`` taking its inverse changes only a damaged window's sums, so only the bench's
+  write-back check sees it; the sign-off's mutant draws, which run without that check, would
+  let it pass. The bank clock's enable held open changes only power.
+- The 28 cut events stall the line's report before the cut words, but ``rpt_tready`` rises at
+  the cut symbol's last tone, so it is high at the cut group's own write-back.
+- No chip-level run reads the views: the drop-in rests on the abstract's outline and pins.

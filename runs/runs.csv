@@ -86,3 +86,16 @@ w256-place-1,2a599c5,place,,,,,,,,"channel 30.25 um: the band left strips of row
 w256-place-2,095b96a,place,-8.0,-8.0,,25196,,5480,57.2,"controllers' flip-flops free, as in the four-line block: global route over the placement 25,196 tracks over, 18% of the die above 100%, 869 mm; 296 ends failing to -292.4 ps on its wires before repair"
 w256-place-3,3655988,place,30.6,0,,63,,5501,57.3,"controllers' flip-flops kept in their channels: global route over the placement 63 tracks over, 2.5% of the die above 100%, 599 mm; channel density 0.26; 86 ends failing to -137.5 ps before repair"
 w256-route-1,3655988,final,16.9,0,10.1,0,0,6021,,"the derivative through the flow in about three minutes: 519.5 mm of wire, 0 routing violations, 48 hold buffers; views read back; the abstract drops in for the four-line block's; no sign-off configuration yet"
+w256-synth-0,a1fbf15,synth,,,,,,,,"first wide RTL, gatesyn with the wide SRAM's Liberty: 31,557 cells; revision 1's twelve runs pass on it with revision 1's cases"
+w256-cycle-model-1,9388466,model,,,,,,,,"tests/test_wide_bank.py: 180 random streams of cuts, 173,893 write-backs, 47,587 reads that missed the macro, no stale other half; each of the four sources left out gives stale halves; the first RTL's choice of sources gave stale halves in 83 of 200 streams"
+w256-cases-1,f24ae0c,model,,,,,,,,"model/cases.py --revision 1 --banks wide: the ten runs with rpt_tready high and busy_stall byte-equal to revision 1's; backpressure adds 28 cut events; a flat 7-cycle late bound had changed three runs with rpt_tready high"
+w256-cases-2,6f85955,model,,,,,,,,"19 events of the wide bank's other paths added to backpressure (second-stage write-back source, served reads, reads behind a write-back); backpressure 546,880 to 548,336 cycles, 0.78 to 0.98 s in Verilator"
+w256-bench-1,d6544eb,bench,,,,,,,,"make bench-w256 and bench-four-state-w256: twelve runs pass, 1.96 s and 3.13 s in all, drain 2,093 cycles (2,095 in backtoback); the write-back check bound into every wide controller"
+w256-storm-1,11d6b73,bench,,,,,,,,"make bench-w256-storm: four seeds in both simulators, 64,577 to 175,462 write-backs a run, no stale half; on the first RTL (a1fbf15) every storm stopped on the check within 48,000 cycles"
+w256-faults-1,516b5d8,bench,,,,,,,,"make bench-w256-faults: the check stops the bench on a controller that zeroes the other half, a word stage without each source, a missed read that ignores the write pins, and the three controller copies that other mutant seeds let pass (write_now, read_served, serve_flag) on backpressure"
+w256-signoff-bench-1,d6544eb,signoff,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants: lines 99.3%, branches 96.6%, mutants 27 of 30 and 18 of 20, no survivor in wide_write_word"
+w256-signoff-1,11d6b73,signoff,16.9,0,10.1,0,0,,58.7,"make LEVEL=purslane_snr_w256 signoff-level: SIGNOFF FAIL, clocks (clock-pin slew 61.1 ps at TT against 60 at 12 capture flip-flops of line 1, their leaf buffer 84 um below them outside the channel's region) and record (no row yet); own checks pass: drop-in, scan flush, four-state, SLVT 6.3%, idle/load 6.0%"
+w256-cts-2,389ced1,final,20.1,0,8.7,0,0,,,"the tree's leaves whose loads are all in one channel group join it (99 buffers): signoff clocks and slack pass, largest clock-pin slew 55.4 ps"
+w256-record-1,632c7e0,signoff,20.1,0,8.7,0,0,6038,58.7,"make LEVEL=purslane_snr_w256 signoff-record-level: SIGNOFF PASS, 29 checks; 38,614 placed cells, 528 mm of wire, 32.8 mW (SRAMs 26.7 mW, estimate), IR 0.47%, worst path log unit to formatter"
+ci-15,389ced1,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH: pass in 1,042 s, with the derivative's bench, faults, sign-off bench and flow through placement"
+w256-own-1,632c7e0,own,,,,,,,58.7,"make LEVEL=purslane_snr_w256 own-checks on the w256-record-1 layout: all pass; start 53.9%, drop-in, 8 chains flushed, 12 four-state runs, SLVT 6.1%, idle 6.0% (0.383 against 6.357 mW), 577 hold buffers (22 at the SRAM pins), SRAM clock 47.7 to 65.7 ps ahead at FF, clk 318.7 to 371.7 ps at SS"
