@@ -331,12 +331,14 @@ UTILISATION_DEF_purslane_snr_w256 := build/w256/eco/eco.def
 UTILISATION_DEF := $(UTILISATION_DEF_$(LEVEL))
 SCAN_CHAIN_LIST := $(if $(filter purslane_snr_rev1,$(LEVEL)),build/place/scan_chains.txt,$(B)/place/scan_chains.txt)
 # SHA-256 sums of the released products: the four-line block's as released in 1.2 (run
-# signoff-12), the derivative's as released in 1.3 (run l2-record-1) and revision 1's as released
-# in 1.4 (run signoff-16): the synthesised netlist, final DEF and GDS, and every hand-off view.
-# Each level must rebuild to them byte for byte.
+# signoff-12), the derivative's as released in 1.3 (run l2-record-1), revision 1's as released
+# in 1.4 (run signoff-16) and the wide derivative's as released in 1.5 (run signoff-17): the
+# synthesised netlist, final DEF and GDS, and every hand-off view. Each level must rebuild to
+# them byte for byte.
 RELEASED_purslane_snr := views/release-1.2/purslane_snr.sha256
 RELEASED_purslane_snr_l2 := views/release-1.3/purslane_snr_l2.sha256
 RELEASED_purslane_snr_rev1 := views/release-1.4/purslane_snr_rev1.sha256
+RELEASED_purslane_snr_w256 := views/release-1.5/purslane_snr_w256.sha256
 RELEASED := $(RELEASED_$(LEVEL))
 
 early: $(PLACED)

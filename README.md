@@ -75,9 +75,10 @@ its new path and the nets that gain a load keep far more slack.
 | 1.4 | 938df0d | signoff-16 | Revision 1 by a metal-only ECO, at both grades (`runs/release-1.4.rst`) |
 
 Each release was signed off with the release bars against the locked limits of its time.
-Revision 0 rebuilds byte-equal to release 1.2, the two-line derivative to 1.3 and revision 1
-to 1.4, and their own checks compare the products with the sums in `views/release-1.2/`,
-`views/release-1.3/` and `views/release-1.4/`. A clean checkout of a release before 1.4 no
+Revision 0 rebuilds byte-equal to release 1.2, the two-line derivative to 1.3, revision 1
+to 1.4 and the wide derivative to 1.5, and their own checks compare the products with the
+sums in `views/release-1.2/`, `views/release-1.3/`, `views/release-1.4/` and
+`views/release-1.5/`. A clean checkout of a release before 1.4 no
 longer passes `signoff lock`, since the limits locked after it are not in its commit.
 
 Closed: every target of the statement of work for the released levels and grades. Open:
@@ -89,7 +90,14 @@ commit b4b0c13. Every later change to `rtl/` needs a reason from a report, a rev
 a failing test, named in its commit message and in a run record under `runs/`. The one such
 change since is commit 89ce226, for the derivative: the line that sets `LINES` takes the
 define `PURSLANE_SNR_LINES` when a design file gives it, and stays 4 otherwise. Revision 1
-leaves `rtl/` as it is: its change is the patch `eco/rev1/rtl.patch`, applied to a copy.
+leaves `rtl/` as it is: its change is the patch `eco/rev1/rtl.patch`, applied to a copy. The
+wide derivative adds three files, `rtl/bank_wide.sv` (the wide bank's controller),
+`rtl/sram_256x256.sv` (the wide macro's wrapper) and `rtl/wide_write_word.sv` (the stage that
+takes each write-back's other half), and changes the top's bank generate, which takes them
+under the define `PURSLANE_SNR_W256` that only `design_w256.json` gives (commit a1fbf15, and
+9388466 for the other half that the cycle model and the bench's storms found stale, both
+recorded in `runs/derivative_w256.rst`); without the define every released netlist
+synthesises byte-equal (run flow-equal-1).
 
 ## Documents
 
@@ -114,7 +122,7 @@ steps, Verilator, OpenROAD, KLayout and the `signoff` command, which is the proj
 sign-off. The ASAP7 platform is read in place from the installed flow scripts.
 
 | Command | What it does |
-|---|---|---|
+|---|---|
 | `make test` | The test command: the model's unit tests (the wide bank's cycle model among them), the nine sign-off bench runs in Verilator and in the four-state simulator, and the long run, for the four-line block's cases and the two-line derivative's, revision 1's twelve runs on its patched copy in both simulators, and the wide derivative's twelve runs in both simulators with its random storms of cut symbols |
 | `make synth floorplan place` | Synthesis, floorplan with power grid and scan flip-flops, placement with scan chains |
 | `make cts route eco final gds` | Clock trees, routing, the ECO stage, fill, final DEF and GDS |
