@@ -538,7 +538,8 @@ instance of ``purslane_snr``:
   path at SS runs from the log unit into the formatter, +20.1 ps in the sign-off, as in the
   two-line derivative, whose report engine is also mapped for 889 ps. The wide controllers'
   clock gate enables keep +36.7 ps, ``tone_valid`` to the tone gate +149.6 ps and
-  ``rpt_tready`` +89.7 ps (``make LEVEL=purslane_snr_w256 paths GRADE=w256``). The skew between
+  ``rpt_tready`` +89.7 ps (``make LEVEL=purslane_snr_w256 paths GRADE=w256``, run
+  w256-paths-1 on release 1.5's layout). The skew between
   the port registers is 31 ps at SS, against 15 ps in the four-line block, inside the
   sign-off's limit. Hold at FF is +8.7 ps in both modes.
 - Power: 32.8 mW on the sustained workload at TT, of which the four wide SRAMs take 26.7 mW

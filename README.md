@@ -27,10 +27,14 @@ every later commit keeps), confirmed by signoff-14 and signoff-15 on the same la
 Revision 1's figures are from runs eco-rev1-9 and eco-rev1-10 (`signoff run --record` of its two
 configurations on the ECO layout of commit 366ba8d, whose build inputs every later commit
 keeps), eco-rev1-8 (the ECO stage and its slack report) and eco-rev1-13 (its own checks), and
-signoff-16 rebuilt that layout and passed with the same figures. Every
-configuration ended in
-SIGNOFF PASS with the release bars, and every project check passed. The design is signed off
-at both grades, as the derivative and as revision 1.
+signoff-16 rebuilt that layout and passed with the same figures. The wide derivative's
+figures are from runs w256-record-1 (`make LEVEL=purslane_snr_w256 signoff-record-level` on
+the build inputs of commit 632c7e0, whose layout every later commit keeps) and w256-own-1 (its
+own checks), and its named paths from w256-paths-1 (`make LEVEL=purslane_snr_w256 paths
+GRADE=w256` on signoff-17's layout and parasitics). Run signoff-17 (release 1.5) rebuilt
+every level's layout byte for byte and passed with the same figures. Every configuration ended in SIGNOFF PASS with the release bars, and every project
+check passed. The design is signed off at both grades, as the two-line derivative, as
+revision 1 and as the wide derivative.
 
 | Target | Limit | `purslane_snr`, 1.125 GHz | `purslane_snr_1250` | `purslane_snr_l2`, 1.125 GHz | `purslane_snr_rev1` and `purslane_snr_rev1_1250` | `purslane_snr_w256`, 1.125 GHz |
 |---|---|---|---|---|---|---|
@@ -73,6 +77,7 @@ its new path and the nets that gain a load keep far more slack.
 | 1.2 | 7283e3e | signoff-13 | The 1.25 GHz grade from the same layout (`runs/release-1.2.rst`) |
 | 1.3 | b24675d | signoff-15 | The two-line derivative `purslane_snr_l2` (`runs/release-1.3.rst`, layout `doc/layout_l2.png`) |
 | 1.4 | 938df0d | signoff-16 | Revision 1 by a metal-only ECO, at both grades (`runs/release-1.4.rst`) |
+| 1.5 | 7cba5d1 | signoff-17 | The wide derivative `purslane_snr_w256`, one 256 x 256 SRAM a line on the four-line block's die and pins (`runs/release-1.5.rst`, `runs/derivative_w256.rst`, layout `doc/layout_w256.png`); `make signoff` runs its jobs side by side |
 
 Each release was signed off with the release bars against the locked limits of its time.
 Revision 0 rebuilds byte-equal to release 1.2, the two-line derivative to 1.3, revision 1
@@ -81,9 +86,13 @@ sums in `views/release-1.2/`, `views/release-1.3/`, `views/release-1.4/` and
 `views/release-1.5/`. A clean checkout of a release before 1.4 no
 longer passes `signoff lock`, since the limits locked after it are not in its commit.
 
-Closed: every target of the statement of work for the released levels and grades. Open:
-the derivative `purslane_snr_w256` is in progress; what rests on estimates or samples, and
-what was seen and left alone, is listed in each release record.
+Closed: every target of the statement of work for the released levels and grades, the
+wide derivative among them. Open: the wide derivative deviates from its plan in one point (a
+group read that meets a write-back goes first and the write-back waits, DR-25), its start
+utilisation of 53.9% is 0.1 point inside its bound, and one controller mutant is seen only by
+the bench's write-back check, which the sign-off's mutant draws do not run. `make signoff`
+took 3 h 18 min in the release run, not the two hours that release asked for. What rests on
+estimates or samples, and what was seen and left alone, is listed in each release record.
 
 The RTL freeze stands at the RTL of commit a44a946, declared again for release 1.2 at
 commit b4b0c13. Every later change to `rtl/` needs a reason from a report, a review case or
@@ -152,4 +161,7 @@ sign-off has extracted its parasitics. Revision 1's layout waits for the four-li
 layout; the sign-offs wait for every layout and start with revision 1's, the longest chain. The
 flow's stages keep their own thread counts, so the products stay byte-equal. Each job's output
 and exit status go to `build/signoff_logs/`; the run ends with a line for each job and the
-verdict of each sign-off, and fails if any job failed or could not start.
+verdict of each sign-off, and fails if any job failed or could not start. The release 1.5
+run took 11,887 s (signoff-17), with CI beside it for its first 46 minutes: over the two hours
+that release asked for. Its jobs add up to 31,253 s, a third of it in the grade checks, which
+run mostly on one core (`runs/release-1.5.rst`, Run time).
