@@ -102,12 +102,11 @@ w256-own-1). The excerpt is in ``signoff-17_excerpt.txt``.
 Run signoff-18 is ``make signoff`` in a clean checkout of 33eca56, the commit after the
 release that gives the wide derivative's own checks the sums below. It was still running when
 this record was written and was then stopped, so it is an incomplete run: in its
-first 8,400 s, five sign-offs (``purslane_snr``, ``purslane_snr_1250``,
-``purslane_snr_l2``, ``purslane_snr_rev1``, ``purslane_snr_rev1_1250``) had ended in SIGNOFF
-PASS with the same check counts as in signoff-17, the wide derivative's had passed 25 checks
-(``drc`` and ``mutants`` still running, none failed), and the own checks of all four
-levels that no grade changes had passed, the wide derivative's twelve products equal to
-``views/release-1.5/purslane_snr_w256.sha256`` among them. No grade's checks had ended.
+first 9,100 s all six sign-offs had ended in SIGNOFF PASS with the release bars and the same
+check counts as in signoff-17 (``purslane_snr_w256`` 30, ``record`` 20 of 20 in each), and
+the own checks of all four levels that no grade changes had passed, the wide derivative's
+twelve products equal to ``views/release-1.5/purslane_snr_w256.sha256`` among them. Only
+revision 1's two grade checks had started, and none had ended.
 
 CI (``.ci/run``) passed on a fresh clone of 7cba5d1 with an empty HOME and a bare system
 PATH in 2,780 s (run ci-16, alongside signoff-17; ci-15 took 1,042 s on an idle machine), and

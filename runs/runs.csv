@@ -103,4 +103,4 @@ ci-16,7cba5d1,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare 
 signoff-17,7cba5d1,signoff,17.7,0,8.7,0,0,6038,58.7,"release 1.5 candidate: make signoff in a clean checkout, three jobs at a time, 11,887 s (the first 46 minutes beside ci-16); SIGNOFF PASS with the release bars for purslane_snr (+106.7 ps), purslane_snr_1250 (+17.7 ps), purslane_snr_l2 (+35.6 ps), purslane_snr_rev1 and purslane_snr_rev1_1250 (frozen with the held layers) and purslane_snr_w256 (+20.1 ps setup, +8.7 ps hold), rebuilt and record at each; every own check of the four levels passes, the released levels equal to their releases' sums; the wide derivative's products give views/release-1.5; checkout left unchanged"
 w256-paths-1,7cba5d1,signoff,20.1,0,,,,,,"make LEVEL=purslane_snr_w256 paths GRADE=w256 on signoff-17's layout and SS parasitics: no failing endpoint; accumulator loop +166.9 ps, tone_valid to the tone gate +149.6 ps, rpt_tready +89.7 ps, clock gate enables +36.7 ps"
 ci-17,33eca56,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH, at the lowest priority alongside signoff-18: pass in 4,823 s"
-signoff-18,33eca56,signoff,17.7,0,9.5,0,0,,,"make signoff in a clean checkout, stopped before its end after about 8,400 s: SIGNOFF PASS for purslane_snr, purslane_snr_1250, purslane_snr_l2, purslane_snr_rev1 and purslane_snr_rev1_1250 with signoff-17's check counts; purslane_snr_w256 25 checks passed, drc and mutants unfinished; level own checks of all four levels pass, the wide derivative's products equal to views/release-1.5; no grade's checks ended"
+signoff-18,33eca56,signoff,17.7,0,8.7,0,0,6038,58.7,"make signoff in a clean checkout, stopped before its end after about 9,100 s: SIGNOFF PASS with the release bars for all six configurations with signoff-17's check counts; level own checks of all four levels pass, the wide derivative's products equal to views/release-1.5; no grade's checks ended"
