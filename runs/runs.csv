@@ -86,7 +86,7 @@ w256-place-1,2a599c5,place,,,,,,,,"channel 30.25 um: the band left strips of row
 w256-place-2,095b96a,place,-8.0,-8.0,,25196,,5480,57.2,"controllers' flip-flops free, as in the four-line block: global route over the placement 25,196 tracks over, 18% of the die above 100%, 869 mm; 296 ends failing to -292.4 ps on its wires before repair"
 w256-place-3,3655988,place,30.6,0,,63,,5501,57.3,"controllers' flip-flops kept in their channels: global route over the placement 63 tracks over, 2.5% of the die above 100%, 599 mm; channel density 0.26; 86 ends failing to -137.5 ps before repair"
 w256-route-1,3655988,final,16.9,0,10.1,0,0,6021,,"the derivative through the flow in about three minutes: 519.5 mm of wire, 0 routing violations, 48 hold buffers; views read back; the abstract drops in for the four-line block's; no sign-off configuration yet"
-w256-synth-0,a1fbf15,synth,,,,,,,,"first wide RTL, gatesyn with the wide SRAM's Liberty: 31,557 cells; revision 1's twelve runs pass on it with revision 1's cases"
+w256-synth-0,a1fbf15,synth,,,,,,,,"first wide RTL, synthesis with the wide SRAM's Liberty: 31,557 cells; revision 1's twelve runs pass on it with revision 1's cases"
 w256-cycle-model-1,9388466,model,,,,,,,,"tests/test_wide_bank.py: 180 random streams of cuts, 173,893 write-backs, 47,587 reads that missed the macro, no stale other half; each of the four sources left out gives stale halves; the first RTL's choice of sources gave stale halves in 83 of 200 streams"
 w256-cases-1,f24ae0c,model,,,,,,,,"model/cases.py --revision 1 --banks wide: the ten runs with rpt_tready high and busy_stall byte-equal to revision 1's; backpressure adds 28 cut events; a flat 7-cycle late bound had changed three runs with rpt_tready high"
 w256-cases-2,6f85955,model,,,,,,,,"19 events of the wide bank's other paths added to backpressure (second-stage write-back source, served reads, reads behind a write-back); backpressure 546,880 to 548,336 cycles, 0.78 to 0.98 s in Verilator"
