@@ -13,10 +13,14 @@ same ports: ``PARAMS`` reads 2, tones for lines 2 and 3 are dropped and counted 
 ``DROPPED``, and the registers of lines 2 and 3 read 0 and ignore writes, as the rules
 for a line at or above ``LINES`` below say.
 
-The four-line block has two revisions, which ``PARAMS`` [11:8] tells apart. Revision 0 is
-the block as first released. Revision 1 is the same layout changed in metal only, and
-adds one register bit, ``STATUS`` [2] ``REPORT_BUSY`` (see Report busy). Everything else
-in this document holds for both revisions. The two-line derivative is revision 0.
+The four-line block has three revisions, which ``PARAMS`` [11:8] tells apart. Revision 0
+is the block as first released. Revision 1 is the same layout changed in metal only, and
+adds one register bit, ``STATUS`` [2] ``REPORT_BUSY`` (see Report busy). Revision 2 is the
+block laid out again for lower power. It has revision 1's registers and behaviour, and the
+only difference that can be seen at the ports and in the registers is ``REVISION``, which
+reads 2 (``PARAMS`` reads 0x204). Its SRAMs are clocked only in the cycles in which they
+are accessed, which is internal to the block. Everything else in this document holds for
+every revision. The two-line derivative is revision 0.
 
 The derivative ``purslane_snr_w256`` is revision 1 of the four-line block with one 256 x 256
 SRAM per line in place of each line's two 256 x 128 banks. It has the same ports, registers
@@ -334,13 +338,13 @@ Global registers:
      - ``PARAMS``
      - RO
      - ``LINES`` + 0x100 x revision
-     - [2:0] ``LINES``, [11:8] ``REVISION`` (0 or 1)
+     - [2:0] ``LINES``, [11:8] ``REVISION`` (0, 1 or 2)
    * - 0x008
      - ``STATUS``
      - RO
      - 0
      - [0] initialisation done, [1] compute domain in reset, [2] ``REPORT_BUSY``
-       (revision 1; 0 in revision 0)
+       (revisions 1 and 2; 0 in revision 0)
    * - 0x00C
      - ``DROPPED``
      - RO
@@ -411,11 +415,11 @@ state read over synchronous paths.
 Report busy
 ~~~~~~~~~~~
 
-In revision 1, ``STATUS`` [2] ``REPORT_BUSY`` reads 1 while any line's report waits, runs,
-or has a beat anywhere before the report stream's output register or held on the stream
-(``rpt_tvalid`` high), and 0 whenever ``STATUS`` [1] reads 1. Firmware polls it to learn
-that every closed window's report has left the block, before it disables a line or stops
-the clocks for a low-power state:
+In revisions 1 and 2, ``STATUS`` [2] ``REPORT_BUSY`` reads 1 while any line's report
+waits, runs, or has a beat anywhere before the report stream's output register or held on
+the stream (``rpt_tvalid`` high), and 0 whenever ``STATUS`` [1] reads 1. Firmware polls it
+to learn that every closed window's report has left the block, before it disables a line or
+stops the clocks for a low-power state:
 
 1. Clear ``LINE_CTRL`` [0] of every line. Windows still open stay open and send nothing.
 2. Read ``STATUS`` until [2] reads 0. Every report of a window closed before that read has

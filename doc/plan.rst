@@ -559,6 +559,103 @@ into word (group bits [8:1]) and half (group bit 0).
   w256-synth-1); the first-stage register of the other half and the capture of the write
   pins, added after the estimate, account for about 107 um2 of the synthesis tool's count.
 
+Revision 2
+----------
+
+Revision 2 is the four-line block laid out again in every layer with its workload power cut,
+as the next tape-out would be. It carries revision 1's function with ``PARAMS`` [11:8]
+``REVISION`` = 2 (interface specification, Revisions), and keeps revision 0's ports, pins,
+die, floorplan and abstract, so that it drops in for revision 0 or 1. It is signed off at
+both grades from one layout, closed at 800 ps like revision 0.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Revision 0 on the workload at TT and 1.125 GHz draws 34.83 mW in the sign-off's power
+report, of which 24 mW are the 3 mW per SRAM that the limits count (run signoff-17). The
+design's own 10.83 mW are:
+
+- the SRAMs' own view, 5.24 mW: 4.18 mW internal, 1.03 mW leakage and 0.03 mW switching. The
+  view charges 1.345 pJ to every rising and every falling clock edge, enabled or not;
+- the clock network, 2.32 mW: tree buffers 1.86 mW, clock gates 0.42 mW and other clock
+  cells 0.04 mW;
+- flip-flops 2.38 mW, 0.88 mW of them in the report engine, and logic 0.89 mW.
+
+Each line's bank gate opens in the cycle in which a request is set up and in the two after
+it, and clocks both macros of the pair, so each macro is clocked in 13 to 22% of cycles
+(3.03 mW for a macro clocked in every cycle), about six times the edges that its own
+accesses need. Synthesis already gates the report engine's data registers (1,305 of the
+divider's 1,328 flip-flops), so its stages offer no comparable saving, and gating its stage
+valids would keep a stale valid and emit a second code per group (review DR-33).
+
+The target is the design's own workload power, ``power_mw`` less the counted SRAM power, at
+least 25% below revision 0's at each grade: at most 8.12 mW at 1.125 GHz and 8.94 mW at
+1.25 GHz, so ``power_mw`` at most 32.12 and 35.66 mW. Most of the cut rests on the SRAMs'
+typical-only view and is an estimate. The standard cells must not pay for it (review
+DR-32): their workload power in the project's own comparison stays at or below revision 0's
+5.757 and 6.394 mW, their idle power at or below 0.388 and 0.426 mW, and the idle share at
+most 15%.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Stands
+     - Enabled by
+     - Clocks
+   * - ``u_cg_bank``, one a line
+     - With the coarse gates by the ``clk`` pin
+     - Reset, initialisation, a request set up, and the two cycles after one
+     - The bank controller's pin registers, read capture and initialisation address
+   * - ``u_cg_macro_a``, ``u_cg_macro_b``, one a macro
+     - Beside its line's bank gate, in the same row by the ``clk`` pin
+     - That macro's chip-enable pin register ``ce_pin``
+     - That macro alone, through a string of BUFx6f buffers up its channel
+
+- Enable: the chip-enable and write-enable pin registers stay on the bank clock, which runs
+  in every cycle in which a request is set up and in the cycle after it, when their chip
+  enable is high. So the chip enable is high for exactly one cycle per access and clears
+  after it, and the macro's gate passes exactly the edge at which the macro takes the
+  access (review DR-30). The read capture's flag is on the same clock. The macro gates hold
+  no reset term: the pin registers clear in reset, and a macro holds nothing that the reset
+  clears. In scan shift ``scan_en`` opens them, as every gate.
+- Place: each macro gate stands where revision 0's copy of the bank gate stood, with the
+  coarse gates by the ``clk`` pin, and drives its macro through its own string of BUFx6f
+  buffers 80 um apart, 5 um into the channel from the macro's pin edge. No clock string runs
+  up a channel ahead of its gate, so the string toggles only with its macro's accesses, and
+  the free tree gains only the four more gate clock pins (review DR-31).
+- Lead: as in revision 0 (Clock structure), each macro gate takes its clock from the level
+  of the free tree at which hold into its macro's pins keeps the 10 ps repair margin at FF,
+  and no higher than setup into those pins allows at SS. Hold at the macro pins is met by
+  the lead, and no hold buffer may sit on a macro input.
+- Enable budget: the enable runs from the pin register in the channel, by the macro, back
+  to the gate by the ``clk`` pin, about 200 um. It is launched on the bank controller's
+  branch, about 300 ps after the gate's own clock at SS, and must arrive before the gate's
+  next clock edge less the 27 ps uncertainty and the gate's setup. That leaves about 350 ps
+  at 800 ps for the register's clock-to-output, the wire and its buffers, and 439 ps at
+  889 ps. ``make sram-lead`` reports each enable's slack at SS against this budget.
+
+Nothing else changes: the bank schedule, the priority, the word layout, every width and
+every report bit are revision 1's. Any further measure is chosen from the before-and-after
+breakdown by class and by unit, with the figure that justifies it.
+
+Build and area
+~~~~~~~~~~~~~~
+
+The RTL is revision 1's copy with ``eco/rev2/rtl.patch``, applied by ``make rev2-src`` under
+``build/rev2/src``: the two macro gates of ``bank_pair`` and ``REVISION`` = 2. Without it
+every released netlist synthesises as before. The level is ``purslane_snr_rev2``, with
+``design_rev2.json`` and ``design_rev2_1250.json``, its cases in ``tests/cases/rev2``, and its
+layout from the flow in ``build/rev2``.
+
+The starting utilisation was derived before the first synthesis: revision 0 synthesised to
+4,209 um2 of cells at 800 ps (run signoff-12), revision 1's busy term adds a few gates, and
+the eight macro gates add 8 x 0.262 um2 = 2.1 um2, so with the 11,236 um2 of macros in the
+29,442 um2 core the start stays near 52.5%, within the project's 53 +- 1%.
+
 Budgets
 -------
 

@@ -1,8 +1,8 @@
 # CASES
 # The reference model writes each level's cases: the four-line block's, the two-line
-# derivative's, revision 1's, and those of purslane_snr_w256, which is revision 1 with one
-# wide SRAM a line. The unit tests hold the committed files to what these write.
-.PHONY: cases cases-l2 cases-rev1 cases-w256
+# derivative's, those of revisions 1 and 2, and those of purslane_snr_w256, which is revision 1
+# with one wide SRAM a line. The unit tests hold the committed files to what these write.
+.PHONY: cases cases-l2 cases-rev1 cases-rev2 cases-w256
 
 cases:
 	$(PYTHON) model/cases.py
@@ -12,6 +12,9 @@ cases-l2:
 
 cases-rev1:
 	$(PYTHON) model/cases.py --revision 1
+
+cases-rev2:
+	$(PYTHON) model/cases.py --revision 2
 
 cases-w256:
 	$(PYTHON) model/cases.py --revision 1 --banks wide

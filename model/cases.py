@@ -1257,6 +1257,8 @@ def run_busy_reset():
     return run
 
 
+# Revision 2 runs these twelve as they are; its cases differ from revision 1's in the
+# expected PARAMS alone (0x204).
 REV1_RUNS = SIGNOFF_RUNS + ("report_busy", "busy_stall", "busy_reset")
 REV1_BUILDERS = {name: RUN_BUILDERS[name] for name in SIGNOFF_RUNS}
 REV1_BUILDERS.update(report_busy=run_report_busy, busy_stall=run_busy_stall,
@@ -1476,9 +1478,11 @@ def describe(packet):
 
 def case_folder(lines, revision=0, banks="pair"):
     """tests/cases for the four-line block, tests/cases/l2 for the two-line derivative,
-    tests/cases/rev1 for revision 1 of the four-line block and tests/cases/w256 for the
-    derivative with one wide SRAM a line."""
+    tests/cases/rev1 and tests/cases/rev2 for revisions 1 and 2 of the four-line block and
+    tests/cases/w256 for the derivative with one wide SRAM a line."""
     if banks == "wide":
+        if revision != 1:
+            raise ValueError("the wide bank organisation carries revision 1")
         return os.path.join(CASES, "w256")
     if revision:
         return os.path.join(CASES, f"rev{revision}")
@@ -1548,14 +1552,16 @@ REQUIRED_OUTCOMES += ["Hlog not aligned", "overrun"]
 
 def main():
     parser = argparse.ArgumentParser(description="Writes tests/cases (LINES = 4), "
-                                     "tests/cases/l2 (LINES = 2), tests/cases/rev1 (revision 1) "
-                                     "or tests/cases/w256 (revision 1 with one wide SRAM a line) "
-                                     "from the reference model.")
+                                     "tests/cases/l2 (LINES = 2), tests/cases/rev1 (revision 1), "
+                                     "tests/cases/rev2 (revision 2) or tests/cases/w256 "
+                                     "(revision 1 with one wide SRAM a line) from the reference "
+                                     "model.")
     parser.add_argument("runs", nargs="*")
     parser.add_argument("--lines", type=int, choices=LINE_COUNTS, default=4,
                         help="4 for the block purslane_snr, 2 for the derivative purslane_snr_l2")
     parser.add_argument("--revision", type=int, choices=REVISIONS, default=0,
-                        help="1 for revision 1 of the four-line block; the derivative is revision 0")
+                        help="1 or 2 for revision 1 or 2 of the four-line block; the two-line "
+                        "derivative is revision 0")
     parser.add_argument("--banks", choices=BANKS, default="pair",
                         help="wide for one 256 x 256 SRAM a line (purslane_snr_w256, revision 1 "
                         "only); pair, two 256 x 128 banks a line, for the released levels")
@@ -1564,8 +1570,8 @@ def main():
     arguments = parser.parse_args()
     check_log2_table()
     if arguments.revision and arguments.lines != 4:
-        parser.error("revision 1 is a revision of the four-line block")
-    if arguments.banks == "wide" and not arguments.revision:
+        parser.error(f"revision {arguments.revision} is a revision of the four-line block")
+    if arguments.banks == "wide" and arguments.revision != 1:
         parser.error("the wide bank organisation carries revision 1")
     known = REV1_RUNS if arguments.revision else ALL_RUNS
     signoff_runs = REV1_RUNS if arguments.revision else SIGNOFF_RUNS

@@ -483,8 +483,9 @@ def test_l2_workload_fills_35_percent():
 def test_params_carry_the_revision():
     assert ready_model().read(model.REG_PARAMS) == 0x004
     assert Purslane(4, revision=1).read(model.REG_PARAMS) == 0x104
+    assert Purslane(4, revision=2).read(model.REG_PARAMS) == 0x204
     with pytest.raises(ValueError):
-        Purslane(4, revision=2)
+        Purslane(4, revision=3)
 
 
 def test_close_records():
