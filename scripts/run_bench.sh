@@ -33,23 +33,58 @@ export design
 # SOURCES
 # The design file names the design's files, include folders, RTL defines, SRAM macros and the
 # bench; the project's own runs add the model files of each SRAM macro as the [[macro]] tables of
-# the sign-off configurations name them (its model, tb/macro/NAME.sv, and for the wide SRAM the
-# check of its write-backs), so that they simulate what the sign-off's bench runs do, and the
-# clock-gate cell's model. The defines go into the file list as +define+ lines, which Verilator
-# and the four-state simulator both read.
+# the sign-off configurations whose design is this file name them (its model, tb/macro/NAME.sv,
+# and for the wide SRAM and revision 2 the checks bound into the bank controllers), so that they
+# simulate what the sign-off's bench runs do, and the clock-gate cell's model. A copy of a design
+# file under build/ takes the tables of the design file whose name, up to an underscore, begins
+# its own: build/bench/faults_rev1/design_rev1_params.json those of design_rev1.json. The defines
+# go into the file list as +define+ lines, which Verilator and the four-state simulator both read.
 listing=$(python3 - <<'PY'
 import glob, json, os, tomllib
-design = json.load(open(os.environ["design"]))
-models = {}
-for path in sorted(glob.glob("signoff/*.toml")):
+
+def load(path):
     with open(path, "rb") as stream:
-        for entry in tomllib.load(stream).get("macro", []):
-            if models.setdefault(entry["name"], entry.get("model")) != entry.get("model"):
-                raise SystemExit(f"run_bench: {path} gives macro {entry['name']} other model files than another configuration")
+        return tomllib.load(stream)
+
+def macro_tables(path):
+    """The [[macro]] tables of a configuration and of the files that it includes."""
+    settings = load(path)
+    included = settings.get("include", [])
+    tables = [(path, entry) for entry in settings.get("macro", [])]
+    for name in [included] if isinstance(included, str) else included:
+        tables += macro_tables(name)
+    return tables
+
+design_path = os.path.relpath(os.path.abspath(os.environ["design"]))
+design = json.load(open(design_path))
+configured = {}
+for path in sorted(glob.glob("signoff/*.toml")):
+    named = load(path).get("design")
+    if named:
+        configured.setdefault(os.path.normpath(named), []).append(path)
+origin = design_path
+if origin not in configured and origin.split(os.sep)[0] == "build":
+    stem = os.path.basename(origin)[:-len(".json")]
+    prefixes = [name for name in configured if os.sep not in name and stem.startswith(name[:-len(".json")] + "_")]
+    if prefixes:
+        origin = max(prefixes, key=len)
+if origin not in configured:
+    raise SystemExit(f"run_bench: no configuration in signoff/ has design = \"{design_path}\"")
+models = None
+for path in configured[origin]:
+    found = {}
+    for source, entry in macro_tables(path):
+        if entry["name"] in found:
+            raise SystemExit(f"run_bench: {path} has two [[macro]] tables of {entry['name']} ({source})")
+        found[entry["name"]] = entry.get("model")
+    if models is None:
+        models = found
+    elif found != models:
+        raise SystemExit(f"run_bench: {path} and {configured[origin][0]} give {origin} other SRAM models")
 macro_models = []
 for master in design.get("macros") or []:
     if not models.get(master):
-        raise SystemExit(f"run_bench: no [[macro]] table in signoff/ names the model of {master}")
+        raise SystemExit(f"run_bench: no [[macro]] table of the configurations of {origin} names the model of {master}")
     macro_models += models[master]
 for path in design["files"] + macro_models + ["tb/cells/ICGx1_ASAP7_75t_R.sv"] + design["bench"]["files"]:
     print(path)

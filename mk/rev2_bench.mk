@@ -1,0 +1,68 @@
+# REVISION 2 TESTBENCH
+# Revision 1's runs on revision 2's copy (build/rev2/src) and the cases in tests/cases/rev2, in
+# Verilator and in the four-state simulator. The SRAM's model files hold the monitor of each
+# macro's clock pin, bound into the bank controller.
+.PHONY: bench-rev2 bench-four-state-rev2 bench-rev2-faults ci-rev2
+
+REV2_DESIGN := design_rev2.json
+
+bench-rev2: $(REV2_SRC)/patched
+	scripts/run_bench.sh --design $(REV2_DESIGN) $(BENCH_RUNS)
+
+bench-four-state-rev2: $(REV2_SRC)/patched
+	scripts/run_bench.sh --design $(REV2_DESIGN) --four-state $(BENCH_RUNS)
+
+test: bench-rev2 bench-four-state-rev2
+
+# THE CLOCK MONITOR ON DOCTORED COPIES
+# Copies of revision 2's bank controller, each of which the monitor must stop in both simulators:
+# a chip-enable pin register that a request sets and nothing clears (the workload), macro gates
+# enabled by the request instead of the pin register (the workload), gates left open once
+# initialisation is done and the reset is over (the idle run, whose first cycle after
+# initialisation has an edge with the chip enable low), and a controller that takes a report
+# read in every free slot whether or not one is asked for (the idle run). The last one's edges
+# come with their chip enable and their request, so that only the check of the idle run's
+# measured interval sees them.
+REV2_FAULTS := build/bench/faults_rev2
+REV2_BANK := $(REV2_SRC)/rtl/bank_pair.sv
+REV2_EDIT_never_clears := s/^      ce_pin <= ce_next;$$/      ce_pin <= ce_pin | ce_next;/
+REV2_EDIT_gate_request := s/^    \.enable      (ce_pin\[\([01]\)\]),$$/    .enable      (ce_next[\1]),/
+REV2_EDIT_gate_open := s/^    \.enable      (ce_pin\[\([01]\)\]),$$/    .enable      (ce_pin[\1] | (init_done \&\& !rst)),/
+REV2_EDIT_idle_reads := s/^\(    assign report_take\[bank\] = \)report_read_valid && /\1/
+# copy:run, and the monitor's message that must stop the run
+REV2_FAULT_RUNS := never_clears:workload gate_request:workload gate_open:idle idle_reads:idle
+REV2_SAYS_never_clears := chip enable high at its pins with no request in the cycle before
+REV2_SAYS_gate_request := macro clock edge with the chip enable low at its pins
+REV2_SAYS_gate_open := macro clock edge with the chip enable low at its pins
+REV2_SAYS_idle_reads := macro clock edge in the idle interval
+REV2_FAULT_NAMES := $(foreach case,$(REV2_FAULT_RUNS),$(firstword $(subst :, ,$(case))))
+
+bench-rev2-faults: $(REV2_SRC)/patched
+	rm -rf $(REV2_FAULTS)
+	mkdir -p $(REV2_FAULTS)
+	$(foreach fault,$(REV2_FAULT_NAMES),sed '$(REV2_EDIT_$(fault))' $(REV2_BANK) > $(REV2_FAULTS)/$(fault).sv &&) true
+	$(foreach fault,$(REV2_FAULT_NAMES),echo '$(REV2_SAYS_$(fault))' > $(REV2_FAULTS)/$(fault).says &&) true
+	for fault in $(REV2_FAULT_NAMES); do \
+	    ! cmp -s $(REV2_BANK) $(REV2_FAULTS)/$$fault.sv || { echo "bench-rev2-faults: $$fault.sv is not changed"; exit 1; }; \
+	    sed "s#\"$(REV2_BANK)\"#\"$(REV2_FAULTS)/$$fault.sv\"#" $(REV2_DESIGN) > $(REV2_FAULTS)/design_rev2_$$fault.json; \
+	done
+	set -e; \
+	for case in $(REV2_FAULT_RUNS); do \
+	    fault=$${case%%:*}; run=$${case#*:}; \
+	    message=$$(cat $(REV2_FAULTS)/$$fault.says); \
+	    for simulator in verilator four_state; do \
+	        option=; [ $$simulator = four_state ] && option=--four-state; \
+	        echo "== $$fault $$simulator $$run"; \
+	        if scripts/run_bench.sh --design $(REV2_FAULTS)/design_rev2_$$fault.json $$option $$run \
+	            > $(REV2_FAULTS)/$$fault.$$simulator.log 2>&1; then \
+	            echo "bench-rev2-faults: $$run passed on $$fault.sv"; exit 1; \
+	        fi; \
+	        grep -E ' (PASS|FAIL) ' $(REV2_FAULTS)/$$fault.$$simulator.log; \
+	        grep -m 1 'BENCH FAIL' build/bench/design_rev2_$$fault/$$simulator/logs/$$run.log | grep -F "$$message"; \
+	    done; \
+	done
+	@echo "bench-rev2-faults: the clock monitor stopped every doctored copy in both simulators"
+
+# Revision 2's bench in the sign-off, on the patched copy and its cases.
+ci-rev2: rev2-src
+	signoff run signoff/purslane_snr_rev2.toml --only lock,design,bench --out build/rev2/signoff_ci
