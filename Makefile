@@ -15,40 +15,49 @@ PYTHON := python3
 # patched copy's synthesis and the release layout changed in metal only (mk/rev1.mk). It has no
 # layout flow of its own. The fourth, purslane_snr_w256, is the derivative with one 256 x 256
 # SRAM a line, built from revision 1's patched copy with the define PURSLANE_SNR_W256 in its
-# design file, in the four-line block's die. CI's flow runs cover every level but revision 1,
-# and the sign-off all four.
+# design file, in the four-line block's die. The fifth, purslane_snr_rev2, is revision 2 of the
+# four-line block: revision 1's copy with a clock gate for each SRAM macro (mk/rev2.mk), laid out
+# again by the flow in revision 0's die. CI's flow runs cover the first four levels but
+# revision 1, and the sign-off all five.
 LEVEL ?= purslane_snr
 LEVELS := purslane_snr purslane_snr_l2 purslane_snr_w256
-SIGNOFF_LEVELS := $(LEVELS) purslane_snr_rev1
+LAYOUT_LEVELS := $(LEVELS) purslane_snr_rev2
+SIGNOFF_LEVELS := $(LAYOUT_LEVELS) purslane_snr_rev1
 
 DESIGN_purslane_snr := design.json
 DESIGN_purslane_snr_l2 := design_l2.json
 DESIGN_purslane_snr_rev1 := design_rev1.json
 DESIGN_purslane_snr_w256 := design_w256.json
+DESIGN_purslane_snr_rev2 := design_rev2.json
 B_purslane_snr := build
 B_purslane_snr_l2 := build/l2
 B_purslane_snr_rev1 := build/rev1
 B_purslane_snr_w256 := build/w256
-# The four-line layout is closed at the faster grade's period and signed off at both grades; the
-# derivatives are closed and signed off at 1.125 GHz.
+B_purslane_snr_rev2 := build/rev2
+# The four-line layouts are closed at the faster grade's period and signed off at both grades;
+# the derivatives are closed and signed off at 1.125 GHz.
 LAYOUT_SDC_purslane_snr := constraints/func_1250.sdc
 LAYOUT_SDC_purslane_snr_l2 := constraints/func.sdc
 LAYOUT_SDC_purslane_snr_rev1 := constraints/func_1250.sdc
 LAYOUT_SDC_purslane_snr_w256 := constraints/func.sdc
+LAYOUT_SDC_purslane_snr_rev2 := constraints/func_1250.sdc
 GRADES_purslane_snr := 1125 1250
 GRADES_purslane_snr_l2 := l2
 GRADES_purslane_snr_rev1 := rev1_1125 rev1_1250
 GRADES_purslane_snr_w256 := w256
+GRADES_purslane_snr_rev2 := rev2_1125 rev2_1250
 # Core width and height in um, fixed figures chosen for 53% starting utilisation (doc/plan.rst,
 # Floorplan): release 1.1's core for the four-line block, the two-line derivative's own, and
-# the four-line block's for the derivative with wide SRAMs, which drops in for it.
+# the four-line block's for the derivative with wide SRAMs and for revision 2, which drop in for it.
 CORE_purslane_snr := 200.448 146.88
 CORE_purslane_snr_l2 := 150.336 112.32
 CORE_purslane_snr_w256 := $(CORE_purslane_snr)
+CORE_purslane_snr_rev2 := $(CORE_purslane_snr)
 # The channel between facing macros in um, from the plan (Floorplan).
 CHANNEL_purslane_snr := 14.04
 CHANNEL_purslane_snr_l2 := 14.04
 CHANNEL_purslane_snr_w256 := 31.5
+CHANNEL_purslane_snr_rev2 := $(CHANNEL_purslane_snr)
 # The derivative with wide SRAMs keeps its controllers' flip-flops in their channels through the
 # scan swap; the released levels were placed with them free.
 CHANNEL_FLOPS_purslane_snr_w256 := 1
@@ -56,14 +65,17 @@ CHANNEL_FLOPS_purslane_snr_w256 := 1
 FLOORPLAN_LEVEL_purslane_snr := --lines 4 --aspect 1.2 1.4
 FLOORPLAN_LEVEL_purslane_snr_l2 := --lines 2 --aspect 1.0 1.4
 FLOORPLAN_LEVEL_purslane_snr_w256 := --lines 4 --macros-per-line 1 --aspect 1.2 1.4 --channel 28 32
+FLOORPLAN_LEVEL_purslane_snr_rev2 := $(FLOORPLAN_LEVEL_purslane_snr)
 LAYOUT_PICTURE_purslane_snr := doc/layout.png
 LAYOUT_PICTURE_purslane_snr_l2 := doc/layout_l2.png
 LAYOUT_PICTURE_purslane_snr_w256 := doc/layout_w256.png
+LAYOUT_PICTURE_purslane_snr_rev2 := doc/layout_rev2.png
 # The layout that views/ keeps the abstract, timing models and constraints of.
 KEPT_purslane_snr := views
 KEPT_purslane_snr_l2 := views/l2
 KEPT_purslane_snr_rev1 := views/rev1
 KEPT_purslane_snr_w256 := views/w256
+KEPT_purslane_snr_rev2 := views/rev2
 
 DESIGN := $(DESIGN_$(LEVEL))
 B := $(B_$(LEVEL))
@@ -75,7 +87,7 @@ CHANNEL_FLOPS := $(or $(CHANNEL_FLOPS_$(LEVEL)),0)
 KEPT := $(KEPT_$(LEVEL))
 FLOORPLAN_LEVEL := $(FLOORPLAN_LEVEL_$(LEVEL))
 ifeq ($(DESIGN),)
-$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+$(error LEVEL is $(LEVEL), not one of $(SIGNOFF_LEVELS))
 endif
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines", [])))')
@@ -125,7 +137,8 @@ ifneq ($(LEVEL),purslane_snr_rev1)
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
 floorplan: $(FLOORPLAN)
 
-$(FLOORPLAN): $(SYNTH) $(LAYOUT_SDC) flow/read.tcl flow/scan_controls.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(FLOORPLAN): $(SYNTH) $(LAYOUT_SDC) flow/read.tcl flow/scan_controls.tcl flow/floorplan.tcl flow/clock_arrival.tcl flow/pdn.tcl \
+    flow/scan_swap.tcl
 	mkdir -p $(B)/floorplan
 	FLOW_NETLIST=$(SYNTH) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=$(B)/floorplan FLOW_CORE="$(CORE)" FLOW_CHANNEL=$(CHANNEL) \
 	    FLOW_CHANNEL_FLOPS=$(CHANNEL_FLOPS) \
@@ -292,24 +305,32 @@ CONFIG_l2 := signoff/purslane_snr_l2.toml
 CONFIG_rev1_1125 := signoff/purslane_snr_rev1.toml
 CONFIG_rev1_1250 := signoff/purslane_snr_rev1_1250.toml
 CONFIG_w256 := signoff/purslane_snr_w256.toml
+CONFIG_rev2_1125 := signoff/purslane_snr_rev2.toml
+CONFIG_rev2_1250 := signoff/purslane_snr_rev2_1250.toml
 SDC_1125 := constraints/func.sdc
 SDC_1250 := constraints/func_1250.sdc
 SDC_l2 := constraints/func.sdc
 SDC_rev1_1125 := constraints/func.sdc
 SDC_rev1_1250 := constraints/func_1250.sdc
 SDC_w256 := constraints/func.sdc
+SDC_rev2_1125 := constraints/func.sdc
+SDC_rev2_1250 := constraints/func_1250.sdc
 PERIOD_1125 := 0.889
 PERIOD_1250 := 0.8
 PERIOD_l2 := 0.889
 PERIOD_rev1_1125 := 0.889
 PERIOD_rev1_1250 := 0.8
 PERIOD_w256 := 0.889
+PERIOD_rev2_1125 := 0.889
+PERIOD_rev2_1250 := 0.8
 SIGNOFF_OUT_1125 := build/signoff_full
 SIGNOFF_OUT_1250 := build/signoff_full_1250
 SIGNOFF_OUT_l2 := build/l2/signoff_full
 SIGNOFF_OUT_rev1_1125 := build/rev1/signoff_full
 SIGNOFF_OUT_rev1_1250 := build/rev1/signoff_full_1250
 SIGNOFF_OUT_w256 := build/w256/signoff_full
+SIGNOFF_OUT_rev2_1125 := build/rev2/signoff_full
+SIGNOFF_OUT_rev2_1250 := build/rev2/signoff_full_1250
 GRADE_OUT := $(B)/final/grade_$(GRADE)
 CONFIG := $(CONFIG_$(firstword $(GRADES)))
 # The run_bench.sh and power_compare.py option that names a design file other than design.json.
@@ -317,17 +338,21 @@ DESIGN_OPTION := $(if $(filter-out design.json,$(DESIGN)),--design $(DESIGN))
 # The abstract of the release that the four-line block must drop in for; the two-line derivative
 # has none. Revision 1's must equal revision 0's byte for byte, as kept in views/. The derivative
 # with wide SRAMs drops in for the four-line block, so its outline and pins must equal those of
-# the four-line block's kept abstract.
+# the four-line block's kept abstract. Revision 2's abstract, like revision 1's, must equal
+# revision 0's.
 DROPIN_purslane_snr := views/release-1.1/purslane_snr.lef
 DROPIN_purslane_snr_rev1 := views/release-1.1/purslane_snr.lef
 DROPIN_purslane_snr_w256 := views/purslane_snr.lef
+DROPIN_purslane_snr_rev2 := views/release-1.1/purslane_snr.lef
 DROPIN := $(DROPIN_$(LEVEL))
 EQUAL_ABSTRACT_purslane_snr_rev1 := views/purslane_snr.lef
+EQUAL_ABSTRACT_purslane_snr_rev2 := views/purslane_snr.lef
 EQUAL_ABSTRACT := $(EQUAL_ABSTRACT_$(LEVEL))
 # Revision 1 has revision 0's cells, places and scan chains.
 UTILISATION_DEF_purslane_snr := build/eco/eco.def
 UTILISATION_DEF_purslane_snr_l2 := build/l2/eco/eco.def
 UTILISATION_DEF_purslane_snr_w256 := build/w256/eco/eco.def
+UTILISATION_DEF_purslane_snr_rev2 := build/rev2/eco/eco.def
 UTILISATION_DEF := $(UTILISATION_DEF_$(LEVEL))
 SCAN_CHAIN_LIST := $(if $(filter purslane_snr_rev1,$(LEVEL)),build/place/scan_chains.txt,$(B)/place/scan_chains.txt)
 # SHA-256 sums of the released products: the four-line block's as released in 1.2 (run
@@ -506,7 +531,7 @@ grade-checks:
 	    --work $(B)/power/final_$(GRADE) || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) idle-tree POWER_WORK=$(B)/power/final_$(GRADE) || status=1; \
 	{ $(HOLD_BUFFERS_RUN) && cat $(GRADE_OUT)/hold_buffers.txt; } || status=1; \
-	{ $(SRAM_LEAD_RUN) && head -n 9 $(GRADE_OUT)/sram_lead.txt; } || status=1; \
+	{ $(SRAM_LEAD_RUN) && sed '/^Startpoint/,$$d' $(GRADE_OUT)/sram_lead.txt; } || status=1; \
 	exit $$status
 
 # Clock trees of the final layout, per clock and corner.
@@ -546,7 +571,7 @@ SRAM_LEAD_RUN = mkdir -p $(GRADE_OUT) && FLOW_DB=$(FINAL_DB) FLOW_SDC=$(SDC_$(GR
 
 $(GRADE_OUT)/sram_lead.txt: $(FINAL) $(LAYOUT_COMMON) $(SDC_$(GRADE)) scripts/sram_lead.tcl
 	$(SRAM_LEAD_RUN)
-	head -n 9 $@
+	sed '/^Startpoint/,$$d' $@
 
 # Failing endpoints by unit and the named paths of the final layout, on sign-off's slow-corner
 # parasitics of the grade.
@@ -573,7 +598,7 @@ tools:
 # The doctored copies of the two-line derivative, revision 1 and the derivative with wide SRAMs,
 # then each level in turn: its bench sign-off, the flow through placement with the floorplan
 # checks and their faults, equivalence and the early sign-off.
-ci: tools bench-four-state-l2-faults bench-rev1-faults bench-w256-faults ci-rev1
+ci: tools bench-four-state-l2-faults bench-rev1-faults bench-w256-faults bench-rev2-faults ci-rev1 ci-rev2
 	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) ci-level &&) true
 
 ci-level: signoff-bench all checks check-faults equivalence early
@@ -588,4 +613,5 @@ clean:
 	    build/signoff_ci build/views build/power build/scan build/eco_drill build/signoff_eco_drill \
 	    build/signoff_full_1250 build/signoff_early_* build/signoff_timing_* build/l2 build/rev1 build/w256
 
-include mk/scan.mk mk/power.mk mk/views.mk mk/eco_drill.mk mk/rev1.mk mk/rev1_bench.mk mk/cases.mk mk/w256_bench.mk
+include mk/scan.mk mk/power.mk mk/views.mk mk/eco_drill.mk mk/rev1.mk mk/rev1_bench.mk mk/cases.mk mk/w256_bench.mk \
+    mk/rev2.mk mk/rev2_bench.mk

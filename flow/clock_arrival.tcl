@@ -52,6 +52,41 @@ proc clock_branch {net} {
     dict create nets $nets sinks $sinks macros $macros
 }
 
+# A gate whose clock goes to one SRAM macro alone is that macro's own gate, and its enable is the
+# macro's chip-enable pin register. The bank's gate is the one that clocks that register, through
+# the tree's buffers; a gate of any other kind has none.
+proc macro_gate_bank {inst} {
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} { return "" }
+    set register [[driver_of [[$inst findITerm ENA] getNet]] getInst]
+    while {![[$register getMaster] isSequential]} {
+        set register [[driver_of [[$register getFirstInput] getNet]] getInst]
+    }
+    set bank [[driver_of [[$register findITerm CLK] getNet]] getInst]
+    while {![string match ICG* [[$bank getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|CKINV)} [[$bank getMaster] getName]]} {
+            error "the enable of [$inst getName] comes from [$register getName], which no clock gate clocks"
+        }
+        set bank [[driver_of [[$bank getFirstInput] getNet]] getInst]
+    }
+    return $bank
+}
+
+# The gates that clock the SRAM macros, through the strings' buffers: a copy of a bank's gate, or
+# a macro's own gate.
+proc macro_clock_gates {block} {
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set gate [[driver_of [[$inst findITerm clk] getNet]] getInst]
+        while {![string match ICG* [[$gate getMaster] getName]]} {
+            set gate [[driver_of [[$gate getFirstInput] getNet]] getInst]
+        }
+        dict set gates $gate 1
+    }
+    dict keys $gates
+}
+
 # The clock port at the root of a clock pin, through buffers, inverters and clock gates.
 proc clock_root {iterm} {
     for {set depth 0} {$depth < 64} {incr depth} {

@@ -20,14 +20,22 @@ estimate_parasitics -placement
 
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder would give the macros a tree of their own. Their clock pins come off here and
-# go back on their bank's gated branch once the register tree stands.
+# go back on their bank's gated branch, or on their own gate, once the register tree stands. A
+# macro's own gate comes off too, since the builder would balance its clock pin with the
+# registers' and hang it on a deep leaf of the tree.
 set srams {}
+set own_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
     set gate [[driver_of [$pin getNet]] getInst]
     if {![string match ICG* [[$gate getMaster] getName]]} {
         error "[$inst getName] is clocked by [$gate getName], not by its bank's clock gate"
+    }
+    set bank [macro_gate_bank $gate]
+    if {$bank ne ""} {
+        dict set own_gates $gate $bank
+        [$gate findITerm CLK] disconnect
     }
     lappend srams [list $inst $gate]
     $pin disconnect
@@ -104,7 +112,9 @@ for {set count 0} {$count < 12} {incr count} {
 # original, and a string of buffers up the channel's centre line, so that the macros' clock can
 # arrive ahead of the flip-flops that drive their pins. BUFx6f stages 80 um apart gave the
 # earliest macro clock of the buffers and spacings tried: a larger buffer loads the stage before
-# it more than it gains, and closer stages add more cell delay than they save in wire.
+# it more than it gains, and closer stages add more cell delay than they save in wire. A macro
+# with a gate of its own, which the floorplan put beside its bank's gate, takes that gate in
+# place of the copy and a string of its own.
 set dbu [$block getDbUnitsPerMicron]
 set spacing 80.0
 set pairs {}
@@ -131,15 +141,25 @@ proc join_channel {block inst location} {
 set sram_gates {}
 set sram_clock_cells {}
 dict for {gate macros} $pairs {
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_sram"]
-    foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-    set gate_box [$gate getBBox]
-    $copy setLocation [expr {[$gate_box xMax] + round(0.432 * $dbu)}] [$gate_box yMin]
-    $copy setPlacementStatus PLACED
-    set name [string map {. _ \\ {} [ _ ] _} [$gate getName]]
-    set sram_net [odb::dbNet_create $block ${name}_sram]
-    [$copy findITerm GCLK] connect $sram_net
-    dict set sram_gates $gate $copy
+    set own [dict exists $own_gates $gate]
+    if {$own} {
+        set copy $gate
+        set gate [dict get $own_gates $copy]
+        [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
+        set gate_box [$copy getBBox]
+        set name [string map {. _ \\ {} [ _ ] _} [$copy getName]]
+        set sram_net [[$copy findITerm GCLK] getNet]
+    } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_sram"]
+        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        set gate_box [$gate getBBox]
+        $copy setLocation [expr {[$gate_box xMax] + round(0.432 * $dbu)}] [$gate_box yMin]
+        $copy setPlacementStatus PLACED
+        set name [string map {. _ \\ {} [ _ ] _} [$gate getName]]
+        set sram_net [odb::dbNet_create $block ${name}_sram]
+        [$copy findITerm GCLK] connect $sram_net
+    }
+    dict set sram_gates $copy $gate
 
     set pins {}
     set pin_x 0.0
@@ -150,6 +170,12 @@ dict for {gate macros} $pairs {
         set box [[$inst findITerm clk] getBBox]
         set pin_x [expr {$pin_x + [$box xMin] / double($dbu) / [llength $macros]}]
         set pin_y [expr {max($pin_y, [$box yMin] / double($dbu))}]
+    }
+    # A macro's own string runs 5 um into the channel from its pin edge, beside its neighbour's.
+    if {$own} {
+        set macro_box [[lindex $macros 0] getBBox]
+        set side [expr {$pin_x * $dbu > ([$macro_box xMin] + [$macro_box xMax]) / 2.0 ? 1 : -1}]
+        set pin_x [expr {$pin_x + $side * 5.0}]
     }
     set gate_x [expr {[$gate_box xMax] / double($dbu) + 2.0}]
     set gate_y [expr {[$gate_box yMin] / double($dbu)}]
@@ -187,16 +213,16 @@ foreach inst $sram_clock_cells {
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]
 }
-dict for {gate copy} $sram_gates { $copy setPlacementStatus FIRM }
+dict for {copy gate} $sram_gates { $copy setPlacementStatus FIRM }
 estimate_parasitics -placement
 
 # The copy's clock moves along the free tree until hold into the macro pins at the fast corner
 # has the repair margin in hand, as long as setup into them at the slow corner keeps 50 ps for
 # the routes to come.
-dict for {gate copy} $sram_gates {
+dict for {copy gate} $sram_gates {
     tune_sram_clock $copy 10.0 50.0 {estimate_parasitics -placement}
 }
-dict for {gate copy} $sram_gates {
+dict for {copy gate} $sram_gates {
     set_dont_touch [get_cells [$copy getName]]
     puts "sram clock: [$copy getName] arrives [format %.1f [sram_lead $gate $copy slow]] ps (slow) and\
         [format %.1f [sram_lead $gate $copy fast]] ps (fast) ahead of its bank controller"

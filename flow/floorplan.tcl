@@ -221,10 +221,16 @@ proc row_at {block y} {
 set site [expr {round(0.054 * $dbu)}]
 set row_height [expr {round(0.27 * $dbu)}]
 set core_bottom [expr {round($margin * $dbu)}]
+source [file dirname [info script]]/clock_arrival.tcl
 set gates {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && [regexp {(^|[./])u_cg_} [$inst getName]]} {
-        lappend gates $inst
+        if {[macro_gate_bank $inst] ne ""} {
+            lappend macro_gates $inst
+        } else {
+            lappend gates $inst
+        }
     }
 }
 set count {}
@@ -259,6 +265,18 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     $inst setLocation $x $y
     $inst setPlacementStatus LOCKED
     puts "clock gate [$inst getName] on $port at [microns $x] [microns $y]"
+}
+
+# Each macro's own gate stands beside its bank's gate, where the tree leaves the clock port
+# early enough for the macro clock's lead, so that the clock string up the channel runs behind
+# the gate and stops with it.
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macro_gates] {
+    set bank_box [[macro_gate_bank $inst] getBBox]
+    lassign [free_spot $inst [expr {[$bank_box xMax] + round(0.432 * $dbu)}] [$bank_box yMin]] x y
+    $inst setOrient [[row_at $block $y] getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    puts "clock gate [$inst getName] of its macro beside [[macro_gate_bank $inst] getName] at [microns $x] [microns $y]"
 }
 
 # ROUTING LAYERS

@@ -20,14 +20,15 @@ global_route -guide_file $out/route.guide -congestion_report_file $out/reports/c
 estimate_parasitics -global_routing
 
 # SRAM CLOCK LEAD ON GLOBAL ROUTES
-# Routed clock wires change the macros' lead from its placement estimate, so each copy of a bank's
-# gate is checked again: it climbs the free tree while hold into the macro pins at the fast corner
-# misses the repair margin, and goes down while setup into them at the slow corner has less than
-# 30 ps.
+# Routed clock wires change the macros' lead from its placement estimate, so each gate of the
+# macros' clock, a copy of a bank's gate or a macro's own gate, is checked again: it climbs the
+# free tree while hold into the macro pins at the fast corner misses the repair margin, and goes
+# down while setup into them at the slow corner has less than 30 ps.
 set block [ord::get_db_block]
+set macro_gates [macro_clock_gates $block]
 global_route -start_incremental
 foreach copy [$block getInsts] {
-    if {![string match ICG* [[$copy getMaster] getName]] || ![string match *_sram [$copy getName]]} continue
+    if {$copy ni $macro_gates} continue
     tune_sram_clock $copy 10.0 30.0 {
         global_route -end_incremental
         estimate_parasitics -global_routing

@@ -9,9 +9,9 @@ VIEWS_WORK := $(VIEWS)/work
 VIEWS_LAYOUT := $(B)/final/purslane_snr
 VIEW_CORNERS := SS FF TT
 # The constraints written with the layout's own: the 1.25 GHz grade's for the four-line block
-# and its revision 1, which get the 1.125 GHz grade's in a session of their own, and the
+# and its revisions 1 and 2, which get the 1.125 GHz grade's in a session of their own, and the
 # 1.125 GHz ones for the derivatives.
-BOTH_GRADES := purslane_snr purslane_snr_rev1
+BOTH_GRADES := purslane_snr purslane_snr_rev1 purslane_snr_rev2
 VIEW_LAYOUT_SDC := $(if $(filter $(BOTH_GRADES),$(LEVEL)),purslane_snr_1250.sdc,purslane_snr.sdc)
 VIEW_SDCS := $(sort $(VIEWS)/purslane_snr.sdc $(VIEWS)/$(VIEW_LAYOUT_SDC))
 VIEW_FILES := $(VIEWS)/purslane_snr.lef $(VIEWS)/purslane_snr.v $(VIEW_SDCS) \
@@ -135,8 +135,8 @@ endif
 # KEPT VIEWS
 # The abstract, the timing models and the constraints of the release layout are kept in views/
 # (the two-line derivative's in views/l2/, revision 1's in views/rev1/, the derivative with wide
-# SRAMs' in views/w256/), and every whole sign-off holds them equal to the ones just built. This
-# copies the built ones there after a change of the layout.
+# SRAMs' in views/w256/, revision 2's in views/rev2/), and every whole sign-off holds them equal to
+# the ones just built. This copies the built ones there after a change of the layout.
 KEPT_VIEWS := purslane_snr.lef $(notdir $(VIEW_SDCS)) $(foreach corner,$(VIEW_CORNERS),purslane_snr_$(corner).lib)
 
 release-views: $(VIEWS)/check.txt

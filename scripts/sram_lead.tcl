@@ -64,6 +64,35 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         [[[$copy findITerm CLK] getNet] getName] {*}$leads $setup_in $setup_out $hold_in]
 }
 
+# ENABLES OF THE MACROS' OWN GATES
+# A macro gate whose enable comes from a register, the macro's chip-enable pin register, has a
+# path of its own from the bank controller back to the gate. Its slack at the slow corner, and
+# the delay from the register's clock pin to the enable against the plan's budget: the period
+# less 450 ps, for the launch about 300 ps after the gate's clock, the uncertainty and the
+# gate's setup.
+set period [get_property [get_clocks clk] period]
+set budget [expr {$period - 450.0}]
+set enables 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![[$inst getMaster] isBlock]} continue
+    set gate [[driver_of [[$inst findITerm clk] getNet]] getInst]
+    while {![string match ICG* [[$gate getMaster] getName]]} {
+        set gate [[driver_of [[$gate getFirstInput] getNet]] getInst]
+    }
+    set path [lindex [find_timing_paths -to [get_pins "[$gate getName]/ENA"] -path_delay max -scene slow] 0]
+    if {$path eq ""} { error "no timed path to [$gate getName]/ENA" }
+    set register [$block findInst [regsub {/[^/]+$} [get_full_name [get_property $path startpoint]] {}]]
+    if {$register eq "NULL" || ![[$register getMaster] isSequential]} continue
+    set start [get_pins "[$register getName]/CLK"]
+    if {$enables == 0} {
+        puts $report [format "\n%-40s %-44s %9s %9s %9s" "macro" "gate" enable_SS delay budget]
+    }
+    set delay [expr {[get_property $path arrival] - [arrival_at $start slow]}]
+    puts $report [format "%-40s %-44s %9.1f %9.1f %9.1f" [$inst getName] [$gate getName] \
+        [get_property $path slack] $delay $budget]
+    incr enables
+}
+
 # PATHS
 # The worst path into and out of the macro pins at the slow corner, and into them at the fast one.
 set inputs {}
