@@ -53,6 +53,42 @@ purslane_snr-rev1_1250,setup_slack_ns,0.017731
 purslane_snr-rev1_1250,synth_cells,29587
 purslane_snr-rev1_1250,timed_endpoints,30295
 purslane_snr-rev1_1250,wire_length_um,379121
+purslane_snr-rev2,bench_drain_cycles,2093
+purslane_snr-rev2,bench_idle_end_ns,16616
+purslane_snr-rev2,bench_idle_start_ns,479
+purslane_snr-rev2,bench_load_end_ns,73509
+purslane_snr-rev2,bench_load_start_ns,10995
+purslane_snr-rev2,cell_area_um2,5256.03
+purslane_snr-rev2,core_area_um2,29441.8
+purslane_snr-rev2,die_area_um2,30960.9
+purslane_snr-rev2,excepted_endpoints,10
+purslane_snr-rev2,exceptions,8
+purslane_snr-rev2,hold_slack_ns,0.009274
+purslane_snr-rev2,max_delays_ns,2.667
+purslane_snr-rev2,period_ns,0.889
+purslane_snr-rev2,power_mw,31.2788
+purslane_snr-rev2,setup_slack_ns,0.108679
+purslane_snr-rev2,synth_cells,29214
+purslane_snr-rev2,timed_endpoints,30295
+purslane_snr-rev2,wire_length_um,376314
+purslane_snr-rev2_1250,bench_drain_cycles,2093
+purslane_snr-rev2_1250,bench_idle_end_ns,14952
+purslane_snr-rev2_1250,bench_idle_start_ns,431
+purslane_snr-rev2_1250,bench_load_end_ns,66150
+purslane_snr-rev2_1250,bench_load_start_ns,9894
+purslane_snr-rev2_1250,cell_area_um2,5256.03
+purslane_snr-rev2_1250,core_area_um2,29441.8
+purslane_snr-rev2_1250,die_area_um2,30960.9
+purslane_snr-rev2_1250,excepted_endpoints,10
+purslane_snr-rev2_1250,exceptions,8
+purslane_snr-rev2_1250,hold_slack_ns,0.009274
+purslane_snr-rev2_1250,max_delays_ns,2.4
+purslane_snr-rev2_1250,period_ns,0.8
+purslane_snr-rev2_1250,power_mw,34.691
+purslane_snr-rev2_1250,setup_slack_ns,0.019679
+purslane_snr-rev2_1250,synth_cells,29214
+purslane_snr-rev2_1250,timed_endpoints,30295
+purslane_snr-rev2_1250,wire_length_um,376314
 purslane_snr_1250,bench_drain_cycles,2093
 purslane_snr_1250,bench_idle_end_ns,14952
 purslane_snr_1250,bench_idle_start_ns,431
