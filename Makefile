@@ -110,7 +110,7 @@ GDS := $(B)/final/$(TOP).gds
 LAYOUT_PICTURE := $(LAYOUT_PICTURE_$(LEVEL))
 
 .PHONY: all synth floorplan place picture place-congestion cts route eco final gds layout-picture checks equivalence early signoff-bench \
-    signoff signoff-level signoff-record signoff-record-level ci-level own-checks grade-checks signoff-timing clock-report hold-buffers sram-lead paths test ci \
+    signoff signoff-level signoff-record signoff-record-level ci-level own-checks grade-checks signoff-timing clock-report hold-buffers sram-lead paths power-breakdown test ci \
     check-faults tools ci-rev1 clean
 .DELETE_ON_ERROR:
 
@@ -357,13 +357,14 @@ UTILISATION_DEF := $(UTILISATION_DEF_$(LEVEL))
 SCAN_CHAIN_LIST := $(if $(filter purslane_snr_rev1,$(LEVEL)),build/place/scan_chains.txt,$(B)/place/scan_chains.txt)
 # SHA-256 sums of the released products: the four-line block's as released in 1.2 (run
 # signoff-12), the derivative's as released in 1.3 (run l2-record-1), revision 1's as released
-# in 1.4 (run signoff-16) and the wide derivative's as released in 1.5 (run signoff-17): the
-# synthesised netlist, final DEF and GDS, and every hand-off view. Each level must rebuild to
-# them byte for byte.
+# in 1.4 (run signoff-16), the wide derivative's as released in 1.5 (run signoff-17) and
+# revision 2's as its layout first gave them (run rev2-record-1): the synthesised netlist, final
+# DEF and GDS, and every hand-off view. Each level must rebuild to them byte for byte.
 RELEASED_purslane_snr := views/release-1.2/purslane_snr.sha256
 RELEASED_purslane_snr_l2 := views/release-1.3/purslane_snr_l2.sha256
 RELEASED_purslane_snr_rev1 := views/release-1.4/purslane_snr_rev1.sha256
 RELEASED_purslane_snr_w256 := views/release-1.5/purslane_snr_w256.sha256
+RELEASED_purslane_snr_rev2 := views/release-1.6/purslane_snr_rev2.sha256
 RELEASED := $(RELEASED_$(LEVEL))
 
 early: $(PLACED)
@@ -396,6 +397,9 @@ SIGNOFF_JOBS ?= 3
 SIGNOFF_CORES ?= 4
 SIGNOFF_LOGS := build/signoff_logs
 LAYOUT_AFTER_purslane_snr_rev1 := purslane_snr
+# Revision 2's checks of a grade compare with revision 0's sign-off and checks of that grade.
+CHECKS_AFTER_rev2_1125 := purslane_snr.1125 purslane_snr.1125.checks
+CHECKS_AFTER_rev2_1250 := purslane_snr.1250 purslane_snr.1250.checks
 
 # Each job's command, with the level as $(1) and the grade as $(2)
 SIGNOFF_LAYOUT_RUN = $(MAKE) -j1 --no-print-directory LEVEL=$(1) signoff-products
@@ -445,8 +449,8 @@ define signoff_grade_jobs
 signoff-job-$(1).$(2): signoff-job-$(1).layout | $(addprefix signoff-job-,$(SIGNOFF_LAYOUT_JOBS))
 	$$(call signoff_job,$(1).$(2),$(1).layout,$$(call SIGNOFF_GRADE_RUN,$(1),$(2)))
 
-signoff-job-$(1).$(2).checks: signoff-job-$(1).$(2)
-	$$(call signoff_job,$(1).$(2).checks,$(1).layout,$$(call SIGNOFF_GRADE_CHECKS_RUN,$(1),$(2)))
+signoff-job-$(1).$(2).checks: signoff-job-$(1).$(2) $(addprefix signoff-job-,$(CHECKS_AFTER_$(2)))
+	$$(call signoff_job,$(1).$(2).checks,$(1).layout $(CHECKS_AFTER_$(2)),$$(call SIGNOFF_GRADE_CHECKS_RUN,$(1),$(2)))
 
 endef
 
@@ -459,10 +463,13 @@ signoff-products: $(GDS) $(LAYOUT_PICTURE) views
 # make starts ready jobs in this order: the sign-offs, the checks of each grade, then the rest.
 signoff-jobs: $(addprefix signoff-job-,$(SIGNOFF_RUN_ORDER) $(addsuffix .checks,$(SIGNOFF_RUN_ORDER) $(SIGNOFF_ORDER)))
 
-# Every job's result and seconds, then the verdict of each sign-off. A job without a status failed.
+# The patched copies first, since revision 1's serves both the derivative with wide SRAMs and
+# revision 2's copy, whose layouts start side by side. Then every job's result and seconds, and
+# the verdict of each sign-off. A job without a status failed.
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory rev2-src
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-jobs; status=$$?; \
 	echo "sign-off jobs, at most $(SIGNOFF_JOBS) at once: $$(( $$(date +%s) - start )) s, logs in $(SIGNOFF_LOGS)"; \
@@ -528,11 +535,34 @@ grade-checks:
 	$(PYTHON) scripts/check_slvt.py $(FINAL) || status=1; \
 	$(PYTHON) scripts/power_compare.py $(DESIGN_OPTION) --netlist $(B)/final/$(TOP).v --def $(FINAL) \
 	    --spef $(SIGNOFF_OUT_$(GRADE))/parasitics/TT.spef --sdc $(SDC_$(GRADE)) --period-ns $(PERIOD_$(GRADE)) \
-	    --work $(B)/power/final_$(GRADE) || status=1; \
-	$(MAKE) --no-print-directory LEVEL=$(LEVEL) idle-tree POWER_WORK=$(B)/power/final_$(GRADE) || status=1; \
+	    --work $(B)/power/final_$(GRADE) $(CELL_POWER_MAX_$(GRADE)) || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) idle-tree POWER_WORK=$(B)/power/final_$(GRADE) \
+	    IDLE_BASELINE=$(if $(BASE_GRADE_$(GRADE)),$(B_purslane_snr)/power/final_$(BASE_GRADE_$(GRADE))/idle_tree.txt) \
+	    || status=1; \
+	$(if $(BASE_GRADE_$(GRADE)),$(POWER_BREAKDOWN_RUN) || status=1;) \
 	{ $(HOLD_BUFFERS_RUN) && cat $(GRADE_OUT)/hold_buffers.txt; } || status=1; \
 	{ $(SRAM_LEAD_RUN) && sed '/^Startpoint/,$$d' $(GRADE_OUT)/sram_lead.txt; } || status=1; \
 	exit $$status
+
+# REVISION 2'S POWER TARGETS
+# Revision 2 is held at each grade to revision 0's layout of the same grade (doc/plan.rst,
+# Revision 2): its own workload power from the sign-off's power report at most 25% below revision
+# 0's, broken down by class and by unit against revision 0's sign-off of that grade; its standard
+# cells' workload and idle power in the project's comparison at most revision 0's (run
+# signoff-12); and no branch of its tree with more buffers switching in idle than revision 0's.
+BASE_GRADE_rev2_1125 := 1125
+BASE_GRADE_rev2_1250 := 1250
+OWN_POWER_MAX_rev2_1125 := 8.12
+OWN_POWER_MAX_rev2_1250 := 8.94
+CELL_POWER_MAX_rev2_1125 := --max-load-mw 5.757 --max-idle-mw 0.388
+CELL_POWER_MAX_rev2_1250 := --max-load-mw 6.394 --max-idle-mw 0.426
+POWER_BREAKDOWN_RUN = mkdir -p $(GRADE_OUT) && $(PYTHON) scripts/power_breakdown.py --grade $(BASE_GRADE_$(GRADE)) --max-own $(OWN_POWER_MAX_$(GRADE)) \
+    --before $(SIGNOFF_OUT_$(BASE_GRADE_$(GRADE))) $(B_purslane_snr)/final/$(TOP).v \
+    --after $(SIGNOFF_OUT_$(GRADE)) $(B)/final/$(TOP).v > $(GRADE_OUT)/power_breakdown.txt \
+    && cat $(GRADE_OUT)/power_breakdown.txt || { cat $(GRADE_OUT)/power_breakdown.txt; false; }
+
+power-breakdown:
+	$(POWER_BREAKDOWN_RUN)
 
 # Clock trees of the final layout, per clock and corner.
 clock-report: $(GRADE_OUT)/clock_report.txt

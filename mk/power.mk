@@ -51,10 +51,13 @@ check-power-faults: $(POWER_SOURCES)
 # location, fanout and idle power, counted by branch. It reads that run's copies of the netlist
 # and layout, its activity and power by instance, and holds the traced trees against the
 # timer's clock cells of the run.
+# With IDLE_BASELINE, an earlier layout's listing, a branch with more buffers switching in idle fails.
+IDLE_BASELINE ?=
 idle-tree: scripts/idle_tree.py scripts/power_compare.py scripts/scan_flush.py
 	$(PYTHON) scripts/idle_tree.py --netlist $(POWER_WORK)/inputs/netlist.v --def $(POWER_WORK)/inputs/layout.def \
 	    --saif $(POWER_WORK)/idle.saif --clock-cells $(POWER_WORK)/idle/clock_cells.txt \
-	    --instances $(POWER_WORK)/idle/instances.txt --work $(POWER_WORK) --out $(POWER_WORK)/idle_tree.txt
+	    --instances $(POWER_WORK)/idle/instances.txt --work $(POWER_WORK) --out $(POWER_WORK)/idle_tree.txt \
+	    $(if $(IDLE_BASELINE),--baseline $(IDLE_BASELINE))
 
 # Three bad inputs, each made from the same power run: no activity file, an activity file with a
 # line that is no SAIF, and activity that lacks the root buffer of clk's tree.
@@ -80,3 +83,47 @@ check-idle-tree-faults: scripts/idle_tree.py
 	grep -q 'no entry for clkbuf_0_clk/Y' $(IDLE_TREE_FAULTS)/no_root.txt
 	tail -n 1 $(IDLE_TREE_FAULTS)/no_root.txt
 	@echo "check-idle-tree-faults: the listing failed on all three bad inputs"
+
+# FAULTS OF REVISION 2'S POWER TARGETS
+# Each check of revision 2's power targets must fail once on a bad input made from its own runs of
+# one grade (GRADE, with the layout and revision 0's runs of that grade in place): the breakdown
+# at the other grade's counted SRAM power, which no longer closes to the total, and with a bound
+# below its own figure; the idle listing against a copy of itself with one switching buffer fewer
+# in its first branch that has one; the comparison, on the same activity, with the standard
+# cells' bound below their figure.
+.PHONY: check-power-targets-faults
+
+POWER_TARGET_FAULTS := $(B)/power/target_faults_$(GRADE)
+POWER_TARGET_WORK := $(B)/power/final_$(GRADE)
+OTHER_GRADE_1125 := 1250
+OTHER_GRADE_1250 := 1125
+BREAKDOWN_INPUTS = --before $(SIGNOFF_OUT_$(BASE_GRADE_$(GRADE))) $(B_purslane_snr)/final/$(TOP).v \
+    --after $(SIGNOFF_OUT_$(GRADE)) $(B)/final/$(TOP).v
+
+check-power-targets-faults: scripts/power_breakdown.py scripts/idle_tree.py scripts/power_compare.py
+	test -n "$(BASE_GRADE_$(GRADE))" || { echo "check-power-targets-faults: $(GRADE) has no power targets"; exit 1; }
+	test -s $(POWER_TARGET_WORK)/idle_tree.txt \
+	    || { echo "check-power-targets-faults: no idle listing in $(POWER_TARGET_WORK), run make grade-checks first"; exit 1; }
+	rm -rf $(POWER_TARGET_FAULTS)
+	mkdir -p $(POWER_TARGET_FAULTS)
+	! $(PYTHON) scripts/power_breakdown.py --grade $(OTHER_GRADE_$(BASE_GRADE_$(GRADE))) $(BREAKDOWN_INPUTS) \
+	    > $(POWER_TARGET_FAULTS)/grade.txt 2>&1
+	grep 'not power_mw less the counted SRAM power' $(POWER_TARGET_FAULTS)/grade.txt
+	! $(PYTHON) scripts/power_breakdown.py --grade $(BASE_GRADE_$(GRADE)) --max-own 5.0 $(BREAKDOWN_INPUTS) \
+	    > $(POWER_TARGET_FAULTS)/bound.txt 2>&1
+	grep 'against at most 5.00 mW: FAIL' $(POWER_TARGET_FAULTS)/bound.txt
+	awk 'table && !done && $$1 != "all" { field = ($$(NF) ~ /\./) ? NF - 1 : NF; \
+	    if ($$field > 0) { $$field = $$field - 1; done = 1 } } \
+	    /^branch +buffers +switching in idle/ { table = 1 } { print }' \
+	    $(POWER_TARGET_WORK)/idle_tree.txt > $(POWER_TARGET_FAULTS)/baseline.txt
+	! cmp -s $(POWER_TARGET_WORK)/idle_tree.txt $(POWER_TARGET_FAULTS)/baseline.txt
+	! $(PYTHON) scripts/idle_tree.py --netlist $(POWER_TARGET_WORK)/inputs/netlist.v \
+	    --def $(POWER_TARGET_WORK)/inputs/layout.def --saif $(POWER_TARGET_WORK)/idle.saif \
+	    --work $(POWER_TARGET_WORK) --baseline $(POWER_TARGET_FAULTS)/baseline.txt > $(POWER_TARGET_FAULTS)/idle_tree.txt 2>&1
+	grep 'buffers switch in idle in the branch' $(POWER_TARGET_FAULTS)/idle_tree.txt
+	! $(PYTHON) scripts/power_compare.py $(DESIGN_OPTION) --netlist $(B)/final/$(TOP).v --def $(FINAL) \
+	    --spef $(SIGNOFF_OUT_$(GRADE))/parasitics/TT.spef --sdc $(SDC_$(GRADE)) --period-ns $(PERIOD_$(GRADE)) \
+	    --work $(POWER_TARGET_FAULTS)/compare --saif-load $(POWER_TARGET_WORK)/workload.saif \
+	    --saif-idle $(POWER_TARGET_WORK)/idle.saif --max-load-mw 1.0 > $(POWER_TARGET_FAULTS)/compare.txt 2>&1
+	grep 'standard-cell load power .* against at most 1.000 mW: FAIL' $(POWER_TARGET_FAULTS)/compare.txt
+	@echo "check-power-targets-faults: every check of the power targets failed on its bad input"

@@ -333,6 +333,34 @@ def print_report(rows, cells, locations, power, netlist_path, saif_path, out):
     print(f"\nclock tree buffers switching in idle: {len(switching)} of {len(rows)}", file=out)
 
 
+def read_branches(path):
+    """Buffers switching in idle by branch label, from the branch table of an earlier listing."""
+    if not os.path.exists(path):
+        raise TreeError(f"{path} does not exist")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    heads = [index for index, line in enumerate(lines) if re.match(r"branch\s+buffers\s+switching in idle", line)]
+    if len(heads) != 1:
+        raise TreeError(f"{path} has {len(heads)} branch tables, not one")
+    counts = {}
+    for line in lines[heads[0] + 1:]:
+        match = re.fullmatch(r"(.+?)\s+(\d+)\s+(\d+)(\s+[-\d.]+)?", line)
+        if not match:
+            raise TreeError(f"{path}: unreadable branch line: {line}")
+        if match.group(1) == "all":
+            return counts
+        counts[match.group(1)] = int(match.group(3))
+    raise TreeError(f"{path}: the branch table has no line for all")
+
+
+def compare_branches(rows, baseline_path):
+    """Branches in which more buffers switch in idle than in the baseline's listing."""
+    baseline = read_branches(baseline_path)
+    running = Counter(f"{row[2]} {row[3]}".strip() for row in rows if row[4] > 0)
+    return [(label, count, baseline.get(label, 0)) for label, count in sorted(running.items())
+            if count > baseline.get(label, 0)]
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="List every clock-tree buffer and inverter of the final netlist whose output toggles in the "
@@ -345,6 +373,8 @@ def main():
                         help="the power run's idle power by instance (idle/instances.txt), for a column of it")
     parser.add_argument("--work", default="build/power/idle_tree", help="folder for the cell models")
     parser.add_argument("--out", default="", help="write the listing here as well as to standard output")
+    parser.add_argument("--baseline", default="",
+                        help="an earlier layout's listing; fail where a branch has more buffers switching in idle")
     args = parser.parse_args()
 
     try:
@@ -375,6 +405,16 @@ def main():
     if args.out:
         with open(args.out, "w") as handle:
             print_report(rows, cells, locations, power, args.netlist, args.saif, handle)
+    if args.baseline:
+        try:
+            more = compare_branches(rows, args.baseline)
+        except TreeError as error:
+            sys.exit(f"idle_tree: {error}")
+        for label, count, before in more:
+            print(f"idle_tree: {count} buffers switch in idle in the branch {label}, against {before} in {args.baseline}")
+        print(f"idle_tree: against {args.baseline}: {'FAIL' if more else 'PASS'}")
+        if more:
+            sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -361,6 +361,10 @@ def main():
     parser.add_argument("--spef", default="", help="extracted parasitics; without them, wires are estimated from placement")
     parser.add_argument("--work", default="build/power/place")
     parser.add_argument("--limit", type=float, default=IDLE_LIMIT, help="largest idle to load ratio")
+    parser.add_argument("--max-load-mw", type=float, default=None,
+                        help="largest standard-cell workload power, such as an earlier revision's")
+    parser.add_argument("--max-idle-mw", type=float, default=None,
+                        help="largest standard-cell idle power, such as an earlier revision's")
     parser.add_argument("--saif-load", default="", help="take this activity for the load window instead of simulating")
     parser.add_argument("--saif-idle", default="", help="take this activity for the idle window instead of simulating")
     parser.add_argument("--rows", type=int, default=12)
@@ -449,7 +453,14 @@ def main():
     verdict = "PASS" if ratio <= args.limit else "FAIL"
     print(f"\nstandard-cell power: load {load * 1e3:.4f} mW, idle {idle * 1e3:.4f} mW, "
           f"idle/load {ratio:.1%} (limit {args.limit:.0%}): {verdict}")
-    if verdict != "PASS":
+    failed = verdict != "PASS"
+    for name, value, bound in (("load", load, args.max_load_mw), ("idle", idle, args.max_idle_mw)):
+        if bound is not None:
+            within = round(value * 1e3, 3) <= bound
+            print(f"standard-cell {name} power {value * 1e3:.3f} mW against at most {bound:.3f} mW: "
+                  f"{'PASS' if within else 'FAIL'}")
+            failed = failed or not within
+    if failed:
         sys.exit(1)
 
 

@@ -79,10 +79,14 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     while {![string match ICG* [[$gate getMaster] getName]]} {
         set gate [[driver_of [[$gate getFirstInput] getNet]] getInst]
     }
+    # A copy of a bank's gate shares that gate's enable, which is logic; an own gate's is a register.
+    set register [[driver_of [[$gate findITerm ENA] getNet]] getInst]
+    while {[regexp {^(BUF|INV|HB)} [[$register getMaster] getName]]} {
+        set register [[driver_of [[$register getFirstInput] getNet]] getInst]
+    }
+    if {![[$register getMaster] isSequential]} continue
     set path [lindex [find_timing_paths -to [get_pins "[$gate getName]/ENA"] -path_delay max -scene slow] 0]
     if {$path eq ""} { error "no timed path to [$gate getName]/ENA" }
-    set register [$block findInst [regsub {/[^/]+$} [get_full_name [get_property $path startpoint]] {}]]
-    if {$register eq "NULL" || ![[$register getMaster] isSequential]} continue
     set start [get_pins "[$register getName]/CLK"]
     if {$enables == 0} {
         puts $report [format "\n%-40s %-44s %9s %9s %9s" "macro" "gate" enable_SS delay budget]
