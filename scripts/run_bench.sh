@@ -34,7 +34,8 @@ export design
 # The design file names the design's files, include folders, RTL defines, SRAM macros and the
 # bench; the project's own runs add the model files of each SRAM macro as the [[macro]] tables of
 # the sign-off configurations whose design is this file name them (its model, tb/macro/NAME.sv,
-# and for the wide SRAM and revision 2 the checks bound into the bank controllers), so that they
+# and for the wide SRAM and revision 2 the checks bound into the bank controllers, the macro
+# models and the bench), so that they
 # simulate what the sign-off's bench runs do, and the clock-gate cell's model. A copy of a design
 # file under build/ takes the tables of the design file whose name, up to an underscore, begins
 # its own: build/bench/faults_rev1/design_rev1_params.json those of design_rev1.json. The defines

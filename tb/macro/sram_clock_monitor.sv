@@ -1,61 +1,80 @@
-// Monitor of one SRAM macro's clock pin against its chip enable and the bank's requests.
+// Monitor of one SRAM macro's clock pin against its chip enable, bound into every macro model.
 
-// The bench's flags that the monitors read: the idle run's measured interval, and the last clk
-// cycle before the verdict. A copy bound into the bench keeps them, so that the bench names
-// nothing of the monitor and the design elaborates without the bench.
+// The bench's clock and flags that the monitors read: its compute reset, the idle run's measured
+// interval, and the last clk cycle before the verdict. A copy bound into the bench keeps them, so
+// that the bench names nothing of the monitor and the design elaborates without the bench.
 package sram_clock_flags;
-  bit idle_measured = 1'b0;
-  bit run_ending = 1'b0;
-  bit failed = 1'b0;              // set by the first monitor that stops the run
+  logic clk = 1'b0;
+  logic reset_n = 1'b1;
+  bit   idle_measured = 1'b0;
+  bit   run_ending = 1'b0;
+  bit   failed = 1'b0;              // set by the first monitor that stops the run
 endpackage
 
 module sram_clock_flag_copy (
-  input bit idle_measured,
-  input bit run_ending
+  input logic clk,
+  input logic rst_n,
+  input bit   idle_measured,
+  input bit   run_ending
 );
 
-  // Each copy waits on a change of its own: in Verilator, a package variable written by a
-  // combinational block misses the bench's changes made in a clocked process.
-  always @(idle_measured) begin
+  // The flags are copied before the clock, in the one process, so that a monitor woken by the
+  // copied clock reads the flags of that instant in every simulator. A copy waits on the clock
+  // alone: in Verilator, a package variable written by a combinational block misses the bench's
+  // changes made in a clocked process.
+  always @(clk) begin
+    sram_clock_flags::reset_n = rst_n;
     sram_clock_flags::idle_measured = idle_measured;
-  end
-
-  always @(run_ending) begin
     sram_clock_flags::run_ending = run_ending;
+    sram_clock_flags::clk = clk;
   end
 
 endmodule
 
 bind purslane_snr_tb sram_clock_flag_copy u_clock_flags (
+  .clk           (clk),
+  .rst_n         (rst_n),
   .idle_measured (idle_measured),
   .run_ending    (run_ending)
 );
 
-module sram_clock_monitor (
-  input logic clk,
-  input logic rst,
-  input logic macro_clk,        // at the macro's pin
-  input logic ce,               // at the macro's pin
-  input logic request,          // chip enable set up for the next cycle
-  input logic init_active
+module sram_clock_monitor #(
+  parameter int WORD_DEPTH = 256,
+  parameter int ADDR_WIDTH = 8,
+  parameter int BITS = 128
+) (
+  input logic                  macro_clk,
+  input logic                  ce,
+  input logic                  we,
+  input logic [ADDR_WIDTH-1:0] address,
+  input logic [BITS-1:0]       write_data
 );
 
+  // The specification's minimum low time of rst_n. Held that long, the reset has passed the
+  // synchroniser and cleared the pin registers, also from a random start.
+  localparam int RESET_CYCLES = 4;
+  // Longest run of chip-enable cycles outside initialisation. A bank's group reads and
+  // write-backs come at least two cycles apart, the closest after a cut symbol, and a report read,
+  // one in four cycles at most, can fill that gap. Symbols cut again within seven tones can bring
+  // them closer and need a higher limit.
+  localparam int RUN_LIMIT = 3;
+
   // ARMING
-  // The checks start in the first reset, once the pin register has cleared; the start values
-  // hold also where the simulator starts every other register at random.
+  // The start values hold also where the simulator starts every other register at random.
   bit     checking = 1'b0;
+  int     reset_cycles = 0;
   int     edges = 0;
   int     edges_base = 0;
   int     edges_last = 0;
-  int     accesses = 0;
-  int     init_accesses = 0;
+  int     enabled_cycles = 0;
+  int     initialisations = 0;
   bit     ce_last = 1'b0;
-  bit     request_last = 1'b0;
-  bit     init_last = 1'b0;
+  int     run_cycles = 0;
+  int     run_init_cycles = 0;
+  int     run_longest = 0;
   bit     idle_last = 1'b0;
   longint idle_cycles = 0;
   bit     edge_seen = 1'b0;
-  bit     enable_seen = 1'b0;
   bit     idle_seen = 1'b0;
   bit     totals_shown = 1'b0;
   int     got;
@@ -76,20 +95,23 @@ module sram_clock_monitor (
   endtask
 
   // EVERY FREE CLOCK CYCLE
-  // The checks run at the falling edge, half a cycle after the rising edge that the gate passes
-  // or holds back, so that the pins, the request and the bench's idle flag have settled. A
-  // request seen at one falling edge raises the chip enable at the next and the macro edge one
-  // cycle later.
-  always @(negedge clk) begin
+  // The checks run at the falling edge of the bench's clock, half a cycle after the rising edge
+  // that the macro's gate passes or holds back, so that the pins and the bench's flags have
+  // settled. The chip enable seen at one falling edge gives the macro edge that follows.
+  always @(negedge sram_clock_flags::clk) begin
     got = edges - edges_last;
     edges_last = edges;
     idle = sram_clock_flags::idle_measured;
+    if (sram_clock_flags::reset_n === 1'b0) begin
+      reset_cycles++;
+    end else begin
+      reset_cycles = 0;
+    end
     if (!checking) begin
-      if (rst === 1'b1 && ce === 1'b0 && macro_clk === 1'b0) begin
+      if (reset_cycles >= RESET_CYCLES && ce === 1'b0 && macro_clk === 1'b0) begin
         checking = 1'b1;
         edges_base = edges;
         ce_last = 1'b0;
-        request_last = 1'b0;
         idle_last = idle;
       end
     end else begin
@@ -104,6 +126,7 @@ module sram_clock_monitor (
         edge_seen = 1'b1;
         $display("NOTE %m: first macro clock edge checked against the chip enable at %0d ns", $time);
       end
+      enabled_cycles += int'(ce_last);
 
       // no edge in the idle run's measured interval, both marks' edges included
       if (idle || idle_last) begin
@@ -119,30 +142,32 @@ module sram_clock_monitor (
         $display("NOTE %m: no macro clock edge in %0d clk cycles of the idle interval", idle_cycles);
       end
 
-      // edges equal to accesses, initialisation included
-      if (edges - edges_base != accesses) begin
-        report($sformatf("%0d macro clock edges against %0d accesses", edges - edges_base, accesses));
-      end
-      accesses += int'(request_last);
-      init_accesses += int'(request_last && init_last);
-
-      // chip enable high only in the cycle after its request
+      // RUNS OF CHIP-ENABLE CYCLES
+      // Initialisation writes zeros to every word in address order, one word a cycle after a
+      // reset; it is recognised at the pins as the leading part of a run in which the Nth cycle
+      // writes zeros to word N. Past it, a run of chip-enable cycles ends within the limit, so a
+      // pin register that holds its chip enable after the access stops the run.
       if ($isunknown(ce)) begin
         report("chip enable unknown at its pins");
-      end else if (ce && !request_last) begin
-        report("chip enable high at its pins with no request in the cycle before");
-      end else if (ce && !enable_seen) begin
-        enable_seen = 1'b1;
-        $display("NOTE %m: first chip enable checked against its request at %0d ns", $time);
+      end else if (ce) begin
+        if (run_init_cycles == run_cycles && run_cycles < WORD_DEPTH && we === 1'b1
+            && address === ADDR_WIDTH'(run_cycles) && write_data === '0) begin
+          run_init_cycles++;
+          initialisations += int'(run_init_cycles == WORD_DEPTH);
+        end
+        run_cycles++;
+        if (run_cycles - run_init_cycles > run_longest) begin
+          run_longest = run_cycles - run_init_cycles;
+        end
+        if (run_cycles - run_init_cycles > RUN_LIMIT) begin
+          report($sformatf("chip enable high at its pins for %0d cycles in a row outside initialisation",
+                           run_cycles - run_init_cycles));
+        end
+      end else begin
+        run_cycles = 0;
+        run_init_cycles = 0;
       end
-      if ($isunknown(request) || $isunknown(rst)) begin
-        report($sformatf("request (%b) or reset (%b) unknown", request, rst));
-      end
-      ce_last = ce === 1'b1;
-
-      // a request in a reset cycle is dropped by the pin register's reset
-      request_last = request === 1'b1 && rst === 1'b0;
-      init_last = init_active === 1'b1;
+      ce_last = ce;
       idle_last = idle;
     end
 
@@ -155,8 +180,8 @@ module sram_clock_monitor (
       end else if ($test$plusargs("test=idle") && idle_cycles == 0) begin
         report("idle run ended with no measured interval seen");
       end
-      $display("NOTE %m: %0d macro clock edges for %0d accesses, %0d of them in initialisation",
-               edges - edges_base, accesses, init_accesses);
+      $display("NOTE %m: %0d macro clock edges in %0d cycles with the chip enable high, %0d initialisations; longest run outside them %0d cycles (limit %0d)",
+               edges - edges_base, enabled_cycles, initialisations, run_longest, RUN_LIMIT);
     end
   end
 
@@ -164,28 +189,21 @@ module sram_clock_monitor (
   // without the totals, which would mean that the bench's flags never reached the monitor.
   final begin
     if (!totals_shown && !sram_clock_flags::failed) begin
-      $error("%s: run ended before the bench's end of test, edges and accesses not totalled", name);
+      $error("%s: run ended before the bench's end of test, edges not totalled", name);
     end
   end
 
 endmodule
 
-// Every macro of every bank pair gets a monitor. Netlists have no such module, so the bind is
-// empty there.
-bind bank_pair sram_clock_monitor u_clock_monitor_a (
-  .clk         (clk),
-  .rst         (rst),
-  .macro_clk   (u_bank_a.u_macro.clk),
-  .ce          (u_bank_a.u_macro.ce_in),
-  .request     (ce_next[0]),
-  .init_active (init_active)
-);
-
-bind bank_pair sram_clock_monitor u_clock_monitor_b (
-  .clk         (clk),
-  .rst         (rst),
-  .macro_clk   (u_bank_b.u_macro.clk),
-  .ce          (u_bank_b.u_macro.ce_in),
-  .request     (ce_next[1]),
-  .init_active (init_active)
+// Every macro instance gets a monitor, in the design, in a mutated copy and in a netlist.
+bind fakeram_256x128 sram_clock_monitor #(
+  .WORD_DEPTH (WORD_DEPTH),
+  .ADDR_WIDTH (ADDR_WIDTH),
+  .BITS       (BITS)
+) u_clock_monitor (
+  .macro_clk  (clk),
+  .ce         (ce_in),
+  .we         (we_in),
+  .address    (addr_in),
+  .write_data (wd_in)
 );
