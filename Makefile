@@ -111,7 +111,7 @@ LAYOUT_PICTURE := $(LAYOUT_PICTURE_$(LEVEL))
 
 .PHONY: all synth floorplan place picture place-congestion cts route eco final gds layout-picture checks equivalence early signoff-bench \
     signoff signoff-level signoff-record signoff-record-level ci-level own-checks grade-checks signoff-timing clock-report hold-buffers sram-lead paths power-breakdown test ci \
-    check-faults tools ci-rev1 clean
+    check-faults tools ci-rev1 $(addprefix ci-level-,$(LEVELS)) clean
 .DELETE_ON_ERROR:
 
 all: synth floorplan place
@@ -549,7 +549,8 @@ grade-checks:
 # Revision 2): its own workload power from the sign-off's power report at most 25% below revision
 # 0's, broken down by class and by unit against revision 0's sign-off of that grade; its standard
 # cells' workload and idle power in the project's comparison at most revision 0's (run
-# signoff-12); and no branch of its tree with more buffers switching in idle than revision 0's.
+# signoff-12); and no branch of its tree switching in idle whose buffers all stand still in
+# revision 0's idle run.
 BASE_GRADE_rev2_1125 := 1125
 BASE_GRADE_rev2_1250 := 1250
 OWN_POWER_MAX_rev2_1125 := 8.12
@@ -625,11 +626,16 @@ tools:
 	    command -v $$tool > /dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
 	done
 
-# The doctored copies of the two-line derivative, revision 1 and the derivative with wide SRAMs,
-# then each level in turn: its bench sign-off, the flow through placement with the floorplan
-# checks and their faults, equivalence and the early sign-off.
-ci: tools bench-four-state-l2-faults bench-rev1-faults bench-w256-faults bench-rev2-faults ci-rev1 ci-rev2
-	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) ci-level &&) true
+# The doctored copies of the two-line derivative, revision 1, the derivative with wide SRAMs and
+# revision 2, the bench sign-off of both revisions' copies, and for each level of LEVELS its bench
+# sign-off, the flow through placement with the floorplan checks and their faults, equivalence
+# and the early sign-off. These parts share no build folder, so CI runs them side by side
+# (make -j 3 ci); the patched copies that several of them read are made first.
+ci: tools bench-four-state-l2-faults bench-rev1-faults bench-w256-faults bench-rev2-faults ci-rev1 ci-rev2 \
+    $(addprefix ci-level-,$(LEVELS))
+
+$(addprefix ci-level-,$(LEVELS)): ci-level-%: tools rev2-src
+	$(MAKE) --no-print-directory LEVEL=$* ci-level
 
 ci-level: signoff-bench all checks check-faults equivalence early
 

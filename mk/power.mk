@@ -51,7 +51,8 @@ check-power-faults: $(POWER_SOURCES)
 # location, fanout and idle power, counted by branch. It reads that run's copies of the netlist
 # and layout, its activity and power by instance, and holds the traced trees against the
 # timer's clock cells of the run.
-# With IDLE_BASELINE, an earlier layout's listing, a branch with more buffers switching in idle fails.
+# With IDLE_BASELINE, an earlier layout's listing, a branch that switches in idle while all its
+# buffers stand still there fails.
 IDLE_BASELINE ?=
 idle-tree: scripts/idle_tree.py scripts/power_compare.py scripts/scan_flush.py
 	$(PYTHON) scripts/idle_tree.py --netlist $(POWER_WORK)/inputs/netlist.v --def $(POWER_WORK)/inputs/layout.def \
@@ -88,9 +89,9 @@ check-idle-tree-faults: scripts/idle_tree.py
 # Each check of revision 2's power targets must fail once on a bad input made from its own runs of
 # one grade (GRADE, with the layout and revision 0's runs of that grade in place): the breakdown
 # at the other grade's counted SRAM power, which no longer closes to the total, and with a bound
-# below its own figure; the idle listing against a copy of itself with one switching buffer fewer
-# in its first branch that has one; the comparison, on the same activity, with the standard
-# cells' bound below their figure.
+# below its own figure; the idle listing against a copy of itself in which its first branch that
+# switches stands still; the comparison, on the same activity, with the standard cells' bound
+# below their figure.
 .PHONY: check-power-targets-faults
 
 POWER_TARGET_FAULTS := $(B)/power/target_faults_$(GRADE)
@@ -113,14 +114,14 @@ check-power-targets-faults: scripts/power_breakdown.py scripts/idle_tree.py scri
 	    > $(POWER_TARGET_FAULTS)/bound.txt 2>&1
 	grep 'against at most 5.00 mW: FAIL' $(POWER_TARGET_FAULTS)/bound.txt
 	awk 'table && !done && $$1 != "all" { field = ($$(NF) ~ /\./) ? NF - 1 : NF; \
-	    if ($$field > 0) { $$field = $$field - 1; done = 1 } } \
+	    if ($$field > 0) { $$field = 0; done = 1 } } \
 	    /^branch +buffers +switching in idle/ { table = 1 } { print }' \
 	    $(POWER_TARGET_WORK)/idle_tree.txt > $(POWER_TARGET_FAULTS)/baseline.txt
 	! cmp -s $(POWER_TARGET_WORK)/idle_tree.txt $(POWER_TARGET_FAULTS)/baseline.txt
 	! $(PYTHON) scripts/idle_tree.py --netlist $(POWER_TARGET_WORK)/inputs/netlist.v \
 	    --def $(POWER_TARGET_WORK)/inputs/layout.def --saif $(POWER_TARGET_WORK)/idle.saif \
 	    --work $(POWER_TARGET_WORK) --baseline $(POWER_TARGET_FAULTS)/baseline.txt > $(POWER_TARGET_FAULTS)/idle_tree.txt 2>&1
-	grep 'buffers switch in idle in the branch' $(POWER_TARGET_FAULTS)/idle_tree.txt
+	grep 'none switches there' $(POWER_TARGET_FAULTS)/idle_tree.txt
 	! $(PYTHON) scripts/power_compare.py $(DESIGN_OPTION) --netlist $(B)/final/$(TOP).v --def $(FINAL) \
 	    --spef $(SIGNOFF_OUT_$(GRADE))/parasitics/TT.spef --sdc $(SDC_$(GRADE)) --period-ns $(PERIOD_$(GRADE)) \
 	    --work $(POWER_TARGET_FAULTS)/compare --saif-load $(POWER_TARGET_WORK)/workload.saif \

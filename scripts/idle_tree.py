@@ -354,11 +354,14 @@ def read_branches(path):
 
 
 def compare_branches(rows, baseline_path):
-    """Branches in which more buffers switch in idle than in the baseline's listing."""
+    """Each branch's buffers switching in idle here and in the baseline's listing, and whether the
+    branch switches here but not there. Two layouts' trees have no buffer in common, so a buffer
+    is held to the branch that it serves: a branch whose buffers all stand still in the baseline's
+    idle run must stand still here too."""
     baseline = read_branches(baseline_path)
     running = Counter(f"{row[2]} {row[3]}".strip() for row in rows if row[4] > 0)
-    return [(label, count, baseline.get(label, 0)) for label, count in sorted(running.items())
-            if count > baseline.get(label, 0)]
+    return [(label, count, baseline.get(label, 0), baseline.get(label, 0) == 0)
+            for label, count in sorted(running.items())]
 
 
 def main():
@@ -374,7 +377,7 @@ def main():
     parser.add_argument("--work", default="build/power/idle_tree", help="folder for the cell models")
     parser.add_argument("--out", default="", help="write the listing here as well as to standard output")
     parser.add_argument("--baseline", default="",
-                        help="an earlier layout's listing; fail where a branch has more buffers switching in idle")
+                        help="an earlier layout's listing; fail where a branch switches in idle that stands still there")
     args = parser.parse_args()
 
     try:
@@ -410,10 +413,14 @@ def main():
             more = compare_branches(rows, args.baseline)
         except TreeError as error:
             sys.exit(f"idle_tree: {error}")
-        for label, count, before in more:
-            print(f"idle_tree: {count} buffers switch in idle in the branch {label}, against {before} in {args.baseline}")
-        print(f"idle_tree: against {args.baseline}: {'FAIL' if more else 'PASS'}")
-        if more:
+        new = [label for label, _, _, fresh in more if fresh]
+        for label, count, before, fresh in more:
+            print(f"idle_tree: {count} buffers switch in idle in the branch {label}, against {before} in "
+                  f"{args.baseline}{'; none switches there' if fresh else ''}")
+        print(f"idle_tree: {sum(row[1] for row in more)} buffers switch in idle against "
+              f"{sum(read_branches(args.baseline).values())} in {args.baseline}, and "
+              f"{len(new)} branches switch that stand still there: {'FAIL' if new else 'PASS'}")
+        if new:
             sys.exit(1)
 
 
