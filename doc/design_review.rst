@@ -514,3 +514,76 @@ SRAM a line) and ``runs/release-1.5.rst``.
      - Revision 1's twelve runs on the derivative, among them ``report_busy``,
        ``busy_stall``, ``busy_reset`` and ``config``, which reads ``PARAMS`` as 0x104
        (w256-bench-1); equivalence of its layout with the copy's synthesis (w256-record-1).
+
+Revision 2, a power recovery in every layer
+-------------------------------------------
+
+These findings are DR-30 to DR-34 of the plan's design review ("Purslane-SNR: design review
+of the architecture plan", section Plan of revision 2). The runs are recorded in
+``runs/power_rev2.rst``, ``doc/verification.rst`` (Revision 2) and ``runs/release-1.6.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-30
+     - A chip-enable pin register behind a gate opened only by requests never clears. With
+       one such gate for the pair each macro is clocked 8 cycles in 16; with one a bank, bank
+       A's enables stay high after its write-back and B's write data is written into A. A
+       bench check "chip enable high, so an edge" passes by construction.
+     - High
+     - The pin registers stay on the bank clock, which runs in the cycle in which a request
+       is set up and in the two after it, so the chip enable is high for exactly one cycle
+       per access; the read capture's flag likewise. Each macro's gate takes that macro's
+       chip-enable pin register as its enable.
+     - The monitors of each macro's clock, both ways: one bound into the macro model, which
+       runs in every bench run, mutant run and gate-level run, and one of the requests bound
+       into the bank controller (rev2-bench-1, rev2-mutants-1, rev2-gatesim-1); seven doctored
+       controllers, among them a pin register that never clears, a gate taken from the
+       request, a gate left open in idle and report reads in idle, each stopped in both
+       simulators (rev2-faults-1); a macro gate's enable stuck at 1 planted in the mutant
+       runs' netlist is stopped too.
+   * - DR-31
+     - A macro gate placed beside its macro would put the clock string up the channel on the
+       free clock: about 760 um of string and 16 to 20 buffers switching in every idle cycle,
+       0.09 to 0.14 mW over revision 0's 0.388 mW.
+     - Medium
+     - The macro gates stand beside their bank's gate by the ``clk`` pin, where revision 0's
+       copies stood, and each drives its own string up the channel behind it; the enable
+       runs back about 200 um with a budget of the period less 450 ps (``doc/plan.rst``,
+       Revision 2).
+     - The enables' slack at SS at both grades and the lead (``make sram-lead``), the idle
+       tree listing held per branch to revision 0's, and the idle power comparison
+       (rev2-record-1, rev2-own-1).
+   * - DR-32
+     - The SRAM view's clock energy alone meets the 25% target, so a layout whose standard
+       cells draw more than revision 0's would still pass it.
+     - Medium
+     - The cut is reported as an estimate with the SRAM share apart, and the standard cells'
+       workload and idle power must stay at or below revision 0's in the project's own
+       comparison (5.757 and 6.394 mW, 0.388 and 0.426 mW).
+     - The before-and-after breakdown by class and by unit at both grades, and the own power
+       comparison with revision 0's figures as limits, in revision 2's checks of each grade
+       (rev2-power-1, rev2-own-1).
+   * - DR-33
+     - Gating the report engine's stages by their valids removes no edge that synthesis has
+       not already removed, and a valid behind its own gate keeps its last value, so every
+       group would give a second code and the FIFO overflows.
+     - High
+     - The measure is left out; no further measure was taken, since the breakdown shows the
+       report engine's flip-flops already gated (``runs/power_rev2.rst``).
+     - Revision 1's twelve runs on revision 2 with its cases, bit-exact, in both simulators
+       (rev2-bench-1).
+   * - DR-34
+     - The plan's breakdown did not add up (4.18 + 1.03 is 5.21 mW) and gave the macros'
+       clocked share as 30 to 43% of cycles instead of 13 to 22%.
+     - Low
+     - The breakdown names the SRAM switching (0.03 mW) and the other clock cells (0.04
+       mW), and gives 13 to 22%.
+     - ``scripts/power_breakdown.py``, which fails unless the instances add up to
+       ``power_mw`` less the counted SRAM power (rev2-power-1).

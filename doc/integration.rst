@@ -10,7 +10,9 @@ four-line block as it is and adds the two-line derivative ``purslane_snr_l2`` (s
 Two-line derivative), and release 1.4 adds revision 1 of the four-line block, the same layout
 changed in metal only (section Revision 1). Release 1.5 adds the derivative
 ``purslane_snr_w256``, with one 256 x 256 SRAM a line on the four-line block's outline and pins
-(section Derivative with one wide SRAM a line). The chip integration receives the views
+(section Derivative with one wide SRAM a line), and release 1.6 adds revision 2 of the
+four-line block, laid out again with its workload power cut and the same abstract (section
+Revision 2). The chip integration receives the views
 below, all made from the final layout, and must provide at the block's pins what these
 notes ask for. The ports and their behaviour are fixed in the interface specification.
 
@@ -419,6 +421,39 @@ chip's floorplan, routes or timing setup:
 its layout (``build/rev1/final``), and ``views/rev1/`` keeps its abstract, timing models and
 constraints, which its sign-off holds equal to the rebuilt ones. Its module keeps the name
 ``purslane_snr``; a chip takes either revision's views, not both.
+
+Revision 2
+----------
+
+Revision 2 of the four-line block is the block laid out again in every layer, with revision
+1's function and a clock gate for each SRAM macro, so that a macro is clocked only in a cycle
+in which it is accessed (``doc/plan.rst``, Revision 2). It drops in for revision 0 or 1 with
+no change to the chip's floorplan or routes:
+
+- The abstract is byte-equal to revision 0's (and so to revision 1's): the same die, the same
+  pins on the same layers at the same places, and the same blockages. Ports, clocks, resets,
+  modes and port budgets are revision 0's, and the notes above on clocks, resets, port
+  budgets, derates, hold margin and the power grid hold for it as they stand.
+- The timing models and the constraints are written from revision 2's own layout, which has
+  its own placement and clock trees, so they must be taken from ``views/rev2/``, not from
+  revision 0's. Their arcs are revision 0's; the values differ, for example the clock to
+  ``rpt_tdata`` of 474.6 ps at SS against 460.9 ps, since ``clk``'s insertion is 339 ps at SS
+  on average against 315 ps. The constraints give the same budgets in time and name other
+  reference registers for them. A chip's timing must be rerun with these views.
+- Registers: revision 1's, with ``PARAMS`` [11:8] ``REVISION`` reading 2, so that ``PARAMS``
+  reads 0x204. Firmware that treats ``REVISION`` >= 1 as having ``REPORT_BUSY`` runs
+  unchanged; firmware that compares it with 1 must accept 2.
+- Power at TT on the sustained workload, from the sign-off's report with 3 mW (3.34 mW) counted
+  per SRAM: 31.3 mW at 1.125 GHz and 34.7 mW at 1.25 GHz, against revision 0's 34.8 and 38.6 mW.
+  The block's own share, 7.28 and 7.97 mW, is about a third below revision 0's; most of the
+  cut rests on the SRAM's typical-only view and is an estimate. The standard cells draw 5.64
+  and 6.26 mW on the workload and 0.36 and 0.39 mW in idle (the project's own comparison), at
+  or below revision 0's, so the power grid and IR drop (0.35% and 0.39%) need nothing new.
+
+``make LEVEL=purslane_snr_rev2 views`` builds revision 2's views in ``build/rev2/views``, and
+``views/rev2/`` keeps its abstract, timing models and constraints, which its sign-off holds
+equal to the rebuilt ones. The release record gives the SHA-256 of its GDS, netlist and
+SPEF. Its module keeps the name ``purslane_snr``; a chip takes one revision's views.
 
 Two-line derivative
 -------------------

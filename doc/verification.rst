@@ -1303,6 +1303,106 @@ new cases. The clock enable is a power-saving term that changes no output. Line 
 reads change only when its report reads and write-backs reach the macro, inside the bounds
 of the cases.
 
+Revision 2
+----------
+
+Revision 2's testbench is revision 1's with ``eco/rev2/bench.patch`` applied on top, in the
+copy that ``make rev2-src`` makes under ``build/rev2/src``. The patch adds two variables to
+the bench, ``idle_measured`` (high between the idle run's two marks) and ``run_ending``
+(set at the end of the run, whose verdict then comes one ``clk`` edge later), and changes
+nothing else. The cases are in ``tests/cases/rev2`` (``python3 model/cases.py --revision
+2``). The model differs from revision 1 in ``PARAMS`` alone, which reads 0x204, and
+``tests/test_rev2_cases.py`` holds every word of the 24 files equal to revision 1's except
+the five expected ``PARAMS`` reads (``config``, ``report_busy`` twice, ``busy_stall``,
+``busy_reset``); it fails on a copy with one changed group beat, a ``PARAMS`` read left at
+0x104, a changed ID read or a missing file.
+
+Macro clock monitors
+~~~~~~~~~~~~~~~~~~~~
+
+The bench may not reach into the design, so the checks of each macro's clock (review DR-30)
+are model files of ``fakeram_256x128``, listed in revision 2's sign-off settings and taken by
+``scripts/run_bench.sh`` for ``design_rev2.json``. A module bound into the bench copies its
+``clk``, ``rst_n`` and the two flags into the package ``sram_clock_flags``, clock last, so
+that a monitor woken by the copied clock reads the flags of the same instant. Checks run at
+the falling edge of ``clk`` and start once ``rst_n`` has been low for four cycles with the
+macro's chip enable and clock low.
+
+- Pin monitor, bound into every macro model (``tb/macro/sram_clock_monitor.sv``), so it runs
+  in RTL runs, in the sign-off's mutant runs on the flattened RTL and in the gate-level runs:
+  an edge on the macro's clock in a cycle if and only if its chip enable was high in that
+  cycle, and never two; the count of edges equal to the count of chip-enable cycles, printed
+  at the end; no edge in the idle run's measured interval; and at most three chip-enable
+  cycles in a row outside initialisation, which the pins show as writes of zeros to words 0,
+  1, 2 and on. Three is the schedule's longest run: a cut puts a bank's write-back and its next
+  group read two cycles apart, and one report read, at most one in four cycles, can fall
+  between them. The twelve runs reach one (seven runs) or two (four runs).
+- Request monitor, bound into the bank controller (``tb/macro/sram_request_monitor.sv``),
+  RTL runs only: the chip enable is high at the pins exactly in the cycle after each request
+  of that bank, initialisation's writes included. With the pin monitor's count this gives
+  edges equal to accesses.
+
+Each check prints a NOTE when it is first exercised, and a failing one prints ``BENCH FAIL``
+with the instance and the time, then stops the run. In the workload each of line 0's macros
+takes 3,330 edges in 3,330 chip-enable cycles, and in the idle run no macro has an edge in
+the 18,153 cycles of the measured interval (run rev2-bench-1).
+
+Runs
+~~~~
+
+``make bench-rev2`` and ``make bench-four-state-rev2`` run revision 1's twelve runs on
+revision 2 with its cases, and both are in ``make test``. All pass in both simulators, the
+longest (``report_busy``) in 1.7 s in Verilator and 2.0 s in the four-state simulator, about
+6 and 10 s for the twelve (run rev2-bench-1). ``signoff run
+signoff/purslane_snr_rev2.toml --only lock,design,bench`` passes, 16 of 16 bench items, with
+the monitors' lines in its logs; CI runs it as ``make ci-rev2``.
+
+``make bench-rev2-faults`` builds seven doctored copies of the bank controller and runs each
+in both simulators, where each must fail with the named check's message (run rev2-faults-1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Copy
+     - Run
+     - Stopped by
+   * - A chip-enable pin register that a request sets and nothing clears
+     - ``workload``
+     - request monitor: chip enable high with no request in the cycle before
+   * - Pin registers that drop every read
+     - ``workload``
+     - request monitor: request with the chip enable low in the cycle after
+   * - Macro gates enabled by the request instead of the pin register
+     - ``workload``
+     - pin monitor: edge with the chip enable low
+   * - Gates left open once initialisation is done
+     - ``idle``
+     - pin monitor: edge with the chip enable low
+   * - Gates enabled by the write enable
+     - ``workload``
+     - pin monitor: chip enable high with no edge
+   * - A report read taken in every free slot, asked for or not
+     - ``idle``
+     - pin monitor: chip enable high for four cycles in a row
+   * - A report read taken in every other free slot
+     - ``idle``
+     - pin monitor: edge in the idle interval
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/purslane_snr_rev2.toml --only coverage,mutants`` passed on revision 2's
+RTL: 99.2% of lines and 96.3% of branches (nothing uncovered in ``bank_pair``), 27 of 30 and
+18 of 20 mutants caught, with the pin monitor in every mutant run (run rev2-mutants-1). The
+survivors are in the report path (``report_sequencer``, ``report_assembly``,
+``report_divider``, ``report_read_port``) and in ``line_control``'s symbol count, none in the
+new enables, which the draw did not reach. In its place a macro gate's enable tied to 1 and a
+pin register that never clears were planted in the mutant runs' netlist and run with their
+commands: the pin monitor stopped both. The sign-off's gate-level runs pass on the
+synthesised and the final netlist, 48 runs each, with the pin monitor's lines in every log
+(run rev2-gatesim-1), and so does the whole sign-off of both grades (run rev2-record-1).
+
 Unit tests
 ----------
 
@@ -1330,7 +1430,8 @@ copy with one beat changed), that its back-pressure cases keep revision 1's clos
 and stimulus before the added events, that every cut event's report reads as planned, and
 that the events of the other paths have their planned symbols, gaps and lines (a served
 read cut one cycle late fails) and their reports read as planned (a copy with group 1 read
-measured fails).
+measured fails). For revision 2, ``tests/test_rev2_cases.py`` regenerates its twelve runs and
+holds them equal to revision 1's but for the ``PARAMS`` reads (section Revision 2).
 
 Regenerating the cases
 ----------------------
@@ -1339,8 +1440,9 @@ Regenerating the cases
 cycle estimates, packets, optional packets and loose beats and reads. With ``--lines 2`` it
 writes the derivative's cases into ``tests/cases/l2``, with ``--revision 1`` revision 1's
 into ``tests/cases/rev1``, and with ``--revision 1 --banks wide`` those of the derivative with
-one wide SRAM a line into ``tests/cases/w256``; ``make cases``, ``make cases-l2``, ``make
-cases-rev1`` and ``make cases-w256`` run these. Names of runs
+one wide SRAM a line into ``tests/cases/w256``, and with ``--revision 2`` revision 2's into
+``tests/cases/rev2``; ``make cases``, ``make cases-l2``, ``make cases-rev1``, ``make
+cases-w256`` and ``make cases-rev2`` run these. Names of runs
 limit it to those, and ``--verbose`` lists the packets and the code outcomes of each.
 The long run takes about half a minute. ``python3 -m pytest tests/test_model.py`` runs
 the unit tests (``requirements-dev.txt`` names pytest).

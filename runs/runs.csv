@@ -104,3 +104,20 @@ signoff-17,7cba5d1,signoff,17.7,0,8.7,0,0,6038,58.7,"release 1.5 candidate: make
 w256-paths-1,7cba5d1,signoff,20.1,0,,,,,,"make LEVEL=purslane_snr_w256 paths GRADE=w256 on signoff-17's layout and SS parasitics: no failing endpoint; accumulator loop +166.9 ps, tone_valid to the tone gate +149.6 ps, rpt_tready +89.7 ps, clock gate enables +36.7 ps"
 ci-17,33eca56,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH, at the lowest priority alongside signoff-18: pass in 4,823 s"
 signoff-18,33eca56,signoff,17.7,0,8.7,0,0,6038,58.7,"make signoff in a clean checkout, stopped before its end after about 9,100 s: SIGNOFF PASS with the release bars for all six configurations with signoff-17's check counts; level own checks of all four levels pass, the wide derivative's products equal to views/release-1.5; no grade's checks ended"
+flow-equal-2,42e2248,final,,,,,,,,"the four-line block, the two-line derivative and the wide derivative rebuilt to their views with the flow scripts that place and clock each macro's own gate: every sum of views/release-1.2, views/release-1.3 and views/release-1.5 checks OK"
+rev2-synth-1,25ab2ac,synth,,,,,,4214.5,52.5,"revision 2's RTL (revision 1's copy with a clock gate a macro) at 800 ps: 29,214 cells, 6,707 flip-flops, 583 clock gates of which 8 are the macro gates"
+rev2-cts-1,work before 42e2248,cts,24.7,0,-48.2,,,,,"macro gates left on the tree while it was built: the tree builder hung their clock pins on a deep leaf; after the tuning's eight steps line 0's gates reached clknet_0_clk with hold into the macro pins -0.8 ps at FF, short of the 10 ps margin"
+rev2-cts-2,42e2248,cts,12.5,0,-51.7,,,,,"macro gates off the tree with the macro pins, then hung on their bank gate's clock net and climbed as revision 0's copies do: every gate within four steps, macro clock 22 to 68 ps ahead of the bank controllers at SS; hold repaired on the global routes"
+rev2-route-1,42e2248,final,14.5,0,10.4,0,0,5256,56.4,"flow's extraction at 800 ps after the ECO stage; 376 mm of wire, no router violation; a second build from synthesis gave the same GDS and netlist"
+rev0-power-1,42e2248,signoff,,,,,,,,"signoff run --only power of purslane_snr.toml and purslane_snr_1250.toml on revision 0's rebuilt layout: power_mw 34.833 and 38.639, instance report for the before-and-after breakdown"
+rev2-power-1,42e2248,signoff,,,,,,,,"signoff run --only power of revision 2's two configurations: power_mw 31.279 and 34.691, own 7.279 and 7.971 mW against revision 0's 10.833 and 11.919 (-32.8% and -33.1%); SRAM internal 4.184 to 0.764 mW, standard cells 5.593 to 5.483 mW (scripts/power_breakdown.py)"
+rev2-record-1,42e2248,signoff,19.7,0,9.3,0,0,5256,56.4,"signoff run --record of purslane_snr_rev2.toml and _1250.toml on a clean checkout, side by side at four cores, 68 and 69 min: SIGNOFF PASS, 29 checks each; setup +108.7 ps at 889 ps, +19.7 ps at 800 ps; 33,039 placed cells, IR 0.35% and 0.39%, 31.28 and 34.69 mW"
+rev2-bench-1,10b2dd0,bench,,,,,,,,"make bench-rev2 and bench-four-state-rev2: revision 1's twelve runs pass on revision 2 in both simulators with the pin and request monitors, longest 1.7 s and 2.0 s; each of line 0's macros 3,330 edges in 3,330 chip-enable cycles; no macro edge in the idle interval"
+rev2-faults-1,10b2dd0,bench,,,,,,,,"make bench-rev2-faults: seven doctored bank controllers (a pin register that never clears, reads dropped, gates from the request, left open, from the write enable, report reads in every and every other free slot) each stopped by its named check in both simulators"
+rev2-mutants-1,10b2dd0,signoff,,,,,,,,"signoff run --only coverage,mutants on revision 2: lines 99.2%, branches 96.3%, mutants 27 of 30 and 18 of 20 with the pin monitor in every mutant run; a macro gate enable tied to 1 and a pin register that never clears, planted in the mutant netlist, both stopped"
+rev2-gatesim-1,10b2dd0,signoff,,,,,,,,"signoff run --only gatesim on revision 2's synthesised and final netlists: 24 of 24 items, 96 runs, with the pin monitor's lines in each log"
+equivalence-1,f7a1b8c,place,,,,,,,,"make equivalence at purslane_snr, purslane_snr_l2 and purslane_snr_w256: EQUIVALENT at each, 1,214, 652 and 1,170 compare points (outputs and SRAM pins, registers free), none open; the input stage's product registers are no compare points there and are proven through the SRAM write data; revision 1 has no placement, so no run"
+equivalence-2,42e2248,place,,,,,,,,"make LEVEL=purslane_snr_rev2 equivalence on a clean checkout: EQUIVALENT, 1,238 compare points, none open, 35 s"
+ci-18,10b2dd0,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH on an idle machine: pass in 2,583 s, the parts one after another; over the 20 minutes aimed at"
+rev2-own-1,42e2248,own,,,,,,,56.4,"revision 2's own checks on the rev2-record-1 layout (grade checks on the typical parasitics of rev2-power-1, equal to the full run's but for the date line): start 52.5%, drop-in and abstract equal to revision 0's, products equal to views/release-1.6, 8 chains flushed, 12 four-state runs; per grade SLVT 5.4%, idle/load 6.3%, standard cells 5.635 and 6.259 mW, idle 0.356 and 0.392 mW, own power 7.279 and 7.971 mW, all within their bounds; 444 hold buffers, none at the SRAM pins; macro enables +220 to +341 and +131 to +252 ps at SS; the idle tree check held counts per branch and failed (23 against 18 on axil_clk, 6 against 5 to the coarse gates) until it held branches that stand still in revision 0, which it passes (47 buffers against 46)"
+rev2-power-faults-1,9538675,own,,,,,,,,"make LEVEL=purslane_snr_rev2 check-power-targets-faults at both grades: the breakdown at the other grade's counted power and with a 5 mW bound, the idle listing against a copy whose first switching branch stands still, and the comparison with a 1 mW bound each failed"

@@ -6,11 +6,13 @@ stream at one tone a cycle, accumulates per line and per group of eight tones th
 power, the quiet-line noise and the channel estimate in eight single-port SRAMs, and at the
 end of each measurement window sends SNR, QLN and Hlog in the G.fast test-parameter formats
 on a 32-bit AXI4-Stream port. Configuration is on AXI4-Lite. The block is hardened flat on
-ASAP7 in two speed grades from one layout, 1.125 GHz and 1.25 GHz. Three more levels share
+ASAP7 in two speed grades from one layout, 1.125 GHz and 1.25 GHz. Four more levels share
 its RTL: the two-line derivative `purslane_snr_l2` (four SRAMs, its own outline), revision 1
 of the four-line block (one more status bit, `STATUS` [2] `REPORT_BUSY`, made in metal only
-on the released layout), and the derivative `purslane_snr_w256`, which keeps the four-line
-block's outline and pins with one 256 x 256 SRAM per line.
+on the released layout), the derivative `purslane_snr_w256`, which keeps the four-line
+block's outline and pins with one 256 x 256 SRAM per line, and revision 2 of the four-line
+block, revision 1's function laid out again with a clock gate for each SRAM, which cuts the
+block's own workload power by a third (layout `doc/layout_rev2.png`).
 
 ![Layout of purslane_snr](doc/layout.png)
 
@@ -36,25 +38,32 @@ every level's layout byte for byte and passed with the same figures. Every confi
 check passed. The design is signed off at both grades, as the two-line derivative, as
 revision 1 and as the wide derivative.
 
-| Target | Limit | `purslane_snr`, 1.125 GHz | `purslane_snr_1250` | `purslane_snr_l2`, 1.125 GHz | `purslane_snr_rev1` and `purslane_snr_rev1_1250` | `purslane_snr_w256`, 1.125 GHz |
-|---|---|---|---|---|---|---|
-| Compute clock, setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps (800 ps for the 1.25 GHz grade), slack >= 0 | +106.7 ps (func), +3,586 ps (shift at 100 MHz) | +17.7 ps (func), +3,586 ps (shift) | +35.6 ps (func), +3,675 ps (shift) | +106.7 / +17.7 ps (func), +3,586 ps (shift); the new path from the busy state to the read-data register +300.8 / +211.8 ps (`make paths`) | +20.1 ps (func, log unit to formatter), +3,662 ps (shift) |
-| Hold at FF, 8 ps uncertainty | slack >= 0; each level keeps 6 ps for flat timing at the chip | +9.9 ps (func and shift) | +9.9 ps (func and shift) | +9.5 ps (func and shift) | +9.9 ps (func and shift, both grades) | +8.7 ps (func and shift) |
-| AXI4-Lite clock, clk / 2, synchronous | 1,778 ps (1,600 ps) | met in the same timing runs; 20 ps port skew allowed between the clocks | met | met | met | met |
-| Port budgets: tone bus 355 ps, report stream 445 ps, AXI4-Lite 800 ps | from the mean clock arrival, the same in time at both grades | met (sign-off checks sdc, slack, clocks); port skew 15 ps; `tone_valid` to the tone gate +213.6 ps, `rpt_tready` +114.4 ps | met; `tone_valid` to the tone gate +124.6 ps, `rpt_tready` +25.4 ps (`make paths` on sign-off's parasitics) | met; port skew 14 ps; `tone_valid` to the tone gate +195.3 ps, `rpt_tready` +100.7 ps | met, as revision 0; port skew 15 ps; every net that gains a load keeps +99.8 ps of setup and +36.8 ps of hold at 800 ps (`make rev1-slack`, eco-rev1-8) | met; port skew 31 ps; `tone_valid` to the tone gate +149.6 ps, `rpt_tready` +89.7 ps |
-| Clock tree, per clock at SS | own report | clk 305 to 329 ps (skew 24 ps), axil_clk 311 to 315 ps (skew 4 ps); clock-pin slew 37 ps at TT | the same | clk 305 to 335 ps (skew 30 ps), axil_clk 305 to 311 ps (skew 5 ps); clock-pin slew 35 ps | as revision 0: clk 305 to 329 ps (skew 24 ps), axil_clk 311 to 315 ps; clock-pin slew 37 ps | clk 319 to 372 ps (skew 53 ps), axil_clk 341 to 343 ps (skew 2 ps); clock-pin slew 55 ps at TT |
-| SLVT share | at most 32% of cells | 8.1% | 8.1% | 5.0% | 8.1% | 6.1% |
-| Idle standard-cell power against the sustained workload, TT | at most 15% | 6.7% (0.388 mW against 5.757 mW) | 6.7% (0.426 mW against 6.394 mW) | 12.1% (0.316 mW against 2.604 mW, two lines at 35% of cycles); 46 tree buffers switch in idle | 6.7% (0.388 against 5.758 mW) / 6.7% (0.426 against 6.394 mW) | 6.0% (0.383 mW against 6.357 mW); 41 tree buffers switch in idle |
-| Total power on the workload, TT | none | 34.8 mW, of which SRAMs 29.2 mW with 3 mW each counted for IR drop (estimate: typical-only SRAM views) | 38.6 mW, of which SRAMs 32.4 mW with 3.34 mW each counted (estimate) | 17.3 mW, of which SRAMs 14.6 mW with 3 mW each counted (estimate) | 34.8 / 38.6 mW (estimate, as revision 0) | 32.8 mW, of which SRAMs 26.7 mW with 6 mW each counted for IR drop (estimate) |
-| Static IR drop | at most 3% per rail; 3 mW (3.34 mW) per SRAM, 6 mW per wide SRAM | 0.38% | 0.42% | 0.43% | 0.38% / 0.42% | 0.47% |
-| Report drain | within 8,192 cycles of the close | 2,095 cycles at most (`bench_max_drain_cycles`) | 2,095 cycles at most | 2,095 cycles at most | 2,095 cycles at most | 2,097 cycles at most |
-| Outline | rectangle, aspect 1:1 to 1.4:1; four-line: die area at most 31,000 um2, the same die and pins as release 1.1; wide derivative: at most 31,000 um2, the four-line block's die and pins | 204.8 x 151.2 um die (30,961 um2), 200.4 x 146.9 um core (aspect 1.36); abstract equal to release 1.1's (own drop-in check) | the same | 154.7 x 116.6 um die (18,039 um2), 150.3 x 112.3 um core (aspect 1.34), a fixed figure | as revision 0; abstract byte-equal to revision 0's | the four-line block's die and pins, 204.8 x 151.2 um (30,961 um2); abstract's outline and pins equal the four-line block's (own drop-in check) |
-| Starting utilisation | 53% | 52.5% (56.3% placed, before fillers) | the same | 53.0% (57.9% placed) | as revision 0 (the same cells and places) | 53.9% (58.7% placed) |
-| Size | about 50,000 cells, ceiling 100,000; two-line derivative: about 25,000, ceiling 50,000; wide derivative: about 35,000, ceiling 70,000 | 29,232 synthesised, 32,928 placed (381 of them hold buffers, 990 spare cells), 8 SRAM macros, `LINES` = 4 | the same | 22,739 synthesised, 25,095 placed (422 hold buffers, 680 spare cells), 4 SRAM macros, `LINES` = 2 | 29,587 cells in the resynthesised copy (the equivalence reference); in the layout revision 0's 32,928 cells with 9 spare gates of groups 76, 81, 86 and 97 wired in, 0 cells added, removed, moved or resized | 31,922 synthesised, 38,614 placed (577 hold buffers), 4 SRAM macros of 256 x 256 bits; ceiling 70,000 |
-| Pins | tone bus west; reports and all of AXI4-Lite east; clock, reset and scan south | as required (own floorplan check) | the same | as required (own floorplan check, against the plan's table) | as revision 0 | as required (own floorplan check) |
-| Layers | signals M1 to M7; M8 and M9 power | signals on M2 to M7; supply pins on M9 | the same | the same | new nets on M2 to M5 only (64.4 um); V5 and every layer above as released (frozen check); 8 masks changed, V1 to M5 | signals on M2 to M7; supply pins on M9 |
-| DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS pass, 0 router violations | the same | the same | the same, 30 nets rerouted | the same |
-| Bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants | the same RTL and bench | 99.2% lines, 96.3% branches; 27 of 30 and 19 of 20 mutants, on the derivative's own cases | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants on the copy's RTL and its twelve runs; 14 hand-made mutants of the changed lines all killed (rev1-hand-mutants-1) | 99.3% lines, 96.6% branches; 27 of 30 and 18 of 20 mutants on its own cases; three controller mutants that other draws let pass fail its bench (`make bench-w256-faults`) |
+Revision 2's figures are from run rev2-record-1 (`signoff run --record` of its two
+configurations on a clean checkout of commit 42e2248, whose layout every later commit keeps)
+and rev2-own-1 (its own checks on the same layout), and its power against revision 0's from
+rev0-power-1 and rev2-power-1 (`runs/power_rev2.rst`). Both configurations ended in SIGNOFF
+PASS with 29 checks, and its own checks pass. Revision 2 has not yet been through a release
+run with the release bars, so it is not signed off until that run passes.
+
+| Target | Limit | `purslane_snr`, 1.125 GHz | `purslane_snr_1250` | `purslane_snr_l2`, 1.125 GHz | `purslane_snr_rev1` and `purslane_snr_rev1_1250` | `purslane_snr_w256`, 1.125 GHz | `purslane_snr_rev2` and `purslane_snr_rev2_1250` |
+|---|---|---|---|---|---|---| --- |
+| Compute clock, setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps (800 ps for the 1.25 GHz grade), slack >= 0 | +106.7 ps (func), +3,586 ps (shift at 100 MHz) | +17.7 ps (func), +3,586 ps (shift) | +35.6 ps (func), +3,675 ps (shift) | +106.7 / +17.7 ps (func), +3,586 ps (shift); the new path from the busy state to the read-data register +300.8 / +211.8 ps (`make paths`) | +20.1 ps (func, log unit to formatter), +3,662 ps (shift) | +108.7 ps (func at 889 ps), +19.7 ps (func at 800 ps), +3,607 ps (shift) |
+| Hold at FF, 8 ps uncertainty | slack >= 0; each level keeps 6 ps for flat timing at the chip | +9.9 ps (func and shift) | +9.9 ps (func and shift) | +9.5 ps (func and shift) | +9.9 ps (func and shift, both grades) | +8.7 ps (func and shift) | +9.3 ps (func and shift) |
+| AXI4-Lite clock, clk / 2, synchronous | 1,778 ps (1,600 ps) | met in the same timing runs; 20 ps port skew allowed between the clocks | met | met | met | met | met |
+| Port budgets: tone bus 355 ps, report stream 445 ps, AXI4-Lite 800 ps | from the mean clock arrival, the same in time at both grades | met (sign-off checks sdc, slack, clocks); port skew 15 ps; `tone_valid` to the tone gate +213.6 ps, `rpt_tready` +114.4 ps | met; `tone_valid` to the tone gate +124.6 ps, `rpt_tready` +25.4 ps (`make paths` on sign-off's parasitics) | met; port skew 14 ps; `tone_valid` to the tone gate +195.3 ps, `rpt_tready` +100.7 ps | met, as revision 0; port skew 15 ps; every net that gains a load keeps +99.8 ps of setup and +36.8 ps of hold at 800 ps (`make rev1-slack`, eco-rev1-8) | met; port skew 31 ps; `tone_valid` to the tone gate +149.6 ps, `rpt_tready` +89.7 ps | met; port skew 13 ps; the macro gates' enables +220 to +341 ps (+131 to +252 ps at 800 ps) |
+| Clock tree, per clock at SS | own report | clk 305 to 329 ps (skew 24 ps), axil_clk 311 to 315 ps (skew 4 ps); clock-pin slew 37 ps at TT | the same | clk 305 to 335 ps (skew 30 ps), axil_clk 305 to 311 ps (skew 5 ps); clock-pin slew 35 ps | as revision 0: clk 305 to 329 ps (skew 24 ps), axil_clk 311 to 315 ps; clock-pin slew 37 ps | clk 319 to 372 ps (skew 53 ps), axil_clk 341 to 343 ps (skew 2 ps); clock-pin slew 55 ps at TT | clk 326 to 353 ps (skew 26 ps), axil_clk 347 to 353 ps (skew 6 ps); clock-pin slew 31 ps at TT |
+| SLVT share | at most 32% of cells | 8.1% | 8.1% | 5.0% | 8.1% | 6.1% | 5.4% |
+| Idle standard-cell power against the sustained workload, TT | at most 15% | 6.7% (0.388 mW against 5.757 mW) | 6.7% (0.426 mW against 6.394 mW) | 12.1% (0.316 mW against 2.604 mW, two lines at 35% of cycles); 46 tree buffers switch in idle | 6.7% (0.388 against 5.758 mW) / 6.7% (0.426 against 6.394 mW) | 6.0% (0.383 mW against 6.357 mW); 41 tree buffers switch in idle | 6.3% (0.356 mW against 5.635 mW; 0.392 against 6.259 mW at 1.25 GHz), both at or below revision 0's; 47 tree buffers switch in idle against revision 0's 46, in no branch that stands still in revision 0 |
+| Total power on the workload, TT | none | 34.8 mW, of which SRAMs 29.2 mW with 3 mW each counted for IR drop (estimate: typical-only SRAM views) | 38.6 mW, of which SRAMs 32.4 mW with 3.34 mW each counted (estimate) | 17.3 mW, of which SRAMs 14.6 mW with 3 mW each counted (estimate) | 34.8 / 38.6 mW (estimate, as revision 0) | 32.8 mW, of which SRAMs 26.7 mW with 6 mW each counted for IR drop (estimate) | 31.3 mW (34.7 mW at 1.25 GHz); the block's own 7.28 mW (7.97 mW), 33% below revision 0's 10.83 mW (11.92 mW), an estimate resting on the SRAM view (`runs/power_rev2.rst`) |
+| Static IR drop | at most 3% per rail; 3 mW (3.34 mW) per SRAM, 6 mW per wide SRAM | 0.38% | 0.42% | 0.43% | 0.38% / 0.42% | 0.47% | 0.35% / 0.39% |
+| Report drain | within 8,192 cycles of the close | 2,095 cycles at most (`bench_max_drain_cycles`) | 2,095 cycles at most | 2,095 cycles at most | 2,095 cycles at most | 2,097 cycles at most | 2,095 cycles at most |
+| Outline | rectangle, aspect 1:1 to 1.4:1; four-line: die area at most 31,000 um2, the same die and pins as release 1.1; wide derivative: at most 31,000 um2, the four-line block's die and pins | 204.8 x 151.2 um die (30,961 um2), 200.4 x 146.9 um core (aspect 1.36); abstract equal to release 1.1's (own drop-in check) | the same | 154.7 x 116.6 um die (18,039 um2), 150.3 x 112.3 um core (aspect 1.34), a fixed figure | as revision 0; abstract byte-equal to revision 0's | the four-line block's die and pins, 204.8 x 151.2 um (30,961 um2); abstract's outline and pins equal the four-line block's (own drop-in check) | revision 0's die and pins; abstract byte-equal to revision 0's |
+| Starting utilisation | 53% | 52.5% (56.3% placed, before fillers) | the same | 53.0% (57.9% placed) | as revision 0 (the same cells and places) | 53.9% (58.7% placed) | 52.5% (56.4% placed) |
+| Size | about 50,000 cells, ceiling 100,000; two-line derivative: about 25,000, ceiling 50,000; wide derivative: about 35,000, ceiling 70,000 | 29,232 synthesised, 32,928 placed (381 of them hold buffers, 990 spare cells), 8 SRAM macros, `LINES` = 4 | the same | 22,739 synthesised, 25,095 placed (422 hold buffers, 680 spare cells), 4 SRAM macros, `LINES` = 2 | 29,587 cells in the resynthesised copy (the equivalence reference); in the layout revision 0's 32,928 cells with 9 spare gates of groups 76, 81, 86 and 97 wired in, 0 cells added, removed, moved or resized | 31,922 synthesised, 38,614 placed (577 hold buffers), 4 SRAM macros of 256 x 256 bits; ceiling 70,000 | 29,214 synthesised, 33,039 placed (444 hold buffers, none at the SRAM pins), 8 SRAM macros and 8 macro clock gates |
+| Pins | tone bus west; reports and all of AXI4-Lite east; clock, reset and scan south | as required (own floorplan check) | the same | as required (own floorplan check, against the plan's table) | as revision 0 | as required (own floorplan check) | as required (own floorplan check) |
+| Layers | signals M1 to M7; M8 and M9 power | signals on M2 to M7; supply pins on M9 | the same | the same | new nets on M2 to M5 only (64.4 um); V5 and every layer above as released (frozen check); 8 masks changed, V1 to M5 | signals on M2 to M7; supply pins on M9 | signals on M2 to M7; supply pins on M9 |
+| DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS pass, 0 router violations | the same | the same | the same, 30 nets rerouted | the same | the same |
+| Bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants | the same RTL and bench | 99.2% lines, 96.3% branches; 27 of 30 and 19 of 20 mutants, on the derivative's own cases | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants on the copy's RTL and its twelve runs; 14 hand-made mutants of the changed lines all killed (rev1-hand-mutants-1) | 99.3% lines, 96.6% branches; 27 of 30 and 18 of 20 mutants on its own cases; three controller mutants that other draws let pass fail its bench (`make bench-w256-faults`) | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants; the macro clock monitors run in every bench, mutant and gate-level run |
 
 Timing near the SRAMs rests on their typical-only views with a 10% derate, and SRAM power
 on their abstract Liberty, so those figures are estimates. The DRC deck ran on 68 of the
@@ -91,8 +100,12 @@ wide derivative among them. Open: the wide derivative deviates from its plan in 
 group read that meets a write-back goes first and the write-back waits, DR-25), its start
 utilisation of 53.9% is 0.1 point inside its bound, and one controller mutant is seen only by
 the bench's write-back check, which the sign-off's mutant draws do not run. `make signoff`
-took 3 h 18 min in the release run, not the two hours that release asked for. What rests on
-estimates or samples, and what was seen and left alone, is listed in each release record.
+took 3 h 18 min in the release run, not the two hours that release asked for. Revision 2 is
+open: its release run (`make signoff` of eight configurations on a clean checkout, with nothing
+beside it) has not been made. Its idle tree switches no branch that stands still in revision
+0, but 47 buffers switch in idle against revision 0's 46 (23 on `axil_clk`'s free tree
+against 18), from the tree builder on its own placement (`runs/power_rev2.rst`). What rests on estimates or samples, and
+what was seen and left alone, is listed in each release record.
 
 The RTL freeze stands at the RTL of commit a44a946, declared again for release 1.2 at
 commit b4b0c13. Every later change to `rtl/` needs a reason from a report, a review case or
@@ -132,25 +145,28 @@ sign-off. The ASAP7 platform is read in place from the installed flow scripts.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: the model's unit tests (the wide bank's cycle model among them), the nine sign-off bench runs in Verilator and in the four-state simulator, and the long run, for the four-line block's cases and the two-line derivative's, revision 1's twelve runs on its patched copy in both simulators, and the wide derivative's twelve runs in both simulators with its random storms of cut symbols |
+| `make test` | The test command: the model's unit tests (the wide bank's cycle model among them), the nine sign-off bench runs in Verilator and in the four-state simulator, and the long run, for the four-line block's cases and the two-line derivative's, revision 1's twelve runs on its patched copy in both simulators, the wide derivative's twelve runs in both simulators with its random storms of cut symbols, and revision 1's twelve runs on revision 2 with its cases and clock monitors in both simulators |
 | `make synth floorplan place` | Synthesis, floorplan with power grid and scan flip-flops, placement with scan chains |
 | `make cts route eco final gds` | Clock trees, routing, the ECO stage, fill, final DEF and GDS |
 | `make LEVEL=purslane_snr_l2 ...` | Any target for the two-line derivative, from `design_l2.json`, in `build/l2/`; the four-line block is the default level |
 | `make LEVEL=purslane_snr_w256 ...` | Any target for the derivative with one 256 x 256 SRAM a line, from `design_w256.json` (revision 1's copy with the define `PURSLANE_SNR_W256`), in `build/w256/` |
 | `make bench-w256`, `make bench-four-state-w256`, `make bench-w256-storm`, `make bench-w256-faults` | The wide derivative's twelve runs in each simulator, its random storms of cut symbols, and the write-back check on doctored copies of its RTL, on which it must stop the bench |
-| `make cases`, `make cases-l2`, `make cases-rev1`, `make cases-w256` | Each level's cases from the reference model into `tests/cases/` |
+| `make LEVEL=purslane_snr_rev2 ...` | Any target for revision 2, from `design_rev2.json` (revision 1's copy with `eco/rev2/`, made in `build/rev2/src` by `make rev2-src`), in `build/rev2/` |
+| `make bench-rev2`, `make bench-four-state-rev2`, `make bench-rev2-faults`, `make ci-rev2` | Revision 2's twelve runs in each simulator with the macro clock monitors, the monitors on seven doctored bank controllers, on which they must stop the bench, and its sign-off of lock, design and bench |
+| `make LEVEL=purslane_snr_rev2 power-breakdown GRADE=rev2_1125`, `make LEVEL=purslane_snr_rev2 check-power-targets-faults GRADE=rev2_1125` | Revision 2's workload power by class and by unit against revision 0's sign-off of the same grade, and each check of its power targets on a bad input, on which it must fail |
+| `make cases`, `make cases-l2`, `make cases-rev1`, `make cases-w256`, `make cases-rev2` | Each level's cases from the reference model into `tests/cases/` |
 | `make place-congestion` | A global route over the placed database with the route stage's layers, with the overflow by region and a congestion map |
 | `make rev1-src`, `make LEVEL=purslane_snr_rev1 synth` | Revision 1's copy of `rtl/` and `tb/` with the patches of `eco/rev1/` in `build/rev1/src`, and its synthesis, the equivalence reference |
 | `make rev1-edits rev1-layout rev1-slack` | Revision 1's edit list from the two netlists (`scripts/eco_rev1_edits.py`), the metal-only ECO stage on the release's routed database with the held-layer comparison, and the slack at the ECO's pins before and after at both grades |
 | `make check-rev1-faults`, `make bench-rev1-faults` | The edit generator's check, the held-layer comparison and revision 1's bench, each run on doctored inputs on which it must fail |
-| `make signoff` | For each level (the four-line block, the two-line derivative, revision 1 and the wide derivative: six configurations), everything from a clean checkout to GDS and the hand-off views, then `signoff run` at each of its grades with the release bars, its figures compared with `runs/signoff.csv`, and the project's own checks (`make own-checks`: utilisation, for the four-line block the drop-in against release 1.1's abstract and its products against release 1.2's sums, for the wide derivative the drop-in against the four-line block's abstract, for the released levels their products against their releases' sums, scan flush, four-state bench on the level's cases, and for each grade the clock report, SLVT share, idle power with the tree buffers that switch in idle, hold buffers by class and SRAM lead) |
+| `make signoff` | For each level (the four-line block, the two-line derivative, revision 1, the wide derivative and revision 2: eight configurations), everything from a clean checkout to GDS and the hand-off views, then `signoff run` at each of its grades with the release bars, its figures compared with `runs/signoff.csv`, and the project's own checks (`make own-checks`: utilisation, for the four-line block the drop-in against release 1.1's abstract and its products against release 1.2's sums, for the wide derivative the drop-in against the four-line block's abstract, for revision 2 its abstract against revision 0's, for the released levels and revision 2 their products against their sums, scan flush, four-state bench on the level's cases, and for each grade the clock report, SLVT share, idle power with the tree buffers that switch in idle, hold buffers by class and SRAM lead, and for revision 2 its power targets against revision 0's) |
 | `make signoff-record` | The same sign-off of each level and grade, writing its figures to `runs/signoff.csv` for later comparisons |
 | `make views` | Hand-off views of the final layout: LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each grade and GDS (`doc/integration.rst`) |
-| `make release-views` | Copies the built LEF, Liberty and SDC into `views/` (the derivatives' into `views/l2/` and `views/w256/`), which every whole sign-off holds equal to the rebuilt ones |
-| `make sram-lead`, `make hold-buffers`, `make paths` | The SRAM clock lead at SS and FF with setup and hold at the macro pins, the hold buffers by class, and the failing endpoints by unit with the named paths, at the grade that `GRADE=1125` or `GRADE=1250` names (1250 by default; the two-line derivative has the one grade `l2`, the wide derivative `w256`) |
+| `make release-views` | Copies the built LEF, Liberty and SDC into `views/` (the derivatives' into `views/l2/` and `views/w256/`, revision 2's into `views/rev2/`), which every whole sign-off holds equal to the rebuilt ones |
+| `make sram-lead`, `make hold-buffers`, `make paths` | The SRAM clock lead at SS and FF with setup and hold at the macro pins, the hold buffers by class, and the failing endpoints by unit with the named paths, at the grade that `GRADE=1125` or `GRADE=1250` names (1250 by default; the two-line derivative has the one grade `l2`, the wide derivative `w256`, revision 2 `rev2_1125` and `rev2_1250`); the lead report lists the slack of the macro gates' enables at SS |
 | `make idle-tree` | The clock-tree buffers and inverters that switch in a power run's idle window, by branch |
 | `make eco-drill`, `make signoff-eco-drill` | The metal-only ECO stage on a copy of the final layout with edits drawn from a query on that layout (`scripts/eco_drill_edits.tcl`), and its own sign-off against the release layout at both grades, with the slack at its pins |
-| `make ci` | What CI runs: the two-line derivative's four-state faults, revision 1's bench faults and its sign-off of lock, design and bench, the wide derivative's write-back faults, then for each level with a layout flow (the four-line block and both derivatives) the sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks and their faults, equivalence and the early sign-off |
+| `make ci` | What CI runs: the two-line derivative's four-state faults, revision 1's bench faults and its sign-off of lock, design and bench, the wide derivative's write-back faults, revision 2's clock monitor faults and its sign-off of lock, design and bench, then for each level with a layout flow (the four-line block and both derivatives) the sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks and their faults, equivalence and the early sign-off |
 
 `build/` holds every product; it is not committed, and `make signoff` rebuilds all of it.
 
