@@ -630,9 +630,10 @@ tools:
 # revision 2, the bench sign-off of both revisions' copies, and for each level of LEVELS its bench
 # sign-off, the flow through placement with the floorplan checks and their faults, equivalence
 # and the early sign-off. These parts share no build folder, so CI runs them side by side
-# (make -j 3 ci); the patched copies that several of them read are made first.
-ci: tools bench-four-state-l2-faults bench-rev1-faults bench-w256-faults bench-rev2-faults ci-rev1 ci-rev2 \
-    $(addprefix ci-level-,$(LEVELS))
+# (make -j 4 ci), the levels first since each takes longest; the patched copies that several
+# of them read are made before them.
+ci: tools $(addprefix ci-level-,$(LEVELS)) bench-rev2-faults bench-w256-faults bench-rev1-faults \
+    bench-four-state-l2-faults ci-rev1 ci-rev2
 
 $(addprefix ci-level-,$(LEVELS)): ci-level-%: tools rev2-src
 	$(MAKE) --no-print-directory LEVEL=$* ci-level

@@ -92,7 +92,8 @@ Each release was signed off with the release bars against the locked limits of i
 Revision 0 rebuilds byte-equal to release 1.2, the two-line derivative to 1.3, revision 1
 to 1.4 and the wide derivative to 1.5, and their own checks compare the products with the
 sums in `views/release-1.2/`, `views/release-1.3/`, `views/release-1.4/` and
-`views/release-1.5/`. A clean checkout of a release before 1.4 no
+`views/release-1.5/`; revision 2's own checks compare its products with
+`views/release-1.6/`, the sums of its layout as run rev2-record-1 built it. A clean checkout of a release before 1.4 no
 longer passes `signoff lock`, since the limits locked after it are not in its commit.
 
 Closed: every target of the statement of work for the released levels and grades, the
@@ -119,7 +120,10 @@ takes each write-back's other half), and changes the top's bank generate, which 
 under the define `PURSLANE_SNR_W256` that only `design_w256.json` gives (commit a1fbf15, and
 9388466 for the other half that the cycle model and the bench's storms found stale, both
 recorded in `runs/derivative_w256.rst`); without the define every released netlist
-synthesises byte-equal (run flow-equal-1).
+synthesises byte-equal (run flow-equal-1). Revision 2 leaves `rtl/` as it is too: its change,
+the macro gates and `REVISION` = 2, is the patch `eco/rev2/rtl.patch` on revision 1's copy
+(commit 25ab2ac, for the SRAM clock power of revision 0's sign-off power report, run
+signoff-17).
 
 ## Documents
 
