@@ -131,11 +131,24 @@ Findings of the review of release 1.5
   1, no run of ``make equivalence`` covers the products at all: they rest on the sign-off's
   random cycles (219 and 220 of its compare points at the two grades, signoff-17).
 
+CI
+--
+
+CI runs revision 2's bench sign-off (``make ci-rev2``) and its monitors' doctored copies
+(``make bench-rev2-faults``), and ``make test`` runs its twelve runs in both simulators. With
+the parts one after another CI took 2,583 s on an idle machine (run ci-18, commit 10b2dd0).
+The parts share no build folder, so ``make ci`` now runs them side by side: 1,523 s with three
+at once (ci-19) and 1,605 s with four at once and the levels first (ci-20, commit 81d5196),
+about ten minutes of ``make test`` and 17 of ``make ci``, whose longest part is the wide
+derivative's bench sign-off with its mutants and its flow. That is over the 20 minutes aimed
+at.
+
 Open
 ----
 
 - The release run of eight configurations with the release bars, its time and its critical
   path.
+- CI takes 25 to 27 minutes on an idle machine, not about 20.
 - As before: SRAM timing and power rest on typical-only views (estimates), DRC runs on sampled
   windows (68 of 336), LVS takes the SRAMs as black boxes.
 

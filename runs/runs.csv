@@ -121,3 +121,6 @@ equivalence-2,42e2248,place,,,,,,,,"make LEVEL=purslane_snr_rev2 equivalence on 
 ci-18,10b2dd0,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH on an idle machine: pass in 2,583 s, the parts one after another; over the 20 minutes aimed at"
 rev2-own-1,42e2248,own,,,,,,,56.4,"revision 2's own checks on the rev2-record-1 layout (grade checks on the typical parasitics of rev2-power-1, equal to the full run's but for the date line): start 52.5%, drop-in and abstract equal to revision 0's, products equal to views/release-1.6, 8 chains flushed, 12 four-state runs; per grade SLVT 5.4%, idle/load 6.3%, standard cells 5.635 and 6.259 mW, idle 0.356 and 0.392 mW, own power 7.279 and 7.971 mW, all within their bounds; 444 hold buffers, none at the SRAM pins; macro enables +220 to +341 and +131 to +252 ps at SS; the idle tree check held counts per branch and failed (23 against 18 on axil_clk, 6 against 5 to the coarse gates) until it held branches that stand still in revision 0, which it passes (47 buffers against 46)"
 rev2-power-faults-1,9538675,own,,,,,,,,"make LEVEL=purslane_snr_rev2 check-power-targets-faults at both grades: the breakdown at the other grade's counted power and with a 5 mW bound, the idle listing against a copy whose first switching branch stands still, and the comparison with a 1 mW bound each failed"
+ci-19,7c01583,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH on an idle machine, make -j 3 ci: pass in 1,523 s; make test about 7.5 min, make ci 19.5 min with the levels started last"
+ci-20,81d5196,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH on an idle machine, make -j 4 ci with the levels first: pass in 1,605 s; make test 10 min, make ci 17 min, its longest part the wide derivative's bench sign-off (mutants 328 s) and flow"
+rev2-paths-1,42e2248,signoff,19.7,0,,,,,,"make LEVEL=purslane_snr_rev2 paths GRADE=rev2_1250 on rev2-record-1's layout and SS parasitics: no failing endpoint; accumulator loop +125.0 ps, tone_valid to the tone gate +119.6 ps, rpt_tready +29.6 ps, gate enables +47.4 ps, into the SRAM pins +250.5 ps"

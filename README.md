@@ -103,7 +103,8 @@ utilisation of 53.9% is 0.1 point inside its bound, and one controller mutant is
 the bench's write-back check, which the sign-off's mutant draws do not run. `make signoff`
 took 3 h 18 min in the release run, not the two hours that release asked for. Revision 2 is
 open: its release run (`make signoff` of eight configurations on a clean checkout, with nothing
-beside it) has not been made. Its idle tree switches no branch that stands still in revision
+beside it) has not been made, and CI takes 25 to 27 minutes on an idle machine (runs ci-19
+and ci-20), over the 20 minutes aimed at. Its idle tree switches no branch that stands still in revision
 0, but 47 buffers switch in idle against revision 0's 46 (23 on `axil_clk`'s free tree
 against 18), from the tree builder on its own placement (`runs/power_rev2.rst`). What rests on estimates or samples, and
 what was seen and left alone, is listed in each release record.
