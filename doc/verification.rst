@@ -1403,6 +1403,22 @@ commands: the pin monitor stopped both. The sign-off's gate-level runs pass on t
 synthesised and the final netlist, 48 runs each, with the pin monitor's lines in every log
 (run rev2-gatesim-1), and so does the whole sign-off of both grades (run rev2-record-1).
 
+Three more draws (``--seed`` 2, 3 and 4, run rev2-mutants-2) caught 26, 30 and 28 of 30 and
+14, 19 and 17 of 20. They drew five mutants of the macro clocks and chip enables (a macro
+gate's clock stuck at 0, a macro's clock inverted, a chip-enable pin stuck at 0 and stuck at
+1), and the runs caught each, the pin monitor among them. Three survivors of the second draw
+are in the bank controller:
+
+- the read capture's flag of one bank stuck at 1, so that the capture loads the macro's read
+  data in every cycle of the bank clock. A macro now keeps its read data between its own
+  edges, so the capture changes only after a write's edge, when the model returns the written
+  word's old contents, and the twelve runs read no capture at that time. This needs a better
+  test, which is open;
+- ``report_read_ready`` without its initialisation term, which no run reaches, since no report
+  can wait while the banks initialise;
+- the bank gate's test enable inverted at the report gate's pin, which only opens that gate
+  (power alone).
+
 Unit tests
 ----------
 

@@ -149,6 +149,10 @@ Open
 - The release run of eight configurations with the release bars, its time and its critical
   path.
 - CI takes 25 to 27 minutes on an idle machine, not about 20.
+- A mutant of revision 2's read capture flag (stuck at 1) survives the draw of ``--seed`` 2
+  (rev2-mutants-2): with the macros gated, their read data hold between accesses, and no run
+  reads a capture that a write's edge has changed. A better test is owed
+  (``doc/verification.rst``, Revision 2).
 - As before: SRAM timing and power rest on typical-only views (estimates), DRC runs on sampled
   windows (68 of 336), LVS takes the SRAMs as black boxes.
 
