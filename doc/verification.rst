@@ -1410,10 +1410,10 @@ gate's clock stuck at 0, a macro's clock inverted, a chip-enable pin stuck at 0 
 are in the bank controller:
 
 - the read capture's flag of one bank stuck at 1, so that the capture loads the macro's read
-  data in every cycle of the bank clock. A macro now keeps its read data between its own
-  edges, so the capture changes only after a write's edge, when the model returns the written
-  word's old contents, and the twelve runs read no capture at that time. This needs a better
-  test, which is open;
+  data in every cycle of the bank clock. It changes no output: the merge and the report read
+  port read a capture only in the cycle after an edge at which the flag asks for it, and there
+  both versions load the same data. No test can catch it, and the sign-off's proof did not
+  decide it within its minute, so it counts as a survivor;
 - ``report_read_ready`` without its initialisation term, which no run reaches, since no report
   can wait while the banks initialise;
 - the bank gate's test enable inverted at the report gate's pin, which only opens that gate

@@ -150,9 +150,9 @@ Open
   path.
 - CI takes 25 to 27 minutes on an idle machine, not about 20.
 - A mutant of revision 2's read capture flag (stuck at 1) survives the draw of ``--seed`` 2
-  (rev2-mutants-2): with the macros gated, their read data hold between accesses, and no run
-  reads a capture that a write's edge has changed. A better test is owed
-  (``doc/verification.rst``, Revision 2).
+  (rev2-mutants-2). By reading of the RTL it changes no output, since a capture is read only in
+  the cycle after an edge at which the flag asks for it, but the sign-off's proof did not
+  decide it (``doc/verification.rst``, Revision 2).
 - As before: SRAM timing and power rest on typical-only views (estimates), DRC runs on sampled
   windows (68 of 336), LVS takes the SRAMs as black boxes.
 
