@@ -125,3 +125,4 @@ ci-19,7c01583,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare 
 ci-20,81d5196,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH on an idle machine, make -j 4 ci with the levels first: pass in 1,605 s; make test 10 min, make ci 17 min, its longest part the wide derivative's bench sign-off (mutants 328 s) and flow"
 rev2-paths-1,42e2248,signoff,19.7,0,,,,,,"make LEVEL=purslane_snr_rev2 paths GRADE=rev2_1250 on rev2-record-1's layout and SS parasitics: no failing endpoint; accumulator loop +125.0 ps, tone_valid to the tone gate +119.6 ps, rpt_tready +29.6 ps, gate enables +47.4 ps, into the SRAM pins +250.5 ps"
 rev2-mutants-2,6e97d4c,signoff,,,,,,,,"signoff run --only mutants --seed 2, 3 and 4 on revision 2: 26, 30 and 28 of 30, 14, 19 and 17 of 20; five mutants of the macro clocks and chip enables drawn, all caught; survivors in the bank controller: the read capture flag stuck at 1 (no output changes, since a capture is read only in the cycle after its flag asked for it; not decided by the proof), report_read_ready without its initialisation term, a gate's test enable inverted"
+rev2-own-2,5850051,own,,,,,,,56.4,"make LEVEL=purslane_snr_rev2 grade-checks at both grades again, end to end with the scripts of 1acce81 on the same layout: exit 0 at each; figures as rev2-own-1, the idle tree check passing (47 buffers against 46, no branch that stands still in revision 0)"

@@ -40,7 +40,7 @@ revision 1 and as the wide derivative.
 
 Revision 2's figures are from run rev2-record-1 (`signoff run --record` of its two
 configurations on a clean checkout of commit 42e2248, whose layout every later commit keeps)
-and rev2-own-1 (its own checks on the same layout), and its power against revision 0's from
+and rev2-own-1 and rev2-own-2 (its own checks on the same layout), and its power against revision 0's from
 rev0-power-1 and rev2-power-1 (`runs/power_rev2.rst`). Both configurations ended in SIGNOFF
 PASS with 29 checks, and its own checks pass. Revision 2 has not yet been through a release
 run with the release bars, so it is not signed off until that run passes.
