@@ -9,9 +9,101 @@ off at both grades from one layout, with ``signoff/purslane_snr_rev2.toml`` and
 ``signoff/purslane_snr_rev2_1250.toml``, and ``make signoff`` now signs off eight
 configurations.
 
-This record holds the work up to the release run. The release run itself, ``make signoff`` on
-a clean checkout of the release commit with nothing else on the machine, has not been made
-yet; its result, time and critical path will be added here.
+Release 1.6 is commit 01e3a41. ``make signoff`` in a clean checkout of that commit, with an
+empty ``build/`` and nothing else on the machine (run signoff-19), ended with exit 0 after
+12,407 s: SIGNOFF PASS with the release bars for all eight configurations, and every own check
+of every level and grade passed. The checkout was left unchanged. Excerpt:
+``runs/signoff-19_excerpt.txt``.
+
+.. list-table:: Release run signoff-19, one sign-off a row
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS, hold at FF
+     - Job time
+   * - ``purslane_snr``
+     - SIGNOFF PASS, 30 checks
+     - +106.7 ps, +9.9 ps
+     - 2,826 s
+   * - ``purslane_snr_1250``
+     - SIGNOFF PASS, 30 checks
+     - +17.7 ps, +9.9 ps
+     - 2,369 s
+   * - ``purslane_snr_l2``
+     - SIGNOFF PASS, 30 checks
+     - +35.6 ps, +9.5 ps
+     - 1,658 s
+   * - ``purslane_snr_rev1``
+     - SIGNOFF PASS, 31 checks (frozen 16 of 16)
+     - +106.7 ps, +9.9 ps
+     - 3,209 s
+   * - ``purslane_snr_rev1_1250``
+     - SIGNOFF PASS, 31 checks (frozen 16 of 16)
+     - +17.7 ps, +9.9 ps
+     - 3,243 s
+   * - ``purslane_snr_w256``
+     - SIGNOFF PASS, 30 checks
+     - +20.1 ps, +8.7 ps
+     - 3,453 s
+   * - ``purslane_snr_rev2``
+     - SIGNOFF PASS, 30 checks
+     - +108.7 ps, +9.3 ps
+     - 2,757 s
+   * - ``purslane_snr_rev2_1250``
+     - SIGNOFF PASS, 30 checks
+     - +19.7 ps, +9.3 ps
+     - 2,735 s
+
+In each sign-off ``rebuilt`` (5 or 6 kept views) and ``record`` (20 of 20 against the
+configuration's rows in ``runs/signoff.csv``) passed; not applicable were ``frozen`` (except at
+revision 1), ``antenna``, ``levels`` and ``faults``. Revision 2's figures equal those of its
+record run rev2-record-1 (``power_mw`` 31.279 and 34.691 mW, 5,256 um2 of cells, 376 mm of
+wire), and its own checks gave the figures of rev2-own-1 and rev2-own-2: utilisation 52.5% at
+the start and 56.4% placed, the abstract byte-equal to revision 0's, the products equal to
+``views/release-1.6/purslane_snr_rev2.sha256``, all eight scan chains flushed, twelve four-state
+runs, SLVT 5.4%, standard cells 5.635 and 6.259 mW on the workload and 0.356 and 0.392 mW in
+idle, the own workload power 7.279 and 7.971 mW, 47 tree buffers switching in idle in no
+branch that stands still in revision 0, 444 hold buffers and the enables' slack of the table
+below. The released levels rebuilt byte-equal to the sums of releases 1.2, 1.3, 1.4 and 1.5.
+
+Run time
+--------
+
+The release run took 12,407 s (3 h 27 min) with the machine to itself, over the two and a half
+hours asked for. The jobs' own times (``build/signoff_logs/*.status``, their starts taken from
+the files' times less their seconds) give the schedule:
+
+.. list-table:: The jobs of signoff-19, seconds from the start of the run
+   :header-rows: 1
+
+   * - Jobs
+     - Seconds of work
+     - From, to
+   * - Five layouts with their views (155 to 390 s each; revision 1's after revision 0's)
+     - 1,454
+     - 3 to 779
+   * - Five levels' own checks (124 to 198 s)
+     - 834
+     - 266 to 11,935
+   * - Eight sign-offs at ``-j 4`` (1,658 to 3,453 s)
+     - 22,250
+     - 779 to 8,713
+   * - Eight grades' checks (1,141 to 1,735 s)
+     - 11,514
+     - 7,475 to 12,407
+
+The jobs add up to 36,052 s, so three slots need at least 12,017 s whatever their order: the
+run came within 3% of that bound, and the slot count, not the order, set its time. The
+critical path is revision 1's layout, which waits for revision 0's (779 s), then the
+sign-offs, three at a time, which end at 8,713 s, then the grades' checks, which mostly ran
+after them, three at a time, on about one core each: from 8,713 s on the load stood near 3 of
+15 cores for the last hour. Each grade's check builds the power trace's simulator for its
+netlist (482 s at revision 2) and runs the workload and the idle window. What would shorten
+it, and was not run: slots of their own for the grades' checks beside the three sign-offs
+(about 15 cores in use; by the same sums the sign-offs' slots then need about 7,900 s and the
+last checks about 1,400 s after them), and one simulator build for the two grades of a
+layout, which share a netlist.
 
 Revision 2
 ----------
@@ -34,7 +126,8 @@ Revision 2
   rev2-route-1).
 - Sign-off: a whole ``signoff run --record`` of both configurations on a clean checkout of
   commit 42e2248 gave SIGNOFF PASS, 29 checks each (run rev2-record-1). Its own checks pass on
-  the same layout (run rev2-own-1).
+  the same layout (run rev2-own-1). The release run signoff-19 signed both configurations off
+  with the release bars, 30 checks each with ``record``, on the same layout.
 - Views: ``views/rev2/`` keeps the abstract, the Liberty at SS, TT and FF and the SDC of each
   grade under ``[[rebuilt]]``; the SHA-256 of the products are in
   ``views/release-1.6/purslane_snr_rev2.sha256``, which revision 2's own checks compare:
@@ -80,8 +173,8 @@ Findings of the review of release 1.5
 
 - The run table's row w256-synth-0 named the synthesis tool; it now speaks of synthesis
   (commit f7a1b8c). The tools are named only in ``tools/``.
-- Run time of ``make signoff``: the release run of 1.6 is to start with nothing beside it, CI
-  included. The schedule now makes the patched copies of revisions 1 and 2 before the jobs,
+- Run time of ``make signoff``: the release run of 1.6 (signoff-19) started with nothing
+  beside it, CI included, and its time and critical path are under Run time. The schedule now makes the patched copies of revisions 1 and 2 before the jobs,
   since the wide derivative's and revision 2's layouts start side by side and share revision
   1's copy, and starts revision 2's checks of a grade after revision 0's sign-off and checks of
   that grade, which they compare with.
@@ -143,12 +236,23 @@ about ten minutes of ``make test`` and 17 of ``make ci``, whose longest part is 
 derivative's bench sign-off with its mutants and its flow. That is over the 20 minutes aimed
 at.
 
+``make test`` and ``make -j 4 ci`` share no build folder either, but for the patched copies of
+revisions 1 and 2 and the wide derivative's storm design file, which both read. From commit
+2810e28, ``.ci/run`` makes those first and then runs the two side by side, with the test
+command's output in ``build/ci_test.log``, shown once both have ended; it fails if either
+fails. Run ci-21 (``.ci/run`` on a fresh clone of 2810e28 with an empty HOME and a bare PATH,
+right after signoff-19 on an idle machine) passed in 658 s: the model's 112 unit tests took
+250 s of it, the mutant draws of the bench sign-offs 148 and 172 s, and the three levels'
+equivalence runs ended 7 to 9 minutes in. The overlap accounts for the ten minutes of ``make
+test``; the rest of the gap to ci-20's 1,605 s was not traced, since ci-20's part times were
+not kept. Run ci-22 repeats it on the final commit.
+
 Open
 ----
 
-- The release run of eight configurations with the release bars, its time and its critical
-  path.
-- CI takes 25 to 27 minutes on an idle machine, not about 20.
+- ``make signoff`` took 12,407 s for eight configurations (signoff-19), not about two and a
+  half hours: three slots hold 36,052 s of jobs, a third of it in the grades' checks on about one
+  core each (Run time).
 - A mutant of revision 2's read capture flag (stuck at 1) survives the draw of ``--seed`` 2
   (rev2-mutants-2). By reading of the RTL it changes no output, since a capture is read only in
   the cycle after an edge at which the flag asks for it, but the sign-off's proof did not

@@ -42,8 +42,11 @@ Revision 2's figures are from run rev2-record-1 (`signoff run --record` of its t
 configurations on a clean checkout of commit 42e2248, whose layout every later commit keeps)
 and rev2-own-1 and rev2-own-2 (its own checks on the same layout), and its power against revision 0's from
 rev0-power-1 and rev2-power-1 (`runs/power_rev2.rst`). Both configurations ended in SIGNOFF
-PASS with 29 checks, and its own checks pass. Revision 2 has not yet been through a release
-run with the release bars, so it is not signed off until that run passes.
+PASS with 29 checks, and its own checks pass. Run signoff-19 (release 1.6, `make signoff` in a
+clean checkout of commit 01e3a41) rebuilt every level's layout, revision 2's among them, byte
+for byte, and signed off all eight configurations with the release bars (revision 2 with 30
+checks, `record` among them) with the same figures; every own check passed. Revision 2 is
+signed off at both grades.
 
 | Target | Limit | `purslane_snr`, 1.125 GHz | `purslane_snr_1250` | `purslane_snr_l2`, 1.125 GHz | `purslane_snr_rev1` and `purslane_snr_rev1_1250` | `purslane_snr_w256`, 1.125 GHz | `purslane_snr_rev2` and `purslane_snr_rev2_1250` |
 |---|---|---|---|---|---|---| --- |
@@ -87,27 +90,30 @@ its new path and the nets that gain a load keep far more slack.
 | 1.3 | b24675d | signoff-15 | The two-line derivative `purslane_snr_l2` (`runs/release-1.3.rst`, layout `doc/layout_l2.png`) |
 | 1.4 | 938df0d | signoff-16 | Revision 1 by a metal-only ECO, at both grades (`runs/release-1.4.rst`) |
 | 1.5 | 7cba5d1 | signoff-17 | The wide derivative `purslane_snr_w256`, one 256 x 256 SRAM a line on the four-line block's die and pins (`runs/release-1.5.rst`, `runs/derivative_w256.rst`, layout `doc/layout_w256.png`); `make signoff` runs its jobs side by side |
+| 1.6 | 01e3a41 | signoff-19 | Revision 2 of the four-line block at both grades, a clock gate for each SRAM, a third less of the block's own workload power (`runs/release-1.6.rst`, `runs/power_rev2.rst`, layout `doc/layout_rev2.png`) |
 
 Each release was signed off with the release bars against the locked limits of its time.
 Revision 0 rebuilds byte-equal to release 1.2, the two-line derivative to 1.3, revision 1
 to 1.4 and the wide derivative to 1.5, and their own checks compare the products with the
 sums in `views/release-1.2/`, `views/release-1.3/`, `views/release-1.4/` and
 `views/release-1.5/`; revision 2's own checks compare its products with
-`views/release-1.6/`, the sums of its layout as run rev2-record-1 built it. A clean checkout of a release before 1.4 no
+`views/release-1.6/`, the sums of its layout as run rev2-record-1 built it and signoff-19 rebuilt it. A clean checkout of a release before 1.4 no
 longer passes `signoff lock`, since the limits locked after it are not in its commit.
 
 Closed: every target of the statement of work for the released levels and grades, the
-wide derivative among them. Open: the wide derivative deviates from its plan in one point (a
-group read that meets a write-back goes first and the write-back waits, DR-25), its start
-utilisation of 53.9% is 0.1 point inside its bound, and one controller mutant is seen only by
-the bench's write-back check, which the sign-off's mutant draws do not run. `make signoff`
-took 3 h 18 min in the release run, not the two hours that release asked for. Revision 2 is
-open: its release run (`make signoff` of eight configurations on a clean checkout, with nothing
-beside it) has not been made, and CI takes 25 to 27 minutes on an idle machine (runs ci-19
-and ci-20), over the 20 minutes aimed at. Its idle tree switches no branch that stands still in revision
-0, but 47 buffers switch in idle against revision 0's 46 (23 on `axil_clk`'s free tree
-against 18), from the tree builder on its own placement (`runs/power_rev2.rst`). What rests on estimates or samples, and
-what was seen and left alone, is listed in each release record.
+wide derivative and revision 2 among them. Open: the wide derivative deviates from its plan in
+one point (a group read that meets a write-back goes first and the write-back waits, DR-25), its
+start utilisation of 53.9% is 0.1 point inside its bound, and one controller mutant is seen only
+by the bench's write-back check, which the sign-off's mutant draws do not run. `make signoff`
+took 3 h 27 min for eight configurations in the release 1.6 run with the machine to itself
+(signoff-19), not the two and a half hours that release asked for; its three slots hold 36,052 s
+of jobs (`runs/release-1.6.rst`, Run time). Revision 2's idle tree switches no branch that stands
+still in revision 0, but 47 buffers switch in idle against revision 0's 46 (23 on `axil_clk`'s
+free tree against 18), from the tree builder on its own placement (`runs/power_rev2.rst`), and
+one mutant of its read capture flag survives a draw of the sign-off's mutants. CI, with the test
+command beside the CI parts, took 658 s on an idle machine (run ci-21, commit 2810e28), against
+1,605 s with the two one after the other (ci-20). What rests on estimates or samples, and what
+was seen and left alone, is listed in each release record.
 
 The RTL freeze stands at the RTL of commit a44a946, declared again for release 1.2 at
 commit b4b0c13. Every later change to `rtl/` needs a reason from a report, a review case or
@@ -182,7 +188,8 @@ sign-off has extracted its parasitics. Revision 1's layout waits for the four-li
 layout; the sign-offs wait for every layout and start with revision 1's, the longest chain. The
 flow's stages keep their own thread counts, so the products stay byte-equal. Each job's output
 and exit status go to `build/signoff_logs/`; the run ends with a line for each job and the
-verdict of each sign-off, and fails if any job failed or could not start. The release 1.5
-run took 11,887 s (signoff-17), with CI beside it for its first 46 minutes: over the two hours
-that release asked for. Its jobs add up to 31,253 s, a third of it in the grade checks, which
-run mostly on one core (`runs/release-1.5.rst`, Run time).
+verdict of each sign-off, and fails if any job failed or could not start. The release 1.6
+run took 12,407 s for eight configurations with the machine to itself (signoff-19), over the
+two and a half hours that release asked for: its jobs add up to 36,052 s, so three slots need
+at least 12,017 s, and a third of that work is the grades' checks, which run mostly on one core
+each (`runs/release-1.6.rst`, Run time).
