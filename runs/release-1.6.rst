@@ -245,7 +245,7 @@ right after signoff-19 on an idle machine) passed in 658 s: the model's 112 unit
 250 s of it, the mutant draws of the bench sign-offs 148 and 172 s, and the three levels'
 equivalence runs ended 7 to 9 minutes in. The overlap accounts for the ten minutes of ``make
 test``; the rest of the gap to ci-20's 1,605 s was not traced, since ci-20's part times were
-not kept. Run ci-22 repeats it on the final commit.
+not kept. Run ci-22, the same on a fresh clone of 2018e71, passed in 647 s.
 
 Open
 ----

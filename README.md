@@ -111,7 +111,7 @@ of jobs (`runs/release-1.6.rst`, Run time). Revision 2's idle tree switches no b
 still in revision 0, but 47 buffers switch in idle against revision 0's 46 (23 on `axil_clk`'s
 free tree against 18), from the tree builder on its own placement (`runs/power_rev2.rst`), and
 one mutant of its read capture flag survives a draw of the sign-off's mutants. CI, with the test
-command beside the CI parts, took 658 s on an idle machine (run ci-21, commit 2810e28), against
+command beside the CI parts, took 658 and 647 s on an idle machine (runs ci-21 and ci-22, commits 2810e28 and 2018e71), against
 1,605 s with the two one after the other (ci-20). What rests on estimates or samples, and what
 was seen and left alone, is listed in each release record.
 
