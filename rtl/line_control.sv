@@ -3,6 +3,7 @@ module line_control (
   input  logic        clk,
   input  logic        pipe_clk,
   input  logic        rst,
+  input  logic        axil_rst,
   input  logic        start_event,
   input  logic        count_event,
   input  logic        cut_event,
@@ -45,6 +46,8 @@ module line_control (
   localparam logic [255:0][3:0] INDEX_AFTER = index_after_table();
 
   logic       load_previous;
+  logic       load_strobe;
+  logic       load_waiting;
   logic       window_open;
   logic [9:0] symbols_left;
   logic       final_symbol;
@@ -68,13 +71,24 @@ module line_control (
 
   // SYNC INDEX LOAD EVENT
   // The edge detection runs on the free clock, and the event opens the pipeline clock of the state below.
-  // The previous level is kept through reset: a strobe that began during reset makes no event after it,
-  // and one that begins in the first cycle after release makes exactly one.
+  // A strobe that rises while this line is in reset waits, and makes its event in the first cycle
+  // after release, so that a write accepted during a reset of this domain alone is not lost. The
+  // configuration domain's reset clears a waiting load together with the index that it would take.
   always_ff @(posedge clk) begin
     load_previous <= cfg_sync_load;
   end
 
-  assign load_event = cfg_sync_load && !load_previous;
+  assign load_strobe = cfg_sync_load && !load_previous;
+
+  always_ff @(posedge clk) begin
+    if (axil_rst) begin
+      load_waiting <= 1'b0;
+    end else begin
+      load_waiting <= rst && (load_waiting || load_strobe);
+    end
+  end
+
+  assign load_event = load_strobe || load_waiting;
 
   // EVENT DECODE
   assign is_sync = event_type == TYPE_SYNC;
@@ -198,12 +212,15 @@ module line_control (
     end
   end
 
-  // Each configuration-domain strobe (two clk edges long) makes exactly one load event.
-  assert property (@(posedge clk) disable iff (rst) checks_armed && $rose(cfg_sync_load) |-> load_event)
+  // Each configuration-domain strobe (two clk edges long) makes exactly one load event, at once or,
+  // if it rose during reset, at the release.
+  assert property (@(posedge clk) disable iff (rst) checks_armed && !rst && $rose(cfg_sync_load) |-> load_event)
     else $error("sync index strobe made no load event");
-  assert property (@(posedge clk) disable iff (rst) checks_armed && $rose(cfg_sync_load) |=> load_event == 1'b0)
+  assert property (@(posedge clk) disable iff (rst) checks_armed && !rst && $rose(cfg_sync_load) |=> load_event == 1'b0)
     else $error("sync index strobe made a second load event");
-  assert property (@(posedge clk) disable iff (rst) checks_armed && load_event |-> $rose(cfg_sync_load))
+  assert property (@(posedge clk) disable iff (rst) checks_armed && load_event |-> $rose(cfg_sync_load) || load_waiting)
     else $error("sync index load event without a new strobe");
+  assert property (@(posedge clk) checks_armed && !axil_rst && rst && $rose(cfg_sync_load) |=> load_waiting)
+    else $error("sync index strobe during reset not kept");
 
 endmodule

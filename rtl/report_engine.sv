@@ -13,6 +13,7 @@ module report_engine #(
   input  logic [LINES-1:0]       close_epoch,
   input  logic [LINES-1:0]       close_sync_ok,
   input  logic [LINES-1:0]       close_damaged,
+  output logic [LINES-1:0]       first_read_pending,
   output logic                   rpt_rd_valid,
   output logic [1:0]             rpt_rd_line,
   output logic [8:0]             rpt_rd_group,
@@ -274,6 +275,14 @@ module report_engine #(
 
   assign rpt_rd_line = report_line;
   assign rpt_rd_group = read_count[8:0];
+
+  // LINES WAITING FOR THEIR FIRST GROUP READ
+  // From a close that finds the engine idle until the report's read of group 0 is accepted, the
+  // symbol tracker drops the line's cut groups (a stalled report is not covered).
+  for (genvar line = 0; line < LINES; line++) begin : g_first_read
+    assign first_read_pending[line] = ((close_valid[line] | waiting[line]) & (state == IDLE))
+                                      | ((state != IDLE) & (report_index == LINE_BITS'(line)) & (read_count == 10'd0));
+  end
 
   // ABORT AND RETURNED WORDS
   // A close of the report's own line marks every group whose read is accepted after

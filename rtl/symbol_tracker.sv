@@ -8,6 +8,7 @@ module symbol_tracker #(
   input  logic             init_done,
   input  logic [LINES-1:0] load_event,
   input  logic [LINES-1:0] cfg_enable,
+  input  logic [LINES-1:0] first_read_pending,
   input  logic             tone_valid_q,
   input  logic [1:0]       tone_line_q,
   input  logic [11:0]      tone_index_q,
@@ -39,6 +40,7 @@ module symbol_tracker #(
   localparam logic [11:0] LAST_INDEX = 12'd4095;
 
   logic [3:0]  line_enabled;
+  logic [3:0]  line_first_read;
   logic        symbol_open;
   logic [1:0]  symbol_line;
   logic [11:0] next_index;
@@ -49,6 +51,7 @@ module symbol_tracker #(
   logic        dropped;
   logic        cuts;
   logic        flush;
+  logic        flush_kept;
   logic        group_complete;
   logic        symbol_complete;
   logic [2:0]  drain_count;
@@ -59,8 +62,10 @@ module symbol_tracker #(
   for (genvar line = 0; line < 4; line++) begin : g_line_enabled
     if (line < LINES) begin : g_present
       assign line_enabled[line] = cfg_enable[line];
+      assign line_first_read[line] = first_read_pending[line];
     end else begin : g_absent
       assign line_enabled[line] = 1'b0;
+      assign line_first_read[line] = 1'b0;
     end
   end
 
@@ -71,6 +76,11 @@ module symbol_tracker #(
   assign dropped = tone_valid_q && !accepted;
   assign cuts = starts && symbol_open;
   assign flush = cuts && next_index[2:0] != 3'd0;
+
+  // A group cut short between its line's close and the first group read of that line's report is
+  // dropped, neither read nor written back. Its window is damaged and reports no sums, and its early
+  // write-back could otherwise replace group 0 of the closed window before the report reads it.
+  assign flush_kept = flush && !line_first_read[symbol_line];
   assign group_complete = continues && next_index[2:0] == 3'd7;
   assign symbol_complete = continues && next_index == LAST_INDEX;
 
@@ -134,11 +144,11 @@ module symbol_tracker #(
       accepted_type <= starts ? tone_type_q : symbol_type;
       accepted_first <= tone_index_q[2:0] == 3'd0;
       accepted_last <= tone_index_q[2:0] == 3'd7;
-      accepted_flush <= flush;
+      accepted_flush <= flush_kept;
       accepted_bank <= tone_index_q[3];
       accepted_address <= tone_index_q[11:4];
-      group_read_valid <= group_complete || flush;
-      group_read_flush <= flush;
+      group_read_valid <= group_complete || flush_kept;
+      group_read_flush <= flush_kept;
       group_read_line <= symbol_line;
       group_read_bank <= next_index[3];
       group_read_address <= next_index[11:4];
