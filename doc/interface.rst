@@ -167,9 +167,11 @@ Each line has a pattern of ``n`` elements (``SYNC_PATTERN``: bit ``j`` is elemen
 At tone 0 of every sync symbol the line takes element ``j``, and when that symbol is
 counted ``j`` advances by one modulo ``n``. The index runs on across windows. A write to
 ``SYNC_INDEX`` is held as a pending load and takes effect at the next sync symbol's tone
-0, which then uses the loaded index. After ``rst_n`` the index is 0 and the line is not
-*aligned*; a load makes it aligned. A window's Hlog is valid only if every sync symbol of
-the window was taken while the line was aligned (``sync_ok``).
+0, which then uses the loaded index. An index loaded at or above ``n`` takes bit ``j`` of
+``SYNC_PATTERN`` for its symbol and then advances to (``j`` + 1) mod ``n``. After ``rst_n``
+the index is 0 and the line is not *aligned*; a load makes it aligned. A window's Hlog is
+valid only if every sync symbol of the window, also one cut short, was taken while the line
+was aligned (``sync_ok``).
 
 Report formats
 ~~~~~~~~~~~~~~
@@ -295,8 +297,8 @@ until a cycle with ``rpt_tready`` high. Only ``rst_n`` can drop a beat.
 
 Reports are sent one at a time. Each line holds at most one waiting report. When several
 lines wait, the engine starts the next line after the last one started, in round-robin
-order. Counts, window number, flags and the three offsets are copied when a report
-starts.
+order. After ``rst_n`` the round robin starts at line 0. Counts, window number, flags and
+the three offsets are copied when a report starts.
 
 * A close while the same line's previous report is waiting replaces it: the waiting
   window sends no packet and ``OVERRUN`` of the line rises by one.
@@ -305,17 +307,21 @@ starts.
   window w from window w + 2. The new window's report waits.
 * Every group beat with the overrun flag raises ``OVERRUN`` of its line by one.
 
-With ``rpt_tready`` high the last beat of every report is sent within 8,192 cycles of
-its window's close. The engine then reads group 0 within a few cycles of the close and
-reads twice as fast as the line's next window can write, so back-to-back windows of one
-line lose no group.
+With ``rpt_tready`` held high since its window's close and the close of every report
+ahead of it, the last beat of a report is sent within 8,192 cycles of that close. The
+engine then reads group 0 within a few cycles of the close and reads twice as fast as the
+line's next window can write, so back-to-back windows of one line lose no group. After a
+stall a report also waits for the rest of the running report and for each report ahead of
+it in the round robin, 2,048 cycles plus the pipeline latency each.
 
 Registers
 ---------
 
 AXI4-Lite on ``axil_clk``. Addresses are byte addresses of 32-bit words. Every access
 gets an OKAY response. Reads of unmapped addresses and of lines at or above ``LINES``
-return 0, and writes to them are ignored. Write strobes select bytes. A write and a read
+return 0, and writes to them are ignored. Bits outside the listed fields read 0. Write
+strobes select bytes. A write other than to ``SYNC_INDEX`` takes effect at the edge that
+accepts it, so a read accepted at a later edge returns the new value. A write and a read
 of the same register accepted in the same cycle: the read returns the value from before
 the write.
 
@@ -421,9 +427,11 @@ the stream (``rpt_tvalid`` high), and 0 whenever ``STATUS`` [1] reads 1. Firmwar
 to learn that every closed window's report has left the block, before it disables a line or
 stops the clocks for a low-power state:
 
-1. Clear ``LINE_CTRL`` [0] of every line. Windows still open stay open and send nothing.
-2. Read ``STATUS`` until [2] reads 0. Every report of a window closed before that read has
-   then been taken on the stream, its last beat included.
+1. Clear ``LINE_CTRL`` [0] of every line and stop the lines' tones at the equalizer. A
+   symbol already started completes if its tones arrive, and can close its window.
+2. From the fourth ``clk`` edge after the last tone on, read ``STATUS`` until [2] reads 0.
+   Every report of a window closed at least four edges before that read has then been
+   taken on the stream, its last beat included.
 
 A read returns the value at the ``axil_clk`` edge that accepts its address (the edge
 with ``axil_arvalid`` and ``axil_arready`` high). Since ``axil_clk`` edges are ``clk``
@@ -448,6 +456,8 @@ at which it is high again:
 * A read at ``R`` + 1 or earlier returns ``REPORT_BUSY`` as above and ``STATUS`` [1] = 0.
 * A read from ``R`` + 2 to ``F`` + 1 returns ``STATUS`` [1] = 1 and [2] = 0, the
   ``axil_clk`` phase of ``R`` notwithstanding. Every report is dropped at ``R`` + 2.
+  ``rpt_tvalid`` falls at ``R`` + 2, so a beat can still be taken at that edge and none
+  after it.
 * A read at ``F`` + 2 or later returns [1] = 0 and [2] = 0 until the next close holds it.
 * ``axil_rst_n`` alone does not change ``REPORT_BUSY``. The first read accepted after
   the AXI4-Lite domain's reset returns its current value.
@@ -464,6 +474,12 @@ When a configuration write takes effect:
   the pending value).
 * Offsets at the next report start.
 
+``LINE_CTRL`` and ``SYNC_INDEX`` act on a tone 0 taken at the edge that accepts the write
+or later, ``WINDOW`` and ``SYNC_PATTERN`` on a tone 0 taken at the ``clk`` edge before it
+or later, and offsets on a report that starts at the next ``clk`` edge or later. A
+``SYNC_INDEX`` write shows as a pending load in a read accepted at the next ``axil_clk``
+edge.
+
 Resets
 ------
 
@@ -471,7 +487,8 @@ Both resets are active low. Each is sampled by a two-stage synchronizer of plain
 flip-flops in its own domain, so the internal reset both asserts and releases on a clock
 edge, two edges after the port changes. Every flip-flop has a synchronous reset, and
 every clock gate is open while its domain is in reset. With ``scan_mode`` high the
-synchronizers are bypassed. Both clocks must run during reset.
+synchronizers are bypassed. Both clocks must run during reset. ``R`` and ``F`` are the
+``clk`` edges defined under Report busy.
 
 .. list-table::
    :header-rows: 1
@@ -484,21 +501,24 @@ synchronizers are bypassed. Both clocks must run during reset.
      - 4 ``clk`` cycles
      - Lines, windows, epochs, sync indices and counters cleared; any report dropped at
        once (``rpt_tvalid`` low); after release every bank word is written to zero
-       (256 cycles) before tone 0 is accepted
-     - Configuration kept; compute-domain status reads as its reset value,
-       ``STATUS`` [1] reads 1 and ``STATUS`` [2] reads 0 during the reset
+       (256 cycles, edges ``F`` + 2 to ``F`` + 257) before tone 0 is accepted; the first
+       tone 0 accepted is one taken at ``F`` + 257
+     - Configuration kept; compute-domain status reads its reset value from ``R`` + 3
+       (``STATUS`` [2:1] from ``R`` + 2), and ``STATUS`` [1] reads 1 and ``STATUS`` [2]
+       reads 0 during the reset
    * - ``axil_rst_n``
      - 4 ``axil_clk`` cycles
      - Registers to reset values, AXI4-Lite handshakes dropped
      - Lines become disabled at their next tone 0; an open window stays open; a report
-       in progress keeps its copied offsets
+       in progress keeps its copied offsets; a pending ``SYNC_INDEX`` load is kept, also
+       that of a write accepted before the reset
 
 During ``rst_n`` and the initialisation after it, tones are dropped; tones that arrive
 after the internal reset releases are counted in ``DROPPED``. From the second
 ``axil_clk`` edge after ``axil_rst_n`` falls until the internal reset releases, the slave
 asserts no ``ready`` and no ``valid``, so no transfer completes at an edge at which the
-domain is in reset. A request that the master holds across the release is accepted once
-the internal reset has released. A pending ``SYNC_INDEX`` load
+domain is in reset. A request that the master holds across the release is accepted at the
+fourth ``axil_clk`` edge at which ``axil_rst_n`` is high. A pending ``SYNC_INDEX`` load
 is lost with ``rst_n``, and so is a ``SYNC_INDEX`` write whose load reaches the compute
 domain while it is in reset.
 
@@ -608,5 +628,8 @@ These follow from the rules above and are listed because a test can see them.
   in that cycle leaves the group unmarked.
 * A close in the cycle in which the line's waiting report would start replaces it.
 * Address bits [1:0] are ignored, so an unaligned address reaches its word.
-* ``DROPPED`` and ``CUT`` change one cycle after the tone that moves them. ``OVERRUN``
-  rises when an overrun group's word returns from its bank, before its beat is sent.
+* ``DROPPED``, ``CUT``, the index, aligned and pending bits of ``SYNC_INDEX`` and the
+  closed-window count of ``LINE_STATUS`` change at the second ``clk`` edge after the edge
+  that takes the tone that moves them, so a read accepted at the third edge or later
+  returns the new value. ``OVERRUN`` rises when an overrun group's word returns from its
+  bank, before its beat is sent.
