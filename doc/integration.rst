@@ -413,9 +413,10 @@ chip's floorplan, routes or timing setup:
 - Registers: ``STATUS`` [2] ``REPORT_BUSY`` and ``PARAMS`` [11:8] ``REVISION``, which reads
   1, so that ``PARAMS`` reads 0x104. Firmware that must run on both revisions reads
   ``REVISION`` first, since revision 0 has no ``REPORT_BUSY``.
-- Low-power sequence: clear every line's ``LINE_CTRL`` [0], then read ``STATUS`` until [2]
-  reads 0; every report of a window closed before that read has then left the block, and the
-  clocks can stop or ``rst_n`` can assert.
+- Low-power sequence: clear every line's ``LINE_CTRL`` [0] and stop the lines' tones at the
+  equalizer, then, from the fourth ``clk`` edge after the last tone on, read ``STATUS`` until
+  [2] reads 0; every report of a window closed at least four edges before that read has then
+  left the block, and the clocks can stop or ``rst_n`` can assert.
 
 ``make LEVEL=purslane_snr_rev1 views`` builds revision 1's views in ``build/rev1/views`` from
 its layout (``build/rev1/final``), and ``views/rev1/`` keeps its abstract, timing models and

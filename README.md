@@ -59,7 +59,7 @@ signed off at both grades.
 | Idle standard-cell power against the sustained workload, TT | at most 15% | 6.7% (0.388 mW against 5.757 mW) | 6.7% (0.426 mW against 6.394 mW) | 12.1% (0.316 mW against 2.604 mW, two lines at 35% of cycles); 46 tree buffers switch in idle | 6.7% (0.388 against 5.758 mW) / 6.7% (0.426 against 6.394 mW) | 6.0% (0.383 mW against 6.357 mW); 41 tree buffers switch in idle | 6.3% (0.356 mW against 5.635 mW; 0.392 against 6.259 mW at 1.25 GHz), both at or below revision 0's; 47 tree buffers switch in idle against revision 0's 46, in no branch that stands still in revision 0 |
 | Total power on the workload, TT | none | 34.8 mW, of which SRAMs 29.2 mW with 3 mW each counted for IR drop (estimate: typical-only SRAM views) | 38.6 mW, of which SRAMs 32.4 mW with 3.34 mW each counted (estimate) | 17.3 mW, of which SRAMs 14.6 mW with 3 mW each counted (estimate) | 34.8 / 38.6 mW (estimate, as revision 0) | 32.8 mW, of which SRAMs 26.7 mW with 6 mW each counted for IR drop (estimate) | 31.3 mW (34.7 mW at 1.25 GHz); the block's own 7.28 mW (7.97 mW), 33% below revision 0's 10.83 mW (11.92 mW), an estimate resting on the SRAM view (`runs/power_rev2.rst`) |
 | Static IR drop | at most 3% per rail; 3 mW (3.34 mW) per SRAM, 6 mW per wide SRAM | 0.38% | 0.42% | 0.43% | 0.38% / 0.42% | 0.47% | 0.35% / 0.39% |
-| Report drain | within 8,192 cycles of the close | 2,095 cycles at most (`bench_max_drain_cycles`) | 2,095 cycles at most | 2,095 cycles at most | 2,095 cycles at most | 2,097 cycles at most | 2,095 cycles at most |
+| Report drain | within 8,192 cycles of the close, with `rpt_tready` held high since the close and that of every report ahead of it | 2,095 cycles at most (`bench_max_drain_cycles`) | 2,095 cycles at most | 2,095 cycles at most | 2,095 cycles at most | 2,097 cycles at most | 2,095 cycles at most |
 | Outline | rectangle, aspect 1:1 to 1.4:1; four-line: die area at most 31,000 um2, the same die and pins as release 1.1; wide derivative: at most 31,000 um2, the four-line block's die and pins | 204.8 x 151.2 um die (30,961 um2), 200.4 x 146.9 um core (aspect 1.36); abstract equal to release 1.1's (own drop-in check) | the same | 154.7 x 116.6 um die (18,039 um2), 150.3 x 112.3 um core (aspect 1.34), a fixed figure | as revision 0; abstract byte-equal to revision 0's | the four-line block's die and pins, 204.8 x 151.2 um (30,961 um2); abstract's outline and pins equal the four-line block's (own drop-in check) | revision 0's die and pins; abstract byte-equal to revision 0's |
 | Starting utilisation | 53% | 52.5% (56.3% placed, before fillers) | the same | 53.0% (57.9% placed) | as revision 0 (the same cells and places) | 53.9% (58.7% placed) | 52.5% (56.4% placed) |
 | Size | about 50,000 cells, ceiling 100,000; two-line derivative: about 25,000, ceiling 50,000; wide derivative: about 35,000, ceiling 70,000 | 29,232 synthesised, 32,928 placed (381 of them hold buffers, 990 spare cells), 8 SRAM macros, `LINES` = 4 | the same | 22,739 synthesised, 25,095 placed (422 hold buffers, 680 spare cells), 4 SRAM macros, `LINES` = 2 | 29,587 cells in the resynthesised copy (the equivalence reference); in the layout revision 0's 32,928 cells with 9 spare gates of groups 76, 81, 86 and 97 wired in, 0 cells added, removed, moved or resized | 31,922 synthesised, 38,614 placed (577 hold buffers), 4 SRAM macros of 256 x 256 bits; ceiling 70,000 | 29,214 synthesised, 33,039 placed (444 hold buffers, none at the SRAM pins), 8 SRAM macros and 8 macro clock gates |
