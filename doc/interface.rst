@@ -125,8 +125,9 @@ index ``k``) and treats each tone as follows.
   disturb the current symbol, so a line whose symbol has started keeps it up to tone
   4,095 even if its enable bit is cleared or another line's tone arrives in between.
 * A tone 0 that starts a new symbol while the current symbol has not reached tone 4,095
-  cuts that symbol short. The cut symbol is not counted, its tones stay in the sums, its
-  line's open window is marked *damaged* and ``CUT`` rises by one.
+  cuts that symbol short. The cut symbol is not counted, its tones stay in the sums
+  (except as under Report stream), its line's open window is marked *damaged* and ``CUT``
+  rises by one.
 
 A symbol is counted when its tone 4,095 is accepted: data symbols count as data-and-sync
 and sync symbols both as data-and-sync and as sync, quiet symbols as quiet. A window
@@ -310,7 +311,10 @@ the three offsets are copied when a report starts.
 With ``rpt_tready`` held high since its window's close and the close of every report
 ahead of it, the last beat of a report is sent within 8,192 cycles of that close. The
 engine then reads group 0 within a few cycles of the close and reads twice as fast as the
-line's next window can write, so back-to-back windows of one line lose no group. After a
+line's next window can write, so back-to-back windows of one line lose no group. A group
+that a cut symbol leaves unfinished would be written back early, so from a close that finds
+the engine idle until that report's read of group 0 is accepted, such a group of the same
+line is neither read nor written back. Its window is damaged and reports no sums. After a
 stall a report also waits for the rest of the running report and for each report ahead of
 it in the round robin, 2,048 cycles plus the pipeline latency each.
 
@@ -519,8 +523,10 @@ after the internal reset releases are counted in ``DROPPED``. From the second
 asserts no ``ready`` and no ``valid``, so no transfer completes at an edge at which the
 domain is in reset. A request that the master holds across the release is accepted at the
 fourth ``axil_clk`` edge at which ``axil_rst_n`` is high. A pending ``SYNC_INDEX`` load
-is lost with ``rst_n``, and so is a ``SYNC_INDEX`` write whose load reaches the compute
-domain while it is in reset.
+is lost with ``rst_n``, also that of a write accepted at ``R`` + 1 or earlier. A
+``SYNC_INDEX`` write accepted from ``R`` + 2 until the internal reset releases is kept and
+becomes a pending load at the first ``clk`` edge after the release, unless ``axil_rst_n``
+asserts first.
 
 Wide banks
 ----------
