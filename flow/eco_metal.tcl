@@ -214,19 +214,27 @@ if {$layers ne ""} {
 # then drops the wire off that route, held layers included. So the pins that an extended net
 # gains join it only after the global route, and the detailed route reaches them from the net's
 # own wire.
+# An instance can have several pins that join, so its flag is restored after all of them.
 set joining {}
+set joining_flags {}
 dict for {name iterm} $pins {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![dict exists $extended [$net getName]]} continue
     set inst [$iterm getInst]
-    lappend joining $iterm $net [$inst isDoNotTouch]
+    if {![dict exists $joining_flags [$inst getName]]} {
+        dict set joining_flags [$inst getName] [list $inst [$inst isDoNotTouch]]
+    }
+    lappend joining $iterm $net
     $inst setDoNotTouch 0
     $iterm disconnect
 }
 global_route -end_incremental
-foreach {iterm net dont_touch} $joining {
+foreach {iterm net} $joining {
     $iterm connect $net
-    [$iterm getInst] setDoNotTouch $dont_touch
+}
+dict for {name flag} $joining_flags {
+    lassign $flag inst dont_touch
+    $inst setDoNotTouch $dont_touch
 }
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
 if {$layers ne ""} {
