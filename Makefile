@@ -355,16 +355,15 @@ UTILISATION_DEF_purslane_snr_w256 := build/w256/eco/eco.def
 UTILISATION_DEF_purslane_snr_rev2 := build/rev2/eco/eco.def
 UTILISATION_DEF := $(UTILISATION_DEF_$(LEVEL))
 SCAN_CHAIN_LIST := $(if $(filter purslane_snr_rev1,$(LEVEL)),build/place/scan_chains.txt,$(B)/place/scan_chains.txt)
-# SHA-256 sums of the released products: the four-line block's as released in 1.2 (run
-# signoff-12), the derivative's as released in 1.3 (run l2-record-1), revision 1's as released
-# in 1.4 (run signoff-16), the wide derivative's as released in 1.5 (run signoff-17) and
-# revision 2's as its layout first gave them (run rev2-record-1): the synthesised netlist, final
-# DEF and GDS, and every hand-off view. Each level must rebuild to them byte for byte.
-RELEASED_purslane_snr := views/release-1.2/purslane_snr.sha256
-RELEASED_purslane_snr_l2 := views/release-1.3/purslane_snr_l2.sha256
-RELEASED_purslane_snr_rev1 := views/release-1.4/purslane_snr_rev1.sha256
-RELEASED_purslane_snr_w256 := views/release-1.5/purslane_snr_w256.sha256
-RELEASED_purslane_snr_rev2 := views/release-1.6/purslane_snr_rev2.sha256
+# SHA-256 sums of the released products of every level, as the layouts of release 1.7 gave them
+# (run rel17-layout-1): the synthesised netlist, final DEF and GDS, and every hand-off view. The
+# sums of earlier releases stay in views/release-1.2 to views/release-1.6. Each level must rebuild
+# to them byte for byte.
+RELEASED_purslane_snr := views/release-1.7/purslane_snr.sha256
+RELEASED_purslane_snr_l2 := views/release-1.7/purslane_snr_l2.sha256
+RELEASED_purslane_snr_rev1 := views/release-1.7/purslane_snr_rev1.sha256
+RELEASED_purslane_snr_w256 := views/release-1.7/purslane_snr_w256.sha256
+RELEASED_purslane_snr_rev2 := views/release-1.7/purslane_snr_rev2.sha256
 RELEASED := $(RELEASED_$(LEVEL))
 
 early: $(PLACED)
@@ -504,8 +503,8 @@ signoff-record-level: $(GDS) $(LAYOUT_PICTURE) views
 
 # The project's own checks of the final layout: first those that no grade changes, then those of
 # each grade. The utilisation is read before the fillers, which it would count as cells. The
-# four-line block's abstract must drop in for release 1.1's, and its products must equal release
-# 1.2's; the derivative with wide SRAMs must drop in for the four-line block. The scan flush
+# four-line block's abstract must drop in for release 1.1's, and every level's products must equal
+# release 1.7's; the derivative with wide SRAMs must drop in for the four-line block. The scan flush
 # shifts through every chain of the routed netlist, and the four-state runs of the bench on the
 # level's own cases show that no control output is unknown after reset. The sign-off schedule
 # runs each grade's checks as a job of its own, with OWN_CHECK_GRADES empty.

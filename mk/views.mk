@@ -91,7 +91,7 @@ $(VIEWS)/check.txt: $(VIEW_FILES) $(VIEWS_LAYOUT).def scripts/check_views.py scr
 # off M9, a signal pin on another layer, a clock pin not marked as a clock, an input turned
 # into an output, and the slow and fast models exchanged. At a level that must drop in for
 # another, the drop-in check must fail on an abstract with one pin moved and on one a row taller
-# than that one's; at the four-line block, the comparison with release 1.2's products must fail
+# than that one's; at the four-line block, the comparison with release 1.7's products must fail
 # on a sum changed in one place.
 VIEW_FAULTS := $(VIEWS)/faults
 check-views-faults: $(VIEWS)/check.txt
