@@ -17,11 +17,10 @@ PYTHON := python3
 # SRAM a line, built from revision 1's patched copy with the define PURSLANE_SNR_W256 in its
 # design file, in the four-line block's die. The fifth, purslane_snr_rev2, is revision 2 of the
 # four-line block: revision 1's copy with a clock gate for each SRAM macro (mk/rev2.mk), laid out
-# again by the flow in revision 0's die. CI's flow runs cover the first four levels but
-# revision 1, and the sign-off all five.
+# again by the flow in revision 0's die. CI's flow runs cover the four levels with a layout
+# flow, and the sign-off all five.
 LEVEL ?= purslane_snr
-LEVELS := purslane_snr purslane_snr_l2 purslane_snr_w256
-LAYOUT_LEVELS := $(LEVELS) purslane_snr_rev2
+LAYOUT_LEVELS := purslane_snr purslane_snr_l2 purslane_snr_w256 purslane_snr_rev2
 SIGNOFF_LEVELS := $(LAYOUT_LEVELS) purslane_snr_rev1
 
 DESIGN_purslane_snr := design.json
@@ -111,7 +110,7 @@ LAYOUT_PICTURE := $(LAYOUT_PICTURE_$(LEVEL))
 
 .PHONY: all synth floorplan place picture place-congestion cts route eco final gds layout-picture checks equivalence early signoff-bench \
     signoff signoff-level signoff-record signoff-record-level ci-level own-checks grade-checks signoff-timing clock-report hold-buffers sram-lead paths power-breakdown test ci \
-    check-faults tools ci-rev1 $(addprefix ci-level-,$(LEVELS)) clean
+    check-faults tools ci-rev1 $(addprefix ci-level-,$(LAYOUT_LEVELS)) clean
 .DELETE_ON_ERROR:
 
 all: synth floorplan place
@@ -366,8 +365,12 @@ RELEASED_purslane_snr_w256 := views/release-1.7/purslane_snr_w256.sha256
 RELEASED_purslane_snr_rev2 := views/release-1.7/purslane_snr_rev2.sha256
 RELEASED := $(RELEASED_$(LEVEL))
 
-early: $(PLACED)
-	$(foreach grade,$(GRADES),signoff run $(CONFIG_$(grade)) --early $(PLACED) --out $(B)/signoff_early_$(grade) &&) true
+# The early sign-off of each grade reads the placed DEF, or revision 1's synthesised netlist,
+# since CI places no layout of revision 1.
+EARLY_INPUT := $(if $(filter purslane_snr_rev1,$(LEVEL)),$(SYNTH),$(PLACED))
+
+early: $(EARLY_INPUT)
+	$(foreach grade,$(GRADES),signoff run $(CONFIG_$(grade)) --early $(EARLY_INPUT) --out $(B)/signoff_early_$(grade) &&) true
 
 # CI's part of the sign-off: the bench with its coverage and mutants, which no grade changes.
 signoff-bench:
@@ -626,22 +629,24 @@ tools:
 	done
 
 # The doctored copies of the two-line derivative, revision 1, the derivative with wide SRAMs and
-# revision 2, the bench sign-off of both revisions' copies, and for each level of LEVELS its bench
-# sign-off, the flow through placement with the floorplan checks and their faults, equivalence
-# and the early sign-off. These parts share no build folder, so CI runs them side by side
+# revision 2; for each level of LAYOUT_LEVELS its bench sign-off with coverage and mutants, the
+# flow through placement with the floorplan checks and their faults, equivalence and the early
+# sign-off; and revision 1's bench sign-off with coverage and mutants and the early sign-off of
+# its synthesised netlist. These parts share no build folder, so CI runs them side by side
 # (make -j 4 ci), the levels first since each takes longest; the patched copies that several
 # of them read are made before them.
-ci: tools $(addprefix ci-level-,$(LEVELS)) bench-rev2-faults bench-w256-faults bench-rev1-faults \
-    bench-four-state-l2-faults ci-rev1 ci-rev2
+ci: tools $(addprefix ci-level-,$(LAYOUT_LEVELS)) bench-rev2-faults bench-w256-faults bench-rev1-faults \
+    bench-four-state-l2-faults ci-rev1
 
-$(addprefix ci-level-,$(LEVELS)): ci-level-%: tools rev2-src
+$(addprefix ci-level-,$(LAYOUT_LEVELS)): ci-level-%: tools rev2-src
 	$(MAKE) --no-print-directory LEVEL=$* ci-level
 
 ci-level: signoff-bench all checks check-faults equivalence early
 
-# Revision 1's bench in the sign-off, on the patched copy and its cases.
-ci-rev1: rev1-src
-	signoff run $(CONFIG_rev1_1125) --only lock,design,bench --out build/rev1/signoff_ci
+# Revision 1's bench sign-off and early sign-off, on the patched copy, its cases and its
+# synthesised netlist.
+ci-rev1: tools rev1-src
+	$(MAKE) --no-print-directory LEVEL=purslane_snr_rev1 signoff-bench early
 
 clean:
 	rm -rf build/synth build/floorplan build/place build/equivalence build/flow \

@@ -1355,7 +1355,7 @@ revision 2 with its cases, and both are in ``make test``. All pass in both simul
 longest (``report_busy``) in 1.7 s in Verilator and 2.0 s in the four-state simulator, about
 6 and 10 s for the twelve (run rev2-bench-1). ``signoff run
 signoff/purslane_snr_rev2.toml --only lock,design,bench`` passes, 16 of 16 bench items, with
-the monitors' lines in its logs; CI runs it as ``make ci-rev2``.
+the monitors' lines in its logs; CI runs it with coverage and mutants.
 
 ``make bench-rev2-faults`` builds seven doctored copies of the bank controller and runs each
 in both simulators, where each must fail with the named check's message (run rev2-faults-1):

@@ -3,7 +3,7 @@
 # Verilator and in the four-state simulator. The SRAM's model files hold the monitors of each
 # macro's clock: one bound into the macro model, which also runs in mutated copies and netlists,
 # and one bound into the bank controller.
-.PHONY: bench-rev2 bench-four-state-rev2 bench-rev2-faults ci-rev2
+.PHONY: bench-rev2 bench-four-state-rev2 bench-rev2-faults
 
 REV2_DESIGN := design_rev2.json
 
@@ -72,7 +72,3 @@ bench-rev2-faults: $(REV2_SRC)/patched
 	    done; \
 	done
 	@echo "bench-rev2-faults: the clock monitors stopped every doctored copy in both simulators"
-
-# Revision 2's bench in the sign-off, on the patched copy and its cases.
-ci-rev2: rev2-src
-	signoff run signoff/purslane_snr_rev2.toml --only lock,design,bench --out build/rev2/signoff_ci

@@ -163,7 +163,7 @@ sign-off. The ASAP7 platform is read in place from the installed flow scripts.
 | `make LEVEL=purslane_snr_w256 ...` | Any target for the derivative with one 256 x 256 SRAM a line, from `design_w256.json` (revision 1's copy with the define `PURSLANE_SNR_W256`), in `build/w256/` |
 | `make bench-w256`, `make bench-four-state-w256`, `make bench-w256-storm`, `make bench-w256-faults` | The wide derivative's twelve runs in each simulator, its random storms of cut symbols, and the write-back check on doctored copies of its RTL, on which it must stop the bench |
 | `make LEVEL=purslane_snr_rev2 ...` | Any target for revision 2, from `design_rev2.json` (revision 1's copy with `eco/rev2/`, made in `build/rev2/src` by `make rev2-src`), in `build/rev2/` |
-| `make bench-rev2`, `make bench-four-state-rev2`, `make bench-rev2-faults`, `make ci-rev2` | Revision 2's twelve runs in each simulator with the macro clock monitors, the monitors on seven doctored bank controllers, on which they must stop the bench, and its sign-off of lock, design and bench |
+| `make bench-rev2`, `make bench-four-state-rev2`, `make bench-rev2-faults` | Revision 2's twelve runs in each simulator with the macro clock monitors, and the monitors on seven doctored bank controllers, on which they must stop the bench |
 | `make LEVEL=purslane_snr_rev2 power-breakdown GRADE=rev2_1125`, `make LEVEL=purslane_snr_rev2 check-power-targets-faults GRADE=rev2_1125` | Revision 2's workload power by class and by unit against revision 0's sign-off of the same grade, and each check of its power targets on a bad input, on which it must fail |
 | `make cases`, `make cases-l2`, `make cases-rev1`, `make cases-w256`, `make cases-rev2` | Each level's cases from the reference model into `tests/cases/` |
 | `make place-congestion` | A global route over the placed database with the route stage's layers, with the overflow by region and a congestion map |
@@ -177,7 +177,7 @@ sign-off. The ASAP7 platform is read in place from the installed flow scripts.
 | `make sram-lead`, `make hold-buffers`, `make paths` | The SRAM clock lead at SS and FF with setup and hold at the macro pins, the hold buffers by class, and the failing endpoints by unit with the named paths, at the grade that `GRADE=1125` or `GRADE=1250` names (1250 by default; the two-line derivative has the one grade `l2`, the wide derivative `w256`, revision 2 `rev2_1125` and `rev2_1250`); the lead report lists the slack of the macro gates' enables at SS |
 | `make idle-tree` | The clock-tree buffers and inverters that switch in a power run's idle window, by branch |
 | `make eco-drill`, `make signoff-eco-drill` | The metal-only ECO stage on a copy of the final layout with edits drawn from a query on that layout (`scripts/eco_drill_edits.tcl`), and its own sign-off against the release layout at both grades, with the slack at its pins |
-| `make ci` | What CI runs: the two-line derivative's four-state faults, revision 1's bench faults and its sign-off of lock, design and bench, the wide derivative's write-back faults, revision 2's clock monitor faults and its sign-off of lock, design and bench, then for each level with a layout flow (the four-line block and both derivatives) the sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks and their faults, equivalence and the early sign-off |
+| `make ci` | What CI runs: the two-line derivative's four-state faults, revision 1's bench faults, the wide derivative's write-back faults and revision 2's clock monitor faults; for each level with a layout flow (the four-line block, both derivatives and revision 2) the sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks and their faults, equivalence and the early sign-off of the placed DEF at each grade; for revision 1 the sign-off of lock, design, bench, coverage and mutants and the early sign-off of its synthesised netlist at each grade |
 
 `build/` holds every product; it is not committed, and `make signoff` rebuilds all of it.
 
