@@ -111,8 +111,11 @@ of jobs (`runs/release-1.6.rst`, Run time). Revision 2's idle tree switches no b
 still in revision 0, but 47 buffers switch in idle against revision 0's 46 (23 on `axil_clk`'s
 free tree against 18), from the tree builder on its own placement (`runs/power_rev2.rst`), and
 one mutant of its read capture flag survives a draw of the sign-off's mutants. CI, with the test
-command beside the CI parts, took 658 and 647 s on an idle machine (runs ci-21 and ci-22, commits 2810e28 and 2018e71), against
-1,605 s with the two one after the other (ci-20). What rests on estimates or samples, and what
+command beside the CI parts, took 2,065 s (run ci-23, commit bc3f64e), over the 20 minutes
+aimed at and listed in `signoff/pending`. That run had six cores of a machine shared with other
+runs (load average 6.5 at the start, up to 41), and no idle-machine figure of the present CI is
+taken yet; before CI ran revision 2's level part and revision 1's coverage, mutants and early
+sign-off, it took 647 s on an idle machine (ci-22). What rests on estimates or samples, and what
 was seen and left alone, is listed in each release record.
 
 The RTL freeze stands at the RTL of commit a44a946, declared again for release 1.2 at
