@@ -1,6 +1,6 @@
 # TESTBENCH
 .PHONY: bench bench-long bench-four-state bench-l2 bench-long-l2 bench-four-state-l2 \
-    bench-four-state-l2-faults signoff-bench-l2
+    bench-four-state-l2-faults signoff-bench-l2 bench-directed bench-directed-l2
 
 bench:
 	scripts/run_bench.sh $(BENCH_RUNS)
@@ -49,4 +49,20 @@ bench-four-state-l2-faults:
 	done
 	@echo "bench-four-state-l2-faults: the four-state runs failed on both doctored copies"
 
-test: bench bench-long bench-four-state bench-l2 bench-long-l2 bench-four-state-l2
+# RUNS OUTSIDE THE SIGN-OFF LISTS
+# Every level's cases hold two runs that no design file lists, run by name in both simulators:
+# a SYNC_INDEX load written while rst_n alone holds the compute domain in reset, and symbols cut
+# short right after a close. Revisions 1 and 2 and the derivative with wide SRAMs run them from
+# their own makefiles.
+DIRECTED_RUNS := sync_load_reset cut_after_close
+
+bench-directed:
+	scripts/run_bench.sh -j 2 $(DIRECTED_RUNS)
+	scripts/run_bench.sh --four-state -j 2 $(DIRECTED_RUNS)
+
+bench-directed-l2:
+	scripts/run_bench.sh --design $(L2_DESIGN) -j 2 $(DIRECTED_RUNS)
+	scripts/run_bench.sh --design $(L2_DESIGN) --four-state -j 2 $(DIRECTED_RUNS)
+
+test: bench bench-long bench-four-state bench-l2 bench-long-l2 bench-four-state-l2 bench-directed \
+    bench-directed-l2

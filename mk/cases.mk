@@ -1,7 +1,8 @@
 # CASES
 # The reference model writes each level's cases: the four-line block's, the two-line
 # derivative's, those of revisions 1 and 2, and those of purslane_snr_w256, which is revision 1
-# with one wide SRAM a line. The unit tests hold the committed files to what these write.
+# with one wide SRAM a line, each with the two runs outside the sign-off lists. The unit tests
+# hold the committed files to what these write.
 .PHONY: cases cases-l2 cases-rev1 cases-rev2 cases-w256
 
 cases:

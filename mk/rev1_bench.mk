@@ -1,7 +1,7 @@
 # REVISION 1 TESTBENCH
 # The copy's bench (tb/ with eco/rev1/bench.patch) on the copy's RTL and the cases in
 # tests/cases/rev1, in Verilator and in the four-state simulator.
-.PHONY: bench-rev1 bench-four-state-rev1 bench-rev1-faults
+.PHONY: bench-rev1 bench-four-state-rev1 bench-rev1-faults bench-directed-rev1
 
 REV1_DESIGN := design_rev1.json
 
@@ -10,6 +10,11 @@ bench-rev1: $(REV1_SRC)/patched
 
 bench-four-state-rev1: $(REV1_SRC)/patched
 	scripts/run_bench.sh --design $(REV1_DESIGN) --four-state $(BENCH_RUNS)
+
+# The two runs outside the sign-off list (mk/bench.mk), in both simulators.
+bench-directed-rev1: $(REV1_SRC)/patched
+	scripts/run_bench.sh --design $(REV1_DESIGN) -j 2 $(DIRECTED_RUNS)
+	scripts/run_bench.sh --design $(REV1_DESIGN) --four-state -j 2 $(DIRECTED_RUNS)
 
 # The bench on doctored copies of revision 1's RTL, and on revision 0's RTL, each of which must
 # fail the named runs: REPORT_BUSY taken from the report gate's enable (it reads 1 in reset),
@@ -52,4 +57,4 @@ bench-rev1-faults: $(REV1_SRC)/patched
 	done
 	@echo "bench-rev1-faults: every doctored copy and revision 0 failed its runs"
 
-test: bench-rev1 bench-four-state-rev1
+test: bench-rev1 bench-four-state-rev1 bench-directed-rev1

@@ -3,7 +3,7 @@
 # Verilator and in the four-state simulator. The SRAM's model files hold the monitors of each
 # macro's clock: one bound into the macro model, which also runs in mutated copies and netlists,
 # and one bound into the bank controller.
-.PHONY: bench-rev2 bench-four-state-rev2 bench-rev2-faults
+.PHONY: bench-rev2 bench-four-state-rev2 bench-rev2-faults bench-directed-rev2
 
 REV2_DESIGN := design_rev2.json
 
@@ -13,7 +13,14 @@ bench-rev2: $(REV2_SRC)/patched
 bench-four-state-rev2: $(REV2_SRC)/patched
 	scripts/run_bench.sh --design $(REV2_DESIGN) --four-state $(BENCH_RUNS)
 
-test: bench-rev2 bench-four-state-rev2
+# The two runs outside the sign-off list (mk/bench.mk), in both simulators. Revision 2's
+# cut_after_close leaves out the storms of short cut symbols, on which the pin monitor stops the
+# run for its run of chip-enable cycles.
+bench-directed-rev2: $(REV2_SRC)/patched
+	scripts/run_bench.sh --design $(REV2_DESIGN) -j 2 $(DIRECTED_RUNS)
+	scripts/run_bench.sh --design $(REV2_DESIGN) --four-state -j 2 $(DIRECTED_RUNS)
+
+test: bench-rev2 bench-four-state-rev2 bench-directed-rev2
 
 # THE CLOCK MONITORS ON DOCTORED COPIES
 # Copies of revision 2's bank controller, each of which the monitors must stop in both simulators,

@@ -2,7 +2,8 @@
 # Revision 1's bench copy on the derivative's RTL (revision 1's copy with the define
 # PURSLANE_SNR_W256) and the cases in tests/cases/w256, in Verilator and in the four-state
 # simulator. The wide SRAM's model files hold the check of every group write-back.
-.PHONY: bench-w256 bench-four-state-w256 bench-w256-storm bench-w256-faults check-wide-model
+.PHONY: bench-w256 bench-four-state-w256 bench-w256-storm bench-w256-faults check-wide-model \
+    bench-directed-w256
 
 W256_DESIGN := design_w256.json
 
@@ -11,6 +12,11 @@ bench-w256: $(REV1_SRC)/patched
 
 bench-four-state-w256: $(REV1_SRC)/patched
 	scripts/run_bench.sh --design $(W256_DESIGN) --four-state $(BENCH_RUNS)
+
+# The two runs outside the sign-off list (mk/bench.mk), in both simulators.
+bench-directed-w256: $(REV1_SRC)/patched
+	scripts/run_bench.sh --design $(W256_DESIGN) -j 2 $(DIRECTED_RUNS)
+	scripts/run_bench.sh --design $(W256_DESIGN) --four-state -j 2 $(DIRECTED_RUNS)
 
 # RANDOM STORMS OF CUT SYMBOLS
 # A bench of its own, tb/wide_storm_tb.sv, drives random streams of symbols cut after 1 to 31
@@ -125,4 +131,4 @@ check-wide-model:
 	done
 	@echo "check-wide-model: the model passed in both simulators and the copy that ORs on write failed in both"
 
-test: check-wide-model bench-w256 bench-four-state-w256 bench-w256-storm
+test: check-wide-model bench-w256 bench-four-state-w256 bench-w256-storm bench-directed-w256

@@ -1450,6 +1450,150 @@ W256_BUILDERS = dict(REV1_BUILDERS)
 W256_BUILDERS["backpressure"] = lambda: run_backpressure(cuts=True)
 
 
+# RUNS OUTSIDE THE SIGN-OFF LISTS
+# Two runs of every level, run by name: a SYNC_INDEX load written while rst_n alone holds the
+# compute domain in reset, and symbols cut short right after a close that finds the report
+# engine idle. Each checks an outcome that the specification fixes and that the bounds resolve
+# alike, so that its reads are unmasked and its beats exact.
+DIRECTED_RUNS = ("sync_load_reset", "cut_after_close")
+
+# Cycles between the start of the rst_n pulse and the first write of the bring-up; the
+# testbench then accepts the SYNC_INDEX write 46 edges after the fall
+BRING_UP_DELAY = 14
+# (low time, delays): for each delay a SYNC_INDEX write issued that many cycles after a
+# nonblocking rst_n pulse starts, or a pulse started -delay cycles after a nonblocking write.
+# The writes are accepted from R - 2 to F + 3 of a pulse of 4 cycles, and from R + 3 to R + 11
+# and F - 3 to F + 3 of one of 40, each from both axil_clk phases.
+SWEEP = ((4, range(-6, 4)), (40, tuple(range(8)) + tuple(range(34, 40))))
+
+
+def run_sync_load_reset(lines=4):
+    run = Run("sync_load_reset", 14, lines)
+    run.start()
+    line = lines - 1
+    pattern = 0x3_0006
+
+    # A bring-up during rst_n alone: the line is programmed while the compute domain is in
+    # reset, and the SYNC_INDEX write becomes a pending load at the release.
+    run.reset(low=88, nonblocking=True)
+    run.idle(BRING_UP_DELAY)
+    run.write_line(line, WINDOW, 2)
+    run.write_line(line, SYNC_PATTERN, pattern)
+    run.write_line(line, LINE_CTRL, 1)
+    run.write_line(line, SYNC_INDEX, 3)
+    run.patterns[line] = pattern
+    run.sync_position[line] = 3
+    run.add(WaitInit())
+    run.read_line(line, SYNC_INDEX)
+    run.probe(lambda m: m.lines[line].pending and not m.lines[line].aligned,
+              "the load written in reset pending after the initialisation")
+
+    # The sync symbol takes index 3 aligned (read in its middle), and a data symbol closes the
+    # window with sync_ok set.
+    seed = run.seed()
+    elem = pattern >> 3 & 1
+    run.sym(line, SYNC, seed=seed, elem=elem, ntones=2048, gap_before=20, nshift=5)
+    run.read_line(line, SYNC_INDEX)
+    run.add(*sym_tones(line, SYNC, range(2048, 4096), seed, nshift=5, elem=elem))
+    run.sync_position[line] = 0
+    run.read_line(line, SYNC_INDEX)
+    run.sym(line, DATA, gap_before=10, nshift=6)
+    run.probe(lambda m: m.closes[-1].line == line and m.closes[-1].sync_ok
+              and m.closes[-1].n_s == 1, "the window of the sync symbol closed with sync_ok")
+    run.idle(REPORT_CYCLES)
+
+    # A write against a short and a longer pulse, accepted from before the fall to after the
+    # release. Where the bounds place it on either side of the reset's assertion, the pending
+    # bit of the read after the initialisation is masked.
+    sweep_line = lines - 2
+    for low, delays in SWEEP:
+        for phase in range(2):
+            for delay in delays:
+                run.idle(1 + phase)
+                if delay < 0:
+                    run.write_line(sweep_line, SYNC_INDEX, -delay, nonblocking=True)
+                    run.reset(low=low, offset=-delay - 1)
+                else:
+                    run.reset(low=low, nonblocking=True)
+                    if delay:
+                        run.idle(delay)
+                    run.write_line(sweep_line, SYNC_INDEX, delay % 16)
+                run.add(WaitInit())
+                run.read_line(sweep_line, SYNC_INDEX)
+
+    # axil_rst_n right after the release keeps a load written during the reset
+    run.reset(low=88, nonblocking=True)
+    run.idle(30)
+    run.write_line(line, SYNC_INDEX, 1)
+    run.idle(60)
+    run.reset(compute=False, axil=True, low=8)
+    run.add(WaitInit())
+    run.read_line(line, SYNC_INDEX)
+    run.status(range(lines))
+    return run
+
+
+# Cut patterns after a close of line L, each a list of symbols with no gap between them: a
+# number is a symbol of L with that many tones, ("other", n) a symbol of another line. A whole
+# symbol of L follows each pattern and closes the damaged window. Cuts after 1 to 8 tones fall
+# in group 0, 9 to 16 in group 1 and 17 in group 2; 8 and 16 end at a group boundary.
+CUT_PATTERNS = (
+    (1, 4), (2, 3), (1, 3), (1, 1, 4), (1, 2, 4), (1, 3, 4), (4, 1), (1, 5, 2),
+    (1,), (3,), (5,), (7,), (8,), (8, 8), (1, 8), (2, 16), (16, 1),
+    (6, 9), (6, 10), (6, 11), (6, 12), (6, 13), (6, 14), (6, 15), (6, 16), (6, 17),
+    (1, 5, 9), (2, 3, 17), (5, 5, 5, 5),
+    (1, ("other", 3), 4), (("other", 2), 1, 4), (1, ("other", 9)), (4, ("other", 8), 17),
+)
+# Storms of cut symbols of 1 to 3 tones, three or more in a row; revision 2's SRAM clock
+# monitor stops a run of more than three chip-enable cycles in a row, which such storms bring
+CUT_STORMS = (
+    (1, 1, 1), (1, 1, 2), (1, 2, 2), (1, 1, 1, 4), (3, 3, 3), (1,) * 12, (2, 1, 3, 1, 2, 4),
+    (1, ("other", 1), 1, ("other", 1), 1, 4), (2, ("other", 1), 2, ("other", 1), 3),
+)
+# Gap before each closing symbol, which lets both reports of the pattern before it drain
+CUT_PATTERN_GAP = 600
+
+
+def run_cut_after_close(lines=4, storms=True):
+    run = Run("cut_after_close", 15, lines)
+    run.start()
+    line = lines - 1
+    other = 0
+    run.configure(line, window=1, pattern=0x1_0002)
+    run.configure(other, window=1)
+    run.ready(READY_HIGH)
+    kinds = (DATA, SYNC, QUIET)
+    patterns = CUT_PATTERNS + (CUT_STORMS if storms else ())
+    for number, pattern in enumerate(patterns):
+        run.sym(line, kinds[number % 3], gap_before=CUT_PATTERN_GAP,
+                nshift=run.rng.randrange(3, 9))
+        run.probe(lambda m: m.lines[line].guarded and m.waiting[line] is not None
+                  and not m.waiting[line].damaged,
+                  "an undamaged window closed with the engine idle")
+        for symbol in pattern:
+            target, tones = (other, symbol[1]) if isinstance(symbol, tuple) else (line, symbol)
+            run.sym(target, DATA, ntones=tones, nshift=run.rng.randrange(3, 9))
+        run.sym(line, DATA, nshift=run.rng.randrange(3, 9))
+        run.probe(lambda m: m.closes[-1].line == line and m.closes[-1].damaged,
+                  "the damaged window closed")
+    run.idle(REPORT_CYCLES)
+    run.status(range(lines))
+    return run
+
+
+DIRECTED_BUILDERS = {
+    4: dict(sync_load_reset=run_sync_load_reset, cut_after_close=run_cut_after_close),
+    2: dict(sync_load_reset=lambda: run_sync_load_reset(lines=2),
+            cut_after_close=lambda: run_cut_after_close(lines=2)),
+}
+RUN_BUILDERS.update(DIRECTED_BUILDERS[4])
+RUN_BUILDERS_L2.update(DIRECTED_BUILDERS[2])
+REV1_BUILDERS.update(DIRECTED_BUILDERS[4])
+W256_BUILDERS.update(DIRECTED_BUILDERS[4])
+REV2_BUILDERS = dict(REV1_BUILDERS)
+REV2_BUILDERS["cut_after_close"] = lambda: run_cut_after_close(storms=False)
+
+
 # OUTPUT
 
 def outcome_statistics(model_packets):
@@ -1508,6 +1652,8 @@ def write_case(name, commands, packets, folder, closes=()):
 def builders(lines=4, revision=0, banks="pair"):
     if banks == "wide":
         return W256_BUILDERS
+    if revision == 2:
+        return REV2_BUILDERS
     return REV1_BUILDERS if revision else BUILDERS[lines]
 
 
@@ -1573,7 +1719,7 @@ def main():
         parser.error(f"revision {arguments.revision} is a revision of the four-line block")
     if arguments.banks == "wide" and arguments.revision != 1:
         parser.error("the wide bank organisation carries revision 1")
-    known = REV1_RUNS if arguments.revision else ALL_RUNS
+    known = (REV1_RUNS if arguments.revision else ALL_RUNS) + DIRECTED_RUNS
     signoff_runs = REV1_RUNS if arguments.revision else SIGNOFF_RUNS
     runs = arguments.runs or list(known)
     unknown = [name for name in runs if name not in known]

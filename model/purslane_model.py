@@ -254,6 +254,8 @@ class Symbol:
         self.sync_length = sync_length
         self.serial = serial
         self.next_index = 0
+        # its current group's word before its first tone there
+        self.before = None
 
 
 class LineState:
@@ -268,6 +270,8 @@ class LineState:
         self.bank = [[0, 0, 0, 0, 0] for _ in range(GROUPS)]
         self.changed = [None] * GROUPS
         self.changed_by = [None] * GROUPS
+        # from a close with the engine idle to its group 0 read
+        self.guarded = False
 
 
 class Packet:
@@ -315,6 +319,12 @@ class Purslane:
         self.symbol_serial = 0
         self.in_reset = True
         self.init_done = False
+        # SYNC_INDEX loads written in reset, pending at the release
+        self.held_loads = [0] * lines
+        # cycles of the reset before a written load is held
+        self.hold_delay = 0
+        self.holding = False
+        self.last_cut_dropped = False
         self.clear_compute()
 
     # RESETS
@@ -333,10 +343,20 @@ class Purslane:
             self.running.packet.cut = True
         self.in_reset = True
         self.init_done = False
+        self.holding = not self.hold_delay
         self.clear_compute()
+
+    def hold_loads(self, time):
+        if self.in_reset:
+            self.holding = True
 
     def compute_release(self, time):
         self.in_reset = False
+        self.holding = False
+        for line, held in enumerate(self.held_loads):
+            if held:
+                self.lines[line].pending = 1
+        self.held_loads = [0] * self.lines_count
 
     def init_complete(self, time):
         if not self.in_reset:
@@ -344,6 +364,7 @@ class Purslane:
 
     def axil_reset(self, time):
         self.config.reset()
+        self.held_loads = [0] * self.lines_count
 
     # TONES
 
@@ -373,7 +394,15 @@ class Purslane:
 
     def cut_symbol(self, symbol):
         self.cut = min(self.cut + 1, COUNTER_MAX)
-        self.lines[symbol.line].window.damaged = 1
+        state = self.lines[symbol.line]
+        state.window.damaged = 1
+        # a guarded line's unfinished group is dropped
+        self.last_cut_dropped = bool(symbol.next_index % 8 and state.guarded)
+        if self.last_cut_dropped:
+            group, word, changed, changed_by = symbol.before
+            state.bank[group] = word
+            state.changed[group] = changed
+            state.changed_by[group] = changed_by
 
     def start_symbol(self, line, kind):
         state = self.lines[line]
@@ -400,6 +429,9 @@ class Purslane:
         state = self.lines[symbol.line]
         group = index >> 3
         word = state.bank[group]
+        if index % 8 == 0:
+            changed = state.changed[group]
+            symbol.before = (group, list(word), changed and list(changed), state.changed_by[group])
         if word[0] != state.epoch:
             word[0] = state.epoch
             word[1] = word[2] = word[3] = word[4] = 0
@@ -446,6 +478,7 @@ class Purslane:
         state.closed = (state.closed + 1) & 0xFFFF
         state.epoch ^= 1
         state.window = None
+        state.guarded = self.running is None and not self.has_waiting()
         self.closes.append(report)
         self.request(report)
         return report
@@ -495,6 +528,8 @@ class Purslane:
         group = running.next_group
         report = running.report
         aborted = running.abort_group is not None and group >= running.abort_group
+        if group == 0:
+            self.lines[report.line].guarded = False
         if aborted or self.overwritten(report, group, time):
             beat = OVERRUN_BEAT
             self.bump_overrun(report.line)
@@ -522,7 +557,10 @@ class Purslane:
         if offset == SYNC_INDEX:
             if strobe & 1:
                 self.config.load_index[line] = data & 0xF
-                if not self.in_reset:
+                if self.in_reset:
+                    # pending from the release
+                    self.held_loads[line] |= int(self.holding)
+                else:
                     self.lines[line].pending = 1
             return
         if offset not in CONFIG_FIELDS:

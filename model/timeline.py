@@ -36,14 +36,16 @@ class Timing:
     axil_release: int
     align_late: bool = False  # ALIGN waits its longest, modulus - 1 cycles
     busy_read_period: int = 0  # read_period while the report's line reads and writes its groups
+    load_hold_delay: int = 0  # a SYNC_INDEX write this soon after rst_n asserts lands before it
 
 
 # The report reads early, writes act early, and resets act late, so a write crossing a
-# reset lands before it.
+# reset lands before it. A SYNC_INDEX write that takes effect within one AXI4-Lite latency of
+# the assertion of rst_n counts as accepted before it, and its load is lost with the reset.
 EARLY = Timing("early", report_start=1, read_period=4, latency=4, capacity=64,
                start_after_output=False, random_ready_period=1, writeback_delay=24,
                axi_latency=4, poll=4, reset_assert=3, reset_release=4, init_cycles=300,
-               axil_assert=6, axil_release=6)
+               axil_assert=6, axil_release=6, load_hold_delay=4)
 
 # The report reads late and its words are overwritten early; writes act late and
 # resets early.
@@ -187,6 +189,7 @@ class Runner:
         self.timing = timing
         self.model = Purslane(lines, revision)
         self.model.writeback_time = lambda first, last: last + timing.writeback_delay
+        self.model.hold_delay = timing.load_hold_delay
         self.engine = Engine(self)
         self.time = 0
         self.sequence = 0
@@ -225,7 +228,7 @@ class Runner:
         self.sequence += 1
         symbol = self.model.current
         if symbol is not before and before is not None and before_next <= LAST_TONE \
-                and before_next % 8:
+                and before_next % 8 and not self.model.last_cut_dropped:
             # the cut symbol's partial group is read at the tone 0 that cuts it
             self.group_reads[before.line] = time
         accepted = symbol is not None and (symbol is not before or symbol.next_index != before_next)
@@ -304,6 +307,8 @@ class Runner:
         timing = self.timing
         if command.compute:
             self.at(fall + timing.reset_assert, self.compute_reset)
+            if timing.load_hold_delay:
+                self.at(fall + timing.reset_assert + timing.load_hold_delay, self.model.hold_loads)
             self.at(rise + timing.reset_release, self.model.compute_release)
             self.at(rise + timing.init_cycles, self.model.init_complete)
             self.init_done_at = rise + timing.init_cycles

@@ -301,20 +301,89 @@ def test_absent_lines_drop_their_tones():
 
 
 def test_cut_inside_a_group_overwrites_the_waiting_report():
+    # line 0 closes while line 1's report runs, so its report waits and the partial group of
+    # its next symbol is written back like the full ones
     block = ready_model()
     block.config.enable[0] = 1
     block.config.enable[1] = 1
     tones = list(mode_tones(DATA, 0))
-    send_symbol(block, 0, DATA, tones)
-    send_symbol(block, 0, DATA, tones, time=5000, count=8 * 3 + 2)
-    send_symbol(block, 1, DATA, tones, time=6000)
+    send_symbol(block, 1, DATA, tones)
+    assert block.start_report(4096).line == 1
+    send_symbol(block, 0, DATA, tones, time=4100)
+    assert not block.lines[0].guarded
+    send_symbol(block, 0, DATA, tones, time=9000, count=8 * 3 + 2)
+    send_symbol(block, 1, DATA, tones, time=10000)
     assert block.cut == 1 and block.lines[0].window.damaged == 1
     partial = sum((rx_i - dec_i) ** 2 + (rx_q - dec_q) ** 2
                   for rx_i, rx_q, dec_i, dec_q in tones[24:26])
     assert block.lines[0].bank[3][1] == partial
-    assert block.start_report(7000).line == 0
-    beats = [block.read_group(7000) for _ in range(5)]
+    while block.running is not None:
+        block.read_group(11000)
+    assert block.start_report(15000).line == 0
+    beats = [block.read_group(15000) for _ in range(5)]
     assert beats[:4] == [OVERRUN_BEAT] * 4 and beats[4] != OVERRUN_BEAT
+
+
+def test_cut_group_after_an_idle_close_is_dropped():
+    # From a close that finds the engine idle until its report reads group 0, a group that a
+    # cut symbol of the line leaves unfinished is neither read nor written back.
+    block = ready_model()
+    block.config.enable[0] = 1
+    block.config.enable[1] = 1
+    tones = list(mode_tones(DATA, 0))
+    closed = send_symbol(block, 0, DATA, tones)
+    assert block.lines[0].guarded
+    send_symbol(block, 0, DATA, tones, time=5000, count=1)
+    send_symbol(block, 0, DATA, tones, time=5001, count=8 + 4)
+    send_symbol(block, 1, DATA, tones, time=5013, count=3)
+    assert block.cut == 2 and block.lines[0].window.damaged == 1
+    # group 0 of the second cut symbol is whole and written; group 1 keeps the closed window's
+    assert block.lines[0].bank[0][0] != closed.epoch and block.lines[0].bank[1][0] == closed.epoch
+    assert tuple(block.lines[0].bank[1][1:]) == closed.words[1]
+    packet = block.start_report(6000)
+    beats = [block.read_group(6000) for _ in range(3)]
+    assert beats[0] == OVERRUN_BEAT
+    assert beats[1] == model.group_beat(closed.words[1], closed, packet.offsets)
+    # after the read of group 0 a cut group is written back again
+    assert not block.lines[0].guarded
+    send_symbol(block, 0, DATA, tones, time=7000, count=8 * 5 + 1)
+    send_symbol(block, 0, DATA, tones, time=7100, count=1)
+    assert block.lines[0].bank[5][0] != closed.epoch
+    # a close while another report waits leaves the line unguarded
+    send_symbol(block, 1, DATA, tones, time=8000)
+    send_symbol(block, 0, DATA, tones, time=13000)
+    assert block.has_waiting() and not block.lines[0].guarded
+
+
+def test_sync_index_write_during_compute_reset():
+    block = ready_model()
+    address = line_register(0, SYNC_INDEX)
+    # a write in reset becomes a pending load at the release
+    block.compute_reset(0)
+    block.write(address, 3, 0xF)
+    assert block.read(address) == 0
+    block.compute_release(1)
+    assert block.read(address) == 1 << 9
+    # axil_rst_n before the release drops it
+    block.compute_reset(2)
+    block.write(address, 3, 0xF)
+    block.axil_reset(3)
+    block.compute_release(4)
+    assert block.read(address) == 0
+    # a load pending before the reset is lost with it
+    block.write(address, 3, 0xF)
+    assert block.read(address) == 1 << 9
+    block.compute_reset(5)
+    block.compute_release(6)
+    assert block.read(address) == 0
+    # with a hold delay a write before hold_loads counts as landing before the reset
+    block.hold_delay = 4
+    block.compute_reset(7)
+    block.write(address, 3, 0xF)
+    block.hold_loads(11)
+    block.write(line_register(1, SYNC_INDEX), 2, 0xF)
+    block.compute_release(12)
+    assert block.read(address) == 0 and block.read(line_register(1, SYNC_INDEX)) == 1 << 9
 
 
 def test_window_and_sync_index():
@@ -408,7 +477,7 @@ def test_cases_see_the_rounding(name, attribute, fault, monkeypatch):
     assert changed >= 20
 
 
-@pytest.mark.parametrize("name", cases.ALL_RUNS)
+@pytest.mark.parametrize("name", cases.ALL_RUNS + cases.DIRECTED_RUNS)
 def test_committed_cases_are_current(name, tmp_path, monkeypatch):
     monkeypatch.setattr(cases, "CASES", str(tmp_path))
     cases.generate(name)
@@ -419,7 +488,7 @@ def test_committed_cases_are_current(name, tmp_path, monkeypatch):
 
 # THE TWO-LINE DERIVATIVE
 
-@pytest.mark.parametrize("name", cases.ALL_RUNS)
+@pytest.mark.parametrize("name", cases.ALL_RUNS + cases.DIRECTED_RUNS)
 def test_committed_l2_cases_are_current(name, tmp_path, monkeypatch):
     monkeypatch.setattr(cases, "CASES", str(tmp_path))
     cases.generate(name, lines=2)
@@ -498,7 +567,7 @@ def case_lines(folder, name, suffix):
         return handle.read().splitlines()[1:]
 
 
-@pytest.mark.parametrize("name", cases.SIGNOFF_RUNS)
+@pytest.mark.parametrize("name", cases.SIGNOFF_RUNS + cases.DIRECTED_RUNS)
 def test_rev1_cases_change_only_params_status_and_closes(name):
     # Revision 0's nine runs, regenerated for revision 1: the stimulus differs in the expected
     # PARAMS and in STATUS [2] left to the testbench, the expectations in the close records.
@@ -523,7 +592,7 @@ def test_rev1_cases_change_only_params_status_and_closes(name):
     assert kept == case_lines((), name, ".exp")
 
 
-@pytest.mark.parametrize("name", cases.REV1_RUNS)
+@pytest.mark.parametrize("name", cases.REV1_RUNS + cases.DIRECTED_RUNS)
 def test_committed_rev1_cases_are_current(name, tmp_path, monkeypatch):
     monkeypatch.setattr(cases, "CASES", str(tmp_path))
     cases.generate(name, revision=1)
@@ -544,7 +613,7 @@ def test_bounds_of_the_bank_organisations():
         timeline.bounds("single")
 
 
-@pytest.mark.parametrize("name", cases.REV1_RUNS)
+@pytest.mark.parametrize("name", cases.REV1_RUNS + cases.DIRECTED_RUNS)
 def test_committed_w256_cases_are_current(name, tmp_path, monkeypatch):
     monkeypatch.setattr(cases, "CASES", str(tmp_path))
     cases.generate(name, revision=1, banks="wide")
@@ -568,8 +637,8 @@ def read_case(folder, name, suffix):
 
 def check_w256_equals_rev1(w256_folder, rev1_folder):
     # With rpt_tready high the wide organisation's reports read the same groups as the pair's.
-    high = [name for name in cases.REV1_RUNS if not stalls_rpt_tready(name)]
-    assert len(high) == 10
+    high = [name for name in cases.REV1_RUNS + cases.DIRECTED_RUNS if not stalls_rpt_tready(name)]
+    assert len(high) == 12
     for name in high:
         for suffix in (".stim", ".exp"):
             assert read_case(w256_folder, name, suffix) == read_case(rev1_folder, name, suffix), \
@@ -583,7 +652,7 @@ def test_w256_cases_with_rpt_tready_high_equal_rev1():
 
 def test_w256_comparison_catches_a_changed_beat(tmp_path):
     cases_folder = os.path.join(ROOT, "tests", "cases")
-    for name in cases.REV1_RUNS:
+    for name in cases.REV1_RUNS + cases.DIRECTED_RUNS:
         for suffix in (".stim", ".exp"):
             text = read_case(os.path.join(cases_folder, "w256"), name, suffix)
             (tmp_path / (name + suffix)).write_text(text)
@@ -724,3 +793,126 @@ def test_w256_wide_event_check_catches_a_changed_beat():
     packets[stalled][3] = packets[stalled][4]
     with pytest.raises(AssertionError):
         check_wide_events(packets)
+
+
+# RUNS OUTSIDE THE SIGN-OFF LISTS
+
+# the case folders of the levels, each with its line of the bring-up and the cut patterns
+DIRECTED_FOLDERS = {"": 3, "l2": 1, "rev1": 3, "w256": 3, "rev2": 3}
+
+
+def case_words(path):
+    with open(path) as handle:
+        return [int(text, 16) for text in handle.read().splitlines()[1:]]
+
+
+def packet_records(path):
+    """(packet record, beat words) of each packet of an expectation file."""
+    packets = []
+    for word in case_words(path):
+        if word >> 36 == stimulus.KIND_PACKET:
+            packets.append((word, []))
+        elif word >> 36 == stimulus.KIND_BEAT:
+            packets[-1][1].append(word)
+    return packets
+
+
+def check_cut_after_close(path, patterns):
+    # Every packet is required and every beat strict, none the overrun word: the undamaged
+    # window that each pattern follows, and the damaged window that the pattern opens.
+    packets = packet_records(path)
+    assert len(packets) == 2 * len(patterns)
+    for number, (record, beats) in enumerate(packets):
+        assert not record >> 32 & 1, f"packet {number} is optional"
+        assert [word >> 32 & 1 for word in beats] == [0] * model.PACKET_BEATS, \
+            f"packet {number} has a loose beat"
+        assert OVERRUN_BEAT not in [word & 0xFFFFFFFF for word in beats[2:]], \
+            f"packet {number} has an overrun beat"
+        assert beats[0] >> 3 & 1 == number % 2, f"packet {number}: damaged flag"
+
+
+def short_cuts_in_a_row(pattern):
+    longest = run = 0
+    for symbol in pattern:
+        tones = symbol[1] if isinstance(symbol, tuple) else symbol
+        run = run + 1 if tones <= 3 else 0
+        longest = max(longest, run)
+    return longest
+
+
+@pytest.mark.parametrize("folder", DIRECTED_FOLDERS)
+def test_cuts_after_a_close_are_exact(folder):
+    storms = () if folder == "rev2" else cases.CUT_STORMS
+    check_cut_after_close(os.path.join(ROOT, "tests", "cases", folder, "cut_after_close.exp"),
+                          cases.CUT_PATTERNS + storms)
+
+
+def test_cut_patterns():
+    # cuts after 1 to 17 tones, in groups 0, 1 and 2; revision 2's patterns hold no more than
+    # two cuts of 1 to 3 tones in a row, and every storm does
+    lengths = {symbol for pattern in cases.CUT_PATTERNS for symbol in pattern
+               if not isinstance(symbol, tuple)}
+    assert set(range(1, 18)) <= lengths
+    assert max(short_cuts_in_a_row(pattern) for pattern in cases.CUT_PATTERNS) == 2
+    assert min(short_cuts_in_a_row(pattern) for pattern in cases.CUT_STORMS) >= 3
+    assert any(isinstance(symbol, tuple) for pattern in cases.CUT_PATTERNS for symbol in pattern)
+
+
+def test_cut_check_catches_a_loose_beat(tmp_path):
+    folder = os.path.join(ROOT, "tests", "cases", "rev1")
+    text = read_case(folder, "cut_after_close", ".exp").splitlines()
+    beat = next(index for index, line in enumerate(text) if index and line.startswith("20"))
+    text[beat] = "21" + text[beat][2:]
+    (tmp_path / "cut_after_close.exp").write_text("\n".join(text) + "\n")
+    with pytest.raises(AssertionError, match="loose beat"):
+        check_cut_after_close(str(tmp_path / "cut_after_close.exp"),
+                              cases.CUT_PATTERNS + cases.CUT_STORMS)
+
+
+def sync_index_reads(path, line):
+    """(expected, mask) of the reads of the line's SYNC_INDEX in a stimulus file."""
+    address = line_register(line, SYNC_INDEX)
+    return [(word >> 76 & 0xFFFFFFFF, word >> 44 & 0xFFFFFFFF) for word in case_words(path)
+            if word >> 120 == stimulus.OP_AXI_READ and word >> 108 & 0xFFF == address]
+
+
+def check_sync_load_reset(folder, line):
+    stim = os.path.join(folder, "sync_load_reset.stim")
+    # after the initialisation a load pending, in the sync symbol index 3 aligned, after it
+    # index 0 aligned, and a load written in reset pending after an axil_rst_n that follows
+    # the release; then the closing status reads
+    assert sync_index_reads(stim, line)[:4] == [(0x200, 0xFFFFFFFF), (0x103, 0xFFFFFFFF),
+                                                (0x100, 0xFFFFFFFF), (0x200, 0xFFFFFFFF)]
+    # the sweep: every write issued three or more cycles into the pulse is a pending load
+    delays = [delay for _, values in cases.SWEEP for _ in range(2) for delay in values]
+    reads = sync_index_reads(stim, line - 1)
+    assert len(reads) == len(delays) + 1
+    for delay, (expected, mask) in zip(delays, reads):
+        if delay >= 3:
+            assert (expected, mask) == (0x200, 0xFFFFFFFF), f"sweep write {delay} cycles in"
+        else:
+            assert expected & mask == 0 and mask | 0x200 == 0xFFFFFFFF
+    # the window of the sync and the data symbol closes with sync_ok, every beat strict
+    ((record, beats),) = packet_records(os.path.join(folder, "sync_load_reset.exp"))
+    assert not record >> 32 & 1 and beats[0] & 0xFFFFFFFF == line | 1 << 2
+    assert beats[1] & 0xFFFFFFFF == 2 | 1 << 20
+    assert [word >> 32 & 1 for word in beats] == [0] * model.PACKET_BEATS
+
+
+@pytest.mark.parametrize("folder", DIRECTED_FOLDERS)
+def test_sync_load_reset_reads_are_strict(folder):
+    check_sync_load_reset(os.path.join(ROOT, "tests", "cases", folder), DIRECTED_FOLDERS[folder])
+
+
+def test_sync_load_check_catches_a_masked_read(tmp_path):
+    folder = os.path.join(ROOT, "tests", "cases", "rev2")
+    for suffix in (".stim", ".exp"):
+        (tmp_path / ("sync_load_reset" + suffix)).write_text(
+            read_case(folder, "sync_load_reset", suffix))
+    lines = (tmp_path / "sync_load_reset.stim").read_text().splitlines()
+    read = next(index for index, line in enumerate(lines) if line.startswith("0516c"))
+    word = int(lines[read], 16) & ~(0x200 << 44)
+    lines[read] = f"{word:032x}"
+    (tmp_path / "sync_load_reset.stim").write_text("\n".join(lines) + "\n")
+    with pytest.raises(AssertionError):
+        check_sync_load_reset(str(tmp_path), 3)

@@ -15,7 +15,10 @@ import stimulus  # noqa: E402
 CASES = os.path.join(ROOT, "tests", "cases")
 REV1 = os.path.join(CASES, "rev1")
 REV2 = os.path.join(CASES, "rev2")
-FILES = sorted(name + suffix for name in cases.REV1_RUNS for suffix in (".stim", ".exp"))
+RUNS = cases.REV1_RUNS + cases.DIRECTED_RUNS
+FILES = sorted(name + suffix for name in RUNS for suffix in (".stim", ".exp"))
+# Revision 2 leaves out the storms of cut symbols, which its SRAM clock monitor stops
+OWN = ("cut_after_close.stim", "cut_after_close.exp")
 
 # PARAMS of the four-line block, typed in from the specification, section Registers
 PARAMS_REV1 = 0x104
@@ -46,13 +49,15 @@ def expecting(word, value):
 
 
 def compare_with_rev1(rev2_folder, rev1_folder=REV1):
-    """Compares every case file of both folders word by word. The only words allowed to differ
-    are revision 1's PARAMS reads, which must expect 0x104 there and 0x204 in revision 2;
-    returns those words as (file, line)."""
+    """Compares every case file of both folders word by word, but revision 2's own files. The
+    only words allowed to differ are revision 1's PARAMS reads, which must expect 0x104 there
+    and 0x204 in revision 2; returns those words as (file, line)."""
     assert sorted(os.listdir(rev1_folder)) == FILES
     assert sorted(os.listdir(rev2_folder)) == FILES, "the revision 2 folder holds other files"
     differences = []
     for file_name in FILES:
+        if file_name in OWN:
+            continue
         old = case_words(rev1_folder, file_name)
         new = case_words(rev2_folder, file_name)
         assert len(new) == len(old), f"{file_name}: {len(new)} lines against {len(old)}"
@@ -75,7 +80,7 @@ def compare_with_rev1(rev2_folder, rev1_folder=REV1):
 
 # REVISION 2
 
-@pytest.mark.parametrize("name", cases.REV1_RUNS)
+@pytest.mark.parametrize("name", RUNS)
 def test_committed_rev2_cases_are_current(name, tmp_path, monkeypatch):
     monkeypatch.setattr(cases, "CASES", str(tmp_path))
     cases.generate(name, revision=2)
@@ -86,7 +91,7 @@ def test_committed_rev2_cases_are_current(name, tmp_path, monkeypatch):
 
 def test_rev2_cases_equal_rev1_but_for_revision():
     # Revision 1's twelve runs read PARAMS five times, all in the stimulus; no expectation
-    # file holds it.
+    # file holds it. The runs outside the sign-off lists read it nowhere.
     differences = compare_with_rev1(REV2)
     assert [file_name for file_name, _ in differences] == [
         "busy_reset.stim", "busy_stall.stim", "config.stim", "report_busy.stim",

@@ -159,7 +159,7 @@ sign-off. The ASAP7 platform is read in place from the installed flow scripts.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: the model's unit tests (the wide bank's cycle model among them), the nine sign-off bench runs in Verilator and in the four-state simulator, and the long run, for the four-line block's cases and the two-line derivative's, revision 1's twelve runs on its patched copy in both simulators, the wide derivative's twelve runs in both simulators with its random storms of cut symbols, and revision 1's twelve runs on revision 2 with its cases and clock monitors in both simulators |
+| `make test` | The test command: the model's unit tests (the wide bank's cycle model among them), the nine sign-off bench runs in Verilator and in the four-state simulator, and the long run, for the four-line block's cases and the two-line derivative's, revision 1's twelve runs on its patched copy in both simulators, the wide derivative's twelve runs in both simulators with its random storms of cut symbols, and revision 1's twelve runs on revision 2 with its cases and clock monitors in both simulators, and at every level the two runs outside the sign-off lists in both simulators |
 | `make synth floorplan place` | Synthesis, floorplan with power grid and scan flip-flops, placement with scan chains |
 | `make cts route eco final gds` | Clock trees, routing, the ECO stage, fill, final DEF and GDS |
 | `make LEVEL=purslane_snr_l2 ...` | Any target for the two-line derivative, from `design_l2.json`, in `build/l2/`; the four-line block is the default level |
@@ -169,6 +169,7 @@ sign-off. The ASAP7 platform is read in place from the installed flow scripts.
 | `make bench-rev2`, `make bench-four-state-rev2`, `make bench-rev2-faults` | Revision 2's twelve runs in each simulator with the macro clock monitors, and the monitors on seven doctored bank controllers, on which they must stop the bench |
 | `make LEVEL=purslane_snr_rev2 power-breakdown GRADE=rev2_1125`, `make LEVEL=purslane_snr_rev2 check-power-targets-faults GRADE=rev2_1125` | Revision 2's workload power by class and by unit against revision 0's sign-off of the same grade, and each check of its power targets on a bad input, on which it must fail |
 | `make cases`, `make cases-l2`, `make cases-rev1`, `make cases-w256`, `make cases-rev2` | Each level's cases from the reference model into `tests/cases/` |
+| `make bench-directed`, `make bench-directed-l2`, `make bench-directed-rev1`, `make bench-directed-w256`, `make bench-directed-rev2` | Each level's two runs outside the sign-off lists in both simulators: `sync_load_reset`, a `SYNC_INDEX` load written while `rst_n` alone holds the compute domain in reset, and `cut_after_close`, symbols cut short right after a close with `rpt_tready` high |
 | `make place-congestion` | A global route over the placed database with the route stage's layers, with the overflow by region and a congestion map |
 | `make rev1-src`, `make LEVEL=purslane_snr_rev1 synth` | Revision 1's copy of `rtl/` and `tb/` with the patches of `eco/rev1/` in `build/rev1/src`, and its synthesis, the equivalence reference |
 | `make rev1-edits rev1-layout rev1-slack` | Revision 1's edit list from the two netlists (`scripts/eco_rev1_edits.py`), the metal-only ECO stage on the release's routed database with the held-layer comparison, and the slack at the ECO's pins before and after at both grades |
