@@ -19,6 +19,11 @@ follows the interface specification section by section:
 * per line the open window (length taken at its first symbol start), the counts, the
   epoch bit, the closed-window number, the sync index with its aligned and pending bits,
   and ``sync_ok`` and damaged flags,
+* a ``SYNC_INDEX`` write taken while ``rst_n`` holds the compute domain in reset, held and
+  made a pending load at the release unless ``axil_rst_n`` comes first,
+* per line the interval from a close that finds the report engine idle until its report
+  reads group 0, in which a group that a cut symbol of the line leaves unfinished keeps the
+  bank word it had, since it is neither read nor written back,
 * the bank words of each line with the epoch compare, ``sat36`` power sums and ``sat24``
   channel sums,
 * the report queue with one waiting report per line, replacement, the overrun mark of
@@ -206,6 +211,9 @@ late bound, and merges the results.
    * - ``axil_rst_n`` as seen by the registers
      - 6 after the fall to 6 after the rise
      - 3 before the fall to 2 before the rise
+   * - ``SYNC_INDEX`` write after the assertion of ``rst_n`` taken as accepted before it
+     - 4 cycles
+     - none
 
 The early bound lets reports win every race with the next window and lets writes land
 before a reset that meets them. The late bound does the reverse. A result that
@@ -343,9 +351,11 @@ specification does not fix.
   certainly read and the groups certainly overwritten may be the overrun word. The
   ``OVERRUN`` count of line 0 is not compared. The count of line 3 (one replaced report)
   and of lines 1 and 2 are compared exactly.
+* ``sync_load_reset``: the pending bit may be either value after 24 of the 48 writes
+  against a pulse (section Runs outside the sign-off lists).
 
-``workload``, ``idle``, ``backtoback``, ``saturation``, ``config`` and ``long`` have no
-loose check.
+``workload``, ``idle``, ``backtoback``, ``saturation``, ``config``, ``long`` and
+``cut_after_close`` have no loose check.
 
 Design review cases
 -------------------
@@ -1312,9 +1322,9 @@ the bench, ``idle_measured`` (high between the idle run's two marks) and ``run_e
 (set at the end of the run, whose verdict then comes one ``clk`` edge later), and changes
 nothing else. The cases are in ``tests/cases/rev2`` (``python3 model/cases.py --revision
 2``). The model differs from revision 1 in ``PARAMS`` alone, which reads 0x204, and
-``tests/test_rev2_cases.py`` holds every word of the 24 files equal to revision 1's except
-the five expected ``PARAMS`` reads (``config``, ``report_busy`` twice, ``busy_stall``,
-``busy_reset``); it fails on a copy with one changed group beat, a ``PARAMS`` read left at
+``tests/test_rev2_cases.py`` holds every word of the 24 files of the twelve runs and of
+``sync_load_reset`` equal to revision 1's except the five expected ``PARAMS`` reads
+(``config``, ``report_busy`` twice, ``busy_stall``, ``busy_reset``); it fails on a copy with one changed group beat, a ``PARAMS`` read left at
 0x104, a changed ID read or a missing file.
 
 Macro clock monitors
@@ -1334,9 +1344,12 @@ macro's chip enable and clock low.
   cycle, and never two; the count of edges equal to the count of chip-enable cycles, printed
   at the end; no edge in the idle run's measured interval; and at most three chip-enable
   cycles in a row outside initialisation, which the pins show as writes of zeros to words 0,
-  1, 2 and on. Three is the schedule's longest run: a cut puts a bank's write-back and its next
-  group read two cycles apart, and one report read, at most one in four cycles, can fall
-  between them. The twelve runs reach one (seven runs) or two (four runs).
+  1, 2 and on. Three is the schedule's longest run while cut symbols of 1 to 3 tones come at
+  most two in a row: a cut puts a bank's write-back and its next group read two cycles apart,
+  and one report read, at most one in four cycles, can fall between them. Three or more such
+  cuts in a row bring longer runs, and the monitor stops the run on them, so revision 2's
+  ``cut_after_close`` leaves them out. The twelve runs reach one (seven runs) or two (four
+  runs), and ``cut_after_close`` three.
 - Request monitor, bound into the bank controller (``tb/macro/sram_request_monitor.sv``),
   RTL runs only: the chip enable is high at the pins exactly in the cycle after each request
   of that bank, initialisation's writes included. With the pin monitor's count this gives
@@ -1419,6 +1432,88 @@ are in the bank controller:
 - the bank gate's test enable inverted at the report gate's pin, which only opens that gate
   (power alone).
 
+Runs outside the sign-off lists
+-------------------------------
+
+Every level's cases hold two more runs, ``sync_load_reset`` and ``cut_after_close``. No
+design file lists them, so the sign-off bench does not run them. ``make test`` runs them by
+name in both simulators (``make bench-directed``, ``bench-directed-l2``,
+``bench-directed-rev1``, ``bench-directed-w256`` and ``bench-directed-rev2``). They work on
+line L, line 3 or line 1 in the two-line derivative, and check rules of the interface
+specification on which the two bounds agree, so the reads that decide them are unmasked and
+every beat is exact.
+
+``sync_load_reset`` follows a bring-up during ``rst_n`` alone (section Resets). ``rst_n`` is
+low for 88 cycles, and line L is programmed meanwhile: ``WINDOW`` 2, ``SYNC_PATTERN``
+0x30006, ``LINE_CTRL`` 1 and ``SYNC_INDEX`` 3, which the testbench accepts at R + 46. After
+the initialisation ``SYNC_INDEX`` reads 0x200, a load pending. A sync symbol takes index 3
+aligned (0x103, read in its middle), and a data symbol closes the window with ``sync_ok`` set
+in the header. Then 48 ``SYNC_INDEX`` writes of line L - 1 meet a pulse of 4 cycles, accepted
+from R - 2 to F + 3, or one of 40 cycles, accepted from R + 3 to R + 11 and from F - 3 to
+F + 3, each from both ``axil_clk`` phases, and a read follows each initialisation. Last,
+``axil_rst_n`` right after the release of another 88-cycle ``rst_n`` keeps the load written
+during it. The early bound takes a write within 4 cycles of the reset's assertion as
+accepted before it, so the pending bit is compared for the 24 writes issued three or more
+cycles into a pulse, accepted from R + 6 on, and masked for the others. Those include every
+write accepted inside the short pulse, whose outcome turns on one edge that the bounds do
+not place. The testbench applies one reset pulse at a time and cannot start ``axil_rst_n``
+while ``rst_n`` is low, so no run shows ``axil_rst_n`` dropping a load written in the reset.
+
+``cut_after_close`` holds ``rpt_tready`` high and closes an undamaged one-symbol window of
+line L with the engine idle 42 times. Each close is followed at once by a pattern of cut
+symbols and then a whole symbol, which closes the damaged window. The patterns cut after 1 to
+17 tones (groups 0, 1 and 2, and the group boundaries after 8 and 16), one to four times in
+a row, by line L's tone 0 and by line 0's, and nine of them are storms of three to twelve
+cuts of 1 to 3 tones in a row. Every beat of the 84 packets is exact, with no loose beat and
+no overrun word. The late bound reads group g at C + 9 + 6g (7g with a wide bank) and
+writes a cut group back 2 cycles after its last tone, so a single cut after 9 to 13 or 17
+tones right after the close would be overrun there. The run puts those cuts behind a first
+cut of 5 or 6 tones, where both bounds give the exact beat. Revision 2's run leaves the
+storms out (33 patterns, 66 packets), since its pin monitor stops the run on them (section
+Macro clock monitors).
+
+Cycles are the generator's bounds and the cycles that the testbench ran, the times each
+run's wall time with the two runs side by side, Verilator and the four-state simulator, in
+run directed-bench-1. Run directed-before-1 ran the same cases on the RTL before the SYNC_INDEX
+hold and the guard of cut groups: both runs fail at every level in both simulators.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 20 16 40
+
+   * - Run
+     - Level
+     - Cycles: bounds, ran
+     - Verilator, four-state
+     - First failure in directed-before-1
+   * - ``sync_load_reset``
+     - four-line, rev1, w256, rev2
+     - 29,030 to 32,078; 27,375
+     - 0.10 to 0.32 s, 0.63 to 0.92 s
+     - ``SYNC_INDEX`` reads 0 after the initialisation, 0 in the sync symbol, and the packet
+       has ``sync_ok`` clear
+   * - ``sync_load_reset``
+     - l2
+     - 29,010 to 31,914; 27,343
+     - 0.07 s, 0.61 s
+     - as above, on line 1
+   * - ``cut_after_close``
+     - four-line, l2, rev1
+     - 373,689 to 374,569; 373,761
+     - 0.98 to 1.30 s, 1.45 to 1.68 s
+     - group 0 of the first window overrun (cuts after 1 and 4 tones), and three storms
+   * - ``cut_after_close``
+     - w256
+     - 373,689 to 374,569; 373,761
+     - 1.39 s, 1.75 s
+     - as above, and six more patterns before the bench stops at ten errors
+   * - ``cut_after_close``
+     - rev2
+     - 294,490 to 295,370; 294,562
+     - 1.66 s, 1.78 s
+     - group 0 of the first window overrun, then the pin monitor (four chip-enable cycles in
+       a row)
+
 Unit tests
 ----------
 
@@ -1426,8 +1521,9 @@ Unit tests
 at 1, 2, every power of two, the start and middle of each table segment and the largest
 input, the table against the specification, rounding half up at exact halves, the
 clamps, zero means and no-measurement codes, ``sat36`` and ``sat24``, the generator's
-first values, the symbol rules, a symbol cut inside a group, the report queue, the
-registers and the stimulus encoding. Each arithmetic test also runs against a
+first values, the symbol rules, a symbol cut inside a group while its report waits and after
+a close that found the engine idle, a ``SYNC_INDEX`` write in a compute-domain reset, the
+report queue, the registers and the stimulus encoding. Each arithmetic test also runs against a
 deliberately wrong model (truncating interpolation, a wrong table entry, truncating
 division, a missing clamp, a wrong zero mean, missing saturation, a wrong xorshift shift)
 and must fail there. Two tests check
@@ -1447,7 +1543,10 @@ and stimulus before the added events, that every cut event's report reads as pla
 that the events of the other paths have their planned symbols, gaps and lines (a served
 read cut one cycle late fails) and their reports read as planned (a copy with group 1 read
 measured fails). For revision 2, ``tests/test_rev2_cases.py`` regenerates its twelve runs and
-holds them equal to revision 1's but for the ``PARAMS`` reads (section Revision 2).
+holds them equal to revision 1's but for the ``PARAMS`` reads (section Revision 2). The runs
+outside the sign-off lists are regenerated at every level too, and their checks hold every
+beat of ``cut_after_close`` exact and the decisive reads of ``sync_load_reset`` unmasked; each
+fails on a copy with one loose beat or one masked read.
 
 Regenerating the cases
 ----------------------
@@ -1458,7 +1557,8 @@ writes the derivative's cases into ``tests/cases/l2``, with ``--revision 1`` rev
 into ``tests/cases/rev1``, and with ``--revision 1 --banks wide`` those of the derivative with
 one wide SRAM a line into ``tests/cases/w256``, and with ``--revision 2`` revision 2's into
 ``tests/cases/rev2``; ``make cases``, ``make cases-l2``, ``make cases-rev1``, ``make
-cases-w256`` and ``make cases-rev2`` run these. Names of runs
+cases-w256`` and ``make cases-rev2`` run these. Each writes the two runs outside the sign-off
+lists as well. Names of runs
 limit it to those, and ``--verbose`` lists the packets and the code outcomes of each.
 The long run takes about half a minute. ``python3 -m pytest tests/test_model.py`` runs
 the unit tests (``requirements-dev.txt`` names pytest).
