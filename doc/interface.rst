@@ -309,14 +309,17 @@ the three offsets are copied when a report starts.
 * Every group beat with the overrun flag raises ``OVERRUN`` of its line by one.
 
 With ``rpt_tready`` held high since its window's close and the close of every report
-ahead of it, the last beat of a report is sent within 8,192 cycles of that close. The
-engine then reads group 0 within a few cycles of the close and reads twice as fast as the
-line's next window can write, so back-to-back windows of one line lose no group. A group
-that a cut symbol leaves unfinished would be written back early, so from a close that finds
-the engine idle until that report's read of group 0 is accepted, such a group of the same
-line is neither read nor written back. Its window is damaged and reports no sums. After a
-stall a report also waits for the rest of the running report and for each report ahead of
-it in the round robin, 2,048 cycles plus the pipeline latency each.
+ahead of it, the last beat of a report is sent within 8,192 cycles of that close. After a
+close at ``clk`` edge ``C`` (the edge that takes tone 4,095) that finds no report running
+or waiting, ``rpt_tvalid`` rises with the first header beat at ``C`` + 6. The engine
+reads group 0 within a few cycles of the close and reads twice as fast as the line's next
+window can write, so back-to-back windows of one line lose no group. A group that a cut
+symbol leaves unfinished would be written back early, so from a close that finds no
+report running or waiting until the edge that accepts that report's read of group 0, such
+a group of the same line is neither read nor written back. Its window is damaged and
+reports no sums. After a stall a report also waits for the rest of the running report and
+for each report ahead of it in the round robin, 2,048 cycles plus the pipeline latency
+each.
 
 Registers
 ---------
@@ -525,8 +528,8 @@ domain is in reset. A request that the master holds across the release is accept
 fourth ``axil_clk`` edge at which ``axil_rst_n`` is high. A pending ``SYNC_INDEX`` load
 is lost with ``rst_n``, also that of a write accepted at ``R`` + 1 or earlier. A
 ``SYNC_INDEX`` write accepted from ``R`` + 2 until the internal reset releases is kept and
-becomes a pending load at the first ``clk`` edge after the release, unless ``axil_rst_n``
-asserts first.
+becomes a pending load at the first ``clk`` edge after the release, unless the AXI4-Lite
+domain's internal reset asserts before that edge.
 
 Wide banks
 ----------

@@ -103,6 +103,14 @@ the channel power, one log2 unit takes three logarithms and the formatter gives 
 codes. A report takes 2,048 cycles plus the pipeline latency, while a line can close a
 window at most every 4,096 cycles.
 
+A group cut short is read at the cutting tone 0 and written back five cycles later, much
+earlier than a full group. Right after a close, two such groups of the same line can take
+bank 0's slots until the report's read of group 0 falls after a write-back of the next
+window. So from a close that finds the engine idle until that report's read of group 0 is
+accepted, the symbol tracker drops the line's cut groups: they are neither read nor written
+back. Their window is damaged and reports no sums, and group 0 is then read eight cycles
+after the close at the latest, a cycle before any write-back of the next window can reach it.
+
 Clocks and resets
 -----------------
 
@@ -121,6 +129,11 @@ between the two clocks in both directions.
 Each reset passes through two plain flip-flops in its own domain, so the internal reset
 asserts and releases on a clock edge. All other flip-flops have a synchronous reset. Every
 clock gate's enable includes its domain's reset.
+
+A ``SYNC_INDEX`` write is the one configuration command that acts in the compute domain, as a
+load strobe two ``clk`` cycles long. A strobe that rises while the compute domain is in reset
+waits in line control, on the free clock, and makes its load at the first edge after the
+release; the AXI4-Lite domain's reset clears it.
 
 Power intent
 ------------
