@@ -587,3 +587,45 @@ of the architecture plan", section Plan of revision 2). The runs are recorded in
        mW), and gives 13 to 22%.
      - ``scripts/power_breakdown.py``, which fails unless the instances add up to
        ``power_mw`` less the counted SRAM power (rev2-power-1).
+
+Found after release 1.6
+-----------------------
+
+These two faults were found with directed tests at the ports after release 1.6. Both are in
+the RTL that every level shares, and the fix went into every level (release 1.7,
+``runs/release-1.7.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-35
+     - With ``rst_n`` alone low for 88 cycles, firmware writes ``WINDOW``, ``SYNC_PATTERN``,
+       ``LINE_CTRL`` and ``SYNC_INDEX`` = 3. The write is answered OKAY, but its load strobe
+       reaches line control while the compute domain is in reset and is cleared with the
+       pending load. ``SYNC_INDEX`` reads 0 after the initialisation, the next sync symbol is
+       taken unaligned and every window reports Hlog as no measurement.
+     - High
+     - Line control keeps a strobe that rises during the compute domain's reset and loads it
+       at the first edge after the release. The AXI4-Lite domain's reset clears it.
+     - ``sync_load_reset`` at every level in both simulators (directed-bench-1), which fails
+       on the RTL of release 1.6 (directed-before-1).
+   * - DR-36
+     - Line 3, ``WINDOW`` = 1, ``rpt_tready`` high: the window closes at C, and two symbols
+       cut after 1 and 4 tones follow. The first cut group's write-back reaches bank 0 at
+       C + 9 while the report's read of group 0, raised at C + 8, waits behind the second cut
+       group's read. Group 0 goes out as no measurement with the overrun flag. On the wide
+       bank several such patterns fail.
+     - Medium
+     - From a close that finds no report running or waiting until the edge that accepts the
+       report's read of group 0, the symbol tracker drops the line's cut groups. They belong
+       to a damaged window, whose sums are never reported.
+     - ``cut_after_close`` at every level in both simulators, 42 cut patterns after an idle
+       close with every beat exact (directed-bench-1); it fails on the RTL of release 1.6
+       (directed-before-1). The sign-off's run backpressure, whose cut group overwrites a
+       stalled report, passes unchanged.
