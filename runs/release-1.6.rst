@@ -247,14 +247,6 @@ equivalence runs ended 7 to 9 minutes in. The overlap accounts for the ten minut
 test``; the rest of the gap to ci-20's 1,605 s was not traced, since ci-20's part times were
 not kept. Run ci-22, the same on a fresh clone of 2018e71, passed in 647 s.
 
-From commit bc3f64e, CI runs for revision 2 what it runs for the other levels with a layout
-flow (the bench sign-off with coverage and mutants, the flow through placement with its checks
-and their faults, equivalence, and the early sign-off of both grades on the placed DEF), in
-place of ``make ci-rev2``, and for revision 1 coverage, mutants and the early sign-off of both
-grades on its synthesised netlist. Run ci-23, ``.ci/run`` on a fresh clone of bc3f64e pinned to
-six cores of a machine shared with other runs (load average 6.5 at the start, up to 41),
-passed in 2,065 s. That is not an idle-machine figure, and it is over the 20 minutes aimed at.
-
 Open
 ----
 

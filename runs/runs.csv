@@ -129,6 +129,6 @@ rev2-own-2,5850051,own,,,,,,,56.4,"make LEVEL=purslane_snr_rev2 grade-checks at 
 signoff-19,01e3a41,signoff,17.7,0,8.7,0,0,6038,58.7,"release 1.6: make signoff in a clean checkout with nothing else on the machine, three jobs at a time, 12,407 s (jobs 36,052 s: sign-offs 22,250, grades' checks 11,514, layouts 1,454, level checks 834); SIGNOFF PASS with the release bars for all eight configurations: purslane_snr (+106.7 ps), purslane_snr_1250 (+17.7 ps), purslane_snr_l2 (+35.6 ps), purslane_snr_rev1 and purslane_snr_rev1_1250 (frozen 16 of 16), purslane_snr_w256 (+20.1 ps setup, +8.7 ps hold), purslane_snr_rev2 (+108.7 ps) and purslane_snr_rev2_1250 (+19.7 ps), rebuilt and record at each; every own check of the five levels and eight grades passes, every level's products equal to its sums; checkout left unchanged"
 ci-21,2810e28,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH on an idle machine (right after signoff-19), make test beside make -j 4 ci after the shared patched copies: pass in 658 s; the model's 112 unit tests 250 s, mutant draws 148 and 172 s, the levels' equivalence runs ended 7 to 9 minutes in"
 ci-22,2018e71,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH on an idle machine, as ci-21: pass in 647 s; the model's 112 unit tests 211 s"
-ci-23,bc3f64e,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH, with revision 2's level part and revision 1's coverage, mutants and early sign-off added, pinned to six cores of a machine shared with other runs (load average 6.5 before, 16.5 after, up to 41 between): pass in 2,065 s, not an idle-machine figure and over the 20-minute aim; the model's 112 unit tests 382 s, make test done at 762 s; mutant draws 430 to 876 s; revision 2's early sign-off ended last"
-directed-bench-1,471a898,bench,,,,,,,,"make bench-directed bench-directed-l2 bench-directed-rev1 bench-directed-w256 bench-directed-rev2: sync_load_reset and cut_after_close pass at every level in Verilator and the four-state simulator, 30 s with the builds; 27,375 and 373,761 cycles (27,343 in l2, 294,562 for revision 2's cut_after_close), drain 2,093 to 2,102 cycles; revision 2's line 3 bank A reaches three chip-enable cycles in a row"
-directed-before-1,b8dc3d4,bench,,,,,,,,"the case files of 471a898 for sync_load_reset and cut_after_close on the RTL of b8dc3d4 (make rev2-src in that checkout), every level in both simulators: all fail; sync_load_reset first at the read after the initialisation (SYNC_INDEX 0x000 against 0x200), then 0x000 in the sync symbol and sync_ok clear; cut_after_close first at group 0 of window 0 (overrun word after cuts of 1 and 4 tones), then three storms on the two-bank levels, nine more patterns on w256 until ten errors, and revision 2's pin monitor (four chip-enable cycles in a row)"
+ci-23,bc3f64e,ci,,,,,,,,".ci/run on a fresh clone of bc3f64e (the CI change of ef48136 on the RTL of b8dc3d4, a commit outside this history) with an empty HOME and a bare PATH, with revision 2's level part and revision 1's coverage, mutants and early sign-off added, pinned to six cores of a machine shared with other runs (load average 6.5 before, 16.5 after, up to 41 between): pass in 2,065 s, not an idle-machine figure and over the 20-minute aim; the model's 112 unit tests 382 s, make test done at 762 s; mutant draws 430 to 876 s; revision 2's early sign-off ended last"
+directed-bench-1,6cea56b,bench,,,,,,,,"on a checkout whose RTL, model and cases equal those of 6cea56b: make bench-directed bench-directed-l2 bench-directed-rev1 bench-directed-w256 bench-directed-rev2: sync_load_reset and cut_after_close pass at every level in Verilator and the four-state simulator, 30 s with the builds; 27,375 and 373,761 cycles (27,343 in l2, 294,562 for revision 2's cut_after_close), drain 2,093 to 2,102 cycles; revision 2's line 3 bank A reaches three chip-enable cycles in a row"
+directed-before-1,b8dc3d4,bench,,,,,,,,"the case files of 6cea56b for sync_load_reset and cut_after_close on the RTL of b8dc3d4 (make rev2-src in that checkout), every level in both simulators: all fail; sync_load_reset first at the read after the initialisation (SYNC_INDEX 0x000 against 0x200), then 0x000 in the sync symbol and sync_ok clear; cut_after_close first at group 0 of window 0 (overrun word after cuts of 1 and 4 tones), then three storms on the two-bank levels, nine more patterns on w256 until ten errors, and revision 2's pin monitor (four chip-enable cycles in a row)"
