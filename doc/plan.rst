@@ -651,6 +651,11 @@ Macro clock gates
   at 800 ps for the register's clock-to-output, the wire and its buffers, and 439 ps at
   889 ps. ``make sram-lead`` reports each enable's slack at SS against this budget.
 
+Line control's flag that holds a ``SYNC_INDEX`` load written during a compute-domain reset
+(Clocks and resets) runs on the pipeline clock in revision 2, not on the free clock: the
+reset and the load event keep that clock open in every cycle in which the flag can change,
+so the flag costs the free tree no sink and no edge in idle (``runs/release-1.7.rst``).
+
 Nothing else changes: the bank schedule, the priority, the word layout, every width and
 every report bit are revision 1's. Any further measure is chosen from the before-and-after
 breakdown by class and by unit, with the figure that justifies it.
@@ -659,7 +664,8 @@ Build and area
 ~~~~~~~~~~~~~~
 
 The RTL is revision 1's copy with ``eco/rev2/rtl.patch``, applied by ``make rev2-src`` under
-``build/rev2/src``: the two macro gates of ``bank_pair`` and ``REVISION`` = 2. Without it
+``build/rev2/src``: the two macro gates of ``bank_pair``, the load flag's clock in
+``line_control`` and ``REVISION`` = 2. Without it
 every released netlist synthesises as before. The level is ``purslane_snr_rev2``, with
 ``design_rev2.json`` and ``design_rev2_1250.json``, its cases in ``tests/cases/rev2``, and its
 layout from the flow in ``build/rev2``.

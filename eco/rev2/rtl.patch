@@ -68,3 +68,23 @@ diff -ruN a/rtl/config_regs.sv b/rtl/config_regs.sv
  
    // Global registers at 0x000
    localparam logic [2:0] ADDRESS_ID = 3'd0;
+diff -ruN a/rtl/line_control.sv b/rtl/line_control.sv
+--- a/rtl/line_control.sv
++++ b/rtl/line_control.sv
+@@ -74,13 +74,15 @@
+   // A strobe that rises while this line is in reset waits, and makes its event in the first cycle
+   // after release, so that a write accepted during a reset of this domain alone is not lost. The
+   // configuration domain's reset clears a waiting load together with the index that it would take.
++  // The waiting flag runs on the pipeline clock, which the reset and the event keep open whenever
++  // the flag can change, so it costs no edge in idle.
+   always_ff @(posedge clk) begin
+     load_previous <= cfg_sync_load;
+   end
+ 
+   assign load_strobe = cfg_sync_load && !load_previous;
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge pipe_clk) begin
+     if (axil_rst) begin
+       load_waiting <= 1'b0;
+     end else begin
