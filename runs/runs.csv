@@ -132,3 +132,8 @@ ci-22,2018e71,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare 
 ci-23,bc3f64e,ci,,,,,,,,".ci/run on a fresh clone of bc3f64e (the CI change of ef48136 on the RTL of b8dc3d4, a commit outside this history) with an empty HOME and a bare PATH, with revision 2's level part and revision 1's coverage, mutants and early sign-off added, pinned to six cores of a machine shared with other runs (load average 6.5 before, 16.5 after, up to 41 between): pass in 2,065 s, not an idle-machine figure and over the 20-minute aim; the model's 112 unit tests 382 s, make test done at 762 s; mutant draws 430 to 876 s; revision 2's early sign-off ended last"
 directed-bench-1,6cea56b,bench,,,,,,,,"on a checkout whose RTL, model and cases equal those of 6cea56b: make bench-directed bench-directed-l2 bench-directed-rev1 bench-directed-w256 bench-directed-rev2: sync_load_reset and cut_after_close pass at every level in Verilator and the four-state simulator, 30 s with the builds; 27,375 and 373,761 cycles (27,343 in l2, 294,562 for revision 2's cut_after_close), drain 2,093 to 2,102 cycles; revision 2's line 3 bank A reaches three chip-enable cycles in a row"
 directed-before-1,b8dc3d4,bench,,,,,,,,"the case files of 6cea56b for sync_load_reset and cut_after_close on the RTL of b8dc3d4 (make rev2-src in that checkout), every level in both simulators: all fail; sync_load_reset first at the read after the initialisation (SYNC_INDEX 0x000 against 0x200), then 0x000 in the sync symbol and sync_ok clear; cut_after_close first at group 0 of window 0 (overrun word after cuts of 1 and 4 tones), then three storms on the two-bank levels, nine more patterns on w256 until ten errors, and revision 2's pin monitor (four chip-enable cycles in a row)"
+rel17-layout-1,451ae41,final,23.4,0,10.1,0,0,,,"make LEVEL=... signoff-products of the five levels from the repaired RTL (revision 1 with the ECO stage fix of 66766d6), then make release-views: flow slack at the closing period +23.4 / +10.1 ps (revision 0, 800 ps), +38.2 / +10.2 (two-line, 889 ps), +23.3 / +10.1 (wide, 889 ps), +17.7 / +10.2 (revision 2, 800 ps); route wire 379,863, 206,775, 561,721 and 395,252 um; revision 1 wired 11 spare gates (40 edits, 33 nets on M2-M5, held layers V5 and up unchanged); the first revision 1 run stopped on ODB-0369 (a spare cell's flag restored between two joining pins); every abstract byte-equal to release 1.6's; sums in views/release-1.7 (7c77812)"
+rel17-record-1,7c77812,signoff,,,,,,,,"signoff run --record --only bench,size,routing,power,slack,exceptions,constrained,sdc,placement of the eight configurations on rel17-layout-1, four at a time beside other runs, 1,036 to 1,836 s each: setup / hold +119.2 / +9.2 ps (purslane_snr), +30.2 / +9.2 (_1250), +42.9 / +7.9 (_l2), as revision 0 (rev1, rev1_1250), +28.9 / +7.5 (_w256), +112.4 / +9.9 and +23.4 / +9.9 (rev2, rev2_1250); wire up to 6.2% over the last record (wide), so the figures were renewed (e8a8221)"
+rel17-power-1,e8a8221,own,,,,,,,,"scripts/power_compare.py on rel17-layout-1 with the TT parasitics of rel17-record-1: revision 2 5.791 / 0.395 mW (1.125 GHz) and 6.433 / 0.436 mW (1.25 GHz) on the workload and in idle, over revision 0's 5.757 / 0.388 and 6.394 / 0.426 mW that it is held to, with 49 tree buffers switching in idle (29 on clk's free tree, among them four new free-running load flags of line control); revision 0's own layout 5.703 / 0.385 mW at 1.125 GHz, 58 tree buffers in idle"
+rel17-power-2,d5aa285,own,,,,,,,,"revision 2 with line control's load flag on the pipeline clock, laid out from the patch of d5aa285 (route wire 389,018 um, flow slack +29.1 / +10.3 ps at 800 ps), power_mw 31.271 from signoff run --only power, and scripts/power_compare.py on its TT parasitics: 5.634 / 0.318 mW at 1.125 GHz and 6.258 / 0.350 mW at 1.25 GHz, at or below revision 0's bounds"
+test-main-1,c82a824,bench,,,,,,,,"make -k test on the checkout: exit 0 in 599 s beside four sign-offs; every level's sign-off runs, long runs and the two directed runs in both simulators pass; 139 unit tests"
