@@ -254,10 +254,14 @@ $(LAYOUT_PICTURE): $(FINAL) flow/picture.tcl
 	convert $(B)/final/$(TOP).png -resize 640x -colors 64 -strip -define png:exclude-chunks=date,time $@
 
 # OWN CHECKS
+# A missed start utilisation may stand as an open item of signoff/pending under the row
+# utilisation-LEVEL, with its figure and cause.
+UTILISATION_OPEN := --open-row utilisation-$(LEVEL)
+
 checks: $(PLACED)
-	$(PYTHON) scripts/check_utilisation.py $(PLACED) --synth $(SYNTH)
+	$(PYTHON) scripts/check_utilisation.py $(PLACED) --synth $(SYNTH) $(UTILISATION_OPEN)
 	$(PYTHON) scripts/check_slvt.py $(PLACED)
-	$(PYTHON) scripts/check_floorplan.py $(PLACED) --synth $(SYNTH) --flow flow $(FLOORPLAN_LEVEL)
+	$(PYTHON) scripts/check_floorplan.py $(PLACED) --synth $(SYNTH) --flow flow $(FLOORPLAN_LEVEL) $(UTILISATION_OPEN)
 
 # Each check is run once on a doctored copy of the layout or the flow, and must fail there.
 FAULTS := $(B)/flow/faults
@@ -266,15 +270,21 @@ check-faults: $(PLACED)
 	mkdir -p $(FAULTS)
 	$(PYTHON) scripts/doctor.py crowd $(PLACED) $(FAULTS)/crowded.def
 	! $(PYTHON) scripts/check_utilisation.py $(FAULTS)/crowded.def --synth $(SYNTH)
+	printf 'utilisation-$(LEVEL)  a row under which nothing fails\n' > $(FAULTS)/pending
+	! $(PYTHON) scripts/check_utilisation.py $(PLACED) --synth $(SYNTH) --tolerance 100 --pending $(FAULTS)/pending \
+	    $(UTILISATION_OPEN)
 	$(PYTHON) scripts/doctor.py slvt $(PLACED) $(FAULTS)/slvt.def
 	! $(PYTHON) scripts/check_slvt.py $(FAULTS)/slvt.def
 	for fault in orientation pin axil-clk keep-out chain spare gate; do \
 	    $(PYTHON) scripts/doctor.py $$fault $(PLACED) $(FAULTS)/$$fault.def || exit 1; \
-	    ! $(PYTHON) scripts/check_floorplan.py $(FAULTS)/$$fault.def --synth $(SYNTH) --flow flow $(FLOORPLAN_LEVEL) || exit 1; \
+	    ! $(PYTHON) scripts/check_floorplan.py $(FAULTS)/$$fault.def --synth $(SYNTH) --flow flow $(FLOORPLAN_LEVEL) \
+	        $(UTILISATION_OPEN) || exit 1; \
 	done
 	mkdir -p $(FAULTS)/flow
 	sed 's/-signal M2-M7/-signal M2-M9/' flow/floorplan.tcl > $(FAULTS)/flow/floorplan.tcl
-	! $(PYTHON) scripts/check_floorplan.py $(PLACED) --synth $(SYNTH) --flow $(FAULTS)/flow $(FLOORPLAN_LEVEL)
+	! $(PYTHON) scripts/check_floorplan.py $(PLACED) --synth $(SYNTH) --flow $(FAULTS)/flow $(FLOORPLAN_LEVEL) $(UTILISATION_OPEN)
+	! $(PYTHON) scripts/check_floorplan.py $(PLACED) --synth $(SYNTH) --flow flow $(FLOORPLAN_LEVEL) --tolerance 100 \
+	    --pending $(FAULTS)/pending $(UTILISATION_OPEN)
 	@echo "check-faults: every check failed on its doctored input"
 
 # EQUIVALENCE
@@ -516,7 +526,7 @@ OWN_CHECK_GRADES ?= $(GRADES)
 own-checks:
 	status=0; \
 	echo "level $(LEVEL): $(DESIGN), $(B)"; \
-	$(if $(UTILISATION_DEF),$(PYTHON) scripts/check_utilisation.py $(UTILISATION_DEF) --synth $(SYNTH) || status=1;,echo "utilisation: $(LEVEL) has revision 0's cells and places";) \
+	$(if $(UTILISATION_DEF),$(PYTHON) scripts/check_utilisation.py $(UTILISATION_DEF) --synth $(SYNTH) $(UTILISATION_OPEN) || status=1;,echo "utilisation: $(LEVEL) has revision 0's cells and places";) \
 	$(if $(DROPIN),$(PYTHON) scripts/check_dropin.py $(B)/views/$(TOP).lef --release $(DROPIN) || status=1;,echo "drop-in: $(LEVEL) has no earlier release";) \
 	$(if $(EQUAL_ABSTRACT),{ cmp $(B)/views/$(TOP).lef $(EQUAL_ABSTRACT) && echo "abstract: equal to $(EQUAL_ABSTRACT)"; } || status=1;) \
 	$(if $(RELEASED),sha256sum --check $(RELEASED) || status=1;,echo "released products: $(LEVEL) has none to rebuild";) \

@@ -348,6 +348,9 @@ def main():
                         help="the range of the core's width over its height")
     parser.add_argument("--channel", type=float, nargs=2, default=CHANNEL, metavar=("LOW", "HIGH"),
                         help="the range of the channel between facing macros, in um")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance of the start from 53%%")
+    parser.add_argument("--open-row", help="a row of the open-items file under which a missed start is listed")
+    parser.add_argument("--pending", default="signoff/pending", help="the open-items file")
     args = parser.parse_args()
     LINES = args.lines
     MACROS_PER_LINE = args.macros_per_line
@@ -361,8 +364,15 @@ def main():
         check_outline(design, masters, failures)
         start, _ = check_utilisation.utilisation(design, masters, layout.read_netlist_cells(args.synth))
         print(f"utilisation: {start:.1f}% at the start")
-        if abs(start - 53.0) > 1.0:
-            failures.append(f"utilisation: {start:.1f}% at the start, not 53 +- 1%")
+        missed = abs(start - 53.0) > args.tolerance
+        listed = bool(args.open_row) and check_utilisation.listed_row(args.pending, args.open_row)
+        if missed and listed:
+            print(f"check_floorplan: OPEN: utilisation: {start:.1f}% at the start, not 53 +- {args.tolerance:g}%,"
+                  f" listed in {args.pending} as {args.open_row}")
+        elif missed:
+            failures.append(f"utilisation: {start:.1f}% at the start, not 53 +- {args.tolerance:g}%")
+        elif listed:
+            failures.append(f"utilisation: nothing fails under the row {args.open_row} of {args.pending}: remove the row")
         entries = check_macros(design, masters, failures)
         check_keep_outs(design, masters, entries, failures)
         check_pins(design, failures)
