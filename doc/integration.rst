@@ -12,7 +12,10 @@ changed in metal only (section Revision 1). Release 1.5 adds the derivative
 ``purslane_snr_w256``, with one 256 x 256 SRAM a line on the four-line block's outline and pins
 (section Derivative with one wide SRAM a line), and release 1.6 adds revision 2 of the
 four-line block, laid out again with its workload power cut and the same abstract (section
-Revision 2). The chip integration receives the views
+Revision 2). Release 1.7 repairs two faults of the RTL that every level shares and lays out
+every level again with the same abstracts; the timing models and the SDC change with the
+layouts, and the wide derivative's layout of release 1.7 is not signed off. The chip
+integration receives the views
 below, all made from the final layout, and must provide at the block's pins what these
 notes ask for. The ports and their behaviour are fixed in the interface specification.
 

@@ -137,3 +137,8 @@ rel17-record-1,7c77812,signoff,,,,,,,,"signoff run --record --only bench,size,ro
 rel17-power-1,e8a8221,own,,,,,,,,"scripts/power_compare.py on rel17-layout-1 with the TT parasitics of rel17-record-1: revision 2 5.791 / 0.395 mW (1.125 GHz) and 6.433 / 0.436 mW (1.25 GHz) on the workload and in idle, over revision 0's 5.757 / 0.388 and 6.394 / 0.426 mW that it is held to, with 49 tree buffers switching in idle (29 on clk's free tree, among them four new free-running load flags of line control); revision 0's own layout 5.703 / 0.385 mW at 1.125 GHz, 58 tree buffers in idle"
 rel17-power-2,d5aa285,own,,,,,,,,"revision 2 with line control's load flag on the pipeline clock, laid out from the patch of d5aa285 (route wire 389,018 um, flow slack +29.1 / +10.3 ps at 800 ps), power_mw 31.271 from signoff run --only power, and scripts/power_compare.py on its TT parasitics: 5.634 / 0.318 mW at 1.125 GHz and 6.258 / 0.350 mW at 1.25 GHz, at or below revision 0's bounds"
 test-main-1,c82a824,bench,,,,,,,,"make -k test on the checkout: exit 0 in 599 s beside four sign-offs; every level's sign-off runs, long runs and the two directed runs in both simulators pass; 139 unit tests"
+signoff-20,aae4ff4,signoff,30.2,0,7.5,0,0,6090,58.9,"release 1.7: make signoff in a clean checkout beside revision 2's run, SIGNOFF PASS with the release bars for purslane_snr (+119.2 / +9.2 ps), purslane_snr_1250 (+30.2 / +9.2), purslane_snr_l2 (+42.9 / +7.9), purslane_snr_rev1 and _rev1_1250 (frozen 16 of 16); SIGNOFF FAIL for purslane_snr_w256 (+28.9 / +7.5 ps; clocks: port skew 52.8 ps against 44.45, clock-pin slew 65 ps against 60 at TT) and its starting utilisation 54.1%; revision 2's superseded jobs stopped, after which the schedule started no job and ended at 8,899 s; the grades' checks and revision 1's level checks then ran in the same checkout with the jobs' commands, all passing (levels 91 to 132 s, grades 1,462 to 1,879 s); every product equal to views/release-1.7"
+rev2-release-1,d5aa285,signoff,35.7,0,9.5,0,0,5248,56.5,"revision 2's jobs of make signoff by their commands in a clean checkout of d5aa285 (layout, both sign-offs at -j 3 beside signoff-20, level checks, both grades' checks with revision 0's build of signoff-20 linked in): SIGNOFF PASS with the release bars, 30 checks each, +124.7 / +9.5 ps at 889 ps and +35.7 / +9.5 ps at 800 ps, 5,498 and 5,515 s; products equal to views/release-1.7; standard cells 5.634 / 0.318 and 6.258 / 0.350 mW, own 7.271 and 7.963 mW (-32.5% and -32.9%), 40 tree buffers in idle against 58, 573 hold buffers, enables +206 to +323 and +117 to +234 ps"
+rel17-paths-1,aae4ff4,signoff,30.2,0,,,,,,"make paths of revision 0 (1125, 1250), the two-line derivative, revision 1 (rev1_1125, rev1_1250) and the wide derivative on signoff-20's layouts and parasitics: no failing endpoint; tone_valid to the tone gate +153.2 / +64.2 ps, rpt_tready +125.3 / +36.3 ps (revision 0), +195.7 and +79.6 ps (two-line), +152.7 and +97.2 ps (wide); revision 1's busy state to the read data +183.2 / +94.2 ps"
+ci-24,2366541,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH on an idle machine (load average 0.4 at the start): failed after 1,095 s, since the wide derivative's placement checks failed on its start utilisation of 54.1%, which signoff/pending lists; make test passed (139 unit tests in 296 s); the CI parts that had not started were not run"
+ci-25,7e0cbe5,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH on an idle machine (load average 1.5 at the start), with revision 2's level part and revision 1's coverage, mutants and early sign-off: pass in 1,184 s, within the 20 minutes aimed at; make test beside make -j 4 ci, the model's 139 unit tests 390 s; four equivalence runs EQUIVALENT; the wide derivative's start printed as open"

@@ -9,76 +9,63 @@ on a 32-bit AXI4-Stream port. Configuration is on AXI4-Lite. The block is harden
 ASAP7 in two speed grades from one layout, 1.125 GHz and 1.25 GHz. Four more levels share
 its RTL: the two-line derivative `purslane_snr_l2` (four SRAMs, its own outline), revision 1
 of the four-line block (one more status bit, `STATUS` [2] `REPORT_BUSY`, made in metal only
-on the released layout), the derivative `purslane_snr_w256`, which keeps the four-line
+on revision 0's layout), the derivative `purslane_snr_w256`, which keeps the four-line
 block's outline and pins with one 256 x 256 SRAM per line, and revision 2 of the four-line
 block, revision 1's function laid out again with a clock gate for each SRAM, which cuts the
-block's own workload power by a third (layout `doc/layout_rev2.png`).
+block's own workload power by a third (layout `doc/layout_rev2.png`). Release 1.7 repairs two
+faults of the shared RTL, a `SYNC_INDEX` write lost during a reset of the compute domain and a
+report group overwritten behind symbols cut short, and lays out every level again.
 
 ![Layout of purslane_snr](doc/layout.png)
 
 ## Targets and results
 
-The four-line block's figures are from run signoff-12, `make signoff-record` on the release
-1.2 layout (commit b4b0c13 for the 1.125 GHz grade and 684cf02 for the 1.25 GHz grade, whose
-design file gives the bench that grade's periods; the layout is the same), and from
-`make own-checks` on the same layout; runs signoff-13 (release 1.2) and signoff-14 and
-signoff-15 (release 1.3) rebuilt that layout byte for byte and passed with the same figures.
-The derivative's figures are from run l2-record-1 (`make LEVEL=purslane_snr_l2
-signoff-record-level` and `own-checks` on the build inputs of commit 2088ec0, whose layout
-every later commit keeps), confirmed by signoff-14 and signoff-15 on the same layout.
-Revision 1's figures are from runs eco-rev1-9 and eco-rev1-10 (`signoff run --record` of its two
-configurations on the ECO layout of commit 366ba8d, whose build inputs every later commit
-keeps), eco-rev1-8 (the ECO stage and its slack report) and eco-rev1-13 (its own checks), and
-signoff-16 rebuilt that layout and passed with the same figures. The wide derivative's
-figures are from runs w256-record-1 (`make LEVEL=purslane_snr_w256 signoff-record-level` on
-the build inputs of commit 632c7e0, whose layout every later commit keeps) and w256-own-1 (its
-own checks), and its named paths from w256-paths-1 (`make LEVEL=purslane_snr_w256 paths
-GRADE=w256` on signoff-17's layout and parasitics). Run signoff-17 (release 1.5) rebuilt
-every level's layout byte for byte and passed with the same figures. Every configuration ended in SIGNOFF PASS with the release bars, and every project
-check passed. The design is signed off at both grades, as the two-line derivative, as
-revision 1 and as the wide derivative.
-
-Revision 2's figures are from run rev2-record-1 (`signoff run --record` of its two
-configurations on a clean checkout of commit 42e2248, whose layout every later commit keeps)
-and rev2-own-1 and rev2-own-2 (its own checks on the same layout), and its power against revision 0's from
-rev0-power-1 and rev2-power-1 (`runs/power_rev2.rst`). Both configurations ended in SIGNOFF
-PASS with 29 checks, and its own checks pass. Run signoff-19 (release 1.6, `make signoff` in a
-clean checkout of commit 01e3a41) rebuilt every level's layout, revision 2's among them, byte
-for byte, and signed off all eight configurations with the release bars (revision 2 with 30
-checks, `record` among them) with the same figures; every own check passed. Revision 2 is
-signed off at both grades.
+Every level was laid out again in release 1.7 from the repaired RTL. The figures are from run
+signoff-20, `make signoff` in a clean checkout of commit aae4ff4, whose inputs for every level
+but revision 2 equal those of the release commit d5aa285, with the grades' checks that its
+schedule left out run afterwards in the same checkout with the jobs' own commands; and, for
+revision 2, from run rev2-release-1, the commands of `make signoff`'s revision 2 jobs in a
+clean checkout of d5aa285. Named paths are from `make paths` on each sign-off's parasitics
+(run rel17-paths-1). Revision 0 at both grades, the two-line derivative, revision 1 at both
+grades and revision 2 at both grades ended in SIGNOFF PASS with the release bars, and every
+own check passed: they are signed off. The wide derivative is **not signed off** in release
+1.7: its sign-off failed the clocks check (a late branch of its new tree gives 52.8 ps of
+port skew against 44.45 ps and 65 ps of clock-pin slew against 60 ps at TT), and its starting
+utilisation is 54.1% against 53 +- 1%; both stand in `signoff/pending` with their causes
+(`runs/release-1.7.rst`). Its last signed-off layout is release 1.5's, on the RTL before the
+repair.
 
 | Target | Limit | `purslane_snr`, 1.125 GHz | `purslane_snr_1250` | `purslane_snr_l2`, 1.125 GHz | `purslane_snr_rev1` and `purslane_snr_rev1_1250` | `purslane_snr_w256`, 1.125 GHz | `purslane_snr_rev2` and `purslane_snr_rev2_1250` |
 |---|---|---|---|---|---|---| --- |
-| Compute clock, setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps (800 ps for the 1.25 GHz grade), slack >= 0 | +106.7 ps (func), +3,586 ps (shift at 100 MHz) | +17.7 ps (func), +3,586 ps (shift) | +35.6 ps (func), +3,675 ps (shift) | +106.7 / +17.7 ps (func), +3,586 ps (shift); the new path from the busy state to the read-data register +300.8 / +211.8 ps (`make paths`) | +20.1 ps (func, log unit to formatter), +3,662 ps (shift) | +108.7 ps (func at 889 ps), +19.7 ps (func at 800 ps), +3,607 ps (shift) |
-| Hold at FF, 8 ps uncertainty | slack >= 0; each level keeps 6 ps for flat timing at the chip | +9.9 ps (func and shift) | +9.9 ps (func and shift) | +9.5 ps (func and shift) | +9.9 ps (func and shift, both grades) | +8.7 ps (func and shift) | +9.3 ps (func and shift) |
+| Compute clock, setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps (800 ps for the 1.25 GHz grade), slack >= 0 | +119.2 ps (func), +3,611 ps (shift at 100 MHz) | +30.2 ps (func), +3,611 ps (shift) | +42.9 ps (func), +3,708 ps (shift) | +119.2 / +30.2 ps (func), +3,611 ps (shift); the path from the busy state to the read-data register +183.2 / +94.2 ps (`make paths`) | +28.9 ps (func), +3,693 ps (shift) | +124.7 ps (func at 889 ps), +35.7 ps (func at 800 ps), +3,659 ps (shift) |
+| Hold at FF, 8 ps uncertainty | slack >= 0; each level keeps 6 ps for flat timing at the chip | +9.2 ps (func and shift) | +9.2 ps (func and shift) | +7.9 ps (func and shift) | +9.2 ps (func and shift, both grades) | +7.5 ps (func and shift) | +9.5 ps (func and shift) |
 | AXI4-Lite clock, clk / 2, synchronous | 1,778 ps (1,600 ps) | met in the same timing runs; 20 ps port skew allowed between the clocks | met | met | met | met | met |
-| Port budgets: tone bus 355 ps, report stream 445 ps, AXI4-Lite 800 ps | from the mean clock arrival, the same in time at both grades | met (sign-off checks sdc, slack, clocks); port skew 15 ps; `tone_valid` to the tone gate +213.6 ps, `rpt_tready` +114.4 ps | met; `tone_valid` to the tone gate +124.6 ps, `rpt_tready` +25.4 ps (`make paths` on sign-off's parasitics) | met; port skew 14 ps; `tone_valid` to the tone gate +195.3 ps, `rpt_tready` +100.7 ps | met, as revision 0; port skew 15 ps; every net that gains a load keeps +99.8 ps of setup and +36.8 ps of hold at 800 ps (`make rev1-slack`, eco-rev1-8) | met; port skew 31 ps; `tone_valid` to the tone gate +149.6 ps, `rpt_tready` +89.7 ps | met; port skew 13 ps; the macro gates' enables +220 to +341 ps (+131 to +252 ps at 800 ps) |
-| Clock tree, per clock at SS | own report | clk 305 to 329 ps (skew 24 ps), axil_clk 311 to 315 ps (skew 4 ps); clock-pin slew 37 ps at TT | the same | clk 305 to 335 ps (skew 30 ps), axil_clk 305 to 311 ps (skew 5 ps); clock-pin slew 35 ps | as revision 0: clk 305 to 329 ps (skew 24 ps), axil_clk 311 to 315 ps; clock-pin slew 37 ps | clk 319 to 372 ps (skew 53 ps), axil_clk 341 to 343 ps (skew 2 ps); clock-pin slew 55 ps at TT | clk 326 to 353 ps (skew 26 ps), axil_clk 347 to 353 ps (skew 6 ps); clock-pin slew 31 ps at TT |
-| SLVT share | at most 32% of cells | 8.1% | 8.1% | 5.0% | 8.1% | 6.1% | 5.4% |
-| Idle standard-cell power against the sustained workload, TT | at most 15% | 6.7% (0.388 mW against 5.757 mW) | 6.7% (0.426 mW against 6.394 mW) | 12.1% (0.316 mW against 2.604 mW, two lines at 35% of cycles); 46 tree buffers switch in idle | 6.7% (0.388 against 5.758 mW) / 6.7% (0.426 against 6.394 mW) | 6.0% (0.383 mW against 6.357 mW); 41 tree buffers switch in idle | 6.3% (0.356 mW against 5.635 mW; 0.392 against 6.259 mW at 1.25 GHz), both at or below revision 0's; 47 tree buffers switch in idle against revision 0's 46, in no branch that stands still in revision 0 |
-| Total power on the workload, TT | none | 34.8 mW, of which SRAMs 29.2 mW with 3 mW each counted for IR drop (estimate: typical-only SRAM views) | 38.6 mW, of which SRAMs 32.4 mW with 3.34 mW each counted (estimate) | 17.3 mW, of which SRAMs 14.6 mW with 3 mW each counted (estimate) | 34.8 / 38.6 mW (estimate, as revision 0) | 32.8 mW, of which SRAMs 26.7 mW with 6 mW each counted for IR drop (estimate) | 31.3 mW (34.7 mW at 1.25 GHz); the block's own 7.28 mW (7.97 mW), 33% below revision 0's 10.83 mW (11.92 mW), an estimate resting on the SRAM view (`runs/power_rev2.rst`) |
-| Static IR drop | at most 3% per rail; 3 mW (3.34 mW) per SRAM, 6 mW per wide SRAM | 0.38% | 0.42% | 0.43% | 0.38% / 0.42% | 0.47% | 0.35% / 0.39% |
+| Port budgets: tone bus 355 ps, report stream 445 ps, AXI4-Lite 800 ps | from the mean clock arrival, the same in time at both grades | met (sign-off checks sdc, slack, clocks); port skew 14 ps; `tone_valid` to the tone gate +153.2 ps, `rpt_tready` +125.3 ps | met; `tone_valid` to the tone gate +64.2 ps, `rpt_tready` +36.3 ps (`make paths` on sign-off's parasitics) | met; port skew 15 ps; `tone_valid` to the tone gate +195.7 ps, `rpt_tready` +79.6 ps | met, as revision 0 (`tone_valid` +153.0 / +64.0 ps, `rpt_tready` +125.0 / +36.0 ps) | **missed**: port skew 52.8 ps against 44.45 ps (`tone_valid`'s register at 372 ps, the mean 320 ps), listed in `signoff/pending`; `tone_valid` to the tone gate +152.7 ps, `rpt_tready` +97.2 ps | met; port skew 19 ps; the macro gates' enables +206 to +323 ps (+117 to +234 ps at 800 ps) |
+| Clock tree, per clock at SS | own report | clk 290 to 314 ps (skew 25 ps), axil_clk 309 to 310 ps (skew 2 ps); clock-pin slew 30 ps at TT | the same | clk 314 to 342 ps (skew 28 ps), axil_clk 331 to 339 ps (skew 8 ps); clock-pin slew 37 ps | as revision 0 | clk 301 to 456 ps (skew 155 ps), axil_clk 332 to 339 ps (skew 7 ps); **clock-pin slew 65 ps at TT against 60 ps** on 17 of 7,506 pins, listed in `signoff/pending` | clk 306 to 337 ps (skew 31 ps), axil_clk 308 to 311 ps (skew 3 ps); clock-pin slew 32 ps at TT |
+| SLVT share | at most 32% of cells | 3.8% | 3.8% | 4.0% | 3.8% | 5.6% | 5.8% |
+| Idle standard-cell power against the sustained workload, TT | at most 15% | 6.8% (0.385 mW against 5.703 mW); 58 tree buffers switch in idle | 6.7% (0.425 mW against 6.335 mW) | 11.0% (0.287 mW against 2.603 mW, two lines at 35% of cycles); 43 tree buffers switch in idle | 6.8% (0.385 against 5.704 mW) / 6.7% (0.425 against 6.336 mW) | 5.8% (0.381 mW against 6.514 mW); 55 tree buffers switch in idle | 5.6% (0.318 mW against 5.634 mW; 0.350 against 6.258 mW at 1.25 GHz), both at or below revision 0's bounds; 40 tree buffers switch in idle against revision 0's 58, in no branch that stands still in revision 0 |
+| Total power on the workload, TT | none | 34.8 mW, of which SRAMs 29.2 mW with 3 mW each counted for IR drop (estimate: typical-only SRAM views) | 38.6 mW, of which SRAMs 32.4 mW with 3.34 mW each counted (estimate) | 17.2 mW, of which SRAMs 14.6 mW with 3 mW each counted (estimate) | 34.8 / 38.6 mW (estimate, as revision 0) | 33.0 mW, of which SRAMs 26.7 mW with 6 mW each counted for IR drop (estimate) | 31.3 mW (34.7 mW at 1.25 GHz); the block's own 7.27 mW (7.96 mW), 32.5% (32.9%) below revision 0's 10.78 mW (11.86 mW), an estimate resting on the SRAM view (`scripts/power_breakdown.py`) |
+| Static IR drop | at most 3% per rail; 3 mW (3.34 mW) per SRAM, 6 mW per wide SRAM | 0.37% | 0.41% | 0.37% | 0.37% / 0.41% | 0.47% | 0.32% / 0.35% |
 | Report drain | within 8,192 cycles of the close, with `rpt_tready` held high since the close and that of every report ahead of it | 2,095 cycles at most (`bench_max_drain_cycles`) | 2,095 cycles at most | 2,095 cycles at most | 2,095 cycles at most | 2,097 cycles at most | 2,095 cycles at most |
 | Outline | rectangle, aspect 1:1 to 1.4:1; four-line: die area at most 31,000 um2, the same die and pins as release 1.1; wide derivative: at most 31,000 um2, the four-line block's die and pins | 204.8 x 151.2 um die (30,961 um2), 200.4 x 146.9 um core (aspect 1.36); abstract equal to release 1.1's (own drop-in check) | the same | 154.7 x 116.6 um die (18,039 um2), 150.3 x 112.3 um core (aspect 1.34), a fixed figure | as revision 0; abstract byte-equal to revision 0's | the four-line block's die and pins, 204.8 x 151.2 um (30,961 um2); abstract's outline and pins equal the four-line block's (own drop-in check) | revision 0's die and pins; abstract byte-equal to revision 0's |
-| Starting utilisation | 53% | 52.5% (56.3% placed, before fillers) | the same | 53.0% (57.9% placed) | as revision 0 (the same cells and places) | 53.9% (58.7% placed) | 52.5% (56.4% placed) |
-| Size | about 50,000 cells, ceiling 100,000; two-line derivative: about 25,000, ceiling 50,000; wide derivative: about 35,000, ceiling 70,000 | 29,232 synthesised, 32,928 placed (381 of them hold buffers, 990 spare cells), 8 SRAM macros, `LINES` = 4 | the same | 22,739 synthesised, 25,095 placed (422 hold buffers, 680 spare cells), 4 SRAM macros, `LINES` = 2 | 29,587 cells in the resynthesised copy (the equivalence reference); in the layout revision 0's 32,928 cells with 9 spare gates of groups 76, 81, 86 and 97 wired in, 0 cells added, removed, moved or resized | 31,922 synthesised, 38,614 placed (577 hold buffers), 4 SRAM macros of 256 x 256 bits; ceiling 70,000 | 29,214 synthesised, 33,039 placed (444 hold buffers, none at the SRAM pins), 8 SRAM macros and 8 macro clock gates |
+| Starting utilisation | 53% | 52.5% (56.3% placed, before fillers) | the same | 53.0% (58.0% placed) | as revision 0 (the same cells and places) | **54.1%** against 53 +- 1% (58.9% placed), listed in `signoff/pending` | 52.6% (56.5% placed) |
+| Size | about 50,000 cells, ceiling 100,000; two-line derivative: about 25,000, ceiling 50,000; wide derivative: about 35,000, ceiling 70,000 | 29,300 synthesised, 32,818 placed (425 of them hold buffers, 990 spare cells), 8 SRAM macros, `LINES` = 4 | the same | 22,667 synthesised, 25,200 placed (573 hold buffers, 680 spare cells), 4 SRAM macros, `LINES` = 2 | 29,392 cells in the resynthesised copy (the equivalence reference); in the layout revision 0's 32,818 cells with 11 spare gates of groups 76, 81, 86, 96 and 97 wired in, 0 cells added, removed, moved or resized | 32,348 synthesised, 39,310 placed (629 hold buffers), 4 SRAM macros of 256 x 256 bits; ceiling 70,000 | 29,595 synthesised, 33,393 placed (573 hold buffers, none at the SRAM pins), 8 SRAM macros and 8 macro clock gates |
 | Pins | tone bus west; reports and all of AXI4-Lite east; clock, reset and scan south | as required (own floorplan check) | the same | as required (own floorplan check, against the plan's table) | as revision 0 | as required (own floorplan check) | as required (own floorplan check) |
-| Layers | signals M1 to M7; M8 and M9 power | signals on M2 to M7; supply pins on M9 | the same | the same | new nets on M2 to M5 only (64.4 um); V5 and every layer above as released (frozen check); 8 masks changed, V1 to M5 | signals on M2 to M7; supply pins on M9 | signals on M2 to M7; supply pins on M9 |
-| DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS pass, 0 router violations | the same | the same | the same, 30 nets rerouted | the same | the same |
-| Bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants | the same RTL and bench | 99.2% lines, 96.3% branches; 27 of 30 and 19 of 20 mutants, on the derivative's own cases | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants on the copy's RTL and its twelve runs; 14 hand-made mutants of the changed lines all killed (rev1-hand-mutants-1) | 99.3% lines, 96.6% branches; 27 of 30 and 18 of 20 mutants on its own cases; three controller mutants that other draws let pass fail its bench (`make bench-w256-faults`) | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants; the macro clock monitors run in every bench, mutant and gate-level run |
+| Layers | signals M1 to M7; M8 and M9 power | signals on M2 to M7; supply pins on M9 | the same | the same | 11 new nets and 33 routed again on M2 to M5 only (428 um); V5 and every layer above as in revision 0 (frozen check, 16 of 16) | signals on M2 to M7; supply pins on M9 | signals on M2 to M7; supply pins on M9 |
+| DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS pass, 0 router violations | the same | the same | the same, 33 nets routed again | the same | the same |
+| Bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants | the same RTL and bench | 99.2% lines, 96.3% branches; 27 of 30 and 19 of 20 mutants, on the derivative's own cases | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants on the copy's RTL and its twelve runs | 99.3% lines, 96.6% branches; 27 of 30 and 18 of 20 mutants on its own cases; three controller mutants that other draws let pass fail its bench (`make bench-w256-faults`) | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants; the macro clock monitors run in every bench, mutant and gate-level run |
 
 Timing near the SRAMs rests on their typical-only views with a 10% derate, and SRAM power
 on their abstract Liberty, so those figures are estimates. The DRC deck ran on 68 of the
 four-line die's 336 windows and 39 of the derivative's 192, as the sign-off samples a die of
 these sizes, and LVS treats the SRAMs as black boxes, since the platform has no layout for
 them. The four-line block is below the planned 50,000 cells because the function at the
-largest accepted `LINES` needs no more (`doc/plan.rst`, Sizes); the derivative's 22,739
+largest accepted `LINES` needs no more (`doc/plan.rst`, Sizes); the derivative's 22,667
 cells are 9% under its estimate of about 25,000. The setup slack of the 1.25 GHz grade,
-+17.7 ps, is set by the log unit's output into the formatter, and so is the derivative's
-+35.6 ps, since it is mapped for 889 ps; at TT and FF the `rpt_tready` port path has the
-least slack in the four-line block. Revision 1's worst paths are revision 0's at both grades;
-its new path and the nets that gain a load keep far more slack.
++30.2 ps, is set by a carry stage of the divider, and so is the derivative's +42.9 ps; the
+wide derivative's and revision 2's worst paths run from the divider's output into the
+channel power's product. Revision 1's worst paths are revision 0's at both grades, and its
+path from the busy state to the read data keeps far more slack.
 
 ## Releases
 
@@ -91,38 +78,36 @@ its new path and the nets that gain a load keep far more slack.
 | 1.4 | 938df0d | signoff-16 | Revision 1 by a metal-only ECO, at both grades (`runs/release-1.4.rst`) |
 | 1.5 | 7cba5d1 | signoff-17 | The wide derivative `purslane_snr_w256`, one 256 x 256 SRAM a line on the four-line block's die and pins (`runs/release-1.5.rst`, `runs/derivative_w256.rst`, layout `doc/layout_w256.png`); `make signoff` runs its jobs side by side |
 | 1.6 | 01e3a41 | signoff-19 | Revision 2 of the four-line block at both grades, a clock gate for each SRAM, a third less of the block's own workload power (`runs/release-1.6.rst`, `runs/power_rev2.rst`, layout `doc/layout_rev2.png`) |
+| 1.7 | d5aa285 | signoff-20, rev2-release-1 | Two faults of the shared RTL repaired (DR-35, DR-36) and every level laid out again; revision 2's load flag on the pipeline clock; the wide derivative not signed off (`runs/release-1.7.rst`) |
 
 Each release was signed off with the release bars against the locked limits of its time.
-Revision 0 rebuilds byte-equal to release 1.2, the two-line derivative to 1.3, revision 1
-to 1.4 and the wide derivative to 1.5, and their own checks compare the products with the
-sums in `views/release-1.2/`, `views/release-1.3/`, `views/release-1.4/` and
-`views/release-1.5/`; revision 2's own checks compare its products with
-`views/release-1.6/`, the sums of its layout as run rev2-record-1 built it and signoff-19 rebuilt it. A clean checkout of a release before 1.4 no
+Every level rebuilds byte-equal to release 1.7, and its own checks compare its products with
+the sums in `views/release-1.7/`; the sums of earlier releases stay in `views/release-1.2/`
+to `views/release-1.6/`. A clean checkout of a release before 1.4 no
 longer passes `signoff lock`, since the limits locked after it are not in its commit.
 
-Closed: every target of the statement of work for the released levels and grades, the
-wide derivative and revision 2 among them. Open: the wide derivative deviates from its plan in
-one point (a group read that meets a write-back goes first and the write-back waits, DR-25), its
-start utilisation of 53.9% is 0.1 point inside its bound, and one controller mutant is seen only
-by the bench's write-back check, which the sign-off's mutant draws do not run. `make signoff`
-took 3 h 27 min for eight configurations in the release 1.6 run with the machine to itself
-(signoff-19), not the two and a half hours that release asked for; its three slots hold 36,052 s
-of jobs (`runs/release-1.6.rst`, Run time). Revision 2's idle tree switches no branch that stands
-still in revision 0, but 47 buffers switch in idle against revision 0's 46 (23 on `axil_clk`'s
-free tree against 18), from the tree builder on its own placement (`runs/power_rev2.rst`), and
-one mutant of its read capture flag survives a draw of the sign-off's mutants. CI, with the test
-command beside the CI parts, took 2,065 s (run ci-23, commit bc3f64e), over the 20 minutes
-aimed at and listed in `signoff/pending`. That run had six cores of a machine shared with other
-runs (load average 6.5 at the start, up to 41), and no idle-machine figure of the present CI is
-taken yet; before CI ran revision 2's level part and revision 1's coverage, mutants and early
-sign-off, it took 647 s on an idle machine (ci-22). What rests on estimates or samples, and what
-was seen and left alone, is listed in each release record.
+Closed: every target of the statement of work for revision 0 at both grades, the two-line
+derivative, revision 1 at both grades and revision 2 at both grades, on the repaired RTL of
+release 1.7. Open: the wide derivative's layout of release 1.7 misses the clocks check (port
+skew and clock-pin slew, from a late branch of its tree) and its starting utilisation, as
+above; it deviates from its plan in one point (a group read that meets a write-back goes first
+and the write-back waits, DR-25), and one controller mutant is seen only by the bench's
+write-back check, which the sign-off's mutant draws do not run. No single `make signoff` run
+of release 1.7 passed at every level: signoff-20's schedule stopped starting jobs after
+revision 2's superseded sign-offs were stopped, so its remaining checks ran by hand and it gives
+no figure for the run time; the release 1.6 run took 3 h 27 min for eight configurations
+(signoff-19). A mutant of revision 2's read capture flag survives a draw of the sign-off's
+mutants. CI, with revision 2's level part and revision 1's coverage, mutants and early
+sign-off, took 1,184 s on an idle machine (run ci-25, commit 7e0cbe5), within the 20 minutes
+aimed at. What rests on estimates or samples, and what was seen and left alone,
+is listed in each release record.
 
 The RTL freeze stands at the RTL of commit a44a946, declared again for release 1.2 at
 commit b4b0c13. Every later change to `rtl/` needs a reason from a report, a review case or
-a failing test, named in its commit message and in a run record under `runs/`. The one such
-change since is commit 89ce226, for the derivative: the line that sets `LINES` takes the
-define `PURSLANE_SNR_LINES` when a design file gives it, and stays 4 otherwise. Revision 1
+a failing test, named in its commit message and in a run record under `runs/`. Commit 89ce226
+was one, for the derivative: the line that sets `LINES` takes the define
+`PURSLANE_SNR_LINES` when a design file gives it, and stays 4 otherwise. Commit 37bc7c3 of
+release 1.7 is another (below). Revision 1
 leaves `rtl/` as it is: its change is the patch `eco/rev1/rtl.patch`, applied to a copy. The
 wide derivative adds three files, `rtl/bank_wide.sv` (the wide bank's controller),
 `rtl/sram_256x256.sv` (the wide macro's wrapper) and `rtl/wide_write_word.sv` (the stage that
@@ -133,7 +118,11 @@ recorded in `runs/derivative_w256.rst`); without the define every released netli
 synthesises byte-equal (run flow-equal-1). Revision 2 leaves `rtl/` as it is too: its change,
 the macro gates and `REVISION` = 2, is the patch `eco/rev2/rtl.patch` on revision 1's copy
 (commit 25ab2ac, for the SRAM clock power of revision 0's sign-off power report, run
-signoff-17).
+signoff-17), and in release 1.7 the load flag of line control on the pipeline clock (commit
+d5aa285, for revision 2's standard-cell power, runs rel17-power-1 and rel17-power-2). Release
+1.7 changes `rtl/` in commit 37bc7c3 for the two faults DR-35 and DR-36, which directed tests
+at the ports found (runs directed-before-1 and directed-bench-1, `runs/release-1.7.rst`):
+line control, the symbol tracker, the report engine and the top's wiring between them.
 
 ## Documents
 
@@ -174,7 +163,7 @@ sign-off. The ASAP7 platform is read in place from the installed flow scripts.
 | `make rev1-src`, `make LEVEL=purslane_snr_rev1 synth` | Revision 1's copy of `rtl/` and `tb/` with the patches of `eco/rev1/` in `build/rev1/src`, and its synthesis, the equivalence reference |
 | `make rev1-edits rev1-layout rev1-slack` | Revision 1's edit list from the two netlists (`scripts/eco_rev1_edits.py`), the metal-only ECO stage on the release's routed database with the held-layer comparison, and the slack at the ECO's pins before and after at both grades |
 | `make check-rev1-faults`, `make bench-rev1-faults` | The edit generator's check, the held-layer comparison and revision 1's bench, each run on doctored inputs on which it must fail |
-| `make signoff` | For each level (the four-line block, the two-line derivative, revision 1, the wide derivative and revision 2: eight configurations), everything from a clean checkout to GDS and the hand-off views, then `signoff run` at each of its grades with the release bars, its figures compared with `runs/signoff.csv`, and the project's own checks (`make own-checks`: utilisation, for the four-line block the drop-in against release 1.1's abstract and its products against release 1.2's sums, for the wide derivative the drop-in against the four-line block's abstract, for revision 2 its abstract against revision 0's, for the released levels and revision 2 their products against their sums, scan flush, four-state bench on the level's cases, and for each grade the clock report, SLVT share, idle power with the tree buffers that switch in idle, hold buffers by class and SRAM lead, and for revision 2 its power targets against revision 0's) |
+| `make signoff` | For each level (the four-line block, the two-line derivative, revision 1, the wide derivative and revision 2: eight configurations), everything from a clean checkout to GDS and the hand-off views, then `signoff run` at each of its grades with the release bars, its figures compared with `runs/signoff.csv`, and the project's own checks (`make own-checks`: utilisation, where a missed start that `signoff/pending` lists under `utilisation-LEVEL` is printed as open, for the four-line block the drop-in against release 1.1's abstract, for the wide derivative the drop-in against the four-line block's abstract, for revisions 1 and 2 their abstract against revision 0's, for every level its products against release 1.7's sums, scan flush, four-state bench on the level's cases, and for each grade the clock report, SLVT share, idle power with the tree buffers that switch in idle, hold buffers by class and SRAM lead, and for revision 2 its power targets against revision 0's) |
 | `make signoff-record` | The same sign-off of each level and grade, writing its figures to `runs/signoff.csv` for later comparisons |
 | `make views` | Hand-off views of the final layout: LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each grade and GDS (`doc/integration.rst`) |
 | `make release-views` | Copies the built LEF, Liberty and SDC into `views/` (the derivatives' into `views/l2/` and `views/w256/`, revision 2's into `views/rev2/`), which every whole sign-off holds equal to the rebuilt ones |
@@ -196,4 +185,5 @@ verdict of each sign-off, and fails if any job failed or could not start. The re
 run took 12,407 s for eight configurations with the machine to itself (signoff-19), over the
 two and a half hours that release asked for: its jobs add up to 36,052 s, so three slots need
 at least 12,017 s, and a third of that work is the grades' checks, which run mostly on one core
-each (`runs/release-1.6.rst`, Run time).
+each (`runs/release-1.6.rst`, Run time). Release 1.7's run gives no such figure
+(`runs/release-1.7.rst`).
