@@ -60,6 +60,15 @@ CHANNEL_purslane_snr_rev2 := $(CHANNEL_purslane_snr)
 # The derivative with wide SRAMs keeps its controllers' flip-flops in their channels through the
 # scan swap; the released levels were placed with them free.
 CHANNEL_FLOPS_purslane_snr_w256 := 1
+# The derivative with wide SRAMs fills a die fixed by the drop-in rule, so synthesis builds it at
+# high effort for area, which keeps its starting utilisation within 53 +- 1%; the other levels
+# build at the default effort and goal.
+SYNTH_OPTIONS_purslane_snr_w256 := -effort high -goal area
+# Where a level sets a limit in ps, a port register later than that after the mean arrival of
+# its clock at the slow corner climbs one tree buffer in the ECO stage (flow/eco.tcl); the
+# clocks check allows 5% of the period (44.45 ps at 1.125 GHz). The released levels' port
+# registers stood within 13 ps of the mean on their routed trees, and they keep their layouts.
+PORT_LIMIT_purslane_snr_w256 := 30
 # The floorplan check's lines, macros a line, range of aspect and channel, from the plan.
 FLOORPLAN_LEVEL_purslane_snr := --lines 4 --aspect 1.2 1.4
 FLOORPLAN_LEVEL_purslane_snr_l2 := --lines 2 --aspect 1.0 1.4
@@ -83,6 +92,8 @@ GRADES := $(GRADES_$(LEVEL))
 CORE := $(CORE_$(LEVEL))
 CHANNEL := $(CHANNEL_$(LEVEL))
 CHANNEL_FLOPS := $(or $(CHANNEL_FLOPS_$(LEVEL)),0)
+SYNTH_OPTIONS := $(SYNTH_OPTIONS_$(LEVEL))
+PORT_LIMIT := $(PORT_LIMIT_$(LEVEL))
 KEPT := $(KEPT_$(LEVEL))
 FLOORPLAN_LEVEL := $(FLOORPLAN_LEVEL_$(LEVEL))
 ifeq ($(DESIGN),)
@@ -121,7 +132,7 @@ synth: $(SYNTH) $(B)/synth/cells_by_unit.txt
 $(SYNTH): tools/synth.tcl tools/tools.mk $(LAYOUT_SDC) $(DESIGN) $(RTL)
 	rm -rf $(B)/synth
 	mkdir -p $(B)/synth
-	SYNTH_DEFINES="$(DEFINES)" $(SYNTH_RUN) $(B)/synth $(LAYOUT_SDC) $(TOP) $(RTL) > $(B)/synth/log.txt 2>&1 \
+	SYNTH_DEFINES="$(DEFINES)" SYNTH_OPTIONS="$(SYNTH_OPTIONS)" $(SYNTH_RUN) $(B)/synth $(LAYOUT_SDC) $(TOP) $(RTL) > $(B)/synth/log.txt 2>&1 \
 	    || { tail -20 $(B)/synth/log.txt; exit 1; }
 	tail -n 8 $(B)/synth/results.txt
 
@@ -221,6 +232,7 @@ $(ROUTED): $(CTS) $(LAYOUT_COMMON) flow/route.tcl
 # ECO ROUND ON THE ROUTED DATABASE
 eco: $(ECO)
 
+$(ECO): export FLOW_PORT_LIMIT := $(PORT_LIMIT)
 $(ECO): $(ROUTED) $(LAYOUT_COMMON) flow/eco.tcl
 	$(call layout_stage,eco,$(ROUTED),eco)
 	cat $(B)/eco/reports/slack.txt
@@ -364,14 +376,15 @@ UTILISATION_DEF_purslane_snr_w256 := build/w256/eco/eco.def
 UTILISATION_DEF_purslane_snr_rev2 := build/rev2/eco/eco.def
 UTILISATION_DEF := $(UTILISATION_DEF_$(LEVEL))
 SCAN_CHAIN_LIST := $(if $(filter purslane_snr_rev1,$(LEVEL)),build/place/scan_chains.txt,$(B)/place/scan_chains.txt)
-# SHA-256 sums of the released products of every level, as the layouts of release 1.7 gave them
-# (run rel17-layout-1): the synthesised netlist, final DEF and GDS, and every hand-off view. The
-# sums of earlier releases stay in views/release-1.2 to views/release-1.6. Each level must rebuild
-# to them byte for byte.
+# SHA-256 sums of the released products of every level: the synthesised netlist, final DEF and
+# GDS, and every hand-off view. Release 1.7's layouts (run rel17-layout-1) gave those of every
+# level but the wide derivative, whose layout of release 1.8 (run w256-layout-2) gave its own.
+# The sums of earlier releases stay in views/release-1.2 to views/release-1.7. Each level must
+# rebuild to them byte for byte.
 RELEASED_purslane_snr := views/release-1.7/purslane_snr.sha256
 RELEASED_purslane_snr_l2 := views/release-1.7/purslane_snr_l2.sha256
 RELEASED_purslane_snr_rev1 := views/release-1.7/purslane_snr_rev1.sha256
-RELEASED_purslane_snr_w256 := views/release-1.7/purslane_snr_w256.sha256
+RELEASED_purslane_snr_w256 := views/release-1.8/purslane_snr_w256.sha256
 RELEASED_purslane_snr_rev2 := views/release-1.7/purslane_snr_rev2.sha256
 RELEASED := $(RELEASED_$(LEVEL))
 
@@ -517,7 +530,7 @@ signoff-record-level: $(GDS) $(LAYOUT_PICTURE) views
 # The project's own checks of the final layout: first those that no grade changes, then those of
 # each grade. The utilisation is read before the fillers, which it would count as cells. The
 # four-line block's abstract must drop in for release 1.1's, and every level's products must equal
-# release 1.7's; the derivative with wide SRAMs must drop in for the four-line block. The scan flush
+# their release's sums; the derivative with wide SRAMs must drop in for the four-line block. The scan flush
 # shifts through every chain of the routed netlist, and the four-state runs of the bench on the
 # level's own cases show that no control output is unknown after reset. The sign-off schedule
 # runs each grade's checks as a job of its own, with OWN_CHECK_GRADES empty.

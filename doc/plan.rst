@@ -240,7 +240,15 @@ M4 over the whole macro.
   block. The first choice, 30.25 um, left strips of rows 1.08 and 1.51 um wide along the
   band's ends, where the spare-cell step found no room for a group (run w256-place-1).
 - Controllers' flip-flops: the derivative keeps them in their channel's group through the scan
-  swap (``CHANNEL_FLOPS_purslane_snr_w256``), as derived below.
+  swap (``CHANNEL_FLOPS_purslane_snr_w256``), as derived below. The clock gates that synthesis
+  makes for their enables (eight bits or more) join the group too, while the RTL's own gates
+  stay by the clock port. A group's region keeps other cells out, so in release 1.7's layout
+  those gates stood at the foot of the band and drove their eight write-data or address
+  flip-flops at the macro pins over about 80 um: 17 of those clock pins had 65 ps of slew at TT
+  against the 60 ps limit, and the address flip-flops of line 0 came 130 ps after the mean
+  behind a buffer that the tree builder put at the pins (run signoff-20). In the channel the
+  gates stand by their flip-flops, whose clock pins then have at most 43 ps of slew at TT by the
+  flow's extraction (run w256-layout-2).
 - Everything else comes from the four-line block's scripts, which find the macros by query (the
   instances of block masters) and read their views by the names in the design file's list of
   macros: the power grid with the M5 straps reaching the macros' M4 rails, the clock gates by
@@ -310,6 +318,22 @@ delay matches that of ``clk``, so that the single-cycle paths between the two do
 only the tree's skew, and the balance is checked again on the global routes. Functional
 hold is repaired only after that second balance, so that no hold buffer is placed for a
 balance that changes.
+
+The registers on port paths must arrive within 5% of the period of their clock's mean, 44.45 ps
+at 1.125 GHz, since the port budgets count from that mean. The tree is balanced on placement
+estimates, and the routes can slow one branch against them. In the wide derivative the few
+ungated registers of ``clk`` (the tone bus's valid register, the reset synchronisers, the
+report read port's flags and some controller flags) hang on one branch, which the routes made
+about 40 ps later than estimated, so ``tone_valid``'s register came 52.8 ps after the mean at
+SS (release 1.7, run signoff-20), while no leaf of that branch stood near the mean. A level
+may therefore set a limit (``PORT_LIMIT_level``, 30 ps for the wide derivative): in the ECO
+stage, on the extracted routes, a port register later than that climbs one buffer, from its
+leaf's output to the leaf's input, and the moved pins are routed before the repair round. An
+early port register or a leaf too late at its input stops the stage. The resets' registers
+are left out, since their bounds ignore clock latency. In the wide derivative's new layout
+``tone_valid``'s register came at 381.0 ps against a mean of 339.6 ps and climbed to 333.2 ps
+(run w256-layout-2). The released levels' port registers stood within 13 ps of the mean on
+their routed trees, and they set no limit.
 
 The SRAMs need 55 ps of input hold (50 ps plus 10% for their typical-only view).
 Each bank pair's macros are clocked ahead of its controller's flip-flops, so that the controller
@@ -571,6 +595,12 @@ into word (group bits [8:1]) and half (group bit 0).
   synthesised to 4,709.5 um2 of cells by the kit's abstracts, a start of 53.9% (run
   w256-synth-1); the first-stage register of the other half and the capture of the write
   pins, added after the estimate, account for about 107 um2 of the synthesis tool's count.
+  Release 1.7's repair added about 7 um2 of its own, and the changed RTL drew the synthesis
+  tool's cells anew, 20 um2 more in the report engine alone: 4,741.7 um2, a start of 54.1%
+  (run signoff-20). Since the die is fixed, the derivative is synthesised at high effort for
+  area (``SYNTH_OPTIONS_purslane_snr_w256``): 4,685.1 um2, a start of 53.9%, and a worst
+  slack by the synthesis estimate of -98.9 ps against -147.5 ps at the default effort (run
+  w256-synth-2). The other levels keep the default effort, and their netlists are unchanged.
 
 Revision 2
 ----------

@@ -173,3 +173,64 @@ proc tune_sram_clock {copy hold_target setup_floor estimate} {
         }
     }
 }
+
+# PORT REGISTERS NEAR THE MEAN ARRIVAL
+# The clock pins of one clock's registers on paths from input ports, other than the clocks and
+# those named in skip, and to output ports: the port budgets count from the clock's mean arrival,
+# so these registers must stay near it.
+proc port_registers {clock skip} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_property $port name] ni [concat clk axil_clk $skip]} { lappend inputs $port }
+    }
+    set block [ord::get_db_block]
+    set pins {}
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+            [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+        set name [get_full_name $cell]
+        if {$name eq ""} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "no instance $name in the layout" }
+        if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        if {[clock_root $clock_pin] ne $clock} continue
+        dict set pins [$inst getName] $clock_pin
+    }
+    dict values $pins
+}
+
+# A port register whose rising clock arrives more than limit ps after its clock's mean at the slow
+# corner climbs the tree: its clock pin moves from its leaf buffer's output to that buffer's input,
+# where the clock stands a buffer earlier, when the arrival there is within limit ps of the mean.
+# An arrival more than limit ps early, or a leaf that no buffer drives, stops the stage. Returns
+# the moved pins.
+proc climb_port_registers {clock limit skip} {
+    set mean [mean_clock_arrival $clock slow]
+    set moved {}
+    foreach pin [port_registers $clock $skip] {
+        set name [[$pin getInst] getName]
+        set arrival [pin_arrival $pin slow]
+        if {$mean - $arrival > $limit} {
+            error "port register $name of $clock arrives at [format %.1f $arrival] ps, more than $limit ps before the mean of [format %.1f $mean] ps"
+        }
+        if {$arrival - $mean <= $limit} continue
+        set leaf [[driver_of [$pin getNet]] getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]]} {
+            error "port register $name of $clock arrives at [format %.1f $arrival] ps against a mean of [format %.1f $mean] ps,\
+                and its clock comes from [$leaf getName], not from a tree buffer"
+        }
+        set above [pin_arrival [$leaf getFirstInput] slow]
+        if {abs($above - $mean) > $limit} {
+            error "port register $name of $clock arrives at [format %.1f $arrival] ps against a mean of [format %.1f $mean] ps,\
+                and the input of its leaf [$leaf getName] at [format %.1f $above] ps"
+        }
+        set parent [[$leaf getFirstInput] getNet]
+        puts "port registers: $name of $clock at [format %.1f $arrival] ps (mean [format %.1f $mean] ps) moves from\
+            [[$pin getNet] getName] to [$parent getName], which reaches [$leaf getName] at [format %.1f $above] ps"
+        $pin disconnect
+        $pin connect $parent
+        lappend moved $pin
+    }
+    return $moved
+}

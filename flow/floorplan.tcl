@@ -109,7 +109,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # The controllers of each pair's macros stand in the channel between them, next to the pins.
 # The scan swap below makes their flip-flops anew, and they stay in the group only where the
 # level keeps them there (FLOW_CHANNEL_FLOPS); otherwise the placer puts them by timing, mostly
-# under the channel.
+# under the channel. Where the flip-flops stay, so do the clock gates that synthesis made for
+# their enables: a region keeps other cells out, so such a gate stood below the band and drove
+# its flip-flops at the macro pins over the channel's whole height. The RTL's own gates (u_cg_)
+# stay out, since they stand by the clock port.
+set channel_flops [expr {[info exists ::env(FLOW_CHANNEL_FLOPS)] && $::env(FLOW_CHANNEL_FLOPS) eq "1"}]
 set band_top [expr {$macro_y + $macro_height}]
 for {set pair 0} {$pair < $pairs} {incr pair} {
     set region [odb::dbRegion_create $block "channel_$pair"]
@@ -123,8 +127,9 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     }]]
     set count 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
         set name [$inst getName]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[string match ICG* [[$inst getMaster] getName]] && (!$channel_flops || [regexp {(^|[./])u_cg_} $name])} continue
         foreach controller $controllers {
             set length [string length $controller]
             if {[string range $name 0 $length-1] eq $controller && [string index $name $length] in {. /}} {

@@ -67,7 +67,9 @@ set_input_delay 0 -clock clk [get_ports {rst_n scan_mode}]
 set_input_delay 0 -clock axil_clk [get_ports axil_rst_n]
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+# A level may add options of its own in SYNTH_OPTIONS, such as effort and goal.
+set options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
+synthesize -stages $out_dir/stages {*}$options
 write_hints $out_dir/hints
 
 write_netlist -flat -paths $out_dir/purslane_snr.v
