@@ -130,16 +130,16 @@ purslane_snr_w256,bench_idle_end_ns,16616
 purslane_snr_w256,bench_idle_start_ns,479
 purslane_snr_w256,bench_load_end_ns,73509
 purslane_snr_w256,bench_load_start_ns,10995
-purslane_snr_w256,cell_area_um2,6090.11
+purslane_snr_w256,cell_area_um2,6030.7
 purslane_snr_w256,core_area_um2,29441.8
 purslane_snr_w256,die_area_um2,30960.9
-purslane_snr_w256,excepted_endpoints,10
+purslane_snr_w256,excepted_endpoints,8
 purslane_snr_w256,exceptions,8
-purslane_snr_w256,hold_slack_ns,0.007511
+purslane_snr_w256,hold_slack_ns,0.007825
 purslane_snr_w256,max_delays_ns,2.667
 purslane_snr_w256,period_ns,0.889
-purslane_snr_w256,power_mw,32.9812
-purslane_snr_w256,setup_slack_ns,0.02886
-purslane_snr_w256,synth_cells,32348
-purslane_snr_w256,timed_endpoints,33591
-purslane_snr_w256,wire_length_um,561381
+purslane_snr_w256,power_mw,33.0152
+purslane_snr_w256,setup_slack_ns,0.029319
+purslane_snr_w256,synth_cells,31365
+purslane_snr_w256,timed_endpoints,33590
+purslane_snr_w256,wire_length_um,513988
