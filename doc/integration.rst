@@ -14,7 +14,8 @@ changed in metal only (section Revision 1). Release 1.5 adds the derivative
 four-line block, laid out again with its workload power cut and the same abstract (section
 Revision 2). Release 1.7 repairs two faults of the RTL that every level shares and lays out
 every level again with the same abstracts; the timing models and the SDC change with the
-layouts, and the wide derivative's layout of release 1.7 is not signed off. The chip
+layouts. Release 1.8 lays the wide derivative out again, with the same abstract, and signs it
+off; its release 1.7 layout was not signed off and is not delivered. The chip
 integration receives the views
 below, all made from the final layout, and must provide at the block's pins what these
 notes ask for. The ports and their behaviour are fixed in the interface specification.
@@ -574,14 +575,13 @@ instance of ``purslane_snr``:
 - Registers are revision 1's: ``PARAMS`` reads 0x104, ``STATUS`` [2] is ``REPORT_BUSY``, and
   the low-power sequence of revision 1 holds.
 - Timing models: the arcs are those of the four-line block, with other values. The worst
-  path at SS runs from the log unit into the formatter, +20.1 ps in the sign-off, as in the
-  two-line derivative, whose report engine is also mapped for 889 ps. The wide controllers'
-  clock gate enables keep +36.7 ps, ``tone_valid`` to the tone gate +149.6 ps and
-  ``rpt_tready`` +89.7 ps (``make LEVEL=purslane_snr_w256 paths GRADE=w256``, run
-  w256-paths-1 on release 1.5's layout). The skew between
-  the port registers is 31 ps at SS, against 15 ps in the four-line block, inside the
-  sign-off's limit. Hold at FF is +8.7 ps in both modes.
-- Power: 32.8 mW on the sustained workload at TT, of which the four wide SRAMs take 26.7 mW
+  path at SS runs through a carry stage of the report engine's divider, +29.3 ps in the
+  sign-off (run w256-release-1). The wide controllers' clock gate enables keep +48.6 ps,
+  ``tone_valid`` to the tone gate +202.5 ps and ``rpt_tready`` +85.7 ps (``make
+  LEVEL=purslane_snr_w256 paths GRADE=w256``, run w256-paths-2 on release 1.8's layout). The
+  port registers stand within 9 ps of the mean clock arrival at SS, against 14 ps in the
+  four-line block. Hold at FF is +7.8 ps in both modes.
+- Power: 33.0 mW on the sustained workload at TT, of which the four wide SRAMs take 26.7 mW
   by their abstract Liberty (an estimate, as for the narrow macro). For static IR drop each
   wide SRAM counts 6 mW, twice the narrow macro's 3 mW for twice the bits an access moves;
   the block's drop is 0.47%.

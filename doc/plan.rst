@@ -321,11 +321,11 @@ balance that changes.
 
 The registers on port paths must arrive within 5% of the period of their clock's mean, 44.45 ps
 at 1.125 GHz, since the port budgets count from that mean. The tree is balanced on placement
-estimates, and the routes can slow one branch against them. In the wide derivative the few
-ungated registers of ``clk`` (the tone bus's valid register, the reset synchronisers, the
-report read port's flags and some controller flags) hang on one branch, which the routes made
-about 40 ps later than estimated, so ``tone_valid``'s register came 52.8 ps after the mean at
-SS (release 1.7, run signoff-20), while no leaf of that branch stood near the mean. A level
+estimates, and the routes can slow one branch against them. In the wide derivative 25 of the
+50 ungated registers of ``clk``, ``tone_valid``'s register among them, hang on one sub-branch,
+which the routes made about 40 ps later than estimated, so that register came 52.8 ps after
+the mean at SS (release 1.7, run signoff-20), while no ungated leaf stood within 22 ps of the
+mean. A level
 may therefore set a limit (``PORT_LIMIT_level``, 30 ps for the wide derivative): in the ECO
 stage, on the extracted routes, a port register later than that climbs one buffer, from its
 leaf's output to the leaf's input, and the moved pins are routed before the repair round. An

@@ -142,3 +142,11 @@ rev2-release-1,d5aa285,signoff,35.7,0,9.5,0,0,5248,56.5,"revision 2's jobs of ma
 rel17-paths-1,aae4ff4,signoff,30.2,0,,,,,,"make paths of revision 0 (1125, 1250), the two-line derivative, revision 1 (rev1_1125, rev1_1250) and the wide derivative on signoff-20's layouts and parasitics: no failing endpoint; tone_valid to the tone gate +153.2 / +64.2 ps, rpt_tready +125.3 / +36.3 ps (revision 0), +195.7 and +79.6 ps (two-line), +152.7 and +97.2 ps (wide); revision 1's busy state to the read data +183.2 / +94.2 ps"
 ci-24,2366541,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH on an idle machine (load average 0.4 at the start): failed after 1,095 s, since the wide derivative's placement checks failed on its start utilisation of 54.1%, which signoff/pending lists; make test passed (139 unit tests in 296 s); the CI parts that had not started were not run"
 ci-25,7e0cbe5,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH on an idle machine (load average 1.5 at the start), with revision 2's level part and revision 1's coverage, mutants and early sign-off: pass in 1,184 s, within the 20 minutes aimed at; make test beside make -j 4 ci, the model's 139 unit tests 390 s; four equivalence runs EQUIVALENT; the wide derivative's start printed as open"
+w256-diag-1,adaae48,own,,,,,,,,"release 1.7's wide layout read with the flow's extraction by scripts outside the repository: clk registers 301 to 455 ps at SS (mean 320.8); 25 ungated registers on one sub-branch at 370 to 376 ps (tone_valid's at 375.3, 333.0 against a mean of 326.9 on the tree's placement estimate), two of its nets routed 38 and 33 um over their half-perimeters; line 0's address flip-flops at 449 to 456 ps behind a buffer at the pins; the write-data flip-flops with the worst clock-pin slew driven by enable gates at the foot of the band, 80 um below them; the repaired RTL's cells 4,741.7 um2 against 4,709.5, 19.7 of it in the report engine"
+w256-synth-2,7885a12,synth,-98.9,-18015.1,,,,4685,53.9,"the wide derivative's RTL of release 1.7 built three ways by a copy of tools/synth.tcl as 7885a12 has it, at 4 threads (synthesis estimate, area by Liberty with the macros): -goal area 15,749.3 um2 and -147.5 ps (the balanced build kept); -effort high 15,701.4 um2 and -202.1 ps; -effort high -goal area 15,692.7 um2 and -98.9 ps, 31,369 cells, taken; the four-line block with no options byte-equal to release 1.7's netlist"
+w256-layout-2,7885a12,final,21.2,0,9.4,0,0,,58.7,"make LEVEL=purslane_snr_w256 final and signoff-products: start 53.9%, placed 57.2% before repair, 58.7% after the ECO; enable gates in the channel groups (3,457 and 3,473 cells); tree estimate 309.6 to 349.1 ps, largest register slew 77.3 ps; the ECO moved tone_valid's register from 381.0 to 333.2 ps against a mean of 339.6 ps; 513,890 um of wire, 0 routing violations; register clock pins at most 42.9 ps at TT by the flow's extraction; equivalence EQUIVALENT"
+w256-clocks-1,7885a12,signoff,29.3,0,7.8,,,,,"signoff run --only clocks,slack,electrical on w256-layout-2 with the two pending rows still listed: clocks 16 of 16 items passed (port skew 8.6 ps at SS, clock-pin slew 41.0 ps at TT, 0 of 7,506 pins over) and failed only on the rows that listed the misses; slack 36 of 36; electrical 13 of 13"
+w256-record-2,a9b4903,signoff,29.3,0,7.8,0,0,6031,,"signoff run --record --only bench,size,routing,power,slack,exceptions,constrained,sdc,placement on w256-layout-2: 31,365 synthesised cells, 6,030.7 um2, 513,988 um of wire, 33.015 mW; reset exceptions end at 8 endpoints against 10"
+ci-26,7885a12,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH, at lowest priority beside w256-record-2 (load average up to 22): pass in 1,361 s; 139 unit tests in 480 s"
+w256-release-1,a9b4903,signoff,29.3,0,7.8,0,0,6031,58.7,"release 1.8: make signoff SIGNOFF_LEVELS=purslane_snr_w256 SIGNOFF_CORES=8 in a clean checkout with nothing else on the machine, exit 0 after 3,852 s: products equal views/release-1.8 (layout 370 s); SIGNOFF PASS with the release bars, 30 checks, +29.3 / +7.8 ps, port skew 8.6 ps at SS, clock-pin slew 41.0 ps at TT (1,948 s); level checks pass (start 53.9%, 134 s); grade checks pass (1,531 s): clk 317.7 to 391.4 ps at SS, SLVT 6.2%, idle 6.9% (0.450 against 6.555 mW), 808 hold buffers, SRAM lead 59.1 to 67.1 ps at FF"
+w256-paths-2,a9b4903,signoff,29.3,0,,,,,,"make LEVEL=purslane_snr_w256 paths GRADE=w256 on w256-release-1's layout and SS parasitics: no failing endpoint; accumulator loop +220.2 ps, tone_valid to the tone gate +202.5 ps, rpt_tready +85.7 ps, clock gate enables +48.6 ps, into the SRAM pins +175.5 ps"

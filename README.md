@@ -14,42 +14,40 @@ block's outline and pins with one 256 x 256 SRAM per line, and revision 2 of the
 block, revision 1's function laid out again with a clock gate for each SRAM, which cuts the
 block's own workload power by a third (layout `doc/layout_rev2.png`). Release 1.7 repairs two
 faults of the shared RTL, a `SYNC_INDEX` write lost during a reset of the compute domain and a
-report group overwritten behind symbols cut short, and lays out every level again.
+report group overwritten behind symbols cut short, and lays out every level again; release 1.8
+lays the wide derivative out again and signs it off on the repaired RTL.
 
 ![Layout of purslane_snr](doc/layout.png)
 
 ## Targets and results
 
-Every level was laid out again in release 1.7 from the repaired RTL. The figures are from run
-signoff-20, `make signoff` in a clean checkout of commit aae4ff4, whose inputs for every level
-but revision 2 equal those of the release commit d5aa285, with the grades' checks that its
-schedule left out run afterwards in the same checkout with the jobs' own commands; and, for
-revision 2, from run rev2-release-1, the commands of `make signoff`'s revision 2 jobs in a
-clean checkout of d5aa285. Named paths are from `make paths` on each sign-off's parasitics
-(run rel17-paths-1). Revision 0 at both grades, the two-line derivative, revision 1 at both
-grades and revision 2 at both grades ended in SIGNOFF PASS with the release bars, and every
-own check passed: they are signed off. The wide derivative is **not signed off** in release
-1.7: its sign-off failed the clocks check (a late branch of its new tree gives 52.8 ps of
-port skew against 44.45 ps and 65 ps of clock-pin slew against 60 ps at TT), and its starting
-utilisation is 54.1% against 53 +- 1%; both stand in `signoff/pending` with their causes
-(`runs/release-1.7.rst`). Its last signed-off layout is release 1.5's, on the RTL before the
-repair.
+Every level was laid out again in release 1.7 from the repaired RTL, and the wide derivative
+again in release 1.8. The figures of revision 0, the two-line derivative and revision 1 are
+from run signoff-20, `make signoff` in a clean checkout of commit aae4ff4, whose inputs for
+those levels equal those of the release 1.7 commit d5aa285, with the grades' checks that its
+schedule left out run afterwards in the same checkout with the jobs' own commands; revision
+2's are from run rev2-release-1, the commands of `make signoff`'s revision 2 jobs in a clean
+checkout of d5aa285; the wide derivative's are from run w256-release-1, `make signoff
+SIGNOFF_LEVELS=purslane_snr_w256` in a clean checkout of commit a9b4903 (release 1.8). Named
+paths are from `make paths` on each sign-off's parasitics (runs rel17-paths-1 and
+w256-paths-2). Every configuration ended in SIGNOFF PASS with the release bars, and every own
+check passed: all eight are signed off.
 
 | Target | Limit | `purslane_snr`, 1.125 GHz | `purslane_snr_1250` | `purslane_snr_l2`, 1.125 GHz | `purslane_snr_rev1` and `purslane_snr_rev1_1250` | `purslane_snr_w256`, 1.125 GHz | `purslane_snr_rev2` and `purslane_snr_rev2_1250` |
 |---|---|---|---|---|---|---| --- |
-| Compute clock, setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps (800 ps for the 1.25 GHz grade), slack >= 0 | +119.2 ps (func), +3,611 ps (shift at 100 MHz) | +30.2 ps (func), +3,611 ps (shift) | +42.9 ps (func), +3,708 ps (shift) | +119.2 / +30.2 ps (func), +3,611 ps (shift); the path from the busy state to the read-data register +183.2 / +94.2 ps (`make paths`) | +28.9 ps (func), +3,693 ps (shift) | +124.7 ps (func at 889 ps), +35.7 ps (func at 800 ps), +3,659 ps (shift) |
-| Hold at FF, 8 ps uncertainty | slack >= 0; each level keeps 6 ps for flat timing at the chip | +9.2 ps (func and shift) | +9.2 ps (func and shift) | +7.9 ps (func and shift) | +9.2 ps (func and shift, both grades) | +7.5 ps (func and shift) | +9.5 ps (func and shift) |
+| Compute clock, setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps (800 ps for the 1.25 GHz grade), slack >= 0 | +119.2 ps (func), +3,611 ps (shift at 100 MHz) | +30.2 ps (func), +3,611 ps (shift) | +42.9 ps (func), +3,708 ps (shift) | +119.2 / +30.2 ps (func), +3,611 ps (shift); the path from the busy state to the read-data register +183.2 / +94.2 ps (`make paths`) | +29.3 ps (func), +3,669 ps (shift) | +124.7 ps (func at 889 ps), +35.7 ps (func at 800 ps), +3,659 ps (shift) |
+| Hold at FF, 8 ps uncertainty | slack >= 0; each level keeps 6 ps for flat timing at the chip | +9.2 ps (func and shift) | +9.2 ps (func and shift) | +7.9 ps (func and shift) | +9.2 ps (func and shift, both grades) | +7.8 ps (func and shift) | +9.5 ps (func and shift) |
 | AXI4-Lite clock, clk / 2, synchronous | 1,778 ps (1,600 ps) | met in the same timing runs; 20 ps port skew allowed between the clocks | met | met | met | met | met |
-| Port budgets: tone bus 355 ps, report stream 445 ps, AXI4-Lite 800 ps | from the mean clock arrival, the same in time at both grades | met (sign-off checks sdc, slack, clocks); port skew 14 ps; `tone_valid` to the tone gate +153.2 ps, `rpt_tready` +125.3 ps | met; `tone_valid` to the tone gate +64.2 ps, `rpt_tready` +36.3 ps (`make paths` on sign-off's parasitics) | met; port skew 15 ps; `tone_valid` to the tone gate +195.7 ps, `rpt_tready` +79.6 ps | met, as revision 0 (`tone_valid` +153.0 / +64.0 ps, `rpt_tready` +125.0 / +36.0 ps) | **missed**: port skew 52.8 ps against 44.45 ps (`tone_valid`'s register at 372 ps, the mean 320 ps), listed in `signoff/pending`; `tone_valid` to the tone gate +152.7 ps, `rpt_tready` +97.2 ps | met; port skew 19 ps; the macro gates' enables +206 to +323 ps (+117 to +234 ps at 800 ps) |
-| Clock tree, per clock at SS | own report | clk 290 to 314 ps (skew 25 ps), axil_clk 309 to 310 ps (skew 2 ps); clock-pin slew 30 ps at TT | the same | clk 314 to 342 ps (skew 28 ps), axil_clk 331 to 339 ps (skew 8 ps); clock-pin slew 37 ps | as revision 0 | clk 301 to 456 ps (skew 155 ps), axil_clk 332 to 339 ps (skew 7 ps); **clock-pin slew 65 ps at TT against 60 ps** on 17 of 7,506 pins, listed in `signoff/pending` | clk 306 to 337 ps (skew 31 ps), axil_clk 308 to 311 ps (skew 3 ps); clock-pin slew 32 ps at TT |
-| SLVT share | at most 32% of cells | 3.8% | 3.8% | 4.0% | 3.8% | 5.6% | 5.8% |
-| Idle standard-cell power against the sustained workload, TT | at most 15% | 6.8% (0.385 mW against 5.703 mW); 58 tree buffers switch in idle | 6.7% (0.425 mW against 6.335 mW) | 11.0% (0.287 mW against 2.603 mW, two lines at 35% of cycles); 43 tree buffers switch in idle | 6.8% (0.385 against 5.704 mW) / 6.7% (0.425 against 6.336 mW) | 5.8% (0.381 mW against 6.514 mW); 55 tree buffers switch in idle | 5.6% (0.318 mW against 5.634 mW; 0.350 against 6.258 mW at 1.25 GHz), both at or below revision 0's bounds; 40 tree buffers switch in idle against revision 0's 58, in no branch that stands still in revision 0 |
+| Port budgets: tone bus 355 ps, report stream 445 ps, AXI4-Lite 800 ps | from the mean clock arrival, the same in time at both grades | met (sign-off checks sdc, slack, clocks); port skew 14 ps; `tone_valid` to the tone gate +153.2 ps, `rpt_tready` +125.3 ps | met; `tone_valid` to the tone gate +64.2 ps, `rpt_tready` +36.3 ps (`make paths` on sign-off's parasitics) | met; port skew 15 ps; `tone_valid` to the tone gate +195.7 ps, `rpt_tready` +79.6 ps | met, as revision 0 (`tone_valid` +153.0 / +64.0 ps, `rpt_tready` +125.0 / +36.0 ps) | met; port skew 9 ps (`tone_valid`'s register, which the ECO stage moves one tree buffer up); `tone_valid` to the tone gate +202.5 ps, `rpt_tready` +85.7 ps | met; port skew 19 ps; the macro gates' enables +206 to +323 ps (+117 to +234 ps at 800 ps) |
+| Clock tree, per clock at SS | own report | clk 290 to 314 ps (skew 25 ps), axil_clk 309 to 310 ps (skew 2 ps); clock-pin slew 30 ps at TT | the same | clk 314 to 342 ps (skew 28 ps), axil_clk 331 to 339 ps (skew 8 ps); clock-pin slew 37 ps | as revision 0 | clk 318 to 391 ps (skew 74 ps), axil_clk 348 to 356 ps (skew 7 ps); clock-pin slew 41 ps at TT | clk 306 to 337 ps (skew 31 ps), axil_clk 308 to 311 ps (skew 3 ps); clock-pin slew 32 ps at TT |
+| SLVT share | at most 32% of cells | 3.8% | 3.8% | 4.0% | 3.8% | 6.2% | 5.8% |
+| Idle standard-cell power against the sustained workload, TT | at most 15% | 6.8% (0.385 mW against 5.703 mW); 58 tree buffers switch in idle | 6.7% (0.425 mW against 6.335 mW) | 11.0% (0.287 mW against 2.603 mW, two lines at 35% of cycles); 43 tree buffers switch in idle | 6.8% (0.385 against 5.704 mW) / 6.7% (0.425 against 6.336 mW) | 6.9% (0.450 mW against 6.555 mW); 50 tree buffers switch in idle | 5.6% (0.318 mW against 5.634 mW; 0.350 against 6.258 mW at 1.25 GHz), both at or below revision 0's bounds; 40 tree buffers switch in idle against revision 0's 58, in no branch that stands still in revision 0 |
 | Total power on the workload, TT | none | 34.8 mW, of which SRAMs 29.2 mW with 3 mW each counted for IR drop (estimate: typical-only SRAM views) | 38.6 mW, of which SRAMs 32.4 mW with 3.34 mW each counted (estimate) | 17.2 mW, of which SRAMs 14.6 mW with 3 mW each counted (estimate) | 34.8 / 38.6 mW (estimate, as revision 0) | 33.0 mW, of which SRAMs 26.7 mW with 6 mW each counted for IR drop (estimate) | 31.3 mW (34.7 mW at 1.25 GHz); the block's own 7.27 mW (7.96 mW), 32.5% (32.9%) below revision 0's 10.78 mW (11.86 mW), an estimate resting on the SRAM view (`scripts/power_breakdown.py`) |
 | Static IR drop | at most 3% per rail; 3 mW (3.34 mW) per SRAM, 6 mW per wide SRAM | 0.37% | 0.41% | 0.37% | 0.37% / 0.41% | 0.47% | 0.32% / 0.35% |
 | Report drain | within 8,192 cycles of the close, with `rpt_tready` held high since the close and that of every report ahead of it | 2,095 cycles at most (`bench_max_drain_cycles`) | 2,095 cycles at most | 2,095 cycles at most | 2,095 cycles at most | 2,097 cycles at most | 2,095 cycles at most |
 | Outline | rectangle, aspect 1:1 to 1.4:1; four-line: die area at most 31,000 um2, the same die and pins as release 1.1; wide derivative: at most 31,000 um2, the four-line block's die and pins | 204.8 x 151.2 um die (30,961 um2), 200.4 x 146.9 um core (aspect 1.36); abstract equal to release 1.1's (own drop-in check) | the same | 154.7 x 116.6 um die (18,039 um2), 150.3 x 112.3 um core (aspect 1.34), a fixed figure | as revision 0; abstract byte-equal to revision 0's | the four-line block's die and pins, 204.8 x 151.2 um (30,961 um2); abstract's outline and pins equal the four-line block's (own drop-in check) | revision 0's die and pins; abstract byte-equal to revision 0's |
-| Starting utilisation | 53% | 52.5% (56.3% placed, before fillers) | the same | 53.0% (58.0% placed) | as revision 0 (the same cells and places) | **54.1%** against 53 +- 1% (58.9% placed), listed in `signoff/pending` | 52.6% (56.5% placed) |
-| Size | about 50,000 cells, ceiling 100,000; two-line derivative: about 25,000, ceiling 50,000; wide derivative: about 35,000, ceiling 70,000 | 29,300 synthesised, 32,818 placed (425 of them hold buffers, 990 spare cells), 8 SRAM macros, `LINES` = 4 | the same | 22,667 synthesised, 25,200 placed (573 hold buffers, 680 spare cells), 4 SRAM macros, `LINES` = 2 | 29,392 cells in the resynthesised copy (the equivalence reference); in the layout revision 0's 32,818 cells with 11 spare gates of groups 76, 81, 86, 96 and 97 wired in, 0 cells added, removed, moved or resized | 32,348 synthesised, 39,310 placed (629 hold buffers), 4 SRAM macros of 256 x 256 bits; ceiling 70,000 | 29,595 synthesised, 33,393 placed (573 hold buffers, none at the SRAM pins), 8 SRAM macros and 8 macro clock gates |
+| Starting utilisation | 53% | 52.5% (56.3% placed, before fillers) | the same | 53.0% (58.0% placed) | as revision 0 (the same cells and places) | 53.9% (58.7% placed), synthesised at high effort for area | 52.6% (56.5% placed) |
+| Size | about 50,000 cells, ceiling 100,000; two-line derivative: about 25,000, ceiling 50,000; wide derivative: about 35,000, ceiling 70,000 | 29,300 synthesised, 32,818 placed (425 of them hold buffers, 990 spare cells), 8 SRAM macros, `LINES` = 4 | the same | 22,667 synthesised, 25,200 placed (573 hold buffers, 680 spare cells), 4 SRAM macros, `LINES` = 2 | 29,392 cells in the resynthesised copy (the equivalence reference); in the layout revision 0's 32,818 cells with 11 spare gates of groups 76, 81, 86, 96 and 97 wired in, 0 cells added, removed, moved or resized | 31,365 synthesised, 37,868 placed (808 hold buffers), 4 SRAM macros of 256 x 256 bits; ceiling 70,000 | 29,595 synthesised, 33,393 placed (573 hold buffers, none at the SRAM pins), 8 SRAM macros and 8 macro clock gates |
 | Pins | tone bus west; reports and all of AXI4-Lite east; clock, reset and scan south | as required (own floorplan check) | the same | as required (own floorplan check, against the plan's table) | as revision 0 | as required (own floorplan check) | as required (own floorplan check) |
 | Layers | signals M1 to M7; M8 and M9 power | signals on M2 to M7; supply pins on M9 | the same | the same | 11 new nets and 33 routed again on M2 to M5 only (428 um); V5 and every layer above as in revision 0 (frozen check, 16 of 16) | signals on M2 to M7; supply pins on M9 | signals on M2 to M7; supply pins on M9 |
 | DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS pass, 0 router violations | the same | the same | the same, 33 nets routed again | the same | the same |
@@ -62,10 +60,10 @@ these sizes, and LVS treats the SRAMs as black boxes, since the platform has no 
 them. The four-line block is below the planned 50,000 cells because the function at the
 largest accepted `LINES` needs no more (`doc/plan.rst`, Sizes); the derivative's 22,667
 cells are 9% under its estimate of about 25,000. The setup slack of the 1.25 GHz grade,
-+30.2 ps, is set by a carry stage of the divider, and so is the derivative's +42.9 ps; the
-wide derivative's and revision 2's worst paths run from the divider's output into the
-channel power's product. Revision 1's worst paths are revision 0's at both grades, and its
-path from the busy state to the read data keeps far more slack.
++30.2 ps, is set by a carry stage of the divider, and so are the two-line derivative's
++42.9 ps and the wide derivative's +29.3 ps; revision 2's worst paths run from the divider's
+output into the channel power's product. Revision 1's worst paths are revision 0's at both
+grades, and its path from the busy state to the read data keeps far more slack.
 
 ## Releases
 
@@ -79,28 +77,35 @@ path from the busy state to the read data keeps far more slack.
 | 1.5 | 7cba5d1 | signoff-17 | The wide derivative `purslane_snr_w256`, one 256 x 256 SRAM a line on the four-line block's die and pins (`runs/release-1.5.rst`, `runs/derivative_w256.rst`, layout `doc/layout_w256.png`); `make signoff` runs its jobs side by side |
 | 1.6 | 01e3a41 | signoff-19 | Revision 2 of the four-line block at both grades, a clock gate for each SRAM, a third less of the block's own workload power (`runs/release-1.6.rst`, `runs/power_rev2.rst`, layout `doc/layout_rev2.png`) |
 | 1.7 | d5aa285 | signoff-20, rev2-release-1 | Two faults of the shared RTL repaired (DR-35, DR-36) and every level laid out again; revision 2's load flag on the pipeline clock; the wide derivative not signed off (`runs/release-1.7.rst`) |
+| 1.8 | 7885a12 | w256-release-1 | The wide derivative laid out again on the repaired RTL and signed off: synthesis at high effort for area, its enable gates in the channel groups, and port registers that climb the routed tree (`runs/release-1.8.rst`, layout `doc/layout_w256.png`) |
 
 Each release was signed off with the release bars against the locked limits of its time.
-Every level rebuilds byte-equal to release 1.7, and its own checks compare its products with
-the sums in `views/release-1.7/`; the sums of earlier releases stay in `views/release-1.2/`
-to `views/release-1.6/`. A clean checkout of a release before 1.4 no
-longer passes `signoff lock`, since the limits locked after it are not in its commit.
+Every level rebuilds byte-equal to its last release, and its own checks compare its products
+with the sums in `views/release-1.7/`, or in `views/release-1.8/` for the wide derivative; the
+sums of earlier releases stay in `views/release-1.2/` to `views/release-1.7/`. A clean
+checkout of a release before 1.4 no longer passes `signoff lock`, since the limits locked
+after it are not in its commit. Release 1.8's commit 7885a12 holds its flow, views and sums;
+the wide derivative's figures of `runs/signoff.csv` were recorded after it (commit a9b4903),
+and run w256-release-1 signed off that commit.
 
 Closed: every target of the statement of work for revision 0 at both grades, the two-line
-derivative, revision 1 at both grades and revision 2 at both grades, on the repaired RTL of
-release 1.7. Open: the wide derivative's layout of release 1.7 misses the clocks check (port
-skew and clock-pin slew, from a late branch of its tree) and its starting utilisation, as
-above; it deviates from its plan in one point (a group read that meets a write-back goes first
-and the write-back waits, DR-25), and one controller mutant is seen only by the bench's
-write-back check, which the sign-off's mutant draws do not run. No single `make signoff` run
-of release 1.7 passed at every level: signoff-20's schedule stopped starting jobs after
-revision 2's superseded sign-offs were stopped, so its remaining checks ran by hand and it gives
-no figure for the run time; the release 1.6 run took 3 h 27 min for eight configurations
-(signoff-19). A mutant of revision 2's read capture flag survives a draw of the sign-off's
-mutants. CI, with revision 2's level part and revision 1's coverage, mutants and early
-sign-off, took 1,184 s on an idle machine (run ci-25, commit 7e0cbe5), within the 20 minutes
-aimed at. What rests on estimates or samples, and what was seen and left alone,
-is listed in each release record.
+derivative, revision 1 at both grades, the wide derivative and revision 2 at both grades, on
+the repaired RTL of release 1.7. Open: the wide derivative deviates from its plan in one point
+(a group read that meets a write-back goes first and the write-back waits, DR-25), and one
+controller mutant is seen only by the bench's write-back check, which the sign-off's mutant
+draws do not run. Its release 1.8 layout has 808 hold buffers against 629 in release 1.7's and
+0.450 mW of idle standard-cell power against 0.381 mW (16 tree buffers of `clk`'s free tree to
+the free-running registers switch in idle against 12), within every limit; the causes were
+not diagnosed. No single `make signoff` run has passed at every level on the current commits:
+signoff-20's schedule stopped starting jobs after revision 2's superseded sign-offs were
+stopped, so its remaining checks ran by hand and it gives no figure for the run time, and
+w256-release-1 ran the wide derivative's jobs alone (3,852 s); the release 1.6 run took
+3 h 27 min for eight configurations (signoff-19). A mutant of revision 2's read capture flag
+survives a draw of the sign-off's mutants. CI, with revision 2's level part and revision 1's
+coverage, mutants and early sign-off, took 1,184 s on an idle machine (run ci-25, commit
+7e0cbe5), within the 20 minutes aimed at, and 1,361 s beside a record run (ci-26, commit
+7885a12). What rests on estimates or samples, and what was seen and left alone, is listed in
+each release record.
 
 The RTL freeze stands at the RTL of commit a44a946, declared again for release 1.2 at
 commit b4b0c13. Every later change to `rtl/` needs a reason from a report, a review case or
@@ -186,4 +191,5 @@ run took 12,407 s for eight configurations with the machine to itself (signoff-1
 two and a half hours that release asked for: its jobs add up to 36,052 s, so three slots need
 at least 12,017 s, and a third of that work is the grades' checks, which run mostly on one core
 each (`runs/release-1.6.rst`, Run time). Release 1.7's run gives no such figure
-(`runs/release-1.7.rst`).
+(`runs/release-1.7.rst`). `SIGNOFF_LEVELS` names the levels to run; release 1.8 ran the wide
+derivative's jobs alone with `SIGNOFF_CORES=8` in 3,852 s (run w256-release-1).
