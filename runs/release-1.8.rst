@@ -7,7 +7,10 @@ sign-off's clocks check and the project's starting-utilisation target (run signo
 Release 1.8 changes only that level's flow settings and the flow steps that they turn on, and
 lays the wide derivative out again. Every other level keeps release 1.7's products byte for
 byte: its synthesis takes no options, its floorplan keeps the enable gates out of the channel
-groups, and its ECO stage has no port limit.
+groups, and its ECO stage has no port limit. The changed synthesis, floorplan and ECO scripts,
+run on release 1.7's inputs of revision 0, the two-line derivative and revision 2, gave
+netlists equal to ``views/release-1.7`` and floorplan and ECO DEFs byte-equal to those of the
+release builds (run flow-equal-2); the later stages read only those.
 
 What failed in release 1.7
 --------------------------

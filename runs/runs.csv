@@ -150,3 +150,5 @@ w256-record-2,a9b4903,signoff,29.3,0,7.8,0,0,6031,,"signoff run --record --only 
 ci-26,7885a12,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH, at lowest priority beside w256-record-2 (load average up to 22): pass in 1,361 s; 139 unit tests in 480 s"
 w256-release-1,a9b4903,signoff,29.3,0,7.8,0,0,6031,58.7,"release 1.8: make signoff SIGNOFF_LEVELS=purslane_snr_w256 SIGNOFF_CORES=8 in a clean checkout with nothing else on the machine, exit 0 after 3,852 s: products equal views/release-1.8 (layout 370 s); SIGNOFF PASS with the release bars, 30 checks, +29.3 / +7.8 ps, port skew 8.6 ps at SS, clock-pin slew 41.0 ps at TT (1,948 s); level checks pass (start 53.9%, 134 s); grade checks pass (1,531 s): clk 317.7 to 391.4 ps at SS, SLVT 6.2%, idle 6.9% (0.450 against 6.555 mW), 808 hold buffers, SRAM lead 59.1 to 67.1 ps at FF"
 w256-paths-2,a9b4903,signoff,29.3,0,,,,,,"make LEVEL=purslane_snr_w256 paths GRADE=w256 on w256-release-1's layout and SS parasitics: no failing endpoint; accumulator loop +220.2 ps, tone_valid to the tone gate +202.5 ps, rpt_tready +85.7 ps, clock gate enables +48.6 ps, into the SRAM pins +175.5 ps"
+ci-27,d613507,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH on an idle machine (load average 0.3 at the start): pass in 1,053 s; 139 unit tests in 262 s; the wide derivative's start checked as met, four equivalence runs EQUIVALENT"
+flow-equal-2,d613507,own,,,,,,,,"the changed scripts on release 1.7's inputs of the other levels, outside make: tools/synth.tcl with no options gives revision 0's, the two-line derivative's and revision 2's netlists equal to views/release-1.7; flow/floorplan.tcl without channel flops and flow/eco.tcl without a port limit, on the synthesised netlist and the routed database of release 1.7, give floorplan and ECO DEFs byte-equal to those of the release builds at the three levels"
