@@ -10,7 +10,9 @@ byte: its synthesis takes no options, its floorplan keeps the enable gates out o
 groups, and its ECO stage has no port limit. The changed synthesis, floorplan and ECO scripts,
 run on release 1.7's inputs of revision 0, the two-line derivative and revision 2, gave
 netlists equal to ``views/release-1.7`` and floorplan and ECO DEFs byte-equal to those of the
-release builds (run flow-equal-2); the later stages read only those.
+release builds (run flow-equal-2). The stages between them (placement, tree and routes) are
+unchanged but for ``flow/clock_arrival.tcl``, whose added procedures only the ECO stage calls;
+they were not run again.
 
 What failed in release 1.7
 --------------------------
