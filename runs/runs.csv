@@ -152,3 +152,4 @@ w256-release-1,a9b4903,signoff,29.3,0,7.8,0,0,6031,58.7,"release 1.8: make signo
 w256-paths-2,a9b4903,signoff,29.3,0,,,,,,"make LEVEL=purslane_snr_w256 paths GRADE=w256 on w256-release-1's layout and SS parasitics: no failing endpoint; accumulator loop +220.2 ps, tone_valid to the tone gate +202.5 ps, rpt_tready +85.7 ps, clock gate enables +48.6 ps, into the SRAM pins +175.5 ps"
 ci-27,d613507,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH on an idle machine (load average 0.3 at the start): pass in 1,053 s; 139 unit tests in 262 s; the wide derivative's start checked as met, four equivalence runs EQUIVALENT"
 flow-equal-2,d613507,own,,,,,,,,"the changed scripts on release 1.7's inputs of the other levels, outside make: tools/synth.tcl with no options gives revision 0's, the two-line derivative's and revision 2's netlists equal to views/release-1.7; flow/floorplan.tcl without channel flops and flow/eco.tcl without a port limit, on the synthesised netlist and the routed database of release 1.7, give floorplan and ECO DEFs byte-equal to those of the release builds at the three levels"
+w256-cts-3,work before 596e7c1,route,,,,,,,,"the wide derivative with the tree's rule for channel leaves applied again until no buffer joins, so that buffers feeding both enable gates and channel leaves follow them (not committed): 178 buffers joined their group in five rounds against 119; on the routes clk's mean arrival at SS came to 366.9 ps against 339.6, and the ECO stage stopped on u_input_stage.high_square_q[7], a port register 41.5 ps before the mean; the rule stays as committed"
