@@ -178,5 +178,9 @@ Seen and left alone
 - The enable gates' own clock pins in the channel are fed from leaves at the foot of the
   band, with up to 79 ps of slew at TT by the flow's extraction (the sign-off holds register
   clock pins). The rule that moves a leaf into its loads' group takes only buffers whose loads
-  are all register or gate clock pins, and those leaves also drive tree buffers.
+  are all register or gate clock pins, and those leaves also drive tree buffers. Applying the
+  rule again until no buffer joined, so that such buffers follow the gates, moved 178 buffers
+  against 119, made ``clk``'s mean arrival 366.9 ps at SS against 339.6 ps, and the ECO stage
+  stopped on an input-stage port register 41.5 ps before the mean (run w256-cts-3, not
+  committed); the rule stays as it is.
 - The pending file is empty: every item of every level is closed.
