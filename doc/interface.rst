@@ -526,8 +526,8 @@ after the internal reset releases are counted in ``DROPPED``. From the second
 asserts no ``ready`` and no ``valid``, so no transfer completes at an edge at which the
 domain is in reset. A request that the master holds across the release is accepted at the
 fourth ``axil_clk`` edge at which ``axil_rst_n`` is high. A pending ``SYNC_INDEX`` load
-is lost with ``rst_n``, also that of a write accepted at ``R`` + 1 or earlier. A
-``SYNC_INDEX`` write accepted from ``R`` + 2 until the internal reset releases is kept and
+is lost with ``rst_n``, also that of a write accepted at ``R`` or earlier. A
+``SYNC_INDEX`` write accepted from ``R`` + 1 until the internal reset releases is kept and
 becomes a pending load at the first ``clk`` edge after the release, unless the AXI4-Lite
 domain's internal reset asserts before that edge.
 
