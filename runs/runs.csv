@@ -153,3 +153,6 @@ w256-paths-2,a9b4903,signoff,29.3,0,,,,,,"make LEVEL=purslane_snr_w256 paths GRA
 ci-27,d613507,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and a bare PATH on an idle machine (load average 0.3 at the start): pass in 1,053 s; 139 unit tests in 262 s; the wide derivative's start checked as met, four equivalence runs EQUIVALENT"
 flow-equal-2,d613507,own,,,,,,,,"the changed scripts on release 1.7's inputs of the other levels, outside make: tools/synth.tcl with no options gives revision 0's, the two-line derivative's and revision 2's netlists equal to views/release-1.7; flow/floorplan.tcl without channel flops and flow/eco.tcl without a port limit, on the synthesised netlist and the routed database of release 1.7, give floorplan and ECO DEFs byte-equal to those of the release builds at the three levels"
 w256-cts-3,work before 596e7c1,route,,,,,,,,"the wide derivative with the tree's rule for channel leaves applied again until no buffer joins, so that buffers feeding both enable gates and channel leaves follow them (not committed): 178 buffers joined their group in five rounds against 119; on the routes clk's mean arrival at SS came to 366.9 ps against 339.6, and the ECO stage stopped on u_input_stage.high_square_q[7], a port register 41.5 ps before the mean; the rule stays as committed"
+signoff-21,00a8b15,signoff,29.3,0,7.8,0,0,6031,58.7,"release 1.9: make signoff in a clean clone with nothing else on the machine, three jobs at a time, exit 0 after 13,957 s (jobs 40,098 s: sign-offs 24,647, grades' checks 13,570, layouts 1,267, level checks 614); SIGNOFF PASS with the release bars for all eight configurations: purslane_snr (+119.2 / +9.2 ps), purslane_snr_1250 (+30.2 / +9.2), purslane_snr_l2 (+42.9 / +7.9), purslane_snr_rev1 and _rev1_1250 (frozen 16 of 16), purslane_snr_w256 (+29.3 / +7.8), purslane_snr_rev2 (+124.7 / +9.5) and _rev2_1250 (+35.7 / +9.5); lock not applicable (no locked copy beside the clone); every own check passes and every product equals its sums; peak memory 34.3 GB; worst setup and area in this row are the wide derivative's"
+signoff-21-lock,00a8b15,signoff,,,,,,,,"signoff lock (LOCK PASS, 0 of 55 files missing or changed) and signoff run --only lock for each of the eight configurations in signoff-21's clone after the run: lock passed at each"
+signoff-21-paths,00a8b15,signoff,,,,,,,,"make paths at the eight grades on signoff-21's layouts and parasitics: no failing endpoint; tone_valid to the tone gate +153.2 / +64.2 ps (revision 0), +195.7 (two-line), +202.5 (wide); rpt_tready +125.3 / +36.3, +79.6, +85.7 ps"

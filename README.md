@@ -12,26 +12,20 @@ of the four-line block (one more status bit, `STATUS` [2] `REPORT_BUSY`, made in
 on revision 0's layout), the derivative `purslane_snr_w256`, which keeps the four-line
 block's outline and pins with one 256 x 256 SRAM per line, and revision 2 of the four-line
 block, revision 1's function laid out again with a clock gate for each SRAM, which cuts the
-block's own workload power by a third (layout `doc/layout_rev2.png`). Release 1.7 repairs two
-faults of the shared RTL, a `SYNC_INDEX` write lost during a reset of the compute domain and a
-report group overwritten behind symbols cut short, and lays out every level again; release 1.8
-lays the wide derivative out again and signs it off on the repaired RTL.
+block's own workload power by a third (layout `doc/layout_rev2.png`).
 
 ![Layout of purslane_snr](doc/layout.png)
 
 ## Targets and results
 
-Every level was laid out again in release 1.7 from the repaired RTL, and the wide derivative
-again in release 1.8. The figures of revision 0, the two-line derivative and revision 1 are
-from run signoff-20, `make signoff` in a clean checkout of commit aae4ff4, whose inputs for
-those levels equal those of the release 1.7 commit d5aa285, with the grades' checks that its
-schedule left out run afterwards in the same checkout with the jobs' own commands; revision
-2's are from run rev2-release-1, the commands of `make signoff`'s revision 2 jobs in a clean
-checkout of d5aa285; the wide derivative's are from run w256-release-1, `make signoff
-SIGNOFF_LEVELS=purslane_snr_w256` in a clean checkout of commit a9b4903 (release 1.8). Named
-paths are from `make paths` on each sign-off's parasitics (runs rel17-paths-1 and
-w256-paths-2). Every configuration ended in SIGNOFF PASS with the release bars, and every own
-check passed: all eight are signed off.
+Every figure below is from run signoff-21, `make signoff` in a clean checkout of commit
+00a8b15 (release 1.9) with the machine to itself. It rebuilt every level from its RTL to GDS
+and the hand-off views, ECOs included, ran the sign-off of all eight configurations with the
+release bars and ran every own check. Each configuration ended in SIGNOFF PASS and every own
+check passed, so the design is signed off at every level. The sign-off's comparison with the
+locked limits found no locked copy beside that checkout and was not applicable there; it was
+run afterwards in the same checkout for each configuration and passed (run signoff-21-lock).
+Named paths are from `make paths` on the run's parasitics (run signoff-21-paths).
 
 | Target | Limit | `purslane_snr`, 1.125 GHz | `purslane_snr_1250` | `purslane_snr_l2`, 1.125 GHz | `purslane_snr_rev1` and `purslane_snr_rev1_1250` | `purslane_snr_w256`, 1.125 GHz | `purslane_snr_rev2` and `purslane_snr_rev2_1250` |
 |---|---|---|---|---|---|---| --- |
@@ -78,34 +72,36 @@ grades, and its path from the busy state to the read data keeps far more slack.
 | 1.6 | 01e3a41 | signoff-19 | Revision 2 of the four-line block at both grades, a clock gate for each SRAM, a third less of the block's own workload power (`runs/release-1.6.rst`, `runs/power_rev2.rst`, layout `doc/layout_rev2.png`) |
 | 1.7 | d5aa285 | signoff-20, rev2-release-1 | Two faults of the shared RTL repaired (DR-35, DR-36) and every level laid out again; revision 2's load flag on the pipeline clock; the wide derivative not signed off (`runs/release-1.7.rst`) |
 | 1.8 | 7885a12 | w256-release-1 | The wide derivative laid out again on the repaired RTL and signed off: synthesis at high effort for area, its enable gates in the channel groups, and port registers that climb the routed tree (`runs/release-1.8.rst`, layout `doc/layout_w256.png`) |
+| 1.9 | 00a8b15 | signoff-21 | Every level and grade signed off in one `make signoff` run from a clean checkout; the products are those of releases 1.7 and 1.8 (`runs/release-1.9.rst`) |
 
 Each release was signed off with the release bars against the locked limits of its time.
-Every level rebuilds byte-equal to its last release, and its own checks compare its products
-with the sums in `views/release-1.7/`, or in `views/release-1.8/` for the wide derivative; the
-sums of earlier releases stay in `views/release-1.2/` to `views/release-1.7/`. A clean
-checkout of a release before 1.4 no longer passes `signoff lock`, since the limits locked
-after it are not in its commit. Release 1.8's commit 7885a12 holds its flow, views and sums;
-the wide derivative's figures of `runs/signoff.csv` were recorded after it (commit a9b4903),
-and run w256-release-1 signed off that commit.
+Release 1.9's commit holds the flow, the views and the sums of every level. Every level
+rebuilds byte-equal to its last layout, and its own checks compare its products with the sums
+in `views/release-1.7/`, or in `views/release-1.8/` for the wide derivative; the sums of
+earlier releases stay in `views/release-1.2/` to `views/release-1.6/`. A clean checkout of a
+release before 1.4 no longer passes `signoff lock`, since the limits locked after it are not
+in its commit.
 
-Closed: every target of the statement of work for revision 0 at both grades, the two-line
-derivative, revision 1 at both grades, the wide derivative and revision 2 at both grades, on
-the repaired RTL of release 1.7. Open: the wide derivative deviates from its plan in one point
-(a group read that meets a write-back goes first and the write-back waits, DR-25), and one
-controller mutant is seen only by the bench's write-back check, which the sign-off's mutant
-draws do not run. Its release 1.8 layout has 808 hold buffers against 629 in release 1.7's and
-0.450 mW of idle standard-cell power against 0.381 mW (16 tree buffers of `clk`'s free tree to
-the free-running registers switch in idle against 12), within every limit; the causes were
-not diagnosed. No single `make signoff` run has passed at every level on the current commits:
-signoff-20's schedule stopped starting jobs after revision 2's superseded sign-offs were
-stopped, so its remaining checks ran by hand and it gives no figure for the run time, and
-w256-release-1 ran the wide derivative's jobs alone (3,852 s); the release 1.6 run took
-3 h 27 min for eight configurations (signoff-19). A mutant of revision 2's read capture flag
-survives a draw of the sign-off's mutants. CI, with revision 2's level part and revision 1's
-coverage, mutants and early sign-off, took 1,184 s on an idle machine (run ci-25, commit
-7e0cbe5), within the 20 minutes aimed at, and 1,361 s beside a record run (ci-26, commit
-7885a12). What rests on estimates or samples, and what was seen and left alone, is listed in
-each release record.
+Closed: every target of the statement of work at every level and grade (run signoff-21).
+Open, each listed with its reason in `runs/release-1.9.rst`:
+
+- `make signoff` takes 13,957 s (3 h 53 min) with the machine to itself, over the two and a
+  half hours asked for. The jobs add up to 40,098 s and run three at a time, which sets the
+  time; a third of the work is the grades' checks, which run mostly on one core each.
+- The wide derivative deviates from its plan in one point: a group read that meets a
+  write-back goes first and the write-back waits (DR-25).
+- One wide controller mutant is seen only by the bench's write-back check, which the
+  sign-off's mutant draws do not run, and a mutant of revision 2's read capture flag survives
+  a draw of the sign-off's mutants.
+- The wide derivative's layout holds 808 hold buffers, and its idle standard-cell power is
+  0.450 mW with 16 buffers of `clk`'s free tree switching in idle. Both are within every
+  limit and above those of its release 1.7 layout (629 buffers, 0.381 mW, 12 buffers); the
+  causes have not been diagnosed.
+
+CI, with revision 2's level part and revision 1's coverage, mutants and early sign-off, took
+1,053 s on an idle machine (run ci-27, commit d613507), within the 20 minutes aimed at. What
+rests on estimates or samples, and what was seen and left alone, is listed in each release
+record.
 
 The RTL freeze stands at the RTL of commit a44a946, declared again for release 1.2 at
 commit b4b0c13. Every later change to `rtl/` needs a reason from a report, a review case or
@@ -186,10 +182,7 @@ sign-off has extracted its parasitics. Revision 1's layout waits for the four-li
 layout; the sign-offs wait for every layout and start with revision 1's, the longest chain. The
 flow's stages keep their own thread counts, so the products stay byte-equal. Each job's output
 and exit status go to `build/signoff_logs/`; the run ends with a line for each job and the
-verdict of each sign-off, and fails if any job failed or could not start. The release 1.6
-run took 12,407 s for eight configurations with the machine to itself (signoff-19), over the
-two and a half hours that release asked for: its jobs add up to 36,052 s, so three slots need
-at least 12,017 s, and a third of that work is the grades' checks, which run mostly on one core
-each (`runs/release-1.6.rst`, Run time). Release 1.7's run gives no such figure
-(`runs/release-1.7.rst`). `SIGNOFF_LEVELS` names the levels to run; release 1.8 ran the wide
-derivative's jobs alone with `SIGNOFF_CORES=8` in 3,852 s (run w256-release-1).
+verdict of each sign-off, and fails if any job failed or could not start. Run signoff-21 took
+13,957 s for eight configurations (`runs/release-1.9.rst`, Run time). Three sign-offs at once
+held up to 34 GB of the machine's 47 GB, so a fourth slot would not fit. `SIGNOFF_LEVELS`
+names the levels to run.
