@@ -3,22 +3,22 @@ Purslane-SNR integration notes
 
 Purslane-SNR is delivered as one hard block, ``purslane_snr``, of 204.768 x 151.2 um on
 ASAP7, and a chip places four copies of it. One layout serves two speed grades, 1.125 GHz
-and 1.25 GHz, and is signed off at each. Release 1.2 is a drop-in for release 1.1: its
-abstract is byte-equal to 1.1's, with the same outline and every pin on the same layer at
-the same place, so the chip's floorplan and routes do not change; release 1.3 leaves the
-four-line block as it is and adds the two-line derivative ``purslane_snr_l2`` (section
-Two-line derivative), and release 1.4 adds revision 1 of the four-line block, the same layout
-changed in metal only (section Revision 1). Release 1.5 adds the derivative
-``purslane_snr_w256``, with one 256 x 256 SRAM a line on the four-line block's outline and pins
-(section Derivative with one wide SRAM a line), and release 1.6 adds revision 2 of the
-four-line block, laid out again with its workload power cut and the same abstract (section
-Revision 2). Release 1.7 repairs two faults of the RTL that every level shares and lays out
-every level again with the same abstracts; the timing models and the SDC change with the
-layouts. Release 1.8 lays the wide derivative out again, with the same abstract, and signs it
-off; its release 1.7 layout was not signed off and is not delivered. The chip
-integration receives the views
-below, all made from the final layout, and must provide at the block's pins what these
-notes ask for. The ports and their behaviour are fixed in the interface specification.
+and 1.25 GHz, and is signed off at each. Release 1.9 delivers five layouts: the four-line
+block (revision 0); its revision 1, changed in metal only (section Revision 1); its revision
+2, laid out again with its workload power cut (section Revision 2); the two-line derivative
+``purslane_snr_l2`` (section Two-line derivative); and the derivative ``purslane_snr_w256``
+with one 256 x 256 SRAM a line (section Derivative with one wide SRAM a line). The four-line
+block's abstract is byte-equal to that of release 1.1, and revisions 1 and 2 and the wide
+derivative keep its outline and pins, so a chip's floorplan and routes take any of them
+unchanged. The chip integration receives the views below, all made from the final
+layout, and must provide at the block's pins what these notes ask for. The ports and their
+behaviour are fixed in the interface specification.
+
+Unless a figure names another run, it is from run signoff-21, ``make signoff`` on the release
+commit, which built every level from a clean checkout and signed off all eight configurations,
+or from ``make paths`` on that run's parasitics (run signoff-21-paths). Figures read from
+a timing model or an abstract are read from the views kept in ``views/``, which that run
+rebuilt byte-equal.
 
 Views
 -----
@@ -122,14 +122,16 @@ straps.
 Clocks
 ------
 
-``clk`` is the compute clock: 889 ps in the 1.125 GHz grade and 800 ps in the 1.25 GHz
-grade. ``axil_clk`` is ``clk`` divided by two in the chip's clock controller, with rising
-edges aligned. The chip reads the SDC of the grade that it runs: ``purslane_snr.sdc`` or
+``clk`` is the compute clock: 889 ps in the 1.125 GHz grade and 800 ps in the 1.25 GHz grade.
+``axil_clk`` is ``clk`` divided by two in the chip's clock controller, with rising edges
+aligned. The chip reads the SDC of the grade that it runs: ``purslane_snr.sdc`` or
 ``purslane_snr_1250.sdc``. They differ only in the two periods, the bounds on the reset
-inputs and the budget of the AXI4-Lite scan chain's ports. The block's constraints declare it as a
-generated clock on its own port, so every path between the two clocks is a single-cycle
-path. The timing models mark both ports as clocks but do not record that relation, so the
-chip must declare ``axil_clk`` as a generated clock of ``clk`` at its divider.
+inputs, the budget of the AXI4-Lite scan chain's ports, and the reference registers that they
+name for the same budgets in time (section Views). The block's constraints declare
+``axil_clk`` as a generated clock on its own port, so every path between the two clocks is a
+single-cycle path. The timing models mark both ports as clocks but do not record that
+relation, so the chip must declare ``axil_clk`` as a generated clock of ``clk`` at its
+divider.
 
 The two ports come from separate branches of the chip's clock tree. An integration limit
 of 20 ps is set on the skew between ``clk`` and ``axil_clk`` at the block's pins, in both
@@ -140,8 +142,8 @@ sign-off.
 Each model gives both clock pins a minimum and a maximum clock tree path, which the chip's
 tree builder should take as the pins' insertion delay at that corner: balance the chip's
 tree to the maximum, and count the spread between minimum and maximum as the block's own
-skew. Both grades have the same figures, since the timing models serve both. They were
-read from the kept views of release 1.2 (run signoff-12), at zero input slew:
+skew. Both grades have the same figures, since the timing models serve both. They are read
+from the kept views at zero input slew:
 
 .. list-table::
    :header-rows: 1
@@ -151,19 +153,22 @@ read from the kept views of release 1.2 (run signoff-12), at zero input slew:
      - TT
      - FF
    * - ``clk``
-     - 213 to 315 ps
-     - 147 to 222 ps
-     - 111 to 172 ps
+     - 196 to 289 ps
+     - 135 to 203 ps
+     - 101 to 157 ps
    * - ``axil_clk``
-     - 294 to 315 ps
-     - 206 to 220 ps
-     - 155 to 166 ps
+     - 292 to 312 ps
+     - 204 to 218 ps
+     - 154 to 164 ps
 
 The minimum of ``clk`` is that of the SRAM clock pins, which arrive ahead of their bank
-controllers' registers by design, by 53 to 78 ps at SS and 32 to 50 ps at FF on average over
-the flip-flops that drive the macro pins. Over the registers alone, ``clk`` arrives at 305
-to 329 ps at SS and 163 to 177 ps at FF, and ``axil_clk`` at 311 to 315 ps and 163 to
-166 ps (the project's clock report of the same run).
+controllers' registers by design, by 55 to 75 ps at SS and 38 to 44 ps at FF on average over
+the flip-flops that drive the macro pins (the project's SRAM lead report). Over the registers
+alone, the project's clock report gives ``clk`` at 290 to 314 ps at SS, 202 to 221 ps at TT
+and 151 to 167 ps at FF, and ``axil_clk`` at 309 to 310 ps, 214 to 216 ps and 161 to
+163 ps. That report times the clock pins on the block's own constraints, which drive every
+input, the clock ports included, with a ``BUFx4_ASAP7_75t_R``, so its figures lie above the
+models' clock tree paths at zero input slew.
 
 Resets
 ------
@@ -187,9 +192,9 @@ synchronisers.
 Port budgets
 ------------
 
-The block's constraints give the chip the following share of each path outside the block.
-Each budget is counted from the mean clock arrival at the block's registers. The timing
-models hold the block's own share of these paths, counted from its clock pins. Every input is driven by a
+The block's constraints give the chip the following share of each path outside the block. Each
+budget is counted from the mean clock arrival at the block's registers. The timing models hold
+the block's own share of these paths, counted from its clock pins. Every input is driven by a
 ``BUFx4_ASAP7_75t_R``, and every output drives 5 fF.
 
 .. list-table::
@@ -225,7 +230,7 @@ models hold the block's own share of these paths, counted from its clock pins. E
      - 0 ps
 
 The block meets every budget at both grades. The worst setup slack of each port path at SS,
-on sign-off's parasitics of run signoff-12 (``make paths`` with ``GRADE=1125`` and
+on sign-off's parasitics (run signoff-21-paths, ``make paths`` with ``GRADE=1125`` and
 ``GRADE=1250``), is:
 
 .. list-table::
@@ -235,25 +240,26 @@ on sign-off's parasitics of run signoff-12 (``make paths`` with ``GRADE=1125`` a
      - 1.125 GHz
      - 1.25 GHz
    * - ``tone_valid`` to the tone gate's enable
-     - +213.6 ps
-     - +124.6 ps
-   * - ``rpt_tready`` to the FIFO's read pointer
-     - +114.4 ps
-     - +25.4 ps
+     - +153.2 ps
+     - +64.2 ps
+   * - ``rpt_tready`` to the enable of the report stream's clock gate
+     - +125.3 ps
+     - +36.3 ps
    * - Report stream outputs
-     - +217.9 ps
-     - +128.9 ps
+     - +184.3 ps
+     - +95.3 ps
    * - AXI4-Lite inputs
-     - +372.0 ps
-     - +194.0 ps
+     - +405.0 ps
+     - +227.0 ps
    * - AXI4-Lite outputs
-     - +504.2 ps
-     - +326.2 ps
+     - +515.7 ps
+     - +337.7 ps
 
-The models leave 23 pins without an arc: ``scan_en`` and ``scan_mode``, which functional
-mode holds low, ``axil_awaddr[1:0]``, ``axil_araddr[1:0]``, ``axil_wdata[31:20]`` and
-``axil_wstrb[3]``, which no register reads, and ``axil_bresp`` and ``axil_rresp``, which are tied to OKAY. Scan shift
-at 100 MHz has its own constraints (``constraints/shift.sdc``) and no timing model.
+The models leave 23 pins without an arc: ``scan_en`` and ``scan_mode``, which functional mode
+holds low, ``axil_awaddr[1:0]``, ``axil_araddr[1:0]``, ``axil_wdata[31:20]`` and
+``axil_wstrb[3]``, which no register reads, and ``axil_bresp`` and ``axil_rresp``, which are
+tied to OKAY. Scan shift at 100 MHz has its own constraints (``constraints/shift.sdc``) and no
+timing model.
 
 Derates and estimates
 ---------------------
@@ -269,20 +275,20 @@ passes through an SRAM, since every SRAM pin meets a register of its bank contro
 Hold margin
 -----------
 
-Flat timing across a chip on this kit reads hold inside a block 4 to 6 ps worse than the
-block alone, as the sign-off command's notes on closing say ("closing: tool traps between a
-stock flow and sign-off", section "asap7, at 20,000 cells and more"). The block keeps at
-least 6 ps of hold slack at FF in both modes for that, and its sign-off holds it as a goal.
-In run signoff-12 the worst hold slack was +9.9 ps at FF in both modes at both grades,
-between registers inside the block, so the chip's flat timing can expect about +4 ps or
-more inside the block and should need no hold ECO there. The chip's flat timing should still include the block's
-internal paths.
+Flat timing across a chip on this kit reads hold inside a block 4 to 6 ps worse than the block
+alone, as the sign-off command's notes on closing say ("closing: tool traps between a stock
+flow and sign-off", section "asap7, at 20,000 cells and more"). The block keeps at least 6 ps
+of hold slack at FF in both modes for that, and its sign-off holds it as a goal. In run
+signoff-21 the worst hold slack was +9.2 ps at FF in both modes at both grades, between
+registers inside the block, so the chip's flat timing can expect about +3 ps or more inside
+the block and should need no hold ECO there. The chip's flat timing should still include the
+block's internal paths.
 
 Power
 -----
 
 Power of one instance at TT (0.70 V, 25 C), from the netlist simulation's activity at each
-grade's period and the parasitics that sign-off extracted, run signoff-12:
+grade's period and the parasitics that sign-off extracted (the project's own power runs):
 
 .. list-table::
    :header-rows: 1
@@ -292,13 +298,13 @@ grade's period and the parasitics that sign-off extracted, run signoff-12:
      - SRAMs (estimate)
      - Total
    * - Sustained workload (four lines, 70% of cycles), 1.125 GHz
-     - 5.76 mW
+     - 5.70 mW
      - 5.27 mW
-     - 11.03 mW
+     - 10.97 mW
    * - Sustained workload, 1.25 GHz
-     - 6.39 mW
+     - 6.34 mW
      - 5.74 mW
-     - 12.13 mW
+     - 12.08 mW
    * - Idle (no tones, no report, ``axil_clk`` running), 1.125 GHz
      - 0.39 mW
      - 1.03 mW
@@ -312,17 +318,17 @@ The SRAM figures come from the macro's abstract Liberty, which has a typical vie
 they are estimates. Sign-off's own power run counts 3 mW more for each of the eight SRAMs at
 1.125 GHz and 3.34 mW at 1.25 GHz, as the specification asks for the IR-drop budget, and
 reads 34.8 mW and 38.6 mW in all on the workload. Leakage of the standard cells is
-0.03 to 0.04 mW at TT, more than release 1.1's 0.02 mW, since the mapping for 800 ps uses
-more LVT and SLVT cells (10.7% and 8.1% of the cells).
+0.02 mW at TT; 11.7% of the cells are LVT and 3.8% SLVT, the rest RVT (the project's SLVT
+check).
 
 Power grid and IR drop
 ----------------------
 
-The block's static IR drop is at most 0.38% of the supply at 1.125 GHz, with every SRAM
-drawing 3 mW, and 0.42% at 1.25 GHz, with 3.34 mW each (run signoff-12), the supply fed at
-the M9 straps. The specification allows 3% per rail for the whole path from the chip's
-bumps to the block's cells, and the drops add, so the chip's grid down to the block's M9
-straps may use the remaining 2.62% at 1.125 GHz and 2.58% at 1.25 GHz.
+The block's static IR drop is at most 0.37% of the supply at 1.125 GHz, with every SRAM
+drawing 3 mW, and 0.41% at 1.25 GHz, with 3.34 mW each, the supply fed at the M9 straps. The
+specification allows 3% per rail for the whole path from the chip's bumps to the block's
+cells, and the drops add, so the chip's grid down to the block's M9 straps may use the
+remaining 2.63% at 1.125 GHz and 2.59% at 1.25 GHz.
 
 Spare cells
 -----------
@@ -330,8 +336,8 @@ Spare cells
 The block holds 99 groups of spare cells for a functional fix after tape-out that changes
 only metal and vias. Placement puts them in after the scan chains are stitched, on a
 13.3 um grid over the rows, and fixes them in place before legalisation. Every logic cell
-has a group within 11.9 um of its centre. The spares take 103.9 um2, which is 2.0% of the
-5,234 um2 of standard cells in the final layout, and they are all RVT (run signoff-12).
+has a group within 12.0 um of its centre. The spares take 103.9 um2, which is 2.0% of the
+5,235 um2 of standard cells in the final layout, and they are all RVT.
 
 .. list-table::
    :header-rows: 1
@@ -387,11 +393,13 @@ not kept in the repository, since repair names nets anew on every layout. It is 
 ``scripts/eco_drill_edits.tcl`` from a query on the final database: a high-fanout signal
 net with setup and hold slack in hand, part of whose loads move behind a free spare BUFx4
 that stands within 5 um of them. The choice follows a fixed order, so the same layout
-gives the same list. Runs eco-drill-1 to eco-drill-3 used a fixed list on earlier layouts,
-and run eco-drill-4 the query, as the run record "Metal-only ECO drill" describes.
-Since release 1.3 the drill's variant is signed off at both grades, each with ``frozen``, and
-``scripts/eco_drill_slack.tcl`` reports the slack at its pins before and after the edit (run
-eco-drill-6).
+gives the same list. ``make signoff-eco-drill`` runs the sign-off's layout checks on the
+drill's copy at both grades, with ``frozen`` against the release layout, and
+``scripts/eco_drill_slack.tcl`` reports the slack at its pins before and after the edit. On the
+release 1.9 layout (run eco-drill-8) the stage moved 23 of a net's 46 loads behind a spare
+BUFx4 and routed three nets again, with no cell added, removed or moved, and every check that
+the drill's sign-off ran passed at both grades, with the release's setup and hold slack.
+Revision 1 is itself such an ECO, signed off in full (section Revision 1).
 
 Revision 1
 ----------
@@ -409,8 +417,13 @@ chip's floorplan, routes or timing setup:
   the same budgets in time but name other reference registers for them: each is the register
   nearest its clock's mean arrival, and the new wires moved the arrivals by fractions of a
   picosecond.
-- The timing models keep revision 0's arcs and differ from them by fractions of a picosecond,
-  since the new wires change the coupling of their neighbours. Within the block there is one
+- The timing models have revision 0's arcs. The setup arcs of ``axil_araddr[11:2]`` are up to
+  95 ps longer at SS (64 ps at TT, 47 ps at FF), since the read address now also selects the
+  new register bits through the spare gates, and their hold arcs up to 22 ps shorter. The
+  AXI4-Lite inputs keep +336.2 ps at 1.125 GHz and +158.2 ps at 1.25 GHz of setup slack at SS
+  against revision 0's +405.0 and +227.0 ps (``make paths``). Every other arc is within 4.3 ps
+  of revision 0's, most within fractions of a picosecond, since the new wires change the
+  coupling of their neighbours. Within the block there is one
   more path between the two clocks, from the report engine's state flip-flops on ``clk`` to
   the read-data register on ``axil_clk``, timed as a single-cycle path like the other status
   bits; it does not reach a port.
@@ -441,19 +454,22 @@ no change to the chip's floorplan or routes:
   budgets, derates, hold margin and the power grid hold for it as they stand.
 - The timing models and the constraints are written from revision 2's own layout, which has
   its own placement and clock trees, so they must be taken from ``views/rev2/``, not from
-  revision 0's. Their arcs are revision 0's; the values differ, for example the clock to
-  ``rpt_tdata`` of 474.6 ps at SS against 460.9 ps, since ``clk``'s insertion is 339 ps at SS
-  on average against 315 ps. The constraints give the same budgets in time and name other
+  revision 0's. Their clock tree paths at zero input slew are ``clk`` 202 to 297 ps at SS,
+  140 to 210 ps at TT and 105 to 164 ps at FF, and ``axil_clk`` 291 to 313 ps, 204 to 218 ps
+  and 154 to 165 ps. Their arcs are revision 0's; the values differ, for example the clock to
+  ``rpt_tdata`` of 454.8 ps at SS against 444.9 ps (the views' read-back, 5 fF), since
+  ``clk`` reaches the registers 316 ps after its pin at SS on average against 302 ps (the
+  project's clock report). The constraints give the same budgets in time and name other
   reference registers for them. A chip's timing must be rerun with these views.
 - Registers: revision 1's, with ``PARAMS`` [11:8] ``REVISION`` reading 2, so that ``PARAMS``
   reads 0x204. Firmware that treats ``REVISION`` >= 1 as having ``REPORT_BUSY`` runs
   unchanged; firmware that compares it with 1 must accept 2.
 - Power at TT on the sustained workload, from the sign-off's report with 3 mW (3.34 mW) counted
   per SRAM: 31.3 mW at 1.125 GHz and 34.7 mW at 1.25 GHz, against revision 0's 34.8 and 38.6 mW.
-  The block's own share, 7.28 and 7.97 mW, is about a third below revision 0's; most of the
-  cut rests on the SRAM's typical-only view and is an estimate. The standard cells draw 5.64
-  and 6.26 mW on the workload and 0.36 and 0.39 mW in idle (the project's own comparison), at
-  or below revision 0's, so the power grid and IR drop (0.35% and 0.39%) need nothing new.
+  The block's own share, 7.27 and 7.96 mW, is about a third below revision 0's; most of the
+  cut rests on the SRAM's typical-only view and is an estimate. The standard cells draw 5.63
+  and 6.26 mW on the workload and 0.32 and 0.35 mW in idle (the project's own comparison), at
+  or below revision 0's, so the power grid and IR drop (0.32% and 0.35%) need nothing new.
 
 ``make LEVEL=purslane_snr_rev2 views`` builds revision 2's views in ``build/rev2/views``, and
 ``views/rev2/`` keeps its abstract, timing models and constraints, which its sign-off holds
@@ -470,8 +486,9 @@ built with ``make LEVEL=purslane_snr_l2``. Its ports, their widths, clocks, rese
 port budgets are the four-line block's: the notes above on clocks, resets, port budgets,
 derates and hold margin hold for it at 1.125 GHz, with the figures below. Tones for lines 2
 and 3 are dropped and counted in ``DROPPED``, and their registers read 0 and ignore writes,
-as the interface specification defines; ``PARAMS`` reads 2. The figures below are from run
-l2-record-1 (``runs/derivative_l2.rst``) and the kept views of that layout.
+as the interface specification defines; ``PARAMS`` reads 2. The figures below are from runs
+signoff-21 and signoff-21-paths and the derivative's kept views; ``runs/derivative_l2.rst``
+records how the derivative was planned and laid out.
 
 Its module keeps the name ``purslane_snr``, and so do its views: the LEF macro, the Liberty
 cell, the netlist's module and the GDS's top cell. A chip that holds both variants cannot read
@@ -527,34 +544,34 @@ Insertion delay at the clock pins, from the kept views' clock tree paths at zero
      - TT
      - FF
    * - ``clk``
-     - 242 to 336 ps
-     - 168 to 241 ps
-     - 127 to 188 ps
+     - 253 to 343 ps
+     - 175 to 239 ps
+     - 131 to 185 ps
    * - ``axil_clk``
-     - 321 to 341 ps
-     - 225 to 240 ps
-     - 170 to 182 ps
+     - 313 to 336 ps
+     - 219 to 235 ps
+     - 166 to 177 ps
 
-Over the registers alone, ``clk`` arrives at 305 to 335 ps at SS, 212 to 240 ps at TT and 160
-to 186 ps at FF, and ``axil_clk`` at 305 to 311 ps, 213 to 218 ps and 160 to 166 ps (the
-project's clock report, runs l2-record-1 and clock-tt-1); the SRAM clock
-pins arrive 52 to 55 ps ahead of their bank controllers' flip-flops at SS and 36 to 37 ps at
-FF on average. The worst setup slack of each port path at SS on sign-off's parasitics
-(``make LEVEL=purslane_snr_l2 paths``): ``tone_valid`` to the tone gate's enable +195.3 ps,
-``rpt_tready`` to the FIFO's read pointer +100.7 ps, report stream outputs +147.2 ps,
-AXI4-Lite inputs +390.4 ps and outputs +549.7 ps. Hold at FF is at least +9.5 ps in both
-modes, so the chip's flat timing can expect about +3.5 ps or more inside the block.
+Over the registers alone, the project's clock report gives ``clk`` at 314 to 342 ps at SS,
+218 to 239 ps at TT and 162 to 184 ps at FF, and ``axil_clk`` at 331 to 339 ps, 230 to 237 ps
+and 174 to 178 ps; the SRAM clock pins arrive 52 to 58 ps ahead of their bank controllers'
+flip-flops at SS and 34 to 38 ps at FF on average. The worst setup slack of each port path at
+SS on sign-off's parasitics (``make LEVEL=purslane_snr_l2 paths``): ``tone_valid`` to the tone
+gate's enable +195.7 ps, ``rpt_tready`` to the FIFO's read pointer +79.6 ps, report stream
+outputs +155.5 ps, AXI4-Lite inputs +371.2 ps and outputs +595.1 ps. Hold at FF is at
+least +7.9 ps in both modes, so the chip's flat timing can expect about +2 ps or more inside
+the block.
 
 Power, IR drop and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At TT on its own workload (two lines at the full tone rate, 35% of cycles), the derivative's
 standard cells take 2.60 mW and its SRAMs 2.58 mW (estimate), 5.19 mW in all; in idle they
-take 0.32 and 0.52 mW, 0.83 mW in all. Sign-off counts 3 mW more for each of the four SRAMs and
-reads 17.3 mW on the workload, with a static IR drop of 0.43%, which leaves the chip's grid
-2.57% of the 3%. It holds 68 groups of spare cells, the same groups as the four-line block on
-a 12.0 um grid, 71.4 um2 or 1.8% of its 4,058 um2 of standard cells, with a group within
-10.2 um of every logic cell.
+take 0.29 and 0.52 mW, 0.80 mW in all. Sign-off counts 3 mW more for each of the four SRAMs and
+reads 17.2 mW on the workload, with a static IR drop of 0.37%, which leaves the chip's grid
+2.63% of the 3%. It holds 68 groups of spare cells, the same groups as the four-line block on
+a 12.0 um grid, 71.4 um2 or 1.8% of its 4,079 um2 of standard cells, with a group within
+10.0 um of every logic cell.
 
 Derivative with one wide SRAM a line
 ------------------------------------
@@ -576,11 +593,17 @@ instance of ``purslane_snr``:
   the low-power sequence of revision 1 holds.
 - Timing models: the arcs are those of the four-line block, with other values. The worst
   path at SS runs through a carry stage of the report engine's divider, +29.3 ps in the
-  sign-off (run w256-release-1). The wide controllers' clock gate enables keep +48.6 ps,
-  ``tone_valid`` to the tone gate +202.5 ps and ``rpt_tready`` +85.7 ps (``make
-  LEVEL=purslane_snr_w256 paths GRADE=w256``, run w256-paths-2 on release 1.8's layout). The
-  port registers stand within 9 ps of the mean clock arrival at SS, against 14 ps in the
-  four-line block. Hold at FF is +7.8 ps in both modes.
+  sign-off. The wide controllers' clock gate enables keep +48.6 ps, ``tone_valid`` to the
+  tone gate +202.5 ps, ``rpt_tready`` +85.7 ps and the AXI4-Lite inputs +289.5 ps (``make
+  LEVEL=purslane_snr_w256 paths GRADE=w256``). The port registers stand within 9 ps of the
+  mean clock arrival at SS, against 14 ps in the four-line block. Hold at FF is +7.8 ps in
+  both modes, so the chip's flat timing can expect about +2 ps or more inside the block.
+- Clock insertion from its models' clock tree paths at zero input slew: ``clk`` 186 to
+  362 ps at SS, 133 to 259 ps at TT and 104 to 204 ps at FF, ``axil_clk`` 331 to 353 ps,
+  231 to 248 ps and 175 to 188 ps. The spread of ``clk`` is wider than the four-line block's:
+  the wide macros' clock pins lead their controllers' flip-flops by 106 to 119 ps at SS on
+  average (the project's SRAM lead report), and the registers' arrivals spread over 74 ps at
+  SS against 25 ps (the project's clock report).
 - Power: 33.0 mW on the sustained workload at TT, of which the four wide SRAMs take 26.7 mW
   by their abstract Liberty (an estimate, as for the narrow macro). For static IR drop each
   wide SRAM counts 6 mW, twice the narrow macro's 3 mW for twice the bits an access moves;

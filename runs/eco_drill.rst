@@ -1,4 +1,4 @@
-Metal-only ECO drill (runs eco-drill-1 to eco-drill-7)
+Metal-only ECO drill (runs eco-drill-1 to eco-drill-8)
 ======================================================
 
 The metal-only ECO stage (``flow/eco_metal.tcl``, ``make eco-drill``) was tried once on a
@@ -416,3 +416,58 @@ Not planted: a ``reroute`` line for a missing net, and a connect to a dont_touch
 the stage rejects too. The checks find names that do not exist, not a mistyped name that
 happens to be another net's: such a list still rewires the wrong net, and only the
 sign-off's equivalence check catches it.
+
+On the release 1.9 layout (run eco-drill-8)
+-------------------------------------------
+
+``make eco-drill signoff-eco-drill`` ran in the clone of run signoff-21 (commit 00a8b15) after
+that run, on its final layout, with nothing else on the machine; it took 1,356 s in all. The
+query chose another net, since the layout is another::
+
+    # Net net380: driven by rebuffer380 (BUFx4_ASAP7_75t_R), 46 load pins, worst slack over them +208.7 ps setup and +113.2 ps hold (both corners, extracted).
+    # Spare spare_88_buf4_0 at (183.087, 75.465) um drives the new net net380_spare.
+    # Moved: 23 load pins of 23 cells, 0.6 to 4.9 um from the spare; 23 load pins stay on net380.
+
+The stage gave::
+
+    eco: 25 edits, new nets: net380_spare; 3 nets to route again: net380 net380_spare spare_88_tie_1
+    eco: 418563 cells with the same masters, places and orientations
+
+The drill's sign-off passed every check that it ran at both grades (frozen 4 of 4 with 0
+changes in logic, base layers, pins and outline; lvs, electrical, slack, routing, equiv and
+drc), ``SIGNOFF PARTIAL`` with 7 passed each. Its setup slack at SS is the release's, +119.2
+ps at 1.125 GHz and +30.2 ps at 1.25 GHz, and its hold slack at FF +9.2 ps at both; the wire
+length is 379,890 um against 379,877 um. A comparison of the two DEFs' nets finds only the
+three nets that the stage routed again changed; the detailed route left no violation.
+
+Slack at the drill's pins (``make eco-drill-slack``), setup at SS and hold at FF, worst over
+each group, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - 1.125 GHz, final
+     - 1.125 GHz, drill
+     - 1.25 GHz, final
+     - 1.25 GHz, drill
+   * - ``rebuffer380/Y`` (source driver) and the 23 loads kept on ``net380``, setup / hold
+     - +297.7 / +113.2
+     - +325.8 / +104.6
+     - +208.7 / +113.2
+     - +236.8 / +104.6
+   * - 23 loads moved to ``net380_spare``, setup / hold
+     - +428.1 / +120.2
+     - +370.6 / +141.7
+     - +339.1 / +120.2
+     - +281.6 / +141.7
+   * - ``spare_88_buf4_0/A`` and ``/Y``, setup / hold
+     - untimed (tie net, open output)
+     - +370.6 / +141.7
+     - untimed (tie net, open output)
+     - +281.6 / +141.7
+
+The moved loads lose 57.5 ps of setup at both grades and gain 21.5 ps of hold; the kept
+loads, on a lighter net, gain 28.1 ps of setup and lose 8.6 ps of hold. Left out, as in
+eco-drill-6: the checks that the partial sign-off does not run, the DRC windows beyond the
+sampled ones, and the pins' slack in shift mode.

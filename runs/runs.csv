@@ -156,3 +156,4 @@ w256-cts-3,work before 596e7c1,route,,,,,,,,"the wide derivative with the tree's
 signoff-21,00a8b15,signoff,29.3,0,7.8,0,0,6031,58.7,"release 1.9: make signoff in a clean clone with nothing else on the machine, three jobs at a time, exit 0 after 13,957 s (jobs 40,098 s: sign-offs 24,647, grades' checks 13,570, layouts 1,267, level checks 614); SIGNOFF PASS with the release bars for all eight configurations: purslane_snr (+119.2 / +9.2 ps), purslane_snr_1250 (+30.2 / +9.2), purslane_snr_l2 (+42.9 / +7.9), purslane_snr_rev1 and _rev1_1250 (frozen 16 of 16), purslane_snr_w256 (+29.3 / +7.8), purslane_snr_rev2 (+124.7 / +9.5) and _rev2_1250 (+35.7 / +9.5); lock not applicable (no locked copy beside the clone); every own check passes and every product equals its sums; peak memory 34.3 GB; worst setup and area in this row are the wide derivative's"
 signoff-21-lock,00a8b15,signoff,,,,,,,,"signoff lock (LOCK PASS, 0 of 55 files missing or changed) and signoff run --only lock for each of the eight configurations in signoff-21's clone after the run: lock passed at each"
 signoff-21-paths,00a8b15,signoff,,,,,,,,"make paths at the eight grades on signoff-21's layouts and parasitics: no failing endpoint; tone_valid to the tone gate +153.2 / +64.2 ps (revision 0), +195.7 (two-line), +202.5 (wide); rpt_tready +125.3 / +36.3, +79.6, +85.7 ps"
+eco-drill-8,00a8b15,eco,,,,0,0,5235,,"the drill on signoff-21's release 1.9 layout in its clone: the query moved 23 of net380's 46 loads behind spare_88_buf4_0; 0 cells added or moved, 3 nets rerouted (the only nets changed in the DEF); the drill's sign-off at 1.125 GHz and 1.25 GHz: frozen (0 changes in logic, base layers, pins, outline), equiv, routing, slack, electrical, drc, lvs PASS at each (SIGNOFF PARTIAL, 7 checks run); setup +119.2 / +30.2 ps, hold +9.2 ps, as the release; moved loads setup at SS +428.1 to +370.6 ps at 1.125 GHz and +339.1 to +281.6 ps at 1.25 GHz, hold at FF +120.2 to +141.7 ps; kept loads +297.7 to +325.8 / +208.7 to +236.8 ps setup, +113.2 to +104.6 ps hold (router's extraction); 1,356 s"
