@@ -109,8 +109,12 @@ not tried.
 Not run and seen
 ----------------
 
-- The integration notes still give figures of earlier runs of the same or earlier layouts
-  (signoff-12, l2-record-1, w256-release-1); they were not read again from this run.
+- After the release commit, commit d61c660 moved the integration notes onto this run's
+  figures (they had given those of signoff-12, l2-record-1 and w256-release-1) and corrected
+  their note on revision 1's timing models, whose ``axil_araddr[11:2]`` setup arcs are up to
+  95 ps longer at SS than revision 0's, not within fractions of a picosecond. Run eco-drill-8
+  tried the metal-only ECO drill on this run's layout in the same clone, and every check of
+  its partial sign-off passed at both grades. Neither changes a product of the release.
 - The wide derivative's 808 hold buffers and 0.450 mW of idle power stand as in release 1.8,
   not diagnosed.
 - The other open items of release 1.8 stand (README, Releases).
