@@ -377,15 +377,14 @@ UTILISATION_DEF_purslane_snr_rev2 := build/rev2/eco/eco.def
 UTILISATION_DEF := $(UTILISATION_DEF_$(LEVEL))
 SCAN_CHAIN_LIST := $(if $(filter purslane_snr_rev1,$(LEVEL)),build/place/scan_chains.txt,$(B)/place/scan_chains.txt)
 # SHA-256 sums of the released products of every level: the synthesised netlist, final DEF and
-# GDS, and every hand-off view. Release 1.7's layouts (run rel17-layout-1) gave those of every
-# level but the wide derivative, whose layout of release 1.8 (run w256-layout-2) gave its own.
-# The sums of earlier releases stay in views/release-1.2 to views/release-1.7. Each level must
-# rebuild to them byte for byte.
-RELEASED_purslane_snr := views/release-1.7/purslane_snr.sha256
-RELEASED_purslane_snr_l2 := views/release-1.7/purslane_snr_l2.sha256
-RELEASED_purslane_snr_rev1 := views/release-1.7/purslane_snr_rev1.sha256
-RELEASED_purslane_snr_w256 := views/release-1.8/purslane_snr_w256.sha256
-RELEASED_purslane_snr_rev2 := views/release-1.7/purslane_snr_rev2.sha256
+# GDS, and every hand-off view. Release 2.0's layouts (run rel20-layout-1) gave them. The sums of
+# earlier releases stay in views/release-1.2 to views/release-1.8. Each level must rebuild to
+# them byte for byte.
+RELEASED_purslane_snr := views/release-2.0/purslane_snr.sha256
+RELEASED_purslane_snr_l2 := views/release-2.0/purslane_snr_l2.sha256
+RELEASED_purslane_snr_rev1 := views/release-2.0/purslane_snr_rev1.sha256
+RELEASED_purslane_snr_w256 := views/release-2.0/purslane_snr_w256.sha256
+RELEASED_purslane_snr_rev2 := views/release-2.0/purslane_snr_rev2.sha256
 RELEASED := $(RELEASED_$(LEVEL))
 
 # The early sign-off of each grade reads the placed DEF, or revision 1's synthesised netlist,

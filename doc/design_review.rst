@@ -629,3 +629,37 @@ the RTL that every level shares, and the fix went into every level (release 1.7,
        close with every beat exact (directed-bench-1); it fails on the RTL of release 1.6
        (directed-before-1). The sign-off's run backpressure, whose cut group overwrites a
        stalled report, passes unchanged.
+
+Found after release 1.9
+-----------------------
+
+This fault was found with a directed test at the ports of the wide derivative after release
+1.9. Its fix is in the RTL that every level shares and went into every level (release 2.0,
+``runs/release-2.0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-37
+     - Wide derivative, ``WINDOW`` = 1, ``rpt_tready`` high: the window closes at C, a symbol
+       of 9 tones follows, then symbols of 1 and 2 tones. The report's read of group 1,
+       raised at C + 12, waits behind the group reads and write-backs of the short symbols
+       until C + 19, and the cut group 1 is written back at C + 17. Group 1 goes out as no
+       measurement with the overrun flag. With two banks the RTL reads group 1 in time, but
+       the specified late bound (one read every 6 or 7 cycles) lets a symbol from the close
+       overtake the report up to group 6.
+     - Medium
+     - The symbol tracker drops the line's cut groups from a close that finds no report
+       running or waiting until the edge that accepts the report's read of group 7, not
+       group 0.
+     - ``cut_after_close`` at every level in both simulators with 56 cut patterns, among
+       them a symbol from the close cut in each of groups 1 to 8 with two short cuts behind
+       it, every beat exact (directed-bench-2); on the RTL of release 1.9 the wide
+       derivative fails four of them at group 1 and the four-line block passes
+       (directed-before-2).

@@ -314,10 +314,11 @@ close at ``clk`` edge ``C`` (the edge that takes tone 4,095) that finds no repor
 or waiting, ``rpt_tvalid`` rises with the first header beat at ``C`` + 6. The engine
 reads group 0 within a few cycles of the close and reads twice as fast as the line's next
 window can write, so back-to-back windows of one line lose no group. A group that a cut
-symbol leaves unfinished would be written back early, so from a close that finds no
-report running or waiting until the edge that accepts that report's read of group 0, such
-a group of the same line is neither read nor written back. Its window is damaged and
-reports no sums. After a stall a report also waits for the rest of the running report and
+symbol leaves unfinished is written back early, so from a close that finds no report
+running or waiting until the edge that accepts that report's read of group 7, such a group
+of the same line is neither read nor written back. Its window is damaged and reports no
+sums. With ``rpt_tready`` high, no group of the closed window is then written back by the
+line's next symbols before the report has read it, in both bank organisations. After a stall a report also waits for the rest of the running report and
 for each report ahead of it in the round robin, 2,048 cycles plus the pipeline latency
 each.
 

@@ -104,12 +104,17 @@ codes. A report takes 2,048 cycles plus the pipeline latency, while a line can c
 window at most every 4,096 cycles.
 
 A group cut short is read at the cutting tone 0 and written back five cycles later, much
-earlier than a full group. Right after a close, two such groups of the same line can take
-bank 0's slots until the report's read of group 0 falls after a write-back of the next
-window. So from a close that finds the engine idle until that report's read of group 0 is
-accepted, the symbol tracker drops the line's cut groups: they are neither read nor written
-back. Their window is damaged and reports no sums, and group 0 is then read eight cycles
-after the close at the latest, a cycle before any write-back of the next window can reach it.
+earlier than a full group. Right after a close, such groups of the same line can take their
+bank's slots until the report's read of a group falls after a write-back of the next window
+to it. A symbol that starts at the close writes group g back 8g + 7 cycles after it at the
+earliest, and the report reads a group every 4 cycles (7 on the wide bank while its line
+reads and writes its groups), so only the first groups can be overtaken: group 1 on the wide
+bank behind a symbol cut after 9 tones and two short cuts, and up to group 6 under the
+specified late bound. So from a close that finds the engine idle until that report's read of
+group 7 is accepted, the symbol tracker drops the line's cut groups: they are neither read
+nor written back. Their window is damaged and reports no sums. With the two header beats, the
+reads of groups 0 to 7 take 10 of the output FIFO's 16 entries, so a stall that starts at
+the close does not hold them up while the FIFO is empty.
 
 Clocks and resets
 -----------------

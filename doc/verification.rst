@@ -1460,17 +1460,18 @@ not place. The testbench applies one reset pulse at a time and cannot start ``ax
 while ``rst_n`` is low, so no run shows ``axil_rst_n`` dropping a load written in the reset.
 
 ``cut_after_close`` holds ``rpt_tready`` high and closes an undamaged one-symbol window of
-line L with the engine idle 42 times. Each close is followed at once by a pattern of cut
+line L with the engine idle 56 times. Each close is followed at once by a pattern of cut
 symbols and then a whole symbol, which closes the damaged window. The patterns cut after 1 to
 17 tones (groups 0, 1 and 2, and the group boundaries after 8 and 16), one to four times in
-a row, by line L's tone 0 and by line 0's, and nine of them are storms of three to twelve
-cuts of 1 to 3 tones in a row. Every beat of the 84 packets is exact, with no loose beat and
-no overrun word. The late bound reads group g at C + 9 + 6g (7g with a wide bank) and
-writes a cut group back 2 cycles after its last tone, so a single cut after 9 to 13 or 17
-tones right after the close would be overrun there. The run puts those cuts behind a first
-cut of 5 or 6 tones, where both bounds give the exact beat. Revision 2's run leaves the
-storms out (33 patterns, 66 packets), since its pin monitor stops the run on them (section
-Macro clock monitors).
+a row, by line L's tone 0 and by line 0's. Ten cut a symbol that starts at the close, or one
+or two cycles after it, in group 1 to 8 (after 9, 17 and so on to 65 tones) with cuts of 1
+and 2 tones behind it, and thirteen are storms of three to twelve cuts of 1 to 3 tones in a
+row, four of them behind a symbol cut after 9, 17, 49 or 57 tones. Every beat of the 112
+packets is exact, with no loose beat and no overrun word. The late bound reads group g at
+C + 9 + 6g (7g with a wide bank) and writes a cut group back 2 cycles after its last tone,
+so without the guard up to group 7 a cut in groups 1 to 6 right after the close would be
+overrun there. Revision 2's run leaves the storms out (43 patterns, 86 packets), since its
+pin monitor stops the run on them (section Macro clock monitors).
 
 Cycles are the generator's bounds and the cycles that the testbench ran, the times each
 run's wall time with the two runs side by side, Verilator and the four-state simulator, in

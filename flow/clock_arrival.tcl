@@ -203,11 +203,13 @@ proc port_registers {clock skip} {
 # A port register whose rising clock arrives more than limit ps after its clock's mean at the slow
 # corner climbs the tree: its clock pin moves from its leaf buffer's output to that buffer's input,
 # where the clock stands a buffer earlier, when the arrival there is within limit ps of the mean.
-# An arrival more than limit ps early, or a leaf that no buffer drives, stops the stage. Returns
-# the moved pins.
+# An arrival more than limit ps early, or a leaf that no buffer drives, stops the stage. Every
+# register is judged on the extracted wires before any pin moves, since a moved pin leaves its
+# nets to estimates, which put the other leaves of a busy parent net far too late. Returns the
+# moved pins.
 proc climb_port_registers {clock limit skip} {
     set mean [mean_clock_arrival $clock slow]
-    set moved {}
+    set moves {}
     foreach pin [port_registers $clock $skip] {
         set name [[$pin getInst] getName]
         set arrival [pin_arrival $pin slow]
@@ -228,6 +230,12 @@ proc climb_port_registers {clock limit skip} {
         set parent [[$leaf getFirstInput] getNet]
         puts "port registers: $name of $clock at [format %.1f $arrival] ps (mean [format %.1f $mean] ps) moves from\
             [[$pin getNet] getName] to [$parent getName], which reaches [$leaf getName] at [format %.1f $above] ps"
+        lappend moves [list $pin $parent]
+    }
+
+    set moved {}
+    foreach move $moves {
+        lassign $move pin parent
         $pin disconnect
         $pin connect $parent
         lappend moved $pin

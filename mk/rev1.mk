@@ -28,8 +28,9 @@ $(addprefix $(REV1_SRC)/,$(REV1_COPIED)): $(REV1_SRC)/patched ;
 # REVISION 1 LAYOUT
 # The release's routed database, build/final, changed in metal only by the metal-only ECO stage:
 # the edit list wires spare gates into the read-data register's bits 2 and 8. The new and
-# touched nets are routed on M2 to M5 while every other net is held with its wires, so that V5
-# and every layer above it keep the release's wires, vias and fill. The comparison of the two
+# touched nets are routed on M2 to M6 while every other net is held with its wires, so that V6
+# and every layer above it keep the release's wires, vias and fill. The edits join the report
+# stream's valid net, which runs on M6; with M5 as the top layer the router moved its via to M6. The comparison of the two
 # DEFs on those layers, and any violation that the route leaves, fail the stage. No layout stage
 # of the flow runs for this level.
 .PHONY: rev1-edits rev1-layout rev1-slack
@@ -39,8 +40,8 @@ REV1_DEF := $(REV1_FINAL)/$(TOP).def
 REV1_DB := $(REV1_FINAL)/$(TOP).odb
 REV1_GDS := $(REV1_FINAL)/$(TOP).gds
 REV1_LAYOUT_SDC := constraints/func_1250.sdc
-REV1_LAYERS := M2-M5
-REV1_HELD_FROM := V5
+REV1_LAYERS := M2-M6
+REV1_HELD_FROM := V6
 RELEASE_DEF := build/final/$(TOP).def
 RELEASE_DB := build/final/$(TOP).odb
 

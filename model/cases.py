@@ -1535,20 +1535,25 @@ def run_sync_load_reset(lines=4):
 
 # Cut patterns after a close of line L, each a list of symbols with no gap between them: a
 # number is a symbol of L with that many tones, ("other", n) a symbol of another line. A whole
-# symbol of L follows each pattern and closes the damaged window. Cuts after 1 to 8 tones fall
-# in group 0, 9 to 16 in group 1 and 17 in group 2; 8 and 16 end at a group boundary.
+# symbol of L follows each pattern and closes the damaged window. Cuts after 8g + 1 to 8g + 8
+# tones fall in group g, and 8g + 8 ends at a group boundary. The patterns from (9, 1, 2) on
+# cut group 1 to 8 of a symbol that starts at or right after the close, with two short cuts
+# behind it whose group reads hold off the report's reads.
 CUT_PATTERNS = (
     (1, 4), (2, 3), (1, 3), (1, 1, 4), (1, 2, 4), (1, 3, 4), (4, 1), (1, 5, 2),
     (1,), (3,), (5,), (7,), (8,), (8, 8), (1, 8), (2, 16), (16, 1),
     (6, 9), (6, 10), (6, 11), (6, 12), (6, 13), (6, 14), (6, 15), (6, 16), (6, 17),
     (1, 5, 9), (2, 3, 17), (5, 5, 5, 5),
     (1, ("other", 3), 4), (("other", 2), 1, 4), (1, ("other", 9)), (4, ("other", 8), 17),
+    (9, 1, 2), (("other", 1), 9, 1, 2), (("other", 2), 9, 1, 2), (17, 1, 2), (25, 1, 2),
+    (33, 1, 2), (41, 1, 2), (49, 1, 2), (57, 1, 2), (65, 1, 2),
 )
 # Storms of cut symbols of 1 to 3 tones, three or more in a row; revision 2's SRAM clock
 # monitor stops a run of more than three chip-enable cycles in a row, which such storms bring
 CUT_STORMS = (
     (1, 1, 1), (1, 1, 2), (1, 2, 2), (1, 1, 1, 4), (3, 3, 3), (1,) * 12, (2, 1, 3, 1, 2, 4),
     (1, ("other", 1), 1, ("other", 1), 1, 4), (2, ("other", 1), 2, ("other", 1), 3),
+    (9, 2, 1, 3), (17,) + (1,) * 6, (49, 1, 1, 1, 2), (57, 2, 1, 3),
 )
 # Gap before each closing symbol, which lets both reports of the pattern before it drain
 CUT_PATTERN_GAP = 600

@@ -25,6 +25,10 @@ HLOG_NONE = 1023
 NO_MEASUREMENT = SNR_NONE | SNR_NONE << 8 | HLOG_NONE << 16
 OVERRUN_BEAT = NO_MEASUREMENT | 1 << 26
 PACKET_BEATS = 2 + GROUPS
+# From a close that finds the engine idle, the line's cut groups are dropped until the
+# report's read of this group. Read every 7 cycles, the report stays ahead of a symbol that
+# starts at the close from group 7 on.
+GUARD_LAST_GROUP = 7
 
 # Typed in from the specification, section Log2 unit
 LOG2_TABLE = (
@@ -270,7 +274,7 @@ class LineState:
         self.bank = [[0, 0, 0, 0, 0] for _ in range(GROUPS)]
         self.changed = [None] * GROUPS
         self.changed_by = [None] * GROUPS
-        # from a close with the engine idle to its group 0 read
+        # from a close with the engine idle to its read of GUARD_LAST_GROUP
         self.guarded = False
 
 
@@ -528,7 +532,7 @@ class Purslane:
         group = running.next_group
         report = running.report
         aborted = running.abort_group is not None and group >= running.abort_group
-        if group == 0:
+        if group == GUARD_LAST_GROUP:
             self.lines[report.line].guarded = False
         if aborted or self.overwritten(report, group, time):
             beat = OVERRUN_BEAT

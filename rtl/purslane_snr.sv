@@ -95,7 +95,7 @@ module purslane_snr #(
   logic [LINES-1:0] count_event;
   logic [LINES-1:0] cut_event;
   logic [LINES-1:0] load_event;
-  logic [LINES-1:0] first_read_pending;
+  logic [LINES-1:0] cut_guard;
   logic [LINES-1:0] line_epoch;
   logic [LINES-1:0] line_element;
 
@@ -203,7 +203,7 @@ module purslane_snr #(
     .init_done          (st_init_done),
     .load_event         (load_event),
     .cfg_enable         (cfg_enable),
-    .first_read_pending     (first_read_pending),
+    .cut_guard          (cut_guard),
     .tone_valid_q       (tone_valid_q),
     .tone_line_q        (tone_line_q),
     .tone_index_q       (tone_index_q),
@@ -442,7 +442,7 @@ module purslane_snr #(
     .close_epoch       (close_epoch),
     .close_sync_ok     (close_sync_ok),
     .close_damaged     (close_damaged),
-    .first_read_pending    (first_read_pending),
+    .cut_guard         (cut_guard),
     .rpt_rd_valid      (rpt_rd_valid),
     .rpt_rd_line       (rpt_rd_line),
     .rpt_rd_group      (rpt_rd_group),

@@ -13,7 +13,7 @@ module report_engine #(
   input  logic [LINES-1:0]       close_epoch,
   input  logic [LINES-1:0]       close_sync_ok,
   input  logic [LINES-1:0]       close_damaged,
-  output logic [LINES-1:0]       first_read_pending,
+  output logic [LINES-1:0]       cut_guard,
   output logic                   rpt_rd_valid,
   output logic [1:0]             rpt_rd_line,
   output logic [8:0]             rpt_rd_group,
@@ -276,12 +276,14 @@ module report_engine #(
   assign rpt_rd_line = report_line;
   assign rpt_rd_group = read_count[8:0];
 
-  // LINES WAITING FOR THEIR FIRST GROUP READ
-  // From a close that finds the engine idle until the report's read of group 0 is accepted, the
-  // symbol tracker drops the line's cut groups (a stalled report is not covered).
-  for (genvar line = 0; line < LINES; line++) begin : g_first_read
-    assign first_read_pending[line] = ((close_valid[line] | waiting[line]) & (state == IDLE))
-                                      | ((state != IDLE) & (report_index == LINE_BITS'(line)) & (read_count == 10'd0));
+  // LINES WHOSE CUT GROUPS ARE DROPPED
+  // From a close that finds the engine idle until the report's read of group 7 is accepted, the
+  // symbol tracker drops the line's cut groups. A symbol that starts at the close writes group g
+  // back 8g cycles or more later, and the report reads a group every 7 cycles at worst, so only
+  // groups 0 to 6 can be overtaken; a stalled report is not covered.
+  for (genvar line = 0; line < LINES; line++) begin : g_cut_guard
+    assign cut_guard[line] = ((close_valid[line] | waiting[line]) & (state == IDLE))
+                             | ((state != IDLE) & (report_index == LINE_BITS'(line)) & (read_count[9:3] == 7'd0));
   end
 
   // ABORT AND RETURNED WORDS

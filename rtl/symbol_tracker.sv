@@ -8,7 +8,7 @@ module symbol_tracker #(
   input  logic             init_done,
   input  logic [LINES-1:0] load_event,
   input  logic [LINES-1:0] cfg_enable,
-  input  logic [LINES-1:0] first_read_pending,
+  input  logic [LINES-1:0] cut_guard,
   input  logic             tone_valid_q,
   input  logic [1:0]       tone_line_q,
   input  logic [11:0]      tone_index_q,
@@ -40,7 +40,7 @@ module symbol_tracker #(
   localparam logic [11:0] LAST_INDEX = 12'd4095;
 
   logic [3:0]  line_enabled;
-  logic [3:0]  line_first_read;
+  logic [3:0]  line_guarded;
   logic        symbol_open;
   logic [1:0]  symbol_line;
   logic [11:0] next_index;
@@ -62,10 +62,10 @@ module symbol_tracker #(
   for (genvar line = 0; line < 4; line++) begin : g_line_enabled
     if (line < LINES) begin : g_present
       assign line_enabled[line] = cfg_enable[line];
-      assign line_first_read[line] = first_read_pending[line];
+      assign line_guarded[line] = cut_guard[line];
     end else begin : g_absent
       assign line_enabled[line] = 1'b0;
-      assign line_first_read[line] = 1'b0;
+      assign line_guarded[line] = 1'b0;
     end
   end
 
@@ -77,10 +77,10 @@ module symbol_tracker #(
   assign cuts = starts && symbol_open;
   assign flush = cuts && next_index[2:0] != 3'd0;
 
-  // A group cut short between its line's close and the first group read of that line's report is
-  // dropped, neither read nor written back. Its window is damaged and reports no sums, and its early
-  // write-back could otherwise replace group 0 of the closed window before the report reads it.
-  assign flush_kept = flush && !line_first_read[symbol_line];
+  // A group cut short between its line's close and the report's read of group 7 is dropped,
+  // neither read nor written back. Its window is damaged and reports no sums, and its early
+  // write-back could otherwise replace a group of the closed window before the report reads it.
+  assign flush_kept = flush && !line_guarded[symbol_line];
   assign group_complete = continues && next_index[2:0] == 3'd7;
   assign symbol_complete = continues && next_index == LAST_INDEX;
 

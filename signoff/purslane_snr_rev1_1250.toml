@@ -28,12 +28,12 @@ gds = "build/rev1/final/purslane_snr.gds"
 [frozen]
 start = "build/final/purslane_snr.def"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = """
 ports, pins, pin order and outline: revision 1 drops in for revision 0 at the same ports and pin shapes.
 clock_tree: the ECO adds no clock cell and moves no sink, so both grades keep the release's clock balance.
 base_layers: a metal-only ECO keeps every cell, fill included, in its place, so the masks below the metal stay.
-layers: the ECO routes its nets on M2 to M5, so the masks from V5 up to the pad layer, power grid included, stay as released.
+layers: the ECO routes its nets on M2 to M6, so the masks from V6 up to the pad layer, power grid included, stay as released.
 """
 
 # Hand-off views kept with revision 1: each must equal the one that make views builds from its

@@ -325,7 +325,7 @@ def test_cut_inside_a_group_overwrites_the_waiting_report():
 
 
 def test_cut_group_after_an_idle_close_is_dropped():
-    # From a close that finds the engine idle until its report reads group 0, a group that a
+    # From a close that finds the engine idle until its report reads group 7, a group that a
     # cut symbol of the line leaves unfinished is neither read nor written back.
     block = ready_model()
     block.config.enable[0] = 1
@@ -344,7 +344,16 @@ def test_cut_group_after_an_idle_close_is_dropped():
     beats = [block.read_group(6000) for _ in range(3)]
     assert beats[0] == OVERRUN_BEAT
     assert beats[1] == model.group_beat(closed.words[1], closed, packet.offsets)
-    # after the read of group 0 a cut group is written back again
+    # until the read of group 7 a cut group is still dropped
+    assert block.lines[0].guarded
+    send_symbol(block, 0, DATA, tones, time=6500, count=8 * 5 + 1)
+    send_symbol(block, 0, DATA, tones, time=6600, count=1)
+    assert block.lines[0].bank[5][0] == closed.epoch
+    beats += [block.read_group(6700) for _ in range(4)]
+    assert beats[5] == model.group_beat(closed.words[5], closed, packet.offsets)
+    assert block.lines[0].guarded
+    beats.append(block.read_group(6800))
+    # after the read of group 7 a cut group is written back again
     assert not block.lines[0].guarded
     send_symbol(block, 0, DATA, tones, time=7000, count=8 * 5 + 1)
     send_symbol(block, 0, DATA, tones, time=7100, count=1)
@@ -848,11 +857,14 @@ def test_cuts_after_a_close_are_exact(folder):
 
 
 def test_cut_patterns():
-    # cuts after 1 to 17 tones, in groups 0, 1 and 2; revision 2's patterns hold no more than
+    # cuts after 1 to 17 tones, in groups 0, 1 and 2; a symbol from the close cut in each of
+    # groups 1 to 8 with two short cuts behind it; revision 2's patterns hold no more than
     # two cuts of 1 to 3 tones in a row, and every storm does
     lengths = {symbol for pattern in cases.CUT_PATTERNS for symbol in pattern
                if not isinstance(symbol, tuple)}
     assert set(range(1, 18)) <= lengths
+    assert {pattern[0] for pattern in cases.CUT_PATTERNS if pattern[1:] == (1, 2)} \
+        == {8 * group + 1 for group in range(1, 9)}
     assert max(short_cuts_in_a_row(pattern) for pattern in cases.CUT_PATTERNS) == 2
     assert min(short_cuts_in_a_row(pattern) for pattern in cases.CUT_STORMS) >= 3
     assert any(isinstance(symbol, tuple) for pattern in cases.CUT_PATTERNS for symbol in pattern)
