@@ -658,7 +658,8 @@ This fault was found with a directed test at the ports of the wide derivative af
      - The symbol tracker drops the line's cut groups from a close that finds no report
        running or waiting until the edge that accepts the report's read of group 7, not
        group 0.
-     - ``cut_after_close`` at every level in both simulators with 56 cut patterns, among
+     - ``cut_after_close`` at every level in both simulators with 56 cut patterns (41 on
+       revision 2, whose pin monitor stops on storms and on two of the new ones), among
        them a symbol from the close cut in each of groups 1 to 8 with two short cuts behind
        it, every beat exact (directed-bench-2); on the RTL of release 1.9 the wide
        derivative fails four of them at group 1 and the four-line block passes

@@ -1347,8 +1347,11 @@ macro's chip enable and clock low.
   1, 2 and on. Three is the schedule's longest run while cut symbols of 1 to 3 tones come at
   most two in a row: a cut puts a bank's write-back and its next group read two cycles apart,
   and one report read, at most one in four cycles, can fall between them. Three or more such
-  cuts in a row bring longer runs, and the monitor stops the run on them, so revision 2's
-  ``cut_after_close`` leaves them out. The twelve runs reach one (seven runs) or two (four
+  cuts in a row bring longer runs, and so does a cut in a group of bank A that the guard no
+  longer drops (after 49 or 65 tones) with two short cuts behind it, which gives four. The
+  monitor stops the run on them, so revision 2's ``cut_after_close`` leaves them out. The
+  bound of three was derived for short cuts alone and does not hold for every input that
+  the specification allows, so those patterns go unchecked on revision 2. The twelve runs reach one (seven runs) or two (four
   runs), and ``cut_after_close`` three.
 - Request monitor, bound into the bank controller (``tb/macro/sram_request_monitor.sv``),
   RTL runs only: the chip enable is high at the pins exactly in the cycle after each request
@@ -1470,8 +1473,9 @@ row, four of them behind a symbol cut after 9, 17, 49 or 57 tones. Every beat of
 packets is exact, with no loose beat and no overrun word. The late bound reads group g at
 C + 9 + 6g (7g with a wide bank) and writes a cut group back 2 cycles after its last tone,
 so without the guard up to group 7 a cut in groups 1 to 6 right after the close would be
-overrun there. Revision 2's run leaves the storms out (43 patterns, 86 packets), since its
-pin monitor stops the run on them (section Macro clock monitors).
+overrun there. Revision 2's run leaves out the storms and the cuts after 49 and 65 tones with
+two short cuts behind them (41 patterns, 82 packets), since its pin monitor stops the run on
+them (section Macro clock monitors).
 
 Cycles are the generator's bounds and the cycles that the testbench ran, the times each
 run's wall time with the two runs side by side, Verilator and the four-state simulator, in

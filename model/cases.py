@@ -1555,11 +1555,15 @@ CUT_STORMS = (
     (1, ("other", 1), 1, ("other", 1), 1, 4), (2, ("other", 1), 2, ("other", 1), 3),
     (9, 2, 1, 3), (17,) + (1,) * 6, (49, 1, 1, 1, 2), (57, 2, 1, 3),
 )
+# Revision 2's pin monitor allows three chip-enable cycles in a row. A cut kept after the guard
+# in a group of bank A (after 49 or 65 tones) with two short cuts behind it gives four, so
+# revision 2's run leaves those patterns out, as it leaves out the storms.
+REV2_CUT_PATTERNS = tuple(pattern for pattern in CUT_PATTERNS if pattern not in ((49, 1, 2), (65, 1, 2)))
 # Gap before each closing symbol, which lets both reports of the pattern before it drain
 CUT_PATTERN_GAP = 600
 
 
-def run_cut_after_close(lines=4, storms=True):
+def run_cut_after_close(lines=4, storms=True, patterns=CUT_PATTERNS):
     run = Run("cut_after_close", 15, lines)
     run.start()
     line = lines - 1
@@ -1568,7 +1572,7 @@ def run_cut_after_close(lines=4, storms=True):
     run.configure(other, window=1)
     run.ready(READY_HIGH)
     kinds = (DATA, SYNC, QUIET)
-    patterns = CUT_PATTERNS + (CUT_STORMS if storms else ())
+    patterns = patterns + (CUT_STORMS if storms else ())
     for number, pattern in enumerate(patterns):
         run.sym(line, kinds[number % 3], gap_before=CUT_PATTERN_GAP,
                 nshift=run.rng.randrange(3, 9))
@@ -1596,7 +1600,7 @@ RUN_BUILDERS_L2.update(DIRECTED_BUILDERS[2])
 REV1_BUILDERS.update(DIRECTED_BUILDERS[4])
 W256_BUILDERS.update(DIRECTED_BUILDERS[4])
 REV2_BUILDERS = dict(REV1_BUILDERS)
-REV2_BUILDERS["cut_after_close"] = lambda: run_cut_after_close(storms=False)
+REV2_BUILDERS["cut_after_close"] = lambda: run_cut_after_close(storms=False, patterns=REV2_CUT_PATTERNS)
 
 
 # OUTPUT

@@ -70,7 +70,7 @@ purslane_snr-rev2,power_mw,31.4282
 purslane_snr-rev2,setup_slack_ns,0.112422
 purslane_snr-rev2,synth_cells,29218
 purslane_snr-rev2,timed_endpoints,30319
-purslane_snr-rev2,wire_length_um,395253
+purslane_snr-rev2,wire_length_um,377920
 purslane_snr-rev2_1250,bench_drain_cycles,2093
 purslane_snr-rev2_1250,bench_idle_end_ns,14952
 purslane_snr-rev2_1250,bench_idle_start_ns,431
@@ -88,7 +88,7 @@ purslane_snr-rev2_1250,power_mw,34.8577
 purslane_snr-rev2_1250,setup_slack_ns,0.023422
 purslane_snr-rev2_1250,synth_cells,29218
 purslane_snr-rev2_1250,timed_endpoints,30319
-purslane_snr-rev2_1250,wire_length_um,395253
+purslane_snr-rev2_1250,wire_length_um,377920
 purslane_snr_1250,bench_drain_cycles,2093
 purslane_snr_1250,bench_idle_end_ns,14952
 purslane_snr_1250,bench_idle_start_ns,431
@@ -124,7 +124,7 @@ purslane_snr_l2,power_mw,17.2487
 purslane_snr_l2,setup_slack_ns,0.042932
 purslane_snr_l2,synth_cells,22667
 purslane_snr_l2,timed_endpoints,23475
-purslane_snr_l2,wire_length_um,206781
+purslane_snr_l2,wire_length_um,201251
 purslane_snr_w256,bench_drain_cycles,2093
 purslane_snr_w256,bench_idle_end_ns,16616
 purslane_snr_w256,bench_idle_start_ns,479
@@ -142,4 +142,4 @@ purslane_snr_w256,power_mw,33.0152
 purslane_snr_w256,setup_slack_ns,0.029319
 purslane_snr_w256,synth_cells,31365
 purslane_snr_w256,timed_endpoints,33590
-purslane_snr_w256,wire_length_um,513988
+purslane_snr_w256,wire_length_um,534173

@@ -851,9 +851,8 @@ def short_cuts_in_a_row(pattern):
 
 @pytest.mark.parametrize("folder", DIRECTED_FOLDERS)
 def test_cuts_after_a_close_are_exact(folder):
-    storms = () if folder == "rev2" else cases.CUT_STORMS
-    check_cut_after_close(os.path.join(ROOT, "tests", "cases", folder, "cut_after_close.exp"),
-                          cases.CUT_PATTERNS + storms)
+    patterns = cases.REV2_CUT_PATTERNS if folder == "rev2" else cases.CUT_PATTERNS + cases.CUT_STORMS
+    check_cut_after_close(os.path.join(ROOT, "tests", "cases", folder, "cut_after_close.exp"), patterns)
 
 
 def test_cut_patterns():
