@@ -115,7 +115,7 @@ purslane_snr_l2,bench_load_start_ns,21127
 purslane_snr_l2,cell_area_um2,4079.24
 purslane_snr_l2,core_area_um2,16885.7
 purslane_snr_l2,die_area_um2,18039.1
-purslane_snr_l2,excepted_endpoints,10
+purslane_snr_l2,excepted_endpoints,12
 purslane_snr_l2,exceptions,8
 purslane_snr_l2,hold_slack_ns,0.007944
 purslane_snr_l2,max_delays_ns,2.667
