@@ -410,10 +410,10 @@ recorded in ``runs/eco_rev1.rst``, ``doc/verification.rst`` (Revision 1) and
        a new net onto M6 or M7, or move a neighbour's wires there, and V5 to M7 change with
        no check failing.
      - Medium
-     - The ECO stage routes its nets on M2 to M5 and holds every other net with its wires
-       for the route; it compares the two DEFs on V5 and every layer above and stops on a
-       difference. Both revision 1 configurations list those layers under
-       ``frozen.layers``.
+     - The ECO stage routes its nets on M2 to M6 (M2 to M5 until release 1.9) and holds
+       every other net with its wires for the route; it compares the two DEFs on V6 and every
+       layer above and stops on a difference. Both revision 1 configurations list those
+       layers under ``frozen.layers``.
      - The frozen check with the held layers at both grades (eco-rev1-9, eco-rev1-10); the
        stage's own comparison fails on two doctored DEFs (``make check-rev1-faults``); the
        plain incremental route changed held layers on 4,214 nets and, for a 70 um test

@@ -3,7 +3,7 @@ Purslane-SNR integration notes
 
 Purslane-SNR is delivered as one hard block, ``purslane_snr``, of 204.768 x 151.2 um on
 ASAP7, and a chip places four copies of it. One layout serves two speed grades, 1.125 GHz
-and 1.25 GHz, and is signed off at each. Release 1.9 delivers five layouts: the four-line
+and 1.25 GHz, and is signed off at each. Release 2.0 delivers five layouts: the four-line
 block (revision 0); its revision 1, changed in metal only (section Revision 1); its revision
 2, laid out again with its workload power cut (section Revision 2); the two-line derivative
 ``purslane_snr_l2`` (section Two-line derivative); and the derivative ``purslane_snr_w256``
@@ -14,11 +14,13 @@ unchanged. The chip integration receives the views below, all made from the fina
 layout, and must provide at the block's pins what these notes ask for. The ports and their
 behaviour are fixed in the interface specification.
 
-Unless a figure names another run, it is from run signoff-21, ``make signoff`` on the release
-commit, which built every level from a clean checkout and signed off all eight configurations,
-or from ``make paths`` on that run's parasitics (run signoff-21-paths). Figures read from
-a timing model or an abstract are read from the views kept in ``views/``, which that run
-rebuilt byte-equal.
+Unless a figure names another run, it is from run signoff-21, ``make signoff`` on release
+1.9, which built every level from a clean checkout and signed off all eight configurations,
+or from ``make paths`` on that run's parasitics (run signoff-21-paths), and figures read from
+a timing model were read from the views of release 1.9. Release 2.0 lays every level out
+again for the fix of review DR-37, with the same ports, pins and abstracts, and its timing
+models and constraints are the ones now kept in ``views/``. Its timing, power and clock
+figures in these notes have not been measured again; the README gives those of its sign-off.
 
 Views
 -----

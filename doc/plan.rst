@@ -545,11 +545,13 @@ byte-equal to release 1.2.
   rest is mapped to the NAND2, NOR2, AOI22 and inverters of the nearest spare groups. The
   edited netlist is compared with revision 1's before the list is written.
 - Layout: the metal-only stage applies the list to the release's routed database and routes
-  the new and touched nets on M2 to M5, while every other net is held with its wires, since
-  the router otherwise moves neighbours' wires onto M6 and M7. V5 and every layer above it
-  stay as released, and the stage compares the two DEFs on them; the sign-off's ``frozen``
-  check holds them too (review DR-23). On the release layout the ECO uses nine spare gates
-  of four groups and changes eight masks, V1 to M5 (run eco-rev1-8, ``runs/eco_rev1.rst``).
+  the new and touched nets on M2 to M6, while every other net is held with its wires, since
+  the router otherwise moves neighbours' wires onto higher layers. V6 and every layer above
+  it stay as released, and the stage compares the two DEFs on them; the sign-off's
+  ``frozen`` check holds them too (review DR-23). M6 is in the range because the edits join
+  the report stream's valid net, which runs on M6 in release 2.0's layout, and the router
+  moves its via to M6 when it extends it. On release 2.0's layout the ECO uses 11 spare
+  gates of five groups (run rel20-layout-1, ``runs/release-2.0.rst``).
 - Timing: the new path runs from the report engine's state flip-flops on ``clk`` to the
   read-data register on ``axil_clk``, a single-cycle path between the two synchronous clocks,
   like the other status bits. It must meet setup at SS and hold at FF at both grades in both

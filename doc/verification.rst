@@ -1504,20 +1504,27 @@ hold and the guard of cut groups: both runs fail at every level in both simulato
      - as above, on line 1
    * - ``cut_after_close``
      - four-line, l2, rev1
-     - 373,689 to 374,569; 373,761
-     - 0.98 to 1.30 s, 1.45 to 1.68 s
+     - 497,279 to 498,159; about 497,000 (442 us)
+     - 1.61 to 2.14 s, 1.04 to 1.49 s
      - group 0 of the first window overrun (cuts after 1 and 4 tones), and three storms
    * - ``cut_after_close``
      - w256
-     - 373,689 to 374,569; 373,761
-     - 1.39 s, 1.75 s
+     - 497,279 to 498,159; about 497,000 (442 us)
+     - 2.39 s, 1.20 s
      - as above, and six more patterns before the bench stops at ten errors
    * - ``cut_after_close``
      - rev2
-     - 294,490 to 295,370; 294,562
-     - 1.66 s, 1.78 s
+     - 365,053 to 365,933; about 365,000 (325 us)
+     - 1.52 s, 1.03 s
      - group 0 of the first window overrun, then the pin monitor (four chip-enable cycles in
        a row)
+
+Run directed-before-2 ran the ``cut_after_close`` cases of release 2.0 on the RTL of release
+1.9, whose guard ended at the read of group 0. The wide derivative fails four patterns at
+group 1, the issue's pattern with the nine-tone symbol from C + 1, C + 2 and C + 3 and the
+storm (9, 2, 1, 3), with the overrun word where the model gives the exact code. The
+four-line block passes, and revision 2 stops on its pin monitor at the cut after 17 tones,
+which the old guard keeps. The times above are from run directed-bench-2 (``make test``).
 
 Unit tests
 ----------

@@ -157,3 +157,10 @@ signoff-21,00a8b15,signoff,29.3,0,7.8,0,0,6031,58.7,"release 1.9: make signoff i
 signoff-21-lock,00a8b15,signoff,,,,,,,,"signoff lock (LOCK PASS, 0 of 55 files missing or changed) and signoff run --only lock for each of the eight configurations in signoff-21's clone after the run: lock passed at each"
 signoff-21-paths,00a8b15,signoff,,,,,,,,"make paths at the eight grades on signoff-21's layouts and parasitics: no failing endpoint; tone_valid to the tone gate +153.2 / +64.2 ps (revision 0), +195.7 (two-line), +202.5 (wide); rpt_tready +125.3 / +36.3, +79.6, +85.7 ps"
 eco-drill-8,00a8b15,eco,,,,0,0,5235,,"the drill on signoff-21's release 1.9 layout in its clone: the query moved 23 of net380's 46 loads behind spare_88_buf4_0; 0 cells added or moved, 3 nets rerouted (the only nets changed in the DEF); the drill's sign-off at 1.125 GHz and 1.25 GHz: frozen (0 changes in logic, base layers, pins, outline), equiv, routing, slack, electrical, drc, lvs PASS at each (SIGNOFF PARTIAL, 7 checks run); setup +119.2 / +30.2 ps, hold +9.2 ps, as the release; moved loads setup at SS +428.1 to +370.6 ps at 1.125 GHz and +339.1 to +281.6 ps at 1.25 GHz, hold at FF +120.2 to +141.7 ps; kept loads +297.7 to +325.8 / +208.7 to +236.8 ps setup, +113.2 to +104.6 ps hold (router's extraction); 1,356 s"
+directed-before-2,13cd0a3,bench,,,,,,,,"the cut_after_close cases of b80eaad (56 patterns, 41 on revision 2 from 9852c52) on the RTL of release 1.9 in a worktree: the wide derivative fails four patterns at group 1 ((9, 1, 2) with the nine-tone symbol from C + 1, C + 2 and C + 3, and the storm (9, 2, 1, 3)), beat 0x07FFFFFF where the model gives the exact code, and its OVERRUN read; the four-line block passes in both simulators; revision 2 stops on its pin monitor (four chip-enable cycles) at the cut after 17 tones, which the old guard keeps"
+rel20-layout-1,b80eaad,final,,,,0,0,,,"make LEVEL=... signoff-products for every level on the guard up to group 7: flow setup / hold at the layout constraints +17.8 / +10.1 ps (revision 0 and 1 at 800 ps), +29.8 / +10.3 (two-line), +32.5 / +10.2 (wide), +25.7 / +10.1 ps (revision 2 at 800 ps); the wide derivative's ECO stage first stopped on a port register at 507.4 ps against a mean of 319.2 ps, an estimate after earlier pins had moved, and with the registers judged before any move 18 tone-bus registers climbed, all within 8.2 ps of the mean after the reroute; revision 1's metal-only stage first changed V5 and M6 of rpt_tvalid's net (a via moved one track) and passed with M2 to M6 and V6 held; sums in views/release-2.0"
+rel20-record-1,b80eaad,signoff,,,,,,,,"signoff run --only routing --record on rel20-layout-1's layouts: wire length 201,251 um (two-line, was 206,781), 534,173 um (wide, was 513,988), 377,920 um (revision 2 at both grades, was 395,253); each beyond the record check's 2%; the other recorded figures were not renewed"
+directed-bench-2,9852c52,bench,,,,,,,,"make test on the guard up to group 7: pass; cut_after_close with 56 patterns at every level (41 on revision 2) in both simulators, every beat exact"
+signoff-22,9852c52,signoff,23.5,0,-6.4,0,0,6119,59.0,"release 2.0: make signoff in a clean clone with the locked limits beside it, exit 2 after 11,879 s; SIGNOFF PASS with the release bars for purslane_snr (+112.5 / +8.3 ps), purslane_snr_1250 (+23.5 / +8.3), purslane_snr_rev1 and _rev1_1250 (+112.5 / +23.5, hold +8.8, frozen 14 of 14), purslane_snr_rev2 (+115.1 / +8.8) and _rev2_1250 (+26.1 / +8.8); purslane_snr_l2 FAIL on the record alone (excepted_endpoints 12 against 10; +40.0 / +7.7 ps); purslane_snr_w256 FAIL: clock-pin slew 87.7 ps at TT on 15 pins, hold in shift -6.4 ps at FF from rst_n (setup +30.3, func hold +9.5 ps, port skew 35.0 ps); lock passed at each; every own check passed; worst setup, hold and area in this row are the 1.25 GHz grade's and the wide derivative's"
+rel20-record-2,0f1c7e2,signoff,,,,,,,,"signoff run --only exceptions --record for purslane_snr_l2 on the layout of b80eaad: excepted_endpoints 12 (was 10), exceptions 8 and max_delays 2.667 ns unchanged; 1,129 s beside signoff-22"
+signoff-22-l2,0f1c7e2,signoff,40.0,0,7.7,0,0,4070,57.9,"make signoff SIGNOFF_LEVELS=purslane_snr_l2 in a clean clone with the locked limits beside it: exit 0 after 2,830 s of jobs (47 min), beside signoff-22; SIGNOFF PASS with the release bars, 30 checks; own checks pass, products equal views/release-2.0; idle 10.4% (0.270 against 2.599 mW), 432 hold buffers, clock-pin slew 39.9 ps"

@@ -18,46 +18,50 @@ block's own workload power by a third (layout `doc/layout_rev2.png`).
 
 ## Targets and results
 
-Every figure below is from run signoff-21, `make signoff` in a clean checkout of commit
-00a8b15 (release 1.9) with the machine to itself. It rebuilt every level from its RTL to GDS
-and the hand-off views, ECOs included, ran the sign-off of all eight configurations with the
-release bars and ran every own check. Each configuration ended in SIGNOFF PASS and every own
-check passed, so the design is signed off at every level. The sign-off's comparison with the
-locked limits found no locked copy beside that checkout and was not applicable there; it was
-run afterwards in the same checkout for each configuration and passed (run signoff-21-lock).
-Named paths are from `make paths` on the run's parasitics (run signoff-21-paths).
+Every figure below is from run signoff-22, `make signoff` in a clean checkout of commit
+9852c52 with the locked limits beside it, except the two-line derivative's, which are from
+run signoff-22-l2, `make signoff` of that level alone in a clean checkout of commit 0f1c7e2
+(release 2.0). Between the two commits only the two-line derivative's recorded figures
+changed: signoff-22 passed every check of that level but the comparison with the record,
+since its netlist's reset synchronizer puts one more gate behind `rst_n` and the excepted
+endpoints rose from 10 to 12. Both runs rebuilt their levels from the RTL to GDS and the
+hand-off views, ECOs included, and ran the sign-off with the release bars and every own
+check. Revision 0, revision 1 and revision 2 at both grades and the two-line derivative end
+in SIGNOFF PASS with every own check passed, and are signed off. **The wide derivative is not
+signed off in release 2.0**: its sign-off fails the clock-pin slew and hold in shift mode
+(`signoff/pending`, `runs/release-2.0.rst`). Named paths of earlier releases (`make paths`)
+were not measured again on these layouts.
 
 | Target | Limit | `purslane_snr`, 1.125 GHz | `purslane_snr_1250` | `purslane_snr_l2`, 1.125 GHz | `purslane_snr_rev1` and `purslane_snr_rev1_1250` | `purslane_snr_w256`, 1.125 GHz | `purslane_snr_rev2` and `purslane_snr_rev2_1250` |
 |---|---|---|---|---|---|---| --- |
-| Compute clock, setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps (800 ps for the 1.25 GHz grade), slack >= 0 | +119.2 ps (func), +3,611 ps (shift at 100 MHz) | +30.2 ps (func), +3,611 ps (shift) | +42.9 ps (func), +3,708 ps (shift) | +119.2 / +30.2 ps (func), +3,611 ps (shift); the path from the busy state to the read-data register +183.2 / +94.2 ps (`make paths`) | +29.3 ps (func), +3,669 ps (shift) | +124.7 ps (func at 889 ps), +35.7 ps (func at 800 ps), +3,659 ps (shift) |
-| Hold at FF, 8 ps uncertainty | slack >= 0; each level keeps 6 ps for flat timing at the chip | +9.2 ps (func and shift) | +9.2 ps (func and shift) | +7.9 ps (func and shift) | +9.2 ps (func and shift, both grades) | +7.8 ps (func and shift) | +9.5 ps (func and shift) |
+| Compute clock, setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps (800 ps for the 1.25 GHz grade), slack >= 0 | +112.5 ps (func), +3,592 ps (shift at 100 MHz) | +23.5 ps (func), +3,592 ps (shift) | +40.0 ps (func), +3,711 ps (shift) | +112.5 / +23.5 ps (func), +3,592 ps (shift) | +30.3 ps (func), +3,624 ps (shift) | +115.1 ps (func at 889 ps), +26.1 ps (func at 800 ps), +3,550 ps (shift) |
+| Hold at FF, 8 ps uncertainty | slack >= 0; each level keeps 6 ps for flat timing at the chip | +8.3 ps (func and shift) | +8.3 ps (func and shift) | +7.7 ps (func and shift) | +8.8 ps (func and shift, both grades) | **not met**: +9.5 ps (func), -6.4 ps (shift, `rst_n` to the reset synchronizer) | +8.8 ps (func and shift) |
 | AXI4-Lite clock, clk / 2, synchronous | 1,778 ps (1,600 ps) | met in the same timing runs; 20 ps port skew allowed between the clocks | met | met | met | met | met |
-| Port budgets: tone bus 355 ps, report stream 445 ps, AXI4-Lite 800 ps | from the mean clock arrival, the same in time at both grades | met (sign-off checks sdc, slack, clocks); port skew 14 ps; `tone_valid` to the tone gate +153.2 ps, `rpt_tready` +125.3 ps | met; `tone_valid` to the tone gate +64.2 ps, `rpt_tready` +36.3 ps (`make paths` on sign-off's parasitics) | met; port skew 15 ps; `tone_valid` to the tone gate +195.7 ps, `rpt_tready` +79.6 ps | met, as revision 0 (`tone_valid` +153.0 / +64.0 ps, `rpt_tready` +125.0 / +36.0 ps) | met; port skew 9 ps (`tone_valid`'s register, which the ECO stage moves one tree buffer up); `tone_valid` to the tone gate +202.5 ps, `rpt_tready` +85.7 ps | met; port skew 19 ps; the macro gates' enables +206 to +323 ps (+117 to +234 ps at 800 ps) |
-| Clock tree, per clock at SS | own report | clk 290 to 314 ps (skew 25 ps), axil_clk 309 to 310 ps (skew 2 ps); clock-pin slew 30 ps at TT | the same | clk 314 to 342 ps (skew 28 ps), axil_clk 331 to 339 ps (skew 8 ps); clock-pin slew 37 ps | as revision 0 | clk 318 to 391 ps (skew 74 ps), axil_clk 348 to 356 ps (skew 7 ps); clock-pin slew 41 ps at TT | clk 306 to 337 ps (skew 31 ps), axil_clk 308 to 311 ps (skew 3 ps); clock-pin slew 32 ps at TT |
-| SLVT share | at most 32% of cells | 3.8% | 3.8% | 4.0% | 3.8% | 6.2% | 5.8% |
-| Idle standard-cell power against the sustained workload, TT | at most 15% | 6.8% (0.385 mW against 5.703 mW); 58 tree buffers switch in idle | 6.7% (0.425 mW against 6.335 mW) | 11.0% (0.287 mW against 2.603 mW, two lines at 35% of cycles); 43 tree buffers switch in idle | 6.8% (0.385 against 5.704 mW) / 6.7% (0.425 against 6.336 mW) | 6.9% (0.450 mW against 6.555 mW); 50 tree buffers switch in idle | 5.6% (0.318 mW against 5.634 mW; 0.350 against 6.258 mW at 1.25 GHz), both at or below revision 0's bounds; 40 tree buffers switch in idle against revision 0's 58, in no branch that stands still in revision 0 |
-| Total power on the workload, TT | none | 34.8 mW, of which SRAMs 29.2 mW with 3 mW each counted for IR drop (estimate: typical-only SRAM views) | 38.6 mW, of which SRAMs 32.4 mW with 3.34 mW each counted (estimate) | 17.2 mW, of which SRAMs 14.6 mW with 3 mW each counted (estimate) | 34.8 / 38.6 mW (estimate, as revision 0) | 33.0 mW, of which SRAMs 26.7 mW with 6 mW each counted for IR drop (estimate) | 31.3 mW (34.7 mW at 1.25 GHz); the block's own 7.27 mW (7.96 mW), 32.5% (32.9%) below revision 0's 10.78 mW (11.86 mW), an estimate resting on the SRAM view (`scripts/power_breakdown.py`) |
-| Static IR drop | at most 3% per rail; 3 mW (3.34 mW) per SRAM, 6 mW per wide SRAM | 0.37% | 0.41% | 0.37% | 0.37% / 0.41% | 0.47% | 0.32% / 0.35% |
+| Port budgets: tone bus 355 ps, report stream 445 ps, AXI4-Lite 800 ps | from the mean clock arrival, the same in time at both grades | met (sign-off checks sdc, slack, clocks); port skew 6.5 ps | met | met; port skew 15.2 ps | met, as revision 0 | met; port skew 35.0 ps, with 18 tone-bus registers moved one tree buffer up by the ECO stage | met; port skew 10.8 ps |
+| Clock tree, per clock at SS | own report | clk 286 to 304 ps (skew 19 ps), axil_clk 279 to 288 ps (skew 9 ps); clock-pin slew 33.9 ps at TT | the same | clk 304 to 333 ps (skew 29 ps), axil_clk 303 to 307 ps (skew 4 ps); clock-pin slew 39.9 ps | as revision 0 | **not met**: clock-pin slew 87.7 ps at TT on 15 pins (the moved tone-bus registers); clk 304 to 418 ps (skew 113 ps), axil_clk 312 to 318 ps (skew 6 ps) | clk 306 to 330 ps (skew 24 ps), axil_clk 308 to 311 ps (skew 3 ps); clock-pin slew 31.5 ps at TT |
+| SLVT share | at most 32% of cells | 6.0% | 6.0% | 3.6% | 6.0% | 9.8% | 4.8% |
+| Idle standard-cell power against the sustained workload, TT | at most 15% | 5.7% (0.323 mW against 5.629 mW); 38 tree buffers switch in idle | 5.7% (0.355 mW against 6.252 mW) | 10.4% (0.270 mW against 2.599 mW, two lines at 35% of cycles); 32 tree buffers switch in idle | 5.7% (0.323 against 5.630 mW) / 5.7% (0.355 against 6.253 mW) | 7.1% (0.464 mW against 6.513 mW); 44 tree buffers switch in idle | 5.5% (0.301 mW against 5.475 mW; 0.331 against 6.081 mW at 1.25 GHz), both at or below revision 0's bounds; 41 tree buffers switch in idle |
+| Total power on the workload, TT | none | 34.7 mW, of which SRAMs 29.2 mW with 3 mW each counted for IR drop (estimate: typical-only SRAM views) | 38.5 mW, of which SRAMs 32.4 mW with 3.34 mW each counted (estimate) | 17.2 mW, of which SRAMs 14.6 mW with 3 mW each counted (estimate) | 34.7 / 38.5 mW (estimate, as revision 0) | 33.0 mW, of which SRAMs 26.7 mW with 6 mW each counted for IR drop (estimate) | 31.1 mW (34.5 mW at 1.25 GHz); the block's own 7.12 mW (7.80 mW at 1.25 GHz), 33.5% (33.8%) below revision 0's 10.71 mW (11.78 mW), an estimate resting on the SRAM view (`scripts/power_breakdown.py`) |
+| Static IR drop | at most 3% per rail; 3 mW (3.34 mW) per SRAM, 6 mW per wide SRAM | 0.37% | 0.41% | 0.37% | 0.37% / 0.41% | 1.06% | 0.33% / 0.37% |
 | Report drain | within 8,192 cycles of the close, with `rpt_tready` held high since the close and that of every report ahead of it | 2,095 cycles at most (`bench_max_drain_cycles`) | 2,095 cycles at most | 2,095 cycles at most | 2,095 cycles at most | 2,097 cycles at most | 2,095 cycles at most |
 | Outline | rectangle, aspect 1:1 to 1.4:1; four-line: die area at most 31,000 um2, the same die and pins as release 1.1; wide derivative: at most 31,000 um2, the four-line block's die and pins | 204.8 x 151.2 um die (30,961 um2), 200.4 x 146.9 um core (aspect 1.36); abstract equal to release 1.1's (own drop-in check) | the same | 154.7 x 116.6 um die (18,039 um2), 150.3 x 112.3 um core (aspect 1.34), a fixed figure | as revision 0; abstract byte-equal to revision 0's | the four-line block's die and pins, 204.8 x 151.2 um (30,961 um2); abstract's outline and pins equal the four-line block's (own drop-in check) | revision 0's die and pins; abstract byte-equal to revision 0's |
-| Starting utilisation | 53% | 52.5% (56.3% placed, before fillers) | the same | 53.0% (58.0% placed) | as revision 0 (the same cells and places) | 53.9% (58.7% placed), synthesised at high effort for area | 52.6% (56.5% placed) |
-| Size | about 50,000 cells, ceiling 100,000; two-line derivative: about 25,000, ceiling 50,000; wide derivative: about 35,000, ceiling 70,000 | 29,300 synthesised, 32,818 placed (425 of them hold buffers, 990 spare cells), 8 SRAM macros, `LINES` = 4 | the same | 22,667 synthesised, 25,200 placed (573 hold buffers, 680 spare cells), 4 SRAM macros, `LINES` = 2 | 29,392 cells in the resynthesised copy (the equivalence reference); in the layout revision 0's 32,818 cells with 11 spare gates of groups 76, 81, 86, 96 and 97 wired in, 0 cells added, removed, moved or resized | 31,365 synthesised, 37,868 placed (808 hold buffers), 4 SRAM macros of 256 x 256 bits; ceiling 70,000 | 29,595 synthesised, 33,393 placed (573 hold buffers, none at the SRAM pins), 8 SRAM macros and 8 macro clock gates |
+| Starting utilisation | 53% | 52.5% (56.3% placed, before fillers) | the same | 53.0% (57.9% placed) | as revision 0 (the same cells and places) | 53.9% (59.0% placed), synthesised at high effort for area | 52.5% (56.4% placed) |
+| Size | about 50,000 cells, ceiling 100,000; two-line derivative: about 25,000, ceiling 50,000; wide derivative: about 35,000, ceiling 70,000 | 29,182 synthesised, 32,641 placed (320 of them hold buffers, 990 spare cells), 8 SRAM macros, `LINES` = 4 | the same | 22,699 synthesised, 25,089 placed (432 hold buffers, 680 spare cells), 4 SRAM macros, `LINES` = 2 | 29,479 cells in the resynthesised copy (the equivalence reference); in the layout revision 0's 32,641 cells with 11 spare gates of groups 76, 80, 81, 85 and 96 wired in, 0 cells added, removed, moved or resized | 31,497 synthesised, 38,583 placed (1,438 hold buffers), 4 SRAM macros of 256 x 256 bits; ceiling 70,000 | 29,402 synthesised, 33,106 placed (562 hold buffers, 4 of them at the SRAM pins), 8 SRAM macros and 8 macro clock gates |
 | Pins | tone bus west; reports and all of AXI4-Lite east; clock, reset and scan south | as required (own floorplan check) | the same | as required (own floorplan check, against the plan's table) | as revision 0 | as required (own floorplan check) | as required (own floorplan check) |
-| Layers | signals M1 to M7; M8 and M9 power | signals on M2 to M7; supply pins on M9 | the same | the same | 11 new nets and 33 routed again on M2 to M5 only (428 um); V5 and every layer above as in revision 0 (frozen check, 16 of 16) | signals on M2 to M7; supply pins on M9 | signals on M2 to M7; supply pins on M9 |
-| DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS pass, 0 router violations | the same | the same | the same, 33 nets routed again | the same | the same |
+| Layers | signals M1 to M7; M8 and M9 power | signals on M2 to M7; supply pins on M9 | the same | the same | 11 new nets and 24 routed again on M2 to M6 only; V6 and every layer above as in revision 0 (frozen check, 14 of 14) | signals on M2 to M7; supply pins on M9 | signals on M2 to M7; supply pins on M9 |
+| DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS pass, 0 router violations | the same | the same | the same, 24 nets routed again | the same | the same |
 | Bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants | the same RTL and bench | 99.2% lines, 96.3% branches; 27 of 30 and 19 of 20 mutants, on the derivative's own cases | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants on the copy's RTL and its twelve runs | 99.3% lines, 96.6% branches; 27 of 30 and 18 of 20 mutants on its own cases; three controller mutants that other draws let pass fail its bench (`make bench-w256-faults`) | 99.2% lines, 96.3% branches; 27 of 30 and 18 of 20 mutants; the macro clock monitors run in every bench, mutant and gate-level run |
 
 Timing near the SRAMs rests on their typical-only views with a 10% derate, and SRAM power
-on their abstract Liberty, so those figures are estimates. The DRC deck ran on 68 of the
-four-line die's 336 windows and 39 of the derivative's 192, as the sign-off samples a die of
-these sizes, and LVS treats the SRAMs as black boxes, since the platform has no layout for
-them. The four-line block is below the planned 50,000 cells because the function at the
-largest accepted `LINES` needs no more (`doc/plan.rst`, Sizes); the derivative's 22,667
-cells are 9% under its estimate of about 25,000. The setup slack of the 1.25 GHz grade,
-+30.2 ps, is set by a carry stage of the divider, and so are the two-line derivative's
-+42.9 ps and the wide derivative's +29.3 ps; revision 2's worst paths run from the divider's
-output into the channel power's product. Revision 1's worst paths are revision 0's at both
-grades, and its path from the busy state to the read data keeps far more slack.
+on their abstract Liberty, so those figures are estimates. The DRC deck ran on a sample of
+the die's windows, as the sign-off samples a die of these sizes, and LVS treats the SRAMs as
+black boxes, since the platform has no layout for them. The four-line block is below the
+planned 50,000 cells because the function at the largest accepted `LINES` needs no more
+(`doc/plan.rst`, Sizes); the derivative's 22,699 cells are 9% under its estimate of about
+25,000. The worst setup paths of revision 0 and revision 1 at both grades run from the
+divider's output into the channel power's product, those of revision 2 from `rpt_tready` to
+the output FIFO's read pointer, the two-line derivative's inside the log2 unit, and the wide
+derivative's from the reset synchronizer to a macro clock gate's enable.
 
 ## Releases
 
@@ -73,30 +77,42 @@ grades, and its path from the busy state to the read data keeps far more slack.
 | 1.7 | d5aa285 | signoff-20, rev2-release-1 | Two faults of the shared RTL repaired (DR-35, DR-36) and every level laid out again; revision 2's load flag on the pipeline clock; the wide derivative not signed off (`runs/release-1.7.rst`) |
 | 1.8 | 7885a12 | w256-release-1 | The wide derivative laid out again on the repaired RTL and signed off: synthesis at high effort for area, its enable gates in the channel groups, and port registers that climb the routed tree (`runs/release-1.8.rst`, layout `doc/layout_w256.png`) |
 | 1.9 | 00a8b15 | signoff-21 | Every level and grade signed off in one `make signoff` run from a clean checkout; the products are those of releases 1.7 and 1.8 (`runs/release-1.9.rst`) |
+| 2.0 | 0f1c7e2 | signoff-22, signoff-22-l2 | Cut groups dropped until the report's read of group 7 (DR-37) and every level laid out again; revision 1's metal-only ECO on M2 to M6; the wide derivative not signed off (`runs/release-2.0.rst`) |
 
-Each release was signed off with the release bars against the locked limits of its time.
-Release 1.9's commit holds the flow, the views and the sums of every level. Every level
-rebuilds byte-equal to its last layout, and its own checks compare its products with the sums
-in `views/release-1.7/`, or in `views/release-1.8/` for the wide derivative; the sums of
-earlier releases stay in `views/release-1.2/` to `views/release-1.6/`. A clean checkout of a
+Each release was signed off with the release bars against the locked limits of its time,
+and release 2.0 at every level but the wide derivative. Release 2.0's commit holds the flow,
+the views and the sums of every level. Every level rebuilds byte-equal to its last layout,
+and its own checks compare its products with the sums in `views/release-2.0/`; the sums of
+earlier releases stay in `views/release-1.2/` to `views/release-1.8/`. A clean checkout of a
 release before 1.4 no longer passes `signoff lock`, since the limits locked after it are not
 in its commit.
 
-Closed: every target of the statement of work at every level and grade (run signoff-21).
-Open, each listed with its reason in `runs/release-1.9.rst`:
+Closed: every target of the statement of work at every level and grade but the wide
+derivative (runs signoff-22 and signoff-22-l2). Open, each listed with its reason in
+`runs/release-2.0.rst`:
 
-- `make signoff` takes 13,957 s (3 h 53 min) with the machine to itself, over the two and a
-  half hours asked for. The jobs add up to 40,098 s and run three at a time, which sets the
-  time; a third of the work is the grades' checks, which run mostly on one core each.
+- **The wide derivative is not signed off.** Its layout of release 2.0 misses the clock-pin
+  slew (87.7 ps against 60 ps at TT on 15 pins, the tone-bus port registers that the ECO
+  stage moved up the tree) and hold in shift mode from `rst_n` to the reset synchronizer
+  (-6.4 ps at FF); both stand in `signoff/pending`. Its last signed-off layout is release
+  1.8's, which carries the fault of DR-37. It holds 1,438 hold buffers.
+- The release's sign-off is two runs, not one: signoff-22 of every level on commit 9852c52,
+  in which the two-line derivative failed only its comparison with the record, and
+  signoff-22-l2 of that level on commit 0f1c7e2 with the renewed record.
+- `make signoff` took 11,879 s (run signoff-22), over the two and a half hours asked for.
+  For 47 minutes of it the machine also ran signoff-22-l2 and a record run of the
+  two-line derivative. Release 1.9's run took 13,957 s with the machine to itself.
 - The wide derivative deviates from its plan in one point: a group read that meets a
   write-back goes first and the write-back waits (DR-25).
 - One wide controller mutant is seen only by the bench's write-back check, which the
   sign-off's mutant draws do not run, and a mutant of revision 2's read capture flag survives
   a draw of the sign-off's mutants.
-- The wide derivative's layout holds 808 hold buffers, and its idle standard-cell power is
-  0.450 mW with 16 buffers of `clk`'s free tree switching in idle. Both are within every
-  limit and above those of its release 1.7 layout (629 buffers, 0.381 mW, 12 buffers); the
-  causes have not been diagnosed.
+- Revision 2's SRAM pin monitor stops `cut_after_close` on two patterns that the
+  specification allows (a cut after 49 or 65 tones with two short cuts behind it gives four
+  chip-enable cycles in a row against its bound of three), so revision 2's run leaves them
+  out.
+- The integration notes give the timing, power and clock figures of release 1.9's layouts;
+  they were not measured again on release 2.0's.
 
 CI, with revision 2's level part and revision 1's coverage, mutants and early sign-off, took
 1,053 s on an idle machine (run ci-27, commit d613507), within the 20 minutes aimed at. What
@@ -124,6 +140,10 @@ d5aa285, for revision 2's standard-cell power, runs rel17-power-1 and rel17-powe
 1.7 changes `rtl/` in commit 37bc7c3 for the two faults DR-35 and DR-36, which directed tests
 at the ports found (runs directed-before-1 and directed-bench-1, `runs/release-1.7.rst`):
 line control, the symbol tracker, the report engine and the top's wiring between them.
+Release 2.0 changes `rtl/` in commit b80eaad for DR-37, which a directed test of the wide
+derivative found (runs directed-before-2 and directed-bench-2, `runs/release-2.0.rst`): the
+report engine's guard of cut groups lasts until the read of group 7, and the symbol tracker
+and the top's wiring take its new name.
 
 ## Documents
 
